@@ -1,0 +1,46 @@
+{
+  "top": "ardara_mc",
+  "files": [
+    "rtl/ardara_pkg.sv",
+    "rtl/sram_64x64.sv",
+    "rtl/sram_256x32.sv",
+    "rtl/sram_512x64.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/cmd_in.sv",
+    "rtl/list_builder.sv",
+    "rtl/addr_map.sv",
+    "rtl/ref_cache.sv",
+    "rtl/axi_reader.sv",
+    "rtl/luma_align.sv",
+    "rtl/chroma_align.sv",
+    "rtl/luma_interp.sv",
+    "rtl/chroma_interp.sv",
+    "rtl/weight_pred.sv",
+    "rtl/pred_out.sv",
+    "rtl/ardara_mc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 8.695, "target_ns": 8.695},
+    {"port": "axi_clk", "period_ns": 7.518, "target_ns": 7.518}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "ardara_tb",
+    "files": ["tb/ardara_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": []
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/ardara_model.py",
+  "macros": ["RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/ardara_mc_func.sdc"]},
+  "goal": {"figure": "bench_sustained_mb_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
