@@ -34,13 +34,26 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=hit16",
+      "+test=partial",
+      "+test=idle",
+      "+test=lists",
+      "+test=random",
+      "+test=backpressure",
+      "+test=errors",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_both",
+      "+test=reset_sweep"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/ardara_model.py",
   "macros": ["RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/ardara_mc_func.sdc"]},
+  "flow": {"config": "Makefile", "sdc": ["constraints/ardara_mc_func.sdc"]},
   "goal": {"figure": "bench_sustained_mb_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -155,7 +155,9 @@ and a P slice with ``weighting`` 2 predicts as with default weighting.
 Each payload word is one reference picture list modification command, applied
 in stream order to its list, after the initial lists of the last slice header
 have been built. Reordering packets follow the slice header and precede the
-weight table.
+weight table. The commands of several reordering packets of one slice continue
+from one another, so the predicted picture number and the insertion index
+carry over from one packet to the next.
 
 =========  ==========  ==================================================
 Bits       Field       Meaning
@@ -171,7 +173,9 @@ Bits       Field       Meaning
 
 Each payload word gives the explicit weights of one list entry. In explicit
 mode the table gives every active entry of each list in use, after any
-reordering. An entry given twice takes the later word. Luma and chroma weights
+reordering. An entry given twice takes the later word. A weight table is sent
+only in explicit mode, and only after the reordering packets of its slice.
+Luma and chroma weights
 are signed 9-bit values (-128 to 128) and offsets signed 8-bit values.
 
 =========  ===============  =============================================
@@ -194,7 +198,10 @@ A frame-store update has a length of 3 and sets the state of one of the 16
 frame stores. It takes effect only after every earlier macroblock command has
 finished reading reference samples, and it invalidates every cached line of
 that store. Later commands, those of the current slice among them, see the new
-state. The reference lists of the current slice are not rebuilt.
+state. The reference lists of the current slice are not rebuilt. A list
+entry that names an updated store reads the store's new planes, while its
+parity, order count and long-term flag stay as they were when the list was
+built.
 
 =====  ======  ======================  ==========================================
 Word   Bits    Field                   Meaning
@@ -240,6 +247,8 @@ above leave to the block.
   end of a shorter list hold no picture.
 - A modification command that names no stored picture inserts an entry with
   no picture.
+- The order of two stores with equal sort keys (order count, FrameNumWrap or
+  LongTermFrameIdx) is not specified, and streams must avoid such ties.
 
 5 Prediction
 ============
@@ -273,7 +282,11 @@ A partition predicts 128 in every luma and chroma sample, and sets
 - Neither ``pred_l0`` nor ``pred_l1`` is set, or ``pred_l1`` is set in a P slice.
 
 An AXI response other than OKAY still fills the line, and every macroblock
-that reads a sample of that line is flagged with ``pred_error``.
+for which the block reads that line is flagged with ``pred_error``. The lines
+read for a partition cover its whole window (W + 5 by H + 5 luma samples and
+W/2 + 1 by H/2 + 1 chroma pairs, whatever the fractional position). Whether a
+line beyond the window that shares a read with it is flagged is not specified,
+so test streams keep error lines away from window edges.
 
 5.3 Output order
 ----------------
