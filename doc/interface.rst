@@ -24,8 +24,8 @@ valid is never withdrawn before its transfer).
 ========================  =====  ==========  ======  ==========================================
 Port                      Dir    Clock       Edge    Function
 ========================  =====  ==========  ======  ==========================================
-``clk``                   in     core_clk    west    core clock, 115 MHz
-``rst_n``                 in     async       west    core reset, active low
+``clk``                   in     core_clk    south   core clock, 115 MHz
+``rst_n``                 in     async       south   core reset, active low
 ``cmd_valid``             in     core_clk    west    command word valid
 ``cmd_ready``             out    core_clk    west    command word accepted
 ``cmd_data[63:0]``        in     core_clk    west    command word
@@ -55,7 +55,13 @@ Port                      Dir    Clock       Edge    Function
 ``scan_out[11:0]``        out    clk/axi     south   scan chain outputs
 ========================  =====  ==========  ======  ==========================================
 
-In functional operation ``scan_en`` and ``scan_mode`` are held at 0.
+In functional operation ``scan_en`` and ``scan_mode`` are held at 0. The
+``clk`` and ``rst_n`` pins lie at the middle of the south edge, next to the
+root of the core clock tree.
+
+The block serves pictures of up to 120 macroblocks across (1920 samples) and 68
+down (1088 frame lines). The cache tags hold no more bits than these sizes
+need.
 
 3 Command stream
 ================

@@ -1,0 +1,138 @@
+=======================
+Ardara-MC design review
+=======================
+
+1 Review
+========
+
+The plan of the block, now its specification, was reviewed against the
+requirements before design work. The review worked concrete cases through the
+plan (areas and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans and the design's own hazards)
+and kept only faults that a failing case could show. The plan was then fixed. A
+second review of the fixed plan found five more cases, which are listed in
+section 3.
+
+A finding is of high severity when its case gives wrong data, a hang or a
+missed requirement, and of medium severity when it costs a margin or breaks a
+rule of the plan without wrong data. A row stays open until the test or run
+that covers it has passed. None of them has run yet, so every row is open.
+
+2 Findings of the first review
+==============================
+
+The findings of the first review are listed below.
+
+======  ==============================  ========  ==============================  ======================  ======
+ID      Failing case                    Severity  Fix                             Covered by              Status
+======  ==============================  ========  ==============================  ======================  ======
+DR-1    A B field with list 0 and list  high      Two ways of 128 sets with both  ``hit16`` with          open
+        1 in different stores at equal            tags in one word, set index     different stores at
+        vectors. In a direct-mapped               from the field row and xl[0],   equal vectors,
+        cache both windows fall in the            locks per way.                  ``workload``, lookup
+        same sets, so list 1 waits on                                             pipeline model
+        list 0's locks (deadlock) or
+        evicts its lines (about 612
+        beats a 16x16 macroblock
+        against 470).
+DR-2    Full load needs 208 four-bank   high      Fill FIFO of 256-bit            ``workload``,           open
+        reads a macroblock. Fill                  half-lines, each written into   bank-conflict
+        writes of one 64-bit beat add             all four luma banks in one      assertion
+        328 bank cycles (537 against              cycle, for 208 + 82 = 290 bank
+        470), and a 64-bit fill path              cycles.
+        drains 115 M of the 133 M
+        beats a second.
+DR-3    The last macroblock of a field  high      An update waits until every     ``lists`` and           open
+        misses on store 5 and the next            earlier command has finished    ``random`` with an
+        packet updates store 5.                   its reads, then invalidates     update behind a
+        Dropping the fills in flight              the store in both tag RAMs.     missing command,
+        leaves the command that asked                                             message model
+        for them waiting, and the
+        block hangs.
+DR-4    A core reset alone clears the   high      Either reset clears both ends   ``reset_core``,         open
+        request FIFO's write pointer              of both FIFOs and their         ``reset_axi``,
+        at Gray code 6. The AXI side              synchronizers, each end sees    ``reset_both``,
+        samples a mixed code, counts              its FIFO empty until the other  ``reset_sweep``,
+        11 entries in 8 slots and                 end is released, and only the   message model
+        sends stale requests.                     outstanding-burst count
+                                                  survives a core reset.
+DR-5    The enable flop of the AXI      high      No gate is enabled from a flop  ``idle`` followed by a  open
+        unit gate sat behind that                 behind it. The AXI gate opens   missing command,
+        gate. After an idle period the            on the synchronized request     four-state reset
+        next miss moves only the                  pointer or outstanding bursts,  simulation
+        synchronizer, and                         the fill side of ``ref_cache``
+        ``axi_arvalid`` never rises.              on the synchronized fill
+                                                  pointer.
+DR-6    Lookup n misses and writes its  medium    Each lookup compares its set    lookup pipeline model,  open
+        tag two cycles after its read,            with the two older lookups and  ``random`` with
+        while lookup n+1 has already              waits for their tag writes,     adjacent partitions
+        read the old tag. Two 8x8                 which have a cycle of their     sharing a line (no
+        partitions sharing a line send            own.                            duplicate burst)
+        two bursts for it, or n+1
+        locks the victim of n.
+DR-7    The insertion budget summed to  high      Budget of 2.85 ns before the    insertion-delay script  open
+        3.0 ns before the 5% derate,              derate, unit gates at the root  on the routed layout
+        3.15 ns as signed off.                    south of the cluster centre,    at every corner
+        Distribution runs up to 2.4 mm            100 um central gap between the
+        around the macro rows, and a              bank columns.
+        gate driving 8 buffers takes
+        0.49 ns.
+DR-8    0.70 mm2 of synthesized cells   medium    Core sized from the             floorplan check in CI,  open
+        grow about 12% with scan and              synthesized area times 1.3      utilization of the
+        15 to 20% with the tree and               (first estimate 2310 x 1730     routed run
+        repair, so the planned core               um), recomputed after
+        ends near 59% against 53%.                synthesis and fixed at RTL
+                                                  freeze.
+DR-9    Five interpolator columns need  medium    ``INTERP_COLUMNS`` is 4 or 6,   synthesis records at 4  open
+        as many strips as four and add            whichever gives a cell count    and 6, ``hit16`` at
+        logic only for size. Three                nearer 32,000.                  the chosen value
+        columns need 6 strips, 252
+        cycles plus fill against 256.
+DR-10   A 720-byte stride puts a        medium    Plane bases and strides are     burst assertion in the  open
+        64-byte line at 4048, and its             multiples of 64 bytes, so       testbench's AXI model,
+        burst crosses the 4 KB                    every burst is aligned.         ``partial`` with the
+        boundary at 4096.                                                         narrowest stride
+DR-11   Interpolating all of list 0     medium    Strips alternate between list   ``hit16``               open
+        before list 1 needs a                     0 and list 1, and
+        384-sample buffer, or a                   ``weight_pred`` holds one
+        read-modify-write of the                  strip of list 0 samples.
+        output RAM at 288 cycles
+        against 256.
+======  ==============================  ========  ==============================  ======================  ======
+
+3 Cases of the second review
+============================
+
+The cases of the second review are listed below.
+
+======  ==============================  ========  ==============================  ======================  ======
+ID      Failing case                    Severity  Fix                             Covered by              Status
+======  ==============================  ========  ==============================  ======================  ======
+R2-1    Frame row 10 and row 10 of the  high      The picture structure (frame,   ``lists``               open
+        top field of one store are                top or bottom field) is part
+        different picture lines, but              of the tag.
+        they had the same set and tag,
+        so one could be read as the
+        other.
+R2-2    A reset of one domain cleared   high      The reset reaches the running   ``reset_sweep``,        open
+        flops of the other, running               domain through a synchronizer,  message model
+        domain asynchronously, so                 and that domain clears its own
+        their release was not timed to            flops synchronously.
+        that domain's clock.
+R2-3    After an AXI reset alone the    high      The interface requires the      *Ardara-MC integration  open
+        interconnect can still return             interconnect port to be reset   notes*, section 4
+        beats of bursts sent before               with ``axi_rst_n`` and to drop
+        it, which would be taken as               every outstanding read.
+        data of the repeated requests.
+R2-4    Both windows of one             medium    The set index adds a per-field  ``workload``            open
+        bi-predicted partition fall in            offset of 21 x ((2 x store +
+        the same sets and lock both               parity) mod 3) rows.
+        ways, so the lookups of the
+        next partition wait and the
+        lookahead cannot hide the miss
+        latency.
+R2-5    A ``clk`` pin on the west edge  high      ``clk`` and ``rst_n`` are       insertion-delay script  open
+        puts 1.15 mm of trunk ahead of            placed at the middle of the     on the routed layout
+        the root, about 0.65 ns, which            south edge, next to the unit
+        breaks the 2.85 ns budget.                gates.
+======  ==============================  ========  ==============================  ======================  ======
