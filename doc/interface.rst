@@ -383,7 +383,9 @@ port that serves the block, and that reset must drop every outstanding read.
 Otherwise data of bursts issued before the reset would be taken as the data of
 the repeated requests.
 
-A reset of either domain clears both ends of both crossing FIFOs. The running
+A reset of either domain clears both ends of both crossing FIFOs. Until each
+end has seen the other end released, a reading end treats its FIFO as empty and
+a writing end treats it as full. The running
 domain learns of the other's reset through a synchronizer and clears its own end
 synchronously, so that no flop of a running domain is cleared asynchronously
 by the other domain's reset.

@@ -143,8 +143,9 @@ A window touches at most two lines in each of its ``rows + 5`` luma rows
 (``rows + 1`` chroma rows), and a bi-predicted job has two windows. Every line is looked up once, ahead
 of its reads, and locked until the last read of the job that uses it.
 
-- A miss takes the LRU way of its set if that way is unlocked, writes the new
-  tag at once and sends a request. A lookup that finds both ways locked waits,
+- A miss takes the LRU way of its set if that way is unlocked, or else the
+  other way if that one is unlocked, writes the new tag at once and sends a
+  request. A lookup that finds both ways locked waits,
   and later lookups wait behind it.
 - A lookup of a line whose fill is in flight is a hit that must wait for the
   fill before its reads.
@@ -208,7 +209,13 @@ any beat of the half-line had a non-OKAY response.
 
 ``core_wake`` (core domain) and ``axi_wake`` (AXI domain) come from the
 synchronized pointers: ``core_wake`` is 1 while the fill FIFO holds an entry
-and ``axi_wake`` while the request FIFO holds one. ``axi_busy`` holds the AXI
+or ``link_down`` is 1, and ``axi_wake`` while the request FIFO holds one or the
+AXI side sees a core reset, so that an idle end still clears its pointers.
+Each wake compares a synchronizer output with the unit's own pointer, two gate
+levels in front of the clock gate. Beat j of a fill entry lies in bits
+``64j+63:64j`` of ``fill_data``. ``fill_valid`` falls when ``link_down`` rises,
+the one place where a valid is withdrawn, and ``ref_cache`` takes no fill
+while ``link_down`` is 1. ``axi_busy`` holds the AXI
 gate open while bursts are outstanding or AR is pending. Resets are handled as
 section 8 of the interface datasheet gives. ``link_down`` is the core
 domain's synchronized view of the AXI-side reset.
