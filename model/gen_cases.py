@@ -28,6 +28,8 @@ EVENT_AXI_RESET    = 2
 EVENT_BOTH_RESETS  = 3
 EVENT_LATENCY      = 4
 EVENT_LATENCY_BACK = 5
+EVENT_HOLD_AR      = 6
+EVENT_PAUSE_R      = 7
 
 RESET_MINIMUM = 8
 TAG_CLEAR     = 160
@@ -132,8 +134,8 @@ class Case:
     def wait_all(self):
         self.wait(self.segment_words)
 
-    def event(self, code, offset=0, length=0):
-        self.operation(OP_EVENT, code | offset << 8 | length << 32)
+    def event(self, code, offset=0, length=0, on_pause=False):
+        self.operation(OP_EVENT, code | offset << 8 | length << 32 | int(on_pause) << 63)
 
     def latency(self, cycles):
         self.operation(OP_EVENT, EVENT_LATENCY | cycles << 16)
@@ -141,8 +143,17 @@ class Case:
     def latency_back(self):
         self.event(EVENT_LATENCY_BACK)
 
-    def reset(self, code, offset, length=RESET_MINIMUM):
-        self.event(code, offset, length)
+    def hold_ar(self, accepted, cycles, check=False):
+        """Accepts 'accepted' more ARs, then holds axi_arready low for 'cycles'."""
+        self.operation(OP_EVENT, EVENT_HOLD_AR | accepted << 8 | cycles << 16 | int(check) << 63)
+
+    def pause_r(self, beats, cycles):
+        """Holds axi_rvalid low for 'cycles' after 'beats' more luma beats."""
+        self.operation(OP_EVENT, EVENT_PAUSE_R | beats << 8 | cycles << 16)
+
+    def reset(self, code, offset, length=RESET_MINIMUM, on_pause=False):
+        assert code == EVENT_AXI_RESET or not on_pause
+        self.event(code, offset, length, on_pause)
         if code == EVENT_AXI_RESET:
             return
         self.idle(offset + length)
@@ -625,6 +636,7 @@ def gen_lists():
     assert names_of(case.model.lists[1][:2]) == ['s0', 's1']
     assert not probe(case, rng, range(2), mb_x=2, mb_y=1, lists=(1, 0)).error
 
+    # Case update_behind_miss
     # Frame-store update right behind a command that misses on that store
     case.latency(120)
     case.slice(slice_params(tiny, STRUCTURE_FRAME, False, 8, 16, 1, log2_max=0))
@@ -653,6 +665,20 @@ def gen_lists():
     assert aliased == len(frame.lines())
     stats = case.macroblock(5, 0, [frame_lines])
     assert stats['luma_misses'] == stats['luma_lookups']
+
+    # Store order counts from the fields in use. Store 11 has the top field
+    # alone and a smaller count on its unused bottom field, and store 12 has
+    # both fields with the smaller count at the bottom.
+    case.stores({11: store(11, MARKING_SHORT_TERM, 2, 30, fields='t', bottom_poc=21),
+                 12: store(12, MARKING_SHORT_TERM, 0, 27, bottom_poc=23)})
+    case.slice(slice_params(tiny, STRUCTURE_TOP, True, 8, 24, 7, 7, log2_max=0))
+    assert names_of(case.model.lists[0][:8]) == ['s12', 's12B', 's3', 's1B', 's10', 's0B', 's1', 's8B']
+    assert names_of(case.model.lists[1][:8]) == ['s11', 's12B', 's12', 's1B', 's3', 's0B', 's10', 's8B']
+    assert not probe(case, rng, range(8), mb_x=6, mb_y=1, lists=(0, 1)).error
+    case.slice(slice_params(tiny, STRUCTURE_FRAME, True, 8, 25, 3, 3, log2_max=0))
+    assert names_of(case.model.lists[0][:4]) == ['s12', 's1', 's0', 's2']
+    assert names_of(case.model.lists[1][:4]) == ['s1', 's12', 's0', 's2']
+    assert not probe(case, rng, range(4), mb_x=7, mb_y=1, lists=(0, 1)).error
     return case
 
 
@@ -689,7 +715,7 @@ def random_slice(rng, picture, structure, b_slice, weighting, model):
     return params, reorder
 
 
-def gen_random(name='random', seed=1005, budget=12500):
+def gen_random(name='random', seed=1005, budget=12500, directed=True):
     case = Case(name)
     rng = random.Random(seed)
     picture = PICTURE_CIF
@@ -732,11 +758,79 @@ def gen_random(name='random', seed=1005, budget=12500):
                                 random_partitions(rng, case.model, mb_x, mb_y, True))
         if number == 3:
             case.latency_back()
+    if directed:
+        collision_cases(case)
     return case
 
 
 def gen_backpressure():
-    return gen_random('backpressure', 1006, 11500)
+    return gen_random('backpressure', 1006, 11500, directed=False)
+
+
+def window_vector(mb_x, mb_y, x4, y4, x0, y0, fraction=(0, 0)):
+    """Vector that places the luma window of a partition at (x0, y0)."""
+    return (4 * (x0 + 2 - 16 * mb_x - 4 * x4) + fraction[0],
+            4 * (y0 + 2 - 16 * mb_y - 4 * y4) + fraction[1])
+
+
+def collision_stores():
+    """Frames 1, 4 and 7 alone, whose lines all take the set offset 42."""
+    table = {index: FrameStore() for index in range(9)}
+    table[1] = store(1, MARKING_SHORT_TERM, 3, 6, bank=2)
+    table[4] = store(4, MARKING_SHORT_TERM, 5, 10, bank=2)
+    table[7] = store(7, MARKING_SHORT_TERM, 7, 14, bank=2)
+    return table
+
+
+def all_miss(stats):
+    return (stats['luma_misses'] == stats['luma_lookups']
+            and stats['chroma_misses'] == stats['chroma_lookups'])
+
+
+def collision_cases(case):
+    picture = PICTURE_CIF
+    case.stores(collision_stores())
+    case.slice(slice_params(picture, STRUCTURE_FRAME, False, 8, 16, 2, log2_max=0))
+    assert names_of(case.model.lists[0][:3]) == ['s7', 's4', 's1']
+
+    # Case adjacent_partitions_one_set
+    # The top partitions read rows 40 to 52 of s7 and rows 52 to 64 of s4 in
+    # one line column, so the last lookup of the first and the first lookup
+    # of the second fall in one set. The bottom partitions read the same
+    # rows of s1 and s4.
+    mb_x, mb_y = 5, 6
+    partitions = [Partition(0, 0, 8, 8, ref_idx_l0=0, mv_l0=window_vector(mb_x, mb_y, 0, 0, 130, 40, (1, 2))),
+                  Partition(2, 0, 8, 8, ref_idx_l0=1, mv_l0=window_vector(mb_x, mb_y, 2, 0, 150, 52, (3, 1))),
+                  Partition(0, 2, 8, 8, ref_idx_l0=2, mv_l0=window_vector(mb_x, mb_y, 0, 2, 132, 70, (2, 3))),
+                  Partition(2, 2, 8, 8, ref_idx_l0=1, mv_l0=window_vector(mb_x, mb_y, 2, 2, 140, 70, (0, 1)))]
+    windows = [case.model.windows(mb_x, mb_y, partition, 0)[0] for partition in partitions]
+    last = windows[0].lines()[-1]
+    first = windows[1].lines()[0]
+    assert CacheModel.set_index(windows[0], *last) == CacheModel.set_index(windows[1], *first)
+    assert all_miss(case.macroblock(mb_x, mb_y, partitions))
+
+    # Case third_picture_both_ways_locked
+    # The bi-predicted top half locks both ways of its sets with s4 and s7,
+    # and the bottom half reads the same rows of s1
+    case.slice(slice_params(picture, STRUCTURE_FRAME, True, 8, 12, 2, 2, log2_max=0))
+    assert names_of(case.model.lists[0][:3]) == ['s4', 's1', 's7']
+    assert names_of(case.model.lists[1][:3]) == ['s7', 's4', 's1']
+    mb_x, mb_y = 9, 4
+    top = window_vector(mb_x, mb_y, 0, 0, 200, 100, (1, 3))
+    bottom = window_vector(mb_x, mb_y, 0, 2, 200, 100, (2, 2))
+    partitions = [Partition(0, 0, 16, 8, True, True, 0, 0, top, top),
+                  Partition(0, 2, 16, 8, ref_idx_l0=1, mv_l0=bottom)]
+    assert all_miss(case.macroblock(mb_x, mb_y, partitions))
+    case.macroblock(mb_x, mb_y, partitions)
+
+    # Case bipred_same_picture
+    # List 0 entry 0 and list 1 entry 1 both name s4, at equal vectors
+    assert case.model.lists[0][0] == case.model.lists[1][1]
+    mb_x, mb_y = 14, 9
+    vector = window_vector(mb_x, mb_y, 0, 0, 260, 150, (3, 1))
+    stats = case.macroblock(mb_x, mb_y, [Partition(0, 0, 16, 16, True, True, 0, 1, vector, vector)])
+    assert stats['luma_misses'] == stats['luma_lookups'] // 2
+    case.macroblock(mb_x, mb_y, [Partition(0, 0, 16, 16, True, True, 0, 1, vector, vector)])
 
 
 # ------------------------------------------------------------------
@@ -840,6 +934,39 @@ def traffic(case, rng, count):
         case.macroblock(mb_x, mb_y, random_partitions(rng, case.model, mb_x, mb_y))
 
 
+def missing_macroblock(case, rng, luma_misses):
+    """A 16x16 list-0 macroblock with at least 'luma_misses' missing luma lines."""
+    picture = PICTURE_SMALL
+    height = picture['height_mbs'] // (2 if case.model.params.field else 1)
+    choices = valid_indices(case.model, 0)
+    while True:
+        mb_x = rng.randint(0, picture['width_mbs'] - 1)
+        mb_y = rng.randint(0, height - 1)
+        partition = Partition(0, 0, 16, 16, ref_idx_l0=rng.choice(choices),
+                              mv_l0=(rng.randint(-40, 40), rng.randint(-40, 40)))
+        trial = case.cache.copy()
+        luma = case.model.windows(mb_x, mb_y, partition, 0)[0]
+        misses = sum(not trial.lookup(luma, row, xl) for row, xl in luma.lines())
+        if misses >= luma_misses:
+            stats = case.macroblock(mb_x, mb_y, [partition])
+            assert stats['luma_misses'] == misses
+            return stats
+
+
+def hitting_stream(case, rng, count):
+    """Bi-predicted 16x16 macroblocks on one window, the first to warm the cache."""
+    mb_y = 2
+    for number in range(count + 1):
+        mb_x = 4 + number
+        fraction = (0, 0) if number == 0 else (rng.randint(0, 3), rng.randint(0, 3))
+        mv = (4 * (130 + 2 - 16 * mb_x) + fraction[0], 4 * (40 + 2 - 16 * mb_y) + fraction[1])
+        stats = case.macroblock(mb_x, mb_y, [Partition(0, 0, 16, 16, True, True, 0, 0, mv, mv)])
+        if number == 0:
+            case.wait_all()
+        else:
+            assert stats['luma_misses'] == 0 and stats['chroma_misses'] == 0
+
+
 def gen_reset_alone_or_both(name, code, seed):
     case = Case(name)
     rng = random.Random(seed)
@@ -870,6 +997,30 @@ def gen_reset_alone_or_both(name, code, seed):
 
     configure(case, second)
     traffic(case, rng, 4)
+    if code != EVENT_CORE_RESET:
+        return case
+
+    # Case reset_core_mid_burst
+    # Two bursts outstanding and the third AR held when the core reset falls.
+    # The old bursts outlast the three store updates of the new
+    # configuration, so the next misses wait for the drain.
+    case.wait_all()
+    case.latency(1500)
+    case.hold_ar(2, 250, check=True)
+    missing_macroblock(case, rng, 3)
+    case.reset(code, 40)
+    case.latency_back()
+    configure(case, first)
+    missing_macroblock(case, rng, 1)
+    traffic(case, rng, 2)
+
+    # Resets while the rows of hitting bi-predicted reads are in flight
+    for offset in range(9, 75, 4):
+        configure(case, first)
+        hitting_stream(case, rng, 2)
+        case.reset(code, offset)
+    configure(case, first)
+    traffic(case, rng, 2)
     return case
 
 
@@ -902,6 +1053,26 @@ def gen_reset_axi():
     case.wait_all()
     case.reset(EVENT_AXI_RESET, 0)
     case.idle(RESET_MINIMUM)
+    traffic(case, rng, 2)
+
+    # Case reset_axi_between_halves
+    # R pauses after the first half of a luma line, long enough for that half
+    # to be written, and the AXI reset falls inside the pause. The second
+    # round cuts the second line of the macroblock.
+    for beats in (4, 12):
+        case.wait_all()
+        case.pause_r(beats, 60)
+        case.reset(EVENT_AXI_RESET, 30, on_pause=True)
+        missing_macroblock(case, rng, 3)
+
+    # Case reset_axi_entry_waiting
+    # AXI resets 0 to 5 cycles after the fourth beat of a luma line, while
+    # its first entry crosses the fill FIFO
+    for offset in range(6):
+        case.wait_all()
+        case.pause_r(4, 0)
+        case.reset(EVENT_AXI_RESET, offset, on_pause=True)
+        missing_macroblock(case, rng, 2)
     traffic(case, rng, 2)
     return case
 
@@ -944,6 +1115,16 @@ def gen_reset_sweep():
             stats = case.macroblock(mb_x, 0, partitions)
             assert stats['luma_misses'] == 1
             case.reset(code, offset)
+
+    # Case reset_core_min_length
+    # Core reset of exactly the minimum length while requests wait in the
+    # request FIFO behind an AR held by axi_arready
+    configure(case, sweep_configuration())
+    case.idle(48)
+    case.hold_ar(0, 120, check=True)
+    stats = case.macroblock(40, 8, [Partition(0, 0, 16, 16, mv_l0=(4 * 3, 4 * 5))])
+    assert stats['luma_misses'] > 8
+    case.reset(EVENT_CORE_RESET, 30, RESET_MINIMUM)
 
     # From random states in traffic
     first, _ = reset_configurations()
