@@ -19,6 +19,7 @@
     "rtl/cache_lookup.sv",
     "rtl/cache_miss_queue.sv",
     "rtl/cache_reader.sv",
+    "rtl/cache_request.sv",
     "rtl/cache_tag_walk.sv",
     "rtl/chroma_align.sv",
     "rtl/chroma_interp.sv",

@@ -1,0 +1,104 @@
+# ---------------------------------------------------------------------------
+# place.tcl : global placement, electrical repair, legal placement
+# ---------------------------------------------------------------------------
+source flow/kit.tcl
+
+read_db $build/pdn/pdn.odb
+set_wire_models
+read_constraints constraints/ardara_mc_func.sdc
+
+set block [ord::get_db_block]
+file mkdir $build/place
+
+# ---------------------------------------------------------------------------
+# Global placement
+# ---------------------------------------------------------------------------
+set_dont_use $dont_use
+global_placement -density 0.60 -pad_left 1 -pad_right 1
+
+# One tie cell beside each constant pin, not one net across the die
+repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+
+# ---------------------------------------------------------------------------
+# Electrical repair
+# ---------------------------------------------------------------------------
+# scan_en and scan_mode are constant in both modes, so the repair would leave
+# their nets alone. Their case analysis is lifted for the repair and put back
+# as the functional constraints give it.
+set test_controls [get_ports {scan_en scan_mode}]
+unset_case_analysis $test_controls
+buffer_ports -inputs -outputs
+
+# A pass leaves some nets that its own fanout buffers create, so a second
+# pass takes what is left.
+foreach pass {1 2} {
+    estimate_parasitics -placement
+    repair_design
+    estimate_parasitics -placement
+    set left [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+        + [sta::max_fanout_violation_count]}]
+    puts "place: repair pass $pass leaves $left slew, capacitance and fanout violations"
+    if {!$left} break
+}
+set_case_analysis 0 $test_controls
+
+# New buffers and ties join the supply nets.
+global_connect
+
+# ---------------------------------------------------------------------------
+# Legal placement and setup repair
+# ---------------------------------------------------------------------------
+# Setup is repaired here on placement parasitics with ideal clocks, so that
+# long paths show before the tree is built. Hold waits for the tree.
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0 -max_passes 6 -skip_pin_swap
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ---------------------------------------------------------------------------
+# Timing, slow corner
+# ---------------------------------------------------------------------------
+estimate_parasitics -placement
+set report $build/place/timing.rpt
+tee -file $report -quiet {report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}}
+tee -file $report -append -quiet {report_tns -digits 3}
+tee -file $report -append -quiet {report_wns -digits 3}
+tee -file $report -append -quiet {report_worst_slack -max -digits 3}
+tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+puts "place: worst setup slack [sta::format_time [sta::worst_slack_cmd max] 3] ns at the slow corner"
+
+# Every connected endpoint has a constraint. The scan inputs of the flops
+# stay open until the chains are stitched.
+tee -file $build/place/unconstrained.rpt -quiet {check_setup -verbose -unconstrained_endpoints}
+set handle [open $build/place/unconstrained.rpt]
+set unconstrained 0
+foreach line [split [read $handle] "\n"] {
+    if {![regexp {^  (\S+)$} $line -> endpoint]} continue
+    if {[regexp {^(.+)/([^/]+)$} $endpoint -> name terminal]} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+        if {$inst ne "NULL" && [[$inst findITerm $terminal] getNet] eq "NULL"} continue
+    }
+    puts "place: $endpoint is unconstrained"
+    incr unconstrained
+}
+close $handle
+if {$unconstrained} { error "place: $unconstrained unconstrained endpoints" }
+
+# Every supply pin of every instance is on its net.
+set unconnected 0
+foreach inst [$block getInsts] {
+    foreach pin [$inst getITerms] {
+        if {[$pin getSigType] in {POWER GROUND} && [$pin getNet] eq "NULL"} { incr unconnected }
+    }
+}
+if {$unconnected} { error "place: $unconnected supply pins unconnected" }
+
+# ---------------------------------------------------------------------------
+# Checkpoint
+# ---------------------------------------------------------------------------
+write_db $build/place/place.odb
+write_def $build/place/place.def

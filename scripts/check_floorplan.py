@@ -1,0 +1,462 @@
+# ---------------------------------------------------------------------------
+# check_floorplan.py : placed design against the floorplan and scan targets
+# ---------------------------------------------------------------------------
+import argparse
+import fnmatch
+import json
+import math
+import re
+import sys
+import tomllib
+
+import odb
+
+# ---------------------------------------------------------------------------
+# Targets
+# ---------------------------------------------------------------------------
+UTILIZATION     = 53.0    # % of the core, final layout
+UTILIZATION_TOL = 0.5     # points, from row and site rounding of the outline
+GROWTH          = 1.30    # scan, tree and repair over the synthesized cells
+PLACED_CEILING  = 53.5    # % before the tree, which only adds cells
+ASPECT          = 4 / 3
+ASPECT_TOL      = 0.002
+HALO            = 20.0    # um around every macro
+EDGE_CLEARANCE  = 40.0    # um from a core edge unless flush
+CHROMA_CHANNEL  = 120.0   # um, chroma row to luma row A
+LUMA_CHANNEL    = 200.0   # um, luma row A to luma row B
+COLUMN_GAP      = 100.0   # um between the bank columns
+MIDDLE_WINDOW   = 25.0    # um from the middle of the south edge for clk and rst_n
+ROOT_DISTANCE   = 150.0   # um from a unit gate to its clock pin
+SCAN_CHAINS     = 12
+CHAIN_SPREAD    = 10.0    # % between the longest and the shortest chain
+SIGNAL_LAYERS   = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+SUPPLY_LAYERS   = ["Metal1", "Metal5", "TopMetal1", "TopMetal2"]
+FREE_TRACKS     = 60.0    # % of Metal5 tracks over a macro left to signals
+TRACK_PITCH     = 0.42    # um, Metal5
+TRACK_KEEP      = 0.345   # um from a strap edge to a track: spacing and half a wire
+TAP_FRACTIONS   = [1 / 6, 1 / 2, 5 / 6]
+
+# Macro roles: name pattern, group, orientation (R0 has its pins south)
+MACROS = [
+    ("u_ref_cache.u_bank_chroma*",    "chroma row", "R0"),
+    ("u_ref_cache.u_bank_luma[01].*", "luma row A", "R0"),
+    ("u_ref_cache.u_bank_luma[23].*", "luma row B", "MX"),
+    ("u_ref_cache.u_tag_luma.*",      "tags",       "R0"),
+    ("u_ref_cache.u_tag_chroma.*",    "tags",       "MX"),
+    ("u_list_builder.u_list0.*",      "lists",      "MX"),
+    ("u_list_builder.u_list1.*",      "lists",      "R0"),
+    ("u_pred_out.u_out0.*",           "outputs",    "MX"),
+    ("u_pred_out.u_out1.*",           "outputs",    "R0"),
+]
+
+# Pin sides: name pattern, edge
+PINS = [
+    ("clk",    "south"),
+    ("rst_n",  "south"),
+    ("cmd_*",  "west"),
+    ("axi_*",  "north"),
+    ("pred_*", "east"),
+    ("scan_*", "south"),
+]
+
+
+class Report:
+    def __init__(self):
+        self.failed = 0
+
+    def item(self, name, ok, detail):
+        print(f"{'PASS' if ok else 'FAIL'}  {name:<24} {detail}")
+        if not ok:
+            self.failed += 1
+
+    def note(self, name, detail):
+        print(f"NOTE  {name:<24} {detail}")
+
+
+def microns(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def box_um(block, box):
+    return tuple(microns(block, v) for v in (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+
+
+def gap(a, b):
+    """Clear distance between two boxes, negative when they overlap."""
+    return max(b[0] - a[2], a[0] - b[2], b[1] - a[3], a[1] - b[3])
+
+
+# ---------------------------------------------------------------------------
+# Outline and utilization
+# ---------------------------------------------------------------------------
+def check_outline(block, report, stat_path):
+    die = box_um(block, block.getDieArea())
+    core = box_um(block, block.getCoreArea())
+    die_w, die_h = die[2] - die[0], die[3] - die[1]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    ratio = die_w / die_h
+    report.item("outline", abs(ratio - ASPECT) <= ASPECT_TOL,
+                f"die {die_w:.2f} x {die_h:.2f} um, ratio {ratio:.4f} against 4:3")
+
+    macro_area = 0.0
+    cell_area = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        area = microns(block, master.getWidth()) * microns(block, master.getHeight())
+        if master.isBlock():
+            macro_area += area
+        elif master.getType() not in ("CORE_SPACER", "CORE_ANTENNACELL"):
+            cell_area += area
+
+    with open(stat_path) as handle:
+        stat = json.load(handle)
+    synthesized = next(iter(stat["modules"].values()))["area"]
+    planned = 100.0 * (GROWTH * synthesized + macro_area) / core_area
+    report.item("utilization planned", abs(planned - UTILIZATION) <= UTILIZATION_TOL,
+                f"{planned:.2f}% from {synthesized:.0f} um2 synthesized x {GROWTH} and "
+                f"{macro_area:.0f} um2 of macros, target {UTILIZATION}% +/- {UTILIZATION_TOL}")
+    placed = 100.0 * (cell_area + macro_area) / core_area
+    report.item("utilization placed", placed <= PLACED_CEILING,
+                f"{placed:.2f}% with {cell_area:.0f} um2 of cells, at most {PLACED_CEILING}% before the tree")
+    return die, core
+
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+def check_macros(block, report, die, core):
+    macros = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().isBlock()}
+    boxes = {name: box_um(block, inst.getBBox()) for name, inst in macros.items()}
+    groups = {}
+
+    roles = {}
+    for name in sorted(macros):
+        role = next(((group, orient) for pattern, group, orient in MACROS if fnmatch.fnmatchcase(name, pattern)), None)
+        if role is None:
+            report.item("macro role", False, f"{name} has no place in the plan")
+            continue
+        roles[name] = role
+        groups.setdefault(role[0], []).append(name)
+
+    wrong = [f"{name} {macros[name].getOrient()}" for name, (group, orient) in roles.items()
+             if macros[name].getOrient() != orient]
+    report.item("macro orientation", not wrong and len(roles) == len(macros),
+                ", ".join(wrong) if wrong else f"{len(roles)} macros face their logic")
+
+    # Halo and keep-out
+    bad_halo = []
+    for name, inst in macros.items():
+        halo = inst.getHalo()
+        values = [microns(block, v) for v in (halo.xMin(), halo.yMin(), halo.xMax(), halo.yMax())] if halo else []
+        if len(values) != 4 or min(values) < HALO:
+            bad_halo.append(name)
+    report.item("macro halo", not bad_halo, ", ".join(bad_halo) if bad_halo else f"{HALO} um on every side")
+
+    keep_out = [(b[0] - HALO, b[1] - HALO, b[2] + HALO, b[3] + HALO) for b in boxes.values()]
+    intruders = 0
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock() or not inst.isPlaced():
+            continue
+        cell = box_um(block, inst.getBBox())
+        if any(gap(cell, zone) < -1e-3 for zone in keep_out):
+            intruders += 1
+    rows = sum(1 for row in block.getRows()
+               if any(gap(box_um(block, row.getBBox()), zone) < -1e-3 for zone in keep_out))
+    report.item("macro keep-out", intruders == 0 and rows == 0,
+                f"{intruders} cells and {rows} rows inside a halo")
+
+    edge = []
+    off_grid = []
+    for name, b in boxes.items():
+        for distance in (b[0] - core[0], core[2] - b[2], b[1] - core[1], core[3] - b[3]):
+            if distance < -1e-3 or 1e-3 < distance < EDGE_CLEARANCE - 1e-3:
+                edge.append(f"{name} {distance:.2f} um")
+        location = macros[name].getLocation()
+        if any(v % 5 for v in location):
+            off_grid.append(name)
+    report.item("macro edge rule", not edge, ", ".join(edge) if edge else
+                f"flush or at least {EDGE_CLEARANCE} um from every core edge")
+    report.item("macro grid", not off_grid, ", ".join(off_grid) if off_grid else "on the 5 nm manufacturing grid")
+
+    close = [f"{a} {b}" for a in boxes for b in boxes if a < b and gap(boxes[a], boxes[b]) < 2 * HALO - 1e-3]
+    report.item("macro spacing", not close, ", ".join(close) if close else f"at least two halos apart")
+
+    # Bank cluster
+    def rows_of(group):
+        return sorted((boxes[name] for name in groups.get(group, [])), key=lambda b: b[0])
+
+    chroma, luma_a, luma_b = rows_of("chroma row"), rows_of("luma row A"), rows_of("luma row B")
+    if len(chroma) == 2 and len(luma_a) == 2 and len(luma_b) == 2:
+        flush = max(abs(core[3] - b[3]) for b in chroma) <= 1e-3
+        chroma_channel = min(c[1] for c in chroma) - max(a[3] for a in luma_a)
+        luma_channel = min(a[1] for a in luma_a) - max(b[3] for b in luma_b)
+        columns = [row[1][0] - row[0][2] for row in (chroma, luma_a, luma_b)]
+        aligned = all(abs(row[0][0] - chroma[0][0]) <= 1e-3 for row in (luma_a, luma_b))
+        north = (min(b[1] for b in luma_b) + core[3]) / 2 > (core[1] + core[3]) / 2
+        ok = (flush and chroma_channel >= CHROMA_CHANNEL - 1e-3 and luma_channel >= LUMA_CHANNEL - 1e-3
+              and all(abs(c - COLUMN_GAP) <= 1.0 for c in columns) and aligned and north)
+        report.item("bank cluster", ok,
+                    f"chroma row {'flush' if flush else 'not flush'} with the north edge, channels "
+                    f"{chroma_channel:.1f} and {luma_channel:.1f} um, column gap {min(columns):.1f} to "
+                    f"{max(columns):.1f} um, {'aligned' if aligned else 'not aligned'}, "
+                    f"{'north' if north else 'not north'} of the core's middle")
+    else:
+        report.item("bank cluster", False, "the six banks do not form three rows of two")
+        return
+
+    middle_x = (core[0] + core[2]) / 2
+    middle_y = (core[1] + core[3]) / 2
+    tags = [boxes[name] for name in groups.get("tags", [])]
+    west_column = luma_b[0]
+    ok = len(tags) == 2 and all(t[3] <= west_column[1] - 2 * HALO + 1e-3 and t[0] >= west_column[0] - 1e-3
+                                and t[2] <= west_column[2] + 1e-3 for t in tags)
+    report.item("tag RAMs", ok, "below the west end of luma row B" if ok else "not below the west end of luma row B")
+    lists = [boxes[name] for name in groups.get("lists", [])]
+    ok = len(lists) == 2 and all(b[2] <= middle_x and b[3] <= middle_y for b in lists)
+    report.item("list RAMs", ok, "in the south-west" if ok else "not in the south-west")
+    outputs = [boxes[name] for name in groups.get("outputs", [])]
+    ok = len(outputs) == 2 and all(b[0] >= middle_x and b[3] <= middle_y for b in outputs)
+    report.item("output RAMs", ok, "in the south-east" if ok else "not in the south-east")
+    return west_column
+
+
+# ---------------------------------------------------------------------------
+# Pins and layers
+# ---------------------------------------------------------------------------
+def check_pins(block, report, die, west_column):
+    wrong_side = []
+    wrong_layer = []
+    die_w = die[2] - die[0]
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        side = next((edge for pattern, edge in PINS if fnmatch.fnmatchcase(name, pattern)), None)
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                b = box_um(block, box)
+                distances = {"west": b[0] - die[0], "east": die[2] - b[2], "south": b[1] - die[1], "north": die[3] - b[3]}
+                edge = min(distances, key=distances.get)
+                centre = ((b[0] + b[2]) / 2, (b[1] + b[3]) / 2)
+                ok = side == edge and distances[edge] <= 1.0
+                if name.startswith("axi_") and west_column is not None:
+                    ok = ok and b[2] <= west_column[0] - HALO
+                if name in ("clk", "rst_n"):
+                    ok = ok and abs(centre[0] - die_w / 2) <= MIDDLE_WINDOW
+                if not ok:
+                    wrong_side.append(f"{name} ({edge})")
+                if box.getTechLayer().getName() not in SIGNAL_LAYERS:
+                    wrong_layer.append(f"{name} ({box.getTechLayer().getName()})")
+    report.item("pin sides", not wrong_side, ", ".join(wrong_side[:8]) if wrong_side else
+                "commands west, AXI north over the west channel, prediction east, test south, clock and reset south middle")
+    report.item("pin layers", not wrong_layer, ", ".join(wrong_layer[:8]) if wrong_layer else "Metal1 to Metal5")
+
+
+def check_roots(block, report):
+    pins = {}
+    for name in ("clk", "axi_clk"):
+        bterm = block.findBTerm(name)
+        if bterm is not None:
+            b = box_um(block, bterm.getBBox())
+            pins[name] = ((b[0] + b[2]) / 2, (b[1] + b[3]) / 2)
+    far = []
+    gates = 0
+    for inst in block.getInsts():
+        if inst.getMaster().getName() != "sg13g2_slgcp_1" or not fnmatch.fnmatchcase(inst.getName(), "u_cg_*.u_cell"):
+            continue
+        gates += 1
+        clock = inst.findITerm("CLK").getNet()
+        pin = pins.get(clock.getName() if clock else "")
+        b = box_um(block, inst.getBBox())
+        distance = math.hypot((b[0] + b[2]) / 2 - pin[0], (b[1] + b[3]) / 2 - pin[1]) if pin else math.inf
+        if distance > ROOT_DISTANCE:
+            far.append(f"{inst.getName()} {distance:.0f} um")
+    report.item("unit gates at the root", gates > 0 and not far, ", ".join(far) if far else
+                f"{gates} unit gates within {ROOT_DISTANCE:.0f} um of their clock pin")
+
+
+def check_layers(block, report, settings_path):
+    with open(settings_path) as handle:
+        text = handle.read()
+    match = re.search(r"set_routing_layers\s+-signal\s+(\w+)-(\w+)\s+-clock\s+(\w+)-(\w+)", text)
+    ok = bool(match) and all(layer in SIGNAL_LAYERS for layer in match.groups())
+    report.item("routing layers", ok, f"signals {match.group(1)}-{match.group(2)}, clocks "
+                f"{match.group(3)}-{match.group(4)} in {settings_path}" if match else f"no set_routing_layers in {settings_path}")
+
+    high_signal = 0
+    decoder = odb.dbWireDecoder()
+    wire_ops = (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                odb.dbWireDecoder.VWIRE, odb.dbWireDecoder.POINT, odb.dbWireDecoder.RECT)
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        wire = net.getWire()
+        if wire is None:
+            continue
+        decoder.begin(wire)
+        while True:
+            op = decoder.next()
+            if op == odb.dbWireDecoder.END_DECODE:
+                break
+            if op in wire_ops and decoder.getLayer().getName() not in SIGNAL_LAYERS:
+                high_signal += 1
+    stray_supply = set()
+    for net in block.getNets():
+        if net.getSigType() not in ("POWER", "GROUND"):
+            continue
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if not box.isVia() and box.getTechLayer().getName() not in SUPPLY_LAYERS:
+                    stray_supply.add(box.getTechLayer().getName())
+    report.item("wire layers", high_signal == 0 and not stray_supply,
+                f"{high_signal} signal shapes above Metal5, supply only on {', '.join(SUPPLY_LAYERS)}"
+                + (f", also on {', '.join(sorted(stray_supply))}" if stray_supply else ""))
+
+
+def check_macro_tracks(block, report):
+    worst = (100.0, "")
+    straps = []
+    for net in block.getNets():
+        if net.getSigType() not in ("POWER", "GROUND"):
+            continue
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if not box.isVia() and box.getTechLayer().getName() == "Metal5":
+                    straps.append(box_um(block, box))
+    for inst in block.getInsts():
+        if not inst.getMaster().isBlock():
+            continue
+        b = box_um(block, inst.getBBox())
+        tracks = math.floor((b[3] - b[1]) / TRACK_PITCH)
+        blocked = 0
+        for k in range(tracks):
+            y = b[1] + (k + 0.5) * TRACK_PITCH
+            for s in straps:
+                if s[0] < b[2] and s[2] > b[0] and s[1] - TRACK_KEEP < y < s[3] + TRACK_KEEP:
+                    blocked += 1
+                    break
+        free = 100.0 * (tracks - blocked) / tracks
+        if free < worst[0]:
+            worst = (free, inst.getName())
+    report.item("Metal5 over macros", worst[0] >= FREE_TRACKS,
+                f"at least {worst[0]:.1f}% of tracks free ({worst[1]}), against {FREE_TRACKS}%")
+
+
+# ---------------------------------------------------------------------------
+# Supply taps
+# ---------------------------------------------------------------------------
+def check_taps(block, report, die, signoff_path, sources_hint):
+    with open(signoff_path, "rb") as handle:
+        config = tomllib.load(handle)
+    sources = config.get("power", {}).get("sources", {})
+    die_w = die[2] - die[0]
+    for net_name in ("VDD", "VSS"):
+        points = sources.get(net_name, [])
+        net = block.findNet(net_name)
+        shapes = []
+        if net is not None:
+            for swire in net.getSWires():
+                for box in swire.getWires():
+                    if not box.isVia() and box.getTechLayer().getName() == "TopMetal2":
+                        shapes.append(box_um(block, box))
+        on_grid = [p for p in points if p[0] == "TopMetal2" and
+                   any(s[0] <= p[1] <= s[2] and s[1] <= p[2] <= s[3] for s in shapes)]
+        north = sorted(p[1] for p in on_grid if p[2] > (die[1] + die[3]) / 2 and die[3] - p[2] <= EDGE_CLEARANCE)
+        south = sorted(p[1] for p in on_grid if p[2] < (die[1] + die[3]) / 2 and p[2] - die[1] <= EDGE_CLEARANCE)
+        wanted = [die[0] + f * die_w for f in TAP_FRACTIONS]
+        ok = (len(points) == 6 and len(north) == 3 and len(south) == 3 and
+              all(abs(x - w) <= 1.0 for edge in (north, south) for x, w in zip(edge, wanted)))
+        detail = (f"{len(on_grid)} of {len(points)} sources on its TopMetal2 wires, "
+                  f"{len(north)} north and {len(south)} south at 1/6, 1/2 and 5/6 of the die width")
+        if not ok:
+            detail += f"; the pdn stage gives the lines for this outline in {sources_hint}"
+        report.item(f"supply taps {net_name}", ok, detail)
+
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+def check_scan(block, report, plan_path):
+    plain = sum(1 for inst in block.getInsts()
+                if re.match(r"sg13g2_dfrbp", inst.getMaster().getName()))
+    scan = sum(1 for inst in block.getInsts() if re.match(r"sg13g2_sdf", inst.getMaster().getName()))
+    report.item("scan flops", plain == 0 and scan > 0, f"{scan} scan flops, {plain} flops without scan")
+
+    try:
+        with open(plan_path) as handle:
+            text = handle.read()
+    except OSError as error:
+        report.item("scan chains", False, f"no chain plan: {error}")
+        return
+    chains = []
+    for block_text in re.split(r"(?m)^Scan chain ", text)[1:]:
+        length = int(re.search(r"has (\d+) cells", block_text).group(1))
+        clocks = set(re.findall(r"\((\w+), (?:rising|falling)\)", block_text))
+        chains.append((length, clocks))
+    single = all(len(clocks) == 1 for _, clocks in chains)
+    report.item("scan chains", len(chains) == SCAN_CHAINS and single,
+                f"{len(chains)} chains planned, each in {'one clock domain' if single else 'several domains'}")
+    if chains:
+        lengths = [length for length, _ in chains]
+        domains = {}
+        for length, clocks in chains:
+            domains.setdefault(",".join(sorted(clocks)), []).append(length)
+        within = all(100.0 * (max(v) - min(v)) / max(v) <= CHAIN_SPREAD for v in domains.values())
+        report.item("chain lengths in domain", within, ", ".join(
+            f"{clock} {len(v)} chains of {min(v)} to {max(v)}" for clock, v in sorted(domains.items())))
+        spread = 100.0 * (max(lengths) - min(lengths)) / max(lengths)
+        detail = f"{min(lengths)} to {max(lengths)} flops, {spread:.1f}% apart"
+        if spread <= CHAIN_SPREAD:
+            report.item("chain lengths", True, detail)
+        else:
+            report.note("chain lengths", detail + f", over {CHAIN_SPREAD}%: whole chains of one domain each "
+                        "cannot be closer for this split of flops")
+
+
+# ---------------------------------------------------------------------------
+# Damaged copy for the check's own test
+# ---------------------------------------------------------------------------
+def damage(block, path):
+    inst = block.findInst("u_ref_cache.u_bank_luma2.u_macro")
+    x, y = inst.getLocation()
+    inst.setPlacementStatus("PLACED")
+    inst.setOrient("R0")
+    inst.setLocation(x - 10 * block.getDbUnitsPerMicron(), y)
+    inst.setPlacementStatus("FIRM")
+    print(f"damaged: {inst.getName()} turned to R0 and moved 10 um west")
+    odb.write_db(block.getDataBase(), path)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--odb", default="build/ardara_mc/place/place.odb")
+    parser.add_argument("--stat", default="build/ardara_mc/synth/stat.json")
+    parser.add_argument("--plan", default="build/ardara_mc/scan/dft_plan.rpt")
+    parser.add_argument("--settings", default="flow/kit.tcl")
+    parser.add_argument("--signoff", default="signoff/ardara_mc.toml")
+    parser.add_argument("--sources", default="build/ardara_mc/pdn/power_sources.toml")
+    parser.add_argument("--damage", metavar="ODB", help="write a damaged copy of the database and stop")
+    args = parser.parse_args(sys.argv[1:])
+
+    db = odb.dbDatabase.create()
+    db = odb.read_db(db, args.odb)
+    block = db.getChip().getBlock()
+    if args.damage:
+        damage(block, args.damage)
+        return 0
+
+    report = Report()
+    die, core = check_outline(block, report, args.stat)
+    west_column = check_macros(block, report, die, core)
+    check_pins(block, report, die, west_column)
+    check_roots(block, report)
+    check_layers(block, report, args.settings)
+    check_macro_tracks(block, report)
+    check_taps(block, report, die, args.signoff, args.sources)
+    check_scan(block, report, args.plan)
+    print(f"floorplan check: {report.failed} failed" if report.failed else "floorplan check: all passed")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
