@@ -1,0 +1,487 @@
+// ---------------------------------------------------------------------------
+// cache_engine.sv : lookups, misses, fills and reads of one component
+// ---------------------------------------------------------------------------
+module cache_engine
+    import ardara_pkg::*;
+    import cache_pkg::*;
+#(
+    parameter int STRIP        = 4,
+    parameter int EXTRA        = 5,
+    parameter int BANKS        = 4,
+    parameter int BEAT_SHIFT   = 3,
+    parameter int LINE_SHIFT   = 3,
+    parameter int YH_BITS      = 5,
+    parameter int MISS_ENTRIES = 8
+) (
+    input  logic                   clk,
+    input  logic                   rst_n,
+
+    // Jobs
+    input  logic                   job_valid,
+    output logic                   job_ready,
+    input  cache_job_t             job,
+
+    // Reads
+    output logic                   read_valid,
+    output row_info_t              read_info,
+    input  logic                   accept,
+
+    // Tag RAM
+    output logic                   tag_select,
+    output logic                   tag_write,
+    output logic [7:0]             tag_address,
+    output logic [31:0]            tag_wdata,
+    input  logic [31:0]            tag_rdata,
+
+    // Data banks
+    output logic [BANKS-1:0]       bank_select,
+    output logic                   bank_write,
+    output logic [BANKS-1:0][8:0]  bank_address,
+    output logic [BANKS-1:0][63:0] bank_wdata,
+
+    // Requests and fills
+    output logic                   request_valid,
+    input  logic                   request_taken,
+    output logic [26:0]            request_address32,
+    input  logic                   fill_valid,
+    output logic                   fill_ready,
+    input  logic                   fill_half,
+    input  logic                   fill_error,
+    input  logic [255:0]           fill_data,
+    input  logic                   link_down,
+
+    // Invalidation and status
+    input  logic                   inval_request,
+    input  logic [3:0]             inval_store,
+    output logic                   inval_finished,
+    output logic                   idle,
+    output logic                   init_done,
+    output logic                   busy
+);
+
+    localparam int SAMPLE_LINE        = BEAT_SHIFT + LINE_SHIFT;
+    localparam int MAX_ROWS           = 16 + EXTRA;
+    localparam int ADDRESS_LINE_SHIFT = LINE_SHIFT - 2;
+    localparam int ENTRIES_PER_LINE   = 1 << (LINE_SHIFT - 2);
+    localparam int WRITES_PER_ENTRY   = 4 / BANKS;
+
+    // ------------------------------------------------------------------
+    // Job slots
+    // ------------------------------------------------------------------
+    // The job being read is held here. The next job is looked up while the
+    // mapper still presents it, and is taken in the cycle after the read
+    // job ends, so the input register of the mapper serves as the second
+    // slot and job_ready comes from flops.
+    logic                     read_valid_q;
+    logic                     take_next;
+    logic                     input_held;
+    cache_job_t               read_job;
+    window_lines_t [1:0]      read_lines;
+    logic                     read_slot;
+    logic                     job_done;
+    logic                     read_held;
+    window_lines_t [1:0]      input_lines;
+    logic [1:0]               slot_valid;
+    cache_job_t [1:0]         slot_job;
+    window_lines_t [1:0][1:0] slot_lines;
+    logic [1:0]               slot_bipred;
+
+    assign input_lines[0] = window_lines(job.window_a, job.columns, job.rows, job.pic_width, job.pic_height,
+                                         EXTRA, SAMPLE_LINE);
+    assign input_lines[1] = window_lines(job.window_b, job.columns, job.rows, job.pic_width, job.pic_height,
+                                         EXTRA, SAMPLE_LINE);
+    assign job_ready      = ~read_valid_q | take_next;
+    assign read_held      = read_valid_q & ~take_next;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_valid_q <= 1'b0;
+            take_next    <= 1'b0;
+            read_job     <= '0;
+            read_lines   <= '0;
+            read_slot    <= 1'b0;
+            input_held   <= 1'b0;
+        end else begin
+            if (job_valid && job_ready) begin
+                read_valid_q <= 1'b1;
+                read_job     <= job;
+                read_lines   <= input_lines;
+            end else if (job_done && !job_valid) begin
+                read_valid_q <= 1'b0;
+            end
+            take_next  <= job_done & job_valid;
+            input_held <= job_valid & ~job_ready;
+            if (job_done) begin
+                read_slot <= ~read_slot;
+            end
+        end
+    end
+
+    // Slot read_slot holds the read job, or the presented job while no job
+    // is held. The other slot holds the presented job behind the read job.
+    // Lines of the presented job are registered a cycle after it appears,
+    // and only its first lookup uses them unregistered.
+    window_lines_t [1:0] input_lines_q;
+    logic [1:0]          slot_fresh;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            input_lines_q <= '0;
+        end else begin
+            input_lines_q <= input_lines;
+        end
+    end
+
+    for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+        logic is_read;
+        logic holds_read;
+
+        assign is_read           = read_slot == 1'(slot);
+        assign holds_read        = is_read & read_held;
+        assign slot_valid[slot]  = is_read ? (read_held | job_valid) : (read_held & job_valid);
+        assign slot_job[slot]    = holds_read ? read_job : job;
+        assign slot_lines[slot]  = holds_read ? read_lines : input_lines_q;
+        assign slot_fresh[slot]  = ~input_held & ~holds_read;
+        assign slot_bipred[slot] = slot_job[slot].bipred;
+    end
+
+    // ------------------------------------------------------------------
+    // Tag clear and invalidation walk
+    // ------------------------------------------------------------------
+    logic        walk_active;
+    logic        walk_tag_select;
+    logic        walk_tag_write;
+    logic [7:0]  walk_tag_address;
+    logic [31:0] walk_tag_wdata;
+    logic        pipeline_empty;
+    logic        port_hold;
+
+    cache_tag_walk u_walk (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .inval_request  (inval_request),
+        .inval_store    (inval_store),
+        .port_free      (pipeline_empty),
+        .inval_finished (inval_finished),
+        .active         (walk_active),
+        .init_done      (init_done),
+        .tag_select     (walk_tag_select),
+        .tag_write      (walk_tag_write),
+        .tag_address    (walk_tag_address),
+        .tag_wdata      (walk_tag_wdata),
+        .tag_rdata      (tag_rdata)
+    );
+
+    // Lookups pause from the invalidation request until the walk ends.
+    assign port_hold = walk_active | inval_request;
+
+    // ------------------------------------------------------------------
+    // Lookup pipeline
+    // ------------------------------------------------------------------
+    logic        lookup_tag_select;
+    logic        lookup_tag_write;
+    logic [7:0]  lookup_tag_address;
+    logic [31:0] lookup_tag_wdata;
+    logic [6:0]  lock_set;
+    logic [1:0]  locked;
+    logic        record_valid;
+    logic        record_slot;
+    logic        record_window;
+    logic [4:0]  record_row;
+    logic        record_side;
+    logic        record_way;
+    logic        enqueue;
+    logic [6:0]  enqueue_set;
+    logic        enqueue_way;
+    logic [7:0]  enqueue_line;
+    logic        queue_full;
+    logic        queue_almost_full;
+    logic [1:0]  ahead_pending;
+    logic        hit_valid;
+    logic        hit_slot;
+    logic        hit_window;
+    logic [4:0]  hit_row;
+    logic        hit_side;
+    logic        hit_way;
+    logic        hit_pending;
+
+    cache_lookup #(
+        .YH_BITS (YH_BITS)
+    ) u_lookup (
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .slot_valid        (slot_valid),
+        .slot_job          (slot_job),
+        .slot_lines        (slot_lines),
+        .slot_fresh        (slot_fresh),
+        .fresh_lines       (input_lines),
+        .slot_free         (job_done),
+        .free_slot         (read_slot),
+        .port_hold         (port_hold),
+        .pipeline_empty    (pipeline_empty),
+        .tag_select        (lookup_tag_select),
+        .tag_write         (lookup_tag_write),
+        .tag_address       (lookup_tag_address),
+        .tag_wdata         (lookup_tag_wdata),
+        .tag_rdata         (tag_rdata),
+        .lock_set          (lock_set),
+        .locked            (locked),
+        .record_valid      (record_valid),
+        .record_slot       (record_slot),
+        .record_window     (record_window),
+        .record_row        (record_row),
+        .record_side       (record_side),
+        .record_way        (record_way),
+        .enqueue           (enqueue),
+        .enqueue_set       (enqueue_set),
+        .enqueue_way       (enqueue_way),
+        .enqueue_line      (enqueue_line),
+        .queue_full        (queue_full),
+        .queue_almost_full (queue_almost_full),
+        .ahead_pending     (ahead_pending),
+        .hit_valid         (hit_valid),
+        .hit_slot          (hit_slot),
+        .hit_window        (hit_window),
+        .hit_row           (hit_row),
+        .hit_side          (hit_side),
+        .hit_way           (hit_way),
+        .hit_pending       (hit_pending)
+    );
+
+    assign tag_select  = walk_active ? walk_tag_select  : lookup_tag_select;
+    assign tag_write   = walk_active ? walk_tag_write   : lookup_tag_write;
+    assign tag_address = walk_active ? walk_tag_address : lookup_tag_address;
+    assign tag_wdata   = walk_active ? walk_tag_wdata   : lookup_tag_wdata;
+
+    // ------------------------------------------------------------------
+    // Lock table
+    // ------------------------------------------------------------------
+    logic        query_window;
+    logic [4:0]  query_row;
+    logic [1:0][6:0] query_set;
+    logic [1:0]  table_resolved;
+    logic [1:0]  table_way;
+
+    cache_lock_table #(
+        .MAX_ROWS (MAX_ROWS)
+    ) u_lock_table (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .slot_valid    (slot_valid),
+        .slot_bipred   (slot_bipred),
+        .slot_lines    (slot_lines),
+        .slot_free     (job_done),
+        .free_slot     (read_slot),
+        .record_valid  (record_valid),
+        .record_slot   (record_slot),
+        .record_window (record_window),
+        .record_row    (record_row),
+        .record_side   (record_side),
+        .record_way    (record_way),
+        .lock_set      (lock_set),
+        .locked        (locked),
+        .read_slot     (read_slot),
+        .read_window   (query_window),
+        .read_row      (query_row),
+        .read_resolved (table_resolved),
+        .read_way      (table_way)
+    );
+
+    // ------------------------------------------------------------------
+    // Miss queue
+    // ------------------------------------------------------------------
+    logic            head_valid;
+    logic [6:0]      head_set;
+    logic            head_way;
+    logic            head_sent;
+    logic            fill_write;
+    logic            fill_first;
+    logic            fill_last;
+    logic [1:0]      line_pending;
+    logic [1:0]      line_way;
+    logic [1:0]      line_error;
+    logic            queue_busy;
+    logic            queue_request_valid;
+    logic [7:0]      queue_request_line;
+    logic            queue_request_taken;
+
+    cache_miss_queue #(
+        .ENTRIES (MISS_ENTRIES)
+    ) u_miss_queue (
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .enqueue           (enqueue),
+        .enqueue_set       (enqueue_set),
+        .enqueue_way       (enqueue_way),
+        .enqueue_line      (enqueue_line),
+        .full              (queue_full),
+        .almost_full       (queue_almost_full),
+        .request_valid     (queue_request_valid),
+        .request_line      (queue_request_line),
+        .request_taken     (queue_request_taken),
+        .link_down         (link_down),
+        .head_valid        (head_valid),
+        .head_set          (head_set),
+        .head_way          (head_way),
+        .head_sent         (head_sent),
+        .fill_write        (fill_write),
+        .fill_first        (fill_first),
+        .fill_error        (fill_error),
+        .fill_last         (fill_last),
+        .pending_set       (query_set),
+        .pending_way       (table_way),
+        .pending           (line_pending),
+        .ahead_set         (lock_set),
+        .ahead_pending     (ahead_pending),
+        .error_set         (query_set),
+        .error_way         (line_way),
+        .line_error        (line_error),
+        .busy              (queue_busy)
+    );
+
+    // ------------------------------------------------------------------
+    // Request address
+    // ------------------------------------------------------------------
+    cache_request #(
+        .ADDRESS_LINE_SHIFT (ADDRESS_LINE_SHIFT)
+    ) u_request (
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .queue_valid       (queue_request_valid),
+        .queue_line        (queue_request_line),
+        .queue_taken       (queue_request_taken),
+        .link_down         (link_down),
+        .slot_job          (slot_job),
+        .slot_lines        (slot_lines),
+        .request_valid     (request_valid),
+        .request_address32 (request_address32),
+        .request_taken     (request_taken)
+    );
+
+    // ------------------------------------------------------------------
+    // Line state of the row to read
+    // ------------------------------------------------------------------
+    // A line that hits in the compare stage this cycle is read at once, so
+    // the first read of a job follows its first compare without a cycle.
+    logic [1:0] line_ready;
+    logic [1:0] bypass;
+
+    // A miss waits a cycle in the tag write stage before its queue entry.
+    logic [1:0] entering;
+
+    for (genvar side = 0; side < 2; side++) begin : g_line
+        assign bypass[side]     = hit_valid & (hit_slot == read_slot) & (hit_window == query_window)
+                                & (hit_row == query_row) & (hit_side == 1'(side));
+        assign entering[side]   = enqueue & (enqueue_set == query_set[side]) & (enqueue_way == table_way[side]);
+        assign line_way[side]   = bypass[side] ? hit_way : table_way[side];
+        assign line_ready[side] = bypass[side] ? ~hit_pending
+                                               : (table_resolved[side] & ~line_pending[side] & ~entering[side]);
+    end
+
+    // ------------------------------------------------------------------
+    // Read sequencer
+    // ------------------------------------------------------------------
+    logic                  fill_now;
+    logic [BANKS-1:0]      read_select;
+    logic [BANKS-1:0][8:0] read_address;
+    logic                  reader_busy;
+
+    cache_reader #(
+        .STRIP      (STRIP),
+        .EXTRA      (EXTRA),
+        .BANKS      (BANKS),
+        .BEAT_SHIFT (BEAT_SHIFT),
+        .LINE_SHIFT (LINE_SHIFT)
+    ) u_reader (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .first_valid   (read_held),
+        .first_job     (read_job),
+        .first_lines   (read_lines),
+        .current_job   (read_held ? read_job : job),
+        .current_lines (read_held ? read_lines : input_lines_q),
+        .next_valid    (job_valid),
+        .next_stable   (input_held),
+        .next_job      (job),
+        .next_lines    (input_lines_q),
+        .job_done      (job_done),
+        .query_window  (query_window),
+        .query_row     (query_row),
+        .query_set     (query_set),
+        .line_ready    (line_ready),
+        .line_way      (line_way),
+        .line_error    (line_error),
+        .accept        (accept),
+        .blocked       (fill_now),
+        .read_valid    (read_valid),
+        .read_info     (read_info),
+        .bank_select   (read_select),
+        .bank_address  (read_address),
+        .busy          (reader_busy)
+    );
+
+    // ------------------------------------------------------------------
+    // Fill writes
+    // ------------------------------------------------------------------
+    // A fill entry goes into every bank of the component at once, in one
+    // cycle for luma and two for chroma, and reads wait in those cycles.
+    logic fill_phase;
+    logic fill_word;
+
+    assign fill_now   = fill_valid & ~link_down & head_valid;
+    assign fill_write = fill_now;
+    assign fill_ready = fill_now & ((WRITES_PER_ENTRY == 1) | fill_phase);
+    assign fill_last  = fill_ready & ((ENTRIES_PER_LINE == 1) | fill_half);
+    assign fill_word  = (ENTRIES_PER_LINE == 2) ? fill_half : fill_phase;
+    assign fill_first = (ENTRIES_PER_LINE == 2) ? ~fill_half : ~fill_phase;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fill_phase <= 1'b0;
+        end else if (link_down) begin
+            fill_phase <= 1'b0;
+        end else if (fill_now && (WRITES_PER_ENTRY == 2)) begin
+            fill_phase <= ~fill_phase;
+        end
+    end
+
+    assign bank_write = fill_now;
+
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+        localparam int SECOND_BEAT = (WRITES_PER_ENTRY == 2) ? bank + BANKS : bank;
+
+        assign bank_select[bank]  = fill_now | read_select[bank];
+        assign bank_address[bank] = fill_now ? {head_set, head_way, fill_word} : read_address[bank];
+        assign bank_wdata[bank]   = fill_phase ? fill_data[64 * SECOND_BEAT +: 64] : fill_data[64 * bank +: 64];
+    end
+
+    // ------------------------------------------------------------------
+    // Status
+    // ------------------------------------------------------------------
+    assign idle = ~read_valid_q & ~job_valid;
+    assign busy = read_valid_q | queue_busy | walk_active | fill_phase | reader_busy;
+
+    // ------------------------------------------------------------------
+    // Checks
+    // ------------------------------------------------------------------
+    logic expected_half;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            expected_half <= 1'b0;
+        end else begin
+            if (link_down) begin
+                expected_half <= 1'b0;
+            end else if (fill_ready && (ENTRIES_PER_LINE == 2)) begin
+                expected_half <= ~fill_half;
+            end
+            assert (!(fill_now && |read_select))
+                else $error("cache_engine: fill write and bank read in one cycle");
+            assert (!(fill_valid && !link_down && !(head_valid && head_sent)))
+                else $error("cache_engine: fill entry with no request outstanding");
+            assert (!(fill_now && (ENTRIES_PER_LINE == 2) && (fill_half != expected_half)))
+                else $error("cache_engine: fill half %0d out of order", fill_half);
+        end
+    end
+
+endmodule

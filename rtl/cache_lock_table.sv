@@ -1,0 +1,136 @@
+// ---------------------------------------------------------------------------
+// cache_lock_table.sv : ways of looked-up lines and the locks they hold
+// ---------------------------------------------------------------------------
+module cache_lock_table
+    import ardara_pkg::*;
+    import cache_pkg::*;
+#(
+    parameter int MAX_ROWS = 21
+) (
+    input  logic                     clk,
+    input  logic                     rst_n,
+
+    // Job slots
+    input  logic [1:0]               slot_valid,
+    input  logic [1:0]               slot_bipred,
+    input  window_lines_t [1:0][1:0] slot_lines,
+    input  logic                     slot_free,
+    input  logic                     free_slot,
+
+    // Resolved lookup, in lookup order within its slot
+    input  logic                     record_valid,
+    input  logic                     record_slot,
+    input  logic                     record_window,
+    input  logic [4:0]               record_row,
+    input  logic                     record_side,
+    input  logic                     record_way,
+
+    // Lock state of one set
+    input  logic [6:0]               lock_set,
+    output logic [1:0]               locked,
+
+    // Ways of the two lines of one row
+    input  logic                     read_slot,
+    input  logic                     read_window,
+    input  logic [4:0]               read_row,
+    output logic [1:0]               read_resolved,
+    output logic [1:0]               read_way
+);
+
+    // ------------------------------------------------------------------
+    // Way of every line, by slot, window, side and row offset
+    // ------------------------------------------------------------------
+    logic [8*MAX_ROWS-1:0]              way_table;
+    logic [1:0]                         progress_valid;
+    logic [1:0][6:0]                    progress_key;
+
+    function automatic int table_index(logic slot, logic window, logic side, logic [4:0] row);
+        return int'({slot, window, side}) * MAX_ROWS + int'(row);
+    endfunction
+
+    // Rows of one slot, window and side
+    function automatic logic [MAX_ROWS-1:0] table_rows(logic [8*MAX_ROWS-1:0] ways, logic slot, logic window,
+                                                       logic side);
+        logic [MAX_ROWS-1:0] rows;
+        case ({slot, window, side})
+            3'd0:    rows = ways[0 * MAX_ROWS +: MAX_ROWS];
+            3'd1:    rows = ways[1 * MAX_ROWS +: MAX_ROWS];
+            3'd2:    rows = ways[2 * MAX_ROWS +: MAX_ROWS];
+            3'd3:    rows = ways[3 * MAX_ROWS +: MAX_ROWS];
+            3'd4:    rows = ways[4 * MAX_ROWS +: MAX_ROWS];
+            3'd5:    rows = ways[5 * MAX_ROWS +: MAX_ROWS];
+            3'd6:    rows = ways[6 * MAX_ROWS +: MAX_ROWS];
+            default: rows = ways[7 * MAX_ROWS +: MAX_ROWS];
+        endcase
+        return rows;
+    endfunction
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            way_table      <= '0;
+            progress_valid <= 2'b00;
+            progress_key   <= '0;
+        end else begin
+            if (record_valid) begin
+                way_table[table_index(record_slot, record_window, record_side, record_row)] <= record_way;
+                progress_valid[record_slot] <= 1'b1;
+                progress_key[record_slot]   <= {record_window, record_row, record_side};
+            end
+            if (slot_free) begin
+                progress_valid[free_slot] <= 1'b0;
+            end
+        end
+    end
+
+    // A line counts once its lookup has resolved, which is in key order.
+    function automatic logic resolved(logic started, logic [6:0] progress, logic window, logic [4:0] row, logic side);
+        return started & ({window, row, side} <= progress);
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Row query of the reader
+    // ------------------------------------------------------------------
+    for (genvar side = 0; side < 2; side++) begin : g_read
+        logic [MAX_ROWS-1:0] rows;
+
+        assign rows                = table_rows(way_table, read_slot, read_window, 1'(side));
+        assign read_resolved[side] = resolved(progress_valid[read_slot], progress_key[read_slot],
+                                              read_window, read_row, 1'(side));
+        assign read_way[side]      = rows[read_row];
+    end
+
+    // ------------------------------------------------------------------
+    // Locks of one set
+    // ------------------------------------------------------------------
+    // Every resolved line of a job in a slot is locked until the slot is
+    // freed. A window holds at most one line of a set, found from the row
+    // offset of the set's row and the side of the set's line bit.
+    logic [3:0] holder_match;
+    logic [3:0] holder_way;
+
+    for (genvar holder = 0; holder < 4; holder++) begin : g_holder
+        localparam int SLOT   = holder / 2;
+        localparam int WINDOW = holder % 2;
+
+        window_lines_t lines;
+        logic [5:0]    offset;
+        logic          side;
+        logic          present;
+
+        assign lines   = slot_lines[SLOT][WINDOW];
+        assign offset  = lock_set[6:1] - lines.set_row[5:0];
+        assign side    = lock_set[0] ^ lines.first_line[0];
+        assign present = slot_valid[SLOT] & ((WINDOW == 0) | slot_bipred[SLOT])
+                       & (~side | lines.two_lines)
+                       & ~offset[5] & (offset[4:0] <= lines.last_offset);
+
+        assign holder_match[holder] = present & resolved(progress_valid[SLOT], progress_key[SLOT],
+                                                         1'(WINDOW), offset[4:0], side);
+        assign holder_way[holder]   = side ? way_table[table_index(1'(SLOT), 1'(WINDOW), 1'b1, offset[4:0])]
+                                           : way_table[table_index(1'(SLOT), 1'(WINDOW), 1'b0, offset[4:0])];
+    end
+
+    assign locked[0] = |(holder_match & ~holder_way);
+    assign locked[1] = |(holder_match & holder_way);
+
+endmodule
