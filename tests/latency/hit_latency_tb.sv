@@ -134,6 +134,7 @@ module hit_latency_tb;
     int          macroblock_end;
     int          outputs;
     int          limit;
+    int          shift;
 
     always @(posedge clk) begin
         if (pred_valid) begin
@@ -193,6 +194,8 @@ module hit_latency_tb;
         if (!$value$plusargs("case=%s", name)) name = "tests/cases/hit16.cmd.hex";
         if (!$value$plusargs("limit=%d", limit)) limit = 7;
         $readmemh(name, stream);
+        shift = 0;
+        void'($value$plusargs("shift=%d", shift));
         outputs = 0;
 
         // Configuration ends at the first macroblock packet
@@ -202,6 +205,11 @@ module hit_latency_tb;
         end
         macroblock_start = config_end;
         macroblock_end = macroblock_start + 1 + int'(stream[macroblock_start][59:54]);
+
+        // +shift moves both horizontal vectors by whole samples, so that the
+        // first row of the first strip can be made to span two cache lines.
+        stream[macroblock_start + 2][15:0]  = stream[macroblock_start + 2][15:0] + 16'(4 * shift);
+        stream[macroblock_start + 2][47:32] = stream[macroblock_start + 2][47:32] + 16'(4 * shift);
 
         repeat (16) @(posedge clk);
         rst_n = 1'b1;
