@@ -108,3 +108,10 @@ check-floorplan-fault: $(PLACE)
 	@echo "check-floorplan-fault: the damaged floorplan failed as it must"
 
 include $(wildcard mk/*.mk)
+
+# ---------------------------------------------------------------------------
+# Landing test
+# ---------------------------------------------------------------------------
+.PHONY: ci
+ci:
+	scripts/ci_steps.sh
