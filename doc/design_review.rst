@@ -16,7 +16,11 @@ section 3.
 A finding is of high severity when its case gives wrong data, a hang or a
 missed requirement, and of medium severity when it costs a margin or breaks a
 rule of the plan without wrong data. A row stays open until the test or run
-that covers it has passed. None of them has run yet, so every row is open.
+that covers it has passed. The status below is that of the testbench run
+``signoff run signoff/ardara_mc.toml --only lock,design,bench,mutants`` on the
+commit that adds this status, of ``make model`` and of the placement run 3
+(runs/place_r3.rst). A row whose cover needs the clock tree, routing or a
+project script that does not exist yet stays open.
 
 2 Findings of the first review
 ==============================
@@ -26,7 +30,7 @@ The findings of the first review are listed below.
 ======  ==============================  ========  ==============================  ======================  ======
 ID      Failing case                    Severity  Fix                             Covered by              Status
 ======  ==============================  ========  ==============================  ======================  ======
-DR-1    A B field with list 0 and list  high      Two ways of 128 sets with both  ``hit16`` with          open
+DR-1    A B field with list 0 and list  high      Two ways of 128 sets with both  ``hit16`` with          closed
         1 in different stores at equal            tags in one word, set index     different stores at
         vectors. In a direct-mapped               from the field row and xl[0],   equal vectors,
         cache both windows fall in the            locks per way.                  ``workload``, lookup
@@ -35,21 +39,21 @@ DR-1    A B field with list 0 and list  high      Two ways of 128 sets with both
         evicts its lines (about 612
         beats a 16x16 macroblock
         against 470).
-DR-2    Full load needs 208 four-bank   high      Fill FIFO of 256-bit            ``workload``,           open
+DR-2    Full load needs 208 four-bank   high      Fill FIFO of 256-bit            ``workload``,           closed
         reads a macroblock. Fill                  half-lines, each written into   bank-conflict
         writes of one 64-bit beat add             all four luma banks in one      assertion
         328 bank cycles (537 against              cycle, for 208 + 82 = 290 bank
         470), and a 64-bit fill path              cycles.
         drains 115 M of the 133 M
         beats a second.
-DR-3    The last macroblock of a field  high      An update waits until every     ``lists`` and           open
+DR-3    The last macroblock of a field  high      An update waits until every     ``lists`` and           closed
         misses on store 5 and the next            earlier command has finished    ``random`` with an
         packet updates store 5.                   its reads, then invalidates     update behind a
         Dropping the fills in flight              the store in both tag RAMs.     missing command,
         leaves the command that asked                                             message model
         for them waiting, and the
         block hangs.
-DR-4    A core reset alone clears the   high      Either reset clears both ends   ``reset_core``,         open
+DR-4    A core reset alone clears the   high      Either reset clears both ends   ``reset_core``,         closed
         request FIFO's write pointer              of both FIFOs and their         ``reset_axi``,
         at Gray code 6. The AXI side              synchronizers, each end sees    ``reset_both``,
         samples a mixed code, counts              its FIFO empty until the other  ``reset_sweep``,
@@ -63,7 +67,7 @@ DR-5    The enable flop of the AXI      high      No gate is enabled from a flop
         synchronizer, and                         the fill side of ``ref_cache``
         ``axi_arvalid`` never rises.              on the synchronized fill
                                                   pointer.
-DR-6    Lookup n misses and writes its  medium    Each lookup compares its set    lookup pipeline model,  open
+DR-6    Lookup n misses and writes its  medium    Each lookup compares its set    lookup pipeline model,  closed
         tag two cycles after its read,            with the two older lookups and  ``random`` with
         while lookup n+1 has already              waits for their tag writes,     adjacent partitions
         read the old tag. Two 8x8                 which have a cycle of their     sharing a line (no
@@ -83,16 +87,16 @@ DR-8    0.70 mm2 of synthesized cells   medium    Core sized from the           
         repair, so the planned core               um), recomputed after
         ends near 59% against 53%.                synthesis and fixed at RTL
                                                   freeze.
-DR-9    Five interpolator columns need  medium    ``INTERP_COLUMNS`` is 4 or 6,   synthesis records at 4  open
+DR-9    Five interpolator columns need  medium    ``INTERP_COLUMNS`` is 4 or 6,   synthesis records at 4  closed
         as many strips as four and add            whichever gives a cell count    and 6, ``hit16`` at
         logic only for size. Three                nearer 32,000.                  the chosen value
         columns need 6 strips, 252
         cycles plus fill against 256.
-DR-10   A 720-byte stride puts a        medium    Plane bases and strides are     burst assertion in the  open
+DR-10   A 720-byte stride puts a        medium    Plane bases and strides are     burst assertion in the  closed
         64-byte line at 4048, and its             multiples of 64 bytes, so       testbench's AXI model,
         burst crosses the 4 KB                    every burst is aligned.         ``partial`` with the
         boundary at 4096.                                                         narrowest stride
-DR-11   Interpolating all of list 0     medium    Strips alternate between list   ``hit16``               open
+DR-11   Interpolating all of list 0     medium    Strips alternate between list   ``hit16``               closed
         before list 1 needs a                     0 and list 1, and
         384-sample buffer, or a                   ``weight_pred`` holds one
         read-modify-write of the                  strip of list 0 samples.
@@ -108,23 +112,23 @@ The cases of the second review are listed below.
 ======  ==============================  ========  ==============================  ======================  ======
 ID      Failing case                    Severity  Fix                             Covered by              Status
 ======  ==============================  ========  ==============================  ======================  ======
-R2-1    Frame row 10 and row 10 of the  high      The picture structure (frame,   ``lists``               open
+R2-1    Frame row 10 and row 10 of the  high      The picture structure (frame,   ``lists``               closed
         top field of one store are                top or bottom field) is part
         different picture lines, but              of the tag.
         they had the same set and tag,
         so one could be read as the
         other.
-R2-2    A reset of one domain cleared   high      The reset reaches the running   ``reset_sweep``,        open
+R2-2    A reset of one domain cleared   high      The reset reaches the running   ``reset_sweep``,        closed
         flops of the other, running               domain through a synchronizer,  message model
         domain asynchronously, so                 and that domain clears its own
         their release was not timed to            flops synchronously.
         that domain's clock.
-R2-3    After an AXI reset alone the    high      The interface requires the      *Ardara-MC integration  open
+R2-3    After an AXI reset alone the    high      The interface requires the      *Ardara-MC integration  closed
         interconnect can still return             interconnect port to be reset   notes*, section 4
         beats of bursts sent before               with ``axi_rst_n`` and to drop
         it, which would be taken as               every outstanding read.
         data of the repeated requests.
-R2-4    Both windows of one             medium    The set index adds a per-field  ``workload``            open
+R2-4    Both windows of one             medium    The set index adds a per-field  ``workload``            closed
         bi-predicted partition fall in            offset of 21 x ((2 x store +
         the same sets and lock both               parity) mod 3) rows.
         ways, so the lookups of the
@@ -136,3 +140,16 @@ R2-5    A ``clk`` pin on the west edge  high      ``clk`` and ``rst_n`` are     
         the root, about 0.65 ns, which            south edge, next to the unit
         breaks the 2.85 ns budget.                gates.
 ======  ==============================  ========  ==============================  ======================  ======
+
+4 Notes on the status
+=====================
+
+DR-2 rests on the ``workload`` figure (432.4 cycles a macroblock against 470)
+and on the bank-conflict assertion in ``cache_engine``, which held in all
+twelve runs of a build of the same testbench with Verilator's ``--assert``.
+R2-2 rests on the message model and on the reset runs. A simulation at zero
+delay cannot show a flop caught in its setup window, so the reset runs show
+only that the synchronized clear gives the right outcome. DR-5 waits for the
+four-state reset simulation, DR-7 and R2-5 for the insertion-delay script on a
+routed layout, and DR-8 for the utilization of a routed run. None of these
+exists yet.
