@@ -5,7 +5,7 @@ Placement run 1: no setup repair
 1 Run
 =====
 
-``make place`` on the RTL of 24 December 00:45, with the register-group gates
+``make place`` on commit f5d4cad with the cache files still uncommitted, with the register-group gates
 inferred before the fine-grained pass and no ``repair_timing`` in
 ``flow/place.tcl``. Slow corner, 5% derates, 3% setup uncertainty, ideal
 clocks, placement parasitics.

@@ -5,7 +5,7 @@ Placement run 2: setup repair
 1 Run
 =====
 
-``make place`` on the RTL of 24 December 00:56 with ``repair_timing -setup``
+``make place`` on commit 72877ed with the cache files still uncommitted, with ``repair_timing -setup``
 in ``flow/place.tcl`` and the gates inferred after the fine-grained pass.
 
 2 Result

@@ -7,7 +7,7 @@ Trial synthesis at 4 and 6 columns
 
 The plan sets ``INTERP_COLUMNS`` to 4 or 6, whichever gives the cell count
 nearer 32,000. Both values were synthesized with ``flow/synth.tcl`` from the
-same RTL (tree of 24 December, before the timing changes of ``ref_cache``),
+same RTL (commit 72877ed with the cache files not yet committed),
 with ``INTERP_COLUMNS`` set in the environment.
 
 2 Result

@@ -1,0 +1,30 @@
+=============
+Ardara-MC runs
+=============
+
+1 Run table
+===========
+
+Each run that decided something is listed below with the stage it reached.
+Slack is at the slow corner (1.08 V, 125 C) with 5% derates and 3% setup
+uncertainty, on placement parasitics with ideal clocks. Hold is not judged
+before the clock tree. Overflow and DRC counts need global and detailed
+routing, which no run has reached yet.
+
+=====  ===========  ==============  ==========  =========  ====  ========  =====  ==========================  ============
+Run    Stage        RTL commit      WNS (ns)    TNS (ns)   Hold  Overflow  DRC    Area (placed cells, um2)    Record
+=====  ===========  ==============  ==========  =========  ====  ========  =====  ==========================  ============
+1      placement    f5d4cad + work  -8.921      -5519.8    n/a   n/a       n/a    not recorded                place_r1.rst
+2      placement    72877ed + work  -1.709      -25.2      n/a   n/a       n/a    70,448 cells, util. 52%     place_r2.rst
+3      placement    e4538d1         -3.233      -12.1      n/a   n/a       n/a    68,427 cells, util. 52%     place_r3.rst
+=====  ===========  ==============  ==========  =========  ====  ========  =====  ==========================  ============
+
+Runs 1 and 2 used the working tree while the cache RTL was still being
+written, so their RTL is the commit named plus uncommitted cache files. The
+utilization is that of ``report_design_area`` (cells and macros over the core).
+
+2 Synthesis
+===========
+
+The trial synthesis at 4 and 6 interpolator columns is recorded in
+synth_columns.rst.
