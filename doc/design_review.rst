@@ -141,7 +141,30 @@ R2-5    A ``clk`` pin on the west edge  high      ``clk`` and ``rst_n`` are     
         breaks the 2.85 ns budget.                gates.
 ======  ==============================  ========  ==============================  ======================  ======
 
-4 Notes on the status
+4 Cases found during implementation
+===================================
+
+The cases below were found while the design was built, from its own reports.
+
+======  ==============================  ========  ==============================  ======================  ======
+ID      Failing case                    Severity  Fix                             Covered by              Status
+======  ==============================  ========  ==============================  ======================  ======
+I-1     With the first row of the       high      None yet. A first-line lookup   ``make hit-latency``    open
+        first strip over two cache                straight from the mapper's      (second case)
+        lines, the first hit needs two            registered list entry, one
+        tag words from the single-port            cycle ahead of the job
+        tag RAM, and the first bank               register, would give the
+        read comes in cycle 8 against             cycle back.
+        at most 7.
+I-2     Chains stay within one domain,  medium    None yet. Either the chain      floorplan check in CI   open
+        and the AXI domain holds 12%              rule is settled against the     (prints the spread)
+        of the flops (1,569 of                    requirement, or flops move
+        13,124). With 12 chains the               between domains.
+        best split leaves chains
+        32.6% apart against 10%.
+======  ==============================  ========  ==============================  ======================  ======
+
+5 Notes on the status
 =====================
 
 DR-2 rests on the ``workload`` figure (432.4 cycles a macroblock against 470)
