@@ -760,6 +760,7 @@ def gen_random(name='random', seed=1005, budget=12500, directed=True):
             case.latency_back()
     if directed:
         collision_cases(case)
+        edge_cases(case)
     return case
 
 
@@ -833,6 +834,64 @@ def collision_cases(case):
     case.macroblock(mb_x, mb_y, [Partition(0, 0, 16, 16, True, True, 0, 1, vector, vector)])
 
 
+def chroma_vector(mb_x, mb_y, x4, y4, x0, y0, fraction=(0, 0)):
+    """Vector that places the chroma window of a same-parity partition at (x0, y0)."""
+    return (8 * (x0 - 8 * mb_x - 2 * x4) + fraction[0],
+            8 * (y0 - 8 * mb_y - 2 * y4) + fraction[1])
+
+
+def edge_cases(case):
+    picture = PICTURE_1080I
+    width = 16 * picture['width_mbs']
+    height = 8 * picture['height_mbs']
+    table = {index: FrameStore() for index in (4, 7)}
+    table[0] = store(0, MARKING_SHORT_TERM, 3, 6, bank=1)
+    table[1] = store(1, MARKING_SHORT_TERM, 4, 10, bank=1)
+    case.stores(table)
+    case.slice(slice_params(picture, STRUCTURE_TOP, True, 5, 8, 3, 3, log2_max=0))
+    assert names_of(case.model.lists[0][:2]) == ['s0', 's0B']
+    assert names_of(case.model.lists[1][:3]) == ['s1', 's1B', 's0']
+
+    # Case field_corners_one_store
+    # List 0 takes the bottom field of s0 below and left of the picture,
+    # list 1 the top field of s0 below and right of it. Bottom row 543
+    # starts right after the last line of top row 543, so a lookup of a line
+    # past the right edge shows as a second burst for the line of list 0.
+    mb_x, mb_y = 119, 33
+    corner_left = window_vector(mb_x, mb_y, 0, 0, -40, height + 30, (1, 2))
+    corner_right = window_vector(mb_x, mb_y, 0, 0, width + 20, height + 6, (3, 1))
+    partition = Partition(0, 0, 16, 16, True, True, 1, 2, corner_left, corner_right)
+    luma_left, chroma_left = case.model.windows(mb_x, mb_y, partition, 0)
+    luma_right, chroma_right = case.model.windows(mb_x, mb_y, partition, 1)
+    assert luma_left.lines() == [(height - 1, 0)] and luma_right.lines() == [(height - 1, width // 64 - 1)]
+    assert chroma_left.lines() == [(height // 2 - 1, 0)]
+    assert chroma_right.lines() == [(height // 2 - 1, width // 32 - 1)]
+    assert all_miss(case.macroblock(mb_x, mb_y, [partition]))
+
+    # Case field_edges_straddled
+    # Windows of s1 that cross the bottom edge, the right edge or both, in
+    # lines not yet cached, so the clamped rows and lines decide every sample
+    mb_x, mb_y = 118, 32
+    partitions = [
+        Partition(0, 0, 8, 8, True, True, 2, 1,
+                  window_vector(mb_x, mb_y, 0, 0, width - 9, height - 7, (2, 3)),
+                  window_vector(mb_x, mb_y, 0, 0, width - 4, height - 9, (1, 1))),
+        Partition(2, 0, 8, 8, True, True, 3, 0,
+                  window_vector(mb_x, mb_y, 2, 0, width - 30, height + 2, (3, 2)),
+                  window_vector(mb_x, mb_y, 2, 0, width + 1, height - 3, (0, 3))),
+        Partition(0, 2, 8, 8, pred_l0=False, pred_l1=True, ref_idx_l1=0,
+                  mv_l1=chroma_vector(mb_x, mb_y, 0, 2, width // 2 - 3, height // 2 - 2, (5, 3))),
+        Partition(2, 2, 8, 8, ref_idx_l0=3,
+                  mv_l0=chroma_vector(mb_x, mb_y, 2, 2, width // 2 - 2, height // 2 - 4, (7, 6)))]
+    windows = [window for partition in partitions for index in partition.lists()
+               for window in case.model.windows(mb_x, mb_y, partition, index)]
+    assert not any(case.cache.contains(window, row, xl) for window in windows for row, xl in window.lines())
+    right = [window.x0 + window.columns + window.extra() > window.pic_width for window in windows]
+    bottom = [window.y0 + window.rows + window.extra() > window.pic_height for window in windows]
+    assert all(a or b for a, b in zip(right, bottom)) and any(a and b for a, b in zip(right, bottom))
+    assert not case.macroblock(mb_x, mb_y, partitions)['result'].error
+
+
 # ------------------------------------------------------------------
 # errors
 # ------------------------------------------------------------------
@@ -902,6 +961,17 @@ def gen_errors():
     assert result.error and all(row[:8] == [128] * 8 for row in result.luma)
     partitions = [Partition(0, 0, 16, 16, pred_l0=False, pred_l1=True, ref_idx_l1=1, mv_l1=(-3, 5))]
     assert not case.macroblock(11, 4, partitions)['result'].error
+
+    # B slice whose list 1 ends inside its active range
+    case.slice(slice_params(picture, STRUCTURE_FRAME, True, 6, 7, 1, 7))
+    assert names_of(case.model.lists[1][:8]) == ['s1', 's0', 's2', 's3', 's4', '-', '-', '-']
+    partitions = [Partition(0, 0, 16, 8, True, True, 0, 5, (6, -2), (-7, 3)),
+                  Partition(0, 2, 8, 8, pred_l0=False, pred_l1=True, ref_idx_l1=7, mv_l1=(2, 9)),
+                  Partition(2, 2, 8, 8, True, True, 1, 6, (-5, -5), (11, 1))]
+    result = case.macroblock(12, 5, partitions)['result']
+    assert result.error and set(result.words()) == {0x80808080}
+    partitions = [Partition(0, 0, 16, 16, True, True, 0, 1, (-6, 4), (9, -3))]
+    assert not case.macroblock(12, 6, partitions)['result'].error
     return case
 
 
