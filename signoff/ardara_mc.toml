@@ -35,5 +35,5 @@ reason = "asynchronous resets, released by a two-flop synchronizer in each domai
 # and 5/6 of the die width. The pdn stage writes these lines for the current
 # outline to build/ardara_mc/pdn/power_sources.toml.
 [power]
-sources.VDD = [["TopMetal2", 460.32, 2064.20], ["TopMetal2", 1380.96, 2064.20], ["TopMetal2", 2301.60, 2064.20], ["TopMetal2", 460.32, 7.24], ["TopMetal2", 1380.96, 7.24], ["TopMetal2", 2301.60, 7.24]]
-sources.VSS = [["TopMetal2", 460.32, 2050.20], ["TopMetal2", 1380.96, 2050.20], ["TopMetal2", 2301.60, 2050.20], ["TopMetal2", 460.32, 21.24], ["TopMetal2", 1380.96, 21.24], ["TopMetal2", 2301.60, 21.24]]
+sources.VDD = [["TopMetal2", 446.88, 2003.72], ["TopMetal2", 1340.64, 2003.72], ["TopMetal2", 2234.40, 2003.72], ["TopMetal2", 446.88, 7.24], ["TopMetal2", 1340.64, 7.24], ["TopMetal2", 2234.40, 7.24]]
+sources.VSS = [["TopMetal2", 446.88, 1989.72], ["TopMetal2", 1340.64, 1989.72], ["TopMetal2", 2234.40, 1989.72], ["TopMetal2", 446.88, 21.24], ["TopMetal2", 1340.64, 21.24], ["TopMetal2", 2234.40, 21.24]]
