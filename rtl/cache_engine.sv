@@ -183,7 +183,8 @@ module cache_engine
     logic [7:0]  lookup_tag_address;
     logic [31:0] lookup_tag_wdata;
     logic [6:0]  lock_set;
-    logic [1:0]  locked;
+    logic [1:0][1:0] slot_locked;
+    logic [1:0]  slot_recorded;
     logic        record_valid;
     logic        record_slot;
     logic        record_window;
@@ -196,7 +197,9 @@ module cache_engine
     logic [7:0]  enqueue_line;
     logic        queue_full;
     logic        queue_almost_full;
-    logic [1:0]  ahead_pending;
+    logic [6:0]  compare_set;
+    logic [1:0]  compare_pending;
+    logic        compare_valid;
     logic        hit_valid;
     logic        hit_slot;
     logic        hit_window;
@@ -225,7 +228,8 @@ module cache_engine
         .tag_wdata         (lookup_tag_wdata),
         .tag_rdata         (tag_rdata),
         .lock_set          (lock_set),
-        .locked            (locked),
+        .slot_locked       (slot_locked),
+        .slot_recorded     (slot_recorded),
         .record_valid      (record_valid),
         .record_slot       (record_slot),
         .record_window     (record_window),
@@ -238,7 +242,9 @@ module cache_engine
         .enqueue_line      (enqueue_line),
         .queue_full        (queue_full),
         .queue_almost_full (queue_almost_full),
-        .ahead_pending     (ahead_pending),
+        .compare_set       (compare_set),
+        .compare_pending   (compare_pending),
+        .compare_valid     (compare_valid),
         .hit_valid         (hit_valid),
         .hit_slot          (hit_slot),
         .hit_window        (hit_window),
@@ -279,7 +285,8 @@ module cache_engine
         .record_side   (record_side),
         .record_way    (record_way),
         .lock_set      (lock_set),
-        .locked        (locked),
+        .slot_locked   (slot_locked),
+        .slot_recorded (slot_recorded),
         .read_slot     (read_slot),
         .read_window   (query_window),
         .read_row      (query_row),
@@ -331,11 +338,11 @@ module cache_engine
         .pending_set       (query_set),
         .pending_way       (table_way),
         .pending           (line_pending),
-        .ahead_set         (lock_set),
-        .ahead_pending     (ahead_pending),
-        .error_set         (query_set),
-        .error_way         (line_way),
-        .line_error        (line_error),
+        .ahead_set         (compare_set),
+        .ahead_pending     (compare_pending),
+        .error_set         ('0),
+        .error_way         ('0),
+        .line_error        (),
         .busy              (queue_busy)
     );
 
@@ -359,21 +366,48 @@ module cache_engine
     );
 
     // ------------------------------------------------------------------
+    // Line error flags
+    // ------------------------------------------------------------------
+    // The flags are kept here by set, rather than taken from the miss queue,
+    // so that the way of a line, which comes late from the compare stage,
+    // only selects between the two flags read for the registered query set.
+    // The first fill write of a line sets its flag from the response and
+    // later writes add theirs. A line is read only after its last write, so
+    // the flag needs no bypass.
+    logic [127:0][1:0] error_flag;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            error_flag <= '0;
+        end else if (fill_write) begin
+            error_flag[head_set][head_way] <= fill_error | (error_flag[head_set][head_way] & ~fill_first);
+        end
+    end
+
+    // ------------------------------------------------------------------
     // Line state of the row to read
     // ------------------------------------------------------------------
     // A line that hits in the compare stage this cycle is read at once, so
     // the first read of a job follows its first compare without a cycle.
-    logic [1:0] line_ready;
-    logic [1:0] bypass;
+    // The way of a line in the compare stage is taken from the compare even
+    // before the hit is known. If it misses, the line is not resolved, so
+    // the row is not read.
+    logic [1:0]      line_ready;
+    logic [1:0]      compared;
+    logic [1:0]      bypass;
+    logic [1:0][1:0] line_flags;
 
     // A miss waits a cycle in the tag write stage before its queue entry.
     logic [1:0] entering;
 
     for (genvar side = 0; side < 2; side++) begin : g_line
-        assign bypass[side]     = hit_valid & (hit_slot == read_slot) & (hit_window == query_window)
+        assign compared[side]   = compare_valid & (hit_slot == read_slot) & (hit_window == query_window)
                                 & (hit_row == query_row) & (hit_side == 1'(side));
+        assign bypass[side]     = compared[side] & hit_valid;
         assign entering[side]   = enqueue & (enqueue_set == query_set[side]) & (enqueue_way == table_way[side]);
-        assign line_way[side]   = bypass[side] ? hit_way : table_way[side];
+        assign line_way[side]   = compared[side] ? hit_way : table_way[side];
+        assign line_flags[side] = error_flag[query_set[side]];
+        assign line_error[side] = line_flags[side][line_way[side]];
         assign line_ready[side] = bypass[side] ? ~hit_pending
                                                : (table_resolved[side] & ~line_pending[side] & ~entering[side]);
     end
@@ -458,8 +492,10 @@ module cache_engine
     // ------------------------------------------------------------------
     // Status
     // ------------------------------------------------------------------
+    // A chroma entry half written keeps its queue entry, so queue_busy
+    // covers fill_phase, whose net is slow with the bank data selects.
     assign idle = ~read_valid_q & ~job_valid;
-    assign busy = read_valid_q | queue_busy | walk_active | fill_phase | reader_busy;
+    assign busy = read_valid_q | queue_busy | walk_active | reader_busy;
 
     // ------------------------------------------------------------------
     // Checks
@@ -475,6 +511,8 @@ module cache_engine
             end else if (fill_ready && (ENTRIES_PER_LINE == 2)) begin
                 expected_half <= ~fill_half;
             end
+            assert (!(fill_phase && !queue_busy))
+                else $error("cache_engine: half-written fill entry with an empty queue");
             assert (!(fill_now && |read_select))
                 else $error("cache_engine: fill write and bank read in one cycle");
             assert (!(fill_valid && !link_down && !(head_valid && head_sent)))

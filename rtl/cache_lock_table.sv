@@ -25,9 +25,10 @@ module cache_lock_table
     input  logic                     record_side,
     input  logic                     record_way,
 
-    // Lock state of one set
+    // Locks on one set by slot and way, and the slots holding any line
     input  logic [6:0]               lock_set,
-    output logic [1:0]               locked,
+    output logic [1:0][1:0]          slot_locked,
+    output logic [1:0]               slot_recorded,
 
     // Ways of the two lines of one row
     input  logic                     read_slot,
@@ -90,13 +91,22 @@ module cache_lock_table
     // ------------------------------------------------------------------
     // Row query of the reader
     // ------------------------------------------------------------------
+    // The row is selected first and the slot and window last, because the
+    // reader's window flag is heavily loaded and its read feeds the bank
+    // read enable.
     for (genvar side = 0; side < 2; side++) begin : g_read
-        logic [MAX_ROWS-1:0] rows;
+        logic [3:0] group_way;
 
-        assign rows                = table_rows(way_table, read_slot, read_window, 1'(side));
+        for (genvar group = 0; group < 4; group++) begin : g_group
+            logic [MAX_ROWS-1:0] rows;
+
+            assign rows             = table_rows(way_table, 1'(group / 2), 1'(group % 2), 1'(side));
+            assign group_way[group] = rows[read_row];
+        end
+
         assign read_resolved[side] = resolved(progress_valid[read_slot], progress_key[read_slot],
                                               read_window, read_row, 1'(side));
-        assign read_way[side]      = rows[read_row];
+        assign read_way[side]      = group_way[{read_slot, read_window}];
     end
 
     // ------------------------------------------------------------------
@@ -130,7 +140,11 @@ module cache_lock_table
                                            : way_table[table_index(1'(SLOT), 1'(WINDOW), 1'b0, offset[4:0])];
     end
 
-    assign locked[0] = |(holder_match & ~holder_way);
-    assign locked[1] = |(holder_match & holder_way);
+    for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+        assign slot_locked[slot][0] = |(holder_match[2*slot +: 2] & ~holder_way[2*slot +: 2]);
+        assign slot_locked[slot][1] = |(holder_match[2*slot +: 2] & holder_way[2*slot +: 2]);
+    end
+
+    assign slot_recorded = progress_valid;
 
 endmodule

@@ -31,7 +31,8 @@ module cache_lookup
 
     // Lock table
     output logic [6:0]               lock_set,
-    input  logic [1:0]               locked,
+    input  logic [1:0][1:0]          slot_locked,
+    input  logic [1:0]               slot_recorded,
     output logic                     record_valid,
     output logic                     record_slot,
     output logic                     record_window,
@@ -46,9 +47,11 @@ module cache_lookup
     output logic [7:0]               enqueue_line,
     input  logic                     queue_full,
     input  logic                     queue_almost_full,
-    input  logic [1:0]               ahead_pending,
+    output logic [6:0]               compare_set,
+    input  logic [1:0]               compare_pending,
 
     // Hit in the compare stage, for a read in the same cycle
+    output logic                     compare_valid,
     output logic                     hit_valid,
     output logic                     hit_slot,
     output logic                     hit_window,
@@ -241,16 +244,17 @@ module cache_lookup
     logic [15:0] s2_tag;
     logic [31:0] s2_word;
     logic        s2_lru;
+    logic [1:0][1:0] s2_slot_locked;
     logic [1:0]  s2_locked;
-    logic [1:0]  s2_pending;
     logic [127:0] lru;
 
-    // The lock, LRU and pending state of a set is read in the cycle before
-    // its compare, and again in every cycle that the compare waits. Writes
-    // to that set cannot fall in between, because the read and compare
-    // stages never hold one set, so only a lock released or a fill landed
-    // in that cycle is seen a cycle late, which can only lengthen a wait.
-    assign lock_set = s2_stall ? s2_set : s1_set;
+    // The locks and LRU bit of a set are read in the read stage and held
+    // through the compare, so the compare result only steers their load.
+    // Nothing else writes them for that set meanwhile, because the read and
+    // compare stages never hold one set. A slot freed during a wait drops
+    // its locks here a cycle after the lock table, which can only lengthen
+    // the wait.
+    assign lock_set = s1_set;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -263,8 +267,7 @@ module cache_lookup
             s2_tag          <= 16'd0;
             s2_word         <= 32'd0;
             s2_lru          <= 1'b0;
-            s2_locked       <= 2'b00;
-            s2_pending      <= 2'b00;
+            s2_slot_locked  <= '0;
         end else begin
             if (s1_moves) begin
                 s2_valid        <= s1_valid;
@@ -275,12 +278,16 @@ module cache_lookup
                 s2_set          <= s1_set;
                 s2_tag          <= s1_tag;
                 s2_word         <= read_word;
+                s2_lru          <= lru[s1_set];
+                s2_slot_locked  <= slot_locked;
+            end else begin
+                s2_slot_locked[0] <= s2_slot_locked[0] & {2{slot_recorded[0]}};
+                s2_slot_locked[1] <= s2_slot_locked[1] & {2{slot_recorded[1]}};
             end
-            s2_lru     <= lru[lock_set];
-            s2_locked  <= locked;
-            s2_pending <= ahead_pending;
         end
     end
+
+    assign s2_locked = s2_slot_locked[0] | s2_slot_locked[1];
 
     logic [1:0] match;
     logic       hit;
@@ -331,13 +338,18 @@ module cache_lookup
     assign record_side   = s2_side;
     assign record_way    = way;
 
-    assign hit_valid   = s2_valid & hit;
-    assign hit_slot    = s2_slot;
-    assign hit_window  = s2_window;
-    assign hit_row     = s2_row;
-    assign hit_side    = s2_side;
-    assign hit_way     = match[1];
-    assign hit_pending = s2_pending[match[1]];
+    // Pending fills are looked up for the set in the compare stage itself.
+    // A new one could only come from the miss in the tag write stage, which
+    // never has that set.
+    assign compare_set   = s2_set;
+    assign compare_valid = s2_valid;
+    assign hit_valid     = s2_valid & hit;
+    assign hit_slot      = s2_slot;
+    assign hit_window    = s2_window;
+    assign hit_row       = s2_row;
+    assign hit_side      = s2_side;
+    assign hit_way       = match[1];
+    assign hit_pending   = compare_pending[match[1]];
 
     // ------------------------------------------------------------------
     // Miss and tag write
@@ -386,7 +398,7 @@ module cache_lookup
     // A way with a fill in flight is locked by the job that missed it.
     always_ff @(posedge clk) begin
         if (rst_n) begin
-            assert (!(miss && s2_pending[victim]))
+            assert (!(miss && compare_pending[victim]))
                 else $error("cache_lookup: victim way %0d of set %0d has a fill pending", victim, s2_set);
         end
     end

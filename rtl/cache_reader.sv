@@ -236,11 +236,14 @@ module cache_reader
     // Next strip
     // ------------------------------------------------------------------
     // List 0 and list 1 alternate within a strip. The beats of the next
-    // strip are computed a cycle ahead into ahead_plan, and a load takes
-    // them only if the target has not changed since. A strip has at least
-    // three rows, so the next strip of the same job always finds them.
+    // strip are computed from the target registered a cycle before, into
+    // ahead_plan, and a load takes them only if the target has not changed
+    // for two cycles. The registered target keeps the sequence state out of
+    // the plan arithmetic. A strip has at least three rows, so the next
+    // strip of the same job always finds its plan ready.
     strip_target_t target;
     strip_target_t target_q;
+    strip_target_t planned_target;
     strip_plan_t   ahead_plan;
     logic          plan_ready;
 
@@ -258,24 +261,28 @@ module cache_reader
         end
     end
 
-    assign target_job   = target.next_job ? next_job : current_job;
-    assign target_lines = target.next_job ? next_lines : current_lines;
-    assign target_plan  = plan_strip(target_job, target_lines, target.strip, target.window);
+    assign target_job   = target_q.next_job ? next_job : current_job;
+    assign target_lines = target_q.next_job ? next_lines : current_lines;
+    assign target_plan  = plan_strip(target_job, target_lines, target_q.strip, target_q.window);
+
     // The lines of the next job lag its fields by a cycle, so the next job
     // must have been presented for two cycles before its plan counts.
     logic next_stable_q;
 
-    assign plan_ready   = (target_q == target) & (~target.next_job | (next_stable & next_stable_q));
+    assign plan_ready = (target_q == target) & (planned_target == target_q)
+                      & (~target.next_job | (next_stable & next_stable_q));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            target_q      <= '0;
-            next_stable_q <= 1'b0;
-            ahead_plan    <= '0;
+            target_q       <= '0;
+            planned_target <= '0;
+            next_stable_q  <= 1'b0;
+            ahead_plan     <= '0;
         end else begin
-            target_q      <= target;
-            next_stable_q <= next_stable;
-            ahead_plan    <= target_plan;
+            target_q       <= target;
+            planned_target <= target_q;
+            next_stable_q  <= next_stable;
+            ahead_plan     <= target_plan;
         end
     end
 
@@ -322,12 +329,12 @@ module cache_reader
             row_count  <= target_job.rows + 5'(EXTRA);
             pic_height <= target_job.pic_height;
             active     <= 1'b1;
-            strip      <= target.strip;
-            window     <= target.window;
+            strip      <= target_q.strip;
+            window     <= target_q.window;
             row        <= 5'd0;
-            window_row <= target.window ? target_job.window_b.y0 : target_job.window_a.y0;
+            window_row <= target_q.window ? target_job.window_b.y0 : target_job.window_a.y0;
             row_offset <= 5'd0;
-            set_row    <= target_lines[target.window].set_row[5:0];
+            set_row    <= target_lines[target_q.window].set_row[5:0];
             plan       <= ahead_plan;
             last_row_q <= 1'b0;
         end else if (wrap) begin

@@ -33,10 +33,10 @@ module luma_align
         end
     end
 
+    // The info is taken on every edge, because read_valid comes late from
+    // the cache compare. Only the copy taken at a read edge is used.
     always_ff @(posedge clk) begin
-        if (read_valid) begin
-            info_read <= read_info;
-        end
+        info_read <= read_info;
     end
 
     // ------------------------------------------------------------------
