@@ -54,6 +54,29 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0 -max_passes 6 -skip_pin_swap
+
+# The repair strings chains of single-fanout rebuffer cells on side paths,
+# which then become critical themselves (placement run 4: 40 sg13g2_buf_1 in
+# series on a list_builder path, -0.641 ns). Every rebuffer that drives only
+# another rebuffer is removed, and a second repair sizes and clones without
+# buffering.
+set chained {}
+foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set loads [lsearch -all -inline -not [lmap term [$net getITerms] {expr {$term eq $output ? "" : [[$term getInst] getName]}}] ""]
+    if {[llength $loads] == 1 && [string match rebuffer* [lindex $loads 0]]} {
+        lappend chained [$inst getName]
+    }
+}
+puts "place: removing [llength $chained] chained rebuffer cells"
+if {[llength $chained]} {
+    remove_buffers {*}$chained
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin 0.0 -max_passes 6 -skip_pin_swap -skip_buffering
+}
 global_connect
 detailed_placement
 optimize_mirroring

@@ -17,6 +17,8 @@ Run    Stage        RTL commit      WNS (ns)    TNS (ns)   Hold  Overflow  DRC  
 1      placement    f5d4cad + work  -8.921      -5519.8    n/a   n/a       n/a    not recorded                place_r1.rst
 2      placement    72877ed + work  -1.709      -25.2      n/a   n/a       n/a    70,448 cells, util. 52%     place_r2.rst
 3      placement    e4538d1         -3.233      -12.1      n/a   n/a       n/a    68,427 cells, util. 52%     place_r3.rst
+4      placement    5aa5963         -0.641      -24.4      n/a   n/a       n/a    68,782 cells, util. 52%     place_r4.rst
+5      placement    5aa5963         -0.121      -0.2       n/a   n/a       n/a    68,699 cells, util. 52%     place_r5.rst
 =====  ===========  ==============  ==========  =========  ====  ========  =====  ==========================  ============
 
 Runs 1 and 2 used the working tree while the cache RTL was still being

@@ -8,15 +8,15 @@ reference lists, reads reference samples through its own two-way cache over a
 applies weighted bi-prediction and streams 96-word predicted macroblocks on a
 32-bit stream. It is one flat level, `ardara_mc`, with 12 SRAM macros.
 
-![Placement of run 3](runs/place_r3.png)
+![Placement of run 5](runs/place_r5.png)
 
-The picture shows placement run 3: the six data banks in the north, the tag RAMs
+The picture shows placement run 5: the six data banks in the north, the tag RAMs
 below them on the west, the list RAMs in the south-west and the output RAMs in
 the south-east, with the cells shaded by density.
 
 **Status: not signed off.** The design is placed, not routed. No clock tree,
-routing, GDS or full sign-off run exists yet, and the misses below are listed in
-`signoff/pending`.
+routing, GDS or full sign-off run exists yet. The misses below are listed in
+`signoff/pending`, and the run records are in `runs/`.
 
 ## Targets and results
 
@@ -24,18 +24,19 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bi-predicted 16x16 macroblock, all lines hit | at most 256 cycles | 178 cycles | bench `hit16` |
-| Full load, bi-predicted 8x8, one line in three missing | at most 470 cycles | 432.4 cycles | bench `workload` |
-| Command acceptance to first bank word on a hit | at most 7 cycles | 7 (one line), 8 (first row over two lines) | `make hit-latency` |
-| Core clock 115 MHz, slow corner with OCV | slack at least 0 | see runs/README.rst (placement, ideal clocks) | `make place` |
-| AXI clock 133 MHz | slack at least 0 | see runs/README.rst | `make place` |
+| Bi-predicted 16x16 macroblock, all lines hit | at most 256 cycles | 178 cycles | bench `hit16`, commit 5aa5963 |
+| Full load, bi-predicted 8x8, one line in three missing | at most 470 cycles | 432.4 cycles | bench `workload`, commit 5aa5963 |
+| Command acceptance to first bank word on a hit | at most 7 cycles | 7 with the first row in one line, 8 over two lines (miss) | `make hit-latency`, commit 5aa5963 |
+| Core clock 115 MHz, slow corner, 5% OCV | slack at least 0 at sign-off | -0.121 ns at placement, ideal clocks | placement run 5, commit 5aa5963 |
+| AXI clock 133 MHz | slack at least 0 at sign-off | +1.12 ns at placement, ideal clocks | placement run 5 |
 | Core insertion delay | at most 3.0 ns | not built | none |
 | Static IR drop | at most 2% (1.6% at full load) | not run | none |
 | Idle standard-cell power | at most 14% of full load | not run | none |
 | Partial load (480i) power | at most 35% of full load | not run | none |
-| Utilization | 53% | 52.8% planned | `make floorplan` |
-| Placed cells | about 32,000 | 52,907 synthesized, less buffers | `make synth` |
-| Scan | 12 chains within 10% | planned only, 32.6% apart | `make scan` |
+| Utilization | 53% | 52.9% planned, 52% placed | placement run 5 |
+| Cells | about 32,000 placed | 53,095 synthesized less buffers, 68,699 placed (miss) | placement run 5 |
+| Scan | 12 chains within 10% | 12 planned, 33.0% apart (miss), not stitched | placement run 5 |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7% and 80% | sign-off `mutants`, commit 5aa5963 |
 
 ## Repository
 
