@@ -207,9 +207,11 @@ deselecting every macro when it is not accessed.
 9 Hand-off views
 ================
 
-``make handoff`` builds the views listed below from the final database of the
-flow (``build/ardara_mc/final/final.odb``). The ``build`` folder is not part of
-the checkout, so the views exist only after that target has run.
+The views listed below are to be built by a ``make handoff`` target from the
+final database of the flow (``build/ardara_mc/final/final.odb``). The flow
+ends at placement today, so neither that target nor these views exist yet. The
+``build`` folder is not part of the checkout, so the views will exist only
+after the target has run.
 
 =========  ==================================================  ============================================
 View       Path                                                Content
