@@ -16,7 +16,11 @@ the south-east, with the cells shaded by density.
 
 **Status: not signed off.** The design is placed, not routed. No clock tree,
 routing, GDS or full sign-off run exists yet. The misses below are listed in
-`signoff/pending`, and the run records are in `runs/`.
+`signoff/pending`, and the run records are in `runs/`. At placement, with ideal
+clocks and placement parasitics, the worst setup slack is -0.121 ns on
+`core_clk` and +1.12 ns on `axi_clk`, within the trial bar of 5% of the period
+(-0.43 and -0.38 ns), so the RTL has no long path left that the back end cannot
+be expected to close.
 
 ## Targets and results
 
