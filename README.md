@@ -19,8 +19,8 @@ routing, GDS or full sign-off run exists yet. The misses below are listed in
 `signoff/pending`, and the run records are in `runs/`. At placement, with ideal
 clocks and placement parasitics, the worst setup slack is -0.121 ns on
 `core_clk` and +1.12 ns on `axi_clk`, within the trial bar of 5% of the period
-(-0.43 and -0.38 ns), so the RTL has no long path left that the back end cannot
-be expected to close.
+(-0.43 and -0.38 ns). Sign-off timing needs the clock tree and routing, which
+have not been run.
 
 ## Targets and results
 
