@@ -60,7 +60,7 @@ DR-4    A core reset alone clears the   high      Either reset clears both ends 
         11 entries in 8 slots and                 end is released, and only the   message model
         sends stale requests.                     outstanding-burst count
                                                   survives a core reset.
-DR-5    The enable flop of the AXI      high      No gate is enabled from a flop  ``idle`` followed by a  open
+DR-5    The enable flop of the AXI      high      No gate is enabled from a flop  ``idle`` followed by a  closed
         unit gate sat behind that                 behind it. The AXI gate opens   missing command,
         gate. After an idle period the            on the synchronized request     four-state reset
         next miss moves only the                  pointer or outstanding bursts,  simulation
@@ -172,7 +172,8 @@ and on the bank-conflict assertion in ``cache_engine``, which held in all
 twelve runs of a build of the same testbench with Verilator's ``--assert``.
 R2-2 rests on the message model and on the reset runs. A simulation at zero
 delay cannot show a flop caught in its setup window, so the reset runs show
-only that the synchronized clear gives the right outcome. DR-5 waits for the
-four-state reset simulation, DR-7 and R2-5 for the insertion-delay script on a
-routed layout, and DR-8 for the utilization of a routed run. None of these
-exists yet.
+only that the synchronized clear gives the right outcome. DR-5 rests on the
+``idle`` run and on the four-state reset simulation (``make reset-x``, Icarus),
+in which no control output is unknown in the 400 cycles after release. DR-7
+and R2-5 wait for the insertion-delay script on a routed layout, and DR-8 for
+the utilization of a routed run. Neither exists yet.

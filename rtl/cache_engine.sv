@@ -373,14 +373,16 @@ module cache_engine
     // only selects between the two flags read for the registered query set.
     // The first fill write of a line sets its flag from the response and
     // later writes add theirs. A line is read only after its last write, so
-    // the flag needs no bypass.
-    logic [127:0][1:0] error_flag;
+    // the flag needs no bypass. The flags are one flat vector indexed by set
+    // and way, because Icarus rejects a variable index into both dimensions
+    // of a packed array on the left of an assignment.
+    logic [255:0] error_flag;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             error_flag <= '0;
         end else if (fill_write) begin
-            error_flag[head_set][head_way] <= fill_error | (error_flag[head_set][head_way] & ~fill_first);
+            error_flag[{head_set, head_way}] <= fill_error | (error_flag[{head_set, head_way}] & ~fill_first);
         end
     end
 
@@ -406,7 +408,7 @@ module cache_engine
         assign bypass[side]     = compared[side] & hit_valid;
         assign entering[side]   = enqueue & (enqueue_set == query_set[side]) & (enqueue_way == table_way[side]);
         assign line_way[side]   = compared[side] ? hit_way : table_way[side];
-        assign line_flags[side] = error_flag[query_set[side]];
+        assign line_flags[side] = error_flag[2*query_set[side] +: 2];
         assign line_error[side] = line_flags[side][line_way[side]];
         assign line_ready[side] = bypass[side] ? ~hit_pending
                                                : (table_resolved[side] & ~line_pending[side] & ~entering[side]);

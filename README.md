@@ -40,6 +40,7 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 | Utilization | 53% | 52.9% planned, 52% placed | placement run 5 |
 | Cells | about 32,000 placed | 53,095 synthesized less buffers, 68,699 placed (miss) | placement run 5 |
 | Scan | 12 chains within 10% | 12 planned, 33.0% apart (miss), not stitched | placement run 5 |
+| Control outputs known after reset | none unknown | none unknown in 400 cycles | `make reset-x` (Icarus) |
 | Mutants | 85% of 30, 70% of 20 in control | 86.7% and 80% | sign-off `mutants`, commit 5aa5963 |
 
 ## Repository
@@ -80,6 +81,7 @@ with its fault case.
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model` | runs both Murphi models (outside CI) |
 | `make hit-latency` | measures the hit latency |
+| `make reset-x` | four-state reset simulation in Icarus (`reset-x-fault` must fail) |
 | `make check-floorplan` | holds the placement to the floorplan and scan targets |
 
 `build/` is a link to a folder under `/var/cache` in a working checkout and a
