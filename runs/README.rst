@@ -19,6 +19,7 @@ Run    Stage        RTL commit      WNS (ns)    TNS (ns)   Hold  Overflow  DRC  
 3      placement    e4538d1         -3.233      -12.1      n/a   n/a       n/a    68,427 cells, util. 52%     place_r3.rst
 4      placement    5aa5963         -0.641      -24.4      n/a   n/a       n/a    68,782 cells, util. 52%     place_r4.rst
 5      placement    5aa5963         -0.121      -0.2       n/a   n/a       n/a    68,699 cells, util. 52%     place_r5.rst
+6      placement    1b582f7         -0.016      -0.016     n/a   n/a       n/a    68,285 cells, util. 52%     place_r6.rst
 =====  ===========  ==============  ==========  =========  ====  ========  =====  ==========================  ============
 
 Runs 1 and 2 used the working tree while the cache RTL was still being

@@ -8,17 +8,17 @@ reference lists, reads reference samples through its own two-way cache over a
 applies weighted bi-prediction and streams 96-word predicted macroblocks on a
 32-bit stream. It is one flat level, `ardara_mc`, with 12 SRAM macros.
 
-![Placement of run 5](runs/place_r5.png)
+![Placement of run 6](runs/place_r6.png)
 
-The picture shows placement run 5: the six data banks in the north, the tag RAMs
+The picture shows placement run 6: the six data banks in the north, the tag RAMs
 below them on the west, the list RAMs in the south-west and the output RAMs in
 the south-east, with the cells shaded by density.
 
 **Status: not signed off.** The design is placed, not routed. No clock tree,
 routing, GDS or full sign-off run exists yet. The misses below are listed in
 `signoff/pending`, and the run records are in `runs/`. At placement, with ideal
-clocks and placement parasitics, the worst setup slack is -0.121 ns on
-`core_clk` and +1.12 ns on `axi_clk`, within the trial bar of 5% of the period
+clocks and placement parasitics, the worst setup slack is -0.016 ns on
+`core_clk` and +0.70 ns on `axi_clk`, within the trial bar of 5% of the period
 (-0.43 and -0.38 ns). Sign-off timing needs the clock tree and routing, which
 have not been run.
 
@@ -31,15 +31,15 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 | Bi-predicted 16x16 macroblock, all lines hit | at most 256 cycles | 178 cycles | bench `hit16`, commit 5aa5963 |
 | Full load, bi-predicted 8x8, one line in three missing | at most 470 cycles | 432.4 cycles | bench `workload`, commit 5aa5963 |
 | Command acceptance to first bank word on a hit | at most 7 cycles | 7 with the first row in one line, 8 over two lines (miss) | `make hit-latency`, commit 5aa5963 |
-| Core clock 115 MHz, slow corner, 5% OCV | slack at least 0 at sign-off | -0.121 ns at placement, ideal clocks | placement run 5, commit 5aa5963 |
-| AXI clock 133 MHz | slack at least 0 at sign-off | +1.12 ns at placement, ideal clocks | placement run 5 |
+| Core clock 115 MHz, slow corner, 5% OCV | slack at least 0 at sign-off | -0.016 ns at placement, ideal clocks | placement run 6, commit 1b582f7 |
+| AXI clock 133 MHz | slack at least 0 at sign-off | +0.70 ns at placement, ideal clocks | placement run 6 |
 | Core insertion delay | at most 3.0 ns | not built | none |
 | Static IR drop | at most 2% (1.6% at full load) | not run | none |
 | Idle standard-cell power | at most 14% of full load | not run | none |
 | Partial load (480i) power | at most 35% of full load | not run | none |
-| Utilization | 53% | 52.9% planned, 52% placed | placement run 5 |
-| Cells | about 32,000 placed | 53,095 synthesized less buffers, 68,699 placed (miss) | placement run 5 |
-| Scan | 12 chains within 10% | 12 planned, 33.0% apart (miss), not stitched | placement run 5 |
+| Utilization | 53% | 52.8% planned, 52% placed | placement run 6 |
+| Cells | about 32,000 placed | 52,868 synthesized less buffers, 68,285 placed (miss) | placement run 6 |
+| Scan | 12 chains within 10% | 12 planned, 33.0% apart (miss), not stitched | placement run 6 |
 | Control outputs known after reset | none unknown | none unknown in 400 cycles | `make reset-x` (Icarus) |
 | Mutants | 85% of 30, 70% of 20 in control | 86.7% and 80% | sign-off `mutants`, commit 5aa5963 |
 
