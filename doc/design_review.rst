@@ -18,8 +18,8 @@ missed requirement, and of medium severity when it costs a margin or breaks a
 rule of the plan without wrong data. A row stays open until the test or run
 that covers it has passed. The status below is that of the testbench run
 ``signoff run signoff/ardara_mc.toml --only lock,design,bench,mutants`` on the
-commit that adds this status, of ``make model`` and of the placement run 3
-(runs/place_r3.rst). A row whose cover needs the clock tree, routing or a
+commit that adds this status, of ``make model`` and of placement run 6 (its
+record in runs/). A row whose cover needs the clock tree, routing or a
 project script that does not exist yet stays open.
 
 2 Findings of the first review

@@ -1,6 +1,6 @@
-=============
+==============
 Ardara-MC runs
-=============
+==============
 
 1 Run table
 ===========
@@ -14,12 +14,12 @@ routing, which no run has reached yet.
 =====  ===========  ==============  ==========  =========  ====  ========  =====  ==========================  ============
 Run    Stage        RTL commit      WNS (ns)    TNS (ns)   Hold  Overflow  DRC    Area (placed cells, um2)    Record
 =====  ===========  ==============  ==========  =========  ====  ========  =====  ==========================  ============
-1      placement    f5d4cad + work  -8.921      -5519.8    n/a   n/a       n/a    not recorded                place_r1.rst
-2      placement    72877ed + work  -1.709      -25.2      n/a   n/a       n/a    70,448 cells, util. 52%     place_r2.rst
-3      placement    e4538d1         -3.233      -12.1      n/a   n/a       n/a    68,427 cells, util. 52%     place_r3.rst
-4      placement    5aa5963         -0.641      -24.4      n/a   n/a       n/a    68,782 cells, util. 52%     place_r4.rst
-5      placement    5aa5963         -0.121      -0.2       n/a   n/a       n/a    68,699 cells, util. 52%     place_r5.rst
-6      placement    1b582f7         -0.016      -0.016     n/a   n/a       n/a    68,285 cells, util. 52%     place_r6.rst
+1      placement    f5d4cad + work  -8.921      -5519.8    n/a   n/a       n/a    not recorded                run 1 record
+2      placement    72877ed + work  -1.709      -25.2      n/a   n/a       n/a    70,448 cells, util. 52%     run 2 record
+3      placement    e4538d1         -3.233      -12.1      n/a   n/a       n/a    68,427 cells, util. 52%     run 3 record
+4      placement    5aa5963         -0.641      -24.4      n/a   n/a       n/a    68,782 cells, util. 52%     run 4 record
+5      placement    5aa5963         -0.121      -0.2       n/a   n/a       n/a    68,699 cells, util. 52%     run 5 record
+6      placement    1b582f7         -0.016      -0.016     n/a   n/a       n/a    68,285 cells, util. 52%     run 6 record
 =====  ===========  ==============  ==========  =========  ====  ========  =====  ==========================  ============
 
 Runs 1 and 2 used the working tree while the cache RTL was still being
@@ -29,5 +29,5 @@ utilization is that of ``report_design_area`` (cells and macros over the core).
 2 Synthesis
 ===========
 
-The trial synthesis at 4 and 6 interpolator columns is recorded in
-synth_columns.rst.
+The trial synthesis at 4 and 6 interpolator columns is recorded in *Trial
+synthesis at 4 and 6 columns*.

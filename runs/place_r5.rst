@@ -1,6 +1,6 @@
-=====================================
+========================================
 Placement run 5: rebuffer chains removed
-=====================================
+========================================
 
 1 Run
 =====
