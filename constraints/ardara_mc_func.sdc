@@ -71,9 +71,9 @@ set_input_delay  {*}$axi_outside -min 0.0 $axi_inputs
 set_output_delay {*}$axi_outside -max 3.0 $axi_outputs
 set_output_delay {*}$axi_outside -min 0.0 $axi_outputs
 
-# Test ports, a quarter of the period. Chain 11 shifts the AXI domain.
-set axi_chains  {11}
-set core_chains {0 1 2 3 4 5 6 7 8 9 10}
+# Test ports, a quarter of the period. Chains 10 and 11 shift the AXI domain.
+set axi_chains  {10 11}
+set core_chains {0 1 2 3 4 5 6 7 8 9}
 set core_test_inputs  [get_ports [concat scan_en scan_mode [lmap chain $core_chains {string cat "scan_in\[$chain\]"}]]]
 set core_test_outputs [get_ports [lmap chain $core_chains {string cat "scan_out\[$chain\]"}]]
 set axi_test_inputs   [get_ports [lmap chain $axi_chains {string cat "scan_in\[$chain\]"}]]

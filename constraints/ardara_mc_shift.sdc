@@ -46,9 +46,9 @@ set core_outside [at_mean_arrival core_clk]
 set axi_outside  [at_mean_arrival axi_clk]
 set port_delay   10.0
 
-# Chain 11 shifts the AXI domain.
-set axi_chains  {11}
-set core_chains {0 1 2 3 4 5 6 7 8 9 10}
+# Chains 10 and 11 shift the AXI domain.
+set axi_chains  {10 11}
+set core_chains {0 1 2 3 4 5 6 7 8 9}
 
 set core_inputs [get_ports [concat cmd_valid {cmd_data[*]} pred_ready scan_en scan_mode \
     [lmap chain $core_chains {string cat "scan_in\[$chain\]"}]]]

@@ -25,15 +25,69 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# Shift mode comes first for the resets: scan_mode bypasses the reset
+# synchronizers, so the raw pins reach the flops there.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "axi_rst_n"]
+modes  = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers so that the tester drives each reset pin directly, and both resets are held inactive while the chains shift"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "axi_rst_n"]
 modes  = ["func"]
 reason = "asynchronous resets, released by a two-flop synchronizer in each domain"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_axi_reader.u_fill_read.gray[*]_reg", "u_axi_reader.u_fill_write.gray[*]_reg",
+          "u_axi_reader.u_request_read.gray[*]_reg", "u_axi_reader.u_request_write.gray[*]_reg"]
+reason = "Gray-coded FIFO pointers, each bit through a two-flop synchronizer in the reading domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset_sync.stage2_reg", "u_axi_reset_sync.stage2_reg"]
+to     = ["u_axi_reader.u_core_running_sync.stage1_reg", "u_axi_reader.u_axi_running_sync.stage1_reg"]
+reason = "the released reset of each domain, seen by the other through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_axi_reader.request_storage[*]_reg"]
+reason = "request FIFO words, read by the AXI side only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_axi_reader.fill_storage[*]_reg"]
+reason = "fill FIFO half-lines, read by the core side only below the synchronized write pointer"
+
+# Scan chains are stitched after placement.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan chains are stitched by placement after global placement, so the scan data inputs and outputs are wired only in the layout"
+
+# Fixed AXI fields
+[[allow]]
+what   = "constant_output"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]",
+          "axi_arid[1]", "axi_arid[2]", "axi_arid[3]",
+          "axi_arlen[0]", "axi_arlen[1]", "axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]",
+          "axi_arsize", "axi_arburst"]
+reason = "every burst is aligned to its 32- or 64-byte line, has ID 0 or 1, 4 or 8 beats of 8 bytes and INCR type"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_rid[1]", "axi_rid[2]", "axi_rid[3]"]
+reason = "the block issues only IDs 0 and 1, so the upper ID bits of a read beat carry nothing"
+
 # Six TopMetal2 taps a rail on the north and south ring segments, at 1/6, 1/2
 # and 5/6 of the die width. The pdn stage writes these lines for the current
 # outline to build/ardara_mc/pdn/power_sources.toml.
 [power]
+workload = "test=workload"
+from_ns  = "steady_from_ns"
+to_ns    = "steady_to_ns"
 sources.VDD = [["TopMetal2", 446.88, 2003.72], ["TopMetal2", 1340.64, 2003.72], ["TopMetal2", 2234.40, 2003.72], ["TopMetal2", 446.88, 7.24], ["TopMetal2", 1340.64, 7.24], ["TopMetal2", 2234.40, 7.24]]
 sources.VSS = [["TopMetal2", 446.88, 1989.72], ["TopMetal2", 1340.64, 1989.72], ["TopMetal2", 2234.40, 1989.72], ["TopMetal2", 446.88, 21.24], ["TopMetal2", 1340.64, 21.24], ["TopMetal2", 2234.40, 21.24]]
