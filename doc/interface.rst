@@ -155,13 +155,22 @@ For a frame, ``poc`` is the smaller of its two field order counts. For a field
 it is that field's order count. Implicit weighting is used only in B slices,
 and a P slice with ``weighting`` 2 predicts as with default weighting.
 
+The stream must give ``log2_max_frame_num_minus4`` in its range of 0 to 12,
+and every slice header with a length of 3. Other values, and other lengths,
+have no defined outcome. After a core reset no slice header is in force, so
+``width_mbs`` reads 0 and a macroblock command that comes before the first
+slice header predicts 128 for every sample and sets ``pred_error``, as does
+one in a slice before the first frame-store update, whose lists are empty.
+
 3.4 Reordering (type 3)
 -----------------------
 
 Each payload word is one reference picture list modification command, applied
 in stream order to its list, after the initial lists of the last slice header
 have been built. Reordering packets follow the slice header and precede the
-weight table. The commands of several reordering packets of one slice continue
+weight table, and both must come before the first macroblock command of
+the slice. A reordering or weight-table packet after that command has no
+defined outcome, because the lists of the slice are then in use. The commands of several reordering packets of one slice continue
 from one another, so the predicted picture number and the insertion index
 carry over from one packet to the next.
 

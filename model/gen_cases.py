@@ -616,6 +616,13 @@ def gen_lists():
     assert not probe(case, rng, [0, 1, 3, 4, 5], mb_x=5).error
     assert probe(case, rng, [2], mb_x=6).error
 
+    # A P slice has no list 1, so its list-1 commands change nothing, and the
+    # list-0 commands around them continue from one another
+    case.slice(slice_params(tiny, STRUCTURE_FRAME, False, 8, 16, 3, log2_max=0),
+               reorder=[(0, 1, 0), (0, 0, 2), (2, 1, 0), (1, 1, 3), (0, 0, 1), (0, 1, 1)])
+    assert names_of(case.model.lists[0][:4]) == ['s0', 's2', 's1', 's7']
+    assert not probe(case, random.Random(1012), range(4), mb_x=3, mb_y=1).error
+
     # B frame, then B field with both lists reordered
     case.slice(slice_params(tiny, STRUCTURE_FRAME, True, 8, 12, 5, 5, log2_max=0))
     assert names_of(case.model.lists[0][:6]) == ['s0', 's2', 's7', 's1', 's5', 's4']
@@ -761,6 +768,7 @@ def gen_random(name='random', seed=1005, budget=12500, directed=True):
     if directed:
         collision_cases(case)
         edge_cases(case)
+        off_grid_cases(case)
     return case
 
 
@@ -892,6 +900,42 @@ def edge_cases(case):
     assert not case.macroblock(mb_x, mb_y, partitions)['result'].error
 
 
+def off_grid_cases(case):
+    picture = PICTURE_CIF
+    case.slice(slice_params(picture, STRUCTURE_FRAME, True, 5, 7, 1, 1,
+                            weighting=WEIGHTING_IMPLICIT, log2_max=0))
+    assert names_of(case.model.lists[0][:2]) == ['s0', 's1']
+    assert names_of(case.model.lists[1][:2]) == ['s1', 's0']
+
+    # Case partitions_off_grid
+    # 8-wide and 8-high partitions that start at x4 or y4 1, so that their
+    # chroma rows of four pairs begin in the middle of an output word
+    tilings = [
+        [(0, 0, 16, 4), (0, 1, 4, 8), (1, 1, 8, 8), (3, 1, 4, 8), (0, 3, 16, 4)],
+        [(0, 0, 4, 16), (1, 0, 8, 16), (3, 0, 4, 16)],
+        [(0, 0, 16, 4), (0, 1, 8, 8), (2, 1, 8, 8), (0, 3, 8, 4), (2, 3, 8, 4)],
+        [(0, 0, 4, 8), (1, 0, 8, 8), (3, 0, 4, 8), (0, 2, 4, 8), (1, 2, 8, 8), (3, 2, 4, 8)]]
+    choices = ((True, True, 0, 0), (True, False, 1, 0), (False, True, 0, 1), (True, True, 1, 0))
+    for number, tiles in enumerate(tilings):
+        mb_x, mb_y = 6 + 3 * number, 5 + number
+        partitions = []
+        for index, (x4, y4, width, height) in enumerate(tiles):
+            pred_l0, pred_l1, ref_idx_l0, ref_idx_l1 = choices[(number + index) % len(choices)]
+            partitions.append(Partition(x4, y4, width, height, pred_l0, pred_l1, ref_idx_l0, ref_idx_l1,
+                                        (5 * index - 9, 3 - 2 * index), (7 - 3 * index, 4 * index - 5)))
+        assert not case.macroblock(mb_x, mb_y, partitions)['result'].error
+
+    # Case implicit_reference_after
+    # List 0 entry 1 (order count 10) follows the current picture (7). With
+    # list 1 entry 1 (6) both distances are negative and the weights are 16
+    # and 48, and with list 1 entry 0 both lists name one picture (32 and 32).
+    mb_x, mb_y = 15, 12
+    partitions = [Partition(0, 0, 16, 8, True, True, 1, 1, (6, -3), (-2, 5)),
+                  Partition(0, 2, 8, 8, True, True, 1, 0, (-7, 2), (3, 3)),
+                  Partition(2, 2, 8, 8, True, True, 0, 0, (1, 6), (-5, -1))]
+    assert not case.macroblock(mb_x, mb_y, partitions)['result'].error
+
+
 # ------------------------------------------------------------------
 # errors
 # ------------------------------------------------------------------
@@ -907,6 +951,19 @@ def gen_errors():
                       chroma=luma_base(3)),
              4: store(4, MARKING_SHORT_TERM, 1, 2, chroma=0xF0400000)}
     case.send([header_word(0, 3), 1, 2, 3])
+
+    # Before any slice header the lists of the reset state hold no picture
+    result = case.macroblock(0, 0, [Partition(0, 0, 16, 16, mv_l0=(5, 7))])['result']
+    assert result.error and set(result.words()) == {0x80808080}
+
+    # A B slice before any frame-store update has two empty lists
+    case.slice(slice_params(picture, STRUCTURE_FRAME, True, 6, 12, 1, 1))
+    assert case.model.lists[0][0] is None and case.model.lists[1][0] is None
+    partitions = [Partition(0, 0, 16, 8, True, True, 0, 0, (4, -6), (-3, 2)),
+                  Partition(0, 2, 16, 8, pred_l0=False, pred_l1=True, mv_l1=(7, 1))]
+    result = case.macroblock(3, 2, partitions)['result']
+    assert result.error and set(result.words()) == {0x80808080}
+
     case.stores(table)
     case.slice(slice_params(picture, STRUCTURE_FRAME, False, 6, 12, 5))
     assert case.model.lists[0][5] is None
@@ -1045,6 +1102,10 @@ def gen_reset_alone_or_both(name, code, seed):
     configure(case, first)
     traffic(case, rng, 5)
     case.reset(code, 100)
+
+    # The first command after the reset finds the lists cleared
+    result = case.macroblock(0, 0, [Partition(0, 0, 16, 16, mv_l0=(3, 3))])['result']
+    assert result.error and set(result.words()) == {0x80808080}
 
     configure(case, second)
     traffic(case, rng, 4)

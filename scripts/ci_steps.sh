@@ -33,7 +33,7 @@ step() {
 
 placed=build/ardara_mc/place/place.odb
 step "reference model tests"          ""      python3 -m pytest -q -p no:cacheprovider model/test_model.py
-step "sign-off lock, design, bench and mutants" "" signoff run signoff/ardara_mc.toml --only lock,design,bench,mutants -j "$jobs"
+step "sign-off lock, design, bench, mutants and coverage" "" signoff run signoff/ardara_mc.toml --only lock,design,bench,mutants,coverage -j "$jobs"
 step "flow through placement"          ""      make ci-flow
 step "early sign-off on the placement" $placed signoff run signoff/ardara_mc.toml --early $placed
 step "floorplan and scan targets"      $placed make check-floorplan
