@@ -85,7 +85,15 @@ takes word B on the next cycle. For each partition it then produces:
 - unless the partition is constant, a ``cache_job_t`` on the luma and on the
   chroma job stream.
 
-All four outputs are registered. The partition's window is, for luma,
+All four outputs are registered. ``job_load`` is 1 in the cycle whose edge
+loads the job registers, for every load, and ``luma_job_next`` and
+``chroma_job_next`` show the jobs loaded at that edge, so that ``ref_cache``
+can start the first tag lookup a cycle before the job registers show the job.
+These three outputs are combinational. ``job_wake`` is a flop that is 1 while
+a complete partition is held, which covers every cycle of ``job_load``, and it
+opens the ``ref_cache`` gate for that cycle.
+
+The partition's window is, for luma,
 ``x0 = 16 mb_x + 4 x4 + (mv_x >>> 2) - 2`` and
 ``y0 = 16 mb_y + 4 y4 + (mv_y >>> 2) - 2`` with ``frac = mv & 3``,
 ``columns`` the width and ``rows`` the height of the partition in samples. For
@@ -153,8 +161,22 @@ of its reads, and locked until the last read of the job that uses it.
   pipeline and waits until their tag writes are done.
 - The bank reads of a job start only after all of its lines have been looked
   up, or as soon as the line of each read is known to be present. The first
-  read of a job whose first line hits leaves the bank no later than the seventh
-  cycle after the partition word A was accepted by ``cmd_in``.
+  read of a job whose first row hits leaves the bank no later than the seventh
+  cycle after the partition word A was accepted by ``cmd_in``, also when that
+  row spans two lines.
+
+``luma_job_load`` with ``luma_job_next`` (chroma alike, both driven from
+``job_load`` of ``addr_map``) announces that the job stream loads that job at
+the next edge. A 1 is allowed only in such a cycle, and a load may go
+unannounced. A job announced to an engine with no job held or presented is
+shown in the engine's slot already in the cycle of the announcement, and the
+unit's gate must be open at that edge (``job_wake`` in ``ardara_mc``). Its first
+lookup then reads the tag RAM in that cycle, at the set formed from
+``*_job_next``, and the next lookup follows in the cycle in which the job is
+presented, from the lines registered at that edge. The first lookup of a job
+that is not announced reads the tag RAM in the cycle in which the job is
+presented. Either way the first lookup of a job only enters an empty
+pipeline, and every later one is held to the set compare above.
 
 5.3 Reads
 ---------

@@ -22,12 +22,19 @@ set tech_lef   $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef   $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set macro_lefs [lmap macro $macros {string cat $kit/sg13g2_sram/lef/$macro.lef}]
 
-define_corners slow fast
-read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-foreach macro $macros {
-    read_liberty -corner slow $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
-    read_liberty -corner fast $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
+# The flow repairs at both corners. A view or report of one corner is
+# written in a session that loads that corner alone (KIT_CORNERS), because
+# with both loaded some latencies mix the corners.
+set cell_corners  {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C}
+set macro_corners {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C}
+set corners [expr {[info exists ::env(KIT_CORNERS)] ? $::env(KIT_CORNERS) : {slow fast}}]
+
+define_corners {*}$corners
+foreach corner $corners {
+    read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
+    foreach macro $macros {
+        read_liberty -corner $corner $kit/sg13g2_sram/lib/${macro}_[dict get $macro_corners $corner].lib
+    }
 }
 
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_sdfbbp_1 sg13g2_dfrbp_2}

@@ -27,6 +27,10 @@ module addr_map
     output logic             chroma_job_valid,
     input logic              chroma_job_ready,
     output cache_job_t       chroma_job,
+    output logic             job_wake,
+    output logic             job_load,
+    output cache_job_t       luma_job_next,
+    output cache_job_t       chroma_job_next,
     output logic             luma_part_valid,
     input logic              luma_part_ready,
     output part_info_t       luma_part,
@@ -46,7 +50,6 @@ module addr_map
     logic        has_a;
     logic        has_b;
     logic [28:0] word_a;
-    logic [63:0] word_b;
     logic        last_partition;
 
     logic        full;
@@ -78,7 +81,6 @@ module addr_map
             has_a          <= 1'b0;
             has_b          <= 1'b0;
             word_a         <= 29'd0;
-            word_b         <= 64'd0;
             last_partition <= 1'b0;
         end else begin
             if (fire) begin
@@ -94,7 +96,6 @@ module addr_map
                     has_b     <= 1'b0;
                 end else if (word_is_b) begin
                     in_packet      <= ~mb_eop;
-                    word_b         <= mb_data;
                     has_b          <= 1'b1;
                     last_partition <= mb_eop;
                 end else begin
@@ -118,10 +119,6 @@ module addr_map
     logic               pred_l1;
     logic [4:0]         ref_idx_l0;
     logic [4:0]         ref_idx_l1;
-    logic signed [15:0] mv_l0_x;
-    logic signed [15:0] mv_l0_y;
-    logic signed [15:0] mv_l1_x;
-    logic signed [15:0] mv_l1_y;
 
     assign x4          = word_a[1:0];
     assign y4          = word_a[3:2];
@@ -131,10 +128,6 @@ module addr_map
     assign pred_l1     = word_a[9];
     assign ref_idx_l0  = word_a[20:16];
     assign ref_idx_l1  = word_a[28:24];
-    assign mv_l0_x     = word_b[15:0];
-    assign mv_l0_y     = word_b[31:16];
-    assign mv_l1_x     = word_b[47:32];
-    assign mv_l1_y     = word_b[63:48];
 
     // ------------------------------------------------------------------
     // Checks
@@ -172,97 +165,141 @@ module addr_map
         end
     endfunction
 
-    function automatic ref_window_t luma_window(
-        input logic [7:0]         mb_column,
-        input logic [7:0]         mb_row,
-        input logic [1:0]         x4_value,
-        input logic [1:0]         y4_value,
-        input logic signed [15:0] mv_x,
-        input logic signed [15:0] mv_y,
-        input list_entry_t        entry,
-        input logic               frame,
-        input logic [25:0]        base64
-    );
-        ref_window_t        window;
-        logic signed [17:0] mv_x_wide;
-        logic signed [17:0] mv_y_wide;
-        logic signed [17:0] x;
-        logic signed [17:0] y;
-        mv_x_wide        = {{2{mv_x[15]}}, mv_x};
-        mv_y_wide        = {{2{mv_y[15]}}, mv_y};
-        x                = $signed({6'd0, mb_column, 4'd0}) + $signed({14'd0, x4_value, 2'd0}) +
-                           (mv_x_wide >>> 2) - 18'sd2;
-        y                = $signed({6'd0, mb_row, 4'd0}) + $signed({14'd0, y4_value, 2'd0}) +
-                           (mv_y_wide >>> 2) - 18'sd2;
-        window.store     = entry.store;
-        window.structure = frame ? STRUCTURE_FRAME : (entry.bottom ? STRUCTURE_BOTTOM : STRUCTURE_TOP);
-        window.base64    = base64;
-        window.x0        = saturate(x);
-        window.y0        = saturate(y);
-        window.frac_x    = {1'b0, mv_x[1:0]};
-        window.frac_y    = {1'b0, mv_y[1:0]};
-        return window;
-    endfunction
+    // Window coordinates of one list. They are formed from word B as it is
+    // taken and registered, so that the jobs and the first tag lookup of the
+    // cache, which follow in the next cycle, only select among them. The
+    // chroma rows are formed for a reference of either parity, because the
+    // parity comes with the list entry in that same cycle.
+    typedef struct packed {
+        logic signed [12:0] luma_x0;
+        logic signed [12:0] luma_y0;
+        logic [1:0]         luma_frac_x;
+        logic [1:0]         luma_frac_y;
+        logic signed [12:0] chroma_x0;
+        logic signed [12:0] chroma_y0;
+        logic signed [12:0] chroma_y0_opposite;
+        logic [2:0]         chroma_frac_x;
+        logic [2:0]         chroma_frac_y;
+        logic [2:0]         chroma_frac_y_opposite;
+    } coordinates_t;
 
     // A field reference of the opposite parity offsets the vertical chroma
     // vector by -2 (current top field) or +2 (current bottom field) eighth
     // samples.
-    function automatic ref_window_t chroma_window(
+    function automatic coordinates_t window_coordinates(
         input logic [7:0]         mb_column,
         input logic [7:0]         mb_row,
         input logic [1:0]         x4_value,
         input logic [1:0]         y4_value,
         input logic signed [15:0] mv_x,
         input logic signed [15:0] mv_y,
-        input list_entry_t        entry,
-        input logic               frame,
-        input logic               bottom_field,
-        input logic [25:0]        base64
+        input logic               bottom_field
     );
-        ref_window_t        window;
+        coordinates_t       coordinates;
         logic signed [17:0] mv_x_wide;
-        logic signed [17:0] mv_cy;
-        logic signed [17:0] x;
-        logic signed [17:0] y;
-        mv_x_wide = {{2{mv_x[15]}}, mv_x};
-        mv_cy     = {{2{mv_y[15]}}, mv_y};
-        if (!frame && !bottom_field && entry.bottom) begin
-            mv_cy = mv_cy - 18'sd2;
-        end else if (!frame && bottom_field && !entry.bottom) begin
-            mv_cy = mv_cy + 18'sd2;
-        end
-        x                = $signed({7'd0, mb_column, 3'd0}) + $signed({15'd0, x4_value, 1'b0}) + (mv_x_wide >>> 3);
-        y                = $signed({7'd0, mb_row, 3'd0}) + $signed({15'd0, y4_value, 1'b0}) + (mv_cy >>> 3);
+        logic signed [17:0] mv_y_wide;
+        logic signed [17:0] mv_cy_opposite;
+        logic signed [17:0] luma_x;
+        logic signed [17:0] luma_y;
+        logic signed [17:0] chroma_x;
+        logic signed [17:0] chroma_y;
+        logic signed [17:0] chroma_y_opposite;
+        mv_x_wide         = {{2{mv_x[15]}}, mv_x};
+        mv_y_wide         = {{2{mv_y[15]}}, mv_y};
+        mv_cy_opposite    = bottom_field ? mv_y_wide + 18'sd2 : mv_y_wide - 18'sd2;
+        luma_x            = $signed({6'd0, mb_column, 4'd0}) + $signed({14'd0, x4_value, 2'd0}) +
+                            (mv_x_wide >>> 2) - 18'sd2;
+        luma_y            = $signed({6'd0, mb_row, 4'd0}) + $signed({14'd0, y4_value, 2'd0}) +
+                            (mv_y_wide >>> 2) - 18'sd2;
+        chroma_x          = $signed({7'd0, mb_column, 3'd0}) + $signed({15'd0, x4_value, 1'b0}) + (mv_x_wide >>> 3);
+        chroma_y          = $signed({7'd0, mb_row, 3'd0}) + $signed({15'd0, y4_value, 1'b0}) + (mv_y_wide >>> 3);
+        chroma_y_opposite = $signed({7'd0, mb_row, 3'd0}) + $signed({15'd0, y4_value, 1'b0}) + (mv_cy_opposite >>> 3);
+
+        coordinates.luma_x0                = saturate(luma_x);
+        coordinates.luma_y0                = saturate(luma_y);
+        coordinates.luma_frac_x            = mv_x[1:0];
+        coordinates.luma_frac_y            = mv_y[1:0];
+        coordinates.chroma_x0              = saturate(chroma_x);
+        coordinates.chroma_y0              = saturate(chroma_y);
+        coordinates.chroma_y0_opposite     = saturate(chroma_y_opposite);
+        coordinates.chroma_frac_x          = mv_x[2:0];
+        coordinates.chroma_frac_y          = mv_y[2:0];
+        coordinates.chroma_frac_y_opposite = mv_cy_opposite[2:0];
+        return coordinates;
+    endfunction
+
+    function automatic ref_window_t luma_window(
+        input coordinates_t coordinates,
+        input list_entry_t  entry,
+        input logic         frame,
+        input logic [25:0]  base64
+    );
+        ref_window_t window;
         window.store     = entry.store;
         window.structure = frame ? STRUCTURE_FRAME : (entry.bottom ? STRUCTURE_BOTTOM : STRUCTURE_TOP);
         window.base64    = base64;
-        window.x0        = saturate(x);
-        window.y0        = saturate(y);
-        window.frac_x    = mv_x[2:0];
-        window.frac_y    = mv_cy[2:0];
+        window.x0        = coordinates.luma_x0;
+        window.y0        = coordinates.luma_y0;
+        window.frac_x    = {1'b0, coordinates.luma_frac_x};
+        window.frac_y    = {1'b0, coordinates.luma_frac_y};
         return window;
     endfunction
 
-    list_entry_t        entry_a;
+    function automatic ref_window_t chroma_window(
+        input coordinates_t coordinates,
+        input list_entry_t  entry,
+        input logic         frame,
+        input logic         bottom_field,
+        input logic [25:0]  base64
+    );
+        ref_window_t window;
+        logic        opposite;
+        opposite         = !frame && (entry.bottom != bottom_field);
+        window.store     = entry.store;
+        window.structure = frame ? STRUCTURE_FRAME : (entry.bottom ? STRUCTURE_BOTTOM : STRUCTURE_TOP);
+        window.base64    = base64;
+        window.x0        = coordinates.chroma_x0;
+        window.y0        = opposite ? coordinates.chroma_y0_opposite : coordinates.chroma_y0;
+        window.frac_x    = coordinates.chroma_frac_x;
+        window.frac_y    = opposite ? coordinates.chroma_frac_y_opposite : coordinates.chroma_frac_y;
+        return window;
+    endfunction
+
+    coordinates_t coordinates_a;
+    coordinates_t coordinates_b;
+    list_entry_t  entry_a;
+    ref_window_t  luma_window_a;
+    ref_window_t  luma_window_b;
+    ref_window_t  chroma_window_a;
+    ref_window_t  chroma_window_b;
+
+    // Window a takes the vectors of list_a, which word A has already given,
+    // so no select of list_a lies on the coordinates after the edge.
     logic signed [15:0] mv_a_x;
     logic signed [15:0] mv_a_y;
-    ref_window_t        luma_window_a;
-    ref_window_t        luma_window_b;
-    ref_window_t        chroma_window_a;
-    ref_window_t        chroma_window_b;
+
+    assign mv_a_x = list_a ? mb_data[47:32] : mb_data[15:0];
+    assign mv_a_y = list_a ? mb_data[63:48] : mb_data[31:16];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            coordinates_a <= '0;
+            coordinates_b <= '0;
+        end else if (take && word_is_b) begin
+            coordinates_a <= window_coordinates(mb_x, mb_y, x4, y4, mv_a_x, mv_a_y, current_bottom);
+            coordinates_b <= window_coordinates(mb_x, mb_y, x4, y4, mb_data[47:32], mb_data[63:48], current_bottom);
+        end
+    end
 
     assign entry_a = list_a ? list_entry1 : list_entry0;
-    assign mv_a_x  = list_a ? mv_l1_x : mv_l0_x;
-    assign mv_a_y  = list_a ? mv_l1_y : mv_l0_y;
 
-    assign luma_window_a   = luma_window(mb_x, mb_y, x4, y4, mv_a_x, mv_a_y, entry_a, frame_picture,
-                                         store_luma_base64[entry_a.store]);
-    assign luma_window_b   = bipred ? luma_window(mb_x, mb_y, x4, y4, mv_l1_x, mv_l1_y, list_entry1, frame_picture,
+    assign luma_window_a   = luma_window(coordinates_a, entry_a, frame_picture, store_luma_base64[entry_a.store]);
+    assign luma_window_b   = bipred ? luma_window(coordinates_b, list_entry1, frame_picture,
                                                   store_luma_base64[list_entry1.store]) : '0;
-    assign chroma_window_a = chroma_window(mb_x, mb_y, x4, y4, mv_a_x, mv_a_y, entry_a, frame_picture,
-                                           current_bottom, store_chroma_base64[entry_a.store]);
-    assign chroma_window_b = bipred ? chroma_window(mb_x, mb_y, x4, y4, mv_l1_x, mv_l1_y, list_entry1, frame_picture,
-                                                    current_bottom, store_chroma_base64[list_entry1.store]) : '0;
+    assign chroma_window_a = chroma_window(coordinates_a, entry_a, frame_picture, current_bottom,
+                                           store_chroma_base64[entry_a.store]);
+    assign chroma_window_b = bipred ? chroma_window(coordinates_b, list_entry1, frame_picture, current_bottom,
+                                                    store_chroma_base64[list_entry1.store]) : '0;
 
     // ------------------------------------------------------------------
     // Jobs
@@ -272,8 +309,6 @@ module addr_map
     logic [11:0] luma_pic_width;
     logic [11:0] luma_pic_height;
     logic [11:0] chroma_pic_height;
-    cache_job_t  luma_job_next;
-    cache_job_t  chroma_job_next;
 
     assign luma_columns      = (width_code == 2'd0) ? 5'd4 : (width_code == 2'd1) ? 5'd8 : 5'd16;
     assign luma_rows         = (height_code == 2'd0) ? 5'd4 : (height_code == 2'd1) ? 5'd8 : 5'd16;
@@ -430,6 +465,13 @@ module addr_map
     assign parts_free = (~luma_part_valid | luma_part_ready) & (~chroma_part_valid | chroma_part_ready) & ~part_waiting;
     assign fire       = full & jobs_free & parts_free;
 
+    // The cache starts the first tag lookup of a job from luma_job_next and
+    // chroma_job_next in the cycle of job_load, a cycle before the job
+    // registers show it. has_b is the same as full, and opens the cache gate
+    // for that cycle.
+    assign job_load = fire & ~error;
+    assign job_wake = has_b;
+
     // The jobs leave at once. The parts of an implicit bi-predicted partition
     // wait in their registers until the weights are ready.
     always_ff @(posedge clk or negedge rst_n) begin
@@ -444,7 +486,7 @@ module addr_map
             chroma_part       <= '0;
             part_waiting      <= 1'b0;
         end else begin
-            if (fire && !error) begin
+            if (job_load) begin
                 luma_job_valid   <= 1'b1;
                 chroma_job_valid <= 1'b1;
                 luma_job         <= luma_job_next;
@@ -494,5 +536,15 @@ module addr_map
     assign busy = has_a | luma_job_valid | chroma_job_valid | luma_part_valid | chroma_part_valid |
                   part_waiting | implicit_active;
     assign idle = ~busy & ~in_packet;
+
+    // ------------------------------------------------------------------
+    // Checks
+    // ------------------------------------------------------------------
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            assert (!(has_b && !has_a))
+                else $error("addr_map: word B held without word A");
+        end
+    end
 
 endmodule

@@ -118,6 +118,10 @@ module ardara_mc
     logic          chroma_job_valid;
     logic          chroma_job_ready;
     cache_job_t    chroma_job;
+    logic          job_wake;
+    logic          job_load;
+    cache_job_t    luma_job_next;
+    cache_job_t    chroma_job_next;
     logic          luma_part_valid;
     logic          luma_part_ready;
     part_info_t    luma_part;
@@ -227,7 +231,7 @@ module ardara_mc
 
     clock_gate u_cg_ref_cache (
         .clk         (clk),
-        .enable      (luma_job_valid | chroma_job_valid | inval_valid | axi_core_wake | ref_cache_busy),
+        .enable      (job_wake | luma_job_valid | chroma_job_valid | inval_valid | axi_core_wake | ref_cache_busy),
         .test_enable (scan_en),
         .gclk        (clk_ref_cache)
     );
@@ -362,6 +366,10 @@ module ardara_mc
         .chroma_job_valid    (chroma_job_valid),
         .chroma_job_ready    (chroma_job_ready),
         .chroma_job          (chroma_job),
+        .job_wake            (job_wake),
+        .job_load            (job_load),
+        .luma_job_next       (luma_job_next),
+        .chroma_job_next     (chroma_job_next),
         .luma_part_valid     (luma_part_valid),
         .luma_part_ready     (luma_part_ready),
         .luma_part           (luma_part),
@@ -383,6 +391,10 @@ module ardara_mc
         .chroma_job_valid   (chroma_job_valid),
         .chroma_job_ready   (chroma_job_ready),
         .chroma_job         (chroma_job),
+        .luma_job_load      (job_load),
+        .luma_job_next      (luma_job_next),
+        .chroma_job_load    (job_load),
+        .chroma_job_next    (chroma_job_next),
         .luma_read_valid    (luma_read_valid),
         .luma_read_info     (luma_read_info),
         .luma_bank_data     (luma_bank_data),

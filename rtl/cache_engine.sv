@@ -20,6 +20,8 @@ module cache_engine
     input  logic                   job_valid,
     output logic                   job_ready,
     input  cache_job_t             job,
+    input  logic                   job_load,
+    input  cache_job_t             job_next,
 
     // Reads
     output logic                   read_valid,
@@ -86,10 +88,35 @@ module cache_engine
     window_lines_t [1:0][1:0] slot_lines;
     logic [1:0]               slot_bipred;
 
-    assign input_lines[0] = window_lines(job.window_a, job.columns, job.rows, job.pic_width, job.pic_height,
-                                         EXTRA, SAMPLE_LINE);
-    assign input_lines[1] = window_lines(job.window_b, job.columns, job.rows, job.pic_width, job.pic_height,
-                                         EXTRA, SAMPLE_LINE);
+    // While no job is presented, the input lines are those of the job that
+    // the mapper loads at this edge, so they are registered by the time it
+    // appears. Only the fields of the lines and the tag are taken from the
+    // mapper's next job, to keep the wires between the units few.
+    cache_job_t input_job;
+
+    always_comb begin
+        input_job = job;
+        if (!job_valid) begin
+            input_job.bipred             = job_next.bipred;
+            input_job.window_a.store     = job_next.window_a.store;
+            input_job.window_a.structure = job_next.window_a.structure;
+            input_job.window_a.x0        = job_next.window_a.x0;
+            input_job.window_a.y0        = job_next.window_a.y0;
+            input_job.window_b.store     = job_next.window_b.store;
+            input_job.window_b.structure = job_next.window_b.structure;
+            input_job.window_b.x0        = job_next.window_b.x0;
+            input_job.window_b.y0        = job_next.window_b.y0;
+            input_job.columns            = job_next.columns;
+            input_job.rows               = job_next.rows;
+            input_job.pic_width          = job_next.pic_width;
+            input_job.pic_height         = job_next.pic_height;
+        end
+    end
+
+    assign input_lines[0] = window_lines(input_job.window_a, input_job.columns, input_job.rows, input_job.pic_width,
+                                         input_job.pic_height, EXTRA, SAMPLE_LINE);
+    assign input_lines[1] = window_lines(input_job.window_b, input_job.columns, input_job.rows, input_job.pic_width,
+                                         input_job.pic_height, EXTRA, SAMPLE_LINE);
     assign job_ready      = ~read_valid_q | take_next;
     assign read_held      = read_valid_q & ~take_next;
 
@@ -120,15 +147,24 @@ module cache_engine
     // Slot read_slot holds the read job, or the presented job while no job
     // is held. The other slot holds the presented job behind the read job.
     // Lines of the presented job are registered a cycle after it appears,
-    // and only its first lookup uses them unregistered.
+    // and only its first lookup uses them unregistered. A job that the
+    // mapper loads into an empty engine is shown in read_slot already in
+    // the cycle of job_load, so that its first lookup starts then, and its
+    // lines are registered when it appears.
     window_lines_t [1:0] input_lines_q;
     logic [1:0]          slot_fresh;
+    logic                load_ahead;
+    logic                lines_ahead;
+
+    assign load_ahead = job_load & ~job_valid & ~read_valid_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             input_lines_q <= '0;
+            lines_ahead   <= 1'b0;
         end else begin
             input_lines_q <= input_lines;
+            lines_ahead   <= job_load & ~job_valid;
         end
     end
 
@@ -138,10 +174,10 @@ module cache_engine
 
         assign is_read           = read_slot == 1'(slot);
         assign holds_read        = is_read & read_held;
-        assign slot_valid[slot]  = is_read ? (read_held | job_valid) : (read_held & job_valid);
-        assign slot_job[slot]    = holds_read ? read_job : job;
+        assign slot_valid[slot]  = is_read ? (read_held | job_valid | load_ahead) : (read_held & job_valid);
+        assign slot_job[slot]    = holds_read ? read_job : input_job;
         assign slot_lines[slot]  = holds_read ? read_lines : input_lines_q;
-        assign slot_fresh[slot]  = ~input_held & ~holds_read;
+        assign slot_fresh[slot]  = ~input_held & ~holds_read & ~lines_ahead;
         assign slot_bipred[slot] = slot_job[slot].bipred;
     end
 

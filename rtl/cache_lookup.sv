@@ -68,10 +68,10 @@ module cache_lookup
     // ------------------------------------------------------------------
     // Lines are looked up window by window, row by row, left line first.
     // The first lookup of a job may start in the cycle in which the mapper
-    // presents it. Its address then comes from the lines just computed, and
-    // the generator steps to the right line whatever the window, skipping
-    // it a cycle later if the window has none, so the step logic only ever
-    // sees registered lines.
+    // presents it, or loads it. Its address then comes from the lines just
+    // computed, and the generator steps to the right line whatever the
+    // window, skipping it a cycle later if the window has none, so the step
+    // logic only ever sees registered lines.
     logic                gen_slot;
     logic                gen_window;
     logic [4:0]          gen_row;
@@ -82,7 +82,7 @@ module cache_lookup
     cache_job_t          source_job;
     window_lines_t [1:0] gen_lines;
     window_lines_t       source_lines;
-    window_lines_t       address_lines;
+    window_lines_t       fresh_window_lines;
     ref_window_t         source_window;
 
     assign gen_pending   = slot_valid[gen_slot] & ~all_started[gen_slot];
@@ -90,7 +90,7 @@ module cache_lookup
     assign source_job    = gen_slot ? slot_job[1] : slot_job[0];
     assign gen_lines     = gen_slot ? slot_lines[1] : slot_lines[0];
     assign source_lines  = gen_window ? gen_lines[1] : gen_lines[0];
-    assign address_lines = fresh ? (gen_window ? fresh_lines[1] : fresh_lines[0]) : source_lines;
+    assign fresh_window_lines = gen_window ? fresh_lines[1] : fresh_lines[0];
     assign source_window = gen_window ? source_job.window_b : source_job.window_a;
 
     logic [12:0] line_row;
@@ -102,8 +102,13 @@ module cache_lookup
     logic        last_row;
     logic        last_window;
 
-    assign line_row    = address_lines.set_row + {8'd0, gen_row};
-    assign line        = address_lines.first_line + {6'd0, gen_side};
+    logic [12:0] held_row;
+
+    // A fresh lookup is the first of its job, at row 0 of the left line, so
+    // its address needs no sum. This keeps the path from the mapper short.
+    assign held_row    = source_lines.set_row + {8'd0, gen_row};
+    assign line_row    = fresh ? fresh_window_lines.set_row : held_row;
+    assign line        = fresh ? fresh_window_lines.first_line : source_lines.first_line + {6'd0, gen_side};
     assign set         = {line_row[5:0], line[0]};
     assign tag         = {1'b1, source_window.structure, source_window.store, line_row[6 +: YH_BITS], line[1 +: XH_BITS]};
     assign exists      = ~gen_side | source_lines.two_lines;
@@ -134,11 +139,9 @@ module cache_lookup
 
     // A first lookup from unregistered lines only goes into an empty
     // pipeline, so its set needs no compare.
-    logic [12:0] held_row;
     logic [6:0]  held_set;
     logic        room;
 
-    assign held_row = source_lines.set_row + {8'd0, gen_row};
     assign held_set = {held_row[5:0], source_lines.first_line[0] ^ gen_side};
     assign s1_moves = ~s2_valid | s2_resolve;
     assign hazard   = (s1_valid & (s1_set == held_set)) | (s2_valid & (s2_set == held_set));
@@ -398,6 +401,8 @@ module cache_lookup
     // A way with a fill in flight is locked by the job that missed it.
     always_ff @(posedge clk) begin
         if (rst_n) begin
+            assert (!(start && fresh && (gen_window || gen_row != 5'd0 || gen_side)))
+                else $error("cache_lookup: fresh lookup past the first line of its job");
             assert (!(miss && compare_pending[victim]))
                 else $error("cache_lookup: victim way %0d of set %0d has a fill pending", victim, s2_set);
         end

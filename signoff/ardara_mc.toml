@@ -89,5 +89,5 @@ reason = "the block issues only IDs 0 and 1, so the upper ID bits of a read beat
 workload = "test=workload"
 from_ns  = "steady_from_ns"
 to_ns    = "steady_to_ns"
-sources.VDD = [["TopMetal2", 446.88, 2003.72], ["TopMetal2", 1340.64, 2003.72], ["TopMetal2", 2234.40, 2003.72], ["TopMetal2", 446.88, 7.24], ["TopMetal2", 1340.64, 7.24], ["TopMetal2", 2234.40, 7.24]]
-sources.VSS = [["TopMetal2", 446.88, 1989.72], ["TopMetal2", 1340.64, 1989.72], ["TopMetal2", 2234.40, 1989.72], ["TopMetal2", 446.88, 21.24], ["TopMetal2", 1340.64, 21.24], ["TopMetal2", 2234.40, 21.24]]
+sources.VDD = [["TopMetal2", 447.76, 2007.50], ["TopMetal2", 1343.28, 2007.50], ["TopMetal2", 2238.80, 2007.50], ["TopMetal2", 447.76, 7.24], ["TopMetal2", 1343.28, 7.24], ["TopMetal2", 2238.80, 7.24]]
+sources.VSS = [["TopMetal2", 447.76, 1993.50], ["TopMetal2", 1343.28, 1993.50], ["TopMetal2", 2238.80, 1993.50], ["TopMetal2", 447.76, 21.24], ["TopMetal2", 1343.28, 21.24], ["TopMetal2", 2238.80, 21.24]]

@@ -39,6 +39,10 @@ module addr_map_tb;
     logic              chroma_job_valid;
     logic              chroma_job_ready;
     cache_job_t        chroma_job;
+    logic              job_wake;
+    logic              job_load;
+    cache_job_t        luma_job_next;
+    cache_job_t        chroma_job_next;
     logic              luma_part_valid;
     logic              luma_part_ready;
     part_info_t        luma_part;
@@ -81,6 +85,10 @@ module addr_map_tb;
         .chroma_job_valid    (chroma_job_valid),
         .chroma_job_ready    (chroma_job_ready),
         .chroma_job          (chroma_job),
+        .job_wake            (job_wake),
+        .job_load            (job_load),
+        .luma_job_next       (luma_job_next),
+        .chroma_job_next     (chroma_job_next),
         .luma_part_valid     (luma_part_valid),
         .luma_part_ready     (luma_part_ready),
         .luma_part           (luma_part),
@@ -495,6 +503,42 @@ module addr_map_tb;
         end
     end
 
+    // job_load announces every load of the job registers, with the jobs
+    // that they load at that edge, and comes only with job_wake.
+    logic       load_seen = 1'b0;
+    logic       luma_free_seen = 1'b0;
+    logic       chroma_free_seen = 1'b0;
+    cache_job_t luma_next_seen;
+    cache_job_t chroma_next_seen;
+    int         loads_announced = 0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            load_seen <= 1'b0;
+        end else begin
+            if (load_seen) begin
+                if (!luma_job_valid || !chroma_job_valid) begin
+                    fail("job_load with no job registered");
+                end else if (luma_job != luma_next_seen || chroma_job != chroma_next_seen) begin
+                    fail("registered jobs differ from luma_job_next and chroma_job_next");
+                end
+            end else if ((luma_job_valid && luma_free_seen) || (chroma_job_valid && chroma_free_seen)) begin
+                fail("job registered without job_load");
+            end
+            if (job_load && !job_wake) begin
+                fail("job_load without job_wake");
+            end
+            if (job_load) begin
+                loads_announced <= loads_announced + 1;
+            end
+            load_seen        <= job_load;
+            luma_next_seen   <= luma_job_next;
+            chroma_next_seen <= chroma_job_next;
+            luma_free_seen   <= !luma_job_valid || luma_job_ready;
+            chroma_free_seen <= !chroma_job_valid || chroma_job_ready;
+        end
+    end
+
     // idle stays low from a header to the last word of its packet.
     logic inside_packet;
 
@@ -904,6 +948,9 @@ module addr_map_tb;
         repeat (10) @(negedge clk);
         if (!idle || busy) begin
             fail("not idle at the end");
+        end
+        if (loads_announced != jobs_seen) begin
+            fail($sformatf("%0d loads announced for %0d jobs", loads_announced, jobs_seen));
         end
         if (swaps != 16) begin
             fail($sformatf("%0d slice swaps, expected 16", swaps));

@@ -39,6 +39,10 @@ module ref_cache_tb #(
     logic         chroma_job_valid = 1'b0;
     logic         chroma_job_ready;
     cache_job_t   chroma_job = '0;
+    logic         luma_job_load;
+    cache_job_t   luma_job_next = '0;
+    logic         chroma_job_load;
+    cache_job_t   chroma_job_next = '0;
     logic         luma_read_valid;
     row_info_t    luma_read_info;
     logic [255:0] luma_bank_data;
@@ -65,8 +69,10 @@ module ref_cache_tb #(
     logic         init_done;
     logic         busy;
 
-    // The fill FIFO wakes the unit as core_wake does in the block.
-    assign gate_enable = luma_job_valid | chroma_job_valid | inval_valid | fill_valid | busy;
+    // The fill FIFO wakes the unit as core_wake does in the block, and a
+    // job about to load wakes it as job_wake does.
+    assign gate_enable = luma_job_valid | chroma_job_valid | luma_load | chroma_load | inval_valid | fill_valid
+                       | busy;
 
     sg13g2_slgcp_1 u_gate (
         .CLK  (clk),
@@ -86,6 +92,10 @@ module ref_cache_tb #(
         .chroma_job_valid  (chroma_job_valid),
         .chroma_job_ready  (chroma_job_ready),
         .chroma_job        (chroma_job),
+        .luma_job_load     (luma_job_load),
+        .luma_job_next     (luma_job_next),
+        .chroma_job_load   (chroma_job_load),
+        .chroma_job_next   (chroma_job_next),
         .luma_read_valid   (luma_read_valid),
         .luma_read_info    (luma_read_info),
         .luma_bank_data    (luma_bank_data),
@@ -338,8 +348,37 @@ module ref_cache_tb #(
     // ------------------------------------------------------------------
     // Job drivers
     // ------------------------------------------------------------------
+    // Each driver chooses at the falling edge the job that it loads at the
+    // next rising edge, as the mapper does in the cycle before its job
+    // registers. Most loads are announced on *_job_load, so that the first
+    // lookup starts from *_job_next, and the rest exercise a first lookup
+    // from the job register. The mapper announces every load.
     cache_job_t luma_queue [$];
     cache_job_t chroma_queue [$];
+    logic       luma_load = 1'b0;
+    logic       chroma_load = 1'b0;
+    logic       luma_announce = 1'b0;
+    logic       chroma_announce = 1'b0;
+    int         announce_percent = 75;
+
+    assign luma_job_load   = luma_load & luma_announce;
+    assign chroma_job_load = chroma_load & chroma_announce;
+
+    always @(negedge clk) begin
+        int position;
+        position        = (luma_job_valid && luma_job_ready) ? 1 : 0;
+        luma_load       = (!luma_job_valid || luma_job_ready) && (luma_queue.size() > position);
+        luma_announce   = ($urandom_range(99) < announce_percent);
+        if (luma_load) begin
+            luma_job_next = luma_queue[position];
+        end
+        position        = (chroma_job_valid && chroma_job_ready) ? 1 : 0;
+        chroma_load     = (!chroma_job_valid || chroma_job_ready) && (chroma_queue.size() > position);
+        chroma_announce = ($urandom_range(99) < announce_percent);
+        if (chroma_load) begin
+            chroma_job_next = chroma_queue[position];
+        end
+    end
 
     always @(posedge clk) begin
         logic taken;
@@ -349,9 +388,9 @@ module ref_cache_tb #(
         end
         if (!rst_n) begin
             luma_job_valid <= 1'b0;
-        end else if ((taken || !luma_job_valid) && (luma_queue.size() > 0)) begin
+        end else if (luma_load) begin
             luma_job_valid <= 1'b1;
-            luma_job       <= luma_queue[0];
+            luma_job       <= luma_job_next;
         end else if (taken) begin
             luma_job_valid <= 1'b0;
         end
@@ -365,11 +404,23 @@ module ref_cache_tb #(
         end
         if (!rst_n) begin
             chroma_job_valid <= 1'b0;
-        end else if ((taken || !chroma_job_valid) && (chroma_queue.size() > 0)) begin
+        end else if (chroma_load) begin
             chroma_job_valid <= 1'b1;
-            chroma_job       <= chroma_queue[0];
+            chroma_job       <= chroma_job_next;
         end else if (taken) begin
             chroma_job_valid <= 1'b0;
+        end
+    end
+
+    // Lookups started from an announced job before it is presented
+    int early_lookups = 0;
+
+    always @(posedge clk) begin
+        if (rst_n && dut.u_luma.load_ahead && dut.u_luma.u_lookup.start) begin
+            early_lookups++;
+        end
+        if (rst_n && dut.u_chroma.load_ahead && dut.u_chroma.u_lookup.start) begin
+            early_lookups++;
         end
     end
 
@@ -699,8 +750,9 @@ module ref_cache_tb #(
                  lock_waits, set_waits, pending_hits, half_lines_lost, fill_read_meets);
         $display("coverage: %0d reads straight from the compare, %0d compare hits that wait for their fill",
                  compare_reads, compare_waits);
+        $display("coverage: %0d lookups started from an announced job", early_lookups);
         if (lock_waits == 0 || set_waits == 0 || pending_hits == 0 || half_lines_lost == 0 || fill_read_meets == 0
-            || compare_reads == 0 || compare_waits == 0) begin
+            || compare_reads == 0 || compare_waits == 0 || early_lookups == 0) begin
             fail("a case where requests meet was never reached");
         end
         if (errors == 0) begin
@@ -773,8 +825,10 @@ module ref_cache_tb #(
         end
     endtask
 
-    // The window starts 8 samples into its line, so row 0 of strip 0 needs one line.
+    // The window starts 8 samples into its line, so row 0 of strip 0 needs
+    // one line. Every load is announced here, as the mapper does.
     task automatic test_first_read();
+        announce_percent = 100;
         queue_partition(20, 4, 0, 0, 16, 16, 1'b1, 4, STRUCTURE_TOP, 40, 0, 5, STRUCTURE_TOP, 40, 0);
         drain("warm");
         latency_cycles = -1;
@@ -789,7 +843,8 @@ module ref_cache_tb #(
         end
 
         // Row 0 of the first strip spans two lines here (x0 at 60 in its
-        // line), and the second tag is read a cycle after the first.
+        // line). The first tag is read in the cycle of the announcement and
+        // the second in the next, so the first read is no later.
         queue_partition(24, 4, 0, 0, 16, 16, 1'b0, 4, STRUCTURE_TOP, 248, 0, 0, STRUCTURE_TOP, 0, 0);
         drain("warm");
         latency_cycles = -1;
@@ -798,6 +853,10 @@ module ref_cache_tb #(
         drain("first read");
         latency_armed = 1'b0;
         $display("FIGURE first_read_cycles_two_lines %0d", latency_cycles);
+        if (latency_cycles < 0 || latency_cycles > 2) begin
+            fail($sformatf("first read over two lines %0d cycles after the job, at most 2 allowed", latency_cycles));
+        end
+        announce_percent = 75;
     endtask
 
     task automatic test_hit_rate();

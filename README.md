@@ -30,7 +30,7 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 |---|---|---|---|
 | Bi-predicted 16x16 macroblock, all lines hit | at most 256 cycles | 178 cycles | bench `hit16`, commit 5aa5963 |
 | Full load, bi-predicted 8x8, one line in three missing | at most 470 cycles | 432.4 cycles | bench `workload`, commit 5aa5963 |
-| Command acceptance to first bank word on a hit | at most 7 cycles | 7 with the first row in one line, 8 over two lines (miss) | `make hit-latency`, commit 5aa5963 |
+| Command acceptance to first bank word on a hit | at most 7 cycles | 7, with the first row in one line and over two lines | `make hit-latency`, commit of the early tag lookup |
 | Core clock 115 MHz, slow corner, 5% OCV | slack at least 0 at sign-off | -0.016 ns at placement, ideal clocks | placement run 6, commit 1b582f7 |
 | AXI clock 133 MHz | slack at least 0 at sign-off | +0.70 ns at placement, ideal clocks | placement run 6 |
 | Core insertion delay | at most 3.0 ns | not built | none |
