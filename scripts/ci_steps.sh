@@ -6,30 +6,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 jobs=${CI_JOBS:-8}
 
-# ---------------------------------------------------------------------------
-# Steps
-# ---------------------------------------------------------------------------
-# A step whose input was not built is counted as failed without running.
-passed=0
-failed=0
-step() {
-    local name=$1 needs=$2
-    shift 2
-    echo "=== $name"
-    if [ -n "$needs" ] && [ ! -e "$needs" ]; then
-        failed=$((failed + 1))
-        echo "=== $name: FAILED, $needs was not built"
-        return
-    fi
-    local start=$SECONDS
-    if "$@"; then
-        passed=$((passed + 1))
-        echo "=== $name: passed in $((SECONDS - start)) s"
-    else
-        failed=$((failed + 1))
-        echo "=== $name: FAILED after $((SECONDS - start)) s"
-    fi
-}
+source scripts/steps.sh
 
 placed=build/ardara_mc/place/place.odb
 step "reference model tests"          ""      python3 -m pytest -q -p no:cacheprovider model/test_model.py
@@ -39,5 +16,4 @@ step "early sign-off on the placement" $placed signoff run signoff/ardara_mc.tom
 step "floorplan and scan targets"      $placed make check-floorplan
 step "floorplan check on a fault"      $placed make check-floorplan-fault
 
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary
