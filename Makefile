@@ -28,6 +28,15 @@ FLOORPLAN := $(BUILD_DIR)/floorplan/floorplan.odb
 SCAN      := $(BUILD_DIR)/scan/scan.odb
 PDN       := $(BUILD_DIR)/pdn/pdn.odb
 PLACE     := $(BUILD_DIR)/place/place.odb
+STITCH    := $(BUILD_DIR)/stitch/stitch.odb
+CTS       := $(BUILD_DIR)/cts/cts.odb
+GROUTE    := $(BUILD_DIR)/groute/groute.odb
+DROUTE    := $(BUILD_DIR)/droute/droute.odb
+FINAL     := $(BUILD_DIR)/final/final.odb
+GDS       := $(BUILD_DIR)/final/final.gds
+SHIFT_SDC := constraints/ardara_mc_shift.sdc
+# The GDS is streamed by a Python that has the klayout module.
+PYTHON_EXE ?= python3
 
 # ---------------------------------------------------------------------------
 # Content hashes
@@ -47,6 +56,12 @@ $(eval $(call content_hash,floorplan,$(DESIGN_JSON) flow/kit.tcl flow/floorplan.
 $(eval $(call content_hash,scan,$(DESIGN_JSON) flow/kit.tcl flow/scan.tcl $(FUNC_SDC),))
 $(eval $(call content_hash,pdn,$(DESIGN_JSON) flow/kit.tcl flow/pdn.tcl,))
 $(eval $(call content_hash,place,$(DESIGN_JSON) flow/kit.tcl flow/place.tcl $(FUNC_SDC),))
+$(eval $(call content_hash,stitch,$(DESIGN_JSON) flow/kit.tcl flow/stitch.tcl $(FUNC_SDC),))
+$(eval $(call content_hash,cts,$(DESIGN_JSON) flow/kit.tcl flow/cts.tcl $(FUNC_SDC),))
+$(eval $(call content_hash,groute,$(DESIGN_JSON) flow/kit.tcl flow/groute.tcl $(FUNC_SDC),))
+$(eval $(call content_hash,droute,$(DESIGN_JSON) flow/kit.tcl flow/droute.tcl,))
+$(eval $(call content_hash,final,$(DESIGN_JSON) flow/kit.tcl flow/final.tcl $(FUNC_SDC) $(SHIFT_SDC),))
+$(eval $(call content_hash,gds,$(DESIGN_JSON) scripts/stream_gds.py,))
 
 # ---------------------------------------------------------------------------
 # Stages
@@ -74,6 +89,32 @@ $(PLACE): $(PDN) $(BUILD_DIR)/place/inputs.sha
 	$(call run,$(OPENROAD) flow/place.tcl,$(@D)/place.log)
 	@grep '^place:' $(@D)/place.log
 
+$(STITCH): $(PLACE) $(BUILD_DIR)/stitch/inputs.sha
+	$(call run,$(OPENROAD) flow/stitch.tcl,$(@D)/stitch.log)
+	@grep '^stitch:' $(@D)/stitch.log
+
+$(CTS): $(STITCH) $(BUILD_DIR)/cts/inputs.sha
+	$(call run,$(OPENROAD) flow/cts.tcl,$(@D)/cts.log)
+	@grep '^cts:' $(@D)/cts.log
+
+$(GROUTE): $(CTS) $(BUILD_DIR)/groute/inputs.sha
+	$(call run,$(OPENROAD) flow/groute.tcl,$(@D)/groute.log)
+	$(call run,$(PYROAD) scripts/layout_picture.py $@ $(@D)/groute.png,$(@D)/picture.log)
+	@grep '^groute:' $(@D)/groute.log
+
+# Detailed routing raises its own session to 8 threads.
+$(DROUTE): $(GROUTE) $(BUILD_DIR)/droute/inputs.sha
+	$(call run,$(OPENROAD) flow/droute.tcl,$(@D)/droute.log)
+	@grep '^droute:' $(@D)/droute.log
+
+$(FINAL): $(DROUTE) $(BUILD_DIR)/final/inputs.sha
+	$(call run,$(OPENROAD) flow/final.tcl,$(@D)/final.log)
+	@grep '^final:' $(@D)/final.log
+
+$(GDS): $(FINAL) $(BUILD_DIR)/gds/inputs.sha
+	$(call run,$(PYTHON_EXE) scripts/stream_gds.py $(<D)/final.def $@,$(BUILD_DIR)/gds/stream.log)
+	@grep '^stream_gds: wrote' $(BUILD_DIR)/gds/stream.log
+
 .PHONY: all synth floorplan scan pdn place ci-flow check-floorplan check-floorplan-fault FORCE
 FORCE:
 
@@ -83,6 +124,14 @@ floorplan: $(FLOORPLAN)
 scan: $(SCAN)
 pdn: $(PDN)
 place: $(PLACE)
+
+.PHONY: stitch cts groute droute final gds
+stitch: $(STITCH)
+cts: $(CTS)
+groute: $(GROUTE)
+droute: $(DROUTE)
+final: $(FINAL)
+gds: $(GDS)
 
 # CI runs the flow through global placement.
 ci-flow: place

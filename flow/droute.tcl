@@ -1,0 +1,75 @@
+# ---------------------------------------------------------------------------
+# droute.tcl : filler, detailed route, antenna repair
+# ---------------------------------------------------------------------------
+source flow/kit.tcl
+
+read_db $build/groute/groute.odb
+set_wire_models
+
+set block [ord::get_db_block]
+file mkdir $build/droute
+
+# Violations in the router's report, one per entry
+proc drc_count {report} {
+    if {![file exists $report]} { return -1 }
+    set handle [open $report]
+    set count [llength [regexp -all -inline -line {^\s*violation type:} [read $handle]]]
+    close $handle
+    return $count
+}
+
+# ---------------------------------------------------------------------------
+# Filler
+# ---------------------------------------------------------------------------
+# Plain filler only, no decap cells. Filler placed ahead of routing routes
+# clean on this kit.
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+
+# ---------------------------------------------------------------------------
+# Detailed route
+# ---------------------------------------------------------------------------
+# This stage alone runs 8 threads. The layers are those of set_wire_models
+# (Metal2 to Metal5, pins reached on Metal1).
+set_thread_count 8
+set route_options [list -output_drc $build/droute/drc.rpt -drc_report_iter_step 10 -verbose 1]
+detailed_route {*}$route_options
+
+# ---------------------------------------------------------------------------
+# Antennas
+# ---------------------------------------------------------------------------
+# Diodes need free sites, so the filler is taken out for each repair and
+# put back before the router mends the touched nets.
+set antenna_nets [check_antennas -report_file $build/droute/antenna.rpt]
+set round 0
+while {$antenna_nets > 0 && $round < 3} {
+    incr round
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    filler_placement $fillers
+    global_connect
+    check_placement -verbose
+    detailed_route {*}$route_options
+    set antenna_nets [check_antennas -report_file $build/droute/antenna.rpt]
+    puts "droute: antenna round $round leaves $antenna_nets nets"
+}
+
+# ---------------------------------------------------------------------------
+# Results
+# ---------------------------------------------------------------------------
+# The router's own log gives the wire length by layer.
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr unrouted }
+}
+if {$unrouted} { error "droute: $unrouted nets have no wire" }
+set violations [drc_count $build/droute/drc.rpt]
+puts "droute: $violations DRC violations, $antenna_nets antenna nets, $unrouted unrouted nets"
+
+# ---------------------------------------------------------------------------
+# Checkpoint
+# ---------------------------------------------------------------------------
+write_db $build/droute/droute.odb

@@ -1,0 +1,122 @@
+# ---------------------------------------------------------------------------
+# groute.tcl : global route, antenna repair, routed timing
+# ---------------------------------------------------------------------------
+source flow/kit.tcl
+
+read_db $build/cts/cts.odb
+set_wire_models
+set ::clock_tree_built 1
+read_constraints constraints/ardara_mc_func.sdc
+
+set block [ord::get_db_block]
+file mkdir $build/groute
+set_dont_use $dont_use
+
+proc slack_figures {} {
+    set figures {}
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        lappend figures [format "%s setup %.3f/%.3f hold %.3f/%.3f" $corner \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+    }
+    return [join $figures ", "]
+}
+
+# The total overflow and wire length of the router's last report
+proc route_figures {text} {
+    set overflow -1
+    set length 0
+    foreach line [split $text "\n"] {
+        if {[regexp {^Total\s.*\s(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $line -> horizontal vertical total]} { set overflow $total }
+        regexp {GRT-0018\]\s+Total wirelength:\s+([0-9.]+)} $line -> length
+    }
+    return [list $overflow $length]
+}
+
+# ---------------------------------------------------------------------------
+# Routing resources
+# ---------------------------------------------------------------------------
+# Metal2 is left mostly free for pin access, since a crowded Metal2 slows
+# detailed routing far more than it helps global routing.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+# The route is kept even with overflow, so that the congestion report and
+# picture can be read. The stage fails below before its checkpoint.
+tee -variable route_log {global_route -congestion_report_file $build/groute/congestion.rpt -congestion_iterations 100 -allow_congestion -verbose}
+lassign [route_figures $route_log] overflow wire_length
+puts "groute: overflow $overflow after the first route, wire length $wire_length um"
+if {$overflow != 0} {
+    write_db $build/groute/congested.odb
+    error "groute: overflow $overflow, see $build/groute/congestion.rpt"
+}
+
+# ---------------------------------------------------------------------------
+# Timing on global-route parasitics
+# ---------------------------------------------------------------------------
+estimate_parasitics -global_routing
+puts "groute: before repair, [slack_figures]"
+tee -file $build/groute/before_repair.rpt -quiet {report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout}}
+
+# Repair runs only where the route shows misses. Nets that placement
+# estimates as short can detour around a macro row, since no signal crosses
+# a row north to south (trial run: -7.6 ns in chroma_interp, whose cells lie
+# on both sides of luma row B), so setup repair may buffer here.
+set test_controls [get_ports {scan_en scan_mode}]
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set violations  [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$setup_slack < 0.0 || $hold_slack < 0.0 || $violations > 0} {
+    global_route -start_incremental
+    unset_case_analysis $test_controls
+    repair_design
+    set_case_analysis 0 $test_controls
+    if {$setup_slack < 0.0} {
+        repair_timing -setup -setup_margin 0.0 -max_passes 4 -skip_pin_swap
+    }
+    # Functional hold first, then shift paths, as in the clock tree stage
+    if {$hold_slack < 0.0} {
+        repair_timing -hold -hold_margin 0.05 -max_passes 4
+        unset_case_analysis $test_controls
+        repair_timing -hold -hold_margin 0.05 -max_passes 4
+        set_case_analysis 0 $test_controls
+    }
+    detailed_placement
+    global_connect
+    global_route -end_incremental -congestion_report_file $build/groute/congestion_repair.rpt
+    estimate_parasitics -global_routing
+    puts "groute: after repair, [slack_figures]"
+}
+
+# ---------------------------------------------------------------------------
+# Antennas
+# ---------------------------------------------------------------------------
+# Repaired last, so that no later buffer leaves a long net unprotected
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_placement -verbose
+set antenna_nets [check_antennas -report_file $build/groute/antenna.rpt]
+estimate_parasitics -global_routing
+
+# ---------------------------------------------------------------------------
+# Checkpoint
+# ---------------------------------------------------------------------------
+write_db $build/groute/groute.odb
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+set report $build/groute/timing.rpt
+tee -file $report -quiet {report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}}
+tee -file $report -append -quiet {report_checks -corner fast -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}}
+tee -file $report -append -quiet {report_clock_skew -setup}
+tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+
+set electrical [format "slew %d cap %d fanout %d" [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+puts "groute: overflow $overflow, wire length $wire_length um, antenna nets $antenna_nets, [slack_figures], $electrical"
