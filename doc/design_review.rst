@@ -149,12 +149,12 @@ The cases below were found while the design was built, from its own reports.
 ======  ==============================  ========  ==============================  ======================  ======
 ID      Failing case                    Severity  Fix                             Covered by              Status
 ======  ==============================  ========  ==============================  ======================  ======
-I-1     With the first row of the       high      None yet. A first-line lookup   ``make hit-latency``    open
-        first strip over two cache                straight from the mapper's      (second case)
-        lines, the first hit needs two            registered list entry, one
-        tag words from the single-port            cycle ahead of the job
-        tag RAM, and the first bank               register, would give the
-        read comes in cycle 8 against             cycle back.
+I-1     With the first row of the       high      The mapper announces each job   ``make hit-latency``    fixed
+        first strip over two cache                in the cycle before its         (both cases, 7 and 7)
+        lines, the first hit needs two            register loads, and an idle
+        tag words from the single-port            engine reads the first tag
+        tag RAM, and the first bank               word then, so the second word
+        read comes in cycle 8 against             is read one edge later.
         at most 7.
 I-2     Chains stay within one domain,  medium    None yet. Either the chain      floorplan check in CI   open
         and the AXI domain holds 12%              rule is settled against the     (prints the spread)
@@ -175,5 +175,10 @@ delay cannot show a flop caught in its setup window, so the reset runs show
 only that the synchronized clear gives the right outcome. DR-5 rests on the
 ``idle`` run and on the four-state reset simulation (``make reset-x``, Icarus),
 in which no control output is unknown in the 400 cycles after release. DR-7
-and R2-5 wait for the insertion-delay script on a routed layout, and DR-8 for
-the utilization of a routed run. Neither exists yet.
+and R2-5 stay open: the clock-tree stage of route run 1 gives 3.58 ns of
+insertion at the slow corner with the late derate, against 3.0 ns, because the
+tree builder balances every gated branch with delay buffers and binary buffer
+levels (*Route run 1: the first pass to GDS*, section 2). The clock port and
+the unit gates sit where R2-5 put them, so the excess lies below the unit
+gates. DR-8 waits for the utilization of the routed run in the whole sign-off
+record. I-1 is fixed by the early first tag lookup of the frozen RTL.

@@ -7,20 +7,23 @@ Ardara-MC runs
 
 Each run that decided something is listed below with the stage it reached.
 Slack is at the slow corner (1.08 V, 125 C) with 5% derates and 3% setup
-uncertainty, on placement parasitics with ideal clocks. Hold is not judged
-before the clock tree. Overflow and DRC counts need global and detailed
-routing, which no run has reached yet.
+uncertainty. Runs 1 to 7 use placement parasitics with ideal clocks, and run 8
+gives sign-off's figures on the extracted layout (hold at the fast corner,
+overflow at global route, DRC from the router). n/r is not recorded.
 
-=====  ===========  ==============  ==========  =========  ====  ========  =====  ==========================  ============
-Run    Stage        RTL commit      WNS (ns)    TNS (ns)   Hold  Overflow  DRC    Area (placed cells, um2)    Record
-=====  ===========  ==============  ==========  =========  ====  ========  =====  ==========================  ============
-1      placement    f5d4cad + work  -8.921      -5519.8    n/a   n/a       n/a    not recorded                run 1 record
-2      placement    72877ed + work  -1.709      -25.2      n/a   n/a       n/a    70,448 cells, util. 52%     run 2 record
-3      placement    e4538d1         -3.233      -12.1      n/a   n/a       n/a    68,427 cells, util. 52%     run 3 record
-4      placement    5aa5963         -0.641      -24.4      n/a   n/a       n/a    68,782 cells, util. 52%     run 4 record
-5      placement    5aa5963         -0.121      -0.2       n/a   n/a       n/a    68,699 cells, util. 52%     run 5 record
-6      placement    1b582f7         -0.016      -0.016     n/a   n/a       n/a    68,285 cells, util. 52%     run 6 record
-=====  ===========  ==============  ==========  =========  ====  ========  =====  ==========================  ============
+=====  ===========  ==============  ==========  =========  =====  ========  =====  ==========================  ============
+Run    Stage        RTL commit      WNS (ns)    TNS (ns)   Hold   Overflow  DRC    Area (placed cells, um2)    Record
+=====  ===========  ==============  ==========  =========  =====  ========  =====  ==========================  ============
+1      placement    f5d4cad + work  -8.921      -5519.8    n/a    n/a       n/a    not recorded                run 1 record
+2      placement    72877ed + work  -1.709      -25.2      n/a    n/a       n/a    70,448 cells, util. 52%     run 2 record
+3      placement    e4538d1         -3.233      -12.1      n/a    n/a       n/a    68,427 cells, util. 52%     run 3 record
+4      placement    5aa5963         -0.641      -24.4      n/a    n/a       n/a    68,782 cells, util. 52%     run 4 record
+5      placement    5aa5963         -0.121      -0.2       n/a    n/a       n/a    68,699 cells, util. 52%     run 5 record
+6      placement    1b582f7         -0.016      -0.016     n/a    n/a       n/a    68,285 cells, util. 52%     run 6 record
+7      stitch       aa89ef0         -0.400      n/r        n/a    n/a       n/a    n/r                         run 7 record
+8      routed, GDS  aa89ef0         -4.038      -410.9     -0.29  0         0      see sign-off run 1          route run 1
+                                                                                                               record
+=====  ===========  ==============  ==========  =========  =====  ========  =====  ==========================  ============
 
 Runs 1 and 2 used the working tree while the cache RTL was still being
 written, so their RTL is the commit named plus uncommitted cache files. The

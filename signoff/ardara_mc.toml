@@ -42,8 +42,9 @@ reason = "asynchronous resets, released by a two-flop synchronizer in each domai
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_axi_reader.u_fill_read.gray[*]_reg", "u_axi_reader.u_fill_write.gray[*]_reg",
-          "u_axi_reader.u_request_read.gray[*]_reg", "u_axi_reader.u_request_write.gray[*]_reg"]
-reason = "Gray-coded FIFO pointers, each bit through a two-flop synchronizer in the reading domain"
+          "u_axi_reader.u_request_read.gray[*]_reg", "u_axi_reader.u_request_write.gray[*]_reg",
+          "u_axi_reader.u_fill_read.binary[2]_reg"]
+reason = "Gray-coded FIFO pointers, each bit through a two-flop synchronizer in the reading domain; synthesis merges the top Gray bit of the fill read pointer with its equal binary bit"
 
 [[crossing]]
 scheme = "synchroniser"

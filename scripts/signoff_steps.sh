@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# ---------------------------------------------------------------------------
+# signoff_steps.sh : full sign-off from a clean checkout, run by make signoff
+# ---------------------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/.."
+source scripts/steps.sh
+jobs=${SIGNOFF_JOBS:-8}
+
+# ---------------------------------------------------------------------------
+# Layout and views
+# ---------------------------------------------------------------------------
+final=build/ardara_mc/final/final.odb
+gds=build/ardara_mc/final/final.gds
+step "flow to GDS"                 ""      make gds
+step "hand-off views"              $final  make handoff
+
+# ---------------------------------------------------------------------------
+# Sign-off command
+# ---------------------------------------------------------------------------
+# Exit 0 means PASS or OPEN; the verdict line says which.
+step "signoff run"                 $gds    signoff run signoff/ardara_mc.toml -j "$jobs"
+
+# ---------------------------------------------------------------------------
+# Own checks, each with the fault case that must fail
+# ---------------------------------------------------------------------------
+step "scan shift"                  $final  make scan-shift
+step "scan shift on a fault"       $final  make scan-shift-fault
+step "clock insertion and skew"    $final  make clock-report
+step "clock report on a fault"     $final  make clock-report-fault
+step "idle and partial power"      $final  make power-report
+step "power report on a fault"     $final  make power-report-fault
+step "IR drop per rail"            $final  make ir-report
+step "IR report on a fault"        $final  make ir-report-fault
+step "four-state reset"            ""      make reset-x
+step "four-state reset on a fault" ""      make reset-x-fault
+step "hit latency"                 ""      make hit-latency
+step "hit latency on a fault"      ""      make hit-latency-fault
+step "floorplan and scan targets"  $final  make check-floorplan
+step "floorplan check on a fault"  $final  make check-floorplan-fault
+
+summary

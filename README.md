@@ -8,19 +8,23 @@ reference lists, reads reference samples through its own two-way cache over a
 applies weighted bi-prediction and streams 96-word predicted macroblocks on a
 32-bit stream. It is one flat level, `ardara_mc`, with 12 SRAM macros.
 
-![Placement of run 6](runs/place_r6.png)
+![Routed layout of route run 1](runs/route_r1.png)
 
-The picture shows placement run 6: the six data banks in the north, the tag RAMs
+The picture shows route run 1: the six data banks in the north, the tag RAMs
 below them on the west, the list RAMs in the south-west and the output RAMs in
 the south-east, with the cells shaded by density.
 
-**Status: not signed off.** The design is placed, not routed. No clock tree,
-routing, GDS or full sign-off run exists yet. The misses below are listed in
-`signoff/pending`, and the run records are in `runs/`. At placement, with ideal
-clocks and placement parasitics, the worst setup slack is -0.016 ns on
-`core_clk` and +0.70 ns on `axi_clk`, within the trial bar of 5% of the period
-(-0.43 and -0.38 ns). Sign-off timing needs the clock tree and routing, which
-have not been run.
+**Status: not signed off.** The design is routed to GDS (route run 1), and the
+whole sign-off run on it is recorded in *Sign-off run 1* (`runs/`). Setup,
+hold, slew, clock slew, one antenna and the insertion delay miss there. Every miss stands in `signoff/pending` with its figure. The design is
+one flat level, so the flat timing of `signoff run` is the main timing run; no
+partition or separate flat-timing step exists.
+
+**RTL freeze:** the RTL is frozen at commit aa89ef0 (early first tag lookup).
+Its coverage over the twelve testbench runs is 99.86% of lines and 98.66% of
+branches (sign-off `coverage`, bar 90% each), and CI runs coverage from then
+on. From this commit an RTL change needs a reason from a report, a review or a
+failing test.
 
 ## Targets and results
 
@@ -28,20 +32,22 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bi-predicted 16x16 macroblock, all lines hit | at most 256 cycles | 178 cycles | bench `hit16`, commit 5aa5963 |
-| Full load, bi-predicted 8x8, one line in three missing | at most 470 cycles | 432.4 cycles | bench `workload`, commit 5aa5963 |
-| Command acceptance to first bank word on a hit | at most 7 cycles | 7, with the first row in one line and over two lines | `make hit-latency`, commit of the early tag lookup |
-| Core clock 115 MHz, slow corner, 5% OCV | slack at least 0 at sign-off | -0.016 ns at placement, ideal clocks | placement run 6, commit 1b582f7 |
-| AXI clock 133 MHz | slack at least 0 at sign-off | +0.70 ns at placement, ideal clocks | placement run 6 |
-| Core insertion delay | at most 3.0 ns | not built | none |
-| Static IR drop | at most 2% (1.6% at full load) | not run | none |
-| Idle standard-cell power | at most 14% of full load | not run | none |
-| Partial load (480i) power | at most 35% of full load | not run | none |
-| Utilization | 53% | 52.8% planned, 52% placed | placement run 6 |
-| Cells | about 32,000 placed | 52,868 synthesized less buffers, 68,285 placed (miss) | placement run 6 |
-| Scan | 12 chains within 10% | 12 planned, 33.0% apart (miss), not stitched | placement run 6 |
+| Bi-predicted 16x16 macroblock, all lines hit | at most 256 cycles | 178 cycles | bench `hit16`, commit aa89ef0 |
+| Full load, bi-predicted 8x8, one line in three missing | at most 470 cycles | 431.7 cycles | bench `workload`, commit aa89ef0 |
+| Command acceptance to first bank word on a hit | at most 7 cycles | 7, with the first row in one line and over two lines | `make hit-latency`, commit aa89ef0 |
+| Core clock 115 MHz, slow corner, 5% OCV | slack at least 0 at sign-off | -4.04 ns (miss: `chroma_interp` blend) | sign-off run 1 |
+| Hold, fast corner | slack at least 0 at sign-off | -0.29 ns (miss: scan links, one bank address) | sign-off run 1 |
+| Core insertion delay | at most 3.0 ns, slow corner with derate | 3.58 ns after the tree, 3.37 ns on the final extraction (miss) | route run 1 |
+| Static IR drop | at most 2% at 1.25 times full load (1.6% at full load) | within 1.6% on both rails (sign-off `ir` passes) | sign-off run 1 |
+| Idle standard-cell power | at most 14% of full load | 1.3% on the placed netlist of the trial RTL, placement parasitics; not run on the final netlist | `power-report`, trial placement |
+| Partial load (480i) power | at most 35% of full load, macros included | 18.4% on the same netlist (macro share from the SRAM Liberty models, an estimate) | `power-report`, trial placement |
+| Utilization | 53% | 52.9% planned | placement run 7 |
+| Cells | about 32,000 placed | 53,382 synthesized less buffers (miss) | placement run 7 |
+| Scan | 12 chains within 10% | 12 stitched, 784 to 1,178 flops, 33.4% apart (miss) | placement run 7 |
+| Scan shift through every chain | every chain flushes | all 12 chains flush | `make scan-shift`, route run 1 final netlist |
 | Control outputs known after reset | none unknown | none unknown in 400 cycles | `make reset-x` (Icarus) |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7% and 80% | sign-off `mutants`, commit 5aa5963 |
+| Coverage | 90% of lines and branches | 99.86% and 98.66% | sign-off `coverage`, commit aa89ef0 |
+| Mutants | 85% of 30, 70% of 20 in control | 90% and 80% | sign-off `mutants`, commit aa89ef0 |
 
 ## Repository
 
@@ -52,10 +58,12 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 | `tests/cases/` | command and expected files written by the reference model |
 | `tests/unit/` | unit testbenches of the RTL units |
 | `tests/latency/` | hit-latency harness |
+| `tests/scan/` | scan-shift testbench of the final netlist |
+| `tests/power/` | testbench wrapper that records activity for power |
 | `model/` | Python reference model, case generator, Murphi protocol models |
 | `constraints/` | SDC of the modes `func` and `shift` |
-| `flow/` | Yosys and OpenROAD scripts, one a stage |
-| `scripts/` | floorplan check, layout picture, CI steps |
+| `flow/` | Yosys and OpenROAD scripts, one a stage, and the hand-off views |
+| `scripts/` | floorplan check, scan chains, clock, power and IR reports, GDS streaming, layout picture, CI and sign-off steps |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `doc/` | specification, interface datasheet, unit interfaces, design review, integration notes |
 | `runs/` | run table, run records and pictures |
@@ -63,26 +71,34 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off; only
-SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD, Verilator, the
-IHP SG13G2 PDK at `$PDK_ROOT`, Python 3 with pytest, and Rumur for the protocol
-models.
+SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD, Verilator,
+Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`), the IHP SG13G2 PDK at
+`$PDK_ROOT`, the OpenRCX rules of the installed OpenROAD flow's sg13g2 platform,
+Python 3 with pytest, and Rumur for the protocol models.
 
 ## Building and testing
 
 The landing test is `make ci`, which `.ci/run` calls after installing its
 packages. It runs the reference model's tests, `signoff run
-signoff/ardara_mc.toml --only lock,design,bench,mutants`, the flow through
-placement, `signoff run --early` on the placed database and the floorplan check
-with its fault case.
+signoff/ardara_mc.toml --only lock,design,bench,mutants,coverage`, the flow
+through placement, `signoff run --early` on the placed database and the
+floorplan check with its fault case.
 
 | Command | Result |
 |---|---|
 | `make` | synthesis, floorplan, scan flop replacement, power grid, placement under `build/ardara_mc/` |
+| `make gds` | the flow on to scan stitching, clock tree, global and detailed routing, the final database and the GDS |
+| `make signoff` | `make gds`, the hand-off views, the whole `signoff run` and every own check below with its fault case (hours, outside CI) |
+| `make handoff` | LEF, Liberty and SPEF at the slow, typical and fast corners, netlist, SDC and GDS in `build/ardara_mc/handoff/` |
+| `make scan-shift` | flushes a pattern through all twelve chains of the final netlist (`scan-shift-fault` must fail) |
+| `make clock-report` | insertion delay and skew at every corner on the routed layout (`clock-report-fault` must fail) |
+| `make power-report` | idle and partial-load power from testbench activity on the final netlist (`power-report-fault` must fail) |
+| `make ir-report` | static IR drop per rail at 1.25 times full-load power (`ir-report-fault` must fail) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model` | runs both Murphi models (outside CI) |
-| `make hit-latency` | measures the hit latency |
+| `make hit-latency` | measures the hit latency (`hit-latency-fault` must fail) |
 | `make reset-x` | four-state reset simulation in Icarus (`reset-x-fault` must fail) |
-| `make check-floorplan` | holds the placement to the floorplan and scan targets |
+| `make check-floorplan` | holds the placement to the floorplan and scan targets (`check-floorplan-fault` must fail) |
 
 `build/` is a link to a folder under `/var/cache` in a working checkout and a
 plain folder in CI. Every result is rebuilt from the committed files.
