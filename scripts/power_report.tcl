@@ -51,32 +51,28 @@ if {$parasitics eq "extracted"} {
     read_spef $power_dir/power.spef
 
     # Every loaded net must be extracted, or its wire would drop out of the
-    # power. Drivers of unloaded nets (unused macro outputs) are left out,
-    # and more than 1% of the nets unextracted means an unrouted database.
+    # power. Drivers of unloaded nets (the tree's dummy loads, unused macro
+    # outputs) are left out.
     sta::redirect_string_begin
     report_parasitic_annotation -report_unannotated
     set annotation [sta::redirect_string_end]
-    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    if {![regexp {Found \d+ unannotated drivers} $annotation]} {
         error "no parasitic annotation report"
     }
     set missing 0
-    if {$unannotated > 0.01 * [llength [get_nets *]]} {
-        set missing $unannotated
-    } else {
-        foreach name [regexp -all -inline -line {^\s+\S+$} $annotation] {
-            set name [string trim $name]
+    foreach name [regexp -all -inline -line {^\s+\S+$} $annotation] {
+        set name [string trim $name]
 
-            # An input port drives the net of its own name.
-            if {[string first / $name] < 0} {
-                set net [get_nets -quiet $name]
-            } else {
-                set net [get_nets -quiet -of_objects [get_pins $name]]
-            }
-            if {$net eq "" || $net eq "NULL"} { continue }
-            set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-            set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
-            if {[llength $loads] || [llength $outputs]} { incr missing }
+        # An input port drives the net of its own name.
+        if {[string first / $name] < 0} {
+            set net [get_nets -quiet $name]
+        } else {
+            set net [get_nets -quiet -of_objects [get_pins $name]]
         }
+        if {$net eq "" || $net eq "NULL"} { continue }
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $loads] || [llength $outputs]} { incr missing }
     }
     if {$missing > 0} {
         lappend failures "$missing drivers of loaded nets have no extracted parasitics"

@@ -39,8 +39,8 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 | Hold, fast corner | slack at least 0 at sign-off | -0.29 ns (miss: scan links, one bank address) | sign-off run 1 |
 | Core insertion delay | at most 3.0 ns, slow corner with derate | 3.58 ns after the tree, 3.37 ns on the final extraction (miss) | route run 1 |
 | Static IR drop | at most 2% at 1.25 times full load (1.6% at full load) | within 1.6% on both rails (sign-off `ir` passes) | sign-off run 1 |
-| Idle standard-cell power | at most 14% of full load | 1.3% on the placed netlist of the trial RTL, placement parasitics; not run on the final netlist | `power-report`, trial placement |
-| Partial load (480i) power | at most 35% of full load, macros included | 18.4% on the same netlist (macro share from the SRAM Liberty models, an estimate) | `power-report`, trial placement |
+| Idle standard-cell power | at most 14% of full load | 4.3% on the routed trial netlist (2.70 against 62.62 mW, typical corner); not run on the final netlist | `power-report`, routed trial |
+| Partial load (480i) power | at most 35% of full load, macros included | 17.4% on the same netlist (macro share from the SRAM Liberty models, an estimate) | `power-report`, routed trial |
 | Utilization | 53% | 52.9% planned | placement run 7 |
 | Cells | about 32,000 placed | 53,382 synthesized less buffers (miss) | placement run 7 |
 | Scan | 12 chains within 10% | 12 stitched, 784 to 1,178 flops, 33.4% apart (miss) | placement run 7 |
@@ -48,6 +48,11 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 | Control outputs known after reset | none unknown | none unknown in 400 cycles | `make reset-x` (Icarus) |
 | Coverage | 90% of lines and branches | 99.86% and 98.66% | sign-off `coverage`, commit aa89ef0 |
 | Mutants | 85% of 30, 70% of 20 in control | 90% and 80% | sign-off `mutants`, commit aa89ef0 |
+
+The routed trial is a back-end trial of the RTL before freeze, routed from a
+placement without stitched chains, and its timing is not closed. Its power
+report runs the idle, partial and workload runs on its netlist with extracted
+parasitics, and the clock tree is about half of its full-load power.
 
 ## Repository
 
