@@ -49,7 +49,8 @@ routing      pass
 ir           pass
 lvs          pass    the kit's SRAMs as black boxes
 rtl          pass    134 of 43,344 compare points rest on random cycles
-drc          open    still running when this record was written
+drc          pass    6,708 s; density not checked
+record       fail    no row in runs/signoff.csv yet (needs a run with --record)
 ===========  ======  ====================================================================
 
 The slack misses are those of the final stage of route run 1, made slightly
