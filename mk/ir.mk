@@ -4,24 +4,23 @@
 IR_ODB      ?= $(BUILD_DIR)/final/final.odb
 IR_DIR      := $(BUILD_DIR)/ir
 
-# Full load is the workload run's activity on the final netlist, once
-# make power-activity has dumped it. Until then the report uses report_power's
-# default activity and says so.
-IR_ACTIVITY ?= $(wildcard $(BUILD_DIR)/power/workload.vcd)
+# Full load is the workload run's activity on the final netlist, which
+# power.mk dumps.
+IR_ACTIVITY ?= $(BUILD_DIR)/power/workload.vcd
 IR_SCOPE    ?= power_tb/bench/dut
-IR_ARGS     := --odb $(IR_ODB) $(if $(IR_ACTIVITY),--activity $(IR_ACTIVITY) --scope $(IR_SCOPE))
+IR_ARGS     := --odb $(IR_ODB) --activity $(IR_ACTIVITY) --scope $(IR_SCOPE)
 
 .PHONY: ir-report ir-report-fault
 
 # Requirement: at most 2% on each rail at 1.25 times full-load power, fed at
 # the six TopMetal2 taps of each rail.
-ir-report:
+ir-report: $(IR_ACTIVITY)
 	@mkdir -p $(IR_DIR)
 	$(call run,$(PYROAD) scripts/ir_report.py $(IR_ARGS) --out $(IR_DIR),$(IR_DIR)/ir.log)
 	@grep '^ir_report:' $(IR_DIR)/ir.log
 
 # The report must fail when each rail keeps only one of its feed points.
-ir-report-fault:
+ir-report-fault: $(IR_ACTIVITY)
 	@mkdir -p $(IR_DIR)/fault
 	python3 scripts/drop_feed_points.py signoff/ardara_mc.toml $(IR_DIR)/fault/ardara_mc.toml
 	if $(PYROAD) scripts/ir_report.py $(IR_ARGS) --config $(IR_DIR)/fault/ardara_mc.toml --out $(IR_DIR)/fault \

@@ -5,6 +5,7 @@ import argparse
 import fnmatch
 import json
 import math
+import os
 import re
 import sys
 import tomllib
@@ -376,30 +377,126 @@ def check_taps(block, report, die, signoff_path, sources_hint):
 # ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
-def check_scan(block, report, plan_path):
+LINK_CELLS = re.compile(r"sg13g2_(buf|dlygate|dlyb)")
+CLOCK_ROOTS = {"clk": "core_clk", "axi_clk": "axi_clk"}
+
+
+def link_targets(net, seen):
+    """Scan inputs and scan_out ports that a net reaches through buffers."""
+    targets = []
+    for term in net.getITerms():
+        if not term.isInputSignal():
+            continue
+        inst = term.getInst()
+        if LINK_CELLS.match(inst.getMaster().getName()) and inst.getName() not in seen:
+            seen.add(inst.getName())
+            output = next((t for t in inst.getITerms() if t.isOutputSignal()), None)
+            if output is not None and output.getNet() is not None:
+                targets += link_targets(output.getNet(), seen)
+        elif term.getMTerm().getName() == "SCD":
+            targets.append(("flop", inst))
+    for bterm in net.getBTerms():
+        if bterm.getName().startswith("scan_out"):
+            targets.append(("port", bterm.getName()))
+    return targets
+
+
+def clock_root(net, cache):
+    """The clock port behind a clock net, through the tree's buffers and gates."""
+    name = net.getName() if net else ""
+    if name in cache:
+        return cache[name]
+    root, walked = None, []
+    while net is not None and len(walked) < 64:
+        walked.append(net.getName())
+        ports = [bterm.getName() for bterm in net.getBTerms()]
+        if ports:
+            root = CLOCK_ROOTS.get(ports[0])
+            break
+        driver = net.getFirstOutput()
+        if driver is None:
+            break
+        source = driver.getInst().findITerm("CLK") or driver.getInst().findITerm("A")
+        net = source.getNet() if source else None
+    for walked_name in walked:
+        cache[walked_name] = root
+    return root
+
+
+def stitched_chains(block):
+    """Chains traced from scan_in to scan_out, or None for an unstitched database."""
+    chains, cache = [], {}
+    for number in range(SCAN_CHAINS):
+        bterm = block.findBTerm(f"scan_in[{number}]")
+        net = bterm.getNet() if bterm else None
+        if net is None or not link_targets(net, set()):
+            return None
+        flops, fault = [], None
+        while fault is None:
+            targets = link_targets(net, set())
+            if targets == [("port", f"scan_out[{number}]")]:
+                break
+            if len(targets) != 1 or targets[0][0] != "flop" or len(flops) > 100000:
+                fault = f"chain {number} splits or ends after {len(flops)} flops"
+                break
+            flop = targets[0][1]
+            flops.append(flop)
+            net = flop.findITerm("Q").getNet()
+            if net is None:
+                fault = f"chain {number} ends at {flop.getName()}, whose Q is open"
+        clocks = {clock_root(flop.findITerm("CLK").getNet(), cache) for flop in flops}
+        chains.append((len(flops), {str(clock) for clock in clocks},
+                       flops[-1].getName() if flops else "", fault))
+    return chains
+
+
+def planned_chains(plan_path):
+    with open(plan_path) as handle:
+        text = handle.read()
+    chains = []
+    for block_text in re.split(r"(?m)^Scan chain ", text)[1:]:
+        length = int(re.search(r"has (\d+) cells", block_text).group(1))
+        clocks = set(re.findall(r"\((\w+), (?:rising|falling)\)", block_text))
+        names = re.findall(r"(?m)^\s+(\S+_reg)\b", block_text)
+        chains.append((length, clocks, names[-1].replace("\\", "") if names else "", None))
+    return chains
+
+
+def check_scan(block, report, plan_path, chains_path):
     plain = sum(1 for inst in block.getInsts()
                 if re.match(r"sg13g2_dfrbp", inst.getMaster().getName()))
     scan = sum(1 for inst in block.getInsts() if re.match(r"sg13g2_sdf", inst.getMaster().getName()))
     report.item("scan flops", plain == 0 and scan > 0, f"{scan} scan flops, {plain} flops without scan")
 
-    try:
-        with open(plan_path) as handle:
-            text = handle.read()
-    except OSError as error:
-        report.item("scan chains", False, f"no chain plan: {error}")
-        return
-    chains = []
-    for block_text in re.split(r"(?m)^Scan chain ", text)[1:]:
-        length = int(re.search(r"has (\d+) cells", block_text).group(1))
-        clocks = set(re.findall(r"\((\w+), (?:rising|falling)\)", block_text))
-        chains.append((length, clocks))
-    single = all(len(clocks) == 1 for _, clocks in chains)
-    report.item("scan chains", len(chains) == SCAN_CHAINS and single,
-                f"{len(chains)} chains planned, each in {'one clock domain' if single else 'several domains'}")
+    # Stitched chains come from the database that holds them. Before the
+    # stitch stage only the plan exists.
+    chains, source = None, None
+    for path, candidate in chains_path:
+        chains = stitched_chains(candidate)
+        if chains is not None:
+            source = f"stitched in {path}"
+            break
+    if chains is None:
+        try:
+            chains = planned_chains(plan_path)
+        except OSError as error:
+            report.item("scan chains", False, f"no stitched chain and no chain plan: {error}")
+            return
+        source = f"planned in {plan_path}, as no stitched database of this placement was found"
+    report.note("scan chain source", source)
+
+    faults = [fault for _, _, _, fault in chains if fault]
+    single = all(len(clocks) == 1 and "None" not in clocks for _, clocks, _, _ in chains)
+    report.item("scan chains", len(chains) == SCAN_CHAINS and single and not faults,
+                "; ".join(faults) if faults else
+                f"{len(chains)} chains, each in {'one clock domain' if single else 'several domains'}")
+    ends = [last for _, _, last, _ in chains if last.endswith("stage1_reg")]
+    report.item("scan chain ends", not ends, ", ".join(ends) if ends else
+                "no chain ends on the first stage of a synchronizer")
     if chains:
-        lengths = [length for length, _ in chains]
+        lengths = [length for length, _, _, _ in chains]
         domains = {}
-        for length, clocks in chains:
+        for length, clocks, _, _ in chains:
             domains.setdefault(",".join(sorted(clocks)), []).append(length)
         within = all(100.0 * (max(v) - min(v)) / max(v) <= CHAIN_SPREAD for v in domains.values())
         report.item("chain lengths in domain", within, ", ".join(
@@ -435,6 +532,8 @@ def main():
     parser.add_argument("--settings", default="flow/kit.tcl")
     parser.add_argument("--signoff", default="signoff/ardara_mc.toml")
     parser.add_argument("--sources", default="build/ardara_mc/pdn/power_sources.toml")
+    parser.add_argument("--chains", metavar="ODB",
+                        help="stitched database to trace the chains in (default: the stitch stage's, if built)")
     parser.add_argument("--damage", metavar="ODB", help="write a damaged copy of the database and stop")
     args = parser.parse_args(sys.argv[1:])
 
@@ -453,7 +552,16 @@ def main():
     check_layers(block, report, args.settings)
     check_macro_tracks(block, report)
     check_taps(block, report, die, args.signoff, args.sources)
-    check_scan(block, report, args.plan)
+    if args.chains and not os.path.exists(args.chains):
+        sys.exit(f"floorplan check: {args.chains} does not exist")
+    stitched = args.chains or os.path.join(os.environ.get("BUILD_DIR", "build/ardara_mc"), "stitch/stitch.odb")
+    candidates = [(args.odb, block)]
+
+    # A stitched database older than the placed one is left from an earlier run.
+    if (os.path.exists(stitched) and os.path.abspath(stitched) != os.path.abspath(args.odb)
+            and (args.chains or os.path.getmtime(stitched) >= os.path.getmtime(args.odb))):
+        candidates.append((stitched, odb.read_db(odb.dbDatabase.create(), stitched).getChip().getBlock()))
+    check_scan(block, report, args.plan, candidates)
     print(f"floorplan check: {report.failed} failed" if report.failed else "floorplan check: all passed")
     return 1 if report.failed else 0
 

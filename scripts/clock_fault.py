@@ -47,7 +47,8 @@ name = max(branches, key=lambda gate: (len(branches[gate]), gate))
 branch = [inst for inst in branches[name] if inst.getMaster().getMTermCount() == delay.getMTermCount()]
 
 # Every buffer of the branch becomes a delay cell of the same pins. The
-# wires stay as routed, so extraction still annotates every net.
+# wires stay as routed, but the new pin shapes miss their ends, so the copy is
+# timed with the extraction of the undamaged database.
 swapped = 0
 for inst in branch:
     if inst.getMaster().getName().startswith("sg13g2_buf") and inst.swapMaster(delay):

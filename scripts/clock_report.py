@@ -290,12 +290,17 @@ def report(args):
     # One session for each corner, because with several corners loaded the
     # latencies of one corner can take delays of another.
     results = []
-    (folder / "nominal.spef").unlink(missing_ok=True)
+    raw = Path(args.spef) if args.spef else folder / "nominal.spef"
+    if not args.spef:
+        raw.unlink(missing_ok=True)
+    elif not raw.exists():
+        print(f"clock_report: FAIL {raw} does not exist")
+        return 1
     for corner in args.corners:
         session = folder / f"{corner}.json"
         session.unlink(missing_ok=True)
         command = OPENROAD + [__file__, "--session", corner, "--odb", args.odb, "--out", args.out,
-                              "--parasitics", args.parasitics, "--raw-spef", str(folder / "nominal.spef")]
+                              "--parasitics", args.parasitics, "--raw-spef", str(raw)]
         with open(folder / f"{corner}.log", "w") as log:
             status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
         result = json.loads(session.read_text()) if session.exists() else {"corner": corner, "clocks": {}}
@@ -309,6 +314,7 @@ def report(args):
         "Clock insertion delay and skew",
         "",
         f"database     {args.odb}",
+        f"extraction   {args.spef or 'of this database'}",
         f"constraints  {SDC}, propagated clocks, 5% early and late derates",
         f"limit        {LIMIT_CLOCK} at the {LIMIT_CORNER} corner, latest arrival at most {LIMIT_NS:.3f} ns",
         "sinks        every register and SRAM clock pin, arrivals of the active edge from the clock port",
@@ -368,6 +374,7 @@ def main():
     parser.add_argument("--out", default="build/ardara_mc/clock")
     parser.add_argument("--corners", nargs="+", default=["slow", "typ", "fast"], choices=sorted(CORNERS))
     parser.add_argument("--parasitics", default="extract", choices=["extract", "placement"])
+    parser.add_argument("--spef", help="nominal extraction of the same wires, used instead of extracting afresh")
     parser.add_argument("--session", choices=sorted(CORNERS), help=argparse.SUPPRESS)
     parser.add_argument("--raw-spef", help=argparse.SUPPRESS)
     args = parser.parse_args()

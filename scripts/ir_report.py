@@ -127,8 +127,8 @@ def main():
                 raise RuntimeError(f"{args.activity} gives the activity of only {covered:.1f}% of the pins")
             activity = f"{args.activity} (scope {args.scope}, {covered:.1f}% of the pins)"
         else:
-            activity = ("report_power's default (inputs 0.1 a cycle, propagated), because no gate-level "
-                        "activity of the workload run exists yet")
+            activity = "report_power's default (inputs 0.1 a cycle, propagated)"
+            failures.append("no activity of the workload run was given, so the drop is not at full load")
         tcl("report_power")
         total, macros = (float(value) for value in tcl(POWER_TCL % {"scale": args.scale}).split())
         if total <= 0.0:

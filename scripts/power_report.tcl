@@ -12,7 +12,7 @@ set handle [open [expr {[info exists ::env(DESIGN_JSON)] ? $::env(DESIGN_JSON) :
 set design [::json::json2dict [read $handle]]
 close $handle
 
-# Bars of the specification, section 9.6, and of sign-off's power check
+# Limits, and the activity coverage that sign-off's power check asks for
 set idle_bar       0.14
 set partial_bar    0.35
 set annotation_bar 0.95
@@ -43,7 +43,7 @@ if {$parasitics eq "extracted"} {
     set ::clock_tree_built 1
     read_sdc constraints/ardara_mc_func.sdc
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file /opt/orfs/flow/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
     # The extractor keeps its results in the database, and the timer sees
     # them only once they are read back as SPEF.
@@ -189,6 +189,7 @@ set lines {}
 lappend lines "Ardara-MC power from testbench activity"
 lappend lines ""
 lappend lines "Database      $::env(POWER_ODB)"
+lappend lines "Activity      testbench runs on $::env(POWER_NETLIST)"
 lappend lines "Parasitics    $parasitics"
 lappend lines "Corner        typical, 1.20 V, 25 C"
 lappend lines ""

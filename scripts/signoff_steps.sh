@@ -10,8 +10,11 @@ jobs=${SIGNOFF_JOBS:-8}
 # ---------------------------------------------------------------------------
 # Layout and views
 # ---------------------------------------------------------------------------
-final=build/ardara_mc/final/final.odb
-gds=build/ardara_mc/final/final.gds
+# The sign-off configuration reads this folder, so every make below builds
+# into it too.
+export BUILD_DIR=build/ardara_mc
+final=$BUILD_DIR/final/final.odb
+gds=$BUILD_DIR/final/final.gds
 step "flow to GDS"                 ""      make gds
 step "hand-off views"              $final  make handoff
 
@@ -24,6 +27,7 @@ step "signoff run"                 $gds    signoff run signoff/ardara_mc.toml -j
 # ---------------------------------------------------------------------------
 # Own checks, each with the fault case that must fail
 # ---------------------------------------------------------------------------
+# A fault case follows its check, which it may read.
 step "scan shift"                  $final  make scan-shift
 step "scan shift on a fault"       $final  make scan-shift-fault
 step "clock insertion and skew"    $final  make clock-report
