@@ -124,6 +124,8 @@ foreach net [$block getNets] {
 }
 
 estimate_parasitics -placement
+pull_off_macros
+adopt_fenced_cells
 detailed_placement
 write_db $build/cts/tree.odb
 
@@ -135,6 +137,100 @@ set ::clock_tree_built 1
 read_constraints constraints/ardara_mc_func.sdc
 estimate_parasitics -placement
 report_clock_latency -clocks {core_clk axi_clk}
+
+# ---------------------------------------------------------------------------
+# Ungated registers
+# ---------------------------------------------------------------------------
+# The builder pads the branch of the registers that no group gate clocks
+# (synchronizers and the reset synchronizers) with a chain of delay buffers
+# up to 0.9 ns beyond the latest gated register, which sets the insertion
+# delay (route run 2 tree: 4.46 ns at u_core_reset_sync against 3.59 ns for
+# the latest gated register). The chain is shortened so that this branch
+# is clocked at about the median arrival of its domain.
+proc register_arrivals {} {
+    set arrivals {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set cell [[[$pin instance] cell] name]
+        if {$cell eq "sg13g2_slgcp_1" || [string match RM_* $cell]} continue
+        dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] {
+            lassign $key clock corner edge
+            if {$corner eq "slow" && $edge eq "rise"} { dict set arrivals [sta::get_full_name $pin] [list $clock $time] }
+        }
+    }
+    return $arrivals
+}
+
+proc pin_arrival {name clock} {
+    set found [::clock_arrival::edges [lindex [[get_pins $name] vertices] 0] rise max]
+    return [dict get $found [list $clock slow rise]]
+}
+
+proc branch_sinks {inst} {
+    set sinks {}
+    set pending [list $inst]
+    while {[llength $pending]} {
+        set buffer [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        set net [[$buffer findITerm X] getNet]
+        if {$net eq "NULL"} continue
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} continue
+            set load [$term getInst]
+            if {[[$load getMaster] getName] in {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}} {
+                lappend pending $load
+            } else {
+                lappend sinks "[$load getName]/[[$term getMTerm] getName]"
+            }
+        }
+    }
+    return $sinks
+}
+
+set arrivals [register_arrivals]
+set trimmed {}
+foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf_regs_\d+_(core_clk|axi_clk)$} [$inst getName]]} continue
+    set chain {}
+    set net [[$inst findITerm A] getNet]
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+        set driver [[$net getFirstOutput] getInst]
+        if {![string match delaybuf* [$driver getName]] || [llength [$net getITerms]] != 2} break
+        lappend chain $driver
+        set net [[$driver findITerm A] getNet]
+    }
+    if {[llength $chain] < 2} continue
+
+    set sinks [branch_sinks $inst]
+    set branch {}
+    foreach sink $sinks {
+        if {[dict exists $arrivals $sink]} { lassign [dict get $arrivals $sink] clock time; lappend branch $time }
+    }
+    if {![llength $branch]} continue
+    set others {}
+    dict for {pin value} $arrivals {
+        lassign $value other time
+        if {$other eq $clock && $pin ni $sinks} { lappend others $time }
+    }
+    set others [lsort -real $others]
+    set median [lindex $others [expr {[llength $others] / 2}]]
+    set late [tcl::mathfunc::max {*}$branch]
+
+    # Delay of one padding buffer, from the chain's own ends
+    set first [pin_arrival "[[lindex $chain end] getName]/X" $clock]
+    set last  [pin_arrival "[[lindex $chain 0] getName]/X" $clock]
+    set step [expr {($last - $first) / ([llength $chain] - 1)}]
+    set count [expr {min([llength $chain], int(floor(($late - $median) / $step)))}]
+    if {$count <= 0} continue
+    # The buffers nearest the root go, so the branch keeps its drive.
+    foreach driver [lrange [lreverse $chain] 0 [expr {$count - 1}]] { lappend trimmed [$driver getName] }
+    puts [format "cts: %s branch of %d registers at %.3f ns, domain median %.3f ns, removing %d of %d delay buffers" \
+        $clock [llength $branch] [expr {$late * 1e9}] [expr {$median * 1e9}] $count [llength $chain]]
+}
+if {[llength $trimmed]} {
+    remove_buffers {*}$trimmed
+    estimate_parasitics -placement
+    report_clock_latency -clocks {core_clk axi_clk}
+}
 
 # ---------------------------------------------------------------------------
 # Repair
@@ -186,6 +282,8 @@ repair_timing -hold -hold_margin 0.05 -max_passes 6
 set_case_analysis 0 $test_controls
 
 global_connect
+pull_off_macros
+adopt_fenced_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -31,9 +31,9 @@ global_connect
 # ---------------------------------------------------------------------------
 # Detailed route
 # ---------------------------------------------------------------------------
-# This stage alone runs 8 threads. The layers are those of set_wire_models
+# This stage alone runs 12 threads. The layers are those of set_wire_models
 # (Metal2 to Metal5, pins reached on Metal1).
-set_thread_count 8
+set_thread_count 12
 set route_options [list -output_drc $build/droute/drc.rpt -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_options
 
@@ -47,7 +47,7 @@ set round 0
 while {$antenna_nets > 0 && $round < 3} {
     incr round
     remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
     filler_placement $fillers
     global_connect
     check_placement -verbose

@@ -87,6 +87,8 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0 || $violations > 0} {
         repair_timing -hold -hold_margin 0.05 -max_passes 4
         set_case_analysis 0 $test_controls
     }
+    pull_off_macros
+    adopt_fenced_cells
     detailed_placement
     global_connect
     global_route -end_incremental -congestion_report_file $build/groute/congestion_repair.rpt
@@ -98,7 +100,7 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0 || $violations > 0} {
 # Antennas
 # ---------------------------------------------------------------------------
 # Repaired last, so that no later buffer leaves a long net unprotected
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 check_placement -verbose
 set antenna_nets [check_antennas -report_file $build/groute/antenna.rpt]
 estimate_parasitics -global_routing

@@ -83,3 +83,86 @@ proc read_constraints {sdc} {
     }
     if {$failed} { error "$sdc: $message" }
 }
+
+# ---------------------------------------------------------------------------
+# Fences
+# ---------------------------------------------------------------------------
+# Repair, tree and hold buffers join no group, so legalization would push
+# them out of an exclusive region, away from the nets they serve. Before
+# each legal placement every cell whose centre lies inside a fence joins its
+# group. A cell that a repair leaves across the core edge, with its centre
+# outside, stays out of the group and must then leave the fence (luma fence
+# trial: DPL-0036 on two rebuffer cells).
+proc adopt_fenced_cells {} {
+    set block [ord::get_db_block]
+    set adopted 0
+    foreach region [$block getRegions] {
+        set group [lindex [$region getGroups] 0]
+        if {$group eq ""} continue
+        set boxes [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+            set bbox [$inst getBBox]
+            set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+            set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+            foreach box $boxes {
+                lassign $box x0 y0 x1 y1
+                if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                    $group addInst $inst
+                    incr adopted
+                    break
+                }
+            }
+        }
+    }
+    return $adopted
+}
+
+# A buffer that the tree builder or a repair puts on a macro is legalized to
+# the nearest free row, which can lie across the macro row from its loads
+# (route run 1: a leaf buffer 250 um north of its four registers, behind
+# luma row A, with 2.7 mm of clock wire). Each cell on a macro is moved onto
+# the nearest pin that it connects to outside every macro.
+proc pull_off_macros {{halo 0.0}} {
+    set block [ord::get_db_block]
+    set margin [expr {round($halo * [$block getDbUnitsPerMicron])}]
+    set blocked {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend blocked [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+    set inside {{x y} {
+        upvar blocked blocked
+        foreach box $blocked {
+            lassign $box x0 y0 x1 y1
+            if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { return 1 }
+        }
+        return 0
+    }}
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {PLACED UNPLACED}} continue
+        set bbox [$inst getBBox]
+        set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+        set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+        if {![apply $inside $x $y]} continue
+        set best {}
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            foreach other [$net getITerms] {
+                if {[$other getInst] eq $inst} continue
+                lassign [$other getAvgXY] found px py
+                if {!$found || [apply $inside $px $py]} continue
+                set distance [expr {abs($px - $x) + abs($py - $y)}]
+                if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $px $py] }
+            }
+        }
+        if {$best eq ""} continue
+        $inst setLocation [lindex $best 1] [lindex $best 2]
+        incr moved
+    }
+    return $moved
+}

@@ -11,6 +11,118 @@ set block [ord::get_db_block]
 file mkdir $build/place
 
 # ---------------------------------------------------------------------------
+# Chroma fence
+# ---------------------------------------------------------------------------
+# The chroma align and interpolation units, with the logic that only they
+# read, are held in the east side channel beside the chroma row. Left free,
+# the placer split the blend cone across luma row B, and its nets routed
+# round the macro row (route run 1, -3.46 ns).
+proc is_sequential {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock]} { return 1 }
+    foreach pin {CLK GATE GATE_N} {
+        if {[$master findMTerm $pin] ne "NULL"} { return 1 }
+    }
+    return 0
+}
+
+# A cone cell joins only when every load it drives is already inside.
+proc drives_only {inst members} {
+    foreach term [$inst getITerms] {
+        if {![$term isOutputSignal]} continue
+        set net [$term getNet]
+        if {$net eq "NULL"} continue
+        if {[llength [$net getBTerms]]} { return 0 }
+        foreach load [$net getITerms] {
+            if {$load ne $term && ![dict exists $members [$load getInst]]} { return 0 }
+        }
+    }
+    return 1
+}
+
+proc fence_members {pattern} {
+    set block [ord::get_db_block]
+    set members [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp $pattern [$inst getName]]} { dict set members $inst 1 }
+    }
+
+    set cone {}
+    set seen [dict create]
+    set pending [dict keys $members]
+    while {[llength $pending]} {
+        set inst [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        foreach term [$inst getITerms] {
+            if {![$term isInputSignal] || [[$term getMTerm] getName] in {CLK GATE GATE_N}} continue
+            set net [$term getNet]
+            if {$net eq "NULL"} continue
+            foreach driver [$net getITerms] {
+                if {![$driver isOutputSignal]} continue
+                set source [$driver getInst]
+                if {[dict exists $seen $source] || [dict exists $members $source] || [is_sequential $source]} continue
+                dict set seen $source 1
+                lappend cone $source
+                lappend pending $source
+            }
+        }
+    }
+    set grown 1
+    while {$grown} {
+        set grown 0
+        foreach inst [lreverse $cone] {
+            if {![dict exists $members $inst] && [drives_only $inst $members]} {
+                dict set members $inst 1
+                set grown 1
+            }
+        }
+    }
+
+    # Group clock gates whose registers are all inside
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [dict exists $members $inst]} continue
+        if {[string match u_cg_* [$inst getName]]} continue
+        if {[drives_only $inst $members]} { dict set members $inst 1 }
+    }
+    return [dict keys $members]
+}
+
+proc make_fence {name pattern boxes} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    set outline 0.0
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        odb::dbBox_create $region $x0 $y0 $x1 $y1
+        set outline [expr {$outline + double($x1 - $x0) * ($y1 - $y0) / $dbu / $dbu}]
+    }
+    set group [odb::dbGroup_create $region $name]
+    set area 0.0
+    set members [fence_members $pattern]
+    foreach inst $members {
+        $group addInst $inst
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    puts [format "place: %s of %.0f um2, %d cells of %.0f um2 (%.0f%%)" $name $outline [llength $members] $area \
+        [expr {100.0 * $area / $outline}]]
+}
+
+proc macro_box {name} {
+    return [[[ord::get_db_block] findInst $name] getBBox]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {round(20.0 * $dbu)}]
+set core [$block getCoreArea]
+set east_channel [expr {[[macro_box u_ref_cache.u_bank_chroma1.u_macro] xMax] + $halo}]
+set luma_a [macro_box u_ref_cache.u_bank_luma1.u_macro]
+make_fence chroma_fence {^u_chroma_(align|interp)\.} \
+    [list [list $east_channel [expr {[$luma_a yMin] - round(100.0 * $dbu)}] [$core xMax] [$core yMax]]]
+
+# ---------------------------------------------------------------------------
 # Global placement
 # ---------------------------------------------------------------------------
 set_dont_use $dont_use
@@ -51,6 +163,8 @@ global_connect
 # ---------------------------------------------------------------------------
 # Setup is repaired here on placement parasitics with ideal clocks, so that
 # long paths show before the tree is built. Hold waits for the tree.
+pull_off_macros
+adopt_fenced_cells
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0 -max_passes 6 -skip_pin_swap
@@ -78,6 +192,8 @@ if {[llength $chained]} {
     repair_timing -setup -setup_margin 0.0 -max_passes 6 -skip_pin_swap -skip_buffering
 }
 global_connect
+pull_off_macros
+adopt_fenced_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -404,12 +404,16 @@ estimate_parasitics -placement
 repair_design
 set_case_analysis 0 $test_controls
 global_connect
+pull_off_macros
+adopt_fenced_cells
 detailed_placement
 
 # The extra pin and wire on each Q cost the tightest functional paths a few
 # tens of picoseconds, which a setup repair without new buffers wins back.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0 -max_passes 6 -skip_pin_swap -skip_buffering
+pull_off_macros
+adopt_fenced_cells
 detailed_placement
 check_placement -verbose
 
