@@ -32,6 +32,7 @@ STITCH    := $(BUILD_DIR)/stitch/stitch.odb
 CTS       := $(BUILD_DIR)/cts/cts.odb
 GROUTE    := $(BUILD_DIR)/groute/groute.odb
 DROUTE    := $(BUILD_DIR)/droute/droute.odb
+ECO       := $(BUILD_DIR)/eco/eco.odb
 FINAL     := $(BUILD_DIR)/final/final.odb
 GDS       := $(BUILD_DIR)/final/final.gds
 SHIFT_SDC := constraints/ardara_mc_shift.sdc
@@ -60,6 +61,7 @@ $(eval $(call content_hash,stitch,$(DESIGN_JSON) flow/kit.tcl flow/stitch.tcl $(
 $(eval $(call content_hash,cts,$(DESIGN_JSON) flow/kit.tcl flow/cts.tcl $(FUNC_SDC),))
 $(eval $(call content_hash,groute,$(DESIGN_JSON) flow/kit.tcl flow/groute.tcl $(FUNC_SDC),))
 $(eval $(call content_hash,droute,$(DESIGN_JSON) flow/kit.tcl flow/droute.tcl,))
+$(eval $(call content_hash,eco,$(DESIGN_JSON) flow/kit.tcl flow/eco.tcl $(FUNC_SDC),))
 $(eval $(call content_hash,final,$(DESIGN_JSON) flow/kit.tcl flow/final.tcl $(FUNC_SDC) $(SHIFT_SDC),))
 $(eval $(call content_hash,gds,$(DESIGN_JSON) scripts/stream_gds.py,))
 
@@ -102,10 +104,17 @@ $(GROUTE): $(CTS) $(BUILD_DIR)/groute/inputs.sha
 	$(call run,$(PYROAD) scripts/layout_picture.py $@ $(@D)/groute.png,$(@D)/picture.log)
 	@grep '^groute:' $(@D)/groute.log
 
-# Detailed routing raises its own session to 8 threads.
+# Detailed routing raises its own session to 12 threads.
 $(DROUTE): $(GROUTE) $(BUILD_DIR)/droute/inputs.sha
 	$(call run,$(OPENROAD) flow/droute.tcl,$(@D)/droute.log)
 	@grep '^droute:' $(@D)/droute.log
+
+# Repair on the routed database, with 8 threads for its detailed routing.
+# It is not yet chained to the final stage, because it has not yet run to
+# the end.
+$(ECO): $(DROUTE) $(BUILD_DIR)/eco/inputs.sha
+	$(call run,$(OPENROAD) flow/eco.tcl,$(@D)/eco.log)
+	@grep '^eco:' $(@D)/eco.log
 
 $(FINAL): $(DROUTE) $(BUILD_DIR)/final/inputs.sha
 	$(call run,$(OPENROAD) flow/final.tcl,$(@D)/final.log)
@@ -125,11 +134,12 @@ scan: $(SCAN)
 pdn: $(PDN)
 place: $(PLACE)
 
-.PHONY: stitch cts groute droute final gds
+.PHONY: stitch cts groute droute eco final gds
 stitch: $(STITCH)
 cts: $(CTS)
 groute: $(GROUTE)
 droute: $(DROUTE)
+eco: $(ECO)
 final: $(FINAL)
 gds: $(GDS)
 

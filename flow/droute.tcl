@@ -41,7 +41,12 @@ detailed_route {*}$route_options
 # Antennas
 # ---------------------------------------------------------------------------
 # Diodes need free sites, so the filler is taken out for each repair and
-# put back before the router mends the touched nets.
+# put back before the router mends the touched nets. The diodes join no
+# group, so the fences, which have done their work once every cell is
+# routed, are removed first (route run 2: DPL-0036 on a diode in the chroma
+# fence).
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 set antenna_nets [check_antennas -report_file $build/droute/antenna.rpt]
 set round 0
 while {$antenna_nets > 0 && $round < 3} {
