@@ -7,8 +7,8 @@ Ardara-MC runs
 
 Each run that decided something is listed below with the stage it reached.
 Slack is at the slow corner (1.08 V, 125 C) with 5% derates and 3% setup
-uncertainty. Runs 1 to 7 use placement parasitics with ideal clocks, and run 8
-gives sign-off's figures on the extracted layout (hold at the fast corner,
+uncertainty. Runs 1 to 7 use placement parasitics with ideal clocks, and runs 8 and 9
+give sign-off's figures on the extracted layout (hold at the fast corner,
 overflow at global route, DRC from the router). n/r is not recorded.
 
 =====  ===========  ==============  ==========  =========  =====  ========  =====  ==========================  ============
@@ -22,6 +22,8 @@ Run    Stage        RTL commit      WNS (ns)    TNS (ns)   Hold   Overflow  DRC 
 6      placement    1b582f7         -0.016      -0.016     n/a    n/a       n/a    68,285 cells, util. 52%     run 6 record
 7      stitch       aa89ef0         -0.400      n/r        n/a    n/a       n/a    n/r                         run 7 record
 8      routed, GDS  aa89ef0         -4.038      -410.9     -0.29  0         0      see sign-off run 1          route run 1
+                                                                                                               record
+9      routed, GDS  aa89ef0         -2.884      -528.5     -0.04  0         0      see sign-off run 2          route run 2
                                                                                                                record
 =====  ===========  ==============  ==========  =========  =====  ========  =====  ==========================  ============
 

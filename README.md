@@ -8,15 +8,18 @@ reference lists, reads reference samples through its own two-way cache over a
 applies weighted bi-prediction and streams 96-word predicted macroblocks on a
 32-bit stream. It is one flat level, `ardara_mc`, with 12 SRAM macros.
 
-![Routed layout of route run 1](runs/route_r1.png)
+![Routed layout of route run 2](runs/route_r2.png)
 
-The picture shows route run 1: the six data banks in the north, the tag RAMs
+The picture shows route run 2: the six data banks in the north, the tag RAMs
 below them on the west, the list RAMs in the south-west and the output RAMs in
-the south-east, with the cells shaded by density.
+the south-east, with the cells shaded by density. The chroma units fill the
+fence in the east side channel beside the chroma row.
 
-**Status: not signed off.** The design is routed to GDS (route run 1), and the
-whole sign-off run on it is recorded in *Sign-off run 1* (`runs/`). Setup,
-hold, slew, clock slew, one antenna and the insertion delay miss there. Every miss stands in `signoff/pending` with its figure. The design is
+**Status: not signed off.** The design is routed to GDS twice. The whole
+sign-off run on route run 1 is recorded in *Sign-off run 1*, and sign-off run 2
+on route run 2 ran every check but `drc`, for lack of time in the session
+(`runs/`). Setup, hold, slew, capacitance, clock slew and the insertion delay
+miss there. Every miss stands in `signoff/pending` with its figure. The design is
 one flat level, so the flat timing of `signoff run` is the main timing run; no
 partition or separate flat-timing step exists.
 
@@ -35,24 +38,23 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 | Bi-predicted 16x16 macroblock, all lines hit | at most 256 cycles | 178 cycles | bench `hit16`, commit aa89ef0 |
 | Full load, bi-predicted 8x8, one line in three missing | at most 470 cycles | 431.7 cycles | bench `workload`, commit aa89ef0 |
 | Command acceptance to first bank word on a hit | at most 7 cycles | 7, with the first row in one line and over two lines | `make hit-latency`, commit aa89ef0 |
-| Core clock 115 MHz, slow corner, 5% OCV | slack at least 0 at sign-off | -4.04 ns (miss: `chroma_interp` blend) | sign-off run 1 |
-| Hold, fast corner | slack at least 0 at sign-off | -0.29 ns (miss: scan links, one bank address) | sign-off run 1 |
-| Core insertion delay | at most 3.0 ns, slow corner with derate | 3.58 ns after the tree, 3.37 ns on the final extraction (miss) | route run 1 |
-| Static IR drop | at most 2% at 1.25 times full load (1.6% at full load) | within 1.6% on both rails (sign-off `ir` passes) | sign-off run 1 |
-| Idle standard-cell power | at most 14% of full load | 4.3% on the routed trial netlist (2.70 against 62.62 mW, typical corner); not run on the final netlist | `power-report`, routed trial |
-| Partial load (480i) power | at most 35% of full load, macros included | 17.4% on the same netlist (macro share from the SRAM Liberty models, an estimate) | `power-report`, routed trial |
+| Core clock 115 MHz, slow corner, 5% OCV | slack at least 0 at sign-off | -2.88 ns (miss: chroma miss queue to bank address) | sign-off run 2 |
+| Hold, fast corner | slack at least 0 at sign-off | -0.043 ns (miss: one scan link) | sign-off run 2 |
+| Core insertion delay | at most 3.0 ns, slow corner with derate | 3.70 ns on the routed layout (miss) | `make clock-report`, route run 2 |
+| Static IR drop | at most 2% at 1.25 times full load (1.6% at full load) | 0.71% on VDD and 0.69% on VSS at 1.25 times full load (`make ir-report`); 0.31% worst rail in sign-off `ir` | `make ir-report` and sign-off run 2, route run 2 |
+| Idle standard-cell power | at most 14% of full load | 4.4% (2.83 against 64.24 mW, typical corner) | `make power-report`, route run 2 |
+| Partial load (480i) power | at most 35% of full load, macros included | 17.5% (12.70 against 72.74 mW; macro share from the SRAM Liberty models, an estimate) | `make power-report`, route run 2 |
 | Utilization | 53% | 52.9% planned | placement run 7 |
 | Cells | about 32,000 placed | 53,382 synthesized less buffers (miss) | placement run 7 |
 | Scan | 12 chains within 10% | 12 stitched, 784 to 1,178 flops, 33.4% apart (miss) | placement run 7 |
-| Scan shift through every chain | every chain flushes | all 12 chains flush | `make scan-shift`, route run 1 final netlist |
+| Scan shift through every chain | every chain flushes | all 12 chains flush | `make scan-shift`, route run 2 final netlist |
 | Control outputs known after reset | none unknown | none unknown in 400 cycles | `make reset-x` (Icarus) |
 | Coverage | 90% of lines and branches | 99.86% and 98.66% | sign-off `coverage`, commit aa89ef0 |
 | Mutants | 85% of 30, 70% of 20 in control | 90% and 80% | sign-off `mutants`, commit aa89ef0 |
 
-The routed trial is a back-end trial of the RTL before freeze, routed from a
-placement without stitched chains, and its timing is not closed. Its power
-report runs the idle, partial and workload runs on its netlist with extracted
-parasitics, and the clock tree is about half of its full-load power.
+The power and IR figures come from the idle, partial and workload runs of the
+testbench on the final netlist with extracted parasitics, at the typical
+corner. The macro share rests on the SRAM Liberty models and is an estimate.
 
 ## Repository
 
@@ -78,7 +80,7 @@ parasitics, and the clock tree is about half of its full-load power.
 The project needs the installed `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD, Verilator,
 Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`), the IHP SG13G2 PDK at
-`$PDK_ROOT`, the OpenRCX rules of the installed OpenROAD flow's sg13g2 platform,
+`$PDK_ROOT` with its OpenRCX rules, the OpenRCX rules of the installed OpenROAD flow's sg13g2 platform (final and ECO stages),
 Python 3 with pytest, and Rumur for the protocol models.
 
 ## Building and testing
@@ -93,7 +95,8 @@ floorplan check with its fault case.
 |---|---|
 | `make` | synthesis, floorplan, scan flop replacement, power grid, placement under `build/ardara_mc/` |
 | `make gds` | the flow on to scan stitching, clock tree, global and detailed routing, the final database and the GDS |
-| `make signoff` | `make gds`, the hand-off views, the whole `signoff run` and every own check below with its fault case (hours, outside CI) |
+| `make eco` | timing and electrical repair on the routed database, with incremental routing; not yet chained to the final database and not yet run to the end |
+| `make signoff` | `make gds`, the hand-off views, the whole `signoff run` and every own check below with its fault case (hours, outside CI; not yet run whole from a clean checkout) |
 | `make handoff` | LEF, Liberty and SPEF at the slow, typical and fast corners, netlist, SDC and GDS in `build/ardara_mc/handoff/` |
 | `make scan-shift` | flushes a pattern through all twelve chains of the final netlist (`scan-shift-fault` must fail) |
 | `make clock-report` | insertion delay and skew at every corner on the routed layout (`clock-report-fault` must fail) |
