@@ -408,17 +408,25 @@ module cache_engine
     // so that the way of a line, which comes late from the compare stage,
     // only selects between the two flags read for the registered query set.
     // The first fill write of a line sets its flag from the response and
-    // later writes add theirs. A line is read only after its last write, so
-    // the flag needs no bypass. The flags are one flat vector indexed by set
+    // later writes add theirs. The flags are written from the write stage
+    // with the banks, and a line is read only after its last write, so the
+    // flag needs no bypass. The flags are one flat vector indexed by set
     // and way, because Icarus rejects a variable index into both dimensions
     // of a packed array on the left of an assignment.
-    logic [255:0] error_flag;
+    logic [255:0]           error_flag;
+    logic                   stage_valid;
+    logic [6:0]             stage_set;
+    logic                   stage_way;
+    logic                   stage_word;
+    logic                   stage_first;
+    logic                   stage_error;
+    logic [BANKS-1:0][63:0] stage_data;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             error_flag <= '0;
-        end else if (fill_write) begin
-            error_flag[{head_set, head_way}] <= fill_error | (error_flag[{head_set, head_way}] & ~fill_first);
+        end else if (stage_valid) begin
+            error_flag[{stage_set, stage_way}] <= stage_error | (error_flag[{stage_set, stage_way}] & ~stage_first);
         end
     end
 
@@ -484,7 +492,7 @@ module cache_engine
         .line_way      (line_way),
         .line_error    (line_error),
         .accept        (accept),
-        .blocked       (fill_now),
+        .blocked       (stage_valid),
         .read_valid    (read_valid),
         .read_info     (read_info),
         .bank_select   (read_select),
@@ -496,9 +504,10 @@ module cache_engine
     // Fill writes
     // ------------------------------------------------------------------
     // A fill entry goes into every bank of the component at once, in one
-    // cycle for luma and two for chroma, and reads wait in those cycles.
-    logic fill_phase;
-    logic fill_word;
+    // cycle for luma and two for chroma.
+    logic                   fill_phase;
+    logic                   fill_word;
+    logic [BANKS-1:0][63:0] fill_beats;
 
     assign fill_now   = fill_valid & ~link_down & head_valid;
     assign fill_write = fill_now;
@@ -517,14 +526,50 @@ module cache_engine
         end
     end
 
-    assign bank_write = fill_now;
-
-    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_beat
         localparam int SECOND_BEAT = (WRITES_PER_ENTRY == 2) ? bank + BANKS : bank;
 
-        assign bank_select[bank]  = fill_now | read_select[bank];
-        assign bank_address[bank] = fill_now ? {head_set, head_way, fill_word} : read_address[bank];
-        assign bank_wdata[bank]   = fill_phase ? fill_data[64 * SECOND_BEAT +: 64] : fill_data[64 * bank +: 64];
+        assign fill_beats[bank] = fill_phase ? fill_data[64 * SECOND_BEAT +: 64] : fill_data[64 * bank +: 64];
+    end
+
+    // ------------------------------------------------------------------
+    // Write stage
+    // ------------------------------------------------------------------
+    // Each bank write is registered once, after the fill entry and the
+    // queue head are read, so that the fill bus and the queue head reach
+    // the banks from flops placed beside them. The write lands a cycle
+    // after its entry is taken, but the miss queue releases the line at the
+    // edge that takes its last entry. Reads wait in the write cycle, and
+    // that wait is what keeps a released line from being read before its
+    // last write lands. The stage is not emptied by link_down, because its
+    // entry was taken before and the queue already counts it as written.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage_valid <= 1'b0;
+        end else begin
+            stage_valid <= fill_now;
+        end
+    end
+
+    // The payload has no reset, because it reaches the banks and the error
+    // flags only with stage_valid.
+    always_ff @(posedge clk) begin
+        if (fill_now) begin
+            stage_set   <= head_set;
+            stage_way   <= head_way;
+            stage_word  <= fill_word;
+            stage_first <= fill_first;
+            stage_error <= fill_error;
+            stage_data  <= fill_beats;
+        end
+    end
+
+    assign bank_write = stage_valid;
+
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+        assign bank_select[bank]  = stage_valid | read_select[bank];
+        assign bank_address[bank] = stage_valid ? {stage_set, stage_way, stage_word} : read_address[bank];
+        assign bank_wdata[bank]   = stage_data[bank];
     end
 
     // ------------------------------------------------------------------
@@ -533,7 +578,7 @@ module cache_engine
     // A chroma entry half written keeps its queue entry, so queue_busy
     // covers fill_phase, whose net is slow with the bank data selects.
     assign idle = ~read_valid_q & ~job_valid;
-    assign busy = read_valid_q | queue_busy | walk_active | reader_busy;
+    assign busy = read_valid_q | queue_busy | walk_active | reader_busy | stage_valid;
 
     // ------------------------------------------------------------------
     // Checks
@@ -551,7 +596,7 @@ module cache_engine
             end
             assert (!(fill_phase && !queue_busy))
                 else $error("cache_engine: half-written fill entry with an empty queue");
-            assert (!(fill_now && |read_select))
+            assert (!(stage_valid && |read_select))
                 else $error("cache_engine: fill write and bank read in one cycle");
             assert (!(fill_valid && !link_down && !(head_valid && head_sent)))
                 else $error("cache_engine: fill entry with no request outstanding");
