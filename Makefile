@@ -150,7 +150,8 @@ ci-flow: place
 # Floorplan and scan targets
 # ---------------------------------------------------------------------------
 CHECK := $(PYROAD) scripts/check_floorplan.py --stat $(BUILD_DIR)/synth/stat.json \
-         --plan $(BUILD_DIR)/scan/dft_plan.rpt --sources $(BUILD_DIR)/pdn/power_sources.toml
+         --plan $(BUILD_DIR)/scan/dft_plan.rpt --sources $(BUILD_DIR)/pdn/power_sources.toml \
+         --channels $(BUILD_DIR)/floorplan/channels.rpt
 
 check-floorplan: $(PLACE)
 	@mkdir -p $(BUILD_DIR)/check

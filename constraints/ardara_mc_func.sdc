@@ -71,13 +71,16 @@ set_input_delay  {*}$axi_outside -min 0.0 $axi_inputs
 set_output_delay {*}$axi_outside -max 3.0 $axi_outputs
 set_output_delay {*}$axi_outside -min 0.0 $axi_outputs
 
-# Test ports, a quarter of the period. Chains 10 and 11 shift the AXI domain.
-set axi_chains  {10 11}
-set core_chains {0 1 2 3 4 5 6 7 8 9}
-set core_test_inputs  [get_ports [concat scan_en scan_mode [lmap chain $core_chains {string cat "scan_in\[$chain\]"}]]]
-set core_test_outputs [get_ports [lmap chain $core_chains {string cat "scan_out\[$chain\]"}]]
-set axi_test_inputs   [get_ports [lmap chain $axi_chains {string cat "scan_in\[$chain\]"}]]
-set axi_test_outputs  [get_ports [lmap chain $axi_chains {string cat "scan_out\[$chain\]"}]]
+# Test ports, a quarter of the period. Chain 10 enters in core_clk and
+# leaves in axi_clk, and chain 11 shifts axi_clk alone.
+set core_scan_inputs  {0 1 2 3 4 5 6 7 8 9 10}
+set axi_scan_inputs   {11}
+set core_scan_outputs {0 1 2 3 4 5 6 7 8 9}
+set axi_scan_outputs  {10 11}
+set core_test_inputs  [get_ports [concat scan_en scan_mode [lmap chain $core_scan_inputs {string cat "scan_in\[$chain\]"}]]]
+set core_test_outputs [get_ports [lmap chain $core_scan_outputs {string cat "scan_out\[$chain\]"}]]
+set axi_test_inputs   [get_ports [lmap chain $axi_scan_inputs {string cat "scan_in\[$chain\]"}]]
+set axi_test_outputs  [get_ports [lmap chain $axi_scan_outputs {string cat "scan_out\[$chain\]"}]]
 set_input_delay  {*}$core_outside -max [expr {0.25 * $core_period}] $core_test_inputs
 set_input_delay  {*}$core_outside -min 0.0                          $core_test_inputs
 set_output_delay {*}$core_outside -max [expr {0.25 * $core_period}] $core_test_outputs

@@ -7,8 +7,11 @@
 # ---------------------------------------------------------------------------
 set shift_period 40.0
 
-create_clock -name core_clk -period $shift_period [get_ports clk]
-create_clock -name axi_clk  -period $shift_period [get_ports axi_clk]
+# The tester drives both shift clocks from one timing set, rising together,
+# so they are timed as synchronous clocks. Chain 10 passes from core_clk to
+# axi_clk through a lockup latch, which this relation times.
+create_clock -name core_clk -period $shift_period -waveform [list 0 [expr {$shift_period / 2}]] [get_ports clk]
+create_clock -name axi_clk  -period $shift_period -waveform [list 0 [expr {$shift_period / 2}]] [get_ports axi_clk]
 
 set_clock_uncertainty -setup [expr {0.03 * $shift_period}] [get_clocks {core_clk axi_clk}]
 set_clock_uncertainty -hold  0.05                           [get_clocks {core_clk axi_clk}]
@@ -25,6 +28,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # synchronizers bypassed so that the tester drives the resets
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
+
+# The tester holds both resets inactive while the chains shift, and changes
+# them only with the clocks stopped, so recovery and removal have no edge to
+# meet in this mode.
+set_case_analysis 1 [get_ports {rst_n axi_rst_n}]
 
 # ---------------------------------------------------------------------------
 # Drivers, loads and derates
@@ -46,18 +54,21 @@ set core_outside [at_mean_arrival core_clk]
 set axi_outside  [at_mean_arrival axi_clk]
 set port_delay   10.0
 
-# Chains 10 and 11 shift the AXI domain.
-set axi_chains  {10 11}
-set core_chains {0 1 2 3 4 5 6 7 8 9}
+# Chain 10 enters in core_clk and leaves in axi_clk, and chain 11 shifts
+# axi_clk alone.
+set core_scan_inputs  {0 1 2 3 4 5 6 7 8 9 10}
+set axi_scan_inputs   {11}
+set core_scan_outputs {0 1 2 3 4 5 6 7 8 9}
+set axi_scan_outputs  {10 11}
 
-set core_inputs [get_ports [concat cmd_valid {cmd_data[*]} pred_ready scan_en scan_mode \
-    [lmap chain $core_chains {string cat "scan_in\[$chain\]"}]]]
+set core_inputs [get_ports [concat rst_n cmd_valid {cmd_data[*]} pred_ready scan_en scan_mode \
+    [lmap chain $core_scan_inputs {string cat "scan_in\[$chain\]"}]]]
 set core_outputs [get_ports [concat cmd_ready pred_valid {pred_data[*]} pred_last pred_error \
-    [lmap chain $core_chains {string cat "scan_out\[$chain\]"}]]]
-set axi_inputs [get_ports [concat axi_arready {axi_rid[*]} {axi_rdata[*]} {axi_rresp[*]} axi_rlast axi_rvalid \
-    [lmap chain $axi_chains {string cat "scan_in\[$chain\]"}]]]
+    [lmap chain $core_scan_outputs {string cat "scan_out\[$chain\]"}]]]
+set axi_inputs [get_ports [concat axi_rst_n axi_arready {axi_rid[*]} {axi_rdata[*]} {axi_rresp[*]} axi_rlast axi_rvalid \
+    [lmap chain $axi_scan_inputs {string cat "scan_in\[$chain\]"}]]]
 set axi_outputs [get_ports [concat {axi_arid[*]} {axi_araddr[*]} {axi_arlen[*]} {axi_arsize[*]} {axi_arburst[*]} \
-    axi_arvalid axi_rready [lmap chain $axi_chains {string cat "scan_out\[$chain\]"}]]]
+    axi_arvalid axi_rready [lmap chain $axi_scan_outputs {string cat "scan_out\[$chain\]"}]]]
 
 set_input_delay  {*}$core_outside -max $port_delay $core_inputs
 set_input_delay  {*}$core_outside -min 0.0         $core_inputs
@@ -69,30 +80,14 @@ set_output_delay {*}$axi_outside  -max $port_delay $axi_outputs
 set_output_delay {*}$axi_outside  -min 0.0         $axi_outputs
 
 # ---------------------------------------------------------------------------
-# Asynchronous resets
+# Functional paths between the domains
 # ---------------------------------------------------------------------------
-# With the synchronizers bypassed, each reset pin reaches the reset of every
-# flop of its domain. The tester changes it only while the clocks are
-# stopped, so removal is not checked, and the delay keeps the functional
-# bound.
-set crossing_bound 7.0
-set reset_ports [get_ports {rst_n axi_rst_n}]
-set_max_delay $crossing_bound -ignore_clock_latency -from $reset_ports
-set_false_path -hold -from $reset_ports
-
-# ---------------------------------------------------------------------------
-# Clock-domain crossings
-# ---------------------------------------------------------------------------
-# The functional crossings stay in the netlist while shifting. Each first
-# synchronizer stage samples the other clock, so its delay is bounded below
-# the faster functional period and hold has no meaning there.
-set synchronizer_inputs [get_pins -of_objects [get_cells *.stage1_reg] -filter "direction == input && name == D"]
-set_max_delay $crossing_bound -ignore_clock_latency -to $synchronizer_inputs
-set_false_path -hold -to $synchronizer_inputs
-
-# FIFO words are read in the other domain only after their pointer has
-# passed a synchronizer, so they get the same bound and no hold check.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks axi_clk]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks axi_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]
+# While shifting, every scan flop takes SCD, and the macros hold nothing that
+# the chains carry. A path from one domain to a D pin or macro input of the
+# other therefore captures no shift data. Its hold is not checked, because
+# the trees are balanced for each domain apart, and its setup keeps the shift
+# period. The only shift path between the domains is the lockup latch of
+# chain 10 into an SCD pin, which keeps both checks.
+set axi_data_pins [get_pins -of_objects [all_registers -clock axi_clk -edge_triggered] -filter "name == D"]
 set_false_path -hold -from [get_clocks axi_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to $axi_data_pins

@@ -13,15 +13,20 @@ set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # ---------------------------------------------------------------------------
-# Core size
+# Outline
 # ---------------------------------------------------------------------------
-# Scan adds 11 to 13% to the synthesized cells and the tree and repair
-# another 15 to 20%, so the core is sized for 1.3 times the synthesized area.
-set utilization 0.53
-set growth      1.30
+# The outline was fixed at RTL freeze from the trial synthesis: 1.3 times its
+# cell area with the macros, at 53% of the core, in a 4:3 die. It no longer
+# follows synthesis, so the power taps and pins stay where they are.
+set die_width   2686.56
+set die_height  2014.74
 set margin      30.24
+set growth      1.30
 set site_width  0.48
 set row_height  3.78
+set core_width  [expr {$die_width - 2.0 * $margin}]
+set core_height [expr {$die_height - 2.0 * $margin}]
+set m $margin
 
 set cell_area  0.0
 set macro_area 0.0
@@ -34,25 +39,19 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($growth * $cell_area + $macro_area) / $utilization}]
 
 # ABC's buffer chains go, so that repair builds the fanout trees from the
 # placement.
 remove_buffers
 
-# The die is 4:3. With a margin m on every side, (4k - 2m)(3k - 2m) equals
-# the core area, which gives the scale k.
-set m $margin
-set k [expr {(14.0 * $m + sqrt(196.0 * $m * $m - 48.0 * (4.0 * $m * $m - $core_area))) / 24.0}]
-set core_height [expr {ceil((3.0 * $k - 2.0 * $m) / $row_height) * $row_height}]
-set die_height  [expr {$core_height + 2.0 * $m}]
-set core_width  [expr {round((4.0 * $die_height / 3.0 - 2.0 * $m) / $site_width) * $site_width}]
-set die_width   [expr {$core_width + 2.0 * $m}]
-
 puts [format "floorplan: standard cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um (%.4f), planned utilization %.1f%%" \
     $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}] \
     [expr {100.0 * ($growth * $cell_area + $macro_area) / ($core_width * $core_height)}]]
+if {abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6 \
+        || abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6} {
+    error "core $core_width x $core_height um is off the row and site grid"
+}
 
 initialize_floorplan -site CoreSite \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -75,8 +74,6 @@ read_constraints constraints/ardara_mc_func.sdc
 set halo           20.0
 set edge_clearance 40.0
 set column_gap     100.0
-set chroma_channel 120.0
-set luma_channel   200.0
 set tag_gap        60.0
 set pair_channel   100.0
 
@@ -105,9 +102,46 @@ proc plan_macro {inst x y orientation} {
 }
 
 # Bank cluster: two columns, three rows, chroma row flush with the north edge
+file mkdir $build/floorplan
 set chroma_banks [macros_matching u_ref_cache.u_bank_chroma*]
 set luma_banks   [macros_matching u_ref_cache.u_bank_luma*]
 lassign [macro_size [lindex $luma_banks 0]] bank_width bank_height
+
+# Each channel holds its aligner and interpolator with the logic that only
+# they read, between the banks whose pins face it. Its rows are sized for
+# that area grown as these units grew from synthesis to the final layout of
+# route run 2 (1.21 times to placement, 1.20 more to the end), at the
+# placer's target density, across the cluster and inside the halos. One
+# row more covers the rows that the halo edges cut.
+#
+# Along each pin edge a strip of four rows stays outside the units' region,
+# for the cells whose loads are bank pins: tie cells, the fill write stage
+# and the read address drivers. Without it a tie cell at a bank pin had no
+# legal site within reach (channel fence trial, DPL-0017).
+set channel_density 0.60
+set channel_growth  1.45
+set pin_strip       [expr {4 * $row_height}]
+set cluster_width   [expr {2.0 * $bank_width + $column_gap}]
+set channel_report  [open $build/floorplan/channels.rpt w]
+puts $channel_report [format "%-8s %-28s %10s %10s %10s %8s %6s %8s" \
+    channel units unit_um2 grown_um2 rows_um2 density strips height_um]
+proc channel_height {name pattern strips minimum} {
+    global channel_density channel_growth cluster_width halo row_height pin_strip channel_report
+    set area [cell_area [unit_members $pattern]]
+    set grown [expr {$channel_growth * $area}]
+    set rows [expr {(ceil($grown / $channel_density / $cluster_width / $row_height) + 1) * $row_height}]
+    set height [expr {max($minimum, $rows + 2.0 * $halo + $strips * $pin_strip)}]
+    set row_area [expr {($height - 2.0 * $halo - $strips * $pin_strip) * $cluster_width}]
+    set line [format "%-8s %-28s %10.0f %10.0f %10.0f %8.3f %6d %8.2f" \
+        $name $pattern $area $grown $row_area [expr {$grown / $row_area}] $strips $height]
+    puts $channel_report $line
+    puts "floorplan: channel $line"
+    return $height
+}
+set chroma_channel [channel_height chroma {^u_chroma_(align|interp)\.} 1 120.0]
+set luma_channel   [channel_height luma {^u_luma_(align|interp)\.} 2 200.0]
+close $channel_report
+
 set west_x       [expr {($core_width - 2.0 * $bank_width - $column_gap) / 2.0}]
 set east_x       [expr {$west_x + $bank_width + $column_gap}]
 set chroma_y     [expr {$core_height - $bank_height}]

@@ -85,6 +85,92 @@ proc read_constraints {sdc} {
 }
 
 # ---------------------------------------------------------------------------
+# Units by connectivity
+# ---------------------------------------------------------------------------
+# Synthesis keeps the names of registers only. A unit is its registers, the
+# logic cone that only they read, and the group clock gates that serve only
+# them.
+proc is_sequential {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock]} { return 1 }
+    foreach pin {CLK GATE GATE_N} {
+        if {[$master findMTerm $pin] ne "NULL"} { return 1 }
+    }
+    return 0
+}
+
+# A cone cell joins only when every load it drives is already inside.
+proc drives_only {inst members} {
+    foreach term [$inst getITerms] {
+        if {![$term isOutputSignal]} continue
+        set net [$term getNet]
+        if {$net eq "NULL"} continue
+        if {[llength [$net getBTerms]]} { return 0 }
+        foreach load [$net getITerms] {
+            if {$load ne $term && ![dict exists $members [$load getInst]]} { return 0 }
+        }
+    }
+    return 1
+}
+
+proc unit_members {pattern} {
+    set block [ord::get_db_block]
+    set members [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp $pattern [$inst getName]]} { dict set members $inst 1 }
+    }
+
+    set cone {}
+    set seen [dict create]
+    set pending [dict keys $members]
+    while {[llength $pending]} {
+        set inst [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        foreach term [$inst getITerms] {
+            if {![$term isInputSignal] || [[$term getMTerm] getName] in {CLK GATE GATE_N}} continue
+            set net [$term getNet]
+            if {$net eq "NULL"} continue
+            foreach driver [$net getITerms] {
+                if {![$driver isOutputSignal]} continue
+                set source [$driver getInst]
+                if {[dict exists $seen $source] || [dict exists $members $source] || [is_sequential $source]} continue
+                dict set seen $source 1
+                lappend cone $source
+                lappend pending $source
+            }
+        }
+    }
+    set grown 1
+    while {$grown} {
+        set grown 0
+        foreach inst [lreverse $cone] {
+            if {![dict exists $members $inst] && [drives_only $inst $members]} {
+                dict set members $inst 1
+                set grown 1
+            }
+        }
+    }
+
+    # Group clock gates whose registers are all inside
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [dict exists $members $inst]} continue
+        if {[string match u_cg_* [$inst getName]]} continue
+        if {[drives_only $inst $members]} { dict set members $inst 1 }
+    }
+    return [dict keys $members]
+}
+
+proc cell_area {insts} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set area 0.0
+    foreach inst $insts {
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    return $area
+}
+
+# ---------------------------------------------------------------------------
 # Fences
 # ---------------------------------------------------------------------------
 # Repair, tree and hold buffers join no group, so legalization would push
@@ -122,7 +208,10 @@ proc adopt_fenced_cells {} {
 # the nearest free row, which can lie across the macro row from its loads
 # (route run 1: a leaf buffer 250 um north of its four registers, behind
 # luma row A, with 2.7 mm of clock wire). Each cell on a macro is moved onto
-# the nearest pin that it connects to outside every macro.
+# the nearest pin that it connects to outside every macro. A cell of a fence
+# group is left to legalization, which keeps it inside its fence (channel
+# fence trial: a member pulled to a pin south of luma row B was out of the
+# legalizer's reach, DPL-0017).
 proc pull_off_macros {{halo 0.0}} {
     set block [ord::get_db_block]
     set margin [expr {round($halo * [$block getDbUnitsPerMicron])}]
@@ -144,6 +233,7 @@ proc pull_off_macros {{halo 0.0}} {
     set moved 0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {PLACED UNPLACED}} continue
+        if {[$inst getGroup] ne "NULL"} continue
         set bbox [$inst getBBox]
         set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
         set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]

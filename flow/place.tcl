@@ -11,82 +11,14 @@ set block [ord::get_db_block]
 file mkdir $build/place
 
 # ---------------------------------------------------------------------------
-# Chroma fence
+# Channel fences
 # ---------------------------------------------------------------------------
-# The chroma align and interpolation units, with the logic that only they
-# read, are held in the east side channel beside the chroma row. Left free,
-# the placer split the blend cone across luma row B, and its nets routed
-# round the macro row (route run 1, -3.46 ns).
-proc is_sequential {inst} {
-    set master [$inst getMaster]
-    if {[$master isBlock]} { return 1 }
-    foreach pin {CLK GATE GATE_N} {
-        if {[$master findMTerm $pin] ne "NULL"} { return 1 }
-    }
-    return 0
-}
-
-# A cone cell joins only when every load it drives is already inside.
-proc drives_only {inst members} {
-    foreach term [$inst getITerms] {
-        if {![$term isOutputSignal]} continue
-        set net [$term getNet]
-        if {$net eq "NULL"} continue
-        if {[llength [$net getBTerms]]} { return 0 }
-        foreach load [$net getITerms] {
-            if {$load ne $term && ![dict exists $members [$load getInst]]} { return 0 }
-        }
-    }
-    return 1
-}
-
-proc fence_members {pattern} {
-    set block [ord::get_db_block]
-    set members [dict create]
-    foreach inst [$block getInsts] {
-        if {[regexp $pattern [$inst getName]]} { dict set members $inst 1 }
-    }
-
-    set cone {}
-    set seen [dict create]
-    set pending [dict keys $members]
-    while {[llength $pending]} {
-        set inst [lindex $pending end]
-        set pending [lrange $pending 0 end-1]
-        foreach term [$inst getITerms] {
-            if {![$term isInputSignal] || [[$term getMTerm] getName] in {CLK GATE GATE_N}} continue
-            set net [$term getNet]
-            if {$net eq "NULL"} continue
-            foreach driver [$net getITerms] {
-                if {![$driver isOutputSignal]} continue
-                set source [$driver getInst]
-                if {[dict exists $seen $source] || [dict exists $members $source] || [is_sequential $source]} continue
-                dict set seen $source 1
-                lappend cone $source
-                lappend pending $source
-            }
-        }
-    }
-    set grown 1
-    while {$grown} {
-        set grown 0
-        foreach inst [lreverse $cone] {
-            if {![dict exists $members $inst] && [drives_only $inst $members]} {
-                dict set members $inst 1
-                set grown 1
-            }
-        }
-    }
-
-    # Group clock gates whose registers are all inside
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [dict exists $members $inst]} continue
-        if {[string match u_cg_* [$inst getName]]} continue
-        if {[drives_only $inst $members]} { dict set members $inst 1 }
-    }
-    return [dict keys $members]
-}
-
+# Each aligner and interpolator, with the logic that only they read, is held
+# in the channel between the banks that feed it. Left free, the placer split
+# the chroma blend cone across luma row B (route run 1, -3.46 ns) and pulled
+# luma_interp south of luma row B (route run 2, -1.45 ns). Each fence is
+# the channel's rows less the halos and the strips along the bank pins,
+# which the floorplan keeps for the cells that drive those pins.
 proc make_fence {name pattern boxes} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -100,7 +32,7 @@ proc make_fence {name pattern boxes} {
     }
     set group [odb::dbGroup_create $region $name]
     set area 0.0
-    set members [fence_members $pattern]
+    set members [unit_members $pattern]
     foreach inst $members {
         $group addInst $inst
         set master [$inst getMaster]
@@ -115,12 +47,18 @@ proc macro_box {name} {
 }
 
 set dbu [$block getDbUnitsPerMicron]
-set halo [expr {round(20.0 * $dbu)}]
-set core [$block getCoreArea]
-set east_channel [expr {[[macro_box u_ref_cache.u_bank_chroma1.u_macro] xMax] + $halo}]
-set luma_a [macro_box u_ref_cache.u_bank_luma1.u_macro]
-make_fence chroma_fence {^u_chroma_(align|interp)\.} \
-    [list [list $east_channel [expr {[$luma_a yMin] - round(100.0 * $dbu)}] [$core xMax] [$core yMax]]]
+set chroma_west [macro_box u_ref_cache.u_bank_chroma0.u_macro]
+set chroma_east [macro_box u_ref_cache.u_bank_chroma1.u_macro]
+set luma_a      [macro_box u_ref_cache.u_bank_luma0.u_macro]
+set luma_b      [macro_box u_ref_cache.u_bank_luma2.u_macro]
+set halo        [expr {round(20.0 * $dbu)}]
+set pin_strip   [expr {round(4 * 3.78 * $dbu)}]
+make_fence chroma_fence {^u_chroma_(align|interp)\.} [list [list \
+    [$chroma_west xMin] [expr {[$luma_a yMax] + $halo}] \
+    [$chroma_east xMax] [expr {[$chroma_west yMin] - $halo - $pin_strip}]]]
+make_fence luma_fence {^u_luma_(align|interp)\.} [list [list \
+    [$chroma_west xMin] [expr {[$luma_b yMax] + $halo + $pin_strip}] \
+    [$chroma_east xMax] [expr {[$luma_a yMin] - $halo - $pin_strip}]]]
 
 # ---------------------------------------------------------------------------
 # Global placement
@@ -157,6 +95,13 @@ set_case_analysis 0 $test_controls
 
 # New buffers and ties join the supply nets.
 global_connect
+
+# The fences steer global placement only. Legalization moves cells by a few
+# sites, so the units stay in their channels without them, and with them kept
+# it stopped on cells that no fence may hold (channel fence trials,
+# DPL-0017).
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 
 # ---------------------------------------------------------------------------
 # Legal placement and setup repair

@@ -32,9 +32,11 @@ set_case_analysis 0 $test_controls
 # Scan flops by clock domain
 # ---------------------------------------------------------------------------
 # The domain is the clock that reaches the flop's clock pin through the unit
-# and group gates. Chains 0 to 9 shift core_clk and chains 10 and 11 axi_clk,
-# as the port budgets of both modes assume.
-set domain_chains {core_clk {0 1 2 3 4 5 6 7 8 9} axi_clk {10 11}}
+# and group gates. The domains fill the chains in this order, so chains 0 to
+# 9 shift core_clk, chain 10 starts in core_clk and ends in axi_clk, and
+# chain 11 shifts axi_clk, as the port budgets of both modes assume.
+set domains {core_clk axi_clk}
+set chain_count 12
 
 set scan_flops 0
 foreach inst [$block getInsts] {
@@ -42,7 +44,7 @@ foreach inst [$block getInsts] {
 }
 
 set domain_of {}
-dict for {clock chains} $domain_chains {
+foreach clock $domains {
     foreach cell [all_registers -clock $clock -cells] {
         if {![string match sg13g2_sdf* [get_property $cell ref_name]]} continue
         set inst [sta::sta_to_db_inst $cell]
@@ -236,18 +238,119 @@ proc chain_lengths {count chains} {
     return $lengths
 }
 
-set chain_flops {}
-set chain_clock {}
-dict for {clock chains} $domain_chains {
-    set units [dict get $domain_units $clock]
-    set count [tcl::mathop::+ {*}[lmap unit $units {llength [lindex $unit 2]}]]
-    set regions [bisect $units [chain_lengths $count [llength $chains]]]
-    foreach chain $chains region $regions {
-        set flops {}
-        foreach unit [order_region $region] { lappend flops {*}[lindex $unit 2] }
-        dict set chain_flops $chain $flops
-        dict set chain_clock $chain $clock
+# ---------------------------------------------------------------------------
+# Chain segments
+# ---------------------------------------------------------------------------
+# Every chain holds the total divided by twelve, give or take one flop. The
+# domains fill the chains in turn, so a domain that runs out part way through
+# a chain hands the rest of it to the next domain, and only that chain
+# crosses, once.
+set targets [chain_lengths $scan_flops $chain_count]
+set segments {}
+set chain 0
+set room [lindex $targets 0]
+foreach clock $domains {
+    set left [tcl::mathop::+ {*}[lmap unit [dict get $domain_units $clock] {llength [lindex $unit 2]}]]
+    while {$left > 0} {
+        set size [expr {min($left, $room)}]
+        dict lappend segments $clock [list $chain $size]
+        incr left -$size
+        incr room -$size
+        if {$room == 0 && $chain < $chain_count - 1} {
+            incr chain
+            set room [lindex $targets $chain]
+        }
     }
+}
+
+set chain_clocks {}
+dict for {clock domain_segments} $segments {
+    foreach segment $domain_segments { dict lappend chain_clocks [lindex $segment 0] $clock }
+}
+
+proc centroid {units} {
+    set count [llength $units]
+    set x [expr {[tcl::mathop::+ {*}[lmap unit $units {lindex $unit 0}]] / $count}]
+    set y [expr {[tcl::mathop::+ {*}[lmap unit $units {lindex $unit 1}]] / $count}]
+    return [list $x $y]
+}
+
+# The units nearest to a point, exactly size flops, and the units left over
+proc take_nearest {units size anchor} {
+    lassign $anchor x y
+    set keyed [lmap unit $units {list [expr {abs([lindex $unit 0] - $x) + abs([lindex $unit 1] - $y)}] $unit}]
+    set taken {}
+    set rest {}
+    set count 0
+    foreach entry [lsort -real -index 0 $keyed] {
+        set unit [lindex $entry 1]
+        set flops [llength [lindex $unit 2]]
+        if {$count + $flops <= $size} {
+            lappend taken $unit
+            incr count $flops
+        } else {
+            lappend rest $unit
+        }
+    }
+    if {$count != $size} { error "stitch: found $count of $size flops near $anchor" }
+    return [list $taken $rest]
+}
+
+# The part of a crossing chain in one domain is cut next to the other
+# domain's part, so that the crossing link is short, and the rest of the
+# domain is divided by bisection.
+set chain_parts {}
+foreach clock $domains {
+    set units [dict get $domain_units $clock]
+    set whole {}
+    foreach segment [dict get $segments $clock] {
+        lassign $segment chain size
+        set clocks [dict get $chain_clocks $chain]
+        if {[llength $clocks] == 1} {
+            lappend whole $segment
+            continue
+        }
+        set other [lindex $clocks [expr {[lindex $clocks 0] eq $clock}]]
+        if {[dict exists $chain_parts $chain $other]} {
+            set anchor [centroid [dict get $chain_parts $chain $other]]
+        } else {
+            set anchor [centroid [dict get $domain_units $other]]
+        }
+        lassign [take_nearest $units $size $anchor] taken units
+        dict set chain_parts $chain $clock $taken
+    }
+    set regions [bisect $units [lmap segment $whole {lindex $segment 1}]]
+    foreach segment $whole region $regions {
+        dict set chain_parts [lindex $segment 0] $clock $region
+    }
+}
+
+# A part that follows a crossing starts at its end nearer the last flop of
+# the part before. It must not start on a synchronizer pair, because the
+# first stage would then sample the lockup latch as a second foreign signal.
+proc unit_distance {from to} {
+    return [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+}
+
+set chain_flops {}
+set chain_split {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set flops {}
+    foreach clock [dict get $chain_clocks $chain] {
+        set order [order_region [dict get $chain_parts $chain $clock]]
+        if {[llength $flops]} {
+            if {[unit_distance $last_unit [lindex $order end]] < [unit_distance $last_unit [lindex $order 0]]} {
+                set order [lreverse $order]
+            }
+            set single [lsearch -exact [lmap unit $order {llength [lindex $unit 2]}] 1]
+            if {$single < 0} { error "stitch: chain $chain has no single flop to follow its lockup latch" }
+            set order [concat [lrange $order $single $single] [lreplace $order $single $single]]
+            dict set chain_split $chain [llength $flops]
+        }
+        foreach unit $order { lappend flops {*}[lindex $unit 2] }
+        set last_unit [lindex $order end]
+    }
+    dict set chain_flops $chain $flops
 }
 
 foreach chain [dict keys $chain_flops] {
@@ -310,6 +413,30 @@ proc pin_site {bterm} {
     return [list $x $y]
 }
 
+# The lockup latch is transparent while the launching domain's clock is low.
+# It takes the last bit of that domain on the falling edge and holds it
+# through the next rising edge of both shift clocks, which gives the
+# crossing half a cycle of hold margin against the skew between the trees.
+# It is placed at the receiving flop, so that a long link is driven by the
+# link buffer and the latch drives only a short wire.
+proc add_lockup {chain flop input location} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dllrq_1] "scan_lockup_$chain"]
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] "scan_lockup_tie_$chain"]
+    set release [odb::dbNet_create $block "scan_lockup_${chain}_release"]
+    set output [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+    [$tie findITerm L_HI] connect $release
+    [$inst findITerm RESET_B] connect $release
+    [$inst findITerm D] connect $input
+    [$inst findITerm GATE_N] connect [[$flop findITerm CLK] getNet]
+    [$inst findITerm Q] connect $output
+    foreach cell [list $inst $tie] {
+        $cell setLocation {*}$location
+        $cell setPlacementStatus PLACED
+    }
+    return $output
+}
+
 proc net_fanout {net} {
     return [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
 }
@@ -364,6 +491,7 @@ foreach chain [lsort -integer [dict keys $chain_flops]] {
         lassign [centre $inst] from_x from_y
         lassign [centre $next] to_x to_y
         set distance [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+        set crossing [expr {[dict exists $chain_split $chain] && $position == [dict get $chain_split $chain]}]
         if {[dict exists $second_stage $inst]} {
             # A first stage feeds its second stage directly.
             set link $q_net
@@ -389,6 +517,9 @@ foreach chain [lsort -integer [dict keys $chain_flops]] {
             incr link_buffers
         } else {
             set link $q_net
+        }
+        if {$crossing} {
+            set link [add_lockup $chain $inst $link [$next getLocation]]
         }
     }
 }
@@ -433,7 +564,8 @@ proc is_buffer {inst} {
     return [string match sg13g2_buf_* [[$inst getMaster] getName]]
 }
 
-# Targets are {flop instance} or {port name}, reached through buffers.
+# Targets are {flop instance} or {port name}, reached through buffers and
+# lockup latches. The latches passed are counted for each chain.
 proc scan_targets {net} {
     set targets {}
     foreach term [$net getITerms] {
@@ -441,6 +573,10 @@ proc scan_targets {net} {
         set inst [$term getInst]
         if {[is_buffer $inst]} {
             lappend targets {*}[scan_targets [[$inst findITerm X] getNet]]
+        } elseif {[[$inst getMaster] getName] eq "sg13g2_dllrq_1" && [[$term getMTerm] getName] eq "D"} {
+            set reached [scan_targets [[$inst findITerm Q] getNet]]
+            if {[llength $reached]} { lappend ::lockups_passed $inst }
+            lappend targets {*}$reached
         } elseif {[[$term getMTerm] getName] eq "SCD"} {
             lappend targets [list flop $inst]
         }
@@ -468,15 +604,41 @@ set faults 0
 foreach chain [lsort -integer [dict keys $chain_flops]] {
     set flops [dict get $chain_flops $chain]
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set position 0
+    set lockup_at {}
     foreach inst [concat $flops [list "scan_out\[$chain\]"]] {
         set expected [expr {[string match scan_out* $inst] ? [list port $inst] : [list flop $inst]}]
+        set ::lockups_passed {}
         set targets [scan_targets $net]
         if {$targets ne [list $expected]} {
             puts "stitch: chain $chain reaches {$targets} where [lindex $expected 1] was due"
             incr faults
             break
         }
+        foreach latch $::lockups_passed { lappend lockup_at $position $latch }
         if {[lindex $expected 0] eq "flop"} { set net [[$inst findITerm Q] getNet] }
+        incr position
+    }
+
+    # One lockup latch where the domain changes, on the launching flop's
+    # clock net, with its reset tied inactive
+    set split [expr {[dict exists $chain_split $chain] ? [dict get $chain_split $chain] : ""}]
+    if {$split eq ""} {
+        if {[llength $lockup_at]} {
+            puts "stitch: chain $chain passes a lockup latch but stays in one domain"
+            incr faults
+        }
+        continue
+    }
+    lassign $lockup_at at latch
+    set launch [lindex $flops [expr {$split - 1}]]
+    set release [[$latch findITerm RESET_B] getNet]
+    set tie [expr {$release eq "NULL" ? "" : [[$release getFirstOutput] getInst]}]
+    if {[llength $lockup_at] != 2 || $at != $split
+        || [[$latch findITerm GATE_N] getNet] ne [[$launch findITerm CLK] getNet]
+        || $tie eq "" || [[$tie getMaster] getName] ne "sg13g2_tiehi"} {
+        puts "stitch: chain $chain has lockup latches {$lockup_at} where one on [$launch getName] was due after flop $split"
+        incr faults
     }
 }
 
@@ -536,10 +698,13 @@ foreach chain [lsort -integer [dict keys $chain_flops]] {
     set length [llength $flops]
     set millimetres [link_length $flops]
     set wire [expr {$wire + $millimetres}]
-    dict lappend lengths [dict get $chain_clock $chain] $length
+    lappend lengths $length
     puts $handle "chain $chain"
-    puts $handle [format "  clock   %s" [dict get $chain_clock $chain]]
+    puts $handle [format "  clock   %s" [dict get $chain_clocks $chain]]
     puts $handle [format "  length  %d" $length]
+    if {[dict exists $chain_split $chain]} {
+        puts $handle [format "  lockup  scan_lockup_%d %d" $chain [dict get $chain_split $chain]]
+    }
     puts $handle [format "  first   %s" [plain_name [lindex $flops 0]]]
     puts $handle [format "  last    %s" [plain_name [lindex $flops end]]]
     puts $handle [format "  links   %.2f mm" $millimetres]
@@ -549,13 +714,12 @@ foreach chain [lsort -integer [dict keys $chain_flops]] {
 }
 close $handle
 
-set summary {}
-dict for {clock domain_lengths} $lengths {
-    set spread [expr {[tcl::mathfunc::max {*}$domain_lengths] - [tcl::mathfunc::min {*}$domain_lengths]}]
-    lappend summary "$clock [join $domain_lengths /] (spread $spread)"
-}
-puts [format "stitch: %d flops in %d chains, %s, links %.1f mm, %d tie cells removed" \
-    $chained_flops [dict size $chain_flops] [join $summary ", "] $wire $removed_ties]
+set longest  [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+set crossings [lmap {chain split} $chain_split {string cat "chain $chain after flop $split"}]
+puts [format "stitch: %d flops in %d chains of %s (spread %.2f%%), lockup latches: %s, links %.1f mm, %d tie cells removed" \
+    $chained_flops [dict size $chain_flops] [join $lengths /] [expr {100.0 * ($longest - $shortest) / $longest}] \
+    [join $crossings ", "] $wire $removed_ties]
 
 # ---------------------------------------------------------------------------
 # Timing, slow corner

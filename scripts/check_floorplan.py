@@ -20,12 +20,16 @@ UTILIZATION_TOL = 0.5     # points, from row and site rounding of the outline
 GROWTH          = 1.30    # scan, tree and repair over the synthesized cells
 PLACED_CEILING  = 53.5    # % before the tree, which only adds cells
 ASPECT          = 4 / 3
+DIE             = (2686.56, 2014.74)  # um, fixed at RTL freeze
 ASPECT_TOL      = 0.002
 HALO            = 20.0    # um around every macro
 EDGE_CLEARANCE  = 40.0    # um from a core edge unless flush
 CHROMA_CHANNEL  = 120.0   # um, chroma row to luma row A
 LUMA_CHANNEL    = 200.0   # um, luma row A to luma row B
 COLUMN_GAP      = 100.0   # um between the bank columns
+CHANNEL_DENSITY = 0.60    # grown unit area over the channel's rows
+CHANNEL_SHARE   = 90.0    # % of a channel unit's registers inside it
+PIN_STRIP       = 15.12   # um of rows along a bank pin edge kept for its drivers
 MIDDLE_WINDOW   = 25.0    # um from the middle of the south edge for clk and rst_n
 ROOT_DISTANCE   = 150.0   # um from a unit gate to its clock pin
 SCAN_CHAINS     = 12
@@ -96,8 +100,9 @@ def check_outline(block, report, stat_path):
     die_w, die_h = die[2] - die[0], die[3] - die[1]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     ratio = die_w / die_h
-    report.item("outline", abs(ratio - ASPECT) <= ASPECT_TOL,
-                f"die {die_w:.2f} x {die_h:.2f} um, ratio {ratio:.4f} against 4:3")
+    report.item("outline", abs(ratio - ASPECT) <= ASPECT_TOL
+                and abs(die_w - DIE[0]) <= 1e-3 and abs(die_h - DIE[1]) <= 1e-3,
+                f"die {die_w:.2f} x {die_h:.2f} um against {DIE[0]} x {DIE[1]}, ratio {ratio:.4f} against 4:3")
 
     macro_area = 0.0
     cell_area = 0.0
@@ -219,6 +224,42 @@ def check_macros(block, report, die, core):
     ok = len(outputs) == 2 and all(b[0] >= middle_x and b[3] <= middle_y for b in outputs)
     report.item("output RAMs", ok, "in the south-east" if ok else "not in the south-east")
     return west_column
+
+
+# ---------------------------------------------------------------------------
+# Channels
+# ---------------------------------------------------------------------------
+def check_channels(block, report, channels_path):
+    banks = {name: box_um(block, block.findInst(f"u_ref_cache.u_bank_{name}.u_macro").getBBox())
+             for name in ("chroma0", "chroma1", "luma0", "luma2")}
+    boxes = {
+        "chroma": (banks["chroma0"][0], banks["luma0"][3], banks["chroma1"][2], banks["chroma0"][1]),
+        "luma":   (banks["chroma0"][0], banks["luma2"][3], banks["chroma1"][2], banks["luma0"][1]),
+    }
+    with open(channels_path) as handle:
+        lines = [line.split() for line in handle if line.strip()]
+    if not lines or lines[0][0] != "channel" or len(lines) != 3:
+        report.item("channel table", False, f"{channels_path} does not hold the two channels")
+        return
+    for name, pattern, unit, grown, rows, density, strips, height in lines[1:]:
+        box = boxes[name]
+        measured = box[3] - box[1]
+        row_area = (measured - 2 * HALO - int(strips) * PIN_STRIP) * (box[2] - box[0])
+        load = float(grown) / row_area
+        report.item(f"{name} channel", abs(measured - float(height)) <= 1e-2 and load <= CHANNEL_DENSITY + 1e-3,
+                    f"{measured:.2f} um for {float(unit):.0f} um2 of units, grown to {float(grown):.0f} um2 "
+                    f"over {row_area:.0f} um2 of rows ({load:.3f}, at most {CHANNEL_DENSITY})")
+        members = [inst for inst in block.getInsts()
+                   if re.search(pattern, inst.getName()) and inst.getMaster().isSequential()]
+        inside = 0
+        for inst in members:
+            cell = box_um(block, inst.getBBox())
+            x, y = (cell[0] + cell[2]) / 2, (cell[1] + cell[3]) / 2
+            inside += box[0] <= x <= box[2] and box[1] <= y <= box[3]
+        share = 100.0 * inside / len(members) if members else 0.0
+        report.item(f"{name} channel units", share >= CHANNEL_SHARE,
+                    f"{inside} of {len(members)} registers of {pattern} inside ({share:.1f}%, "
+                    f"at least {CHANNEL_SHARE}%)")
 
 
 # ---------------------------------------------------------------------------
@@ -378,21 +419,28 @@ def check_taps(block, report, die, signoff_path, sources_hint):
 # Scan
 # ---------------------------------------------------------------------------
 LINK_CELLS = re.compile(r"sg13g2_(buf|dlygate|dlyb)")
+LOCKUP_CELL = "sg13g2_dllrq_1"
 CLOCK_ROOTS = {"clk": "core_clk", "axi_clk": "axi_clk"}
+DOMAIN_ORDER = ["core_clk", "axi_clk"]
 
 
-def link_targets(net, seen):
-    """Scan inputs and scan_out ports that a net reaches through buffers."""
+def link_targets(net, seen, lockups):
+    """Scan inputs and scan_out ports that a net reaches through buffers and lockup latches."""
     targets = []
     for term in net.getITerms():
         if not term.isInputSignal():
             continue
         inst = term.getInst()
-        if LINK_CELLS.match(inst.getMaster().getName()) and inst.getName() not in seen:
+        master = inst.getMaster().getName()
+        through = LINK_CELLS.match(master) or (master == LOCKUP_CELL and term.getMTerm().getName() == "D")
+        if through and inst.getName() not in seen:
             seen.add(inst.getName())
             output = next((t for t in inst.getITerms() if t.isOutputSignal()), None)
             if output is not None and output.getNet() is not None:
-                targets += link_targets(output.getNet(), seen)
+                reached = link_targets(output.getNet(), seen, lockups)
+                if reached and master == LOCKUP_CELL:
+                    lockups.append(inst)
+                targets += reached
         elif term.getMTerm().getName() == "SCD":
             targets.append(("flop", inst))
     for bterm in net.getBTerms():
@@ -423,42 +471,92 @@ def clock_root(net, cache):
     return root
 
 
+def lockup_fault(latch, launch_clock, cache):
+    """Why a lockup latch cannot hold the launching domain's last bit, or None."""
+    gate = latch.findITerm("GATE_N").getNet()
+    if clock_root(gate, cache) != launch_clock:
+        return f"{latch.getName()} is clocked by {clock_root(gate, cache)}, not {launch_clock}"
+    release = latch.findITerm("RESET_B").getNet()
+    driver = release.getFirstOutput() if release else None
+    if driver is None or driver.getInst().getMaster().getName() != "sg13g2_tiehi":
+        return f"{latch.getName()} has RESET_B not tied high"
+    return None
+
+
 def stitched_chains(block):
-    """Chains traced from scan_in to scan_out, or None for an unstitched database."""
+    """Chains traced from scan_in to scan_out, or None for an unstitched database.
+
+    Each chain is {length, domains (in shift order), last, faults}."""
     chains, cache = [], {}
     for number in range(SCAN_CHAINS):
         bterm = block.findBTerm(f"scan_in[{number}]")
         net = bterm.getNet() if bterm else None
-        if net is None or not link_targets(net, set()):
+        if net is None or not link_targets(net, set(), []):
             return None
-        flops, fault = [], None
-        while fault is None:
-            targets = link_targets(net, set())
-            if targets == [("port", f"scan_out[{number}]")]:
+        flops, faults, domains = [], [], []
+        while True:
+            lockups = []
+            targets = link_targets(net, set(), lockups)
+            if len(targets) != 1 or (targets[0][0] == "port" and targets[0][1] != f"scan_out[{number}]") \
+                    or len(flops) > 100000:
+                faults.append(f"chain {number} splits or ends after {len(flops)} flops")
                 break
-            if len(targets) != 1 or targets[0][0] != "flop" or len(flops) > 100000:
-                fault = f"chain {number} splits or ends after {len(flops)} flops"
+            kind, target = targets[0]
+            clock = clock_root(target.findITerm("CLK").getNet(), cache) if kind == "flop" else None
+            launch = domains[-1] if domains else None
+            if kind == "flop" and clock != launch:
+                domains.append(str(clock))
+            crossing = kind == "flop" and launch is not None and clock != launch
+            if crossing and len(lockups) != 1:
+                faults.append(f"chain {number} passes from {launch} to {clock} after {len(flops)} flops "
+                              f"through {len(lockups)} lockup latches")
+            elif not crossing and lockups:
+                faults.append(f"chain {number} has a lockup latch after {len(flops)} flops within one domain")
+            elif crossing:
+                fault = lockup_fault(lockups[0], launch, cache)
+                if fault:
+                    faults.append(f"chain {number}: {fault}")
+            if kind == "port":
                 break
-            flop = targets[0][1]
-            flops.append(flop)
-            net = flop.findITerm("Q").getNet()
+            flops.append(target)
+            net = target.findITerm("Q").getNet()
             if net is None:
-                fault = f"chain {number} ends at {flop.getName()}, whose Q is open"
-        clocks = {clock_root(flop.findITerm("CLK").getNet(), cache) for flop in flops}
-        chains.append((len(flops), {str(clock) for clock in clocks},
-                       flops[-1].getName() if flops else "", fault))
+                faults.append(f"chain {number} ends at {target.getName()}, whose Q is open")
+                break
+        chains.append({"length": len(flops), "domains": domains,
+                       "last": flops[-1].getName() if flops else "", "faults": faults})
     return chains
 
 
 def planned_chains(plan_path):
+    """The chains that the stitch stage builds from the plan's flops.
+
+    The plan keeps each domain apart. The stitch stage gives every chain the
+    total divided by the chain count, give or take one flop, and lets the
+    domains fill the chains in turn."""
     with open(plan_path) as handle:
         text = handle.read()
-    chains = []
+    counts = {}
     for block_text in re.split(r"(?m)^Scan chain ", text)[1:]:
         length = int(re.search(r"has (\d+) cells", block_text).group(1))
         clocks = set(re.findall(r"\((\w+), (?:rising|falling)\)", block_text))
-        names = re.findall(r"(?m)^\s+(\S+_reg)\b", block_text)
-        chains.append((length, clocks, names[-1].replace("\\", "") if names else "", None))
+        if len(clocks) != 1:
+            raise ValueError(f"a planned chain holds clocks {sorted(clocks)}")
+        clock = clocks.pop()
+        counts[clock] = counts.get(clock, 0) + length
+    total = sum(counts.values())
+    targets = [total // SCAN_CHAINS + (number < total % SCAN_CHAINS) for number in range(SCAN_CHAINS)]
+    chains = [{"length": 0, "domains": [], "last": "", "faults": []} for _ in targets]
+    number = 0
+    for clock in sorted(counts, key=lambda name: DOMAIN_ORDER.index(name) if name in DOMAIN_ORDER else 99):
+        left = counts[clock]
+        while left:
+            size = min(left, targets[number] - chains[number]["length"])
+            chains[number]["length"] += size
+            chains[number]["domains"].append(clock)
+            left -= size
+            if chains[number]["length"] == targets[number] and number < SCAN_CHAINS - 1:
+                number += 1
     return chains
 
 
@@ -469,7 +567,8 @@ def check_scan(block, report, plan_path, chains_path):
     report.item("scan flops", plain == 0 and scan > 0, f"{scan} scan flops, {plain} flops without scan")
 
     # Stitched chains come from the database that holds them. Before the
-    # stitch stage only the plan exists.
+    # stitch stage only the plan exists, and the chains are those that the
+    # stitch stage will build from it.
     chains, source = None, None
     for path, candidate in chains_path:
         chains = stitched_chains(candidate)
@@ -479,35 +578,36 @@ def check_scan(block, report, plan_path, chains_path):
     if chains is None:
         try:
             chains = planned_chains(plan_path)
-        except OSError as error:
-            report.item("scan chains", False, f"no stitched chain and no chain plan: {error}")
+        except (OSError, ValueError, AttributeError) as error:
+            report.item("scan chains", False, f"no stitched chain and no usable chain plan: {error}")
             return
-        source = f"planned in {plan_path}, as no stitched database of this placement was found"
+        source = f"derived from the domains planned in {plan_path}, as no stitched database of this placement was found"
     report.note("scan chain source", source)
 
-    faults = [fault for _, _, _, fault in chains if fault]
-    single = all(len(clocks) == 1 and "None" not in clocks for _, clocks, _, _ in chains)
-    report.item("scan chains", len(chains) == SCAN_CHAINS and single and not faults,
-                "; ".join(faults) if faults else
-                f"{len(chains)} chains, each in {'one clock domain' if single else 'several domains'}")
-    ends = [last for _, _, last, _ in chains if last.endswith("stage1_reg")]
+    faults = [fault for chain in chains for fault in chain["faults"]]
+    traced = "traced from scan_in to scan_out" if source.startswith("stitched") else "from the plan"
+    report.item("scan chains", len(chains) == SCAN_CHAINS and not faults,
+                "; ".join(faults) if faults else f"{len(chains)} chains, {traced}")
+
+    # A chain crosses only when a domain runs out part way through it, so
+    # there are at most one crossing chain fewer than domains, each crossing
+    # once.
+    domains = {clock for chain in chains for clock in chain["domains"]}
+    crossing = [number for number, chain in enumerate(chains) if len(chain["domains"]) > 1]
+    once = all(len(chain["domains"]) == len(set(chain["domains"])) <= 2 for chain in chains)
+    report.item("chain crossings", once and len(crossing) <= max(len(domains) - 1, 0) and "None" not in domains,
+                ", ".join(f"chain {number} from {' to '.join(chains[number]['domains'])}, once"
+                          for number in crossing) or "every chain in one clock domain")
+
+    ends = [chain["last"] for chain in chains if chain["last"].endswith("stage1_reg")]
     report.item("scan chain ends", not ends, ", ".join(ends) if ends else
                 "no chain ends on the first stage of a synchronizer")
-    if chains:
-        lengths = [length for length, _, _, _ in chains]
-        domains = {}
-        for length, clocks, _, _ in chains:
-            domains.setdefault(",".join(sorted(clocks)), []).append(length)
-        within = all(100.0 * (max(v) - min(v)) / max(v) <= CHAIN_SPREAD for v in domains.values())
-        report.item("chain lengths in domain", within, ", ".join(
-            f"{clock} {len(v)} chains of {min(v)} to {max(v)}" for clock, v in sorted(domains.items())))
+
+    lengths = [chain["length"] for chain in chains]
+    if lengths and max(lengths):
         spread = 100.0 * (max(lengths) - min(lengths)) / max(lengths)
-        detail = f"{min(lengths)} to {max(lengths)} flops, {spread:.1f}% apart"
-        if spread <= CHAIN_SPREAD:
-            report.item("chain lengths", True, detail)
-        else:
-            report.note("chain lengths", detail + f", over {CHAIN_SPREAD}%: whole chains of one domain each "
-                        "cannot be closer for this split of flops")
+        report.item("chain lengths", spread <= CHAIN_SPREAD,
+                    f"{min(lengths)} to {max(lengths)} flops, {spread:.1f}% apart, against {CHAIN_SPREAD}%")
 
 
 # ---------------------------------------------------------------------------
@@ -529,6 +629,7 @@ def main():
     parser.add_argument("--odb", default="build/ardara_mc/place/place.odb")
     parser.add_argument("--stat", default="build/ardara_mc/synth/stat.json")
     parser.add_argument("--plan", default="build/ardara_mc/scan/dft_plan.rpt")
+    parser.add_argument("--channels", default="build/ardara_mc/floorplan/channels.rpt")
     parser.add_argument("--settings", default="flow/kit.tcl")
     parser.add_argument("--signoff", default="signoff/ardara_mc.toml")
     parser.add_argument("--sources", default="build/ardara_mc/pdn/power_sources.toml")
@@ -547,6 +648,7 @@ def main():
     report = Report()
     die, core = check_outline(block, report, args.stat)
     west_column = check_macros(block, report, die, core)
+    check_channels(block, report, args.channels)
     check_pins(block, report, die, west_column)
     check_roots(block, report)
     check_layers(block, report, args.settings)

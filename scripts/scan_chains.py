@@ -29,24 +29,34 @@ def read_chains(path):
                 in_flops = True
             elif in_flops:
                 current["flops"].append(words[0])
-            elif words[0] in ("clock", "length", "first", "last"):
+            elif words[0] == "clock":
+                current["clocks"] = words[1:]
+            elif words[0] == "lockup":
+                current["lockup"] = (words[1], int(words[2]))
+            elif words[0] in ("length", "first", "last"):
                 current[words[0]] = words[1]
     if sorted(chains) != list(range(CHAINS)):
         sys.exit(f"scan_chains: {path} holds chains {sorted(chains)}, not 0 to {CHAINS - 1}")
     for number, chain in chains.items():
-        if chain.get("clock") not in (CORE_CLOCK, AXI_CLOCK):
+        clocks = chain.get("clocks", [])
+        if not clocks or any(clock not in (CORE_CLOCK, AXI_CLOCK) for clock in clocks):
             sys.exit(f"scan_chains: chain {number} has no known clock")
+        if len(clocks) != len(set(clocks)) or (len(clocks) > 1) != ("lockup" in chain):
+            sys.exit(f"scan_chains: chain {number} crosses {clocks} without exactly one lockup latch a crossing")
         if int(chain["length"]) != len(chain["flops"]):
             sys.exit(f"scan_chains: chain {number} lists {len(chain['flops'])} flops, length {chain['length']}")
     return chains
 
 
-# One word a chain for $readmemh: bit 31 selects axi_clk, bits 23:0 the length.
+# One word a chain for $readmemh: bit 31 selects axi_clk at the chain input,
+# bit 30 at its output, bits 23:0 give the length. The lockup latch of a
+# crossing chain adds no shift cycle, because both clocks rise together.
 def write_table(chains, path):
     with open(path, "w") as handle:
         for number in range(CHAINS):
             chain = chains[number]
-            word = (1 << 31 if chain["clock"] == AXI_CLOCK else 0) | len(chain["flops"])
+            word = ((1 << 31 if chain["clocks"][0] == AXI_CLOCK else 0)
+                    | (1 << 30 if chain["clocks"][-1] == AXI_CLOCK else 0) | len(chain["flops"]))
             handle.write(f"{word:08x}\n")
 
 
@@ -73,9 +83,10 @@ def pin_net(text, span, pin):
 
 def break_link(chains, chain_number, netlist, output):
     flops = chains[chain_number]["flops"]
+    crossing = chains[chain_number].get("lockup", ("", -10))[1]
     position = len(flops) // 2
     while any("stage1_reg" in flops[index] or "stage2_reg" in flops[index] or "u_sync" in flops[index]
-              for index in range(position - 2, position + 1)):
+              or index == crossing for index in range(position - 2, position + 1)):
         position += 1
     victim, dropped, source = flops[position], flops[position - 1], flops[position - 2]
 

@@ -62,6 +62,13 @@ scheme = "qualified"
 from   = ["u_axi_reader.fill_storage[*]_reg"]
 reason = "fill FIFO half-lines, read by the core side only below the synchronized write pointer"
 
+# Chain 10 passes from core_clk to axi_clk once, through a negative-level
+# latch on the launching flop's clock.
+[[crossing]]
+scheme = "other"
+from   = ["scan_lockup_*"]
+reason = "scan lockup latch of chain 10, read only through the SCD pin of an axi_clk flop while scan_en is high; the tester drives both shift clocks in phase and the latch holds the last core_clk bit through their common rising edge"
+
 # Scan chains are stitched after placement.
 [[inserted]]
 hold   = { scan_en = 0 }
@@ -77,6 +84,11 @@ names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "a
           "axi_arlen[0]", "axi_arlen[1]", "axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]",
           "axi_arsize", "axi_arburst"]
 reason = "every burst is aligned to its 32- or 64-byte line, has ID 0 or 1, 4 or 8 beats of 8 bytes and INCR type"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "the lockup latch where chain 10 passes from core_clk to axi_clk; it carries shift data only"
 
 [[allow]]
 what   = "unread_input"
