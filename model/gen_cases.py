@@ -10,7 +10,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from ardara_model import (  # noqa: E402
-    ArdaraModel, CacheModel, FrameStore, MARKING_LONG_TERM, MARKING_SHORT_TERM,
+    ERROR_REGION_BASE, ArdaraModel, CacheModel, FrameStore, MARKING_LONG_TERM, MARKING_SHORT_TERM,
     Partition, STRUCTURE_BOTTOM, STRUCTURE_FRAME, STRUCTURE_TOP, SliceParams, Weights,
     WEIGHTING_DEFAULT, WEIGHTING_EXPLICIT, WEIGHTING_IMPLICIT, encode_macroblock,
     encode_reorder, encode_slice, encode_store, encode_weights, header_word,
@@ -939,6 +939,88 @@ def off_grid_cases(case):
 # ------------------------------------------------------------------
 # errors
 # ------------------------------------------------------------------
+class LruTags:
+    """Tags and LRU bits as the cache replaces them when no lock is in the way."""
+
+    def __init__(self):
+        self.ways = {False: [[None, None] for _ in range(CacheModel.SETS)],
+                     True: [[None, None] for _ in range(CacheModel.SETS)]}
+        self.lru = {False: [0] * CacheModel.SETS, True: [0] * CacheModel.SETS}
+
+    def invalidate(self, store_index):
+        for sets in self.ways.values():
+            for ways in sets:
+                for way in (0, 1):
+                    if ways[way] is not None and ways[way][1] == store_index:
+                        ways[way] = None
+
+    def error_ways(self, result):
+        """Looks up every line of a macroblock and returns (chroma, set, way) of its SLVERR lines."""
+        flagged = set()
+        for window in result.windows:
+            for row, xl in window.lines():
+                index = CacheModel.set_index(window, row, xl)
+                tag = CacheModel.tag(window, row, xl)
+                ways = self.ways[window.chroma][index]
+                way = ways.index(tag) if tag in ways else self.lru[window.chroma][index]
+                ways[way] = tag
+                self.lru[window.chroma][index] = 1 - way
+                if memory_error(window.line_address(row, xl)):
+                    flagged.add((window.chroma, index, way))
+        return flagged
+
+
+def error_line_sweep(case):
+    picture = PICTURE_SMALL
+    stride = picture['stride']
+    table = {index: store(index, MARKING_SHORT_TERM, index + 1, 2 * index + 2) for index in range(16)}
+    case.stores(table)
+    case.slice(slice_params(picture, STRUCTURE_FRAME, False, 20, 40, 15, log2_max=4))
+    ref_idx = {entry.store: index for index, entry in enumerate(case.model.lists[0][:16])}
+    tags = LruTags()
+    covered = set()
+
+    # Every store update moves the first SLVERR line of one plane. Four
+    # macroblocks then end their windows on that line at four consecutive
+    # line columns, so each reads exactly one SLVERR line. The first and
+    # third share a set, as do the second and fourth, and no other lookup
+    # reaches that set between them, so LRU puts the two lines in both ways.
+    for chroma in (False, True):
+        for group in range(64):
+            index = group % 16
+            offset = 21 * ((2 * index) % 3)
+            first_column = group % 2
+            if chroma:
+                boundary = 8 + (group - offset - 8) % 64
+                boundary += 64 * min(group % 2, (95 - boundary) // 64)
+                entry = store(index, MARKING_SHORT_TERM, index + 1, 2 * index + 2,
+                              chroma=ERROR_REGION_BASE - boundary * stride)
+            else:
+                boundary = 20 + (group - offset - 20) % 64
+                boundary += 64 * min(group % 3, (191 - boundary) // 64)
+                entry = store(index, MARKING_SHORT_TERM, index + 1, 2 * index + 2,
+                              luma=ERROR_REGION_BASE - boundary * stride, chroma=luma_base(index) + 0x00200000)
+            case.stores({index: entry})
+            tags.invalidate(index)
+
+            for column in range(first_column, first_column + 4):
+                if chroma:
+                    mb_x, mb_y = 2 * column, (boundary - 8) // 8
+                    vector = chroma_vector(mb_x, mb_y, 0, 0, 16 * column, boundary - 8, (0, 4))
+                else:
+                    mb_x, mb_y = 4 * column, (boundary - 18) // 16
+                    vector = window_vector(mb_x, mb_y, 0, 0, 64 * column + 2, boundary - 20, (0, 2))
+                partition = Partition(0, 0, 16, 16, ref_idx_l0=ref_idx[index], mv_l0=vector)
+                result = case.macroblock(mb_x, mb_y, [partition])['result']
+                flagged = tags.error_ways(result)
+                assert result.error and len(flagged) == 1
+                line = flagged.pop()
+                assert line[:2] == (chroma, group << 1 | column & 1)
+                covered.add(line)
+
+    assert len(covered) == 2 * 2 * CacheModel.SETS
+
+
 def gen_errors():
     case = Case('errors')
     rng = random.Random(1007)
@@ -1029,6 +1111,9 @@ def gen_errors():
     assert result.error and set(result.words()) == {0x80808080}
     partitions = [Partition(0, 0, 16, 16, True, True, 0, 1, (-6, 4), (9, -3))]
     assert not case.macroblock(12, 6, partitions)['result'].error
+
+    # One SLVERR line a macroblock, on every set and way
+    error_line_sweep(case)
     return case
 
 
