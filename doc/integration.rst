@@ -171,10 +171,12 @@ Signal                Function                                            In fun
 ``scan_out[11:0]``    chain outputs                                       ignored
 ====================  ==================================================  ========================
 
-Shift runs at 25 MHz on both clocks. Each chain stays within one clock domain
-and has no lockup latch, so the chip must not join a chain of one domain to a
-chain of the other, or to a chain of another block, without a lockup latch. The
-scan stage of the flow reports the domain and the length of each chain.
+Shift runs at 25 MHz on both clocks, driven in phase by the tester, with both
+resets held high. Chains 0 to 9 shift in ``core_clk`` and chain 11 in
+``axi_clk``. Chain 10 enters in ``core_clk`` and leaves in ``axi_clk``, through
+a lockup latch inside the block. The chip must not join a chain to a chain of
+another domain or block without a lockup latch. The stitch stage of the flow
+reports the domain and the length of each chain.
 
 8 Power
 =======

@@ -22,106 +22,459 @@ proc gate_count {} {
 set gates_before [gate_count]
 
 # ---------------------------------------------------------------------------
-# Clock tree
+# Clock trunks
 # ---------------------------------------------------------------------------
-# The Liberty fanout limit of 8 holds on clock nets too, so leaf clusters
-# take at most 8 sinks and long branches are buffered every 200 um. Each
-# gate's own tree is built from its output, and the delay of the trees
-# below a gate is counted when its parent tree is balanced.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
+
+set trunk_cell   sg13g2_buf_16
+set trunk_master [[ord::get_db] findMaster $trunk_cell]
+set fanout_limit 8
+
+# Buffer spacing
+# Each trunk buffer drives one stretch of wire into the next buffer. The
+# stretch ends where the slow-corner slew at that input, taken as 2.2 times
+# the Elmore delay of driver, wire and load, reaches the 150 ps that the
+# clock pins must meet at the typical corner. The wire is the clock model
+# of kit.tcl.
+set trunk_slew 0.150
+set wire_r     2.48603e-3
+set wire_c     1.44812e-4
+set drive_r    [get_property [lindex [get_lib_pins */$trunk_cell/X] 0] drive_resistance]
+set input_c    [get_property [lindex [get_lib_pins */$trunk_cell/A] 0] capacitance]
+set quadratic  [expr {0.5 * $wire_r * $wire_c}]
+set linear     [expr {$drive_r * $wire_c + $wire_r * $input_c}]
+set constant   [expr {$drive_r * $input_c - $trunk_slew / 2.2}]
+set spacing    [expr {(-$linear + sqrt($linear * $linear - 4.0 * $quadratic * $constant)) / (2.0 * $quadratic)}]
+set tap_size   $spacing
+puts [format "cts: trunk buffer %s, drive %.3f kohm, input %.4f pF, spacing %.0f um" \
+    $trunk_cell $drive_r $input_c $spacing]
+
+# Channel grid
+# Trunks run on a 10 um grid over the core. Cells within a macro or its
+# 20 um halo are closed, so that no trunk crosses a macro row north to
+# south and every trunk buffer lands in a channel.
+set pitch 10.0
+set halo  20.0
+set columns [expr {int(($core_x1 - $core_x0) / $pitch)}]
+set rows    [expr {int(($core_y1 - $core_y0) / $pitch)}]
+set closed {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend closed [list [expr {[$box xMin] / $dbu - $halo}] [expr {[$box yMin] / $dbu - $halo}] \
+        [expr {[$box xMax] / $dbu + $halo}] [expr {[$box yMax] / $dbu + $halo}]]
+}
+array set open {}
+for {set i 0} {$i < $columns} {incr i} {
+    set x [expr {$core_x0 + ($i + 0.5) * $pitch}]
+    for {set j 0} {$j < $rows} {incr j} {
+        set y [expr {$core_y0 + ($j + 0.5) * $pitch}]
+        set open($i,$j) 1
+        foreach box $closed {
+            lassign $box x0 y0 x1 y1
+            if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { set open($i,$j) 0; break }
+        }
+    }
+}
+
+proc grid_cell {x y} {
+    global core_x0 core_y0 pitch columns rows
+    set i [expr {min($columns - 1, max(0, int(($x - $core_x0) / $pitch)))}]
+    set j [expr {min($rows - 1, max(0, int(($y - $core_y0) / $pitch)))}]
+    return [list $i $j]
+}
+
+proc cell_centre {cell} {
+    global core_x0 core_y0 pitch
+    lassign $cell i j
+    return [list [expr {$core_x0 + ($i + 0.5) * $pitch}] [expr {$core_y0 + ($j + 0.5) * $pitch}]]
+}
+
+# Nearest open cell, by rings around a point
+proc open_cell {x y} {
+    global open
+    lassign [grid_cell $x $y] i0 j0
+    for {set radius 0} {$radius < 100} {incr radius} {
+        set best {}
+        for {set i [expr {$i0 - $radius}]} {$i <= $i0 + $radius} {incr i} {
+            for {set j [expr {$j0 - $radius}]} {$j <= $j0 + $radius} {incr j} {
+                if {max(abs($i - $i0), abs($j - $j0)) != $radius} continue
+                if {![info exists open($i,$j)] || !$open($i,$j)} continue
+                set distance [expr {abs($i - $i0) + abs($j - $j0)}]
+                if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $i $j] }
+            }
+        }
+        if {$best ne ""} { return [lrange $best 1 2] }
+    }
+    error "cts: no open grid cell near $x $y"
+}
+
+# Shortest channel paths from a root, as parent links
+proc channel_paths {root} {
+    global open parent trunk_root
+    array unset parent
+    set trunk_root [join $root ,]
+    set parent($trunk_root) ""
+    set frontier [list $root]
+    while {[llength $frontier]} {
+        set next {}
+        foreach cell $frontier {
+            lassign $cell i j
+            foreach {di dj} {1 0 -1 0 0 1 0 -1} {
+                set key [expr {$i + $di}],[expr {$j + $dj}]
+                if {![info exists open($key)] || !$open($key) || [info exists parent($key)]} continue
+                set parent($key) "$i,$j"
+                lappend next [list [expr {$i + $di}] [expr {$j + $dj}]]
+            }
+        }
+        set frontier $next
+    }
+}
+
+proc place_buffer {name x y} {
+    global block trunk_master dbu
+    set inst [odb::dbInst_create $block $trunk_master $name]
+    set width  [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    $inst setLocation [expr {round($x * $dbu - $width / 2)}] [expr {round($y * $dbu - $height / 2)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc new_clock_net {name} {
+    global block
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+# Loads over the fanout limit are split by position into groups of at most
+# eight, each behind one more buffer at its middle.
+proc split_fanout {net prefix} {
+    global fanout_limit dbu
+    set loads {}
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} continue
+        lassign [$term getAvgXY] found px py
+        lappend loads [list $px $py $term]
+    }
+    if {[llength $loads] <= $fanout_limit} { return 0 }
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr {int(ceil([llength $loads] / double($fanout_limit)))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    set added 0
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+        set group [lrange $loads $first [expr {$first + $size - 1}]]
+        set gx [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]) / $dbu}]
+        set gy [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]) / $dbu}]
+        set name ${prefix}_split_[incr ::split_count]
+        set buffer [place_buffer $name {*}[cell_centre [open_cell $gx $gy]]]
+        set split [new_clock_net $name]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $split
+        foreach load $group {
+            set term [lindex $load 2]
+            $term disconnect
+            $term connect $split
+        }
+        incr added
+    }
+    return $added
+}
+
+# Trunk of one driver
+# The loads of a net are grouped into square taps of one buffer spacing.
+# The union of the channel paths from the root to the taps is the trunk.
+# Buffers go in at every spacing along it. At each tap the clock gates
+# join the trunk net, and the registers and each SRAM clock pin get a
+# buffer of their own. Only the register taps are left to the tree
+# builder, which it returns.
+proc build_trunk {net name x y} {
+    global block dbu tap_size spacing pitch fanout_limit parent trunk_root trunk_count
+    array unset loads_of
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} continue
+        set inst [$term getInst]
+        set master [$inst getMaster]
+        lassign [$term getAvgXY] found px py
+        set px [expr {double($px) / $dbu}]
+        set py [expr {double($py) / $dbu}]
+        if {[$master isBlock]} {
+            set kind sram
+            set cell [join [open_cell $px $py] ,]
+        } else {
+            set kind [expr {[$master getName] eq "sg13g2_slgcp_1" ? "gates" : "registers"}]
+            set cell [list [expr {int($px / $tap_size)}] [expr {int($py / $tap_size)}]]
+        }
+        lappend loads_of($cell) [list $kind $term $px $py]
+    }
+
+    # Tap cells at the centre of their loads
+    foreach bin [array names loads_of] {
+        if {[string match *,* $bin]} continue
+        set loads $loads_of($bin)
+        unset loads_of($bin)
+        set cx [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / [llength $loads]}]
+        set cy [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 3}]] / [llength $loads]}]
+        lappend loads_of([join [open_cell $cx $cy] ,]) {*}$loads
+    }
+    foreach cell [array names loads_of] {
+        if {![info exists parent($cell)]} { error "cts: tap $cell of $name is cut off from its root" }
+    }
+
+    # Union of the paths
+    array unset children
+    foreach cell [array names loads_of] {
+        while {$cell ne $trunk_root} {
+            set up $parent($cell)
+            if {[info exists children($up)] && $cell in $children($up)} break
+            lappend children($up) $cell
+            set cell $up
+        }
+    }
+
+    # Buffers along the trunk
+    foreach term [$net getITerms] {
+        if {![$term isOutputSignal]} { $term disconnect }
+    }
+    set count 0
+    set driver [place_buffer clock_trunk_${name}_0 $x $y]
+    [$driver findITerm A] connect $net
+    set driven [new_clock_net clock_trunk_${name}_0]
+    [$driver findITerm X] connect $driven
+    set tap_nets {}
+    set pending [list [list $trunk_root $driven 0.0]]
+    while {[llength $pending]} {
+        lassign [lindex $pending end] cell upstream length
+        set pending [lrange $pending 0 end-1]
+        lassign [cell_centre [split $cell ,]] cx cy
+        if {$length >= $spacing} {
+            incr count
+            set buffer [place_buffer clock_trunk_${name}_$count $cx $cy]
+            [$buffer findITerm A] connect $upstream
+            set upstream [new_clock_net clock_trunk_${name}_$count]
+            [$buffer findITerm X] connect $upstream
+            set length 0.0
+        }
+        if {[info exists loads_of($cell)]} {
+            foreach kind {registers gates sram} {
+                set terms [lmap load $loads_of($cell) {expr {[lindex $load 0] eq $kind ? [lindex $load 1] : [continue]}}]
+                if {![llength $terms]} continue
+                if {$kind eq "gates"} {
+                    foreach term $terms { $term connect $upstream }
+                    continue
+                }
+                incr count
+                set prefix [dict get {registers clock_tap sram clock_sram} $kind]
+                set buffer [place_buffer ${prefix}_${name}_$count $cx $cy]
+                [$buffer findITerm A] connect $upstream
+                set tap [new_clock_net ${prefix}_${name}_$count]
+                [$buffer findITerm X] connect $tap
+                foreach term $terms { $term connect $tap }
+                if {$kind eq "registers"} { lappend tap_nets [$tap getName] }
+            }
+        }
+        if {[info exists children($cell)]} {
+            foreach child $children($cell) { lappend pending [list $child $upstream [expr {$length + $pitch}]] }
+        }
+    }
+
+    # A branch point near a buffer can leave it more than eight loads
+    foreach trunk [$block getNets] {
+        if {[regexp "^clock_trunk_${name}_\\d+\$" [$trunk getName]]} { split_fanout $trunk clock_trunk_$name }
+    }
+
+    foreach trunk [$block getNets] {
+        if {![regexp "^clock_(trunk|sram)_${name}_\\d+\$" [$trunk getName]]} continue
+        set fanout [expr {[llength [$trunk getITerms]] - 1}]
+        if {$fanout > $fanout_limit} { error "cts: [$trunk getName] drives $fanout loads" }
+    }
+    incr trunk_count [expr {$count + 1}]
+    puts [format "cts: trunk %-14s %3d buffers, %2d taps" $name [expr {$count + 1}] [array size loads_of]]
+    return $tap_nets
+}
+
+# ---------------------------------------------------------------------------
+# Group gates at their registers
+# ---------------------------------------------------------------------------
+# Placement leaves some group gates up to 900 um from the middle of their
+# registers, beside the logic of their enable, and the gate then drives
+# that wire itself (1.2 ns of slew). Each group gate outside a fence moves
+# to the open grid cell nearest the middle of its loads, so that its tap
+# and the root of its tree lie there too. The enable has most of a cycle
+# to travel.
+set moved 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match u_cg_* [$inst getName]]} continue
+    if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} continue
+    set output [$inst findITerm GCLK]
+    set xs {}
+    set ys {}
+    foreach term [[$output getNet] getITerms] {
+        if {$term eq $output} continue
+        lassign [$term getAvgXY] found px py
+        lappend xs [expr {double($px) / $dbu}]
+        lappend ys [expr {double($py) / $dbu}]
+    }
+    if {![llength $xs]} continue
+    lassign [cell_centre [open_cell [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]] cx cy
+    $inst setLocation [expr {round($cx * $dbu)}] [expr {round($cy * $dbu)}]
+    incr moved
+}
+puts "cts: $moved group gates moved to the middle of their registers"
+
+# ---------------------------------------------------------------------------
+# Roots, unit gates and trunks
+# ---------------------------------------------------------------------------
+# Each clock port drives one root buffer for every eight unit gates, on the
+# port side of the gate row, and the trunk of its ungated registers. Each
+# unit gate drives its own trunk from a buffer one row inwards.
+set row_height 3.78
+set trunk_count 0
+set split_count 0
+set builder_nets {}
+foreach port {clk axi_clk} {
+    set name [dict get {clk core_clk axi_clk axi_clk} $port]
+    set net [[$block findBTerm $port] getNet]
+    set gates {}
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {[string match u_cg_*.u_cell [$inst getName]]} { lappend gates $inst }
+    }
+    set gates [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $gates]
+    set xs [lmap gate $gates {expr {[lindex [$gate getLocation] 0] / double($dbu)}}]
+    set ys [lmap gate $gates {expr {[lindex [$gate getLocation] 1] / double($dbu) + $row_height / 2.0}}]
+    set root_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set root_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set inward [expr {$root_y < ($core_y0 + $core_y1) / 2.0 ? 1 : -1}]
+    channel_paths [open_cell $root_x [expr {$root_y + 2 * $inward * $row_height}]]
+
+    # Unit gates
+    foreach gate $gates {
+        regexp {^u_cg_(.+)\.u_cell$} [$gate getName] -> unit
+        lassign [$gate getLocation] x y
+        set x [expr {double($x) / $dbu + 4.0}]
+        set y [expr {double($y) / $dbu + $row_height / 2.0 + $inward * $row_height}]
+        lappend builder_nets {*}[build_trunk [[$gate findITerm GCLK] getNet] $unit $x $y]
+        [$gate findITerm CLK] disconnect
+    }
+
+    # Ungated registers
+    lappend builder_nets {*}[build_trunk $net ${name}_free $root_x [expr {$root_y + 2 * $inward * $row_height}]]
+
+    # Root buffers
+    set groups [expr {int(ceil([llength $gates] / double($fanout_limit)))}]
+    set size [expr {int(ceil([llength $gates] / double($groups)))}]
+    set index 0
+    for {set first 0} {$first < [llength $gates]} {incr first $size} {
+        set group [lrange $gates $first [expr {$first + $size - 1}]]
+        set group_x [expr {[tcl::mathop::+ {*}[lmap gate $group {expr {[lindex [$gate getLocation] 0] / double($dbu)}}]] / [llength $group]}]
+        set buffer [place_buffer clock_root_${name}_$index $group_x [expr {$root_y - $inward * $row_height}]]
+        [$buffer findITerm A] connect $net
+        set root_net [new_clock_net clock_root_${name}_$index]
+        [$buffer findITerm X] connect $root_net
+        foreach gate $group { [$gate findITerm CLK] connect $root_net }
+        incr index
+        incr trunk_count
+    }
+}
+puts "cts: $trunk_count trunk, tap and root buffers, [llength $builder_nets] tap nets for the tree builder"
+
+# Group gates
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match u_cg_* [$inst getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} { lappend builder_nets [$net getName] }
+}
+
+# ---------------------------------------------------------------------------
+# Tree below the taps and the group gates
+# ---------------------------------------------------------------------------
+# The builder keeps to the Liberty fanout limit of 8 on clock nets too, so
+# leaf clusters take at most 8 sinks.
 clock_tree_synthesis \
+    -clk_nets                     $builder_nets \
     -buf_list                     {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -root_buf                     sg13g2_buf_16 \
     -sink_clustering_enable \
     -sink_clustering_size         8 \
-    -sink_clustering_max_diameter 50 \
-    -distance_between_buffers     200 \
+    -sink_clustering_max_diameter 100 \
+    -distance_between_buffers     [expr {round($spacing)}] \
     -apply_ndr                    none \
     -repair_clock_nets
+
+# ---------------------------------------------------------------------------
+# Long leaf nets
+# ---------------------------------------------------------------------------
+# Some groups hold registers far apart, and the builder then leaves a leaf
+# buffer with a few sinks spread over up to 1 mm, whose far sinks see
+# 260 ps of slew at the typical corner. The sinks of every leaf net whose
+# half perimeter exceeds one trunk spacing are split by position into groups
+# of that size at most, each behind a buffer of its own at its middle.
+set leaf_span $spacing
+proc split_by_position {loads span} {
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] == 1 || $width + $height <= $span} { return [list $loads] }
+    set loads [lsort -real -index [expr {$width >= $height ? 0 : 1}] $loads]
+    set half [expr {[llength $loads] / 2}]
+    return [concat [split_by_position [lrange $loads 0 [expr {$half - 1}]] $span] \
+                   [split_by_position [lrange $loads $half end] $span]]
+}
+
+set leaf_buffers 0
+foreach net [$block getNets] {
+    set output [$net getFirstOutput]
+    if {$output eq "NULL" || ![string match clkbuf_* [[$output getInst] getName]]} continue
+    set loads {}
+    foreach term [$net getITerms] {
+        if {$term eq $output} continue
+        if {[string match sg13g2_buf_* [[[$term getInst] getMaster] getName]]} { set loads {}; break }
+        lassign [$term getAvgXY] found px py
+        lappend loads [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}] $term]
+    }
+    if {[llength $loads] < 2} continue
+    set groups [split_by_position $loads $leaf_span]
+    if {[llength $groups] < 2} continue
+    foreach group $groups {
+        set gx [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
+        set gy [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+        set name clock_leaf_[incr leaf_buffers]
+        set buffer [place_buffer $name $gx $gy]
+        set leaf [new_clock_net $name]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $leaf
+        foreach load $group {
+            set term [lindex $load 2]
+            $term disconnect
+            $term connect $leaf
+        }
+    }
+}
+puts [format "cts: %d buffers on leaf nets wider than %.0f um" $leaf_buffers $leaf_span]
+
+# The builder leaves the root buffer of some trees with 16 or 32 loads,
+# over the Liberty fanout limit of 8.
+set split_buffers 0
+foreach net [$block getNets] {
+    set output [$net getFirstOutput]
+    if {$output eq "NULL" || ![regexp {^(clkbuf|clock_leaf)_} [[$output getInst] getName]]} continue
+    incr split_buffers [split_fanout $net clock_fanout]
+}
+puts "cts: $split_buffers buffers on tree nets over the fanout limit"
 
 set gates_after [gate_count]
 if {$gates_after != $gates_before} {
     error "cts: $gates_before clock gates before the tree, $gates_after after it"
 }
 
-# The root nets reach gates that lie within 150 um of their clock pin, yet
-# the builder gives them three levels of buffers (0.36 ns of core_clk).
-# Those buffers are removed, and the split below puts one buffer level in
-# their place. The delay buffers that balance the units stay.
-set root_buffers {}
-foreach inst [$block getInsts] {
-    if {[regexp {^clkbuf_(0|1_\d+__f|leaf_\d+)_(clk|axi_clk)$} [$inst getName]]} {
-        lappend root_buffers [$inst getName]
-    }
-}
-puts "cts: removing [llength $root_buffers] root buffers"
-if {[llength $root_buffers]} { remove_buffers {*}$root_buffers }
-
-# A unit gate (sg13g2_slgcp_1, the only size with a test enable) cannot
-# drive the wire to the root of its tree, which the builder puts at the
-# centre of the sinks, up to 1.9 mm away. A strong buffer one row above each
-# gate takes that wire. It is added after the tree because the builder
-# skips a net that already has a clock buffer (CTS-0105).
-set dbu [$block getDbUnitsPerMicron]
-set row_height 3.78
-foreach inst [$block getInsts] {
-    if {![regexp {^u_cg_(.+)\.u_cell$} [$inst getName] -> unit]} continue
-    lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell sg13g2_buf_16 -net [[[$inst findITerm GCLK] getNet] getName] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + $row_height}]] \
-        -buffer_name clock_drive_$unit
-}
-
-# The builder pads SRAM branches with delay buffers up to the latency of
-# the registers (trial tree: nine in series on the luma tag RAM). The chain
-# of single-load delay buffers right in front of each SRAM clock pin is
-# removed, so that the macros keep their short branch and are clocked
-# ahead of the registers that capture their outputs.
-set padding {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set net [[$inst findITerm A_CLK] getNet]
-    while {[$net getFirstOutput] ne "NULL"} {
-        set driver [[$net getFirstOutput] getInst]
-        if {![string match delaybuf* [$driver getName]] || [llength [$net getITerms]] != 2} break
-        lappend padding [$driver getName]
-        set net [[$driver findITerm A] getNet]
-    }
-}
-puts "cts: removing [llength $padding] delay buffers in front of SRAM clock pins"
-if {[llength $padding]} { remove_buffers {*}$padding }
-
-# The builder leaves some small nets on one root buffer with 16 loads, over
-# the Liberty fanout limit of 8, and the clock ports now drive more than 8.
-# Their loads are split by position into groups of at most 8, each behind a
-# buffer of its own.
-set fanout_limit 8
-set clock_ports {clk axi_clk}
-foreach net [$block getNets] {
-    set output [$net getFirstOutput]
-    if {$output eq "NULL"} {
-        set port [lindex [$net getBTerms] 0]
-        if {$port eq "" || [$port getName] ni $clock_ports} continue
-    } elseif {![regexp {^(clkbuf|delaybuf|clock_drive)_} [[$output getInst] getName]]} {
-        continue
-    }
-    set loads {}
-    foreach term [$net getITerms] {
-        if {$term eq $output} continue
-        lassign [$term getAvgXY] found x y
-        lappend loads [list $x $y "[[$term getInst] getName]/[[$term getMTerm] getName]"]
-    }
-    if {[llength $loads] <= $fanout_limit} continue
-    set loads [lsort -integer -index 0 $loads]
-    set groups [expr {int(ceil([llength $loads] / double($fanout_limit)))}]
-    set size [expr {int(ceil([llength $loads] / double($groups)))}]
-    for {set first 0} {$first < [llength $loads]} {incr first $size} {
-        set group [lrange $loads $first [expr {$first + $size - 1}]]
-        set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]) / $dbu}]
-        set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]) / $dbu}]
-        insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] -load_pins [lmap load $group {lindex $load 2}] \
-            -location [list $x $y] -buffer_name clock_split
-    }
-}
 
 estimate_parasitics -placement
 pull_off_macros
@@ -139,44 +492,49 @@ estimate_parasitics -placement
 report_clock_latency -clocks {core_clk axi_clk}
 
 # ---------------------------------------------------------------------------
-# Ungated registers
+# Balance of the trunks
 # ---------------------------------------------------------------------------
-# The builder pads the branch of the registers that no group gate clocks
-# (synchronizers and the reset synchronizers) with a chain of delay buffers
-# up to 0.9 ns beyond the latest gated register, which sets the insertion
-# delay (route run 2 tree: 4.46 ns at u_core_reset_sync against 3.59 ns for
-# the latest gated register). The chain is shortened so that this branch
-# is clocked at about the median arrival of its domain.
+# Units near the root reach their registers up to 1.5 ns before the far
+# ones, which costs port paths, since the ports count from the mean
+# arrival. Delay cells go in ahead of each unit's first trunk buffer until
+# its latest register is within one delay cell of the latest register of
+# its clock before any padding, so the insertion delay does not grow. The trunk of the
+# registers that no gate clocks (the synchronizers and the reset
+# synchronizers) is padded to the median arrival of its clock instead,
+# because an early reset synchronizer would break removal on the flops
+# that it resets, and an early synchronizer hold on the paths it starts.
+set pad_cell sg13g2_dlygate4sd1_1
+
 proc register_arrivals {} {
+    sta::worst_slack_cmd max
     set arrivals {}
     foreach pin [sta::all_registers -clock_pins] {
         set cell [[[$pin instance] cell] name]
         if {$cell eq "sg13g2_slgcp_1" || [string match RM_* $cell]} continue
         dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] {
             lassign $key clock corner edge
-            if {$corner eq "slow" && $edge eq "rise"} { dict set arrivals [sta::get_full_name $pin] [list $clock $time] }
+            if {$corner ne "slow" || $edge ne "rise"} continue
+            set term [sta::sta_to_db_pin $pin]
+            dict set arrivals "[[$term getInst] getName]/[[$term getMTerm] getName]" [list $clock $time]
         }
     }
     return $arrivals
 }
 
-proc pin_arrival {name clock} {
-    set found [::clock_arrival::edges [lindex [[get_pins $name] vertices] 0] rise max]
-    return [dict get $found [list $clock slow rise]]
-}
-
+# Register clock pins below a cell, through buffers and clock gates
 proc branch_sinks {inst} {
     set sinks {}
     set pending [list $inst]
     while {[llength $pending]} {
-        set buffer [lindex $pending end]
+        set cell [lindex $pending end]
         set pending [lrange $pending 0 end-1]
-        set net [[$buffer findITerm X] getNet]
-        if {$net eq "NULL"} continue
-        foreach term [$net getITerms] {
+        set output [$cell findITerm [expr {[[$cell getMaster] getName] eq "sg13g2_slgcp_1" ? "GCLK" : "X"}]]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        foreach term [[$output getNet] getITerms] {
             if {[$term isOutputSignal]} continue
             set load [$term getInst]
-            if {[[$load getMaster] getName] in {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}} {
+            set master [[$load getMaster] getName]
+            if {$master in {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_slgcp_1}} {
                 lappend pending $load
             } else {
                 lappend sinks "[$load getName]/[[$term getMTerm] getName]"
@@ -186,51 +544,112 @@ proc branch_sinks {inst} {
     return $sinks
 }
 
-set arrivals [register_arrivals]
-set trimmed {}
-foreach inst [$block getInsts] {
-    if {![regexp {^clkbuf_regs_\d+_(core_clk|axi_clk)$} [$inst getName]]} continue
-    set chain {}
-    set net [[$inst findITerm A] getNet]
-    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
-        set driver [[$net getFirstOutput] getInst]
-        if {![string match delaybuf* [$driver getName]] || [llength [$net getITerms]] != 2} break
-        lappend chain $driver
-        set net [[$driver findITerm A] getNet]
-    }
-    if {[llength $chain] < 2} continue
-
-    set sinks [branch_sinks $inst]
-    set branch {}
+proc branch_late {sinks arrivals} {
+    set late 0.0
     foreach sink $sinks {
-        if {[dict exists $arrivals $sink]} { lassign [dict get $arrivals $sink] clock time; lappend branch $time }
+        if {[dict exists $arrivals $sink]} { set late [expr {max($late, [lindex [dict get $arrivals $sink] 1])}] }
     }
-    if {![llength $branch]} continue
-    set others {}
-    dict for {pin value} $arrivals {
-        lassign $value other time
-        if {$other eq $clock && $pin ni $sinks} { lappend others $time }
-    }
-    set others [lsort -real $others]
-    set median [lindex $others [expr {[llength $others] / 2}]]
-    set late [tcl::mathfunc::max {*}$branch]
+    return $late
+}
 
-    # Delay of one padding buffer, from the chain's own ends
-    set first [pin_arrival "[[lindex $chain end] getName]/X" $clock]
-    set last  [pin_arrival "[[lindex $chain 0] getName]/X" $clock]
-    set step [expr {($last - $first) / ([llength $chain] - 1)}]
-    set count [expr {min([llength $chain], int(floor(($late - $median) / $step)))}]
-    if {$count <= 0} continue
-    # The buffers nearest the root go, so the branch keeps its drive.
-    foreach driver [lrange [lreverse $chain] 0 [expr {$count - 1}]] { lappend trimmed [$driver getName] }
-    puts [format "cts: %s branch of %d registers at %.3f ns, domain median %.3f ns, removing %d of %d delay buffers" \
-        $clock [llength $branch] [expr {$late * 1e9}] [expr {$median * 1e9}] $count [llength $chain]]
+# Pad cells at the head of the chain ahead of a driver
+proc pad_ahead {driver count} {
+    global block dbu pad_cell
+    set input [[[$driver findITerm A] getNet] getName]
+    lassign [$driver getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+        set head [$driver getName]
+        foreach term [[$block findNet $input] getITerms] {
+            if {[[[$term getInst] getMaster] getName] eq $pad_cell} { set head [[$term getInst] getName] }
+        }
+        insert_buffer -buffer_cell $pad_cell -net $input -load_pins [list $head/A] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clock_pad
+    }
 }
-if {[llength $trimmed]} {
-    remove_buffers {*}$trimmed
+
+# Branches: the trunk driver of each unit, then the ungated trunk
+set branches {}
+foreach port {clk axi_clk} {
+    set clock [dict get {clk core_clk axi_clk axi_clk} $port]
+    foreach inst [$block getInsts] {
+        if {![regexp {^u_cg_(.+)\.u_cell$} [$inst getName] -> unit]} continue
+        set driver [$block findInst clock_trunk_${unit}_0]
+        if {[[[$inst findITerm CLK] getNet] getName] ni [lmap index {0 1 2} {string cat clock_root_${clock}_$index}]} continue
+        lappend branches [list $driver $clock unit [branch_sinks $driver]]
+    }
+    set driver [$block findInst clock_trunk_${clock}_free_0]
+    lappend branches [list $driver $clock free [branch_sinks $driver]]
+}
+
+# The first cell gives the delay of a pad on each branch, and two more
+# rounds correct the count, since the delay of a pad changes with its load
+# and place. A unit that ends past the target loses pads again. The last
+# round only reports.
+set steps {}
+set pads {}
+set latest {}
+foreach round {1 2 3 4} {
+    set arrivals [register_arrivals]
+    set all {}
+    dict for {pin value} $arrivals {
+        lassign $value clock time
+        dict lappend all $clock $time
+    }
+    foreach clock [dict keys $all] {
+        set times [lsort -real [dict get $all $clock]]
+        set median [lindex $times [expr {[llength $times] / 2}]]
+        set target [expr {$round == 1 ? [lindex $times end] : [lindex [dict get $latest $clock] 0]}]
+        dict set latest $clock [list $target $median]
+    }
+    foreach branch $branches {
+        lassign $branch driver clock kind sinks
+        set name [$driver getName]
+        set late [branch_late $sinks $arrivals]
+        if {$late <= 0.0} { error "cts: no register arrival below $name" }
+        lassign [dict get $latest $clock] clock_latest clock_median
+        if {$round == 1} {
+            dict set steps $name $late
+            dict set pads $name 0
+            set wanted [expr {($kind eq "free" ? $clock_median : $clock_latest) - $late > 0.3e-9 ? 1 : 0}]
+        } else {
+            if {[dict get $pads $name] == 1 && $round == 2} { dict set steps $name [expr {$late - [dict get $steps $name]}] }
+            if {[dict get $pads $name] == 0} continue
+            set step [dict get $steps $name]
+            if {$step <= 0.0} { error "cts: a pad cell adds no delay ahead of $name" }
+            if {$kind eq "free"} {
+                set wanted [expr {int(round(($clock_median - $late) / $step))}]
+            } else {
+                set wanted [expr {int(floor(($clock_latest - $late) / $step))}]
+            }
+            if {$round == 4} {
+                puts [format "cts: %-28s %2d pad cells of %.3f ns, latest register %.3f ns, clock target %.3f median %.3f" \
+                    $name [dict get $pads $name] [expr {$step * 1e9}] [expr {$late * 1e9}] \
+                    [expr {$clock_latest * 1e9}] [expr {$clock_median * 1e9}]]
+                continue
+            }
+        }
+        if {$wanted > 0} {
+            pad_ahead $driver $wanted
+            dict incr pads $name $wanted
+        } elseif {$wanted < 0 && $kind eq "unit"} {
+            set chain {}
+            set net [[$driver findITerm A] getNet]
+            while {[$net getFirstOutput] ne "NULL"} {
+                set pad [[$net getFirstOutput] getInst]
+                if {[[$pad getMaster] getName] ne $pad_cell} break
+                lappend chain [$pad getName]
+                set net [[$pad findITerm A] getNet]
+            }
+            set chain [lrange $chain 0 [expr {min(-$wanted, [llength $chain]) - 1}]]
+            if {[llength $chain]} {
+                remove_buffers {*}$chain
+                dict incr pads $name [expr {-[llength $chain]}]
+            }
+        }
+    }
     estimate_parasitics -placement
-    report_clock_latency -clocks {core_clk axi_clk}
 }
+report_clock_latency -clocks {core_clk axi_clk}
 
 # ---------------------------------------------------------------------------
 # Repair

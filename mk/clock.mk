@@ -1,21 +1,26 @@
 # ---------------------------------------------------------------------------
 # clock.mk : clock insertion delay and skew on the routed layout
 # ---------------------------------------------------------------------------
-CLOCK_ODB ?= $(BUILD_DIR)/final/final.odb
+CLOCK_ODB  ?= $(BUILD_DIR)/final/final.odb
+# --parasitics placement times an unrouted database, and then fails as unsigned
+CLOCK_ARGS ?=
 CLOCK_DIR := $(BUILD_DIR)/clock
 
 .PHONY: clock-report clock-report-fault
 
 # Requirement: core insertion delay at most 3.0 ns at the slow corner, with
-# the late derate. One session for each corner.
+# the late derate. The report also holds the register spread to the skew
+# budget and the clock-pin slew to 150 ps at the typical corner, and prints
+# the stages of the latest and the median register. One session for each
+# corner.
 clock-report:
 	@mkdir -p $(CLOCK_DIR)
-	python3 scripts/clock_report.py --odb $(CLOCK_ODB) --out $(CLOCK_DIR) | tee $(CLOCK_DIR)/report.log
+	python3 scripts/clock_report.py --odb $(CLOCK_ODB) --out $(CLOCK_DIR) $(CLOCK_ARGS) | tee $(CLOCK_DIR)/report.log
 
 # The report must fail on a copy whose tree has delay cells in the branch
-# ahead of a unit gate. Because an undamaged tree can already be over the
-# limit, the damaged one must also be at least 0.5 ns later than the slow
-# corner of the last clock-report.
+# of the register behind the most buffers. Because an undamaged tree can
+# already be over the limit, the damaged one must also be at least 0.5 ns
+# later than the slow corner of the last clock-report.
 clock-report-fault:
 	@mkdir -p $(CLOCK_DIR)/fault
 	test -s $(CLOCK_DIR)/slow.json -a -s $(CLOCK_DIR)/nominal.spef || { echo "clock-report-fault: run make clock-report first"; exit 1; }

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# clock_fault.py : copy of a routed tree with a delayed unit-gate branch
+# clock_fault.py : copy of a routed tree with one delayed branch
 # ---------------------------------------------------------------------------
 import argparse
 import sys
@@ -11,9 +11,10 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from clock_report import session  # noqa: E402
 
 DELAY_CELL = "sg13g2_dlygate4sd3_1"
+GATE_CELL  = "sg13g2_slgcp_1"
 FEWEST     = 3            # buffers swapped, about 0.7 ns each at the slow corner
 
-parser = argparse.ArgumentParser(description="Damage the clock tree ahead of one unit gate")
+parser = argparse.ArgumentParser(description="Damage the clock tree ahead of one register")
 parser.add_argument("--odb", required=True)
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
@@ -25,11 +26,14 @@ delay = openroad.get_db().findMaster(DELAY_CELL)
 
 
 def buffers_ahead(pin):
-    """The single-input cells from the clock port down to a pin, nearest first."""
+    """The buffers from the clock port down to a pin, nearest first, through clock gates."""
     found = []
     net = pin.getNet()
     while net is not None and net.getFirstOutput() is not None:
         driver = net.getFirstOutput().getInst()
+        if driver.getMaster().getName() == GATE_CELL:
+            net = driver.findITerm("CLK").getNet()
+            continue
         inputs = [term for term in driver.getITerms() if term.isInputSignal()]
         if len(inputs) != 1:
             break
@@ -38,12 +42,14 @@ def buffers_ahead(pin):
     return found
 
 
-# The unit gate behind the most buffers, so that its branch is the longest
-gates = [inst for inst in block.getInsts() if inst.getName().startswith("u_cg_") and inst.findITerm("CLK")]
-if not gates:
-    sys.exit("clock_fault: no unit gate u_cg_* in the database")
-branches = {gate.getName(): buffers_ahead(gate.findITerm("CLK")) for gate in gates}
-name = max(branches, key=lambda gate: (len(branches[gate]), gate))
+# The register behind the most buffers, so that its branch is the longest
+# and carries the latest arrival or one close to it
+clocked = [inst.findITerm("CLK") for inst in block.getInsts()
+           if inst.findITerm("CLK") is not None and inst.getMaster().getName() != GATE_CELL]
+if not clocked:
+    sys.exit("clock_fault: no register with a CLK pin in the database")
+branches = {term.getInst().getName(): buffers_ahead(term) for term in clocked}
+name = max(branches, key=lambda register: (len(branches[register]), register))
 branch = [inst for inst in branches[name] if inst.getMaster().getMTermCount() == delay.getMTermCount()]
 
 # Every buffer of the branch becomes a delay cell of the same pins. The

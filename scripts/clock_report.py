@@ -32,6 +32,9 @@ KIT_TCL  = "flow/kit.tcl"
 LIMIT_CLOCK  = "core_clk"
 LIMIT_CORNER = "slow"
 LIMIT_NS     = 3.0        # core insertion delay with the late derate
+SPREAD_NS    = 1.8        # spread of register arrivals at the slow corner, the skew budget
+SLEW_NS      = 0.150      # clock-pin slew at the typical corner, built to hold at the slow one
+GATE_CELL    = "sg13g2_slgcp_1"
 
 OPENROAD = ["openroad", "-no_init", "-threads", "4", "-python", "-exit"]
 
@@ -182,7 +185,8 @@ foreach pin [all_registers -clock_pins] {
     dict for {clock times} $late {
         if {![dict exists $early $clock]} continue
         lappend rows [join [list $clock [get_full_name $pin] [tcl::mathfunc::min {*}[dict get $early $clock]] \
-            [tcl::mathfunc::max {*}$times] [$vertex slew $edge max] $master [dict get $kinds $clock]]]
+            [tcl::mathfunc::max {*}$times] [$vertex slew $edge max] $master [dict get $kinds $clock] \
+            [[[$pin instance] cell] name]]]
     }
 }
 join $rows "\n"
@@ -199,6 +203,82 @@ foreach cell [get_lib_cells */*] {
 }
 join $rows "\n"
 """
+
+
+# Stages of one sink's clock path, walked back from its clock pin to the
+# port. Each boundary gives the late arrival of the rising clock there:
+# the input of the first cell after the port, the unit gate's CLK and GCLK,
+# the group gate's CLK (or, for a register without one, the output of its
+# tap buffer, clock_tap_* or clock_sram_*), the group gate's GCLK and the
+# sink itself.
+STAGES_TCL = r"""
+proc ::clock_report_arrival {pin clock} {
+    set best ""
+    set paths [[lindex [$pin vertices] end] path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock (\w+)\)} [$path tag] -> name mark kind]} continue
+        if {$name ne $clock || $mark ne "^"} continue
+        set time [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]
+        if {$best eq "" || $time > $best} { set best $time }
+    }
+    $paths finish
+    return $best
+}
+
+proc ::clock_report_stages {name clock} {
+    set sink [get_pins $name]
+    set gates {}
+    set tap ""
+    set current $sink
+    set first ""
+    while {[set net [$current net]] ne "NULL"} {
+        set drivers [sta::net_driver_pins $net]
+        if {![llength $drivers]} break
+        set driver [lindex $drivers 0]
+        if {[$driver is_top_level_port]} break
+        set inst [$driver instance]
+        set cell [[$inst cell] name]
+        if {$cell eq "sg13g2_slgcp_1"} {
+            set input [$inst find_pin CLK]
+            lappend gates [list $input $driver]
+        } else {
+            set input [$inst find_pin A]
+            if {$tap eq "" && [regexp {^clock_(tap|sram)_} [get_full_name $inst]]} { set tap $driver }
+        }
+        if {$input eq "NULL" || $input eq ""} break
+        set first $input
+        set current $input
+    }
+
+    # Gates nearest the port first
+    set gates [lreverse $gates]
+    set unit [lindex $gates 0]
+    set group [lindex $gates 1]
+    set times {}
+    set reached [expr {[llength $group] ? [lindex $group 0] : $tap}]
+    foreach pin [list $first [lindex $unit 0] [lindex $unit 1] $reached [lindex $group 1] $sink] {
+        set time [expr {$pin eq "" ? "" : [::clock_report_arrival $pin $clock]}]
+        lappend times [expr {$time eq "" ? "-" : $time}]
+    }
+    return [join $times " "]
+}
+"""
+
+STAGES = ["port", "trunk", "unit gate", "distribution", "group gate", "leaves"]
+
+
+def clock_stages(tcl, pin, clock):
+    """Delay of each stage on the clock path of one sink, in ns. None where the path has no such stage."""
+    times = tcl(f"::clock_report_stages {{{pin}}} {clock}").split()
+    stages, previous = {}, 0.0
+    for stage, time in zip(STAGES, times):
+        if time == "-":
+            stages[stage] = None
+            continue
+        stages[stage] = float(time) * 1e9 - previous
+        previous = float(time) * 1e9
+    return stages
 
 
 def clock_skew_figures(tcl):
@@ -241,9 +321,10 @@ def measure(args):
 
         sinks = {}
         for row in tcl(SINKS_TCL).splitlines():
-            clock, pin, early, late, slew, master, kind = row.split()
+            clock, pin, early, late, slew, master, kind, cell = row.split()
             sinks.setdefault(clock, []).append((pin, float(early) * 1e9, float(late) * 1e9,
-                                                float(slew) * 1e9, master in repeaters, kind))
+                                                float(slew) * 1e9, master in repeaters, kind, cell))
+        tcl(STAGES_TCL)
         skews = clock_skew_figures(tcl)
 
         for clock, ideal in sorted(propagated.items()):
@@ -260,7 +341,20 @@ def measure(args):
             earliest = min(rows, key=lambda row: row[2])
             first = min(rows, key=lambda row: row[1])
             slowest = max(rows, key=lambda row: row[3])
+            # Registers alone, without clock gates and SRAMs
+            registers = sorted((row for row in rows if row[6] != GATE_CELL and not row[6].startswith("RM_")),
+                               key=lambda row: row[2])
+            median = registers[len(registers) // 2]
+            stages = {}
+            for label, row in (("latest", registers[-1]), ("median", median)):
+                stages[label] = {"pin": row[0], "arrival": row[2], "stages": clock_stages(tcl, row[0], clock)}
             result["clocks"][clock] = {
+                "registers": len(registers),
+                "register_max": registers[-1][2],
+                "register_median": median[2],
+                "register_min": registers[0][2],
+                "register_spread": registers[-1][2] - registers[0][2],
+                "stages": stages,
                 "sinks": len(rows),
                 "buffered": buffered,
                 "max": latest[2],
@@ -316,7 +410,9 @@ def report(args):
         f"database     {args.odb}",
         f"extraction   {args.spef or 'of this database'}",
         f"constraints  {SDC}, propagated clocks, 5% early and late derates",
-        f"limit        {LIMIT_CLOCK} at the {LIMIT_CORNER} corner, latest arrival at most {LIMIT_NS:.3f} ns",
+        f"limit        {LIMIT_CLOCK} at the {LIMIT_CORNER} corner, latest arrival at most {LIMIT_NS:.3f} ns, "
+        f"register spread at most {SPREAD_NS:.3f} ns",
+        f"             clock-pin slew at the typical corner at most {SLEW_NS * 1000:.0f} ps, every clock",
         "sinks        every register and SRAM clock pin, arrivals of the active edge from the clock port",
         "",
         "max, mean and min are late arrivals and skew is max minus min. early is the earliest",
@@ -334,6 +430,38 @@ def report(args):
                 f"{figures['max']:>8.3f}{figures['mean']:>8.3f}{figures['min']:>8.3f}{figures['early']:>8.3f}"
                 f"{figures['skew']:>8.3f}{'-' if clock_skew is None else format(clock_skew, '.3f'):>12}"
                 f"{figures['slew']:>8.3f}")
+    lines += [
+        "",
+        "Stages of the clock path for the latest and the median register (registers alone, without",
+        "clock gates and SRAMs), in ns, late arrivals with the derate. Each stage ends at the input of",
+        "the first cell after the port, the unit gate's CLK and GCLK, the group gate's CLK (or the",
+        "output of a register tap), the group gate's GCLK and the register. A dash marks a stage that",
+        "the path does not have.",
+        "",
+        f"{'clock':<10}{'corner':<8}{'register':<10}" + "".join(f"{stage:>14}" for stage in STAGES) + f"{'total':>9}",
+    ]
+    for result in results:
+        for clock, figures in sorted(result["clocks"].items()):
+            for label in ("latest", "median"):
+                found = figures["stages"][label]
+                cells = "".join("{:>14}".format("-" if found["stages"].get(stage) is None
+                                                else format(found["stages"][stage], ".3f")) for stage in STAGES)
+                lines.append(f"{clock:<10}{result['corner']:<8}{label:<10}{cells}{found['arrival']:>9.3f}")
+    lines += [
+        "",
+        f"{'clock':<10}{'corner':<8}{'registers':>10}{'max':>8}{'median':>8}{'min':>8}{'spread':>8}",
+    ]
+    for result in results:
+        for clock, figures in sorted(result["clocks"].items()):
+            lines.append(f"{clock:<10}{result['corner']:<8}{figures['registers']:>10}{figures['register_max']:>8.3f}"
+                         f"{figures['register_median']:>8.3f}{figures['register_min']:>8.3f}"
+                         f"{figures['register_spread']:>8.3f}")
+
+    lines.append("")
+    for result in results:
+        for clock, figures in sorted(result["clocks"].items()):
+            for label in ("latest", "median"):
+                lines.append(f"{result['corner']}: {clock} {label} register {figures['stages'][label]['pin']}")
     lines.append("")
     for result in results:
         lines.append(f"{result['corner']}: parasitics {result.get('parasitics', 'none')}, "
@@ -351,6 +479,17 @@ def report(args):
         failures.append(f"{LIMIT_CLOCK} insertion delay {limited['max']:.3f} ns at the {LIMIT_CORNER} corner "
                         f"is over the limit of {LIMIT_NS:.3f} ns ({limited['latest']})")
 
+    if limited is not None and limited["register_spread"] > SPREAD_NS:
+        failures.append(f"{LIMIT_CLOCK} register spread {limited['register_spread']:.3f} ns at the {LIMIT_CORNER} "
+                        f"corner is over the budget of {SPREAD_NS:.3f} ns")
+    for result in results:
+        if result["corner"] != "typ":
+            continue
+        for clock, figures in sorted(result["clocks"].items()):
+            if figures["slew"] > SLEW_NS:
+                failures.append(f"{clock} clock-pin slew {figures['slew'] * 1000:.0f} ps at the typical corner is over "
+                                f"{SLEW_NS * 1000:.0f} ps ({figures['slowest']})")
+
     lines.append("")
     lines += [f"FAIL  {failure}" for failure in failures]
     lines.append(f"clock report: {'FAIL' if failures else 'PASS'}")
@@ -361,7 +500,9 @@ def report(args):
             clock_skew = figures["clock_skew"]
             print(f"clock_report: {clock} {result['corner']} insertion max {figures['max']:.3f} "
                   f"mean {figures['mean']:.3f} min {figures['min']:.3f} ns, skew {figures['skew']:.3f} ns, "
-                  f"report_clock_skew {'-' if clock_skew is None else format(clock_skew, '.3f')} ns")
+                  f"report_clock_skew {'-' if clock_skew is None else format(clock_skew, '.3f')} ns, "
+                  f"registers median {figures['register_median']:.3f} spread {figures['register_spread']:.3f} ns, "
+                  f"slew {figures['slew'] * 1000:.0f} ps")
     for failure in failures:
         print(f"clock_report: FAIL {failure}")
     print(f"clock_report: {'FAIL' if failures else 'PASS'}, see {folder / 'clock_report.txt'}")
