@@ -156,15 +156,64 @@ I-1     With the first row of the       high      The mapper announces each job 
         tag RAM, and the first bank               word then, so the second word
         read comes in cycle 8 against             is read one edge later.
         at most 7.
-I-2     Chains stay within one domain,  medium    None yet. Either the chain      floorplan check in CI   open
-        and the AXI domain holds 12%              rule is settled against the     (prints the spread)
-        of the flops (1,569 of                    requirement, or flops move
-        13,124). With 12 chains the               between domains.
-        best split leaves chains
-        32.6% apart against 10%.
+I-2     Chains stay within one domain,  medium    The domains fill the chains in  floorplan check on the  fixed
+        and the AXI domain holds 12%              turn, and chain 10 passes from  stitched database,
+        of the flops (1,569 of                    ``core_clk`` to ``axi_clk``     ``make scan-shift``
+        13,124). With 12 chains the               through a lockup latch. The     (route run 3)
+        best split leaves chains                  chains hold 1,145 to 1,146
+        32.6% apart against 10%.                  flops, 0.09% apart.
 ======  ==============================  ========  ==============================  ======================  ======
 
-5 Notes on the status
+5 Review of the channel floorplan
+=================================
+
+The floorplan that sizes the chroma and luma channels from the area of their
+units (specification, section 7) changes the plan, so it was reviewed in the
+same way, against the requirements and the specification only. The cases are
+listed below, with the run that covers each.
+
+======  ==============================  ========  ==============================  ======================  ======
+ID      Failing case                    Severity  Fix                             Covered by              Status
+======  ==============================  ========  ==============================  ======================  ======
+R3-1    The core is fixed for final     high      The outline stays. The growth   utilization of the      open
+        cells of 1.3 times synthesis,             is brought down at its causes   final layout in the
+        but the channels are sized                (clock-tree padding, repair     route run 3 record
+        for the 1.45 that route run 2             chains), and the channels
+        showed. At 1.45 the final                 keep 1.45 as the bound that
+        layout holds 1.688 mm2 of                 was measured.
+        cells and 56.3% of the core
+        against 53%.
+R3-2    An exclusive region over the    medium    Four rows along each bank pin   placement run 9, legal  fixed
+        whole channel leaves the tie              edge stay outside the region,   placement
+        cells and drivers of 140 bank             for the cells whose loads are
+        inputs a macro with no legal              bank pins. The first trial of
+        site within about 400 um; a               the whole-channel region
+        tie cell at a bank pin cannot             stopped in legalization on a
+        be legalized.                             tie cell (DPL-0017).
+R3-3    The insertion budget still      medium    The budget is derived again     ``make clock-report``   open
+        counts 2.4 mm of distribution,            from the fixed outline with     on route run 3
+        while the chroma capture                  the north-west block as the
+        registers lie 2.53 mm from                worst branch (specification,
+        the root and the core side of             section 9.4).
+        ``axi_reader`` 2.5 to 2.9 mm.
+R3-4    The region edges are off the    low       Each channel gets one row more  floorplan check in CI   fixed
+        row grid, so the luma region              than its area needs, which      (channel density)
+        keeps 64 whole rows, and its              brings the luma region to
+        grown area reaches 0.610                  0.583 and the chroma region
+        against the density of 0.60.              to 0.574.
+R3-5    The outer north supply taps     low       The specification no longer     sign-off ``ir`` and     open
+        lie about 60 um outside the               claims the cluster lies under   ``make ir-report`` on
+        bank columns, not over them               the taps. The drop at the       route run 3
+        as the specification said.                cluster is taken from the IR
+                                                  analysis.
+R3-6    Figures of the first estimate   low       The figures are given on the    this specification      fixed
+        (tap positions, west-edge                 fixed outline, with the die
+        trunk length, coordinate                  origin stated once.
+        origin) remained in the
+        specification.
+======  ==============================  ========  ==============================  ======================  ======
+
+6 Notes on the status
 =====================
 
 DR-2 rests on the ``workload`` figure (432.4 cycles a macroblock against 470)

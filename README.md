@@ -7,6 +7,11 @@ reference lists, reads reference samples through its own two-way cache over a
 64-bit AXI4 read port, interpolates them (six-tap luma, bilinear chroma),
 applies weighted bi-prediction and streams 96-word predicted macroblocks on a
 32-bit stream. It is one flat level, `ardara_mc`, with 12 SRAM macros.
+The plan estimated about 32,000 cells. Trial synthesis at 4 interpolator
+columns gave 54,325 cells less buffers (*Trial synthesis at 4 and 6 columns*)
+and 53,382 on the frozen RTL (placement run 7), with most of the added area in
+flip-flop tables that the estimate left out, so the planned size is corrected
+to 53,382 (specification, section 7.2).
 
 ![Routed layout of route run 2](runs/route_r2.png)
 
