@@ -9,15 +9,6 @@ set_wire_models
 set block [ord::get_db_block]
 file mkdir $build/droute
 
-# Violations in the router's report, one per entry
-proc drc_count {report} {
-    if {![file exists $report]} { return -1 }
-    set handle [open $report]
-    set count [llength [regexp -all -inline -line {^\s*violation type:} [read $handle]]]
-    close $handle
-    return $count
-}
-
 # ---------------------------------------------------------------------------
 # Filler
 # ---------------------------------------------------------------------------
@@ -65,11 +56,7 @@ while {$antenna_nets > 0 && $round < 3} {
 # Results
 # ---------------------------------------------------------------------------
 # The router's own log gives the wire length by layer.
-set unrouted 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr unrouted }
-}
+set unrouted [unrouted_count]
 if {$unrouted} { error "droute: $unrouted nets have no wire" }
 set violations [drc_count $build/droute/drc.rpt]
 puts "droute: $violations DRC violations, $antenna_nets antenna nets, $unrouted unrouted nets"

@@ -3,42 +3,47 @@
 # ---------------------------------------------------------------------------
 source flow/kit.tcl
 
-read_db $build/droute/droute.odb
-set_wire_models
-set ::clock_tree_built 1
-read_constraints constraints/ardara_mc_func.sdc
-
-set block [ord::get_db_block]
+# Each mode is timed in a session of its own, as in sign-off. The
+# functional pass writes the views and the corner SPEFs, and the shift pass
+# reads them back.
+set mode [expr {[info exists ::env(TIMING_MODE)] ? $::env(TIMING_MODE) : "func"}]
 file mkdir $build/final
 
 # ---------------------------------------------------------------------------
 # Views
 # ---------------------------------------------------------------------------
-# Written before extraction, because extract_parasitics drops the router's
-# patches from the database.
-write_db  $build/final/final.odb
-write_def $build/final/final.def
+if {$mode eq "func"} {
+    read_db $build/droute/droute.odb
+    set block [ord::get_db_block]
+    write_db  $build/final/final.odb
+    write_def $build/final/final.def
 
-set physical {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isFiller]} { lappend physical [$master getName] }
+    set physical {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isFiller]} { lappend physical [$master getName] }
+    }
+    write_verilog -remove_cells [lsort -unique $physical] $build/final/final.v
+    file copy -force constraints/ardara_mc_func.sdc constraints/ardara_mc_shift.sdc $build/final
+
+    extract_corners $build/final/final.odb $build/final/final.spef
+} else {
+    read_db $build/final/final.odb
 }
-write_verilog -remove_cells [lsort -unique $physical] $build/final/final.v
-file copy -force constraints/ardara_mc_func.sdc constraints/ardara_mc_shift.sdc $build/final
 
 # ---------------------------------------------------------------------------
 # Extracted timing
 # ---------------------------------------------------------------------------
-# OpenRCX rules of the installed OpenROAD flow's sg13g2 platform
-set rcx_rules [expr {[info exists ::env(RCX_RULES)] ? $::env(RCX_RULES) : "/opt/orfs/flow/platforms/ihp-sg13g2/IHP_rcx_patterns.rules"}]
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/final/final.spef
-read_spef -corner slow $build/final/final.spef
-read_spef -corner fast $build/final/final.spef
+# The constraints are read between two reads of the parasitics, as in
+# sign-off, so that the port budgets take their reference pins from the
+# extracted clock tree.
+set_wire_models
+read_corner_parasitics $build/final/final.spef
+set ::clock_tree_built 1
+read_constraints constraints/ardara_mc_$mode.sdc
+read_corner_parasitics $build/final/final.spef
 
-set report $build/final/timing.rpt
+set report $build/final/timing_$mode.rpt
 tee -file $report -quiet {report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}}
 tee -file $report -append -quiet {report_checks -corner fast -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}}
 tee -file $report -append -quiet {report_clock_skew -setup}
@@ -61,13 +66,6 @@ foreach pin [sta::all_registers -clock_pins] {
     }
 }
 
-set figures {}
-foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    lappend figures [format "%s setup %.3f/%.3f hold %.3f/%.3f" $corner \
-        [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-        [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
-}
 set electrical [format "slew %d cap %d fanout %d" [sta::max_slew_violation_count] \
     [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
-puts [format "final: insertion %.3f ns, %s, %s" [expr {$latest * 1e9}] [join $figures ", "] $electrical]
+puts [format "final: %s, insertion %.3f ns, %s, %s" $mode [expr {$latest * 1e9}] [corner_slacks] $electrical]

@@ -5,23 +5,11 @@ source flow/kit.tcl
 
 read_db $build/cts/cts.odb
 set_wire_models
-set ::clock_tree_built 1
-read_constraints constraints/ardara_mc_func.sdc
+set_corner_wire_models
 
 set block [ord::get_db_block]
 file mkdir $build/groute
 set_dont_use $dont_use
-
-proc slack_figures {} {
-    set figures {}
-    foreach corner {slow fast} {
-        set scene [sta::find_scene $corner]
-        lappend figures [format "%s setup %.3f/%.3f hold %.3f/%.3f" $corner \
-            [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-            [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
-    }
-    return [join $figures ", "]
-}
 
 # The total overflow and wire length of the router's last report
 proc route_figures {text} {
@@ -60,40 +48,57 @@ if {$overflow != 0} {
 # ---------------------------------------------------------------------------
 # Timing on global-route parasitics
 # ---------------------------------------------------------------------------
+# The constraints are read once the routes are estimated, as sign-off reads
+# them after its parasitics, so that the port budgets take their reference
+# pins from the routed clock tree.
 estimate_parasitics -global_routing
-puts "groute: before repair, [slack_figures]"
+set ::clock_tree_built 1
+read_constraints constraints/ardara_mc_func.sdc
+estimate_parasitics -global_routing
+puts "groute: before repair, [corner_slacks]"
 tee -file $build/groute/before_repair.rpt -quiet {report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout}}
 
 # Repair runs only where the route shows misses. Nets that placement
 # estimates as short can detour around a macro row, since no signal crosses
 # a row north to south (trial run: -7.6 ns in chroma_interp, whose cells lie
 # on both sides of luma row B), so setup repair may buffer here.
+#
+# Margins from the drift between this stage's estimate and the extraction
+# of the routed database on route run 2, both with the corner wire models,
+# taken at the 5th percentile of the endpoints near failing. Setup lost more
+# than 0.40 ns at 5% of the endpoints within 0.5 ns at the slow corner, and
+# hold lost more than 0.04 ns at 5% of those within 0.05 ns at the fast one.
+# A net repaired to 80% of its limit holds while the extraction reads at
+# most 25% over the estimate, as it did for 97% of the nets over 100 fF,
+# hence the 20% slew and capacitance margins.
+set setup_margin 0.40
+set hold_margin  0.04
+set electrical_margin 20
+
 set test_controls [get_ports {scan_en scan_mode}]
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set violations  [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-if {$setup_slack < 0.0 || $hold_slack < 0.0 || $violations > 0} {
+if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $violations > 0} {
+    set places [cell_places]
     global_route -start_incremental
     unset_case_analysis $test_controls
-    repair_design
+    repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
     set_case_analysis 0 $test_controls
-    if {$setup_slack < 0.0} {
-        repair_timing -setup -setup_margin 0.0 -max_passes 4 -skip_pin_swap
+    if {$setup_slack < $setup_margin} {
+        repair_timing -setup -setup_margin $setup_margin -max_passes 4 -skip_pin_swap
     }
     # Functional hold first, then shift paths, as in the clock tree stage
-    if {$hold_slack < 0.0} {
-        repair_timing -hold -hold_margin 0.05 -max_passes 4
+    if {$hold_slack < $hold_margin} {
+        repair_timing -hold -hold_margin $hold_margin -max_passes 4
         unset_case_analysis $test_controls
-        repair_timing -hold -hold_margin 0.05 -max_passes 4
+        repair_timing -hold -hold_margin $hold_margin -max_passes 4
         set_case_analysis 0 $test_controls
     }
-    pull_off_macros
-    adopt_fenced_cells
-    detailed_placement
-    global_connect
+    legalize_repairs $places
     global_route -end_incremental -congestion_report_file $build/groute/congestion_repair.rpt
     estimate_parasitics -global_routing
-    puts "groute: after repair, [slack_figures]"
+    puts "groute: after repair, [corner_slacks]"
 }
 
 # ---------------------------------------------------------------------------
@@ -121,4 +126,4 @@ tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance 
 
 set electrical [format "slew %d cap %d fanout %d" [sta::max_slew_violation_count] \
     [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
-puts "groute: overflow $overflow, wire length $wire_length um, antenna nets $antenna_nets, [slack_figures], $electrical"
+puts "groute: overflow $overflow, wire length $wire_length um, antenna nets $antenna_nets, [corner_slacks], $electrical"

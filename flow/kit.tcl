@@ -256,3 +256,139 @@ proc pull_off_macros {{halo 0.0}} {
     }
     return $moved
 }
+
+# ---------------------------------------------------------------------------
+# Corner parasitics
+# ---------------------------------------------------------------------------
+# Sign-off extracts once with the kit's OpenRCX rules and scales every
+# capacitance through the SPEF's C_UNIT, up for the slow corner (maximum RC)
+# and down for the fast one (minimum RC). Resistance is left as extracted.
+# The flow extracts and scales the same way, and its global-route estimates
+# take the same scale.
+set rcx_rules         $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set capacitance_scale {slow 1.12 fast 0.88 typ 1}
+
+# Extraction drops the router's patches from the database, so it runs in a
+# session of its own. It writes NAME.spef and one NAME_CORNER.spef a corner.
+proc extract_corners {odb spef} {
+    global rcx_rules capacitance_scale corners
+    set base [file rootname $spef]
+    set handle [open ${base}_extract.tcl w]
+    puts $handle "read_db $odb"
+    puts $handle "define_process_corner -ext_model_index 0 nominal"
+    puts $handle "extract_parasitics -ext_model_file $rcx_rules"
+    puts $handle "write_spef $spef"
+    close $handle
+    exec openroad -no_init -no_splash -threads 4 -exit ${base}_extract.tcl >& ${base}_extract.log
+    foreach corner $corners {
+        set scale [dict get $capacitance_scale $corner]
+        exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef > ${base}_$corner.spef
+        exec grep -q "^\\*C_UNIT $scale PF\$" ${base}_$corner.spef
+    }
+}
+
+proc read_corner_parasitics {spef} {
+    foreach corner $::corners {
+        read_spef -corner $corner [file rootname $spef]_$corner.spef
+    }
+}
+
+# Layer models fitted to the extraction of route run 2, by least squares on
+# the routed length per layer of the 41,492 nets over 20 um (capacitance in
+# pF/um, resistance in kohm/um, 20 ohm a via). The kit's fit in
+# set_wire_models puts Metal5, which carries the long nets along the
+# channels, at less than half its extracted capacitance and every layer at
+# about six times its resistance. With it, global route saw a buf_1 fanout
+# driver on 2.1 mm of mostly Metal5 at 277 fF, and extraction at 544 fF.
+set extracted_layer_rc {
+    Metal2 {0.435E-03 0.125E-03}
+    Metal3 {0.441E-03 0.164E-03}
+    Metal4 {0.433E-03 0.131E-03}
+    Metal5 {0.441E-03 0.189E-03}
+}
+set extracted_via_resistance 20.0E-03
+
+# Called after set_wire_models, which still serves Metal1 and the
+# placement estimates
+proc set_corner_wire_models {} {
+    global extracted_layer_rc extracted_via_resistance capacitance_scale corners
+    foreach corner $corners {
+        set scale [dict get $capacitance_scale $corner]
+        dict for {layer rc} $extracted_layer_rc {
+            lassign $rc resistance capacitance
+            set_layer_rc -layer $layer -corner $corner -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+        }
+        foreach via {Via1 Via2 Via3 Via4} {
+            set_layer_rc -via $via -corner $corner -resistance $extracted_via_resistance
+        }
+    }
+}
+
+# Worst and total slack of each loaded corner, setup and hold
+proc corner_slacks {} {
+    set figures {}
+    foreach corner $::corners {
+        set scene [sta::find_scene $corner]
+        lappend figures [format "%s setup %.3f/%.3f hold %.3f/%.3f" $corner \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+    }
+    return [join $figures ", "]
+}
+
+# ---------------------------------------------------------------------------
+# Legalization after a repair
+# ---------------------------------------------------------------------------
+# Master and location of every cell, taken before a repair
+proc cell_places {} {
+    set places {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $places
+}
+
+# Only new and resized cells move. Every cell that the repair left as it
+# was is locked around the legalizer, because a thousand upsized cells in
+# the channels otherwise pushed 76,791 cells by 8 um on average and
+# lengthened the wiring by 16% (global-route trial on route run 2). A buffer
+# on a wire that crosses a macro row is first put on its nearest pin outside
+# the macros, so the legalizer finds a row close to its wire, and the reach
+# is set in microns so that it can leave the macro.
+proc legalize_repairs {places} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $places $name]} continue
+        if {[dict get $places $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    pull_off_macros
+    adopt_fenced_cells
+    detailed_placement -max_displacement {1000 600}
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    global_connect
+}
+
+# ---------------------------------------------------------------------------
+# Route checks
+# ---------------------------------------------------------------------------
+# Violations in the router's report, one per entry
+proc drc_count {report} {
+    if {![file exists $report]} { return -1 }
+    set handle [open $report]
+    set count [llength [regexp -all -inline -line {^\s*violation type:} [read $handle]]]
+    close $handle
+    return $count
+}
+
+# Signal nets with more than one pin and no wire
+proc unrouted_count {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr count }
+    }
+    return $count
+}
