@@ -15,6 +15,18 @@ file mkdir $build/final
 if {$mode eq "func"} {
     read_db $build/droute/droute.odb
     set block [ord::get_db_block]
+
+    # The tree stage names each trunk net after its driver. Verilator
+    # rejects an instance and a net of one name, so the net takes a suffix.
+    set renamed 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$block findInst $name] ne "NULL"} {
+            $net rename ${name}_net
+            incr renamed
+        }
+    }
+    puts "final: $renamed nets renamed apart from their drivers"
     write_db  $build/final/final.odb
     write_def $build/final/final.def
 
