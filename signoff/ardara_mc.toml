@@ -28,12 +28,6 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 # Shift mode comes first for the resets: scan_mode bypasses the reset
 # synchronizers, so the raw pins reach the flops there.
 [[crossing]]
-scheme = "other"
-from   = ["rst_n", "axi_rst_n"]
-modes  = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers so that the tester drives each reset pin directly, and both resets are held inactive while the chains shift"
-
-[[crossing]]
 scheme = "reset"
 from   = ["rst_n", "axi_rst_n"]
 modes  = ["func"]
@@ -42,9 +36,8 @@ reason = "asynchronous resets, released by a two-flop synchronizer in each domai
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_axi_reader.u_fill_read.gray[*]_reg", "u_axi_reader.u_fill_write.gray[*]_reg",
-          "u_axi_reader.u_request_read.gray[*]_reg", "u_axi_reader.u_request_write.gray[*]_reg",
-          "u_axi_reader.u_fill_read.binary[2]_reg"]
-reason = "Gray-coded FIFO pointers, each bit through a two-flop synchronizer in the reading domain; synthesis merges the top Gray bit of the fill read pointer with its equal binary bit"
+          "u_axi_reader.u_request_read.gray[*]_reg", "u_axi_reader.u_request_write.gray[*]_reg"]
+reason = "Gray-coded FIFO pointers, each bit through a two-flop synchronizer in the reading domain"
 
 [[crossing]]
 scheme = "synchroniser"
