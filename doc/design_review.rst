@@ -216,6 +216,14 @@ R3-6    Figures of the first estimate   low       The figures are given on the  
 6 Notes on the status
 =====================
 
+The rows of the review of the channel floorplan rest on route run 3 and
+sign-off run 3. R3-1 stays open: the final layout stands at 58.7% with the
+cells 1.53 times their synthesized area. R3-3 stays open at 3.192 ns of
+insertion (``make clock-report``). R3-5 stays open until ``make ir-report``
+passes on route run 3; sign-off ``ir`` gave 0.30% on the worst rail at
+full load. R3-2 and R3-4 are covered by the legal placement and the floorplan
+check of route run 3, which passed.
+
 DR-2 rests on the ``workload`` figure (432.4 cycles a macroblock against 470)
 and on the bank-conflict assertion in ``cache_engine``, which held in all
 twelve runs of a build of the same testbench with Verilator's ``--assert``.

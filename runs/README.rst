@@ -7,8 +7,8 @@ Ardara-MC runs
 
 Each run that decided something is listed below with the stage it reached.
 Slack is at the slow corner (1.08 V, 125 C) with 5% derates and 3% setup
-uncertainty. Runs 1 to 7 use placement parasitics with ideal clocks, and runs 8 and 9
-give sign-off's figures on the extracted layout (hold at the fast corner,
+uncertainty. Runs 1 to 7 and 10 use placement parasitics with ideal clocks, and runs 8, 9
+and 11 give sign-off's figures on the extracted layout (hold at the fast corner,
 overflow at global route, DRC from the router). n/r is not recorded.
 
 =====  ===========  ==============  ==========  =========  =====  ========  =====  ==========================  ============
@@ -24,6 +24,9 @@ Run    Stage        RTL commit      WNS (ns)    TNS (ns)   Hold   Overflow  DRC 
 8      routed, GDS  aa89ef0         -4.038      -410.9     -0.29  0         0      see sign-off run 1          route run 1
                                                                                                                record
 9      routed, GDS  aa89ef0         -2.884      -528.5     -0.04  0         0      see sign-off run 2          route run 2
+                                                                                                               record
+10     placement    aa89ef0         -0.084      n/r        n/a    n/a       n/a    util. 51.8% placed          run 8 record
+11     routed, GDS  5e32c19         -5.283      -684.2     -0.17  0         0      84,978 cells, util. 58.7%   route run 3
                                                                                                                record
 =====  ===========  ==============  ==========  =========  =====  ========  =====  ==========================  ============
 

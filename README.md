@@ -11,24 +11,31 @@ The plan estimated about 32,000 cells. Trial synthesis at 4 interpolator
 columns gave 54,325 cells less buffers (*Trial synthesis at 4 and 6 columns*)
 and 53,382 on the frozen RTL (placement run 7), with most of the added area in
 flip-flop tables that the estimate left out, so the planned size is corrected
-to 53,382 (specification, section 7.2).
+to 53,382 (specification, section 7.2). The fill write stage of commit 5e32c19
+brings it to 53,918 (route run 3).
 
-![Routed layout of route run 2](runs/route_r2.png)
+![Routed layout of route run 3](runs/route_r3.png)
 
-The picture shows route run 2: the six data banks in the north, the tag RAMs
-below them on the west, the list RAMs in the south-west and the output RAMs in
-the south-east, with the cells shaded by density. The chroma units fill the
-fence in the east side channel beside the chroma row.
+The picture shows route run 3: the six data banks in the north, with the
+chroma channel below the chroma row and the wider luma channel between luma
+rows A and B, each filled by its aligner and interpolator. The tag RAMs lie
+below the banks on the west, the list RAMs in the south-west and the output
+RAMs in the south-east, with the cells shaded by density.
 
-**Status: not signed off.** The design is routed to GDS twice. The whole
-sign-off run on route run 1 is recorded in *Sign-off run 1*, and sign-off run 2
-on route run 2 ran every check but `drc`, for lack of time in the session
-(`runs/`). Setup, hold, slew, capacitance, clock slew and the insertion delay
-miss there. Every miss stands in `signoff/pending` with its figure. The design is
-one flat level, so the flat timing of `signoff run` is the main timing run; no
-partition or separate flat-timing step exists.
+**Status: not signed off.** The design is routed to GDS three times. Sign-off
+run 3 on route run 3 ran every check but `drc`, which takes nearly two hours
+and did not fit the session, so the GDS of route run 3 is not DRC-checked
+(*Sign-off run 1* ran `drc` on route run 1 and passed). Setup, hold, slew,
+capacitance, clock-pin slew, port-register skew, the insertion delay and
+utilization miss there. Every miss stands in `signoff/pending` with its
+figure. The ECO stage (`make eco`) ran to its end only as a trial on route
+run 3 and is not yet part of `make gds`. The design is one flat level, so the
+flat timing of `signoff run` is the main timing run; no partition or separate
+flat-timing step exists.
 
-**RTL freeze:** the RTL is frozen at commit aa89ef0 (early first tag lookup).
+**RTL freeze:** the RTL is frozen at commit aa89ef0 (early first tag lookup),
+with one change since: the fill write stage of commit 5e32c19, for the long
+fill paths of route run 2.
 Its coverage over the twelve testbench runs is 99.86% of lines and 98.66% of
 branches (sign-off `coverage`, bar 90% each), and CI runs coverage from then
 on. From this commit an RTL change needs a reason from a report, a review or a
@@ -40,22 +47,24 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bi-predicted 16x16 macroblock, all lines hit | at most 256 cycles | 178 cycles | bench `hit16`, commit aa89ef0 |
-| Full load, bi-predicted 8x8, one line in three missing | at most 470 cycles | 431.7 cycles | bench `workload`, commit aa89ef0 |
-| Command acceptance to first bank word on a hit | at most 7 cycles | 7, with the first row in one line and over two lines | `make hit-latency`, commit aa89ef0 |
-| Core clock 115 MHz, slow corner, 5% OCV | slack at least 0 at sign-off | -2.88 ns (miss: chroma miss queue to bank address) | sign-off run 2 |
-| Hold, fast corner | slack at least 0 at sign-off | -0.043 ns (miss: one scan link) | sign-off run 2 |
-| Core insertion delay | at most 3.0 ns, slow corner with derate | 3.70 ns on the routed layout (miss) | `make clock-report`, route run 2 |
-| Static IR drop | at most 2% at 1.25 times full load (1.6% at full load) | 0.71% on VDD and 0.69% on VSS at 1.25 times full load (`make ir-report`); 0.31% worst rail in sign-off `ir` | `make ir-report` and sign-off run 2, route run 2 |
-| Idle standard-cell power | at most 14% of full load | 4.4% (2.83 against 64.24 mW, typical corner) | `make power-report`, route run 2 |
-| Partial load (480i) power | at most 35% of full load, macros included | 17.5% (12.70 against 72.74 mW; macro share from the SRAM Liberty models, an estimate) | `make power-report`, route run 2 |
-| Utilization | 53% | 52.9% planned | placement run 7 |
-| Cells | about 32,000 placed | 53,382 synthesized less buffers (miss) | placement run 7 |
-| Scan | 12 chains within 10% | 12 stitched, 784 to 1,178 flops, 33.4% apart (miss) | placement run 7 |
-| Scan shift through every chain | every chain flushes | all 12 chains flush | `make scan-shift`, route run 2 final netlist |
-| Control outputs known after reset | none unknown | none unknown in 400 cycles | `make reset-x` (Icarus) |
-| Coverage | 90% of lines and branches | 99.86% and 98.66% | sign-off `coverage`, commit aa89ef0 |
-| Mutants | 85% of 30, 70% of 20 in control | 90% and 80% | sign-off `mutants`, commit aa89ef0 |
+| Bi-predicted 16x16 macroblock, all lines hit | at most 256 cycles | 178 cycles | bench `hit16`, sign-off run 3 (commit 5e32c19) |
+| Full load, bi-predicted 8x8, one line in three missing | at most 470 cycles | 434.3 cycles | bench `workload`, sign-off run 3 |
+| Command acceptance to first bank word on a hit | at most 7 cycles | 7, with the first row in one line and over two lines | `make hit-latency`, commit 5e32c19 |
+| Core clock 115 MHz, slow corner, 5% OCV | slack at least 0 at sign-off | -5.28 ns on 269 endpoints (miss: luma error flag decode behind one unrepaired net) | sign-off run 3 |
+| Scan shift 25 MHz | slack at least 0 at sign-off | +17.71 ns setup | sign-off run 3 |
+| Hold, fast corner | slack at least 0 at sign-off | -0.168 ns on 4 fill FIFO endpoints (miss) | sign-off run 3 |
+| Core insertion delay | at most 3.0 ns, slow corner with derate | 3.192 ns (miss) | `make clock-report`, route run 3 |
+| Clock-pin slew | at most 150 ps, typical corner | 772 ps on 38 of 13,747 pins (miss) | sign-off run 3 |
+| Static IR drop | at most 2% at 1.25 times full load (1.6% at full load) | 0.30% worst rail at full load in sign-off `ir` | sign-off run 3 |
+| Idle standard-cell power | at most 14% of full load | 2.1% (1.19 against 57.89 mW of cells, typical corner) | `make power-report`, route run 3 |
+| Partial load (480i) power | at most 35% of full load, macros included | 15.8% (10.38 against 65.55 mW; macro share from the SRAM Liberty models, an estimate) | `make power-report`, route run 3 |
+| Utilization | 53% | 58.7% on the final layout (1.815 mm2 of cells, 1.53 times synthesis) (miss) | sign-off run 3 |
+| Cells | corrected to 53,382 synthesized less buffers (specification, section 7.2) | 53,918 synthesized less buffers, 84,978 placed | synthesis of 5e32c19, sign-off run 3 |
+| Scan | 12 chains within 10% | 1,145 to 1,146 flops, 0.09% apart, one lockup latch | `make check-floorplan`, route run 3 |
+| Scan shift through every chain | every chain flushes | all 12 chains flush | `make scan-shift`, route run 3 final netlist |
+| Control outputs known after reset | none unknown | none unknown in 400 cycles | `make reset-x` (Icarus), commit 5e32c19 |
+| Coverage | 90% of lines and branches | 99.86% and 98.66% | sign-off `coverage`, commit 5e32c19 |
+| Mutants | 85% of 30, 70% of 20 in control | 90% and 85% | sign-off run 3 |
 
 The power and IR figures come from the idle, partial and workload runs of the
 testbench on the final netlist with extracted parasitics, at the typical
@@ -100,7 +109,7 @@ floorplan check with its fault case.
 |---|---|
 | `make` | synthesis, floorplan, scan flop replacement, power grid, placement under `build/ardara_mc/` |
 | `make gds` | the flow on to scan stitching, clock tree, global and detailed routing, the final database and the GDS |
-| `make eco` | timing and electrical repair on the routed database, with incremental routing; not yet chained to the final database and not yet run to the end |
+| `make eco` | timing and electrical repair on the routed database, with incremental routing; run to its end once as a trial on route run 3, not yet chained to the final database |
 | `make signoff` | `make gds`, the hand-off views, the whole `signoff run` and every own check below with its fault case (hours, outside CI; not yet run whole from a clean checkout) |
 | `make handoff` | LEF, Liberty and SPEF at the slow, typical and fast corners, netlist, SDC and GDS in `build/ardara_mc/handoff/` |
 | `make scan-shift` | flushes a pattern through all twelve chains of the final netlist (`scan-shift-fault` must fail) |
