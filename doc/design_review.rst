@@ -201,7 +201,7 @@ R3-4    The region edges are off the    low       Each channel gets one row more
         keeps 64 whole rows, and its              brings the luma region to
         grown area reaches 0.610                  0.583 and the chroma region
         against the density of 0.60.              to 0.574.
-R3-5    The outer north supply taps     low       The specification no longer     sign-off ``ir`` and     open
+R3-5    The outer north supply taps     low       The specification no longer     sign-off ``ir`` and     closed
         lie about 60 um outside the               claims the cluster lies under   ``make ir-report`` on
         bank columns, not over them               the taps. The drop at the       route run 3
         as the specification said.                cluster is taken from the IR
@@ -219,9 +219,9 @@ R3-6    Figures of the first estimate   low       The figures are given on the  
 The rows of the review of the channel floorplan rest on route run 3 and
 sign-off run 3. R3-1 stays open: the final layout stands at 58.7% with the
 cells 1.53 times their synthesized area. R3-3 stays open at 3.192 ns of
-insertion (``make clock-report``). R3-5 stays open until ``make ir-report``
-passes on route run 3; sign-off ``ir`` gave 0.30% on the worst rail at
-full load. R3-2 and R3-4 are covered by the legal placement and the floorplan
+insertion (``make clock-report``). R3-5 is covered: ``make ir-report`` gave 0.68% on
+VDD and 0.63% on VSS at 1.25 times full load on route run 3, and sign-off
+``ir`` 0.30% on the worst rail at full load. R3-2 and R3-4 are covered by the legal placement and the floorplan
 check of route run 3, which passed.
 
 DR-2 rests on the ``workload`` figure (432.4 cycles a macroblock against 470)

@@ -72,8 +72,8 @@ Check                  Result  Figure
                                780 ps (AXI) and 310 ps (core) at the typical corner
 ``make power-report``  pass    idle 2.1% of full-load cells, partial 15.8% of
                                full-load block (macro share an estimate)
-``make ir-report``     see     run after this record was written; its result is
-                       note    in the session's closing figures only if it ended
+``make ir-report``     pass    0.68% on VDD and 0.63% on VSS at 1.25 times full
+                               load (macro power an SRAM-model estimate)
 ``make check-floorplan`` pass  every item, chains 1,145 to 1,146
 =====================  ======  ==================================================
 

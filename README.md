@@ -55,7 +55,7 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 | Hold, fast corner | slack at least 0 at sign-off | -0.168 ns on 4 fill FIFO endpoints (miss) | sign-off run 3 |
 | Core insertion delay | at most 3.0 ns, slow corner with derate | 3.192 ns (miss) | `make clock-report`, route run 3 |
 | Clock-pin slew | at most 150 ps, typical corner | 772 ps on 38 of 13,747 pins (miss) | sign-off run 3 |
-| Static IR drop | at most 2% at 1.25 times full load (1.6% at full load) | 0.30% worst rail at full load in sign-off `ir` | sign-off run 3 |
+| Static IR drop | at most 2% at 1.25 times full load (1.6% at full load) | 0.68% on VDD and 0.63% on VSS at 1.25 times full load (`make ir-report`); 0.30% worst rail at full load in sign-off `ir` | `make ir-report` and sign-off run 3, route run 3 |
 | Idle standard-cell power | at most 14% of full load | 2.1% (1.19 against 57.89 mW of cells, typical corner) | `make power-report`, route run 3 |
 | Partial load (480i) power | at most 35% of full load, macros included | 15.8% (10.38 against 65.55 mW; macro share from the SRAM Liberty models, an estimate) | `make power-report`, route run 3 |
 | Utilization | 53% | 58.7% on the final layout (1.815 mm2 of cells, 1.53 times synthesis) (miss) | sign-off run 3 |
