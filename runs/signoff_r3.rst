@@ -64,17 +64,17 @@ the plan, so the layout stands at 58.7% against 53%.
 3 Own checks on route run 3
 ===========================
 
-=====================  ======  ==================================================
-Check                  Result  Figure
-=====================  ======  ==================================================
-``make scan-shift``    pass    12 chains, chain 10 from ``core_clk`` to ``axi_clk``
-``make clock-report``  fail    3.192 ns insertion, spread 1.874 ns, clock-pin slew
-                               780 ps (AXI) and 310 ps (core) at the typical corner
-``make power-report``  pass    idle 2.1% of full-load cells, partial 15.8% of
-                               full-load block (macro share an estimate)
-``make ir-report``     pass    0.68% on VDD and 0.63% on VSS at 1.25 times full
-                               load (macro power an SRAM-model estimate)
-``make check-floorplan`` pass  every item, chains 1,145 to 1,146
-=====================  ======  ==================================================
+========================  ======  ==================================================
+Check                     Result  Figure
+========================  ======  ==================================================
+``make scan-shift``       pass    12 chains, chain 10 from ``core_clk`` to ``axi_clk``
+``make clock-report``     fail    3.192 ns insertion, spread 1.874 ns, clock-pin slew
+                                  780 ps (AXI) and 310 ps (core) at the typical corner
+``make power-report``     pass    idle 2.1% of full-load cells, partial 15.8% of
+                                  full-load block (macro share an estimate)
+``make ir-report``        pass    0.68% on VDD and 0.63% on VSS at 1.25 times full
+                                  load (macro power an SRAM-model estimate)
+``make check-floorplan``  pass    every item, chains 1,145 to 1,146
+========================  ======  ==================================================
 
 The fault cases of the own checks were not run on route run 3.
