@@ -17,6 +17,8 @@ final=$BUILD_DIR/final/final.odb
 gds=$BUILD_DIR/final/final.gds
 step "flow to GDS"                 ""      make gds
 step "hand-off views"              $final  make handoff
+step "hand-off views read back"    $final  make handoff-check
+step "view check on a fault"       $final  make handoff-fault
 
 # ---------------------------------------------------------------------------
 # Sign-off command
