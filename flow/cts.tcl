@@ -146,9 +146,11 @@ proc place_buffer {name x y} {
     return $inst
 }
 
+# A net takes its driver's name with a suffix, since Verilator rejects an
+# instance and a net of one name.
 proc new_clock_net {name} {
     global block
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     return $net
 }
@@ -286,11 +288,11 @@ proc build_trunk {net name x y} {
 
     # A branch point near a buffer can leave it more than eight loads
     foreach trunk [$block getNets] {
-        if {[regexp "^clock_trunk_${name}_\\d+\$" [$trunk getName]]} { split_fanout $trunk clock_trunk_$name }
+        if {[regexp "^clock_trunk_${name}_\\d+_net\$" [$trunk getName]]} { split_fanout $trunk clock_trunk_$name }
     }
 
     foreach trunk [$block getNets] {
-        if {![regexp "^clock_(trunk|sram)_${name}_\\d+\$" [$trunk getName]]} continue
+        if {![regexp "^clock_(trunk|sram)_${name}_\\d+_net\$" [$trunk getName]]} continue
         set fanout [expr {[llength [$trunk getITerms]] - 1}]
         if {$fanout > $fanout_limit} { error "cts: [$trunk getName] drives $fanout loads" }
     }
@@ -298,6 +300,66 @@ proc build_trunk {net name x y} {
     puts [format "cts: trunk %-14s %3d buffers, %2d taps" $name [expr {$count + 1}] [array size loads_of]]
     return $tap_nets
 }
+
+# ---------------------------------------------------------------------------
+# Group gates over a wide area
+# ---------------------------------------------------------------------------
+# Synthesis gives one gate to each enable, and some enables hold registers
+# across the die: each fill FIFO word gate clocks 259 registers over
+# 2.3 mm, and 57 gates span more than two trunk spacings. Below one gate
+# the builder then strings long leaf wires, which carried the clock-pin
+# slew of route run 3 (772 ps at the typical corner). Each such gate is
+# cloned, one gate for each group of its registers within two spacings
+# (half perimeter), on the same clock, enable and test enable, so that
+# every clone sits at its own registers.
+# Loads as {x y term}, split in halves along the longer side until each
+# group spans at most span
+proc split_by_position {loads span} {
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] == 1 || $width + $height <= $span} { return [list $loads] }
+    set loads [lsort -real -index [expr {$width >= $height ? 0 : 1}] $loads]
+    set half [expr {[llength $loads] / 2}]
+    return [concat [split_by_position [lrange $loads 0 [expr {$half - 1}]] $span] \
+                   [split_by_position [lrange $loads $half end] $span]]
+}
+
+set clone_span [expr {2.0 * $spacing}]
+set clones 0
+set cloned 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match u_cg_* [$inst getName]]} continue
+    if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} continue
+    set output [$inst findITerm GCLK]
+    set loads {}
+    foreach term [[$output getNet] getITerms] {
+        if {$term eq $output} continue
+        lassign [$term getAvgXY] found px py
+        lappend loads [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}] $term]
+    }
+    if {[llength $loads] < 2} continue
+    set groups [split_by_position $loads $clone_span]
+    if {[llength $groups] < 2} continue
+    incr cloned
+    foreach group [lrange $groups 1 end] {
+        set name clock_gate_clone_[incr clones]
+        set clone [odb::dbInst_create $block [$inst getMaster] $name]
+        foreach pin {CLK GATE SCE} { [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet] }
+        set net [new_clock_net $name]
+        [$clone findITerm GCLK] connect $net
+        foreach load $group {
+            set term [lindex $load 2]
+            $term disconnect
+            $term connect $net
+        }
+        $clone setLocation {*}[$inst getLocation]
+        $clone setPlacementStatus PLACED
+    }
+}
+puts [format "cts: %d group gates over %.0f um cloned into %d more" $cloned $clone_span $clones]
+set gates_before [gate_count]
 
 # ---------------------------------------------------------------------------
 # Group gates at their registers
@@ -417,18 +479,6 @@ clock_tree_synthesis \
 # half perimeter exceeds one trunk spacing are split by position into groups
 # of that size at most, each behind a buffer of its own at its middle.
 set leaf_span $spacing
-proc split_by_position {loads span} {
-    set xs [lmap load $loads {lindex $load 0}]
-    set ys [lmap load $loads {lindex $load 1}]
-    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $loads] == 1 || $width + $height <= $span} { return [list $loads] }
-    set loads [lsort -real -index [expr {$width >= $height ? 0 : 1}] $loads]
-    set half [expr {[llength $loads] / 2}]
-    return [concat [split_by_position [lrange $loads 0 [expr {$half - 1}]] $span] \
-                   [split_by_position [lrange $loads $half end] $span]]
-}
-
 set leaf_buffers 0
 foreach net [$block getNets] {
     set output [$net getFirstOutput]
@@ -534,7 +584,7 @@ proc branch_sinks {inst} {
             if {[$term isOutputSignal]} continue
             set load [$term getInst]
             set master [[$load getMaster] getName]
-            if {$master in {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_slgcp_1}} {
+            if {$master in [list sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_slgcp_1 $::pad_cell]} {
                 lappend pending $load
             } else {
                 lappend sinks "[$load getName]/[[$term getMTerm] getName]"
@@ -574,43 +624,95 @@ foreach port {clk axi_clk} {
     foreach inst [$block getInsts] {
         if {![regexp {^u_cg_(.+)\.u_cell$} [$inst getName] -> unit]} continue
         set driver [$block findInst clock_trunk_${unit}_0]
-        if {[[[$inst findITerm CLK] getNet] getName] ni [lmap index {0 1 2} {string cat clock_root_${clock}_$index}]} continue
+        if {[[[$inst findITerm CLK] getNet] getName] ni [lmap index {0 1 2} {string cat clock_root_${clock}_${index}_net}]} continue
         lappend branches [list $driver $clock unit [branch_sinks $driver]]
     }
     set driver [$block findInst clock_trunk_${clock}_free_0]
     lappend branches [list $driver $clock free [branch_sinks $driver]]
 }
 
-# The first cell gives the delay of a pad on each branch, and two more
-# rounds correct the count, since the delay of a pad changes with its load
-# and place. A unit that ends past the target loses pads again. The last
-# round only reports.
-set steps {}
-set pads {}
-set latest {}
-foreach round {1 2 3 4} {
-    set arrivals [register_arrivals]
+# Registers on port paths
+# Port budgets count from the mean arrival of all registers of a clock, and
+# sign-off's clock check holds every register on a port path within 0.5 ns
+# of that mean at each corner. In route run 3 the unit padding left the AXI
+# port registers near the root at 1.1 to 1.5 ns against a mean of 2.1 ns,
+# and the padded output queue of pred_out at 2.9 against 2.3. The ports of
+# the resets are left out: they reach only the reset synchronizers, on the
+# ungated trunk. The window keeps 0.2 ns of the 0.5 for the change from the
+# placed tree to the extracted layout.
+set port_window 0.30e-9
+set port_insts {}
+foreach port [all_inputs] {
+    if {[get_name $port] in {clk axi_clk rst_n axi_rst_n}} continue
+    foreach inst [get_fanout -from $port -endpoints_only -only_cells] {
+        set db_inst [sta::sta_to_db_inst $inst]
+        if {$db_inst ne "NULL"} { dict set port_insts [$db_inst getName] 1 }
+    }
+}
+foreach port [all_outputs] {
+    foreach inst [get_fanin -to $port -startpoints_only -only_cells] {
+        set db_inst [sta::sta_to_db_inst $inst]
+        if {$db_inst ne "NULL"} { dict set port_insts [$db_inst getName] 1 }
+    }
+}
+proc is_port_sink {sink} {
+    return [dict exists $::port_insts [string range $sink 0 [expr {[string last / $sink] - 1}]]]
+}
+proc port_late {sinks arrivals} {
+    set late ""
+    foreach sink $sinks {
+        if {![is_port_sink $sink] || ![dict exists $arrivals $sink]} continue
+        set time [lindex [dict get $arrivals $sink] 1]
+        if {$late eq "" || $time > $late} { set late $time }
+    }
+    return $late
+}
+puts "cts: [dict size $port_insts] cells on port paths"
+
+# Latest, median and mean register arrival of each clock
+proc clock_figures {arrivals latest round} {
     set all {}
     dict for {pin value} $arrivals {
         lassign $value clock time
         dict lappend all $clock $time
     }
+    set figures {}
     foreach clock [dict keys $all] {
         set times [lsort -real [dict get $all $clock]]
         set median [lindex $times [expr {[llength $times] / 2}]]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
         set target [expr {$round == 1 ? [lindex $times end] : [lindex [dict get $latest $clock] 0]}]
-        dict set latest $clock [list $target $median]
+        dict set figures $clock [list $target $median $mean]
     }
+    return $figures
+}
+
+# The first cell gives the delay of a pad on each branch, and two more
+# rounds correct the count, since the delay of a pad changes with its load
+# and place. A unit that ends past the target loses pads again. A unit
+# with port registers is padded no further than puts its latest one at the
+# window above the mean. The last round only reports.
+set steps {}
+set pads {}
+set latest {}
+foreach round {1 2 3 4} {
+    set arrivals [register_arrivals]
+    set latest [clock_figures $arrivals $latest $round]
     foreach branch $branches {
         lassign $branch driver clock kind sinks
         set name [$driver getName]
         set late [branch_late $sinks $arrivals]
         if {$late <= 0.0} { error "cts: no register arrival below $name" }
-        lassign [dict get $latest $clock] clock_latest clock_median
+        lassign [dict get $latest $clock] clock_latest clock_median clock_mean
+        set room [expr {$clock_latest - $late}]
+        set port_late [port_late $sinks $arrivals]
+        if {$kind eq "unit" && $port_late ne ""} {
+            set room [expr {min($room, $clock_mean + $port_window - $port_late)}]
+        }
         if {$round == 1} {
             dict set steps $name $late
             dict set pads $name 0
-            set wanted [expr {($kind eq "free" ? $clock_median : $clock_latest) - $late > 0.3e-9 ? 1 : 0}]
+            set wanted [expr {($kind eq "free" ? $clock_median - $late : $room) > 0.3e-9 ? 1 : 0}]
         } else {
             if {[dict get $pads $name] == 1 && $round == 2} { dict set steps $name [expr {$late - [dict get $steps $name]}] }
             if {[dict get $pads $name] == 0} continue
@@ -619,12 +721,12 @@ foreach round {1 2 3 4} {
             if {$kind eq "free"} {
                 set wanted [expr {int(round(($clock_median - $late) / $step))}]
             } else {
-                set wanted [expr {int(floor(($clock_latest - $late) / $step))}]
+                set wanted [expr {int(floor($room / $step))}]
             }
             if {$round == 4} {
-                puts [format "cts: %-28s %2d pad cells of %.3f ns, latest register %.3f ns, clock target %.3f median %.3f" \
+                puts [format "cts: %-28s %2d pad cells of %.3f ns, latest register %.3f ns, clock target %.3f median %.3f mean %.3f" \
                     $name [dict get $pads $name] [expr {$step * 1e9}] [expr {$late * 1e9}] \
-                    [expr {$clock_latest * 1e9}] [expr {$clock_median * 1e9}]]
+                    [expr {$clock_latest * 1e9}] [expr {$clock_median * 1e9}] [expr {$clock_mean * 1e9}]]
                 continue
             }
         }
@@ -648,6 +750,148 @@ foreach round {1 2 3 4} {
         }
     }
     estimate_parasitics -placement
+}
+
+# Early registers
+# Port registers more than the window below the mean, and any register more
+# than the spread target below the latest of its clock, are delayed at their
+# head, the first cell below the trunk on their clock path (the root of a
+# tap's tree or a group gate): pad cells go in right ahead of it, as many as
+# bring its port registers to the mean and its earliest register within
+# the spread target, but none that put a port register past the window or
+# any register below the head past the latest of its clock. The spread
+# target keeps 0.2 ns of the specification's 1.8 ns register spread. The
+# trial tree of this stage on route run 3's database left the core reset
+# synchronizer at 0.58 ns against a latest register at 2.84 ns.
+# Rounds as above: one pad measures the step, two correct, one reports.
+proc head_of {sink} {
+    global block
+    set inst [$block findInst [string range $sink 0 [expr {[string last / $sink] - 1}]]]
+    set net [[$inst findITerm [string range $sink [expr {[string last / $sink] + 1}] end]] getNet]
+    set head ""
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+        set driver [[$net getFirstOutput] getInst]
+        set name [$driver getName]
+        if {[regexp {^(clock_(trunk|tap|root|sram|port_pad)|u_cg_)} $name]} break
+        if {[[$driver getMaster] getName] eq $::pad_cell} break
+        set head $driver
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} { set input [$driver findITerm CLK] }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return $head
+}
+proc head_input {head} {
+    set input [$head findITerm A]
+    if {$input eq "NULL"} { set input [$head findITerm CLK] }
+    return $input
+}
+proc pad_before {head count} {
+    global dbu pad_cell
+    lassign [$head getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell $pad_cell -net [[[head_input $head] getNet] getName] \
+            -load_pins [list [$head getName]/[[[head_input $head] getMTerm] getName]] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clock_port_pad
+    }
+}
+proc unpad_before {head count} {
+    global pad_cell
+    set chain {}
+    set net [[head_input $head] getNet]
+    while {[llength $chain] < $count && [$net getFirstOutput] ne "NULL"} {
+        set pad [[$net getFirstOutput] getInst]
+        if {![string match clock_port_pad* [$pad getName]]} break
+        lappend chain [$pad getName]
+        set net [[$pad findITerm A] getNet]
+    }
+    if {[llength $chain]} { remove_buffers {*}$chain }
+    return [llength $chain]
+}
+
+set spread_target 1.6e-9
+set heads {}
+set arrivals [register_arrivals]
+set latest [clock_figures $arrivals $latest 2]
+dict for {sink value} $arrivals {
+    lassign $value clock time
+    lassign [dict get $latest $clock] clock_latest clock_median clock_mean
+    set early_port [expr {[is_port_sink $sink] && $time < $clock_mean - $port_window}]
+    if {!$early_port && $time >= $clock_latest - $spread_target} continue
+    set head [head_of $sink]
+    if {$head eq ""} continue
+    dict set heads [$head getName] $clock
+}
+puts "cts: [dict size $heads] heads of early registers"
+set head_pads {}
+set head_steps {}
+foreach round {1 2 3 4} {
+    if {$round > 1} {
+        set arrivals [register_arrivals]
+        set latest [clock_figures $arrivals $latest 2]
+    }
+    dict for {name clock} $heads {
+        set head [$block findInst $name]
+        set sinks [branch_sinks $head]
+        if {[llength $sinks] == 0} { set sinks [list "$name/[[[head_input $head] getMTerm] getName]"] }
+        set times [lmap sink $sinks {expr {[dict exists $arrivals $sink] ? [lindex [dict get $arrivals $sink] 1] : [continue]}}]
+        if {![llength $times]} { error "cts: no register arrival below $name" }
+        set early [tcl::mathfunc::min {*}$times]
+        set late [tcl::mathfunc::max {*}$times]
+        set ports [lmap sink $sinks {expr {[is_port_sink $sink] && [dict exists $arrivals $sink] ? [lindex [dict get $arrivals $sink] 1] : [continue]}}]
+        lassign [dict get $latest $clock] clock_latest clock_median clock_mean
+        if {$round == 1} {
+            dict set head_steps $name $late
+            dict set head_pads $name 1
+            pad_before $head 1
+            continue
+        }
+        if {$round == 2} { dict set head_steps $name [expr {$late - [dict get $head_steps $name]}] }
+        set step [dict get $head_steps $name]
+        if {$step <= 0.0} { error "cts: a pad cell adds no delay ahead of $name" }
+        set wanted [expr {int(ceil(($clock_latest - $spread_target - $early) / $step))}]
+        if {[llength $ports]} {
+            set port_min [tcl::mathfunc::min {*}$ports]
+            set port_max [tcl::mathfunc::max {*}$ports]
+            set wanted [expr {max($wanted, int(round(($clock_mean - ($port_min + $port_max) / 2.0) / $step)))}]
+            set wanted [expr {min($wanted, int(floor(($clock_mean + $port_window - $port_max) / $step)))}]
+        }
+        set wanted [expr {min($wanted, int(floor(($clock_latest - $late) / $step)))}]
+        set wanted [expr {max($wanted, -[dict get $head_pads $name])}]
+        if {$round == 4} {
+            puts [format "cts: early head %-24s %2d pad cells of %.3f ns, registers %.3f to %.3f ns, %d on port paths, clock mean %.3f latest %.3f" \
+                $name [dict get $head_pads $name] [expr {$step * 1e9}] [expr {$early * 1e9}] \
+                [expr {$late * 1e9}] [llength $ports] [expr {$clock_mean * 1e9}] [expr {$clock_latest * 1e9}]]
+            continue
+        }
+        if {$wanted > 0} {
+            pad_before $head $wanted
+            dict incr head_pads $name $wanted
+        } elseif {$wanted < 0} {
+            dict incr head_pads $name [expr {-[unpad_before $head [expr {-$wanted}]]}]
+        }
+    }
+    if {$round < 4} { estimate_parasitics -placement }
+}
+
+# Port registers outside the window, by clock
+set outside {}
+dict for {sink value} $arrivals {
+    lassign $value clock time
+    if {![is_port_sink $sink]} continue
+    if {abs($time - [lindex [dict get $latest $clock] 2]) > $port_window} { dict incr outside $clock }
+}
+set early_count {}
+dict for {sink value} $arrivals {
+    lassign $value clock time
+    if {$time < [lindex [dict get $latest $clock] 0] - $spread_target} { dict incr early_count $clock }
+}
+foreach clock {core_clk axi_clk} {
+    puts [format "cts: %s port registers outside %.2f ns of the mean %.3f ns: %d, registers over %.1f ns before the latest: %d" \
+        $clock [expr {$port_window * 1e9}] [expr {[lindex [dict get $latest $clock] 2] * 1e9}] \
+        [expr {[dict exists $outside $clock] ? [dict get $outside $clock] : 0}] [expr {$spread_target * 1e9}] \
+        [expr {[dict exists $early_count $clock] ? [dict get $early_count $clock] : 0}]]
 }
 report_clock_latency -clocks {core_clk axi_clk}
 
