@@ -110,15 +110,13 @@ $(DROUTE): $(GROUTE) $(BUILD_DIR)/droute/inputs.sha
 	@grep '^droute:' $(@D)/droute.log
 
 # Repair on the routed database, with 8 threads for its detailed routing.
-# It is not chained to the final stage, because it has not yet run to the
-# end (route run 3 record).
 $(ECO): $(DROUTE) $(BUILD_DIR)/eco/inputs.sha
 	$(call run,$(OPENROAD) flow/eco.tcl,$(@D)/eco.log)
 	@grep '^eco:' $(@D)/eco.log
 
 # Each mode is timed in a session of its own. The database is removed when
 # the shift pass fails, so that the stage runs again.
-$(FINAL): $(DROUTE) $(BUILD_DIR)/final/inputs.sha
+$(FINAL): $(ECO) $(BUILD_DIR)/final/inputs.sha
 	$(call run,$(OPENROAD) flow/final.tcl,$(@D)/final.log)
 	TIMING_MODE=shift $(OPENROAD) flow/final.tcl > $(@D)/final_shift.log 2>&1 || \
 	    { tail -30 $(@D)/final_shift.log; rm -f $@; exit 1; }

@@ -13,11 +13,12 @@ file mkdir $build/final
 # Views
 # ---------------------------------------------------------------------------
 if {$mode eq "func"} {
-    read_db $build/droute/droute.odb
+    read_db $build/eco/eco.odb
     set block [ord::get_db_block]
 
-    # The tree stage names each trunk net after its driver. Verilator
-    # rejects an instance and a net of one name, so the net takes a suffix.
+    # Verilator rejects an instance and a net of one name, so such a net
+    # takes a suffix. The tree stage names its nets apart since route run 3,
+    # and the count here is then zero.
     set renamed 0
     foreach net [$block getNets] {
         set name [$net getName]

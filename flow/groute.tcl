@@ -102,6 +102,27 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $violations > 
 }
 
 # ---------------------------------------------------------------------------
+# Misses after the reroute
+# ---------------------------------------------------------------------------
+set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$violations > 0} {
+    set places [cell_places]
+    global_route -start_incremental
+    set buffered [buffer_violating_drivers sg13g2_buf_8]
+    unset_case_analysis $test_controls
+    repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+    set_case_analysis 0 $test_controls
+    # Sizing only, so that no new long net appears after this route
+    if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
+        repair_timing -setup -setup_margin $setup_margin -max_passes 2 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+    }
+    legalize_repairs $places
+    global_route -end_incremental -congestion_report_file $build/groute/congestion_reroute.rpt
+    estimate_parasitics -global_routing
+    puts "groute: $violations slew and capacitance misses after the reroute, $buffered drivers buffered, [corner_slacks]"
+}
+
+# ---------------------------------------------------------------------------
 # Antennas
 # ---------------------------------------------------------------------------
 # Repaired last, so that no later buffer leaves a long net unprotected

@@ -29,9 +29,17 @@ set cell_corners  {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C}
 set macro_corners {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C}
 set corners [expr {[info exists ::env(KIT_CORNERS)] ? $::env(KIT_CORNERS) : {slow fast}}]
 
+# Standard-cell timing is read from the installed OpenROAD flow's platform
+# (revision 0.1.3), the Liberty that sign-off times with. The kit's 0.1.4
+# put the final stage 30 to 114 ps from sign-off on route run 3; with the
+# platform's file every compared endpoint fell within 10 ps (Route run 2 at
+# sign-off's corners, electrical misses and the ECO stage). Synthesis
+# keeps the kit's file.
+set cell_lib_dir [expr {[info exists ::env(CELL_LIB_DIR)] ? $::env(CELL_LIB_DIR) : "/opt/orfs/flow/platforms/ihp-sg13g2/lib"}]
+
 define_corners {*}$corners
 foreach corner $corners {
-    read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
+    read_liberty -corner $corner $cell_lib_dir/sg13g2_stdcell_[dict get $cell_corners $corner].lib
     foreach macro $macros {
         read_liberty -corner $corner $kit/sg13g2_sram/lib/${macro}_[dict get $macro_corners $corner].lib
     }
@@ -369,6 +377,45 @@ proc legalize_repairs {places} {
     detailed_placement -max_displacement {1000 600}
     foreach inst $locked { $inst setPlacementStatus PLACED }
     global_connect
+}
+
+# ---------------------------------------------------------------------------
+# Drivers left over their limits by a reroute
+# ---------------------------------------------------------------------------
+# The incremental route after a repair can send a net that the repair
+# touched far around a congested channel (route run 3: a nand4_1 on a
+# 294 um net rerouted over 2,030 um, 460 fF at sign-off). Repair buffers
+# along the placement tree, which still looks short, so it leaves such a
+# net alone. Every standard cell that drives a slew or capacitance
+# violation therefore gets a buffer on its output pin, which legalization
+# then puts in the nearest free row.
+proc buffer_violating_drivers {cell} {
+    # insert_buffer legalizes each new buffer through the detailed placer,
+    # which faults (SIGFPE in pointOffMacro) until the placer has read the
+    # rows, so check_placement runs first
+    check_placement
+    tee -variable report -quiet {report_check_types -max_slew -max_capacitance -violators}
+    set nets [dict create]
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} continue
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net ne "NULL"} { dict set nets $net 1 }
+    }
+
+    set buffered 0
+    foreach net [dict keys $nets] {
+        foreach term [$net getITerms] {
+            if {![$term isOutputSignal] || [[[$term getInst] getMaster] isBlock]} continue
+            lassign [$term getAvgXY] found x y
+            insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name detour_buffer -net_name detour_net \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+            incr buffered
+            break
+        }
+    }
+    return $buffered
 }
 
 # ---------------------------------------------------------------------------
