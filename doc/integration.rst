@@ -9,12 +9,38 @@ Ardara-MC is handed to the chip as one hard block, ``ardara_mc``, in IHP
 SG13G2. It takes commands from the syntax decoder on the west edge, reads
 reference pictures as an AXI4 read-only master on the north edge and sends
 predicted macroblocks to reconstruction on the east edge. Test and the core
-clock enter on the south edge. The outline is a 4:3 rectangle, estimated at a
-core of 2310 x 1730 um and fixed at RTL freeze. The behaviour at the ports is
-specified in the *Ardara-MC interface datasheet*, and the structure and
-floorplan in the *Ardara-MC block specification*.
+clock enter on the south edge. The die is 2686.56 x 2014.74 um, fixed at RTL
+freeze, and the core starts 30.24 um inside every edge. Coordinates in these
+notes are on the die, with the origin at its south-west corner. The behaviour
+at the ports is specified in the *Ardara-MC interface datasheet*, and the
+structure and floorplan in the *Ardara-MC block specification*.
 
-2 Ports and timing budgets
+Measured figures are given with the run that produced them. They are from
+route run 3 and will be replaced by those of later runs.
+
+2 Pins
+======
+
+The signal pins of the abstract of route run 3 are listed below by edge
+(*Hand-off views of route run 3*, section 3). A position is the range of pin
+centres along the edge.
+
+======  ====================================================  =====  ======  =================
+Edge    Pins                                                  Count  Layer   Position (um)
+======  ====================================================  =====  ======  =================
+West    ``cmd_valid``, ``cmd_ready``, ``cmd_data[63:0]``      66     Metal3  y 832.02 to 913.92
+North   AXI read port, ``axi_clk``, ``axi_rst_n``             126    Metal2  x 308.64 to 488.64
+East    ``pred_valid``, ``pred_ready``, ``pred_data[31:0]``,  36     Metal3  y 184.38 to 228.48
+        ``pred_last``, ``pred_error``
+South   ``scan_in[11:0]``, ``scan_out[11:0]``                 24     Metal2  x 855.84 to 888.96
+South   ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``        4      Metal2  x 1342.56 to 1353.12
+======  ====================================================  =====  ======  =================
+
+``clk`` is placed at x = 1343.52 um, at the middle of the south edge beside
+the unit clock gates, and ``axi_clk`` at x = 400.80 um. The supply pins are
+described in section 9.
+
+3 Ports and timing budgets
 ==========================
 
 The port budgets below are the delays outside the block that its constraints
@@ -32,32 +58,67 @@ Test, ``func``          south   either    25%      25%                          
 Every port, ``shift``           either    10 ns    10 ns                           10 fF
 ======================  ======  ========  =======  =======  =====================  ======
 
-Because the budgets are counted from the mean arrival at the registers, the
-chip tree must deliver ``clk`` so that the block's registers are clocked in
-step with the registers of the decoder blocks that it talks to. The block's
-insertion delay from the ``clk`` pin is at most 3.0 ns at the slow corner, the
-same limit as the decoder's other blocks. ``cmd_ready`` is driven straight from
-a flop. ``pred_error`` is valid only with ``pred_last``.
+The reset ports have no port budget. Their paths into the block are bounded
+at 7.0 ns with ``set_max_delay``, and hold is not checked on them.
+``cmd_ready`` is driven straight from a flop. ``pred_error`` is valid only with
+``pred_last``.
 
-3 Clocks
+The budgets hold only where the port registers are clocked near the mean
+arrival. Sign-off allows them 0.5 ns from it, and route run 3 is over that
+bound at the slow corner, as listed below.
+
+==============================  ==========  ==========  ==============
+Port-register skew, slow        core_clk    axi_clk     Run
+==============================  ==========  ==========  ==============
+Worst distance from the mean    0.77 ns     0.98 ns     sign-off run 3
+Port registers over 0.5 ns      58 of 299   104 of 107  sign-off run 3
+==============================  ==========  ==========  ==============
+
+4 Clocks
 ========
 
 The block has two clocks, listed below. They are asynchronous to each other in
-every mode, and every transfer between them passes through synchronizers inside
-the block, so the chip needs no phase relation between them.
+``func``, and every transfer between them passes through synchronizers inside
+the block, so the chip needs no phase relation between them in that mode.
 
-=========  ============  ==============  ==========  ===========  ==============================
-Clock      Pin           Edge            Mode func   Mode shift   Insertion delay
-=========  ============  ==============  ==========  ===========  ==============================
-core_clk   ``clk``       south, middle   115 MHz     25 MHz       at most 3.0 ns, slow corner
-axi_clk    ``axi_clk``   north           133 MHz     25 MHz       not limited
-=========  ============  ==============  ==========  ===========  ==============================
+=========  ============  ==============  ==========  ==================
+Clock      Pin           Edge            Mode func   Mode shift
+=========  ============  ==============  ==========  ==================
+core_clk   ``clk``       south, middle   115 MHz     25 MHz, in phase
+axi_clk    ``axi_clk``   north           133 MHz     25 MHz, in phase
+=========  ============  ==============  ==========  ==================
 
 The block gates both clocks internally, unit by unit, and needs no clock gating
 from the chip. The AXI clock must run at 133 MHz for the full-load rate,
 because the miss traffic is sized against its beat rate.
 
-4 Resets
+The chip's tree sees each clock pin as one sink with the insertion delays
+below, at the registers with the 5% derate. The latest and earliest late
+arrivals are from ``make clock-report``, and the mean, midway between the
+early and late arrivals, is from the ``clocks`` check of sign-off run 3 on the
+same database. Because the port budgets are counted from the mean arrival, the
+chip tree must balance that mean against the registers of the blocks at the
+other end of each interface. The core insertion delay must be at most 3.0 ns
+at the slow corner, the same limit as the decoder's other blocks, and route
+run 3 misses it.
+
+=========  ======  ========  ========  ========  ============
+Clock      Corner  Latest    Mean      Earliest  Run
+=========  ======  ========  ========  ========  ============
+core_clk   slow    3.192 ns  2.307 ns  1.317 ns  route run 3
+core_clk   typ     2.021 ns  1.477 ns  0.825 ns  route run 3
+core_clk   fast    1.402 ns  1.001 ns  0.548 ns  route run 3
+axi_clk    slow    3.231 ns  2.075 ns  1.169 ns  route run 3
+axi_clk    typ     2.256 ns  1.369 ns  0.749 ns  route run 3
+axi_clk    fast    1.657 ns  0.954 ns  0.508 ns  route run 3
+=========  ======  ========  ========  ========  ============
+
+The latest ``core_clk`` register is in ``pred_out``, whose trunk is padded to
+the latest register of the clock (*Route run 3: channel floorplan, designed
+tree, to GDS*, section 3). The clock-pin slew at the typical corner reached 780
+ps on ``axi_clk`` and 310 ps on ``core_clk`` against 150 ps in the same run.
+
+5 Resets
 ========
 
 Each clock domain has its own active-low reset, listed below. Each is asserted
@@ -87,7 +148,7 @@ repeated request.
 In ``scan_mode`` the reset synchronizers are bypassed, so the tester drives
 ``rst_n`` and ``axi_rst_n`` straight to the flops.
 
-5 AXI read port
+6 AXI read port
 ===============
 
 The block reads only. Its bursts follow the rules below, which the interconnect
@@ -125,8 +186,16 @@ At full load the block reads about 396 beats a macroblock, which at 470 core
 cycles a macroblock is 97 M beats or 0.78 GB a second, 73% of the port. These
 bursts average 6.8 beats, so 14.2 M bursts a second are needed, and with 8 in
 flight the mean read latency must stay below about 560 ns (75 ``axi_clk``
-cycles). These figures are derived, and the ``workload`` run with a raised AXI
-latency will measure the rate that the block holds.
+cycles). These figures are derived. The measured rate is listed below. No run
+has measured the rate at a longer read latency.
+
+==============================  ==============================  ================
+Figure, ``workload`` run        Value                           Run
+==============================  ==============================  ================
+Core cycles a macroblock        434.3 (limit 470)               sign-off run 3
+Bursts a macroblock             42.33 luma, 22.82 chroma        sign-off run 3
+Read latency of the testbench   40 ``axi_clk`` cycles           testbench setting
+==============================  ==============================  ================
 
 The block keeps no coherence with other masters. A picture must be in memory
 before the first command that refers to it. A frame store's memory may be
@@ -134,7 +203,7 @@ written again once every macroblock command sent before the store's frame-store
 update has left the prediction port, because the update clears the cached lines
 of that store only after those commands have finished their reads.
 
-6 SRAM macros
+7 SRAM macros
 =============
 
 The block contains the 12 single-port SRAM macros of the PDK listed below, each
@@ -156,11 +225,23 @@ have no BIST access from the chip. ``A_MEN`` is driven only for an access. The
 supply pins ``VDD!`` and ``VDDARRAY!`` are both connected to VDD and ``VSS!``
 to VSS inside the block.
 
-7 Scan
+8 Test
 ======
 
-The block has full scan in 12 chains, from ``scan_in[i]`` to ``scan_out[i]``,
-with the test signals listed below.
+The block has two constrained modes, listed below.
+
+=========  ===========  =============  ==========================  ==================================
+Mode       ``scan_en``  ``scan_mode``  Clocks                      Resets
+=========  ===========  =============  ==========================  ==================================
+``func``   0            0              115 and 133 MHz,            through the synchronizers
+                                       asynchronous
+``shift``  1            1              both 25 MHz, in phase       held high, synchronizers bypassed
+=========  ===========  =============  ==========================  ==================================
+
+Capture (``scan_mode`` 1 with ``scan_en`` 0) has no constraints of its own and
+has not been timed. In ``shift`` the tester drives both clocks from one timing
+set, holds both resets high and changes them only with the clocks stopped. The
+test signals are listed below.
 
 ====================  ==================================================  ========================
 Signal                Function                                            In functional operation
@@ -171,60 +252,142 @@ Signal                Function                                            In fun
 ``scan_out[11:0]``    chain outputs                                       ignored
 ====================  ==================================================  ========================
 
-Shift runs at 25 MHz on both clocks, driven in phase by the tester, with both
-resets held high. Chains 0 to 9 shift in ``core_clk`` and chain 11 in
-``axi_clk``. Chain 10 enters in ``core_clk`` and leaves in ``axi_clk``, through
-a lockup latch inside the block. The chip must not join a chain to a chain of
-another domain or block without a lockup latch. The stitch stage of the flow
-reports the domain and the length of each chain.
+The block has full scan in 12 chains, from ``scan_in[i]`` to ``scan_out[i]``.
+The chains stitched in route run 3 hold 13,746 flops, as listed below
+(*Ardara-MC block specification*, section 6.3).
 
-8 Power
+========  ==================  ==================  ==============
+Chains    Input domain        Output domain       Length (flops)
+========  ==================  ==================  ==============
+0 to 5    ``core_clk``        ``core_clk``        1,146
+6 to 9    ``core_clk``        ``core_clk``        1,145
+10        ``core_clk`` (721)  ``axi_clk`` (424)   1,145
+11        ``axi_clk``         ``axi_clk``         1,145
+========  ==================  ==================  ==============
+
+Chain 10 passes from ``core_clk`` to ``axi_clk`` through the lockup latch
+``scan_lockup_10`` inside the block. The chip must not join a chain to a chain
+of another domain or block without a lockup latch. On route run 3 every chain
+flushed in ``make scan-shift`` on the final netlist, and sign-off run 3 timed
+``shift`` with +17.714 ns of setup slack.
+
+9 Power
 =======
 
 The block has one supply, VDD and VSS. Its grid uses Metal5 horizontal,
 TopMetal1 vertical and TopMetal2 horizontal straps, and its signals use Metal1
-to Metal5. The chip grid must connect to six TopMetal2 taps on each rail, three
-on the north edge and three on the south, at one sixth, one half and five
-sixths of the die width.
+to Metal5. In the abstract each supply pin has shapes on Metal1, Metal5,
+TopMetal1 and TopMetal2, of which 28 are on TopMetal2 (26 straps across the
+die and a 10 um ring segment on the north and on the south edge). The chip
+grid must connect to each rail at the six TopMetal2 taps listed below, three
+on each ring segment, because the IR analysis feeds the block there.
 
-The block's static IR drop is at most 2% on each rail at 1.25 times its
-full-load power, which is 1.6% at full load, counted from its taps. The chip's
-own drop up to the taps adds to it and must be budgeted at chip level.
+======  ======  ==========  ================================
+Rail    Edge    y (um)      x (um)
+======  ======  ==========  ================================
+VDD     north   2007.50     447.76, 1343.28, 2238.80
+VDD     south   7.24        447.76, 1343.28, 2238.80
+VSS     north   1993.50     447.76, 1343.28, 2238.80
+VSS     south   21.24       447.76, 1343.28, 2238.80
+======  ======  ==========  ================================
 
-The power targets are listed below with the runs that will give them. Macro
-power rests on the PDK's Liberty models of the SRAMs, so figures that include
-the macros are estimates.
+The block's share of the static IR-drop budget is the drop from its taps to
+its cells, at most 2% on each rail at 1.25 times its full-load power, which is
+1.6% at full load. The chip's own drop up to the taps adds to it and must be
+budgeted at chip level. The measured drops are listed below. Macro power rests
+on the PDK's Liberty models of the SRAMs, so these drops are estimates.
 
-====================================  ==========================================  ========================
-Condition                             Target                                      Measured from
-====================================  ==========================================  ========================
-Full load, 1080i bi-predicted 8x8     reference for the others                    ``workload`` activity
-Idle, no commands and AXI quiet       standard cells at most 14% of full load     ``idle`` activity
-Partial load, 480i                    block at most 35% of full load              ``partial`` activity
-====================================  ==========================================  ========================
+===================================================  =====================  ============================
+Condition                                            Worst drop             Run
+===================================================  =====================  ============================
+1.25 times full load (67.41 mW), slow corner         VDD 0.68%, VSS 0.63%   route run 3 (``make
+                                                                            ir-report``)
+Full load, worst rail                                0.30%                  sign-off run 3 (``ir``)
+===================================================  =====================  ============================
+
+The power of the block from testbench activity is listed below, at the typical
+corner (1.20 V, 25 C) on route run 3 (``make power-report``). The macro column
+and the totals that include it are estimates on the SRAM Liberty models.
+
+===========================  ========  ===============  ========  =====================================
+Condition, testbench run     Block     Standard cells   Macros    Ratio against full load (limit)
+===========================  ========  ===============  ========  =====================================
+Full load, ``workload``      65.55 mW  57.89 mW         7.66 mW
+Partial load 480i,           10.38 mW  10.23 mW         0.15 mW   block 15.8% (35%)
+``partial``
+Idle, ``idle``               1.19 mW   1.19 mW          0.003 mW  standard cells 2.1% (14%)
+===========================  ========  ===============  ========  =====================================
 
 The block has no power gating. Its idle power rests on the clock gates and on
 deselecting every macro when it is not accessed.
 
-9 Hand-off views
-================
+10 Hand-off views
+=================
 
-The views listed below are to be built by a ``make handoff`` target from the
-final database of the flow (``build/ardara_mc/final/final.odb``). The flow
-ends at placement today, so neither that target nor these views exist yet. The
-``build`` folder is not part of the checkout, so the views will exist only
-after the target has run.
+The views are built from the final database by ``make handoff`` and are
+written to ``build/ardara_mc/handoff/``, as listed below. The ``build`` folder
+is not part of the checkout, so the views exist only after the target has run.
 
-=========  ==================================================  ============================================
-View       Path                                                Content
-=========  ==================================================  ============================================
-GDS        ``build/ardara_mc/handoff/ardara_mc.gds``           layout with the SRAM layouts of the PDK
-LEF        ``build/ardara_mc/handoff/ardara_mc.lef``           outline, pins, obstructions and supply taps
-Liberty    ``build/ardara_mc/handoff/ardara_mc_<corner>.lib``  timing model at ``slow_1p08V_125C``,
-                                                               ``typ_1p20V_25C`` and ``fast_1p32V_m55C``
-Netlist    ``build/ardara_mc/handoff/ardara_mc.v``             final netlist with scan and the clock tree
-SPEF       ``build/ardara_mc/handoff/ardara_mc.spef``          extracted parasitics of the routed block
-SDC        ``build/ardara_mc/handoff/ardara_mc_<mode>.sdc``    constraints of ``func`` and ``shift``
-=========  ==================================================  ============================================
+=========  ==============================================  ============================================
+View       File                                            Content
+=========  ==============================================  ============================================
+GDS        ``ardara_mc.gds``                               layout with the cell and SRAM layouts of
+                                                           the PDK
+LEF        ``ardara_mc.lef``                               outline, pins, obstructions on Metal1 to
+                                                           TopMetal2, supply pins
+Liberty    ``ardara_mc_<corner>.lib`` (slow, typ, fast)    timing model of ``func`` at each corner
+SPEF       ``ardara_mc_<corner>.spef`` (slow, typ, fast)   parasitics, capacitance 1.12 times the
+                                                           nominal rules at slow and 0.88 at fast
+Netlist    ``ardara_mc.v``                                 final netlist with scan and the clock tree
+SDC        ``ardara_mc_<mode>.sdc`` (func, shift)           constraints of both modes
+=========  ==============================================  ============================================
 
-No view has been built yet, and no figure in these notes has been measured.
+The fast Liberty takes the standard cells at 1.32 V and -40 C and the SRAMs at
+1.32 V and -55 C, the fast corner of the PDK's SRAM models. Each corner is
+written in an OpenROAD session that loads that corner alone. A model written
+with several corners loaded carries the slow clock-to-output delays into the
+fast view (up to 4.75 ns against 1.97 ns flat), which would hide hold at the
+receiving registers.
+
+The models are read as follows:
+
+- The setup and hold values of the inputs already include the block's 5% early
+  and late derates and no clock uncertainty.
+- The delay arcs carry no derate. Each output has a late arc and an early arc
+  (``min_delay_arc``).
+- The chip times the model with 5% early and late derates on cell and net
+  delays and adds its own clock uncertainty. The derates then apply to the
+  delay arcs only.
+- ``rst_n`` and ``axi_rst_n`` carry only a setup arc to their clock. These
+  arcs are not checked against the flat analysis, and the chip treats both
+  resets as asynchronous inputs.
+- The SDC copies source the SDC helper of the sign-off command and name pins
+  inside the block. They serve timing of the block's netlist with its SPEF,
+  not of the model.
+
+``make handoff-check`` reads every view back. OpenROAD reads the LEF and each
+Liberty, times the model in a wrapper with the SDC's clocks, uncertainty,
+derates and loads, and compares it with the flat analysis of the final database
+at the same corner. The target fails on a difference over 10 ps, a fifth of
+the 50 ps hold uncertainty, and on a missing view, pin, supply pin or
+obstruction layer. ``make handoff-fault`` must then see the check fail on a
+fast view with one clock-to-output arc scaled and on an abstract with one pin
+removed. The model's worst figures over the ports of each clock on route run 3
+are listed below (*Hand-off views of route run 3*, section 4).
+
+======  ========  ========  ========  ===============  ===============  =================
+Corner  Clock     Setup     Hold      Clock to output  Clock to output  Largest offset
+                                      max              min              against flat
+======  ========  ========  ========  ===============  ===============  =================
+slow    core_clk  2.531 ns  1.734 ns  4.095 ns         2.224 ns         -3.7 ps
+slow    axi_clk   1.668 ns  1.217 ns  4.781 ns         3.046 ns         -6.9 ps
+typ     core_clk  1.567 ns  1.177 ns  2.554 ns         1.390 ns         -5.1 ps
+typ     axi_clk   1.094 ns  0.815 ns  2.964 ns         1.897 ns         -7.9 ps
+fast    core_clk  1.017 ns  0.848 ns  1.718 ns         0.924 ns         -5.6 ps
+fast    axi_clk   0.754 ns  0.653 ns  1.968 ns         1.260 ns         -8.6 ps
+======  ========  ========  ========  ===============  ===============  =================
+
+The check passed with no problem, and the fault test failed on both damaged
+views as it must. The largest offset, 8.6 ps at the fast corner, is close to
+the tolerance. The GDS is checked only for presence, and no model of
+``shift`` is written.
