@@ -30,6 +30,7 @@ EVENT_LATENCY      = 4
 EVENT_LATENCY_BACK = 5
 EVENT_HOLD_AR      = 6
 EVENT_PAUSE_R      = 7
+EVENT_BURSTS       = 8
 
 RESET_MINIMUM = 8
 TAG_CLEAR     = 160
@@ -86,6 +87,7 @@ class Case:
         self.macroblocks = []
         self.segment_words = 0
         self.error_macroblocks = 0
+        self.resets = 0
 
     # Operations
     def operation(self, op, operand=0):
@@ -154,6 +156,7 @@ class Case:
     def reset(self, code, offset, length=RESET_MINIMUM, on_pause=False):
         assert code == EVENT_AXI_RESET or not on_pause
         self.event(code, offset, length, on_pause)
+        self.resets += 1
         if code == EVENT_AXI_RESET:
             return
         self.idle(offset + length)
@@ -186,8 +189,20 @@ class Case:
         assert covered == [1] * 16, 'partitions must cover the macroblock once'
         return self.send(encode_macroblock(mb_x, mb_y, partitions))[0]
 
+    # Burst totals
+    def expect_bursts(self):
+        """Bursts of the whole run, which the testbench compares at its end."""
+        luma = sum(m['luma_misses'] for m in self.macroblocks)
+        chroma = sum(m['chroma_misses'] for m in self.macroblocks)
+        assert luma < 1 << 24 and chroma < 1 << 24
+        self.operation(OP_EVENT, EVENT_BURSTS | luma << 8 | chroma << 32)
+
     # Files
     def write(self, directory):
+        # A reset drops fills in flight and clears the tags, so the burst
+        # count of a run with resets depends on its timing and is not given.
+        if not self.resets:
+            self.expect_bursts()
         self.operation(OP_END)
         lines = ['%01X%016X' % (op, operand) for op, operand in self.commands]
         expected = []
