@@ -31,6 +31,7 @@ PLACE     := $(BUILD_DIR)/place/place.odb
 STITCH    := $(BUILD_DIR)/stitch/stitch.odb
 CTS       := $(BUILD_DIR)/cts/cts.odb
 GROUTE    := $(BUILD_DIR)/groute/groute.odb
+DETOUR    := $(BUILD_DIR)/detour/detour.odb
 DROUTE    := $(BUILD_DIR)/droute/droute.odb
 ECO       := $(BUILD_DIR)/eco/eco.odb
 FINAL     := $(BUILD_DIR)/final/final.odb
@@ -60,6 +61,7 @@ $(eval $(call content_hash,place,$(DESIGN_JSON) flow/kit.tcl flow/place.tcl $(FU
 $(eval $(call content_hash,stitch,$(DESIGN_JSON) flow/kit.tcl flow/stitch.tcl $(FUNC_SDC),))
 $(eval $(call content_hash,cts,$(DESIGN_JSON) flow/kit.tcl flow/cts.tcl $(FUNC_SDC),))
 $(eval $(call content_hash,groute,$(DESIGN_JSON) flow/kit.tcl flow/groute.tcl $(FUNC_SDC),))
+$(eval $(call content_hash,detour,$(DESIGN_JSON) flow/kit.tcl flow/detour.tcl $(FUNC_SDC),))
 $(eval $(call content_hash,droute,$(DESIGN_JSON) flow/kit.tcl flow/droute.tcl,))
 $(eval $(call content_hash,eco,$(DESIGN_JSON) flow/kit.tcl flow/eco.tcl $(FUNC_SDC),))
 $(eval $(call content_hash,final,$(DESIGN_JSON) flow/kit.tcl flow/final.tcl $(FUNC_SDC) $(SHIFT_SDC),))
@@ -104,8 +106,13 @@ $(GROUTE): $(CTS) $(BUILD_DIR)/groute/inputs.sha
 	$(call run,$(PYROAD) scripts/layout_picture.py $@ $(@D)/groute.png,$(@D)/picture.log)
 	@grep '^groute:' $(@D)/groute.log
 
+# Nets that the last global routes left over their limits
+$(DETOUR): $(GROUTE) $(BUILD_DIR)/detour/inputs.sha
+	$(call run,$(OPENROAD) flow/detour.tcl,$(@D)/detour.log)
+	@grep '^detour:' $(@D)/detour.log
+
 # Detailed routing raises its own session to 12 threads.
-$(DROUTE): $(GROUTE) $(BUILD_DIR)/droute/inputs.sha
+$(DROUTE): $(DETOUR) $(BUILD_DIR)/droute/inputs.sha
 	$(call run,$(OPENROAD) flow/droute.tcl,$(@D)/droute.log)
 	@grep '^droute:' $(@D)/droute.log
 
@@ -136,10 +143,11 @@ scan: $(SCAN)
 pdn: $(PDN)
 place: $(PLACE)
 
-.PHONY: stitch cts groute droute eco final gds
+.PHONY: stitch cts groute detour droute eco final gds
 stitch: $(STITCH)
 cts: $(CTS)
 groute: $(GROUTE)
+detour: $(DETOUR)
 droute: $(DROUTE)
 eco: $(ECO)
 final: $(FINAL)

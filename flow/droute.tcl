@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 source flow/kit.tcl
 
-read_db $build/groute/groute.odb
+read_db $build/detour/detour.odb
 set_wire_models
 
 set block [ord::get_db_block]

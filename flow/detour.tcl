@@ -1,0 +1,102 @@
+# ---------------------------------------------------------------------------
+# detour.tcl : nets left over their limits by the last global routes
+# ---------------------------------------------------------------------------
+source flow/kit.tcl
+
+read_db $build/groute/groute.odb
+set_wire_models
+set_corner_wire_models
+
+set block [ord::get_db_block]
+file mkdir $build/detour
+set_dont_use $dont_use
+
+# Each incremental route can send a net that a repair touched far around
+# the luma bank row. In route run 4 the global-route stage's own check left
+# 6 slew and 2 capacitance misses after its antenna repair, among them a
+# nand4_1 of the luma error flag decode on 0.37 pF (6.6 ns of slew,
+# -3.72 ns of setup against -1.20 ns before the antenna repair). This
+# stage repeats the check of the global-route stage until no such net is
+# left, at most three rounds, each with its own incremental route.
+
+# ---------------------------------------------------------------------------
+# Routing resources, as in the global-route stage
+# ---------------------------------------------------------------------------
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# ---------------------------------------------------------------------------
+# Timing on the global routes of the database
+# ---------------------------------------------------------------------------
+if {![grt::have_routes]} { error "detour: the database holds no global routes" }
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_constraints constraints/ardara_mc_func.sdc
+estimate_parasitics -global_routing
+
+# The electrical counts are read after report_check_types, because the
+# fanout count alone crashes the timer in a fresh session.
+proc detour_figures {label} {
+    global build
+    tee -file $build/detour/electrical.rpt -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    puts [format "detour: %s, %s, slew %d cap %d fanout %d" $label [corner_slacks] [sta::max_slew_violation_count] \
+        [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+}
+detour_figures "from global route"
+
+# Margins of the global-route stage
+set setup_margin 0.40
+set hold_margin  0.04
+set electrical_margin 20
+set test_controls [get_ports {scan_en scan_mode}]
+
+# ---------------------------------------------------------------------------
+# Rounds
+# ---------------------------------------------------------------------------
+set rounds 0
+while {1} {
+    set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    if {$violations == 0 || $rounds == 3} break
+    incr rounds
+    set places [cell_places]
+    global_route -start_incremental
+    set buffered [buffer_violating_drivers sg13g2_buf_8]
+    unset_case_analysis $test_controls
+    repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+    set_case_analysis 0 $test_controls
+    # Sizing only, so that no new long net appears
+    if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
+        repair_timing -setup -setup_margin $setup_margin -max_passes 2 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+    }
+    if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
+        repair_timing -hold -hold_margin $hold_margin -max_passes 2
+        unset_case_analysis $test_controls
+        repair_timing -hold -hold_margin $hold_margin -max_passes 2
+        set_case_analysis 0 $test_controls
+    }
+    legalize_repairs $places
+    global_route -end_incremental -congestion_report_file $build/detour/congestion_$rounds.rpt
+    estimate_parasitics -global_routing
+    detour_figures "round $rounds, $violations misses, $buffered drivers buffered"
+}
+
+# Antennas are repaired after detailed routing, so the count here only
+# reports what the new nets need.
+check_placement -verbose
+set antenna_nets [check_antennas -report_file $build/detour/antenna.rpt]
+
+# ---------------------------------------------------------------------------
+# Checkpoint
+# ---------------------------------------------------------------------------
+write_db $build/detour/detour.odb
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+set report $build/detour/timing.rpt
+tee -file $report -quiet {report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}}
+tee -file $report -append -quiet {report_checks -corner fast -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}}
+tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+detour_figures "after $rounds rounds, antenna nets $antenna_nets"
