@@ -115,10 +115,12 @@ set_case_analysis 0 $test_controls
 
 # Setup in the functional state only, because with the test controls free
 # the reset paths through the synchronizer bypass read about -5.8 ns. The
-# repair only sizes cells here. With buffering it strung rebuffer chains,
-# and both remove_buffers on them (GRT-0013) and its own removal of routed
-# buffers (GRT-0228) stopped the incremental global route.
-repair_timing -setup -setup_margin $setup_margin -max_passes 4 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+# repair sizes and buffers, but removes no buffer: its own removal of
+# routed buffers (GRT-0228) and remove_buffers on its rebuffer chains
+# (GRT-0013) stopped the incremental global route. A trial with buffering
+# on route run 3's routed database ended clean (0 DRC, 0 antenna, 0
+# unrouted nets, 235 cells added).
+repair_timing -setup -setup_margin $setup_margin -max_passes 4 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 
 # Functional hold first, then the shift paths. With the test controls free
 # the false reset paths turn off the repair's guard on setup, so the
