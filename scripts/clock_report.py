@@ -24,6 +24,8 @@ CORNERS = {
 }
 
 KIT      = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2"
+# Standard-cell timing from the OpenROAD flow platform, as in flow/kit.tcl
+CELL_LIB = Path(os.environ.get("CELL_LIB_DIR", "/opt/orfs/flow/platforms/ihp-sg13g2/lib"))
 TECH_LEF = KIT / "libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef"
 RULES    = KIT / "libs.tech/librelane/openrcx/IHP_rcx_patterns.rules"
 SDC      = "constraints/ardara_mc_func.sdc"
@@ -81,7 +83,7 @@ def load_corner(tcl, corner, odb, parasitics, folder, raw_spef=None):
     cells, srams, scale = CORNERS[corner]
     macros = json.loads(Path(os.environ.get("DESIGN_JSON", "design.json")).read_text())["macros"]
     tcl("suppress_message STA 1212")
-    tcl(f"read_liberty {KIT}/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_{cells}.lib")
+    tcl(f"read_liberty {CELL_LIB}/sg13g2_stdcell_{cells}.lib")
     for macro in macros:
         tcl(f"read_liberty {KIT}/libs.ref/sg13g2_sram/lib/{macro}_{srams}.lib")
     tcl(f"read_db {odb}")

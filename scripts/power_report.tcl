@@ -24,7 +24,9 @@ set failures {}
 # ---------------------------------------------------------------------------
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set corner typ_1p20V_25C
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+# Standard cells from the OpenROAD flow platform, as in flow/kit.tcl
+set cell_lib_dir [expr {[info exists ::env(CELL_LIB_DIR)] ? $::env(CELL_LIB_DIR) : "/opt/orfs/flow/platforms/ihp-sg13g2/lib"}]
+read_liberty $cell_lib_dir/sg13g2_stdcell_$corner.lib
 foreach macro [dict get $design macros] {
     read_liberty $kit/sg13g2_sram/lib/${macro}_$corner.lib
 }
