@@ -7,8 +7,8 @@ Ardara-MC runs
 
 Each run that decided something is listed below with the stage it reached.
 Slack is at the slow corner (1.08 V, 125 C) with 5% derates and 3% setup
-uncertainty. Runs 1 to 7 and 10 use placement parasitics with ideal clocks, and runs 8, 9
-and 11 give sign-off's figures on the extracted layout (hold at the fast corner,
+uncertainty. Runs 1 to 7 and 10 use placement parasitics with ideal clocks, and runs 8, 9,
+11 and 12 give sign-off's figures on the extracted layout (hold at the fast corner,
 overflow at global route, DRC from the router). n/r is not recorded.
 
 =====  ===========  ==============  ==========  =========  =====  ========  =====  ==========================  ============
@@ -28,6 +28,8 @@ Run    Stage        RTL commit      WNS (ns)    TNS (ns)   Hold   Overflow  DRC 
 10     placement    aa89ef0         -0.084      n/r        n/a    n/a       n/a    util. 51.8% placed          run 8 record
 11     routed, GDS  5e32c19         -5.283      -684.2     -0.17  0         0      84,978 cells, util. 58.7%   route run 3
                                                                                                                record
+12     routed, GDS  5e32c19         +0.262      0.0        +0.04  0         0      82,430 cells, util. 58.2%   route run 4
+                                                                                                               record
 =====  ===========  ==============  ==========  =========  =====  ========  =====  ==========================  ============
 
 Runs 1 and 2 used the working tree while the cache RTL was still being
@@ -39,3 +41,13 @@ utilization is that of ``report_design_area`` (cells and macros over the core).
 
 The trial synthesis at 4 and 6 interpolator columns is recorded in *Trial
 synthesis at 4 and 6 columns*.
+
+3 Other records
+===============
+
+- *Route run 4* and *Sign-off run 4: route run 4*: the run of this table's
+  row 12 and its sign-off.
+- *Clock gates of route run 3*: the clock-gate walk, the unit gate enables
+  and the SRAM idle check.
+- *Hand-off views of route run 3*: the views read back against the flat
+  analysis.

@@ -1,0 +1,101 @@
+=========================================
+Sign-off run 4: route run 4
+=========================================
+
+1 Run
+=====
+
+Two runs of ``signoff run signoff/ardara_mc.toml`` on the final database
+and GDS of route run 4 (RTL of commit 5e32c19, flow of commit 1a12875),
+started together: every check but ``drc`` with ``--only``, ``-j 8
+--record``, and ``drc`` alone with ``--only drc`` in a folder of its own.
+The first printed::
+
+    SIGNOFF FAIL ardara_mc (not signed off): 25 passed; failed: slack; open: clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record; not run: drc
+
+``slack`` failed only on its pending row, which no longer had a miss under
+it (``nothing fails under the pending row ardara_mc:slack: remove the
+row``): setup and hold pass in both modes at every corner. The pending list
+was brought level with the run (row removed, the other rows given this
+run's figures), and ``--only slack,clocks,electrical`` in a folder of its
+own then ran on the same database (section 4). The figures are recorded
+in ``runs/signoff.csv``.
+
+2 Result
+========
+
+===============================  ======================  ======================
+Figure                           Sign-off run 3          Sign-off run 4
+===============================  ======================  ======================
+Setup, slow, func (ns)           -5.283 (269 endpoints)  +0.262
+Setup, slow, shift (ns)          +17.714                 +18.093
+Hold, fast (ns)                  -0.168 (4 endpoints)    +0.041
+Slew and capacitance, slow       29 and 13               0 and 3 (SRAM outputs)
+Clock-pin slew, typical (ps)     772 on 38 pins          301 on 21 pins
+Port-register skew, slow (ns)    0.77 core, 0.98 AXI     0.496 core, 0.536 AXI
+                                                         (1 of 107 over)
+Clock latency, sign-off (ns)     n/r                     1.966
+IR drop, worst rail              0.30%                   0.32% (VDD)
+Power, workload (mW)             65.6                    68.8
+Clock power, workload (mW)       27.5                    31.1
+Placed cells                     84,978                  82,430
+Cell area (mm2)                  1.815                   1.786
+Utilization                      58.7%                   58.2%
+Mutants, all and control         90% and 85%             90% and 90%
+===============================  ======================  ======================
+
+Passed: lock, design, size, bench (16 of 16), coverage (99.86% of lines),
+mutants (27 of 30 and 18 of 20), gatesim (24 of 24), equiv, rtl,
+structure, crossings (8 of 8), placement, macros, grid, routing, antenna,
+power, ir, lvs, corners, parasitics, sdc, constrained, exceptions and
+goals.
+
+Open:
+
+- ``electrical``: three SRAM data outputs over their 64 fF limit at the
+  slow corner (``u_bank_chroma0`` ``A_DOUT[38]`` at 73.19 fF,
+  ``u_bank_luma3`` ``A_DOUT[52]`` at 67.54 fF, and a third), one at the
+  typical corner. The antenna diodes on those nets count as capacitance.
+- ``clocks``: clock-pin slew of 301 ps at the typical corner on 21 of
+  13,747 pins, all below clones of the fill FIFO word gates; ``axi_clk``
+  port-register skew of 0.536 ns against 0.5 ns at the slow corner, on one
+  of 107 port registers (``fill_storage[1005]``). ``core_clk`` passes at
+  0.496 ns, with 4 ps to spare.
+
+The clock power rose from 27.5 to 31.1 mW with the 228 gate clones and
+their trees. The clones hold every register behind a register-group gate
+as before.
+
+3 Mutants
+=========
+
+The bench now compares each run's luma and chroma burst totals with the
+reference model's two-way LRU misses, which killed mutant 102 (the luma
+``lru_write`` stuck at 1: workload 1,699 bursts against 1,693). Five
+survivors make no difference at the ports. The arguments below were made
+by reading the RTL and by port traces of all twelve runs with each mutant;
+they are not formal proofs.
+
+- 10 and 13 (a synchronizer output and ``sample_valid`` never reset): each
+  flop loads its input, which is held at 0, on the first clock edge inside
+  the reset, and the minimum reset is 8 cycles of both clocks.
+- 24 (the ``luma_align`` unit gate's clock inverted): at zero delay the
+  unit captures on the falling edge, which moves the luma path by half a
+  cycle with the same data and order. The specification bounds latency
+  and rate only from above.
+- 93 (``ref_cache`` busy stuck at 1): it keeps three unit clock gates open,
+  which changes power only.
+- 108 (chroma ``victim_free`` with ``preferred`` inverted): it differs only
+  where the LRU way is locked and the other way free, which the lock order
+  rules out; the probe counted no such cycle in either cache.
+
+4 Checks with the pending list brought level
+============================================
+
+See section 4 of this record's second part below, written when the run of
+``--only slack,clocks,electrical`` ended.
+
+5 DRC
+=====
+
+See section 5 below, written when ``drc`` ended.

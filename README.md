@@ -12,26 +12,32 @@ columns gave 54,325 cells less buffers (*Trial synthesis at 4 and 6 columns*)
 and 53,382 on the frozen RTL (placement run 7), with most of the added area in
 flip-flop tables that the estimate left out, so the planned size is corrected
 to 53,382 (specification, section 7.2). The fill write stage of commit 5e32c19
-brings it to 53,918 (route run 3).
+brings it to 53,918 (route run 3), and sign-off's count on route run 4 is
+53,904 cells less buffers and ties.
 
-![Routed layout of route run 3](runs/route_r3.png)
+![Routed layout of route run 4](runs/route_r4.png)
 
-The picture shows route run 3: the six data banks in the north, with the
+The picture shows route run 4: the six data banks in the north, with the
 chroma channel below the chroma row and the wider luma channel between luma
 rows A and B, each filled by its aligner and interpolator. The tag RAMs lie
 below the banks on the west, the list RAMs in the south-west and the output
 RAMs in the south-east, with the cells shaded by density.
 
-**Status: not signed off.** The design is routed to GDS three times. Sign-off
-run 3 on route run 3 ran every check but `drc`, which takes nearly two hours
-and did not fit the session, so the GDS of route run 3 is not DRC-checked
-(*Sign-off run 1* ran `drc` on route run 1 and passed). Setup, hold, slew,
-capacitance, clock-pin slew, port-register skew, the insertion delay and
-utilization miss there. Every miss stands in `signoff/pending` with its
-figure. The ECO stage (`make eco`) ran to its end only as a trial on route
-run 3 and is not yet part of `make gds`. The design is one flat level, so the
-flat timing of `signoff run` is the main timing run; no partition or separate
-flat-timing step exists.
+**Status: not signed off.** The design is routed to GDS four times. Sign-off
+run 4 on route run 4 (flow of commit 1a12875) passes setup and hold in both
+modes at every corner (+0.262 ns setup at the slow corner, +0.041 ns hold at
+the fast corner) and every check but two, which stay open in
+`signoff/pending`: `electrical` (three SRAM data outputs at up to 73 fF
+against 64 fF) and `clocks` (clock-pin slew of 301 ps at the typical corner
+on 21 fill FIFO pins, and one AXI port register 0.536 ns from the mean
+against 0.5 ns). `drc` ran on this GDS on its own (*Sign-off run 4: route run
+4*, section 5). Of the project's own checks, the clock report (register
+spread 1.841 ns against the budget of 1.8 ns, clock-pin slew) and the
+clock-gate walk (2,128 registers behind their unit gate alone) fail, and
+utilization stands at 58.2% against 53%. `make signoff` has not been run whole
+from a clean checkout, and release 1.0 is not made. The design is one flat
+level, so the flat timing of `signoff run` is the main timing run; no
+partition or separate flat-timing step exists.
 
 **RTL freeze:** the RTL is frozen at commit aa89ef0 (early first tag lookup),
 with one change since: the fill write stage of commit 5e32c19, for the long
@@ -47,24 +53,27 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bi-predicted 16x16 macroblock, all lines hit | at most 256 cycles | 178 cycles | bench `hit16`, sign-off run 3 (commit 5e32c19) |
-| Full load, bi-predicted 8x8, one line in three missing | at most 470 cycles | 434.3 cycles | bench `workload`, sign-off run 3 |
+| Bi-predicted 16x16 macroblock, all lines hit | at most 256 cycles | 178 cycles | bench `hit16`, sign-off run 4 (commit 5e32c19) |
+| Full load, bi-predicted 8x8, one line in three missing | at most 470 cycles | 434.3 cycles | bench `workload`, sign-off run 4 |
 | Command acceptance to first bank word on a hit | at most 7 cycles | 7, with the first row in one line and over two lines | `make hit-latency`, commit 5e32c19 |
-| Core clock 115 MHz, slow corner, 5% OCV | slack at least 0 at sign-off | -5.28 ns on 269 endpoints (miss: luma error flag decode behind one unrepaired net) | sign-off run 3 |
-| Scan shift 25 MHz | slack at least 0 at sign-off | +17.71 ns setup | sign-off run 3 |
-| Hold, fast corner | slack at least 0 at sign-off | -0.168 ns on 4 fill FIFO endpoints (miss) | sign-off run 3 |
-| Core insertion delay | at most 3.0 ns, slow corner with derate | 3.192 ns (miss) | `make clock-report`, route run 3 |
-| Clock-pin slew | at most 150 ps, typical corner | 772 ps on 38 of 13,747 pins (miss) | sign-off run 3 |
+| Core clock 115 MHz, slow corner, 5% OCV | slack at least 0 at sign-off | +0.262 ns setup | sign-off run 4 |
+| Scan shift 25 MHz | slack at least 0 at sign-off | +18.09 ns setup | sign-off run 4 |
+| Hold, fast corner | slack at least 0 at sign-off | +0.041 ns | sign-off run 4 |
+| Core insertion delay | at most 3.0 ns, slow corner with derate | 2.857 ns | `make clock-report`, route run 4 |
+| Clock-pin slew | at most 150 ps, typical corner | 301 ps on 21 of 13,747 pins, fill FIFO (miss) | sign-off run 4 |
 | Static IR drop | at most 2% at 1.25 times full load (1.6% at full load) | 0.68% on VDD and 0.63% on VSS at 1.25 times full load (`make ir-report`); 0.30% worst rail at full load in sign-off `ir` | `make ir-report` and sign-off run 3, route run 3 |
 | Idle standard-cell power | at most 14% of full load | 2.1% (1.19 against 57.89 mW of cells, typical corner) | `make power-report`, route run 3 |
 | Partial load (480i) power | at most 35% of full load, macros included | 15.8% (10.38 against 65.55 mW; macro share from the SRAM Liberty models, an estimate) | `make power-report`, route run 3 |
-| Utilization | 53% | 58.7% on the final layout (1.815 mm2 of cells, 1.53 times synthesis) (miss) | sign-off run 3 |
-| Cells | corrected to 53,382 synthesized less buffers (specification, section 7.2) | 53,918 synthesized less buffers, 84,978 placed | synthesis of 5e32c19, sign-off run 3 |
-| Scan | 12 chains within 10% | 1,145 to 1,146 flops, 0.09% apart, one lockup latch | `make check-floorplan`, route run 3 |
-| Scan shift through every chain | every chain flushes | all 12 chains flush | `make scan-shift`, route run 3 final netlist |
+| Utilization | 53% | 58.2% on the final layout (1.786 mm2 of cells and 1.200 mm2 of macros over 5.132 mm2 of core) (miss) | sign-off run 4 |
+| Cells | corrected to 53,382 synthesized less buffers (specification, section 7.2) | 53,904 less buffers and ties, 82,430 placed | sign-off run 4 |
+| Scan | 12 chains within 10% | 1,145 to 1,146 flops, 0.09% apart, one lockup latch | `make check-floorplan`, route run 4 |
+| Scan shift through every chain | every chain flushes | all 12 chains flush | `make scan-shift`, route run 4 final netlist |
 | Control outputs known after reset | none unknown | none unknown in 400 cycles | `make reset-x` (Icarus), commit 5e32c19 |
-| Coverage | 90% of lines and branches | 99.86% and 98.66% | sign-off `coverage`, commit 5e32c19 |
-| Mutants | 85% of 30, 70% of 20 in control | 90% and 85% | sign-off run 3 |
+| Coverage | 90% of lines and branches | 99.86% and 98.66% | sign-off run 4 |
+| Mutants | 85% of 30, 70% of 20 in control | 90% and 90% | sign-off run 4 |
+| Every register behind a register-group gate below its unit gate | none behind the unit gate alone, synchronizers aside | 2,128 behind the unit gate alone (miss) | `make clock-gates`, route run 4 |
+| Macros deselected whenever idle | no SRAM selected in an idle window | none selected in 4,974 (idle) and 8,802 (partial) window cycles, 12 macros | `make macro-idle`, commit 089e44a |
+| Port-register skew | within 0.5 ns of the mean, every corner | 0.496 ns core, 0.536 ns AXI on 1 of 107 registers at the slow corner (miss) | sign-off run 4 |
 
 The power and IR figures come from the idle, partial and workload runs of the
 testbench on the final netlist with extracted parasitics, at the typical
@@ -94,7 +103,7 @@ corner. The macro share rests on the SRAM Liberty models and is an estimate.
 The project needs the installed `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD, Verilator,
 Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`), the IHP SG13G2 PDK at
-`$PDK_ROOT` with its OpenRCX rules, the OpenRCX rules of the installed OpenROAD flow's sg13g2 platform (final and ECO stages),
+`$PDK_ROOT` with its OpenRCX rules, the standard-cell Liberty of the installed OpenROAD flow's sg13g2 platform (`/opt/orfs/flow/platforms/ihp-sg13g2/lib`, the revision that sign-off times with; `CELL_LIB_DIR` names another folder),
 Python 3 with pytest, and Rumur for the protocol models.
 
 ## Building and testing
@@ -108,10 +117,14 @@ floorplan check with its fault case.
 | Command | Result |
 |---|---|
 | `make` | synthesis, floorplan, scan flop replacement, power grid, placement under `build/ardara_mc/` |
-| `make gds` | the flow on to scan stitching, clock tree, global and detailed routing, the final database and the GDS |
-| `make eco` | timing and electrical repair on the routed database, with incremental routing; run to its end once as a trial on route run 3, not yet chained to the final database |
+| `make gds` | the flow on to scan stitching, clock tree, global route, the detour stage, detailed routing, the ECO stage, the final database and the GDS |
+| `make eco` | timing and electrical repair on the routed database, with incremental routing (part of `make gds` since route run 4) |
 | `make signoff` | `make gds`, the hand-off views, the whole `signoff run` and every own check below with its fault case (hours, outside CI; not yet run whole from a clean checkout) |
 | `make handoff` | LEF, Liberty and SPEF at the slow, typical and fast corners, netlist, SDC and GDS in `build/ardara_mc/handoff/` |
+| `make handoff-check` | reads the views back and compares the Liberty models' port timing with the flat analysis within 10 ps (`handoff-fault` must fail) |
+| `make clock-gates` | walks every register's clock path on the final database; fails on a register behind no gate or its unit gate alone (`clock-gates-fault` must fail) |
+| `make gate-enables` | clock-gating slack of every unit gate's enable at the slow corner |
+| `make macro-idle` | the idle and partial runs with a checker bound into the SRAM models: no macro selected in an idle window (`macro-idle-fault` must fail) |
 | `make scan-shift` | flushes a pattern through all twelve chains of the final netlist (`scan-shift-fault` must fail) |
 | `make clock-report` | insertion delay and skew at every corner on the routed layout (`clock-report-fault` must fail) |
 | `make power-report` | idle and partial-load power from testbench activity on the final netlist (`power-report-fault` must fail) |
