@@ -16,14 +16,16 @@ at the ports is specified in the *Ardara-MC interface datasheet*, and the
 structure and floorplan in the *Ardara-MC block specification*.
 
 Measured figures are given with the run that produced them. They are from
-route run 3 and will be replaced by those of later runs.
+route run 4 and from sign-off run 4 on its database. A figure that route run 4
+did not measure again is given from route run 3, and the text says so.
 
 2 Pins
 ======
 
-The signal pins of the abstract of route run 3 are listed below by edge
-(*Hand-off views of route run 3*, section 3). A position is the range of pin
-centres along the edge.
+The signal pins of the abstract of route run 4 are listed below by edge. Route
+run 4 started from the placed database of route run 3, so the pins are where
+route run 3 placed them (*Hand-off views of route run 3*, section 3). A position
+is the range of pin centres along the edge.
 
 ======  ====================================================  =====  ======  =================
 Edge    Pins                                                  Count  Layer   Position (um)
@@ -64,15 +66,19 @@ at 7.0 ns with ``set_max_delay``, and hold is not checked on them.
 ``pred_last``.
 
 The budgets hold only where the port registers are clocked near the mean
-arrival. Sign-off allows them 0.5 ns from it, and route run 3 is over that
-bound at the slow corner, as listed below.
+arrival. Sign-off allows them 0.5 ns from it. Route run 4 meets that bound on
+``core_clk`` and misses it on one ``axi_clk`` register
+(``u_axi_reader.fill_storage[1005]``) at the slow corner, as listed below.
 
 ==============================  ==========  ==========  ==============
 Port-register skew, slow        core_clk    axi_clk     Run
 ==============================  ==========  ==========  ==============
-Worst distance from the mean    0.77 ns     0.98 ns     sign-off run 3
-Port registers over 0.5 ns      58 of 299   104 of 107  sign-off run 3
+Worst distance from the mean    0.496 ns    0.536 ns    sign-off run 4
+Port registers over 0.5 ns      0 of 299    1 of 107    sign-off run 4
 ==============================  ==========  ==========  ==============
+
+At the typical and fast corners every port register of both clocks lies
+within 0.36 ns of the mean in the same run.
 
 4 Clocks
 ========
@@ -95,28 +101,30 @@ because the miss traffic is sized against its beat rate.
 The chip's tree sees each clock pin as one sink with the insertion delays
 below, at the registers with the 5% derate. The latest and earliest late
 arrivals are from ``make clock-report``, and the mean, midway between the
-early and late arrivals, is from the ``clocks`` check of sign-off run 3 on the
+early and late arrivals, is from the ``clocks`` check of sign-off run 4 on the
 same database. Because the port budgets are counted from the mean arrival, the
 chip tree must balance that mean against the registers of the blocks at the
 other end of each interface. The core insertion delay must be at most 3.0 ns
 at the slow corner, the same limit as the decoder's other blocks, and route
-run 3 misses it.
+run 4 meets it with 2.857 ns.
 
 =========  ======  ========  ========  ========  ============
 Clock      Corner  Latest    Mean      Earliest  Run
 =========  ======  ========  ========  ========  ============
-core_clk   slow    3.192 ns  2.307 ns  1.317 ns  route run 3
-core_clk   typ     2.021 ns  1.477 ns  0.825 ns  route run 3
-core_clk   fast    1.402 ns  1.001 ns  0.548 ns  route run 3
-axi_clk    slow    3.231 ns  2.075 ns  1.169 ns  route run 3
-axi_clk    typ     2.256 ns  1.369 ns  0.749 ns  route run 3
-axi_clk    fast    1.657 ns  0.954 ns  0.508 ns  route run 3
+core_clk   slow    2.857 ns  1.966 ns  1.016 ns  route run 4
+core_clk   typ     1.880 ns  1.273 ns  0.660 ns  route run 4
+core_clk   fast    1.306 ns  0.868 ns  0.447 ns  route run 4
+axi_clk    slow    2.676 ns  1.803 ns  1.165 ns  route run 4
+axi_clk    typ     1.747 ns  1.168 ns  0.764 ns  route run 4
+axi_clk    fast    1.207 ns  0.799 ns  0.532 ns  route run 4
 =========  ======  ========  ========  ========  ============
 
-The latest ``core_clk`` register is in ``pred_out``, whose trunk is padded to
-the latest register of the clock (*Route run 3: channel floorplan, designed
-tree, to GDS*, section 3). The clock-pin slew at the typical corner reached 780
-ps on ``axi_clk`` and 310 ps on ``core_clk`` against 150 ps in the same run.
+The latest ``core_clk`` register is a luma ``stage_data`` register of
+``ref_cache``, and the latest ``axi_clk`` register is in the fill FIFO
+(*Route run 4*, section 5). The clock-pin slew at the typical corner reached
+301 ps on ``axi_clk`` and 211 ps on ``core_clk`` against 150 ps in the same
+run, and sign-off run 4 counted 21 of 13,747 clock pins over the limit, all
+at the fill FIFO.
 
 5 Resets
 ========
@@ -192,8 +200,8 @@ has measured the rate at a longer read latency.
 ==============================  ==============================  ================
 Figure, ``workload`` run        Value                           Run
 ==============================  ==============================  ================
-Core cycles a macroblock        434.3 (limit 470)               sign-off run 3
-Bursts a macroblock             42.33 luma, 22.82 chroma        sign-off run 3
+Core cycles a macroblock        434.3 (limit 470)               sign-off run 4
+Bursts a macroblock             42.33 luma, 22.82 chroma        sign-off run 4
 Read latency of the testbench   40 ``axi_clk`` cycles           testbench setting
 ==============================  ==============================  ================
 
@@ -253,8 +261,8 @@ Signal                Function                                            In fun
 ====================  ==================================================  ========================
 
 The block has full scan in 12 chains, from ``scan_in[i]`` to ``scan_out[i]``.
-The chains stitched in route run 3 hold 13,746 flops, as listed below
-(*Ardara-MC block specification*, section 6.3).
+The chains of route run 4, stitched in route run 3 and not changed since, hold
+13,746 flops, as listed below (*Ardara-MC block specification*, section 6.3).
 
 ========  ==================  ==================  ==============
 Chains    Input domain        Output domain       Length (flops)
@@ -267,9 +275,9 @@ Chains    Input domain        Output domain       Length (flops)
 
 Chain 10 passes from ``core_clk`` to ``axi_clk`` through the lockup latch
 ``scan_lockup_10`` inside the block. The chip must not join a chain to a chain
-of another domain or block without a lockup latch. On route run 3 every chain
-flushed in ``make scan-shift`` on the final netlist, and sign-off run 3 timed
-``shift`` with +17.714 ns of setup slack.
+of another domain or block without a lockup latch. On route run 4 every chain
+flushed in ``make scan-shift`` on the final netlist, and sign-off run 4 timed
+``shift`` with +18.093 ns of setup slack.
 
 9 Power
 =======
@@ -300,23 +308,27 @@ on the PDK's Liberty models of the SRAMs, so these drops are estimates.
 ===================================================  =====================  ============================
 Condition                                            Worst drop             Run
 ===================================================  =====================  ============================
-1.25 times full load (67.41 mW), slow corner         VDD 0.68%, VSS 0.63%   route run 3 (``make
+1.25 times full load (70.07 mW), slow corner         VDD 0.73%, VSS 0.68%   route run 4 (``make
                                                                             ir-report``)
-Full load, worst rail                                0.30%                  sign-off run 3 (``ir``)
+Full load (68.81 mW)                                 VDD 0.32%, VSS 0.29%   sign-off run 4 (``ir``)
 ===================================================  =====================  ============================
 
 The power of the block from testbench activity is listed below, at the typical
-corner (1.20 V, 25 C) on route run 3 (``make power-report``). The macro column
+corner (1.20 V, 25 C) on route run 4 (``make power-report``). The macro column
 and the totals that include it are estimates on the SRAM Liberty models.
 
 ===========================  ========  ===============  ========  =====================================
 Condition, testbench run     Block     Standard cells   Macros    Ratio against full load (limit)
 ===========================  ========  ===============  ========  =====================================
-Full load, ``workload``      65.55 mW  57.89 mW         7.66 mW
-Partial load 480i,           10.38 mW  10.23 mW         0.15 mW   block 15.8% (35%)
+Full load, ``workload``      68.16 mW  60.49 mW         7.66 mW
+Partial load 480i,           10.78 mW  10.63 mW         0.15 mW   block 15.8% (35%)
 ``partial``
-Idle, ``idle``               1.19 mW   1.19 mW          0.003 mW  standard cells 2.1% (14%)
+Idle, ``idle``               1.17 mW   1.17 mW          0.003 mW  standard cells 1.9% (14%)
 ===========================  ========  ===============  ========  =====================================
+
+The clock tree takes 31.05 mW of the full-load figure, up from 27.5 mW in
+sign-off run 3, because of the cloned group gates and their trees. The
+``power`` check of sign-off run 4 gives 68.81 mW for the same run and corner.
 
 The block has no power gating. Its idle power rests on the clock gates and on
 deselecting every macro when it is not accessed.
@@ -372,22 +384,23 @@ at the same corner. The target fails on a difference over 10 ps, a fifth of
 the 50 ps hold uncertainty, and on a missing view, pin, supply pin or
 obstruction layer. ``make handoff-fault`` must then see the check fail on a
 fast view with one clock-to-output arc scaled and on an abstract with one pin
-removed. The model's worst figures over the ports of each clock on route run 3
-are listed below (*Hand-off views of route run 3*, section 4).
+removed. The model's worst figures over the ports of each clock on route run 4
+are listed below (``make handoff-check``).
 
 ======  ========  ========  ========  ===============  ===============  =================
 Corner  Clock     Setup     Hold      Clock to output  Clock to output  Largest offset
                                       max              min              against flat
 ======  ========  ========  ========  ===============  ===============  =================
-slow    core_clk  2.531 ns  1.734 ns  4.095 ns         2.224 ns         -3.7 ps
-slow    axi_clk   1.668 ns  1.217 ns  4.781 ns         3.046 ns         -6.9 ps
-typ     core_clk  1.567 ns  1.177 ns  2.554 ns         1.390 ns         -5.1 ps
-typ     axi_clk   1.094 ns  0.815 ns  2.964 ns         1.897 ns         -7.9 ps
-fast    core_clk  1.017 ns  0.848 ns  1.718 ns         0.924 ns         -5.6 ps
-fast    axi_clk   0.754 ns  0.653 ns  1.968 ns         1.260 ns         -8.6 ps
+slow    core_clk  2.922 ns  1.572 ns  3.730 ns         2.133 ns         -4.1 ps
+slow    axi_clk   1.497 ns  1.421 ns  3.478 ns         2.453 ns         -7.8 ps
+typ     core_clk  1.801 ns  1.029 ns  2.374 ns         1.364 ns         -4.0 ps
+typ     axi_clk   0.958 ns  0.957 ns  2.273 ns         1.533 ns         -8.8 ps
+fast    core_clk  1.171 ns  0.733 ns  1.603 ns         0.927 ns         -5.6 ps
+fast    axi_clk   0.642 ns  0.680 ns  1.576 ns         1.018 ns         -9.2 ps
 ======  ========  ========  ========  ===============  ===============  =================
 
-The check passed with no problem, and the fault test failed on both damaged
-views as it must. The largest offset, 8.6 ps at the fast corner, is close to
-the tolerance. The GDS is checked only for presence, and no model of
-``shift`` is written.
+The check passed with no problem. The fault test failed on both damaged views
+as it must, with 2 problems on the scaled fast view (``pred_valid`` off by
++333.7 ps) and 7 on the abstract without ``cmd_valid``. The largest offset,
+9.2 ps at the fast corner on ``axi_clk``, is within 1 ps of the tolerance.
+The GDS is checked only for presence, and no model of ``shift`` is written.

@@ -61,9 +61,9 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 | Hold, fast corner | slack at least 0 at sign-off | +0.041 ns | sign-off run 4 |
 | Core insertion delay | at most 3.0 ns, slow corner with derate | 2.857 ns | `make clock-report`, route run 4 |
 | Clock-pin slew | at most 150 ps, typical corner | 301 ps on 21 of 13,747 pins, fill FIFO (miss) | sign-off run 4 |
-| Static IR drop | at most 2% at 1.25 times full load (1.6% at full load) | 0.68% on VDD and 0.63% on VSS at 1.25 times full load (`make ir-report`); 0.30% worst rail at full load in sign-off `ir` | `make ir-report` and sign-off run 3, route run 3 |
-| Idle standard-cell power | at most 14% of full load | 2.1% (1.19 against 57.89 mW of cells, typical corner) | `make power-report`, route run 3 |
-| Partial load (480i) power | at most 35% of full load, macros included | 15.8% (10.38 against 65.55 mW; macro share from the SRAM Liberty models, an estimate) | `make power-report`, route run 3 |
+| Static IR drop | at most 2% at 1.25 times full load (1.6% at full load) | 0.73% on VDD and 0.68% on VSS at 1.25 times full load (`make ir-report`); 0.32% worst rail at full load in sign-off `ir` | `make ir-report`, route run 4, and sign-off run 4 |
+| Idle standard-cell power | at most 14% of full load | 1.9% (1.17 against 60.49 mW of cells, typical corner) | `make power-report`, route run 4 |
+| Partial load (480i) power | at most 35% of full load, macros included | 15.8% (10.78 against 68.16 mW; macro share from the SRAM Liberty models, an estimate) | `make power-report`, route run 4 |
 | Utilization | 53% | 58.2% on the final layout (1.786 mm2 of cells and 1.200 mm2 of macros over 5.132 mm2 of core) (miss) | sign-off run 4 |
 | Cells | corrected to 53,382 synthesized less buffers (specification, section 7.2) | 53,904 less buffers and ties, 82,430 placed | sign-off run 4 |
 | Scan | 12 chains within 10% | 1,145 to 1,146 flops, 0.09% apart, one lockup latch | `make check-floorplan`, route run 4 |
