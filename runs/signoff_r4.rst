@@ -92,10 +92,64 @@ they are not formal proofs.
 4 Checks with the pending list brought level
 ============================================
 
-See section 4 of this record's second part below, written when the run of
-``--only slack,clocks,electrical`` ended.
+``signoff run signoff/ardara_mc.toml --only slack,clocks,electrical -j 4``
+in a folder of its own, on the same database, after the pending list was
+updated::
+
+    OPEN  electrical   15 of 19 items passed, 685 s
+    PASS  slack        36 of 36 items passed, 686 s
+    OPEN  clocks       13 of 16 items passed, 1019 s
+
+With the other checks of section 2 passed, every check but ``drc``
+(section 5) stands passed or open on the pending list. This is the sum of
+two runs on one database, not one whole run.
 
 5 DRC
 =====
 
-See section 5 below, written when ``drc`` ended.
+DRC_RESULT
+
+6 Own checks on route run 4
+===========================
+
+Each ran on the final database of route run 4 with every flow stage
+marked old (``-o``), so that none was rebuilt.
+
+=============================  =======  ==============================================
+Check                          Result   Figure
+=============================  =======  ==============================================
+``make scan-shift``            pass     all 12 chains flush, 1,145 to 1,146 flops
+``make scan-shift-fault``      fails    chain 3 fails alone, as it must
+``make clock-report``          fail     insertion 2.857 ns passes; spread 1.841 ns
+                                        against 1.8 ns, clock-pin slew 301 ps (AXI)
+                                        and 211 ps (core) against 150 ps
+``make clock-report-fault``    fails    16.529 ns damaged against 2.857 ns, as it must
+``make power-report``          pass     idle 1.9% of full-load cells (1.17 against
+                                        60.49 mW), partial 15.8% of the block (10.78
+                                        against 68.16 mW; macro share an estimate)
+``make power-report-fault``    fails    idle at 100% of full load, as it must
+``make ir-report``             pass     0.73% on VDD and 0.68% on VSS at 1.25 times
+                                        full load, limit 2%
+``make ir-report-fault``       fails    VSS 3.09% with one feed point a rail, as it must
+``make check-floorplan``       pass     every target, chains 0.1% apart
+``make clock-gates``           fail     2,128 registers behind the unit gate alone,
+                                        none ungated (counts as route run 3)
+``make clock-gates-fault``     fails    the moved register is listed, as it must
+``make gate-enables``          pass     all 12 unit gates met, least setup 1.111 ns
+                                        (``u_cg_cmd_in``)
+``make handoff-check``         pass     0 problems; model against flat analysis
+                                        within 9.2 ps (fast, ``axi_clk``
+                                        clock-to-output), tolerance 10 ps
+``make handoff-fault``         fails    scaled arc and missing LEF pin, as it must
+=============================  =======  ==============================================
+
+``make macro-idle`` (12 macros checked over 4,974 idle and 8,802 partial
+window cycles; its fault case fails as it must), ``make hit-latency`` (7
+cycles, in one line and over two) and ``make reset-x`` (no control output
+unknown in 400 cycles) read the RTL, which is unchanged since commit
+5e32c19, and ran on the testbench of commit 06a4f97. ``make signoff`` was
+not run whole from a clean checkout.
+
+Sign-off's ``power`` gives 68.81 mW for the workload window and ``make
+power-report`` 68.16 mW for the same window and corner; the two annotate a
+different number of pins (282,391 against 283,979).
