@@ -8,7 +8,8 @@ Sign-off run 4: route run 4
 Two runs of ``signoff run signoff/ardara_mc.toml`` on the final database
 and GDS of route run 4 (RTL of commit 5e32c19, flow of commit 1a12875),
 started together: every check but ``drc`` with ``--only``, ``-j 8
---record``, and ``drc`` alone with ``--only drc`` in a folder of its own.
+--record``, and ``drc`` alone with ``--only drc`` in a folder of its own
+(section 5).
 The first printed::
 
     SIGNOFF FAIL ardara_mc (not signed off): 25 passed; failed: slack; open: clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record; not run: drc
@@ -107,7 +108,20 @@ two runs on one database, not one whole run.
 5 DRC
 =====
 
-DRC_RESULT
+``signoff run signoff/ardara_mc.toml --only drc`` in a folder of its own,
+on the GDS of route run 4::
+
+    PASS  drc          3 of 3 items passed, 6121 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+No shape of the database is missing from the GDS, no cell differs, and the
+kit's 862 KLayout rules leave no marker. The same check on route run 3's
+GDS, run in the same way while route run 4 was being built, also passed
+(3 of 3 items, 6487 s). With this, every check of sign-off has run on route
+run 4's database and GDS, in three runs, and each passed or is open on the
+pending list: the verdict of one whole run would be SIGNOFF OPEN, which has
+not been shown by one whole run.
 
 6 Own checks on route run 4
 ===========================

@@ -30,8 +30,9 @@ the fast corner) and every check but two, which stay open in
 `signoff/pending`: `electrical` (three SRAM data outputs at up to 73 fF
 against 64 fF) and `clocks` (clock-pin slew of 301 ps at the typical corner
 on 21 fill FIFO pins, and one AXI port register 0.536 ns from the mean
-against 0.5 ns). `drc` ran on this GDS on its own (*Sign-off run 4: route run
-4*, section 5). Of the project's own checks, the clock report (register
+against 0.5 ns). `drc` ran on this GDS on its own and passed (*Sign-off run 4: route run 4*,
+section 5), so every sign-off check has run on route run 4, though in three
+runs rather than one whole run. Of the project's own checks, the clock report (register
 spread 1.841 ns against the budget of 1.8 ns, clock-pin slew) and the
 clock-gate walk (2,128 registers behind their unit gate alone) fail, and
 utilization stands at 58.2% against 53%. `make signoff` has not been run whole
