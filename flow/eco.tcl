@@ -106,6 +106,36 @@ set setup_margin 0.40
 set hold_margin  0.04
 set electrical_margin 20
 
+# SRAM outputs over their capacitance limit. The repair leaves a net that
+# a macro drives alone, and on the SRAM data outputs the antenna diodes of
+# the route count as capacitance (route run 4: three A_DOUT pins at up to
+# 73 fF against 64 fF). Each such net gets a buffer beside the macro pin,
+# which then drives the wire and the diodes. A trial on route run 4's
+# routed database left one of the three (A_DOUT[38] of u_bank_chroma0) over
+# the limit, so the pin side of that net still needs a cause.
+proc buffer_macro_outputs {cell} {
+    # check_placement reads the rows for insert_buffer's legalizer, so this
+    # runs while the placement is still legal, ahead of the repair
+    check_placement
+    tee -variable report -quiet {report_check_types -max_slew -max_capacitance -violators}
+    set pins [dict create]
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} continue
+        set term [sta::sta_to_db_pin $pin]
+        if {![$term isOutputSignal] || ![[[$term getInst] getMaster] isBlock]} continue
+        dict set pins $term 1
+    }
+    foreach term [dict keys $pins] {
+        lassign [$term getAvgXY] found x y
+        insert_buffer -buffer_cell $cell -net [[$term getNet] getName] -buffer_name macro_output_buffer \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+    return [dict size $pins]
+}
+puts "eco: [buffer_macro_outputs sg13g2_buf_4] SRAM outputs buffered at their pins"
+
 # Electrical first, then with the test controls free so that the scan
 # enable and the shift links are covered as well
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin

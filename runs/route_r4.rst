@@ -184,7 +184,16 @@ registers still spread over up to 750 um.
 
 - SRAM data outputs over their 64 fF limit: a buffer beside each macro
   output pin that the antenna diodes of its net take over the limit, in
-  the ECO stage.
+  the ECO stage. ``flow/eco.tcl`` now does so (commit after this run). A
+  trial of it on this run's routed database, in a scratch folder, ended
+  with 0 DRC, 0 antenna and 0 unrouted nets, setup +0.181 ns, fast hold
+  +0.041 ns and one capacitance miss (``u_bank_chroma0`` ``A_DOUT[38]``)
+  against three::
+
+      eco: 3 SRAM outputs buffered at their pins
+      eco: after, slow setup 0.181/0.000 hold 0.097/0.000, fast setup 2.668/0.000 hold 0.041/0.000, slew 0 cap 1 fanout 2
+
+  The trial is not this run's database, and sign-off was not run on it.
 - Clock-pin slew: clone the wide group gates at one trunk spacing rather
   than two, and split leaves below a weak gate's tree by position again
   after the repairs.
