@@ -373,7 +373,7 @@ The models are read as follows:
 - ``rst_n`` and ``axi_rst_n`` carry only a setup arc to their clock. These
   arcs are not checked against the flat analysis, and the chip treats both
   resets as asynchronous inputs.
-- The SDC copies source the SDC helper of the sign-off command and name pins
+- The SDC copies source the SDC procedures of the sign-off command and name pins
   inside the block. They serve timing of the block's netlist with its SPEF,
   not of the model.
 

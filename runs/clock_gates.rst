@@ -7,7 +7,7 @@ Clock gates of route run 3
 
 Both reports read the final database of route run 3 (RTL of commit 5e32c19,
 flow of commit 9c1d452). The gate structure was walked with
-``make clock-gates BUILD_DIR=build/eng_gates GATES_ODB=build/ardara_mc/final/final.odb``
+``make clock-gates BUILD_DIR=<scratch folder> GATES_ODB=build/ardara_mc/final/final.odb``
 and the enables were timed with ``make gate-enables`` and the same variables.
 The enable report loads the slow corner alone and reads the corner SPEF that
 the final stage extracted, with the functional constraints read between two
@@ -100,7 +100,7 @@ with it under Verilator and runs ``idle`` and ``partial``.
 ``make macro-idle-fault`` builds it again with the select of
 ``u_pred_out.u_out1`` forced high and must see the run fail.
 
-The runs are listed below with the build folder ``build/eng_idle``.
+The runs are listed below with a scratch build folder.
 
 ===================================================  =======  ==============  ========  ==========
 Command                                              Run      Window cycles   Checkers  Result

@@ -174,7 +174,7 @@ pin's setup and hold arcs at every corner, which the check reported as well.
   with the abstract.
 - The Liberty is written for ``func`` only. No model of the ``shift`` mode
   is written, and its SDC is handed off as a copy.
-- Both SDC copies source the sign-off helper and name internal pins, so
+- Both SDC copies source the sign-off command's SDC procedures and name internal pins, so
   they serve timing of the block's own netlist, not of its model.
 - The reset ports have no delay in the SDC, which bounds them with
   ``set_max_delay``, so their model arcs (the notes above) are not
