@@ -109,10 +109,29 @@ set electrical_margin 20
 # SRAM outputs over their capacitance limit. The repair leaves a net that
 # a macro drives alone, and on the SRAM data outputs the antenna diodes of
 # the route count as capacitance (route run 4: three A_DOUT pins at up to
-# 73 fF against 64 fF). Each such net gets a buffer beside the macro pin,
-# which then drives the wire and the diodes. A trial on route run 4's
-# routed database left one of the three (A_DOUT[38] of u_bank_chroma0) over
-# the limit, so the pin side of that net still needs a cause.
+# 73 fF against 64 fF). Each such net gets a buffer just outside the macro
+# edge that holds the pin, past the placement halo, which then drives the
+# wire and the diodes. At the pin itself the buffer's centre lay inside the
+# macro, and pull_off_macros moved it on to the far register (a trial on
+# route run 4: 221 um away, and A_DOUT[38] of u_bank_chroma0 stayed over).
+set macro_halo 20.0
+set fanout_limit 8
+proc beside_macro {term} {
+    global macro_halo
+    set box [[$term getInst] getBBox]
+    lassign [$term getAvgXY] found x y
+    set x [ord::dbu_to_microns $x]
+    set y [ord::dbu_to_microns $y]
+    set x0 [ord::dbu_to_microns [$box xMin]]
+    set y0 [ord::dbu_to_microns [$box yMin]]
+    set x1 [ord::dbu_to_microns [$box xMax]]
+    set y1 [ord::dbu_to_microns [$box yMax]]
+    set out [expr {$macro_halo + 2.0}]
+    set edges [list [list [expr {$y - $y0}] $x [expr {$y0 - $out}]] [list [expr {$y1 - $y}] $x [expr {$y1 + $out}]] \
+                    [list [expr {$x - $x0}] [expr {$x0 - $out}] $y] [list [expr {$x1 - $x}] [expr {$x1 + $out}] $y]]
+    return [lrange [lindex [lsort -real -index 0 $edges] 0] 1 2]
+}
+
 proc buffer_macro_outputs {cell} {
     # check_placement reads the rows for insert_buffer's legalizer, so this
     # runs while the placement is still legal, ahead of the repair
@@ -128,13 +147,195 @@ proc buffer_macro_outputs {cell} {
         dict set pins $term 1
     }
     foreach term [dict keys $pins] {
-        lassign [$term getAvgXY] found x y
-        insert_buffer -buffer_cell $cell -net [[$term getNet] getName] -buffer_name macro_output_buffer \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        set place [beside_macro $term]
+        insert_buffer -buffer_cell $cell -net [[$term getNet] getName] -buffer_name macro_output_buffer -location $place
+        puts [format "eco: %s/%s buffered at (%.1f, %.1f)" [[$term getInst] getName] [[$term getMTerm] getName] {*}$place]
     }
     return [dict size $pins]
 }
 puts "eco: [buffer_macro_outputs sg13g2_buf_4] SRAM outputs buffered at their pins"
+
+# ---------------------------------------------------------------------------
+# Clock arrivals and clock-pin slew
+# ---------------------------------------------------------------------------
+# Late arrival at the slow corner of every register clock pin, clock gates
+# and SRAMs left out, as {pin {clock time}}
+proc register_arrivals {} {
+    sta::worst_slack_cmd max
+    set arrivals {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set cell [[[$pin instance] cell] name]
+        if {$cell eq "sg13g2_slgcp_1" || [string match RM_* $cell]} continue
+        dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] {
+            lassign $key clock corner edge
+            if {$corner eq "slow" && $edge eq "rise"} { dict set arrivals [get_full_name $pin] [list $clock $time] }
+        }
+    }
+    return $arrivals
+}
+
+proc pin_arrival {name} {
+    set arrival ""
+    dict for {key time} [::clock_arrival::edges [lindex [[get_pins $name] vertices] 0] rise max] {
+        lassign $key clock corner edge
+        if {$corner eq "slow" && $edge eq "rise"} { set arrival $time }
+    }
+    return $arrival
+}
+
+# Registers on port paths, as the tree stage finds them: the endpoints of
+# the data inputs and the startpoints of the outputs
+proc port_registers {} {
+    set insts {}
+    foreach port [all_inputs] {
+        if {[get_name $port] in {clk axi_clk rst_n axi_rst_n}} continue
+        foreach inst [get_fanout -from $port -endpoints_only -only_cells] { dict set insts [get_full_name $inst] 1 }
+    }
+    foreach port [all_outputs] {
+        foreach inst [get_fanin -to $port -startpoints_only -only_cells] { dict set insts [get_full_name $inst] 1 }
+    }
+    return $insts
+}
+
+# Late port registers. Sign-off holds each register on a port path within
+# 0.5 ns of the mean register arrival of its clock at every corner, and
+# route run 4 left fill_storage[1005] of u_axi_reader, the last flop of
+# scan chain 11 ahead of scan_out[11], at 0.536 ns at the slow corner: it
+# sits at the east end of the AXI trunk, two leaf buffers below its clone
+# gate. A port register later than the window moves up its branch, one
+# buffer at a time, to the first net above it whose arrival puts it inside
+# the window and which has room under the fanout limit of 8. It never
+# passes a clock gate, so its enable stays the same. The window keeps
+# 0.15 ns of the 0.5 for the change from this estimate to the extracted
+# layout and for the difference between this mean and sign-off's.
+proc raise_port_registers {window} {
+    global fanout_limit
+    set arrivals [register_arrivals]
+    set sums {}
+    dict for {pin value} $arrivals {
+        lassign $value clock time
+        dict set sums $clock [expr {([dict exists $sums $clock] ? [dict get $sums $clock] : 0.0) + $time}]
+        dict incr counts $clock
+    }
+    set means {}
+    foreach clock [dict keys $sums] {
+        dict set means $clock [expr {[dict get $sums $clock] / [dict get $counts $clock]}]
+        puts [format "eco: %s mean register arrival %.3f ns at the slow corner over %d registers" \
+            $clock [expr {[dict get $means $clock] * 1e9}] [dict get $counts $clock]]
+    }
+    set ports [port_registers]
+    set raised 0
+    dict for {pin value} $arrivals {
+        lassign $value clock time
+        set inst [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        if {![dict exists $ports $inst]} continue
+        set limit [expr {[dict get $means $clock] + $window}]
+        if {$time <= $limit} continue
+        set term [sta::sta_to_db_pin [get_pins $pin]]
+        set net [$term getNet]
+        set target ""
+        while {1} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set cell [$driver getInst]
+            if {![string match sg13g2_buf_* [[$cell getMaster] getName]]} break
+            set input [$cell findITerm A]
+            set above [$input getNet]
+            set loads [expr {[llength [$above getITerms]] - 1}]
+            set input_time [pin_arrival [$cell getName]/A]
+            if {$loads < $fanout_limit && $input_time ne "" && $input_time + 0.05e-9 <= $limit} {
+                set target $above
+                break
+            }
+            set net $above
+        }
+        if {$target eq ""} {
+            puts [format "eco: port register %s at %.3f ns (mean %.3f) has no net above it within the window" \
+                $pin [expr {$time * 1e9}] [expr {[dict get $means $clock] * 1e9}]]
+            continue
+        }
+        $term disconnect
+        $term connect $target
+        incr raised
+        puts [format "eco: port register %s at %.3f ns (mean %.3f) moved up to %s, which arrives at %.3f ns" \
+            $pin [expr {$time * 1e9}] [expr {[dict get $means $clock] * 1e9}] [$target getName] [expr {$input_time * 1e9}]]
+    }
+    return $raised
+}
+
+# Clock pins across a macro row. The tree builder clusters the registers of
+# a group gate without regard to the SRAMs, and a few leaf buffers sit on
+# the far side of a bank from one of their registers, whose route then
+# goes round the bank (route run 4: 1,470 um of wire for a 246 um gap
+# across u_bank_luma0, and 301 ps at the typical corner on the clock pin of
+# fill_storage[339] against sign-off's 150 ps). Each clock pin over the
+# target at the slow corner gets a buffer beside it, shared with the pins
+# of the same net within 40 um, and the long wire then ends at that
+# buffer's input. The target, 0.14 ns at the slow corner, lies 0.04 ns
+# below the typical corner's 150 ps scaled by the slow-to-typical ratio of
+# clock-pin slew in route run 4 (0.368 against 0.301 ns, 1.22).
+proc buffer_clock_pins {cell target} {
+    sta::worst_slack_cmd max
+    set by_net {}
+    foreach pin [sta::all_registers -clock_pins] {
+        if {[[lindex [$pin vertices] 0] slew rise max] <= $target} continue
+        set term [sta::sta_to_db_pin $pin]
+        lassign [$term getAvgXY] found x y
+        dict lappend by_net [[$term getNet] getName] [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [get_full_name $pin]]
+    }
+    set buffers 0
+    set pins 0
+    dict for {net loads} $by_net {
+        set loads [lsort -real -index 0 $loads]
+        while {[llength $loads]} {
+            lassign [lindex $loads 0] x0 y0
+            set group {}
+            set rest {}
+            foreach load $loads {
+                lassign $load x y
+                if {abs($x - $x0) <= 40.0 && abs($y - $y0) <= 40.0} { lappend group $load } else { lappend rest $load }
+            }
+            set loads $rest
+            set gx [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
+            set gy [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+            insert_buffer -buffer_cell $cell -net $net -load_pins [lmap load $group {lindex $load 2}] \
+                -location [list $gx $gy] -buffer_name clock_pin_buffer -net_name clock_pin_net
+            incr buffers
+            incr pins [llength $group]
+        }
+    }
+    puts "eco: $buffers buffers beside $pins clock pins over [expr {$target * 1e9}] ns at the slow corner"
+    return $buffers
+}
+puts "eco: [raise_port_registers 0.35e-9] late port registers moved up their branch"
+
+# Early registers. The specification budgets the register spread of each
+# clock at 1.8 ns at the slow corner, and route run 4 ended at 1.841 ns
+# with one weight_pred register at 1.016 ns against a latest of 2.857. Each
+# register more than 1.65 ns before the latest of its clock gets a delay
+# cell ahead of its clock pin, which also leaves room for the clock pin
+# buffers below to make the latest register later.
+proc pad_early_registers {cell spread} {
+    set arrivals [register_arrivals]
+    set latest {}
+    dict for {pin value} $arrivals {
+        lassign $value clock time
+        if {![dict exists $latest $clock] || $time > [dict get $latest $clock]} { dict set latest $clock $time }
+    }
+    set padded 0
+    dict for {pin value} $arrivals {
+        lassign $value clock time
+        if {$time >= [dict get $latest $clock] - $spread} continue
+        lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x y
+        insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects [get_pins $pin]]] -load_pins [list $pin] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clock_pad_early -net_name clock_pad_early_net
+        incr padded
+        puts [format "eco: %s at %.3f ns, latest %.3f ns, padded" $pin [expr {$time * 1e9}] [expr {[dict get $latest $clock] * 1e9}]]
+    }
+    return $padded
+}
+puts "eco: [pad_early_registers sg13g2_dlygate4sd1_1 1.65e-9] early registers padded"
+buffer_clock_pins sg13g2_buf_8 0.14e-9
 
 # Electrical first, then with the test controls free so that the scan
 # enable and the shift links are covered as well
