@@ -23,8 +23,19 @@ step "view check on a fault"       $final  make handoff-fault
 # ---------------------------------------------------------------------------
 # Sign-off command
 # ---------------------------------------------------------------------------
-# Exit 0 means PASS or OPEN; the verdict line says which.
-step "signoff run"                 $gds    signoff run signoff/ardara_mc.toml -j "$jobs"
+# It runs beside the own checks below, which read the same files and write
+# none that it reads. Exit 0 means PASS or OPEN; the verdict line says which.
+signoff_log=build/signoff_run.log
+if [ -e "$gds" ]; then
+    signoff run signoff/ardara_mc.toml -j "$jobs" > "$signoff_log" 2>&1 &
+    signoff_pid=$!
+fi
+wait_signoff() {
+    wait "$signoff_pid"
+    local status=$?
+    tail -5 "$signoff_log"
+    return $status
+}
 
 # ---------------------------------------------------------------------------
 # Own checks, each with the fault case that must fail
@@ -49,5 +60,6 @@ step "clock gate check on a fault" $final  make clock-gates-fault
 step "unit gate enables"           $final  make gate-enables
 step "SRAM selects when idle"      ""      make macro-idle
 step "SRAM select check on a fault" ""     make macro-idle-fault
+step "signoff run"                 $gds    wait_signoff
 
 summary
