@@ -80,15 +80,19 @@ set test_controls [get_ports {scan_en scan_mode}]
 # Repair
 # ---------------------------------------------------------------------------
 # Cells and net connections as routed, to find what the repair changes
-set cells [cell_places]
 proc net_pins {net} {
     lsort [lmap term [$net getITerms] {string cat [[$term getInst] getName] / [[$term getMTerm] getName]}]
 }
-set connections {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    dict set connections [$net getName] [net_pins $net]
+proc net_connections {} {
+    set connections {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        dict set connections [$net getName] [net_pins $net]
+    }
+    return $connections
 }
+set cells [cell_places]
+set connections [net_connections]
 
 remove_fillers
 global_route -start_incremental
@@ -205,7 +209,10 @@ proc port_registers {} {
 # gate. A port register later than the window moves up its branch, one
 # buffer at a time, to the first net above it whose arrival puts it inside
 # the window and which has room under the fanout limit of 8. It never
-# passes a clock gate, so its enable stays the same. The window keeps
+# passes a clock gate, so its enable stays the same, and never hangs on a
+# gate's output: a first run of this stage put stage_data[143] of the luma
+# cache on a clone of the weak group gate, whose other 130 registers then
+# came 0.46 ns later (insertion 3.314 ns). The window keeps
 # 0.15 ns of the 0.5 for the change from this estimate to the extracted
 # layout and for the difference between this mean and sign-off's.
 proc raise_port_registers {window} {
@@ -239,8 +246,9 @@ proc raise_port_registers {window} {
             if {$driver eq "NULL"} break
             set cell [$driver getInst]
             if {![string match sg13g2_buf_* [[$cell getMaster] getName]]} break
-            set input [$cell findITerm A]
-            set above [$input getNet]
+            set above [[$cell findITerm A] getNet]
+            set above_driver [$above getFirstOutput]
+            if {$above_driver eq "NULL" || ![string match sg13g2_buf_* [[[$above_driver getInst] getMaster] getName]]} break
             set loads [expr {[llength [$above getITerms]] - 1}]
             set input_time [pin_arrival [$cell getName]/A]
             if {$loads < $fanout_limit && $input_time ne "" && $input_time + 0.05e-9 <= $limit} {
@@ -364,92 +372,105 @@ set_case_analysis 0 $test_controls
 eco_figures repaired
 
 # ---------------------------------------------------------------------------
-# Legalization
-# ---------------------------------------------------------------------------
-legalize_repairs $cells
-
-# ---------------------------------------------------------------------------
-# Nets to route again
+# Route of the changes
 # ---------------------------------------------------------------------------
 # A net is routed again when its pins changed, or when one of its cells is
-# new, resized or moved.
-set changed {}
-set added 0
-set resized 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells $name]} {
-        incr added
-    } elseif {[dict get $cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        incr resized
-    } else {
-        continue
+# new, resized or moved. Antenna repair places diodes only, because
+# buffering the macro pins that break the rule left their nets open in the
+# next detailed route (DRT-0206 on the buffered nets, route run 2), so a
+# macro pin that no diode mends stays in the count.
+proc route_changes {cells connections} {
+    global build
+    set block [ord::get_db_block]
+    legalize_repairs $cells
+
+    set changed {}
+    set added 0
+    set resized 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells $name]} {
+            incr added
+        } elseif {[dict get $cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            incr resized
+        } else {
+            continue
+        }
+        dict set changed $name 1
     }
-    dict set changed $name 1
-}
-set touched {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
-        lappend touched $net
-        continue
-    }
-    foreach term [$net getITerms] {
-        if {[dict exists $changed [[$term getInst] getName]]} {
+    set touched {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set name [$net getName]
+        if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
             lappend touched $net
-            break
+            continue
+        }
+        foreach term [$net getITerms] {
+            if {[dict exists $changed [[$term getInst] getName]]} {
+                lappend touched $net
+                break
+            }
         }
     }
-}
-destroy_wires $touched
-puts "eco: $added cells added, $resized resized or moved, [llength $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $build/eco/congestion.rpt
+    destroy_wires $touched
+    puts "eco: $added cells added, $resized resized or moved, [llength $touched] nets to route again"
+    global_route -end_incremental -congestion_report_file $build/eco/congestion.rpt
+    route_touched
 
-# ---------------------------------------------------------------------------
-# Detailed route
-# ---------------------------------------------------------------------------
-route_touched
+    # Antennas
+    set antenna_nets [check_antennas -report_file $build/eco/antenna.rpt]
+    set round 0
+    while {$antenna_nets > 0 && $round < 3} {
+        incr round
+        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+        global_connect
+        check_placement -verbose
+        route_touched
+        set antenna_nets [check_antennas -report_file $build/eco/antenna.rpt]
+        puts "eco: antenna round $round leaves $antenna_nets nets"
+    }
 
-# ---------------------------------------------------------------------------
-# Antennas
-# ---------------------------------------------------------------------------
-# Diodes only. Buffering the macro pins that break the rule left their nets
-# open in the next detailed route (DRT-0206 on the buffered nets, route
-# run 2), so a macro pin that no diode mends stays in the count below.
-set antenna_nets [check_antennas -report_file $build/eco/antenna.rpt]
-set round 0
-while {$antenna_nets > 0 && $round < 3} {
-    incr round
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    # Filler and checks
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     check_placement -verbose
-    route_touched
-    set antenna_nets [check_antennas -report_file $build/eco/antenna.rpt]
-    puts "eco: antenna round $round leaves $antenna_nets nets"
+    set violations [drc_count $build/eco/drc.rpt]
+    set unrouted [unrouted_count]
+    puts "eco: $violations DRC violations, $antenna_nets antenna nets, $unrouted unrouted nets"
+    if {$violations != 0 || $unrouted != 0} {
+        write_db $build/eco/failed.odb
+        error "eco: the route is not clean, see $build/eco/drc.rpt"
+    }
 }
-
-# ---------------------------------------------------------------------------
-# Filler and results
-# ---------------------------------------------------------------------------
-set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-
-set violations [drc_count $build/eco/drc.rpt]
-set unrouted [unrouted_count]
-puts "eco: $violations DRC violations, $antenna_nets antenna nets, $unrouted unrouted nets"
-if {$violations != 0 || $unrouted != 0} {
-    write_db $build/eco/failed.odb
-    error "eco: the route is not clean, see $build/eco/drc.rpt"
-}
+route_changes $cells $connections
 
 # ---------------------------------------------------------------------------
 # Checkpoint
 # ---------------------------------------------------------------------------
 write_db $build/eco/eco.odb
-
 extract_corners $build/eco/eco.odb $build/eco/eco.spef
 read_corner_parasitics $build/eco/eco.spef
 eco_figures after
+
+# ---------------------------------------------------------------------------
+# SRAM outputs after the route
+# ---------------------------------------------------------------------------
+# The route of the changes can take an SRAM output over its limit by
+# coupling alone. In a first run of this stage on route run 4's routed
+# database, A_DOUT[39] of u_bank_luma0 went from 44.9 to 64.3 fF of wire
+# with its own route unchanged. Such pins get their buffer in a second
+# round on the extracted layout.
+set cells [cell_places]
+set connections [net_connections]
+remove_fillers
+global_route -start_incremental
+set buffered [buffer_macro_outputs sg13g2_buf_4]
+puts "eco: second round, $buffered SRAM outputs buffered at their pins"
+if {$buffered > 0} {
+    route_changes $cells $connections
+    write_db $build/eco/eco.odb
+    extract_corners $build/eco/eco.odb $build/eco/eco.spef
+    read_corner_parasitics $build/eco/eco.spef
+    eco_figures second
+}
