@@ -136,11 +136,19 @@ proc beside_macro {term} {
     return [lrange [lindex [lsort -real -index 0 $edges] 0] 1 2]
 }
 
-proc buffer_macro_outputs {cell} {
+# The pins are found on the slow corner's extraction with 5% more
+# capacitance, because sign-off read 64.2 fF on an SRAM output that this
+# stage put under 64 fF (route run 5).
+proc buffer_macro_outputs {cell spef} {
+    global capacitance_scale
     # check_placement reads the rows for insert_buffer's legalizer, so this
     # runs while the placement is still legal, ahead of the repair
     check_placement
+    set check [file rootname $spef]_check.spef
+    exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT [format %.4f [expr {[dict get $capacitance_scale slow] * 1.05}]] PF/" $spef > $check
+    read_spef -corner slow $check
     tee -variable report -quiet {report_check_types -max_slew -max_capacitance -violators}
+    read_corner_parasitics $spef
     set pins [dict create]
     foreach line [split $report "\n"] {
         if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name]} continue
@@ -157,7 +165,7 @@ proc buffer_macro_outputs {cell} {
     }
     return [dict size $pins]
 }
-puts "eco: [buffer_macro_outputs sg13g2_buf_4] SRAM outputs buffered at their pins"
+puts "eco: [buffer_macro_outputs sg13g2_buf_4 $build/eco/routed.spef] SRAM outputs buffered at their pins"
 
 # ---------------------------------------------------------------------------
 # Clock arrivals and clock-pin slew
@@ -465,7 +473,7 @@ set cells [cell_places]
 set connections [net_connections]
 remove_fillers
 global_route -start_incremental
-set buffered [buffer_macro_outputs sg13g2_buf_4]
+set buffered [buffer_macro_outputs sg13g2_buf_4 $build/eco/eco.spef]
 puts "eco: second round, $buffered SRAM outputs buffered at their pins"
 if {$buffered > 0} {
     route_changes $cells $connections
