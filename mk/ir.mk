@@ -28,3 +28,9 @@ ir-report-fault: $(IR_ACTIVITY)
 	    echo "ir-report-fault: the report passed a grid fed at one point a rail"; exit 1; fi
 	grep -E '^ir_report: FAIL (VDD|VSS) drops' $(IR_DIR)/fault/ir.log
 	@echo "ir-report-fault: the grid fed at one point a rail failed as it must"
+
+# Picture of the drop of both rails, from the pin voltages of ir-report
+.PHONY: ir-map
+ir-map:
+	test -s $(IR_DIR)/VDD.voltage.csv -a -s $(IR_DIR)/VSS.voltage.csv || { echo "ir-map: run make ir-report first"; exit 1; }
+	python3 scripts/ir_map.py --vdd $(IR_DIR)/VDD.voltage.csv --vss $(IR_DIR)/VSS.voltage.csv --out $(IR_DIR)/ir_map.png

@@ -49,6 +49,7 @@ step "idle and partial power"      $final  make power-report
 step "power report on a fault"     $final  make power-report-fault
 step "IR drop per rail"            $final  make ir-report
 step "IR report on a fault"        $final  make ir-report-fault
+step "IR drop picture"             $final  make ir-map
 step "four-state reset"            ""      make reset-x
 step "four-state reset on a fault" ""      make reset-x-fault
 step "hit latency"                 ""      make hit-latency
