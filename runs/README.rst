@@ -8,8 +8,11 @@ Ardara-MC runs
 Each run that decided something is listed below with the stage it reached.
 Slack is at the slow corner (1.08 V, 125 C) with 5% derates and 3% setup
 uncertainty. Runs 1 to 7 and 10 use placement parasitics with ideal clocks, and runs 8, 9,
-11 and 12 give sign-off's figures on the extracted layout (hold at the fast corner,
-overflow at global route, DRC from the router). n/r is not recorded.
+11, 12 and 13 give sign-off's figures on the extracted layout (hold at the fast corner,
+overflow at global route, DRC from the router). Run 13 is run 12's
+detailed route with a new ECO stage, and run 14 a rebuild of the whole flow
+from a clean checkout, whose figures are those of its final stage. n/r is not
+recorded.
 
 =====  ===========  ==============  ==========  =========  =====  ========  =====  ==========================  ============
 Run    Stage        RTL commit      WNS (ns)    TNS (ns)   Hold   Overflow  DRC    Area (placed cells, um2)    Record
@@ -30,6 +33,11 @@ Run    Stage        RTL commit      WNS (ns)    TNS (ns)   Hold   Overflow  DRC 
                                                                                                                record
 12     routed, GDS  5e32c19         +0.262      0.0        +0.04  0         0      82,430 cells, util. 58.2%   route run 4
                                                                                                                record
+13     routed, GDS  5e32c19         +0.131      0.0        +0.04  0         0      see sign-off run 5          route run 5
+                                                                                                               record
+14     routed, GDS  5e32c19         -1.241      -276.1     +0.04  0         0      n/r                         route run 5
+                                                                                                               record,
+                                                                                                               section 5
 =====  ===========  ==============  ==========  =========  =====  ========  =====  ==========================  ============
 
 Runs 1 and 2 used the working tree while the cache RTL was still being
@@ -45,6 +53,8 @@ synthesis at 4 and 6 columns*.
 3 Other records
 ===============
 
+- *Route run 5* and *Sign-off run 5: route run 5*: the run of this table's
+  row 13 and its sign-off.
 - *Route run 4* and *Sign-off run 4: route run 4*: the run of this table's
   row 12 and its sign-off.
 - *Clock gates of route run 3*: the clock-gate walk, the unit gate enables
