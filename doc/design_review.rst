@@ -17,9 +17,9 @@ A finding is of high severity when its case gives wrong data, a hang or a
 missed requirement, of medium severity when it costs a margin or breaks a rule
 of the plan without wrong data, and of low severity when it leaves only a
 figure or a document wrong. A row stays open until the test or run that covers
-it has passed. The status below rests on sign-off run 4 on the database of
-route run 4 (RTL of commit 5e32c19), on the project's own checks of route run
-4, on ``make model`` (*Ardara-MC protocol models*, section 4) and on a build of
+it has passed. The status below rests on sign-off run 5 on the database of
+route run 5 (RTL of commit 5e32c19), on the project's own checks of route run
+5, on ``make model`` (*Ardara-MC protocol models*, section 4) and on a build of
 the same testbench with Verilator's ``--assert``. Section 6 gives the figures
 behind each status.
 
@@ -76,7 +76,7 @@ DR-6    Lookup n misses and writes its  medium    Each lookup compares its set  
         two bursts for it, or n+1
         locks the victim of n.
 DR-7    The insertion budget summed to  high      Budget of 2.85 ns before the    ``make clock-report``   closed
-        3.0 ns before the 5% derate,              derate, unit gates at the root  on route run 4 (2.857
+        3.0 ns before the 5% derate,              derate, unit gates at the root  on route run 5 (2.896
         3.15 ns as signed off.                    south of the cluster centre,    ns against 3.0)
         Distribution runs up to 2.4 mm            100 um central gap between the
         around the macro rows, and a              bank columns.
@@ -84,7 +84,7 @@ DR-7    The insertion budget summed to  high      Budget of 2.85 ns before the  
         0.49 ns.
 DR-8    0.70 mm2 of synthesized cells   medium    Core sized from the             floorplan check in CI,  open
         grow about 12% with scan and              synthesized area times 1.3      utilization in
-        15 to 20% with the tree and               (first estimate 2310 x 1730     sign-off run 4 (58.2%
+        15 to 20% with the tree and               (first estimate 2310 x 1730     sign-off run 5 (58.2%
         repair, so the planned core               um), recomputed after           against 53%)
         ends near 59% against 53%.                synthesis and fixed at RTL
                                                   freeze.
@@ -131,7 +131,7 @@ R2-3    After an AXI reset alone the    high      The interface requires the    
         data of the repeated requests.                                            dropping every read
 R2-4    Both windows of one             medium    The set index adds a per-field  ``workload`` (434.3     closed
         bi-predicted partition fall in            offset of 21 x ((2 x store +    cycles against 470,
-        the same sets and lock both               parity) mod 3) rows.            sign-off run 4)
+        the same sets and lock both               parity) mod 3) rows.            sign-off run 5)
         ways, so the lookups of the
         next partition wait and the
         lookahead cannot hide the miss
@@ -139,7 +139,7 @@ R2-4    Both windows of one             medium    The set index adds a per-field
 R2-5    A ``clk`` pin on the west edge  high      ``clk`` and ``rst_n`` are       port and trunk stages   closed
         puts 1.15 mm of trunk ahead of            placed at the middle of the     of
         the root, about 0.65 ns, which            south edge, next to the unit    ``make clock-report``
-        breaks the 2.85 ns budget.                gates.                          on route run 4
+        breaks the 2.85 ns budget.                gates.                          on route run 5
 ======  ==============================  ========  ==============================  ======================  ======
 
 4 Cases found during implementation
@@ -177,7 +177,7 @@ listed below, with the run that covers each.
 ID      Failing case                    Severity  Fix                             Covered by              Status
 ======  ==============================  ========  ==============================  ======================  ======
 R3-1    The core is fixed for final     high      The outline stays. The growth   utilization in          open
-        cells of 1.3 times synthesis,             is brought down at its causes   sign-off run 4 (58.2%,
+        cells of 1.3 times synthesis,             is brought down at its causes   sign-off run 5 (58.2%,
         but the channels are sized for            (clock-tree padding, repair     cells 1.51 times
         the 1.45 that route run 2                 chains), and the channels keep  synthesis)
         showed. At 1.45 the final                 1.45 as the bound that was
@@ -193,7 +193,7 @@ R3-2    An exclusive region over the    medium    The channel fences steer      
         cannot be legalized.                      out both stopped in
                                                   legalization (DPL-0017).
 R3-3    The insertion budget still      medium    The budget is derived again     ``make clock-report``   closed
-        counts 2.4 mm of distribution,            from the fixed outline with     on route run 4 (2.857
+        counts 2.4 mm of distribution,            from the fixed outline with     on route run 5 (2.896
         while the chroma capture                  the north-west block as the     ns against 3.0)
         registers lie 2.53 mm from the            worst branch (specification,
         root and the core side of                 section 9.4).
@@ -205,7 +205,7 @@ R3-4    The region edges are off the    low       Each channel gets one row more
         against the density of 0.60.              0.574.
 R3-5    The outer north supply taps     low       The specification no longer     sign-off ``ir`` and     closed
         lie about 60 um outside the               claims the cluster lies under   ``make ir-report`` on
-        bank columns, not over them as            the taps. The drop at the       route run 4
+        bank columns, not over them as            the taps. The drop at the       route run 5
         the specification said.                   cluster is taken from the IR
                                                   analysis.
 R3-6    Figures of the first estimate   low       The figures are given on the    none found, a change    fixed
@@ -218,7 +218,7 @@ R3-6    Figures of the first estimate   low       The figures are given on the  
 6 Notes on the status
 =====================
 
-The testbench rows rest on sign-off run 4, in which all twelve testbench runs
+The testbench rows rest on sign-off run 5, in which all twelve testbench runs
 passed on the RTL and on the netlists. ``hit16`` gave 178 cycles a macroblock
 against 256, which covers DR-1, DR-9 (at 4 columns) and DR-11, and
 ``workload`` gave 434.3 cycles against 470, which covers DR-2 and R2-4. Both protocol models pass (6,716,752
@@ -241,31 +241,30 @@ cycles after release. R2-3 rests on the integration requirement and on the
 testbench's AXI model, which drops every outstanding read when ``axi_rst_n``
 is asserted.
 
-DR-7 and R3-3 are closed. ``make clock-report`` gave 2.857 ns of insertion at
-the slow corner with the late derate on route run 4, against 3.0 ns, with 1.420
-ns in the distribution stage against its budget of 1.50 ns (*Route run 4*,
-section 5). The group gate stage of the latest register, 0.317 ns against 0.25
-ns, is the one stage over its budget. The same report still fails on the
-register spread of ``core_clk`` (1.841 ns against 1.8 ns) and on the clock-pin
-slew at the typical corner (301 ps on ``axi_clk`` and 211 ps on ``core_clk``
-against 150 ps). These are not the cases of DR-7 or R3-3, and they stay open
-in ``signoff/pending``. In route run 3 the same report gave 3.192 ns. R2-5 is
-closed because its case, the trunk ahead of the root, is gone. The port and
-trunk stages took 0.086 and 0.157 ns against budgets of 0.10 and 0.20 ns on
-route run 4.
+DR-7 and R3-3 are closed. ``make clock-report`` gave 2.896 ns of insertion at
+the slow corner with the late derate on route run 5, against 3.0 ns, with 1.420
+ns in the distribution stage against its budget of 1.50 ns (*Route run 5*,
+section 4). The group gate stage of the latest register (0.317 ns against 0.25
+ns) and its leaf stage (0.709 ns against 0.70 ns) are over their budgets. The
+same report passes on the register spread of ``core_clk`` (1.673 ns against
+1.8 ns) and on the clock-pin slew at the typical corner (132 ps on ``axi_clk``
+and 102 ps on ``core_clk`` against 150 ps). Route run 4 gave 2.857 ns and
+route run 3 3.192 ns. R2-5 is closed because its case, the trunk ahead of the
+root, is gone. The port and trunk stages took 0.086 and 0.157 ns against
+budgets of 0.10 and 0.20 ns on route run 5.
 
-DR-8 and R3-1 stay open. The final layout of route run 4 stands at 58.2% of
-the core against 53%, with 1.786 mm2 of cells, about 1.51 times their
-synthesized area, and 82,430 placed cells (*Sign-off run 4: route run 4*,
-section 2). Route run 3 stood at 58.7%. R3-5 is covered by sign-off ``ir`` on
-route run 4, with 0.32% on VDD and 0.29% on VSS at full load, and by
-``make ir-report`` on route run 4, which gave 0.73% on VDD and 0.68% on VSS at
-1.25 times full load (0.68% and 0.63% on route run 3). R3-2, R3-4 and
-I-2 are covered by the legal placement of route run 3, which route run 4
-keeps, and by the floorplan check on route run 4, which passed with every
-register of the channel units in its channel, channel densities of 0.583 and
-0.574, and chains of 1,145 to 1,146 flops. ``make scan-shift`` flushed all
-twelve chains of the final netlist of route run 4. I-1 is covered by
+DR-8 and R3-1 stay open. The final layout of route run 5 stands at 58.2% of
+the core against 53%, with 1.787 mm2 of cells and 82,462 placed cells
+(*Sign-off run 5: route run 5*, section 2). Route run 4 stood at 58.2% and
+route run 3 at 58.7%. R3-5 is covered by sign-off ``ir`` on route run 5, with
+0.32% on VDD and 0.29% on VSS at full load, and by ``make ir-report`` on
+route run 5, which gave 0.73% on VDD and 0.68% on VSS at 1.25 times full load
+(0.68% and 0.63% on route run 3). R3-2, R3-4 and I-2 are covered by the legal
+placement of route run 3, which route runs 4 and 5 keep, and by the
+floorplan check on route run 4, which passed with every register of the
+channel units in its channel, channel densities of 0.583 and 0.574, and
+chains of 1,145 to 1,146 flops. ``make scan-shift`` flushed all twelve chains
+of the final netlist of route run 5. I-1 is covered by
 ``make hit-latency`` on the RTL of commit 5e32c19, which gave 7 cycles with
 the first row in one line and over two lines. No test covers R3-6, which
 changed only the text of the specification.

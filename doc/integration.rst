@@ -16,15 +16,15 @@ at the ports is specified in the *Ardara-MC interface datasheet*, and the
 structure and floorplan in the *Ardara-MC block specification*.
 
 Measured figures are given with the run that produced them. They are from
-route run 4 and from sign-off run 4 on its database. A figure that route run 4
-did not measure again is given from route run 3, and the text says so.
+route run 5 and from sign-off run 5 on its database. A figure that route run 5
+did not measure again is given from an earlier run, and the text says so.
 
 2 Pins
 ======
 
-The signal pins of the abstract of route run 4 are listed below by edge. Route
-run 4 started from the placed database of route run 3, so the pins are where
-route run 3 placed them (*Hand-off views of route run 3*, section 3). A position
+The signal pins of the abstract of route run 5 are listed below by edge. Route
+runs 4 and 5 started from the placed database of route run 3, so the pins are
+where route run 3 placed them (*Hand-off views of route run 3*, section 3). A position
 is the range of pin centres along the edge.
 
 ======  ====================================================  =====  ======  =================
@@ -66,19 +66,15 @@ at 7.0 ns with ``set_max_delay``, and hold is not checked on them.
 ``pred_last``.
 
 The budgets hold only where the port registers are clocked near the mean
-arrival. Sign-off allows them 0.5 ns from it. Route run 4 meets that bound on
-``core_clk`` and misses it on one ``axi_clk`` register
-(``u_axi_reader.fill_storage[1005]``) at the slow corner, as listed below.
+arrival. Sign-off allows them 0.5 ns from it, and route run 5 meets that bound
+on both clocks at every corner, as listed below for the slow corner.
 
 ==============================  ==========  ==========  ==============
 Port-register skew, slow        core_clk    axi_clk     Run
 ==============================  ==========  ==========  ==============
-Worst distance from the mean    0.496 ns    0.536 ns    sign-off run 4
-Port registers over 0.5 ns      0 of 299    1 of 107    sign-off run 4
+Worst distance from the mean    0.496 ns    0.242 ns    sign-off run 5
+Port registers over 0.5 ns      0 of 299    0 of 107    sign-off run 5
 ==============================  ==========  ==========  ==============
-
-At the typical and fast corners every port register of both clocks lies
-within 0.36 ns of the mean in the same run.
 
 4 Clocks
 ========
@@ -101,30 +97,29 @@ because the miss traffic is sized against its beat rate.
 The chip's tree sees each clock pin as one sink with the insertion delays
 below, at the registers with the 5% derate. The latest and earliest late
 arrivals are from ``make clock-report``, and the mean, midway between the
-early and late arrivals, is from the ``clocks`` check of sign-off run 4 on the
+early and late arrivals, is from the ``clocks`` check of sign-off run 5 on the
 same database. Because the port budgets are counted from the mean arrival, the
 chip tree must balance that mean against the registers of the blocks at the
 other end of each interface. The core insertion delay must be at most 3.0 ns
 at the slow corner, the same limit as the decoder's other blocks, and route
-run 4 meets it with 2.857 ns.
+run 5 meets it with 2.896 ns.
 
 =========  ======  ========  ========  ========  ============
 Clock      Corner  Latest    Mean      Earliest  Run
 =========  ======  ========  ========  ========  ============
-core_clk   slow    2.857 ns  1.966 ns  1.016 ns  route run 4
-core_clk   typ     1.880 ns  1.273 ns  0.660 ns  route run 4
-core_clk   fast    1.306 ns  0.868 ns  0.447 ns  route run 4
-axi_clk    slow    2.676 ns  1.803 ns  1.165 ns  route run 4
-axi_clk    typ     1.747 ns  1.168 ns  0.764 ns  route run 4
-axi_clk    fast    1.207 ns  0.799 ns  0.532 ns  route run 4
+core_clk   slow    2.896 ns  1.966 ns  1.223 ns  route run 5
+core_clk   typ     1.885 ns  1.273 ns  0.787 ns  route run 5
+core_clk   fast    1.296 ns  0.868 ns  0.531 ns  route run 5
+axi_clk    slow    2.718 ns  1.804 ns  1.163 ns  route run 5
+axi_clk    typ     1.787 ns  1.168 ns  0.763 ns  route run 5
+axi_clk    fast    1.244 ns  0.800 ns  0.532 ns  route run 5
 =========  ======  ========  ========  ========  ============
 
 The latest ``core_clk`` register is a luma ``stage_data`` register of
 ``ref_cache``, and the latest ``axi_clk`` register is in the fill FIFO
-(*Route run 4*, section 5). The clock-pin slew at the typical corner reached
-301 ps on ``axi_clk`` and 211 ps on ``core_clk`` against 150 ps in the same
-run, and sign-off run 4 counted 21 of 13,747 clock pins over the limit, all
-at the fill FIFO.
+(*Route run 5*, section 4). The clock-pin slew at the typical corner is at
+most 132 ps on ``axi_clk`` and 102 ps on ``core_clk`` in the same run, against
+150 ps, and sign-off run 5 found 132 ps at worst.
 
 5 Resets
 ========
@@ -200,8 +195,8 @@ has measured the rate at a longer read latency.
 ==============================  ==============================  ================
 Figure, ``workload`` run        Value                           Run
 ==============================  ==============================  ================
-Core cycles a macroblock        434.3 (limit 470)               sign-off run 4
-Bursts a macroblock             42.33 luma, 22.82 chroma        sign-off run 4
+Core cycles a macroblock        434.3 (limit 470)               sign-off run 5
+Bursts a macroblock             42.33 luma, 22.82 chroma        sign-off run 5
 Read latency of the testbench   40 ``axi_clk`` cycles           testbench setting
 ==============================  ==============================  ================
 
@@ -261,7 +256,7 @@ Signal                Function                                            In fun
 ====================  ==================================================  ========================
 
 The block has full scan in 12 chains, from ``scan_in[i]`` to ``scan_out[i]``.
-The chains of route run 4, stitched in route run 3 and not changed since, hold
+The chains of route run 5, stitched in route run 3 and not changed since, hold
 13,746 flops, as listed below (*Ardara-MC block specification*, section 6.3).
 
 ========  ==================  ==================  ==============
@@ -275,9 +270,9 @@ Chains    Input domain        Output domain       Length (flops)
 
 Chain 10 passes from ``core_clk`` to ``axi_clk`` through the lockup latch
 ``scan_lockup_10`` inside the block. The chip must not join a chain to a chain
-of another domain or block without a lockup latch. On route run 4 every chain
-flushed in ``make scan-shift`` on the final netlist, and sign-off run 4 timed
-``shift`` with +18.093 ns of setup slack.
+of another domain or block without a lockup latch. On route run 5 every chain
+flushed in ``make scan-shift`` on the final netlist, and sign-off run 5 timed
+``shift`` with +18.085 ns of setup slack.
 
 9 Power
 =======
@@ -308,19 +303,24 @@ on the PDK's Liberty models of the SRAMs, so these drops are estimates.
 ===================================================  =====================  ============================
 Condition                                            Worst drop             Run
 ===================================================  =====================  ============================
-1.25 times full load (70.07 mW), slow corner         VDD 0.73%, VSS 0.68%   route run 4 (``make
+1.25 times full load (70.05 mW), slow corner         VDD 0.73%, VSS 0.68%   route run 5 (``make
                                                                             ir-report``)
-Full load (68.81 mW)                                 VDD 0.32%, VSS 0.29%   sign-off run 4 (``ir``)
+Full load (68.80 mW)                                 VDD 0.32%, VSS 0.29%   sign-off run 5 (``ir``)
 ===================================================  =====================  ============================
 
+The worst drop lies at the west end of the luma channel between the bank
+rows, with the worst VDD pin at (570.2, 1266.3) um and the worst VSS pin at
+(485.7, 1421.6) um on route run 5. The run records hold a picture of the drop
+of both rails over the die on that run, drawn by ``make ir-map``.
+
 The power of the block from testbench activity is listed below, at the typical
-corner (1.20 V, 25 C) on route run 4 (``make power-report``). The macro column
+corner (1.20 V, 25 C) on route run 5 (``make power-report``). The macro column
 and the totals that include it are estimates on the SRAM Liberty models.
 
 ===========================  ========  ===============  ========  =====================================
 Condition, testbench run     Block     Standard cells   Macros    Ratio against full load (limit)
 ===========================  ========  ===============  ========  =====================================
-Full load, ``workload``      68.16 mW  60.49 mW         7.66 mW
+Full load, ``workload``      68.15 mW  60.48 mW         7.66 mW
 Partial load 480i,           10.78 mW  10.63 mW         0.15 mW   block 15.8% (35%)
 ``partial``
 Idle, ``idle``               1.17 mW   1.17 mW          0.003 mW  standard cells 1.9% (14%)
@@ -328,7 +328,7 @@ Idle, ``idle``               1.17 mW   1.17 mW          0.003 mW  standard cells
 
 The clock tree takes 31.05 mW of the full-load figure, up from 27.5 mW in
 sign-off run 3, because of the cloned group gates and their trees. The
-``power`` check of sign-off run 4 gives 68.81 mW for the same run and corner.
+``power`` check of sign-off run 5 gives 68.80 mW for the same run and corner.
 
 The block has no power gating. Its idle power rests on the clock gates and on
 deselecting every macro when it is not accessed.
@@ -384,7 +384,7 @@ at the same corner. The target fails on a difference over 10 ps, a fifth of
 the 50 ps hold uncertainty, and on a missing view, pin, supply pin or
 obstruction layer. ``make handoff-fault`` must then see the check fail on a
 fast view with one clock-to-output arc scaled and on an abstract with one pin
-removed. The model's worst figures over the ports of each clock on route run 4
+removed. The model's worst figures over the ports of each clock on route run 5
 are listed below (``make handoff-check``).
 
 ======  ========  ========  ========  ===============  ===============  =================
@@ -392,11 +392,11 @@ Corner  Clock     Setup     Hold      Clock to output  Clock to output  Largest 
                                       max              min              against flat
 ======  ========  ========  ========  ===============  ===============  =================
 slow    core_clk  2.922 ns  1.572 ns  3.730 ns         2.133 ns         -4.1 ps
-slow    axi_clk   1.497 ns  1.421 ns  3.478 ns         2.453 ns         -7.8 ps
+slow    axi_clk   1.497 ns  1.421 ns  3.181 ns         2.453 ns         -7.8 ps
 typ     core_clk  1.801 ns  1.029 ns  2.374 ns         1.364 ns         -4.0 ps
-typ     axi_clk   0.958 ns  0.957 ns  2.273 ns         1.533 ns         -8.8 ps
+typ     axi_clk   0.958 ns  0.957 ns  2.085 ns         1.533 ns         -8.8 ps
 fast    core_clk  1.171 ns  0.733 ns  1.603 ns         0.927 ns         -5.6 ps
-fast    axi_clk   0.642 ns  0.680 ns  1.576 ns         1.018 ns         -9.2 ps
+fast    axi_clk   0.642 ns  0.680 ns  1.447 ns         1.018 ns         -9.2 ps
 ======  ========  ========  ========  ===============  ===============  =================
 
 The check passed with no problem. The fault test failed on both damaged views

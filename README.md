@@ -12,33 +12,33 @@ columns gave 54,325 cells less buffers (*Trial synthesis at 4 and 6 columns*)
 and 53,382 on the frozen RTL (placement run 7), with most of the added area in
 flip-flop tables that the estimate left out, so the planned size is corrected
 to 53,382 (specification, section 7.2). The fill write stage of commit 5e32c19
-brings it to 53,918 (route run 3), and sign-off's count on route run 4 is
+brings it to 53,918 (route run 3), and sign-off's count on route run 5 is
 53,904 cells less buffers and ties.
 
-![Routed layout of route run 4](runs/route_r4.png)
+![Routed layout of route run 5](runs/route_r5.png)
 
-The picture shows route run 4: the six data banks in the north, with the
+The picture shows route run 5: the six data banks in the north, with the
 chroma channel below the chroma row and the wider luma channel between luma
 rows A and B, each filled by its aligner and interpolator. The tag RAMs lie
 below the banks on the west, the list RAMs in the south-west and the output
 RAMs in the south-east, with the cells shaded by density.
 
-**Status: not signed off.** The design is routed to GDS four times. Sign-off
-run 4 on route run 4 (flow of commit 1a12875) passes setup and hold in both
-modes at every corner (+0.262 ns setup at the slow corner, +0.041 ns hold at
-the fast corner) and every check but two, which stay open in
-`signoff/pending`: `electrical` (three SRAM data outputs at up to 73 fF
-against 64 fF) and `clocks` (clock-pin slew of 301 ps at the typical corner
-on 21 fill FIFO pins, and one AXI port register 0.536 ns from the mean
-against 0.5 ns). `drc` ran on this GDS on its own and passed (*Sign-off run 4: route run 4*,
-section 5), so every sign-off check has run on route run 4, though in three
-runs rather than one whole run. Of the project's own checks, the clock report (register
-spread 1.841 ns against the budget of 1.8 ns, clock-pin slew) and the
-clock-gate walk (2,128 registers behind their unit gate alone) fail, and
-utilization stands at 58.2% against 53%. `make signoff` has not been run whole
-from a clean checkout, and release 1.0 is not made. The design is one flat
-level, so the flat timing of `signoff run` is the main timing run; no
-partition or separate flat-timing step exists.
+**Status: not signed off.** The design is routed to GDS five times, and once more in a
+rebuild from a clean checkout. One whole
+sign-off run on route run 5 (sign-off run 5, ECO stage of commit d2bdd9d)
+printed SIGNOFF OPEN: every check passes, `drc` and `clocks` among them, but
+`electrical`, which stays open in `signoff/pending` on one SRAM data output at
+64.2 fF against 64 fF. Setup and hold pass in both modes at every corner
+(+0.131 ns setup at the slow corner, +0.041 ns hold at the fast corner). The
+ECO stage now checks SRAM outputs with a 5% margin, which catches that pin,
+but that change has not been run. Of the project's own checks, only the
+clock-gate walk fails (2,128 registers behind their unit gate alone), and
+utilization stands at 58.2% against 53%. A rebuild of the whole flow from a
+clean checkout did not close (-1.241 ns at the ECO stage, *Route run 5*,
+section 5), so `make signoff` has not been run whole from a clean checkout,
+and release 1.0 is not made. The design is one flat level, so the flat timing
+of `signoff run` is the main timing run; no partition or separate flat-timing
+step exists.
 
 **RTL freeze:** the RTL is frozen at commit aa89ef0 (early first tag lookup),
 with one change since: the fill write stage of commit 5e32c19, for the long
@@ -54,31 +54,35 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bi-predicted 16x16 macroblock, all lines hit | at most 256 cycles | 178 cycles | bench `hit16`, sign-off run 4 (commit 5e32c19) |
-| Full load, bi-predicted 8x8, one line in three missing | at most 470 cycles | 434.3 cycles | bench `workload`, sign-off run 4 |
+| Bi-predicted 16x16 macroblock, all lines hit | at most 256 cycles | 178 cycles | bench `hit16`, sign-off run 5 (commit 5e32c19) |
+| Full load, bi-predicted 8x8, one line in three missing | at most 470 cycles | 434.3 cycles | bench `workload`, sign-off run 5 |
 | Command acceptance to first bank word on a hit | at most 7 cycles | 7, with the first row in one line and over two lines | `make hit-latency`, commit 5e32c19 |
-| Core clock 115 MHz, slow corner, 5% OCV | slack at least 0 at sign-off | +0.262 ns setup | sign-off run 4 |
-| Scan shift 25 MHz | slack at least 0 at sign-off | +18.09 ns setup | sign-off run 4 |
-| Hold, fast corner | slack at least 0 at sign-off | +0.041 ns | sign-off run 4 |
-| Core insertion delay | at most 3.0 ns, slow corner with derate | 2.857 ns | `make clock-report`, route run 4 |
-| Clock-pin slew | at most 150 ps, typical corner | 301 ps on 21 of 13,747 pins, fill FIFO (miss) | sign-off run 4 |
-| Static IR drop | at most 2% at 1.25 times full load (1.6% at full load) | 0.73% on VDD and 0.68% on VSS at 1.25 times full load (`make ir-report`); 0.32% worst rail at full load in sign-off `ir` | `make ir-report`, route run 4, and sign-off run 4 |
-| Idle standard-cell power | at most 14% of full load | 1.9% (1.17 against 60.49 mW of cells, typical corner) | `make power-report`, route run 4 |
-| Partial load (480i) power | at most 35% of full load, macros included | 15.8% (10.78 against 68.16 mW; macro share from the SRAM Liberty models, an estimate) | `make power-report`, route run 4 |
-| Utilization | 53% | 58.2% on the final layout (1.786 mm2 of cells and 1.200 mm2 of macros over 5.132 mm2 of core) (miss) | sign-off run 4 |
-| Cells | corrected to 53,382 synthesized less buffers (specification, section 7.2) | 53,904 less buffers and ties, 82,430 placed | sign-off run 4 |
-| Scan | 12 chains within 10% | 1,145 to 1,146 flops, 0.09% apart, one lockup latch | `make check-floorplan`, route run 4 |
-| Scan shift through every chain | every chain flushes | all 12 chains flush | `make scan-shift`, route run 4 final netlist |
+| Core clock 115 MHz, slow corner, 5% OCV | slack at least 0 at sign-off | +0.131 ns setup | sign-off run 5 |
+| Scan shift 25 MHz | slack at least 0 at sign-off | +18.085 ns setup | sign-off run 5 |
+| Hold, fast corner | slack at least 0 at sign-off | +0.041 ns | sign-off run 5 |
+| Core insertion delay | at most 3.0 ns, slow corner with derate | 2.896 ns | `make clock-report`, route run 5 |
+| Clock-pin slew | at most 150 ps, typical corner | 132 ps worst in sign-off; 132 ps (`axi_clk`) and 102 ps (`core_clk`) in `make clock-report` | sign-off run 5, route run 5 |
+| Static IR drop | at most 2% at 1.25 times full load (1.6% at full load) | 0.73% on VDD and 0.68% on VSS at 1.25 times full load (`make ir-report`); 0.32% worst rail at full load in sign-off `ir` | `make ir-report`, route run 5, and sign-off run 5 |
+| Idle standard-cell power | at most 14% of full load | 1.9% (1.17 against 60.48 mW of cells, typical corner) | `make power-report`, route run 5 |
+| Partial load (480i) power | at most 35% of full load, macros included | 15.8% (10.78 against 68.15 mW; macro share from the SRAM Liberty models, an estimate) | `make power-report`, route run 5 |
+| Utilization | 53% | 58.2% on the final layout (1.787 mm2 of cells and 1.200 mm2 of macros over 5.132 mm2 of core) (miss) | sign-off run 5 |
+| Cells | corrected to 53,382 synthesized less buffers (specification, section 7.2) | 53,904 less buffers and ties, 82,462 placed | sign-off run 5 |
+| Scan | 12 chains within 10% | 1,145 to 1,146 flops, 0.09% apart, one lockup latch | `make check-floorplan`, route run 4 (placement and chains unchanged in route run 5) |
+| Scan shift through every chain | every chain flushes | all 12 chains flush | `make scan-shift`, route run 5 final netlist |
 | Control outputs known after reset | none unknown | none unknown in 400 cycles | `make reset-x` (Icarus), commit 5e32c19 |
-| Coverage | 90% of lines and branches | 99.86% and 98.66% | sign-off run 4 |
-| Mutants | 85% of 30, 70% of 20 in control | 90% and 90% | sign-off run 4 |
-| Every register behind a register-group gate below its unit gate | none behind the unit gate alone, synchronizers aside | 2,128 behind the unit gate alone (miss) | `make clock-gates`, route run 4 |
+| Coverage | 90% of lines and branches | 99.86% and 98.66% | sign-off run 5 |
+| Mutants | 85% of 30, 70% of 20 in control | 90% and 90% | sign-off run 5 |
+| Every register behind a register-group gate below its unit gate | none behind the unit gate alone, synchronizers aside | 2,128 behind the unit gate alone (miss) | `make clock-gates`, route run 5 |
 | Macros deselected whenever idle | no SRAM selected in an idle window | none selected in 4,974 (idle) and 8,802 (partial) window cycles, 12 macros | `make macro-idle`, commit 089e44a |
-| Port-register skew | within 0.5 ns of the mean, every corner | 0.496 ns core, 0.536 ns AXI on 1 of 107 registers at the slow corner (miss) | sign-off run 4 |
+| Port-register skew | within 0.5 ns of the mean, every corner | 0.496 ns worst at the slow corner, every register within | sign-off run 5 |
+| SRAM output capacitance | at most 64 fF (Liberty) | 64.2 fF on 1 pin at the slow corner (miss) | sign-off run 5 |
 
 The power and IR figures come from the idle, partial and workload runs of the
-testbench on the final netlist with extracted parasitics, at the typical
-corner. The macro share rests on the SRAM Liberty models and is an estimate.
+testbench on the final netlist with extracted parasitics, the power at the
+typical corner and the IR drop at the slow corner. The macro share rests on
+the SRAM Liberty models and is an estimate. The drop of both rails on route
+run 5 is drawn in [runs/ir_r5.png](runs/ir_r5.png) (`make ir-map`): the worst
+region is the west end of the luma channel between the bank rows.
 
 ## Repository
 
@@ -94,7 +98,7 @@ corner. The macro share rests on the SRAM Liberty models and is an estimate.
 | `model/` | Python reference model, case generator, Murphi protocol models |
 | `constraints/` | SDC of the modes `func` and `shift` |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, and the hand-off views |
-| `scripts/` | floorplan check, scan chains, clock, power and IR reports, GDS streaming, layout picture, CI and sign-off steps |
+| `scripts/` | floorplan check, scan chains, clock, power and IR reports, IR picture, GDS streaming, layout picture, CI and sign-off steps |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `doc/` | specification, interface datasheet, unit interfaces, design review, integration notes |
 | `runs/` | run table, run records and pictures |
@@ -130,6 +134,7 @@ floorplan check with its fault case.
 | `make clock-report` | insertion delay and skew at every corner on the routed layout (`clock-report-fault` must fail) |
 | `make power-report` | idle and partial-load power from testbench activity on the final netlist (`power-report-fault` must fail) |
 | `make ir-report` | static IR drop per rail at 1.25 times full-load power (`ir-report-fault` must fail) |
+| `make ir-map` | picture of the drop of both rails from the last `make ir-report` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model` | runs both Murphi models (outside CI) |
 | `make hit-latency` | measures the hit latency (`hit-latency-fault` must fail) |
