@@ -55,6 +55,9 @@ synthesis at 4 and 6 columns*.
 
 - *Route run 5* and *Sign-off run 5: route run 5*: the run of this table's
   row 13 and its sign-off.
+- ``ir_r5.png``: the static IR drop of both rails on route run 5 at 1.25
+  times full load, drawn by ``make ir-map`` (VDD left, VSS right, blue at no
+  drop to red at 7.9 mV, white where no cell pin lies).
 - *Route run 4* and *Sign-off run 4: route run 4*: the run of this table's
   row 12 and its sign-off.
 - *Clock gates of route run 3*: the clock-gate walk, the unit gate enables

@@ -166,3 +166,15 @@ nets unbuffered. Sign-off was not run on the rebuild. A release from a clean
 checkout needs this path fixed first: a limit on unbuffered wire length in
 the repairs, placement of the decode beside its registers, or a register
 stage in the ``error_flag`` update, which is off the hit path.
+
+A trial of the ECO stage on the rebuild's routed database, in a scratch
+folder, with ``-max_wire_length 500`` on its two ``repair_design`` calls,
+repaired the same paths to +0.108 ns on its estimate::
+
+    eco: repaired, slow setup 0.108/0.000 hold 0.125/0.000, fast setup 2.636/0.000 hold 0.040/0.000, slew 0 cap 0 fanout 0
+    eco: 2964 cells added, 39 resized or moved, 4913 nets to route again
+
+That limit buffers some 3,000 long nets at once, so it belongs in the
+global-route repair rather than on the routed database. The trial's
+incremental route had not ended when this record was written, and the
+limit is not in the committed flow.
