@@ -174,7 +174,13 @@ repaired the same paths to +0.108 ns on its estimate::
     eco: repaired, slow setup 0.108/0.000 hold 0.125/0.000, fast setup 2.636/0.000 hold 0.040/0.000, slew 0 cap 0 fanout 0
     eco: 2964 cells added, 39 resized or moved, 4913 nets to route again
 
-That limit buffers some 3,000 long nets at once, so it belongs in the
-global-route repair rather than on the routed database. The trial's
-incremental route had not ended when this record was written, and the
-limit is not in the committed flow.
+Its route ended clean and the extraction read -0.140 ns (3.6 ns total on
+the failing endpoints), against -1.241 ns without the limit::
+
+    eco: 0 DRC violations, 0 antenna nets, 0 unrouted nets
+    eco: after, slow setup -0.140/-3.626 hold 0.115/0.000, fast setup 2.643/0.000 hold 0.026/0.000, slew 0 cap 4 fanout 2
+
+The trial was stopped in its second round for the four SRAM outputs, and
+its worst paths were not read. That limit buffers some 3,000 long nets at
+once, so it belongs in the global-route repair rather than on the routed
+database. It is not in the committed flow.
