@@ -46,10 +46,11 @@ proc detour_figures {label} {
 }
 detour_figures "from global route"
 
-# Margins of the global-route stage
+# Margins and wire-length limit of the global-route stage
 set setup_margin 0.40
 set hold_margin  0.04
 set electrical_margin 20
+set max_wire_length 500
 set test_controls [get_ports {scan_en scan_mode}]
 
 # ---------------------------------------------------------------------------
@@ -64,7 +65,7 @@ while {1} {
     global_route -start_incremental
     set buffered [buffer_violating_drivers sg13g2_buf_8]
     unset_case_analysis $test_controls
-    repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+    repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -max_wire_length $max_wire_length
     set_case_analysis 0 $test_controls
     # Sizing only, so that no new long net appears
     if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {

@@ -75,6 +75,16 @@ set setup_margin 0.40
 set hold_margin  0.04
 set electrical_margin 20
 
+# Longest net that a repair leaves unbuffered. In the rebuild of route run 5
+# from a clean checkout the worst path (-1.241 ns after extraction) ran
+# through two nor4_2 gates of the luma error_flag decode, each on about
+# 550 um of wire with 1.7 to 1.9 ns of slew, which the electrical repair
+# left alone because no slew or capacitance limit was broken. With a limit
+# of 500 um in the ECO stage's repair on that routed database, 2,964
+# buffers went in and the extracted slack rose to -0.140 ns. The limit is
+# set here, where setup repair can still size and buffer after it.
+set max_wire_length 500
+
 set test_controls [get_ports {scan_en scan_mode}]
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -83,7 +93,7 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $violations > 
     set places [cell_places]
     global_route -start_incremental
     unset_case_analysis $test_controls
-    repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+    repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -max_wire_length $max_wire_length
     set_case_analysis 0 $test_controls
     if {$setup_slack < $setup_margin} {
         repair_timing -setup -setup_margin $setup_margin -max_passes 4 -skip_pin_swap
@@ -110,7 +120,7 @@ if {$violations > 0} {
     global_route -start_incremental
     set buffered [buffer_violating_drivers sg13g2_buf_8]
     unset_case_analysis $test_controls
-    repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+    repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -max_wire_length $max_wire_length
     set_case_analysis 0 $test_controls
     # Sizing only, so that no new long net appears after this route
     if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
