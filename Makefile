@@ -34,6 +34,7 @@ GROUTE    := $(BUILD_DIR)/groute/groute.odb
 DETOUR    := $(BUILD_DIR)/detour/detour.odb
 DROUTE    := $(BUILD_DIR)/droute/droute.odb
 ECO       := $(BUILD_DIR)/eco/eco.odb
+RESIZE    := $(BUILD_DIR)/resize/resize.odb
 FINAL     := $(BUILD_DIR)/final/final.odb
 GDS       := $(BUILD_DIR)/final/final.gds
 SHIFT_SDC := constraints/ardara_mc_shift.sdc
@@ -64,6 +65,7 @@ $(eval $(call content_hash,groute,$(DESIGN_JSON) flow/kit.tcl flow/groute.tcl $(
 $(eval $(call content_hash,detour,$(DESIGN_JSON) flow/kit.tcl flow/detour.tcl $(FUNC_SDC),))
 $(eval $(call content_hash,droute,$(DESIGN_JSON) flow/kit.tcl flow/droute.tcl,))
 $(eval $(call content_hash,eco,$(DESIGN_JSON) flow/kit.tcl flow/eco.tcl $(FUNC_SDC),))
+$(eval $(call content_hash,resize,$(DESIGN_JSON) flow/kit.tcl flow/resize.tcl $(FUNC_SDC),))
 $(eval $(call content_hash,final,$(DESIGN_JSON) flow/kit.tcl flow/final.tcl $(FUNC_SDC) $(SHIFT_SDC),))
 $(eval $(call content_hash,gds,$(DESIGN_JSON) scripts/stream_gds.py,))
 
@@ -121,9 +123,15 @@ $(ECO): $(DROUTE) $(BUILD_DIR)/eco/inputs.sha
 	$(call run,$(OPENROAD) flow/eco.tcl,$(@D)/eco.log)
 	@grep '^eco:' $(@D)/eco.log
 
+# Sizing on the extraction of the ECO stage's route, with 8 threads for its
+# detailed routing
+$(RESIZE): $(ECO) $(BUILD_DIR)/resize/inputs.sha
+	$(call run,$(OPENROAD) flow/resize.tcl,$(@D)/resize.log)
+	@grep '^resize:' $(@D)/resize.log
+
 # Each mode is timed in a session of its own. The database is removed when
 # the shift pass fails, so that the stage runs again.
-$(FINAL): $(ECO) $(BUILD_DIR)/final/inputs.sha
+$(FINAL): $(RESIZE) $(BUILD_DIR)/final/inputs.sha
 	$(call run,$(OPENROAD) flow/final.tcl,$(@D)/final.log)
 	TIMING_MODE=shift $(OPENROAD) flow/final.tcl > $(@D)/final_shift.log 2>&1 || \
 	    { tail -30 $(@D)/final_shift.log; rm -f $@; exit 1; }
@@ -143,13 +151,14 @@ scan: $(SCAN)
 pdn: $(PDN)
 place: $(PLACE)
 
-.PHONY: stitch cts groute detour droute eco final gds
+.PHONY: stitch cts groute detour droute eco resize final gds
 stitch: $(STITCH)
 cts: $(CTS)
 groute: $(GROUTE)
 detour: $(DETOUR)
 droute: $(DROUTE)
 eco: $(ECO)
+resize: $(RESIZE)
 final: $(FINAL)
 gds: $(GDS)
 

@@ -13,7 +13,7 @@ file mkdir $build/final
 # Views
 # ---------------------------------------------------------------------------
 if {$mode eq "func"} {
-    read_db $build/eco/eco.odb
+    read_db $build/resize/resize.odb
     set block [ord::get_db_block]
 
     # Verilator rejects an instance and a net of one name, so such a net

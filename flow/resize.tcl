@@ -1,0 +1,147 @@
+# ---------------------------------------------------------------------------
+# resize.tcl : gate sizing on the extracted layout after the ECO stage
+# ---------------------------------------------------------------------------
+source flow/kit.tcl
+
+read_db $build/eco/eco.odb
+set_wire_models
+set_corner_wire_models
+
+set block [ord::get_db_block]
+file mkdir $build/resize
+
+# The ECO stage repairs on an estimate for the nets that it changes, since
+# they have no route yet. In route run 7 its repair ended at +0.142 ns on
+# that estimate and the extraction of the routed changes read -0.241 ns, on
+# two enable pins of the chroma tag RAM. The path ends in a nand3_1 that
+# drives 0.08 pF of routed wire with 1.21 ns of slew. This stage times the
+# extracted layout and only resizes cells (with hold buffers where hold
+# needs them), so that no net gets a new route shape, and routes the nets
+# of the cells that changed.
+#
+# The setup margin covers the reroute of those nets. In the second rounds
+# of the ECO stage in route runs 5 and 6, which changed two nets each on
+# the extracted layout, the worst slack did not move. The hold margin is
+# that of the ECO stage.
+set setup_margin 0.10
+set hold_margin  0.04
+
+# ---------------------------------------------------------------------------
+# Figures and routing, as in the ECO stage
+# ---------------------------------------------------------------------------
+# The electrical counts are read after report_check_types, because the
+# fanout count alone crashes the timer in a fresh session.
+proc resize_figures {label} {
+    global build
+    tee -file $build/resize/${label}_electrical.rpt -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    puts [format "resize: %s, %s, slew %d cap %d fanout %d" $label [corner_slacks] [sta::max_slew_violation_count] \
+        [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+}
+
+# The router can stop with DRT-1231 on a pin whose access a resized
+# neighbour changed; the nets that its message names lose their wires too,
+# and the route runs again.
+proc route_touched {} {
+    global build route_log
+    set block [ord::get_db_block]
+    for {set attempt 1} {1} {incr attempt} {
+        set_thread_count 8
+        set route [list detailed_route -output_drc $build/resize/drc.rpt -drc_report_iter_step 10 -verbose 1]
+        set failed [catch {tee -variable route_log $route} message]
+        set_thread_count 4
+        if {!$failed} return
+        if {$message ne "DRT-1231" || $attempt == 3} { error "resize: detailed route stopped with $message" }
+        set more {}
+        foreach word [regexp -all -inline {[^\s(),']+} [join [regexp -all -inline -line {^\[ERROR DRT-1231\].*$} $route_log]]] {
+            set net [$block findNet $word]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} { lappend more $net }
+        }
+        if {![llength $more]} { error "resize: DRT-1231 names no routed net of this design" }
+        puts "resize: DRT-1231, [llength $more] more nets lose their wires"
+        foreach net $more { odb::dbWire_destroy [$net getWire] }
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Extracted timing
+# ---------------------------------------------------------------------------
+read_corner_parasitics $build/eco/eco.spef
+set ::clock_tree_built 1
+read_constraints constraints/ardara_mc_func.sdc
+read_corner_parasitics $build/eco/eco.spef
+set_dont_use $dont_use
+resize_figures before
+set test_controls [get_ports {scan_en scan_mode}]
+
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$setup_slack < $setup_margin || $hold_slack < $hold_margin} {
+    set places [cell_places]
+    remove_fillers
+    global_route -start_incremental
+    # Hold buffers get a global-route estimate, every other net keeps its
+    # extraction
+    estimate_parasitics -global_routing
+    read_corner_parasitics $build/eco/eco.spef
+
+    if {$setup_slack < $setup_margin} {
+        repair_timing -setup -setup_margin $setup_margin -max_passes 4 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+    }
+    # Functional hold first, then the shift paths, as in the ECO stage
+    if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
+        repair_timing -hold -hold_margin $hold_margin -max_passes 4
+        unset_case_analysis $test_controls
+        repair_timing -hold -hold_margin $hold_margin -max_passes 4
+        set_case_analysis 0 $test_controls
+    }
+    resize_figures repaired
+    legalize_repairs $places
+
+    # The nets of every cell that is new, resized or moved lose their wires
+    set touched {}
+    set changed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $places $name] && [dict get $places $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        incr changed
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+        }
+    }
+    puts "resize: $changed cells added, resized or moved, [dict size $touched] nets to route again"
+    foreach net [dict values $touched] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental -congestion_report_file $build/resize/congestion.rpt
+    route_touched
+
+    set antenna_nets [check_antennas -report_file $build/resize/antenna.rpt]
+    if {$antenna_nets > 0} {
+        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+        global_connect
+        check_placement -verbose
+        route_touched
+        set antenna_nets [check_antennas -report_file $build/resize/antenna.rpt]
+    }
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement -verbose
+    set violations [drc_count $build/resize/drc.rpt]
+    set unrouted [unrouted_count]
+    puts "resize: $violations DRC violations, $antenna_nets antenna nets, $unrouted unrouted nets"
+    if {$violations != 0 || $unrouted != 0 || $antenna_nets != 0} {
+        write_db $build/resize/failed.odb
+        error "resize: the route is not clean, see $build/resize/drc.rpt"
+    }
+} else {
+    puts "resize: nothing to repair"
+}
+
+# ---------------------------------------------------------------------------
+# Checkpoint
+# ---------------------------------------------------------------------------
+write_db $build/resize/resize.odb
+extract_corners $build/resize/resize.odb $build/resize/resize.spef
+read_corner_parasitics $build/resize/resize.spef
+resize_figures after
