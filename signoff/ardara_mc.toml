@@ -1,7 +1,11 @@
 # Ardara-MC sign-off configuration
 include = "signoff/ardara_mc.limits.toml"
 design  = "design.json"
-patience = 4
+# Every tool's time-out, times 8. With the machine's cores all busy, the rtl
+# check of sign-off run 6 re-read the RTL in a second form after about 100
+# minutes (its read_slang-optimised folder) and failed on 4,156 registers
+# that sign-off run 5 had proved on a netlist with the same register names.
+patience = 8
 
 [files]
 synth = "build/ardara_mc/synth/synth.v"
