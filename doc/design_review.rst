@@ -18,10 +18,10 @@ missed requirement, of medium severity when it costs a margin or breaks a rule
 of the plan without wrong data, and of low severity when it leaves only a
 figure or a document wrong. A row stays open until the test or run that covers
 it has passed. The status below rests on sign-off run 5 on the database of
-route run 5 (RTL of commit 5e32c19), on the project's own checks of route run
-5, on ``make model`` (*Ardara-MC protocol models*, section 4) and on a build of
-the same testbench with Verilator's ``--assert``. Section 6 gives the figures
-behind each status.
+route run 5 (RTL of commit 5e32c19) for the testbench, on sign-off and the
+project's own checks on route run 7 for the layout, on ``make model``
+(*Ardara-MC protocol models*, section 4) and on a build of the same testbench
+with Verilator's ``--assert``. Section 6 gives the figures behind each status.
 
 2 Findings of the first review
 ==============================
@@ -76,7 +76,7 @@ DR-6    Lookup n misses and writes its  medium    Each lookup compares its set  
         two bursts for it, or n+1
         locks the victim of n.
 DR-7    The insertion budget summed to  high      Budget of 2.85 ns before the    ``make clock-report``   closed
-        3.0 ns before the 5% derate,              derate, unit gates at the root  on route run 5 (2.896
+        3.0 ns before the 5% derate,              derate, unit gates at the root  on route run 7 (2.951
         3.15 ns as signed off.                    south of the cluster centre,    ns against 3.0)
         Distribution runs up to 2.4 mm            100 um central gap between the
         around the macro rows, and a              bank columns.
@@ -84,8 +84,8 @@ DR-7    The insertion budget summed to  high      Budget of 2.85 ns before the  
         0.49 ns.
 DR-8    0.70 mm2 of synthesized cells   medium    Core sized from the             floorplan check in CI,  open
         grow about 12% with scan and              synthesized area times 1.3      utilization in
-        15 to 20% with the tree and               (first estimate 2310 x 1730     sign-off run 5 (58.2%
-        repair, so the planned core               um), recomputed after           against 53%)
+        15 to 20% with the tree and               (first estimate 2310 x 1730     sign-off on route run
+        repair, so the planned core               um), recomputed after           7 (59.5% against 53%)
         ends near 59% against 53%.                synthesis and fixed at RTL
                                                   freeze.
 DR-9    Five interpolator columns need  medium    ``INTERP_COLUMNS`` is 4 or 6,   trial synthesis at 4    closed
@@ -139,7 +139,7 @@ R2-4    Both windows of one             medium    The set index adds a per-field
 R2-5    A ``clk`` pin on the west edge  high      ``clk`` and ``rst_n`` are       port and trunk stages   closed
         puts 1.15 mm of trunk ahead of            placed at the middle of the     of
         the root, about 0.65 ns, which            south edge, next to the unit    ``make clock-report``
-        breaks the 2.85 ns budget.                gates.                          on route run 5
+        breaks the 2.85 ns budget.                gates.                          on route run 7
 ======  ==============================  ========  ==============================  ======================  ======
 
 4 Cases found during implementation
@@ -177,9 +177,9 @@ listed below, with the run that covers each.
 ID      Failing case                    Severity  Fix                             Covered by              Status
 ======  ==============================  ========  ==============================  ======================  ======
 R3-1    The core is fixed for final     high      The outline stays. The growth   utilization in          open
-        cells of 1.3 times synthesis,             is brought down at its causes   sign-off run 5 (58.2%,
-        but the channels are sized for            (clock-tree padding, repair     cells 1.51 times
-        the 1.45 that route run 2                 chains), and the channels keep  synthesis)
+        cells of 1.3 times synthesis,             is brought down at its causes   sign-off on route run
+        but the channels are sized for            (clock-tree padding, repair     7 (59.5%, cells 1.56
+        the 1.45 that route run 2                 chains), and the channels keep  times synthesis)
         showed. At 1.45 the final                 1.45 as the bound that was
         layout holds 1.688 mm2 of                 measured.
         cells and 56.3% of the core
@@ -193,7 +193,7 @@ R3-2    An exclusive region over the    medium    The channel fences steer      
         cannot be legalized.                      out both stopped in
                                                   legalization (DPL-0017).
 R3-3    The insertion budget still      medium    The budget is derived again     ``make clock-report``   closed
-        counts 2.4 mm of distribution,            from the fixed outline with     on route run 5 (2.896
+        counts 2.4 mm of distribution,            from the fixed outline with     on route run 7 (2.951
         while the chroma capture                  the north-west block as the     ns against 3.0)
         registers lie 2.53 mm from the            worst branch (specification,
         root and the core side of                 section 9.4).
@@ -205,7 +205,7 @@ R3-4    The region edges are off the    low       Each channel gets one row more
         against the density of 0.60.              0.574.
 R3-5    The outer north supply taps     low       The specification no longer     sign-off ``ir`` and     closed
         lie about 60 um outside the               claims the cluster lies under   ``make ir-report`` on
-        bank columns, not over them as            the taps. The drop at the       route run 5
+        bank columns, not over them as            the taps. The drop at the       route run 7
         the specification said.                   cluster is taken from the IR
                                                   analysis.
 R3-6    Figures of the first estimate   low       The figures are given on the    none found, a change    fixed
@@ -241,30 +241,31 @@ cycles after release. R2-3 rests on the integration requirement and on the
 testbench's AXI model, which drops every outstanding read when ``axi_rst_n``
 is asserted.
 
-DR-7 and R3-3 are closed. ``make clock-report`` gave 2.896 ns of insertion at
-the slow corner with the late derate on route run 5, against 3.0 ns, with 1.420
-ns in the distribution stage against its budget of 1.50 ns (*Route run 5*,
-section 4). The group gate stage of the latest register (0.317 ns against 0.25
-ns) and its leaf stage (0.709 ns against 0.70 ns) are over their budgets. The
-same report passes on the register spread of ``core_clk`` (1.673 ns against
-1.8 ns) and on the clock-pin slew at the typical corner (132 ps on ``axi_clk``
-and 102 ps on ``core_clk`` against 150 ps). Route run 4 gave 2.857 ns and
-route run 3 3.192 ns. R2-5 is closed because its case, the trunk ahead of the
-root, is gone. The port and trunk stages took 0.086 and 0.157 ns against
-budgets of 0.10 and 0.20 ns on route run 5.
+DR-7 and R3-3 are closed. ``make clock-report`` gave 2.951 ns of insertion at
+the slow corner with the late derate on route run 7, against 3.0 ns, with 1.483
+ns in the distribution stage against its budget of 1.50 ns. The group gate
+stage of the latest register (0.329 ns against 0.25 ns) is over its budget,
+and its leaf stage (0.689 ns against 0.70 ns) is within it. The same report
+passes on the register spread of ``core_clk`` (1.718 ns against 1.8 ns) and on
+the clock-pin slew at the typical corner (88 ps on ``axi_clk`` and 111 ps on
+``core_clk`` against 150 ps). Route run 5 gave 2.896 ns, route run 4 2.857 ns
+and route run 3 3.192 ns. R2-5 is closed because its case, the trunk ahead of
+the root, is gone. The port and trunk stages took 0.086 and 0.156 ns against
+budgets of 0.10 and 0.20 ns on route run 7.
 
-DR-8 and R3-1 stay open. The final layout of route run 5 stands at 58.2% of
-the core against 53%, with 1.787 mm2 of cells and 82,462 placed cells
-(*Sign-off run 5: route run 5*, section 2). Route run 4 stood at 58.2% and
-route run 3 at 58.7%. R3-5 is covered by sign-off ``ir`` on route run 5, with
-0.32% on VDD and 0.29% on VSS at full load, and by ``make ir-report`` on
-route run 5, which gave 0.73% on VDD and 0.68% on VSS at 1.25 times full load
-(0.68% and 0.63% on route run 3). R3-2, R3-4 and I-2 are covered by the legal
-placement of route run 3, which route runs 4 and 5 keep, and by the
-floorplan check on route run 4, which passed with every register of the
-channel units in its channel, channel densities of 0.583 and 0.574, and
-chains of 1,145 to 1,146 flops. ``make scan-shift`` flushed all twelve chains
-of the final netlist of route run 5. I-1 is covered by
-``make hit-latency`` on the RTL of commit 5e32c19, which gave 7 cycles with
-the first row in one line and over two lines. No test covers R3-6, which
-changed only the text of the specification.
+DR-8 and R3-1 stay open. The final layout of route run 7 stands at 59.5% of the
+core against 53%, with 1.851 mm2 of cells and 85,260 placed cells, in sign-off
+on route run 7. Route run 5 stood at 58.2% (*Sign-off run 5: route run 5*,
+section 2), route run 4 at 58.2% and route run 3 at 58.7%. R3-5 is covered by
+sign-off ``ir`` on route run 7, with 0.31% on VDD and 0.31% on VSS at full
+load, and by ``make ir-report`` on route run 7, which gave 0.70% on VDD and
+0.69% on VSS at 1.25 times full load (0.73% and 0.68% on route run 5, 0.68% and
+0.63% on route run 3). R3-2, R3-4 and I-2 are covered by the floorplan check,
+which passed on route run 4 and again on route run 7, placed anew from a clean
+checkout, with every register of the channel units in its channel, channel
+densities of 0.583 and 0.574, and chains of 1,145 to 1,146 flops. Sign-off on
+route run 7 found its placement legal. ``make scan-shift`` flushed all twelve
+chains of the final netlist of route run 7. I-1 is covered by
+``make hit-latency`` on the RTL of commit 5e32c19, which gave 7 cycles with the
+first row in one line and over two lines. No test covers R3-6, which changed
+only the text of the specification.

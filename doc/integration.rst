@@ -15,17 +15,19 @@ notes are on the die, with the origin at its south-west corner. The behaviour
 at the ports is specified in the *Ardara-MC interface datasheet*, and the
 structure and floorplan in the *Ardara-MC block specification*.
 
-Measured figures are given with the run that produced them. They are from
-route run 5 and from sign-off run 5 on its database. A figure that route run 5
-did not measure again is given from an earlier run, and the text says so.
+Measured figures are given with the run that produced them. The layout
+figures are from route run 7 and from sign-off on route run 7, and the
+testbench figures from sign-off run 5 on the same RTL (commit 5e32c19). A
+figure that these runs did not measure is given from an earlier run, and the
+text says so.
 
 2 Pins
 ======
 
-The signal pins of the abstract of route run 5 are listed below by edge. Route
-runs 4 and 5 started from the placed database of route run 3, so the pins are
-where route run 3 placed them (*Hand-off views of route run 3*, section 3). A position
-is the range of pin centres along the edge.
+The signal pins of the abstract of route run 7 are listed below by edge. Route
+run 7 was placed again from a clean checkout, and every signal pin of its
+abstract lies where route run 3 placed it (*Hand-off views of route run 3*,
+section 3). A position is the range of pin centres along the edge.
 
 ======  ====================================================  =====  ======  =================
 Edge    Pins                                                  Count  Layer   Position (um)
@@ -66,15 +68,18 @@ at 7.0 ns with ``set_max_delay``, and hold is not checked on them.
 ``pred_last``.
 
 The budgets hold only where the port registers are clocked near the mean
-arrival. Sign-off allows them 0.5 ns from it, and route run 5 meets that bound
-on both clocks at every corner, as listed below for the slow corner.
+arrival. Sign-off allows them 0.5 ns from it. Route run 7 meets that bound on
+``axi_clk`` at every corner and on ``core_clk`` at the typical and fast
+corners. At the slow corner one ``core_clk`` port register,
+``u_ref_cache.u_luma.stage_data[143]``, lies 0.535 ns after the mean, as
+listed below.
 
-==============================  ==========  ==========  ==============
+==============================  ==========  ==========  =======================
 Port-register skew, slow        core_clk    axi_clk     Run
-==============================  ==========  ==========  ==============
-Worst distance from the mean    0.496 ns    0.242 ns    sign-off run 5
-Port registers over 0.5 ns      0 of 299    0 of 107    sign-off run 5
-==============================  ==========  ==========  ==============
+==============================  ==========  ==========  =======================
+Worst distance from the mean    0.535 ns    0.233 ns    sign-off on route run 7
+Port registers over 0.5 ns      1 of 299    0 of 107    sign-off on route run 7
+==============================  ==========  ==========  =======================
 
 4 Clocks
 ========
@@ -97,29 +102,29 @@ because the miss traffic is sized against its beat rate.
 The chip's tree sees each clock pin as one sink with the insertion delays
 below, at the registers with the 5% derate. The latest and earliest late
 arrivals are from ``make clock-report``, and the mean, midway between the
-early and late arrivals, is from the ``clocks`` check of sign-off run 5 on the
-same database. Because the port budgets are counted from the mean arrival, the
+early and late arrivals, is from the ``clocks`` check of sign-off on the same
+database. Because the port budgets are counted from the mean arrival, the
 chip tree must balance that mean against the registers of the blocks at the
 other end of each interface. The core insertion delay must be at most 3.0 ns
 at the slow corner, the same limit as the decoder's other blocks, and route
-run 5 meets it with 2.896 ns.
+run 7 meets it with 2.951 ns.
 
 =========  ======  ========  ========  ========  ============
 Clock      Corner  Latest    Mean      Earliest  Run
 =========  ======  ========  ========  ========  ============
-core_clk   slow    2.896 ns  1.966 ns  1.223 ns  route run 5
-core_clk   typ     1.885 ns  1.273 ns  0.787 ns  route run 5
-core_clk   fast    1.296 ns  0.868 ns  0.531 ns  route run 5
-axi_clk    slow    2.718 ns  1.804 ns  1.163 ns  route run 5
-axi_clk    typ     1.787 ns  1.168 ns  0.763 ns  route run 5
-axi_clk    fast    1.244 ns  0.800 ns  0.532 ns  route run 5
+core_clk   slow    2.951 ns  1.977 ns  1.233 ns  route run 7
+core_clk   typ     1.923 ns  1.279 ns  0.794 ns  route run 7
+core_clk   fast    1.321 ns  0.871 ns  0.535 ns  route run 7
+axi_clk    slow    2.722 ns  1.833 ns  1.205 ns  route run 7
+axi_clk    typ     1.782 ns  1.190 ns  0.800 ns  route run 7
+axi_clk    fast    1.237 ns  0.816 ns  0.562 ns  route run 7
 =========  ======  ========  ========  ========  ============
 
 The latest ``core_clk`` register is a luma ``stage_data`` register of
-``ref_cache``, and the latest ``axi_clk`` register is in the fill FIFO
-(*Route run 5*, section 4). The clock-pin slew at the typical corner is at
-most 132 ps on ``axi_clk`` and 102 ps on ``core_clk`` in the same run, against
-150 ps, and sign-off run 5 found 132 ps at worst.
+``ref_cache``, and the latest ``axi_clk`` register is in the fill FIFO. The
+clock-pin slew at the typical corner is at most 88 ps on ``axi_clk`` and 111
+ps on ``core_clk`` in the same run, against 150 ps, and sign-off on route run
+7 found 111 ps at worst.
 
 5 Resets
 ========
@@ -256,8 +261,9 @@ Signal                Function                                            In fun
 ====================  ==================================================  ========================
 
 The block has full scan in 12 chains, from ``scan_in[i]`` to ``scan_out[i]``.
-The chains of route run 5, stitched in route run 3 and not changed since, hold
-13,746 flops, as listed below (*Ardara-MC block specification*, section 6.3).
+The chains of route run 7, stitched again from a clean checkout with the same
+lengths as in route run 3, hold 13,746 flops, as listed below (*Ardara-MC block
+specification*, section 6.3).
 
 ========  ==================  ==================  ==============
 Chains    Input domain        Output domain       Length (flops)
@@ -270,9 +276,9 @@ Chains    Input domain        Output domain       Length (flops)
 
 Chain 10 passes from ``core_clk`` to ``axi_clk`` through the lockup latch
 ``scan_lockup_10`` inside the block. The chip must not join a chain to a chain
-of another domain or block without a lockup latch. On route run 5 every chain
-flushed in ``make scan-shift`` on the final netlist, and sign-off run 5 timed
-``shift`` with +18.085 ns of setup slack.
+of another domain or block without a lockup latch. On route run 7 every chain
+flushed in ``make scan-shift`` on the final netlist, and sign-off on route run
+7 timed ``shift`` with +18.033 ns of setup slack.
 
 9 Power
 =======
@@ -303,32 +309,35 @@ on the PDK's Liberty models of the SRAMs, so these drops are estimates.
 ===================================================  =====================  ============================
 Condition                                            Worst drop             Run
 ===================================================  =====================  ============================
-1.25 times full load (70.05 mW), slow corner         VDD 0.73%, VSS 0.68%   route run 5 (``make
+1.25 times full load (71.91 mW), slow corner         VDD 0.70%, VSS 0.69%   route run 7 (``make
                                                                             ir-report``)
-Full load (68.80 mW)                                 VDD 0.32%, VSS 0.29%   sign-off run 5 (``ir``)
+Full load (70.65 mW)                                 VDD 0.31%, VSS 0.31%   sign-off on route run 7
+                                                                            (``ir``)
 ===================================================  =====================  ============================
 
-The worst drop lies at the west end of the luma channel between the bank
-rows, with the worst VDD pin at (570.2, 1266.3) um and the worst VSS pin at
-(485.7, 1421.6) um on route run 5. The run records hold a picture of the drop
-of both rails over the die on that run, drawn by ``make ir-map``.
+On route run 7 the worst VDD pin lies at the west end of the luma channel
+between the bank rows, at (577.7, 1266.3) um, and the worst VSS pin in the
+central gap between luma banks 2 and 3, at (1372.3, 997.9) um
+(``make ir-report``). The run records hold a picture of the drop of both rails
+over the die on that run, drawn by ``make ir-map``.
 
 The power of the block from testbench activity is listed below, at the typical
-corner (1.20 V, 25 C) on route run 5 (``make power-report``). The macro column
+corner (1.20 V, 25 C) on route run 7 (``make power-report``). The macro column
 and the totals that include it are estimates on the SRAM Liberty models.
 
 ===========================  ========  ===============  ========  =====================================
 Condition, testbench run     Block     Standard cells   Macros    Ratio against full load (limit)
 ===========================  ========  ===============  ========  =====================================
-Full load, ``workload``      68.15 mW  60.48 mW         7.66 mW
-Partial load 480i,           10.78 mW  10.63 mW         0.15 mW   block 15.8% (35%)
+Full load, ``workload``      69.99 mW  62.33 mW         7.66 mW
+Partial load 480i,           11.08 mW  10.93 mW         0.15 mW   block 15.8% (35%)
 ``partial``
-Idle, ``idle``               1.17 mW   1.17 mW          0.003 mW  standard cells 1.9% (14%)
+Idle, ``idle``               1.18 mW   1.18 mW          0.003 mW  standard cells 1.9% (14%)
 ===========================  ========  ===============  ========  =====================================
 
-The clock tree takes 31.05 mW of the full-load figure, up from 27.5 mW in
+The clock tree takes 31.1 mW of the full-load figure, up from 27.5 mW in
 sign-off run 3, because of the cloned group gates and their trees. The
-``power`` check of sign-off run 5 gives 68.80 mW for the same run and corner.
+``power`` check of sign-off on route run 7 gives 70.65 mW for the same run and
+corner.
 
 The block has no power gating. Its idle power rests on the clock gates and on
 deselecting every macro when it is not accessed.
@@ -384,23 +393,23 @@ at the same corner. The target fails on a difference over 10 ps, a fifth of
 the 50 ps hold uncertainty, and on a missing view, pin, supply pin or
 obstruction layer. ``make handoff-fault`` must then see the check fail on a
 fast view with one clock-to-output arc scaled and on an abstract with one pin
-removed. The model's worst figures over the ports of each clock on route run 5
+removed. The model's worst figures over the ports of each clock on route run 7
 are listed below (``make handoff-check``).
 
 ======  ========  ========  ========  ===============  ===============  =================
 Corner  Clock     Setup     Hold      Clock to output  Clock to output  Largest offset
                                       max              min              against flat
 ======  ========  ========  ========  ===============  ===============  =================
-slow    core_clk  2.922 ns  1.572 ns  3.730 ns         2.133 ns         -4.1 ps
-slow    axi_clk   1.497 ns  1.421 ns  3.181 ns         2.453 ns         -7.8 ps
-typ     core_clk  1.801 ns  1.029 ns  2.374 ns         1.364 ns         -4.0 ps
-typ     axi_clk   0.958 ns  0.957 ns  2.085 ns         1.533 ns         -8.8 ps
-fast    core_clk  1.171 ns  0.733 ns  1.603 ns         0.927 ns         -5.6 ps
-fast    axi_clk   0.642 ns  0.680 ns  1.447 ns         1.018 ns         -9.2 ps
+slow    core_clk  2.815 ns  1.593 ns  4.183 ns         2.259 ns         -1.7 ps
+slow    axi_clk   1.473 ns  1.346 ns  4.096 ns         2.457 ns         -1.2 ps
+typ     core_clk  1.766 ns  1.040 ns  2.641 ns         1.448 ns         -1.7 ps
+typ     axi_clk   0.949 ns  0.931 ns  2.592 ns         1.555 ns         -1.1 ps
+fast    core_clk  1.155 ns  0.730 ns  1.769 ns         0.981 ns         -1.6 ps
+fast    axi_clk   0.642 ns  0.676 ns  1.737 ns         1.044 ns         -1.5 ps
 ======  ========  ========  ========  ===============  ===============  =================
 
 The check passed with no problem. The fault test failed on both damaged views
 as it must, with 2 problems on the scaled fast view (``pred_valid`` off by
-+333.7 ps) and 7 on the abstract without ``cmd_valid``. The largest offset,
-9.2 ps at the fast corner on ``axi_clk``, is within 1 ps of the tolerance.
++337.4 ps) and 7 on the abstract without ``cmd_valid``. The largest offset is
+1.7 ps, on ``core_clk`` at the slow and typical corners.
 The GDS is checked only for presence, and no model of ``shift`` is written.

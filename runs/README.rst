@@ -8,11 +8,13 @@ Ardara-MC runs
 Each run that decided something is listed below with the stage it reached.
 Slack is at the slow corner (1.08 V, 125 C) with 5% derates and 3% setup
 uncertainty. Runs 1 to 7 and 10 use placement parasitics with ideal clocks, and runs 8, 9,
-11, 12 and 13 give sign-off's figures on the extracted layout (hold at the fast corner,
+11, 12, 13, 15 and 16 give sign-off's figures on the extracted layout (hold at the fast corner,
 overflow at global route, DRC from the router). Run 13 is run 12's
 detailed route with a new ECO stage, and run 14 a rebuild of the whole flow
-from a clean checkout, whose figures are those of its final stage. n/r is not
-recorded.
+from a clean checkout, whose figures are those of its final stage. Run 15
+is run 12's detailed route with the ECO stage of commit afdb471, and run 16
+the whole flow from a clean clone with the wire-length limit and the resize
+stage. n/r is not recorded.
 
 =====  ===========  ==============  ==========  =========  =====  ========  =====  ==========================  ============
 Run    Stage        RTL commit      WNS (ns)    TNS (ns)   Hold   Overflow  DRC    Area (placed cells, um2)    Record
@@ -38,6 +40,10 @@ Run    Stage        RTL commit      WNS (ns)    TNS (ns)   Hold   Overflow  DRC 
 14     routed, GDS  5e32c19         -1.241      -276.1     +0.04  0         0      n/r                         route run 5
                                                                                                                record,
                                                                                                                section 5
+15     routed, GDS  5e32c19         +0.170      0.0        +0.04  0         0      82,465 cells, util. 58.2%   route run 6
+                                                                                                               record
+16     routed, GDS  5e32c19         +0.031      0.0        +0.04  0         0      85,260 cells, util. 59.5%   route run 7
+                                                                                                               record
 =====  ===========  ==============  ==========  =========  =====  ========  =====  ==========================  ============
 
 Runs 1 and 2 used the working tree while the cache RTL was still being
@@ -53,8 +59,14 @@ synthesis at 4 and 6 columns*.
 3 Other records
 ===============
 
+- *Route run 7* and *Release 1.0: route run 7*: the run of this table's
+  row 16, its ``make signoff`` and its release run; ``route_r7.png`` is its
+  layout.
+- *Route run 6*: the run of this table's row 15, with its sign-off run.
 - *Route run 5* and *Sign-off run 5: route run 5*: the run of this table's
   row 13 and its sign-off.
+- ``ir_r7.png``: the static IR drop of both rails on route run 7 at 1.25
+  times full load, drawn by ``make ir-map`` as ``ir_r5.png`` below.
 - ``ir_r5.png``: the static IR drop of both rails on route run 5 at 1.25
   times full load, drawn by ``make ir-map`` (VDD left, VSS right, blue at no
   drop to red at 7.9 mV, white where no cell pin lies).

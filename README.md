@@ -15,30 +15,33 @@ to 53,382 (specification, section 7.2). The fill write stage of commit 5e32c19
 brings it to 53,918 (route run 3), and sign-off's count on route run 5 is
 53,904 cells less buffers and ties.
 
-![Routed layout of route run 5](runs/route_r5.png)
+![Routed layout of route run 7](runs/route_r7.png)
 
-The picture shows route run 5: the six data banks in the north, with the
+The picture shows route run 7: the six data banks in the north, with the
 chroma channel below the chroma row and the wider luma channel between luma
 rows A and B, each filled by its aligner and interpolator. The tag RAMs lie
 below the banks on the west, the list RAMs in the south-west and the output
 RAMs in the south-east, with the cells shaded by density.
 
-**Status: not signed off.** The design is routed to GDS five times, and once more in a
-rebuild from a clean checkout. One whole
-sign-off run on route run 5 (sign-off run 5, ECO stage of commit d2bdd9d)
-printed SIGNOFF OPEN: every check passes, `drc` and `clocks` among them, but
-`electrical`, which stays open in `signoff/pending` on one SRAM data output at
-64.2 fF against 64 fF. Setup and hold pass in both modes at every corner
-(+0.131 ns setup at the slow corner, +0.041 ns hold at the fast corner). The
-ECO stage now checks SRAM outputs with a 5% margin, which catches that pin,
-but that change has not been run. Of the project's own checks, only the
-clock-gate walk fails (2,128 registers behind their unit gate alone), and
-utilization stands at 58.2% against 53%. A rebuild of the whole flow from a
-clean checkout did not close (-1.241 ns at the ECO stage, *Route run 5*,
-section 5), so `make signoff` has not been run whole from a clean checkout,
-and release 1.0 is not made. The design is one flat level, so the flat timing
-of `signoff run` is the main timing run; no partition or separate flat-timing
-step exists.
+**Status: release 1.0 (commit 16d112c), not signed off.** The design has
+been routed to GDS in seven route runs. Route run 7 is the whole flow from a clean clone
+with a 500 um limit on unbuffered wire in the global-route repairs and a new
+resize stage after the ECO stage (*Route run 7*). Synthesis to the clock
+tree were not run again there: the clone held them from an earlier rebuild
+with the same input content. Its final database closes
+setup and hold in both modes at every corner (+0.031 ns setup at the slow
+corner, +0.041 ns hold at the fast corner) with no slew or capacitance miss.
+One `core_clk` port register (`stage_data[143]` of the luma cache) sits
+0.535 ns after its clock's mean arrival against sign-off's 0.5 ns, so the
+`clocks` check fails. `make signoff` in the clean clone (sign-off run 7, at
+commit e85bf9b) and the release run (`signoff run --release`, at commit
+16d112c) each printed SIGNOFF FAIL with `clocks` as the one failed check,
+`drc` passing with all 862 rules in the first and 590 in the second. That
+miss now stands in `signoff/pending`. Of the project's own checks, the clock-gate walk fails
+(2,128 registers behind their unit gate alone), and utilization is 59.5%
+against 53% (*Release 1.0: route run 7*). The design is one flat level, so
+the flat timing of `signoff run` is the main timing run; no partition or
+separate flat-timing step exists.
 
 **RTL freeze:** the RTL is frozen at commit aa89ef0 (early first tag lookup),
 with one change since: the fill write stage of commit 5e32c19, for the long
@@ -54,35 +57,34 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bi-predicted 16x16 macroblock, all lines hit | at most 256 cycles | 178 cycles | bench `hit16`, sign-off run 5 (commit 5e32c19) |
-| Full load, bi-predicted 8x8, one line in three missing | at most 470 cycles | 434.3 cycles | bench `workload`, sign-off run 5 |
-| Command acceptance to first bank word on a hit | at most 7 cycles | 7, with the first row in one line and over two lines | `make hit-latency`, commit 5e32c19 |
-| Core clock 115 MHz, slow corner, 5% OCV | slack at least 0 at sign-off | +0.131 ns setup | sign-off run 5 |
-| Scan shift 25 MHz | slack at least 0 at sign-off | +18.085 ns setup | sign-off run 5 |
-| Hold, fast corner | slack at least 0 at sign-off | +0.041 ns | sign-off run 5 |
-| Core insertion delay | at most 3.0 ns, slow corner with derate | 2.896 ns | `make clock-report`, route run 5 |
-| Clock-pin slew | at most 150 ps, typical corner | 132 ps worst in sign-off; 132 ps (`axi_clk`) and 102 ps (`core_clk`) in `make clock-report` | sign-off run 5, route run 5 |
-| Static IR drop | at most 2% at 1.25 times full load (1.6% at full load) | 0.73% on VDD and 0.68% on VSS at 1.25 times full load (`make ir-report`); 0.32% worst rail at full load in sign-off `ir` | `make ir-report`, route run 5, and sign-off run 5 |
-| Idle standard-cell power | at most 14% of full load | 1.9% (1.17 against 60.48 mW of cells, typical corner) | `make power-report`, route run 5 |
-| Partial load (480i) power | at most 35% of full load, macros included | 15.8% (10.78 against 68.15 mW; macro share from the SRAM Liberty models, an estimate) | `make power-report`, route run 5 |
-| Utilization | 53% | 58.2% on the final layout (1.787 mm2 of cells and 1.200 mm2 of macros over 5.132 mm2 of core) (miss) | sign-off run 5 |
-| Cells | corrected to 53,382 synthesized less buffers (specification, section 7.2) | 53,904 less buffers and ties, 82,462 placed | sign-off run 5 |
-| Scan | 12 chains within 10% | 1,145 to 1,146 flops, 0.09% apart, one lockup latch | `make check-floorplan`, route run 4 (placement and chains unchanged in route run 5) |
-| Scan shift through every chain | every chain flushes | all 12 chains flush | `make scan-shift`, route run 5 final netlist |
-| Control outputs known after reset | none unknown | none unknown in 400 cycles | `make reset-x` (Icarus), commit 5e32c19 |
-| Coverage | 90% of lines and branches | 99.86% and 98.66% | sign-off run 5 |
-| Mutants | 85% of 30, 70% of 20 in control | 90% and 90% | sign-off run 5 |
-| Every register behind a register-group gate below its unit gate | none behind the unit gate alone, synchronizers aside | 2,128 behind the unit gate alone (miss) | `make clock-gates`, route run 5 |
-| Macros deselected whenever idle | no SRAM selected in an idle window | none selected in 4,974 (idle) and 8,802 (partial) window cycles, 12 macros | `make macro-idle`, commit 089e44a |
-| Port-register skew | within 0.5 ns of the mean, every corner | 0.496 ns worst at the slow corner, every register within | sign-off run 5 |
-| SRAM output capacitance | at most 64 fF (Liberty) | 64.2 fF on 1 pin at the slow corner (miss) | sign-off run 5 |
+| Bi-predicted 16x16 macroblock, all lines hit | at most 256 cycles | 178 cycles | bench `hit16`, release run (commit 16d112c, RTL of commit 5e32c19) |
+| Full load, bi-predicted 8x8, one line in three missing | at most 470 cycles | 434.3 cycles | bench `workload`, release run |
+| Command acceptance to first bank word on a hit | at most 7 cycles | 7, with the first row in one line and over two lines | `make hit-latency` in `make signoff`, route run 7 |
+| Core clock 115 MHz, slow corner, 5% OCV | slack at least 0 at sign-off | +0.031 ns setup | release run, route run 7 |
+| Scan shift 25 MHz | slack at least 0 at sign-off | +18.033 ns setup | release run, route run 7 |
+| Hold, fast corner | slack at least 0 at sign-off | +0.041 ns | release run, route run 7 |
+| Core insertion delay | at most 3.0 ns, slow corner with derate | 2.951 ns | `make clock-report`, route run 7 |
+| Clock-pin slew | at most 150 ps, typical corner | 111 ps worst in sign-off; 88 ps (`axi_clk`) and 111 ps (`core_clk`) in `make clock-report` | release run and `make clock-report`, route run 7 |
+| Static IR drop | at most 2% at 1.25 times full load (1.6% at full load) | 0.70% on VDD and 0.69% on VSS at 1.25 times full load (`make ir-report`); 0.31% worst rail at full load in sign-off `ir` | `make ir-report` and release run, route run 7 |
+| Idle standard-cell power | at most 14% of full load | 1.9% (1.18 against 62.33 mW of cells, typical corner) | `make power-report`, route run 7 |
+| Partial load (480i) power | at most 35% of full load, macros included | 15.8% (11.08 against 69.99 mW; macro share from the SRAM Liberty models, an estimate) | `make power-report`, route run 7 |
+| Utilization | 53% | 59.5% on the final layout (1.851 mm2 of cells and 1.200 mm2 of macros over 5.132 mm2 of core) (miss) | release run, route run 7 |
+| Cells | corrected to 53,382 synthesized less buffers (specification, section 7.2) | 53,904 less buffers and ties, 85,260 placed | release run, route run 7 |
+| Scan | 12 chains within 10% | 1,145 to 1,146 flops, 0.1% apart, one lockup latch | `make check-floorplan`, route run 7 |
+| Scan shift through every chain | every chain flushes | all 12 chains flush | `make scan-shift`, route run 7 final netlist |
+| Control outputs known after reset | none unknown | none unknown in 400 cycles | `make reset-x` (Icarus) in `make signoff`, route run 7 checkout |
+| Coverage | 90% of lines and branches | 99.86% and 98.66% | release run |
+| Mutants | 85% of 30, 70% of 20 in control | 90% and 90% | release run |
+| Every register behind a register-group gate below its unit gate | none behind the unit gate alone, synchronizers aside | 2,128 behind the unit gate alone (miss) | `make clock-gates`, route run 7 |
+| Macros deselected whenever idle | no SRAM selected in an idle window | none selected in 4,974 (idle) and 8,802 (partial) window cycles, 12 macros | `make macro-idle` in `make signoff`, route run 7 checkout |
+| Port-register skew | within 0.5 ns of the mean, every corner | 0.535 ns on 1 of 299 `core_clk` port registers at the slow corner (miss); `axi_clk` 0.233 ns | release run, route run 7 |
+| SRAM output capacitance | at most 64 fF (Liberty) | none over, slow corner | release run, route run 7 |
 
 The power and IR figures come from the idle, partial and workload runs of the
 testbench on the final netlist with extracted parasitics, the power at the
 typical corner and the IR drop at the slow corner. The macro share rests on
 the SRAM Liberty models and is an estimate. The drop of both rails on route
-run 5 is drawn in [runs/ir_r5.png](runs/ir_r5.png) (`make ir-map`): the worst
-region is the west end of the luma channel between the bank rows.
+run 7 is drawn in [runs/ir_r7.png](runs/ir_r7.png) (`make ir-map`).
 
 ## Repository
 
@@ -122,9 +124,10 @@ floorplan check with its fault case.
 | Command | Result |
 |---|---|
 | `make` | synthesis, floorplan, scan flop replacement, power grid, placement under `build/ardara_mc/` |
-| `make gds` | the flow on to scan stitching, clock tree, global route, the detour stage, detailed routing, the ECO stage, the final database and the GDS |
+| `make gds` | the flow on to scan stitching, clock tree, global route, the detour stage, detailed routing, the ECO stage, the resize stage, the final database and the GDS |
 | `make eco` | timing and electrical repair on the routed database, with incremental routing (part of `make gds` since route run 4) |
-| `make signoff` | `make gds`, the hand-off views, the whole `signoff run` and every own check below with its fault case (hours, outside CI; not yet run whole from a clean checkout) |
+| `make resize` | gate sizing on the ECO stage's extracted route, with the changed nets routed again (part of `make gds` since route run 7) |
+| `make signoff` | `make gds`, the hand-off views, the whole `signoff run` and every own check below with its fault case (hours, outside CI) |
 | `make handoff` | LEF, Liberty and SPEF at the slow, typical and fast corners, netlist, SDC and GDS in `build/ardara_mc/handoff/` |
 | `make handoff-check` | reads the views back and compares the Liberty models' port timing with the flat analysis within 10 ps (`handoff-fault` must fail) |
 | `make clock-gates` | walks every register's clock path on the final database; fails on a register behind no gate or its unit gate alone (`clock-gates-fault` must fail) |
