@@ -265,18 +265,98 @@ proc raise_port_registers {window} {
             }
             set net $above
         }
+        set how "up to"
         if {$target eq ""} {
-            puts [format "eco: port register %s at %.3f ns (mean %.3f) has no net above it within the window" \
+            lassign [sibling_clock_net $term $limit] target input_time
+            set how "across to"
+        }
+        if {$target eq ""} {
+            puts [format "eco: port register %s at %.3f ns (mean %.3f) has no net above it or beside it within the window" \
                 $pin [expr {$time * 1e9}] [expr {[dict get $means $clock] * 1e9}]]
             continue
         }
         $term disconnect
         $term connect $target
         incr raised
-        puts [format "eco: port register %s at %.3f ns (mean %.3f) moved up to %s, which arrives at %.3f ns" \
-            $pin [expr {$time * 1e9}] [expr {[dict get $means $clock] * 1e9}] [$target getName] [expr {$input_time * 1e9}]]
+        puts [format "eco: port register %s at %.3f ns (mean %.3f) moved %s %s, which arrives at %.3f ns" \
+            $pin [expr {$time * 1e9}] [expr {[dict get $means $clock] * 1e9}] $how [$target getName] [expr {$input_time * 1e9}]]
     }
     return $raised
+}
+
+# A net beside the branch. Route run 7 left stage_data[143] of the luma
+# cache at 0.535 ns after sign-off's mean at the slow corner, against
+# 0.5: its leaf buffer hangs on a net that already has 8 loads, right
+# below the output of clock_gate_clone_79, whose clock arrives 0.32 ns
+# after that of its twin clock_gate_clone_83 (same enable, same scan
+# enable, 330 um east). Where no net above a late register is free, it
+# moves to the nearest buffered net below any gate with the same enable
+# and the same scan enable ahead of its buffers, so its gating stays the
+# same, whose driver's output
+# arrives early enough to leave the wire to the register inside the
+# window. The wire allowance, 0.02 ns and 0.1 ns a millimetre, is twice
+# what route run 7 showed from a buf_16 leaf driver to a register 160 um
+# away (7 ps at the slow corner); the distance is held to 600 um so that
+# the clock-pin slew stays near that of the other leaves.
+# The net ahead of a chain of buffers: the scan enable reaches the two
+# clone gates above through different repair buffers
+proc buffered_source {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} { return $net }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+proc sibling_clock_net {term limit} {
+    global fanout_limit
+    set own [$term getNet]
+    # The gate above the register
+    set net $own
+    set gate ""
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {$master eq "sg13g2_slgcp_1"} { set gate $cell; break }
+        if {![string match sg13g2_buf_* $master]} break
+        set net [[$cell findITerm A] getNet]
+    }
+    if {$gate eq ""} { return {"" ""} }
+    set enable [[$gate findITerm GATE] getNet]
+    set scan   [buffered_source [[$gate findITerm SCE] getNet]]
+    lassign [[$term getInst] getLocation] rx ry
+    set best ""
+    set best_time ""
+    set best_distance 600.0
+    foreach pin [$enable getITerms] {
+        set twin [$pin getInst]
+        if {[[$twin getMaster] getName] ne "sg13g2_slgcp_1" || [buffered_source [[$twin findITerm SCE] getNet]] ne $scan} continue
+        # Buffered nets below the gate, breadth first through buffers only
+        set queue [list [[$twin findITerm GCLK] getNet]]
+        while {[llength $queue]} {
+            set net [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            foreach load [$net getITerms] {
+                if {[$load isOutputSignal]} continue
+                set cell [$load getInst]
+                if {![string match sg13g2_buf_* [[$cell getMaster] getName]]} continue
+                set below [[$cell findITerm X] getNet]
+                lappend queue $below
+                if {$below eq $own || [llength [$below getITerms]] - 1 >= $fanout_limit} continue
+                lassign [$cell getLocation] bx by
+                set distance [ord::dbu_to_microns [expr {abs($bx - $rx) + abs($by - $ry)}]]
+                if {$distance >= $best_distance} continue
+                set output_time [pin_arrival [$cell getName]/X]
+                if {$output_time eq "" || $output_time + 0.02e-9 + $distance * 0.1e-12 > $limit} continue
+                set best $below
+                set best_time $output_time
+                set best_distance $distance
+            }
+        }
+    }
+    return [list $best $best_time]
 }
 
 # Clock pins across a macro row. The tree builder clusters the registers of
