@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# resize.tcl : gate sizing on the extracted layout after the ECO stage
+# resize.tcl : gate sizing on the ECO stage's extracted layout
 # ---------------------------------------------------------------------------
 source flow/kit.tcl
 
@@ -16,8 +16,9 @@ file mkdir $build/resize
 # two enable pins of the chroma tag RAM. The path ends in a nand3_1 that
 # drives 0.08 pF of routed wire with 1.21 ns of slew. This stage times the
 # extracted layout and only resizes cells (with hold buffers where hold
-# needs them), so that no net gets a new route shape, and routes the nets
-# of the cells that changed.
+# needs them, and a buffer at a clock pin over its slew), so that no other
+# net gets a new route shape, and routes the nets of the cells that
+# changed.
 #
 # The setup margin covers the reroute of those nets. In the second rounds
 # of the ECO stage in route runs 5 and 6, which changed two nets each on
@@ -73,10 +74,45 @@ set_dont_use $dont_use
 resize_figures before
 set test_controls [get_ports {scan_en scan_mode}]
 
+# Clock pins over their slew on the extraction. The ECO stage buffers
+# clock pins on its global-route estimate of the nets that it changes. In
+# route run 8 it moved stage_data[143] of the luma cache to a leaf net of
+# a twin gate, 451 um from the leaf buffer that also drives three more leaf
+# buffers, and sign-off read 150.1 ps on its clock pin at the typical
+# corner against 150 ps; this extraction reads 0.189 ns at the slow
+# corner. The next pins read 0.147 ns at the slow corner and 111 ps at the
+# typical corner. A pin over 0.16 ns at the slow corner gets a buffer of
+# its own beside it, ahead of the timing repair, which then sees the
+# later clock. 0.16 ns is the typical corner's 150 ps scaled by the
+# least slow-to-typical ratio on those pins (1.26), less 15%.
+set clock_pin_slew 0.16e-9
+proc slow_clock_pins {target} {
+    sta::worst_slack_cmd max
+    set pins {}
+    foreach pin [sta::all_registers -clock_pins] {
+        if {[[lindex [$pin vertices] 0] slew rise max] > $target} { lappend pins [get_full_name $pin] }
+    }
+    return $pins
+}
+proc buffer_slow_clock_pins {cell pins} {
+    # check_placement reads the rows for insert_buffer's legalizer
+    check_placement
+    foreach pin $pins {
+        set term [sta::sta_to_db_pin [get_pins $pin]]
+        lassign [[$term getInst] getLocation] x y
+        insert_buffer -buffer_cell $cell -net [[$term getNet] getName] -load_pins [list $pin] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clock_slew_buffer -net_name clock_slew_net
+        puts "resize: clock pin $pin buffered beside its register"
+    }
+}
+set slow_pins [slow_clock_pins $clock_pin_slew]
+puts "resize: [llength $slow_pins] clock pins over [expr {$clock_pin_slew * 1e9}] ns at the slow corner"
+
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$setup_slack < $setup_margin || $hold_slack < $hold_margin} {
+if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || [llength $slow_pins]} {
     set places [cell_places]
+    if {[llength $slow_pins]} { buffer_slow_clock_pins sg13g2_buf_8 $slow_pins }
     remove_fillers
     global_route -start_incremental
     # Hold buffers get a global-route estimate, every other net keeps its
@@ -84,7 +120,7 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin} {
     estimate_parasitics -global_routing
     read_corner_parasitics $build/eco/eco.spef
 
-    if {$setup_slack < $setup_margin} {
+    if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
         repair_timing -setup -setup_margin $setup_margin -max_passes 4 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
     }
     # Functional hold first, then the shift paths, as in the ECO stage
@@ -145,3 +181,4 @@ write_db $build/resize/resize.odb
 extract_corners $build/resize/resize.odb $build/resize/resize.spef
 read_corner_parasitics $build/resize/resize.spef
 resize_figures after
+puts "resize: [llength [slow_clock_pins $clock_pin_slew]] clock pins over [expr {$clock_pin_slew * 1e9}] ns at the slow corner after the route"
