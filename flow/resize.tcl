@@ -112,13 +112,13 @@ set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || [llength $slow_pins]} {
     set places [cell_places]
-    if {[llength $slow_pins]} { buffer_slow_clock_pins sg13g2_buf_8 $slow_pins }
     remove_fillers
     global_route -start_incremental
     # Hold buffers get a global-route estimate, every other net keeps its
     # extraction
     estimate_parasitics -global_routing
     read_corner_parasitics $build/eco/eco.spef
+    if {[llength $slow_pins]} { buffer_slow_clock_pins sg13g2_buf_8 $slow_pins }
 
     if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
         repair_timing -setup -setup_margin $setup_margin -max_passes 4 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
