@@ -19,7 +19,7 @@ of the plan without wrong data, and of low severity when it leaves only a
 figure or a document wrong. A row stays open until the test or run that covers
 it has passed. The status below rests on sign-off run 5 on the database of
 route run 5 (RTL of commit 5e32c19) for the testbench, on sign-off and the
-project's own checks on route run 7 for the layout, on ``make model``
+project's own checks on route run 8b for the layout, on ``make model``
 (*Ardara-MC protocol models*, section 4) and on a build of the same testbench
 with Verilator's ``--assert``. Section 6 gives the figures behind each status.
 
@@ -76,7 +76,7 @@ DR-6    Lookup n misses and writes its  medium    Each lookup compares its set  
         two bursts for it, or n+1
         locks the victim of n.
 DR-7    The insertion budget summed to  high      Budget of 2.85 ns before the    ``make clock-report``   closed
-        3.0 ns before the 5% derate,              derate, unit gates at the root  on route run 7 (2.951
+        3.0 ns before the 5% derate,              derate, unit gates at the root  on route run 8b (2.950
         3.15 ns as signed off.                    south of the cluster centre,    ns against 3.0)
         Distribution runs up to 2.4 mm            100 um central gap between the
         around the macro rows, and a              bank columns.
@@ -139,7 +139,7 @@ R2-4    Both windows of one             medium    The set index adds a per-field
 R2-5    A ``clk`` pin on the west edge  high      ``clk`` and ``rst_n`` are       port and trunk stages   closed
         puts 1.15 mm of trunk ahead of            placed at the middle of the     of
         the root, about 0.65 ns, which            south edge, next to the unit    ``make clock-report``
-        breaks the 2.85 ns budget.                gates.                          on route run 7
+        breaks the 2.85 ns budget.                gates.                          on route run 8b
 ======  ==============================  ========  ==============================  ======================  ======
 
 4 Cases found during implementation
@@ -193,7 +193,7 @@ R3-2    An exclusive region over the    medium    The channel fences steer      
         cannot be legalized.                      out both stopped in
                                                   legalization (DPL-0017).
 R3-3    The insertion budget still      medium    The budget is derived again     ``make clock-report``   closed
-        counts 2.4 mm of distribution,            from the fixed outline with     on route run 7 (2.951
+        counts 2.4 mm of distribution,            from the fixed outline with     on route run 8b (2.950
         while the chroma capture                  the north-west block as the     ns against 3.0)
         registers lie 2.53 mm from the            worst branch (specification,
         root and the core side of                 section 9.4).
@@ -205,7 +205,7 @@ R3-4    The region edges are off the    low       Each channel gets one row more
         against the density of 0.60.              0.574.
 R3-5    The outer north supply taps     low       The specification no longer     sign-off ``ir`` and     closed
         lie about 60 um outside the               claims the cluster lies under   ``make ir-report`` on
-        bank columns, not over them as            the taps. The drop at the       route run 7
+        bank columns, not over them as            the taps. The drop at the       route run 8b
         the specification said.                   cluster is taken from the IR
                                                   analysis.
 R3-6    Figures of the first estimate   low       The figures are given on the    none found, a change    fixed
@@ -221,10 +221,11 @@ R3-6    Figures of the first estimate   low       The figures are given on the  
 The testbench rows rest on sign-off run 5, in which all twelve testbench runs
 passed on the RTL and on the netlists. ``hit16`` gave 178 cycles a macroblock
 against 256, which covers DR-1, DR-9 (at 4 columns) and DR-11, and
-``workload`` gave 434.3 cycles against 470, which covers DR-2 and R2-4. Both protocol models pass (6,716,752
-and 3,392,866 states) with every cover property reached. DR-3, DR-4, DR-6,
-DR-10 and R2-1 rest on the testbench runs named in their rows, which passed in
-the same sign-off run, and on the protocol models where their rows name one.
+``workload`` gave 434.3 cycles against 470, which covers DR-2 and R2-4. Both
+protocol models pass (6,716,752 and 3,392,866 states) with every cover
+property reached. DR-3, DR-4, DR-6, DR-10 and R2-1 rest on the testbench runs
+named in their rows, which passed in the same sign-off run, and on the
+protocol models where their rows name one.
 
 The bank-conflict assertion of DR-2 (``fill write and bank read in one cycle``
 in ``cache_engine``) is compiled out of the sign-off testbench, which Verilator
@@ -241,31 +242,33 @@ cycles after release. R2-3 rests on the integration requirement and on the
 testbench's AXI model, which drops every outstanding read when ``axi_rst_n``
 is asserted.
 
-DR-7 and R3-3 are closed. ``make clock-report`` gave 2.951 ns of insertion at
-the slow corner with the late derate on route run 7, against 3.0 ns, with 1.483
-ns in the distribution stage against its budget of 1.50 ns. The group gate
-stage of the latest register (0.329 ns against 0.25 ns) is over its budget,
-and its leaf stage (0.689 ns against 0.70 ns) is within it. The same report
-passes on the register spread of ``core_clk`` (1.718 ns against 1.8 ns) and on
-the clock-pin slew at the typical corner (88 ps on ``axi_clk`` and 111 ps on
-``core_clk`` against 150 ps). Route run 5 gave 2.896 ns, route run 4 2.857 ns
-and route run 3 3.192 ns. R2-5 is closed because its case, the trunk ahead of
-the root, is gone. The port and trunk stages took 0.086 and 0.156 ns against
-budgets of 0.10 and 0.20 ns on route run 7.
+DR-7 and R3-3 are closed. ``make clock-report`` gave 2.950 ns of insertion at
+the slow corner with the late derate on route run 8b, against 3.0 ns, with
+1.483 ns in the distribution stage against its budget of 1.50 ns. The group
+gate stage of the latest register (0.329 ns against 0.25 ns) is over its
+budget, and its leaf stage (0.689 ns against 0.70 ns) is within it. The same
+report passes on the register spread of ``core_clk`` (1.717 ns against 1.8 ns)
+and on the clock-pin slew at the typical corner (88 ps on ``axi_clk`` and 111
+ps on ``core_clk`` against 150 ps). Route run 7 gave 2.951 ns, route run 5
+2.896 ns, route run 4 2.857 ns and route run 3 3.192 ns. R2-5 is closed
+because its case, the trunk ahead of the root, is gone. The port and trunk
+stages took 0.086 and 0.156 ns against budgets of 0.10 and 0.20 ns on route
+run 8b.
 
-DR-8 and R3-1 stay open. The final layout of route run 7 stands at 59.5% of the
-core against 53%, with 1.851 mm2 of cells and 85,260 placed cells, in sign-off
-on route run 7. Route run 5 stood at 58.2% (*Sign-off run 5: route run 5*,
-section 2), route run 4 at 58.2% and route run 3 at 58.7%. R3-5 is covered by
-sign-off ``ir`` on route run 7, with 0.31% on VDD and 0.31% on VSS at full
-load, and by ``make ir-report`` on route run 7, which gave 0.70% on VDD and
-0.69% on VSS at 1.25 times full load (0.73% and 0.68% on route run 5, 0.68% and
-0.63% on route run 3). R3-2, R3-4 and I-2 are covered by the floorplan check,
-which passed on route run 4 and again on route run 7, placed anew from a clean
-checkout, with every register of the channel units in its channel, channel
-densities of 0.583 and 0.574, and chains of 1,145 to 1,146 flops. Sign-off on
-route run 7 found its placement legal. ``make scan-shift`` flushed all twelve
-chains of the final netlist of route run 7. I-1 is covered by
-``make hit-latency`` on the RTL of commit 5e32c19, which gave 7 cycles with the
-first row in one line and over two lines. No test covers R3-6, which changed
-only the text of the specification.
+DR-8 and R3-1 stay open. The final layout of route run 8b stands at 59.5% of
+the core against 53%, with 1.851 mm2 of cells and 85,261 placed cells, in the
+release run on route run 8b. Route run 7 stood at 59.5%, route run 5 stood at
+58.2% (*Sign-off run 5: route run 5*, section 2), route run 4 at 58.2% and
+route run 3 at 58.7%. R3-5 is covered by sign-off ``ir`` on route run 8b, with
+0.31% on VDD and 0.31% on VSS at full load, and by ``make ir-report`` on route
+run 8b, which gave 0.70% on VDD and 0.69% on VSS at 1.25 times full load
+(0.73% and 0.68% on route run 5, 0.68% and 0.63% on route run 3). R3-2, R3-4
+and I-2 are covered by the floorplan check, which passed on route run 4 and
+again on route runs 7 and 8b, placed anew from a clean checkout, with every
+register of the channel units in its channel, channel densities of 0.583 and
+0.574, and chains of 1,145 to 1,146 flops. The release run on route run 8b
+found its placement legal. ``make scan-shift`` flushed all twelve chains of
+the final netlist of route run 8b. I-1 is covered by ``make hit-latency`` on
+the RTL of commit 5e32c19, which gave 7 cycles with the first row in one line
+and over two lines. No test covers R3-6, which changed only the text of the
+specification.

@@ -16,7 +16,7 @@ at the ports is specified in the *Ardara-MC interface datasheet*, and the
 structure and floorplan in the *Ardara-MC block specification*.
 
 Measured figures are given with the run that produced them. The layout
-figures are from route run 7 and from sign-off on route run 7, and the
+figures are from route run 8b and from the release run of release 1.1 on it, and the
 testbench figures from sign-off run 5 on the same RTL (commit 5e32c19). A
 figure that these runs did not measure is given from an earlier run, and the
 text says so.
@@ -24,9 +24,9 @@ text says so.
 2 Pins
 ======
 
-The signal pins of the abstract of route run 7 are listed below by edge. Route
-run 7 was placed again from a clean checkout, and every signal pin of its
-abstract lies where route run 3 placed it (*Hand-off views of route run 3*,
+The signal pins of the abstract of route run 8b are listed below by edge. Route
+run 8b was built again from an empty build folder, and every signal pin of its
+abstract lies in the ranges below, where route run 3 placed it (*Hand-off views of route run 3*,
 section 3). A position is the range of pin centres along the edge.
 
 ======  ====================================================  =====  ======  =================
@@ -68,18 +68,17 @@ at 7.0 ns with ``set_max_delay``, and hold is not checked on them.
 ``pred_last``.
 
 The budgets hold only where the port registers are clocked near the mean
-arrival. Sign-off allows them 0.5 ns from it. Route run 7 meets that bound on
-``axi_clk`` at every corner and on ``core_clk`` at the typical and fast
-corners. At the slow corner one ``core_clk`` port register,
-``u_ref_cache.u_luma.stage_data[143]``, lies 0.535 ns after the mean, as
-listed below.
+arrival. Sign-off allows them 0.5 ns from it. Route run 8b meets that bound
+on both clocks at every corner. The worst ``core_clk`` port register,
+``u_ref_cache.u_luma.stage_data[143]``, lies 0.482 ns after the mean at the
+slow corner, 18 ps inside the bound, as listed below.
 
-==============================  ==========  ==========  =======================
+==============================  ==========  ==========  =========================
 Port-register skew, slow        core_clk    axi_clk     Run
-==============================  ==========  ==========  =======================
-Worst distance from the mean    0.535 ns    0.233 ns    sign-off on route run 7
-Port registers over 0.5 ns      1 of 299    0 of 107    sign-off on route run 7
-==============================  ==========  ==========  =======================
+==============================  ==========  ==========  =========================
+Worst distance from the mean    0.482 ns    0.234 ns    release run, route run 8b
+Port registers over 0.5 ns      0 of 299    0 of 107    release run, route run 8b
+==============================  ==========  ==========  =========================
 
 4 Clocks
 ========
@@ -107,24 +106,24 @@ database. Because the port budgets are counted from the mean arrival, the
 chip tree must balance that mean against the registers of the blocks at the
 other end of each interface. The core insertion delay must be at most 3.0 ns
 at the slow corner, the same limit as the decoder's other blocks, and route
-run 7 meets it with 2.951 ns.
+run 8b meets it with 2.950 ns.
 
 =========  ======  ========  ========  ========  ============
 Clock      Corner  Latest    Mean      Earliest  Run
 =========  ======  ========  ========  ========  ============
-core_clk   slow    2.951 ns  1.977 ns  1.233 ns  route run 7
-core_clk   typ     1.923 ns  1.279 ns  0.794 ns  route run 7
-core_clk   fast    1.321 ns  0.871 ns  0.535 ns  route run 7
-axi_clk    slow    2.722 ns  1.833 ns  1.205 ns  route run 7
-axi_clk    typ     1.782 ns  1.190 ns  0.800 ns  route run 7
-axi_clk    fast    1.237 ns  0.816 ns  0.562 ns  route run 7
+core_clk   slow    2.950 ns  1.977 ns  1.233 ns  route run 8b
+core_clk   typ     1.923 ns  1.279 ns  0.794 ns  route run 8b
+core_clk   fast    1.321 ns  0.871 ns  0.535 ns  route run 8b
+axi_clk    slow    2.725 ns  1.832 ns  1.205 ns  route run 8b
+axi_clk    typ     1.786 ns  1.190 ns  0.800 ns  route run 8b
+axi_clk    fast    1.238 ns  0.816 ns  0.562 ns  route run 8b
 =========  ======  ========  ========  ========  ============
 
 The latest ``core_clk`` register is a luma ``stage_data`` register of
 ``ref_cache``, and the latest ``axi_clk`` register is in the fill FIFO. The
 clock-pin slew at the typical corner is at most 88 ps on ``axi_clk`` and 111
-ps on ``core_clk`` in the same run, against 150 ps, and sign-off on route run
-7 found 111 ps at worst.
+ps on ``core_clk`` in the same run, against 150 ps, and the release run on
+route run 8b found 110.8 ps at worst.
 
 5 Resets
 ========
@@ -261,7 +260,7 @@ Signal                Function                                            In fun
 ====================  ==================================================  ========================
 
 The block has full scan in 12 chains, from ``scan_in[i]`` to ``scan_out[i]``.
-The chains of route run 7, stitched again from a clean checkout with the same
+The chains of route run 8b, stitched again from a clean checkout with the same
 lengths as in route run 3, hold 13,746 flops, as listed below (*Ardara-MC block
 specification*, section 6.3).
 
@@ -276,9 +275,9 @@ Chains    Input domain        Output domain       Length (flops)
 
 Chain 10 passes from ``core_clk`` to ``axi_clk`` through the lockup latch
 ``scan_lockup_10`` inside the block. The chip must not join a chain to a chain
-of another domain or block without a lockup latch. On route run 7 every chain
-flushed in ``make scan-shift`` on the final netlist, and sign-off on route run
-7 timed ``shift`` with +18.033 ns of setup slack.
+of another domain or block without a lockup latch. On route run 8b every chain
+flushed in ``make scan-shift`` on the final netlist, and the release run on
+route run 8b timed ``shift`` with +18.033 ns of setup slack.
 
 9 Power
 =======
@@ -309,20 +308,20 @@ on the PDK's Liberty models of the SRAMs, so these drops are estimates.
 ===================================================  =====================  ============================
 Condition                                            Worst drop             Run
 ===================================================  =====================  ============================
-1.25 times full load (71.91 mW), slow corner         VDD 0.70%, VSS 0.69%   route run 7 (``make
+1.25 times full load (71.91 mW), slow corner         VDD 0.70%, VSS 0.69%   route run 8b (``make
                                                                             ir-report``)
-Full load (70.65 mW)                                 VDD 0.31%, VSS 0.31%   sign-off on route run 7
+Full load (70.65 mW)                                 VDD 0.31%, VSS 0.31%   release run, route run 8b
                                                                             (``ir``)
 ===================================================  =====================  ============================
 
-On route run 7 the worst VDD pin lies at the west end of the luma channel
+On route run 8b the worst VDD pin lies at the west end of the luma channel
 between the bank rows, at (577.7, 1266.3) um, and the worst VSS pin in the
 central gap between luma banks 2 and 3, at (1372.3, 997.9) um
 (``make ir-report``). The run records hold a picture of the drop of both rails
 over the die on that run, drawn by ``make ir-map``.
 
 The power of the block from testbench activity is listed below, at the typical
-corner (1.20 V, 25 C) on route run 7 (``make power-report``). The macro column
+corner (1.20 V, 25 C) on route run 8b (``make power-report``). The macro column
 and the totals that include it are estimates on the SRAM Liberty models.
 
 ===========================  ========  ===============  ========  =====================================
@@ -336,8 +335,8 @@ Idle, ``idle``               1.18 mW   1.18 mW          0.003 mW  standard cells
 
 The clock tree takes 31.1 mW of the full-load figure, up from 27.5 mW in
 sign-off run 3, because of the cloned group gates and their trees. The
-``power`` check of sign-off on route run 7 gives 70.65 mW for the same run and
-corner.
+``power`` check of the release run on route run 8b gives 70.65 mW for the
+same run and corner.
 
 The block has no power gating. Its idle power rests on the clock gates and on
 deselecting every macro when it is not accessed.
@@ -393,18 +392,18 @@ at the same corner. The target fails on a difference over 10 ps, a fifth of
 the 50 ps hold uncertainty, and on a missing view, pin, supply pin or
 obstruction layer. ``make handoff-fault`` must then see the check fail on a
 fast view with one clock-to-output arc scaled and on an abstract with one pin
-removed. The model's worst figures over the ports of each clock on route run 7
+removed. The model's worst figures over the ports of each clock on route run 8b
 are listed below (``make handoff-check``).
 
 ======  ========  ========  ========  ===============  ===============  =================
 Corner  Clock     Setup     Hold      Clock to output  Clock to output  Largest offset
                                       max              min              against flat
 ======  ========  ========  ========  ===============  ===============  =================
-slow    core_clk  2.815 ns  1.593 ns  4.183 ns         2.259 ns         -1.7 ps
+slow    core_clk  2.811 ns  1.593 ns  4.183 ns         2.259 ns         -1.7 ps
 slow    axi_clk   1.473 ns  1.346 ns  4.096 ns         2.457 ns         -1.2 ps
-typ     core_clk  1.766 ns  1.040 ns  2.641 ns         1.448 ns         -1.7 ps
+typ     core_clk  1.764 ns  1.040 ns  2.641 ns         1.448 ns         -1.7 ps
 typ     axi_clk   0.949 ns  0.931 ns  2.592 ns         1.555 ns         -1.1 ps
-fast    core_clk  1.155 ns  0.730 ns  1.769 ns         0.981 ns         -1.6 ps
+fast    core_clk  1.154 ns  0.730 ns  1.769 ns         0.981 ns         -1.6 ps
 fast    axi_clk   0.642 ns  0.676 ns  1.737 ns         1.044 ns         -1.5 ps
 ======  ========  ========  ========  ===============  ===============  =================
 

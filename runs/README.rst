@@ -14,7 +14,10 @@ detailed route with a new ECO stage, and run 14 a rebuild of the whole flow
 from a clean checkout, whose figures are those of its final stage. Run 15
 is run 12's detailed route with the ECO stage of commit afdb471, and run 16
 the whole flow from a clean clone with the wire-length limit and the resize
-stage. n/r is not recorded.
+stage. Run 17 is run 16's detailed route with the ECO stage of commit
+81fe348, whose figures are those of its final stage, and run 18 the whole
+flow from an empty build folder with the clock-pin buffers of the resize
+stage, with sign-off's figures from its release run. n/r is not recorded.
 
 =====  ===========  ==============  ==========  =========  =====  ========  =====  ==========================  ============
 Run    Stage        RTL commit      WNS (ns)    TNS (ns)   Hold   Overflow  DRC    Area (placed cells, um2)    Record
@@ -44,6 +47,10 @@ Run    Stage        RTL commit      WNS (ns)    TNS (ns)   Hold   Overflow  DRC 
                                                                                                                record
 16     routed, GDS  5e32c19         +0.031      0.0        +0.04  0         0      85,260 cells, util. 59.5%   route run 7
                                                                                                                record
+17     routed, GDS  5e32c19         +0.034      0.0        +0.04  0         0      n/r                         route run 8
+                                                                                                               record
+18     routed, GDS  5e32c19         +0.036      0.0        +0.04  0         0      85,261 cells, util. 59.5%   route run 8
+                                                                                                               record
 =====  ===========  ==============  ==========  =========  =====  ========  =====  ==========================  ============
 
 Runs 1 and 2 used the working tree while the cache RTL was still being
@@ -59,6 +66,12 @@ synthesis at 4 and 6 columns*.
 3 Other records
 ===============
 
+- *Route run 8* and *Release 1.1: route run 8*: the runs of this table's
+  rows 17 (route run 8a) and 18 (route run 8b), the ``make signoff`` and
+  the release run of route run 8b; ``route_r8.png`` is the layout of route
+  run 8b.
+- ``ir_r8.png``: the static IR drop of both rails on route run 8b at 1.25
+  times full load, drawn by ``make ir-map`` as ``ir_r5.png`` below.
 - *Route run 7* and *Release 1.0: route run 7*: the run of this table's
   row 16, its ``make signoff`` and its release run; ``route_r7.png`` is its
   layout.

@@ -15,31 +15,31 @@ to 53,382 (specification, section 7.2). The fill write stage of commit 5e32c19
 brings it to 53,918 (route run 3), and sign-off's count on route run 5 is
 53,904 cells less buffers and ties.
 
-![Routed layout of route run 7](runs/route_r7.png)
+![Routed layout of route run 8b](runs/route_r8.png)
 
-The picture shows route run 7: the six data banks in the north, with the
+The picture shows route run 8b: the six data banks in the north, with the
 chroma channel below the chroma row and the wider luma channel between luma
 rows A and B, each filled by its aligner and interpolator. The tag RAMs lie
 below the banks on the west, the list RAMs in the south-west and the output
 RAMs in the south-east, with the cells shaded by density.
 
-**Status: release 1.0 (commit 16d112c), not signed off.** The design has
-been routed to GDS in seven route runs. Route run 7 is the whole flow from a clean clone
-with a 500 um limit on unbuffered wire in the global-route repairs and a new
-resize stage after the ECO stage (*Route run 7*). Synthesis to the clock
-tree were not run again there: the clone held them from an earlier rebuild
-with the same input content. Its final database closes
-setup and hold in both modes at every corner (+0.031 ns setup at the slow
-corner, +0.041 ns hold at the fast corner) with no slew or capacitance miss.
-One `core_clk` port register (`stage_data[143]` of the luma cache) sits
-0.535 ns after its clock's mean arrival against sign-off's 0.5 ns, so the
-`clocks` check fails. `make signoff` in the clean clone (sign-off run 7, at
-commit e85bf9b) and the release run (`signoff run --release`, at commit
-16d112c) each printed SIGNOFF FAIL with `clocks` as the one failed check,
-`drc` passing with all 862 rules in the first and 590 in the second. That
-miss now stands in `signoff/pending`. Of the project's own checks, the clock-gate walk fails
-(2,128 registers behind their unit gate alone), and utilization is 59.5%
-against 53% (*Release 1.0: route run 7*). The design is one flat level, so
+**Status: release 1.1 (commit f919b15), SIGNOFF PASS.** The release run
+(`signoff run --release`) on route run 8b printed `SIGNOFF PASS ardara_mc:
+30 passed; not applicable: frozen, rebuilt, levels, faults`, with `drc`
+running the 590 main rules of the deck (*Release 1.1: route run 8*). Route
+run 8b is the whole flow, synthesis to GDS, from a clean clone with an empty
+build folder. Its ECO stage moves a late port register onto a buffered net
+below a twin of its clock gate when no net above it is free, and its resize
+stage buffers a clock pin whose slew is over 0.16 ns at the slow corner
+(*Route run 8*). The final database closes setup and hold in both modes at
+every corner (+0.036 ns setup at the slow corner, +0.041 ns hold at the
+fast corner), and the worst port register sits 0.482 ns from its clock's
+mean against 0.5 ns. `make signoff` in the same clone (sign-off run 8) printed SIGNOFF PASS as
+well, with `drc` running all 862 rules. Of the project's own checks, the
+clock-gate walk fails (2,128 registers behind their unit gate alone; row
+`clock_gates` of `signoff/pending`), and utilization is 59.5% against 53%.
+Release 1.0 (commit 16d112c, route run 7) printed SIGNOFF FAIL on
+`clocks` (*Release 1.0: route run 7*). The design is one flat level, so
 the flat timing of `signoff run` is the main timing run; no partition or
 separate flat-timing step exists.
 
@@ -57,34 +57,34 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bi-predicted 16x16 macroblock, all lines hit | at most 256 cycles | 178 cycles | bench `hit16`, release run (commit 16d112c, RTL of commit 5e32c19) |
+| Bi-predicted 16x16 macroblock, all lines hit | at most 256 cycles | 178 cycles | bench `hit16`, release run of release 1.1 (commit f919b15, RTL of commit 5e32c19) |
 | Full load, bi-predicted 8x8, one line in three missing | at most 470 cycles | 434.3 cycles | bench `workload`, release run |
-| Command acceptance to first bank word on a hit | at most 7 cycles | 7, with the first row in one line and over two lines | `make hit-latency` in `make signoff`, route run 7 |
-| Core clock 115 MHz, slow corner, 5% OCV | slack at least 0 at sign-off | +0.031 ns setup | release run, route run 7 |
-| Scan shift 25 MHz | slack at least 0 at sign-off | +18.033 ns setup | release run, route run 7 |
-| Hold, fast corner | slack at least 0 at sign-off | +0.041 ns | release run, route run 7 |
-| Core insertion delay | at most 3.0 ns, slow corner with derate | 2.951 ns | `make clock-report`, route run 7 |
-| Clock-pin slew | at most 150 ps, typical corner | 111 ps worst in sign-off; 88 ps (`axi_clk`) and 111 ps (`core_clk`) in `make clock-report` | release run and `make clock-report`, route run 7 |
-| Static IR drop | at most 2% at 1.25 times full load (1.6% at full load) | 0.70% on VDD and 0.69% on VSS at 1.25 times full load (`make ir-report`); 0.31% worst rail at full load in sign-off `ir` | `make ir-report` and release run, route run 7 |
-| Idle standard-cell power | at most 14% of full load | 1.9% (1.18 against 62.33 mW of cells, typical corner) | `make power-report`, route run 7 |
-| Partial load (480i) power | at most 35% of full load, macros included | 15.8% (11.08 against 69.99 mW; macro share from the SRAM Liberty models, an estimate) | `make power-report`, route run 7 |
-| Utilization | 53% | 59.5% on the final layout (1.851 mm2 of cells and 1.200 mm2 of macros over 5.132 mm2 of core) (miss) | release run, route run 7 |
-| Cells | corrected to 53,382 synthesized less buffers (specification, section 7.2) | 53,904 less buffers and ties, 85,260 placed | release run, route run 7 |
-| Scan | 12 chains within 10% | 1,145 to 1,146 flops, 0.1% apart, one lockup latch | `make check-floorplan`, route run 7 |
-| Scan shift through every chain | every chain flushes | all 12 chains flush | `make scan-shift`, route run 7 final netlist |
-| Control outputs known after reset | none unknown | none unknown in 400 cycles | `make reset-x` (Icarus) in `make signoff`, route run 7 checkout |
+| Command acceptance to first bank word on a hit | at most 7 cycles | 7, with the first row in one line and over two lines | `make hit-latency` in `make signoff`, route run 8b |
+| Core clock 115 MHz, slow corner, 5% OCV | slack at least 0 at sign-off | +0.036 ns setup | release run, route run 8b |
+| Scan shift 25 MHz | slack at least 0 at sign-off | +18.033 ns setup | release run, route run 8b |
+| Hold, fast corner | slack at least 0 at sign-off | +0.041 ns | release run, route run 8b |
+| Core insertion delay | at most 3.0 ns, slow corner with derate | 2.950 ns | `make clock-report`, route run 8b |
+| Clock-pin slew | at most 150 ps, typical corner | 110.8 ps worst in sign-off; 88 ps (`axi_clk`) and 111 ps (`core_clk`) in `make clock-report` | release run and `make clock-report`, route run 8b |
+| Static IR drop | at most 2% at 1.25 times full load (1.6% at full load) | 0.70% on VDD and 0.69% on VSS at 1.25 times full load (`make ir-report`); 0.31% worst rail at full load in sign-off `ir` | `make ir-report` and release run, route run 8b |
+| Idle standard-cell power | at most 14% of full load | 1.9% (1.18 against 62.33 mW of cells, typical corner) | `make power-report`, route run 8b |
+| Partial load (480i) power | at most 35% of full load, macros included | 15.8% (11.08 against 69.99 mW; macro share from the SRAM Liberty models, an estimate) | `make power-report`, route run 8b |
+| Utilization | 53% | 59.5% on the final layout (1.851 mm2 of cells and 1.200 mm2 of macros over 5.132 mm2 of core) (miss) | release run, route run 8b |
+| Cells | corrected to 53,382 synthesized less buffers (specification, section 7.2) | 53,904 less buffers and ties, 85,261 placed | release run, route run 8b |
+| Scan | 12 chains within 10% | 1,145 to 1,146 flops, 0.1% apart, one lockup latch | `make check-floorplan`, route run 8b |
+| Scan shift through every chain | every chain flushes | all 12 chains flush | `make scan-shift`, route run 8b final netlist |
+| Control outputs known after reset | none unknown | none unknown in 400 cycles | `make reset-x` (Icarus) in `make signoff`, route run 8b checkout |
 | Coverage | 90% of lines and branches | 99.86% and 98.66% | release run |
 | Mutants | 85% of 30, 70% of 20 in control | 90% and 90% | release run |
-| Every register behind a register-group gate below its unit gate | none behind the unit gate alone, synchronizers aside | 2,128 behind the unit gate alone (miss) | `make clock-gates`, route run 7 |
-| Macros deselected whenever idle | no SRAM selected in an idle window | none selected in 4,974 (idle) and 8,802 (partial) window cycles, 12 macros | `make macro-idle` in `make signoff`, route run 7 checkout |
-| Port-register skew | within 0.5 ns of the mean, every corner | 0.535 ns on 1 of 299 `core_clk` port registers at the slow corner (miss); `axi_clk` 0.233 ns | release run, route run 7 |
-| SRAM output capacitance | at most 64 fF (Liberty) | none over, slow corner | release run, route run 7 |
+| Every register behind a register-group gate below its unit gate | none behind the unit gate alone, synchronizers aside | 2,128 behind the unit gate alone (miss) | `make clock-gates`, route run 8b |
+| Macros deselected whenever idle | no SRAM selected in an idle window | none selected in 4,974 (idle) and 8,802 (partial) window cycles, 12 macros | `make macro-idle` in `make signoff`, route run 8b checkout |
+| Port-register skew | within 0.5 ns of the mean, every corner | 0.482 ns worst of 299 `core_clk` port registers at the slow corner; `axi_clk` 0.234 ns | release run, route run 8b |
+| SRAM output capacitance | at most 64 fF (Liberty) | none over, slow corner | release run, route run 8b |
 
 The power and IR figures come from the idle, partial and workload runs of the
 testbench on the final netlist with extracted parasitics, the power at the
 typical corner and the IR drop at the slow corner. The macro share rests on
 the SRAM Liberty models and is an estimate. The drop of both rails on route
-run 7 is drawn in [runs/ir_r7.png](runs/ir_r7.png) (`make ir-map`).
+run 8b is drawn in [runs/ir_r8.png](runs/ir_r8.png) (`make ir-map`).
 
 ## Repository
 
