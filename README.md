@@ -34,8 +34,8 @@ stage buffers a clock pin whose slew is over 0.16 ns at the slow corner
 (*Route run 8*). The final database closes setup and hold in both modes at
 every corner (+0.036 ns setup at the slow corner, +0.041 ns hold at the
 fast corner), and the worst port register sits 0.482 ns from its clock's
-mean against 0.5 ns. `make signoff` in the same clone (sign-off run 8) printed SIGNOFF PASS as
-well, with `drc` running all 862 rules. Of the project's own checks, the
+mean against 0.5 ns. `make signoff` in the same clone (sign-off run 8)
+printed SIGNOFF PASS as well, with `drc` running all 862 rules. Of the project's own checks, the
 clock-gate walk fails (2,128 registers behind their unit gate alone; row
 `clock_gates` of `signoff/pending`), and utilization is 59.5% against 53%.
 Release 1.0 (commit 16d112c, route run 7) printed SIGNOFF FAIL on
