@@ -221,6 +221,7 @@ module cache_engine
     logic [6:0]  lock_set;
     logic [1:0][1:0] slot_locked;
     logic [1:0]  slot_recorded;
+    logic        record_pending;
     logic        record_valid;
     logic        record_slot;
     logic        record_window;
@@ -266,6 +267,7 @@ module cache_engine
         .lock_set          (lock_set),
         .slot_locked       (slot_locked),
         .slot_recorded     (slot_recorded),
+        .record_pending    (record_pending),
         .record_valid      (record_valid),
         .record_slot       (record_slot),
         .record_window     (record_window),
@@ -307,27 +309,28 @@ module cache_engine
     cache_lock_table #(
         .MAX_ROWS (MAX_ROWS)
     ) u_lock_table (
-        .clk           (clk),
-        .rst_n         (rst_n),
-        .slot_valid    (slot_valid),
-        .slot_bipred   (slot_bipred),
-        .slot_lines    (slot_lines),
-        .slot_free     (job_done),
-        .free_slot     (read_slot),
-        .record_valid  (record_valid),
-        .record_slot   (record_slot),
-        .record_window (record_window),
-        .record_row    (record_row),
-        .record_side   (record_side),
-        .record_way    (record_way),
-        .lock_set      (lock_set),
-        .slot_locked   (slot_locked),
-        .slot_recorded (slot_recorded),
-        .read_slot     (read_slot),
-        .read_window   (query_window),
-        .read_row      (query_row),
-        .read_resolved (table_resolved),
-        .read_way      (table_way)
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .slot_valid     (slot_valid),
+        .slot_bipred    (slot_bipred),
+        .slot_lines     (slot_lines),
+        .slot_free      (job_done),
+        .free_slot      (read_slot),
+        .record_pending (record_pending),
+        .record_valid   (record_valid),
+        .record_slot    (record_slot),
+        .record_window  (record_window),
+        .record_row     (record_row),
+        .record_side    (record_side),
+        .record_way     (record_way),
+        .lock_set       (lock_set),
+        .slot_locked    (slot_locked),
+        .slot_recorded  (slot_recorded),
+        .read_slot      (read_slot),
+        .read_window    (query_window),
+        .read_row       (query_row),
+        .read_resolved  (table_resolved),
+        .read_way       (table_way)
     );
 
     // ------------------------------------------------------------------
@@ -422,7 +425,20 @@ module cache_engine
     logic                   stage_error;
     logic [BANKS-1:0][63:0] stage_data;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The flags take a register-group gate that opens on the registered
+    // write stage, since each flag has an enable of its own and synthesis
+    // infers gates only for enables shared by several flops. The scan stage
+    // joins the gate's test enable to scan_en.
+    logic clk_error_flag;
+
+    clock_gate u_group_error_flag (
+        .clk         (clk),
+        .enable      (stage_valid),
+        .test_enable (1'b0),
+        .gclk        (clk_error_flag)
+    );
+
+    always_ff @(posedge clk_error_flag or negedge rst_n) begin
         if (!rst_n) begin
             error_flag <= '0;
         end else if (stage_valid) begin

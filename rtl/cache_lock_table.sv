@@ -17,7 +17,9 @@ module cache_lock_table
     input  logic                     slot_free,
     input  logic                     free_slot,
 
-    // Resolved lookup, in lookup order within its slot
+    // Resolved lookup, in lookup order within its slot. A lookup is pending
+    // in every cycle in which one may resolve.
+    input  logic                     record_pending,
     input  logic                     record_valid,
     input  logic                     record_slot,
     input  logic                     record_window,
@@ -66,14 +68,33 @@ module cache_lock_table
         return rows;
     endfunction
 
+    // The way table takes a register-group gate. Its writes are decoded from
+    // the late compare result, so the gate opens on the registered pending
+    // lookup instead, which every write implies. The scan stage joins the
+    // gate's test enable to scan_en.
+    logic clk_way_table;
+
+    clock_gate u_group_way_table (
+        .clk         (clk),
+        .enable      (record_pending),
+        .test_enable (1'b0),
+        .gclk        (clk_way_table)
+    );
+
+    always_ff @(posedge clk_way_table or negedge rst_n) begin
+        if (!rst_n) begin
+            way_table <= '0;
+        end else if (record_valid) begin
+            way_table[table_index(record_slot, record_window, record_side, record_row)] <= record_way;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            way_table      <= '0;
             progress_valid <= 2'b00;
             progress_key   <= '0;
         end else begin
             if (record_valid) begin
-                way_table[table_index(record_slot, record_window, record_side, record_row)] <= record_way;
                 progress_valid[record_slot] <= 1'b1;
                 progress_key[record_slot]   <= {record_window, record_row, record_side};
             end
@@ -146,5 +167,15 @@ module cache_lock_table
     end
 
     assign slot_recorded = progress_valid;
+
+    // ------------------------------------------------------------------
+    // Checks
+    // ------------------------------------------------------------------
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            assert (!(record_valid && !record_pending))
+                else $error("cache_lock_table: way written with its group gate closed");
+        end
+    end
 
 endmodule

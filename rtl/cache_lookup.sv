@@ -33,6 +33,7 @@ module cache_lookup
     output logic [6:0]               lock_set,
     input  logic [1:0][1:0]          slot_locked,
     input  logic [1:0]               slot_recorded,
+    output logic                     record_pending,
     output logic                     record_valid,
     output logic                     record_slot,
     output logic                     record_window,
@@ -322,24 +323,42 @@ module cache_lookup
             lru_write <= 1'b0;
             lru_set   <= 7'd0;
             lru_way   <= 1'b0;
-            lru       <= '0;
         end else begin
             lru_write <= s2_resolve;
             lru_set   <= s2_set;
             lru_way   <= ~way;
-            if (lru_write) begin
-                lru[lru_set] <= lru_way;
-            end
+        end
+    end
+
+    // The LRU bits take a register-group gate that opens on the registered
+    // write, since each bit has an enable of its own and synthesis infers
+    // gates only for enables shared by several flops. The scan stage joins
+    // the gate's test enable to scan_en.
+    logic clk_lru;
+
+    clock_gate u_group_lru (
+        .clk         (clk),
+        .enable      (lru_write),
+        .test_enable (1'b0),
+        .gclk        (clk_lru)
+    );
+
+    always_ff @(posedge clk_lru or negedge rst_n) begin
+        if (!rst_n) begin
+            lru <= '0;
+        end else if (lru_write) begin
+            lru[lru_set] <= lru_way;
         end
     end
 
     // Resolved lookups lock their way
-    assign record_valid  = s2_resolve;
-    assign record_slot   = s2_slot;
-    assign record_window = s2_window;
-    assign record_row    = s2_row;
-    assign record_side   = s2_side;
-    assign record_way    = way;
+    assign record_pending = s2_valid;
+    assign record_valid   =  s2_resolve;
+    assign record_slot    =  s2_slot;
+    assign record_window  =  s2_window;
+    assign record_row     =  s2_row;
+    assign record_side    =  s2_side;
+    assign record_way     =  way;
 
     // Pending fills are looked up for the set in the compare stage itself.
     // A new one could only come from the miss in the tag write stage, which

@@ -65,14 +65,17 @@ module chroma_align
     // ------------------------------------------------------------------
     // Bank capture
     // ------------------------------------------------------------------
-    // Taken on every edge with nothing in front, as for the luma banks.
+    // Taken at the read edges only, through the register-group gate that
+    // synthesis infers on info_valid, as for the luma banks.
     logic [127:0]          bank_word;
     logic                  capture_valid;
     row_info_t             info_captured;
     logic [PAIRS-1:0][2:0] index_captured;
 
     always_ff @(posedge clk) begin
-        bank_word <= bank_data;
+        if (info_valid) begin
+            bank_word <= bank_data;
+        end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin

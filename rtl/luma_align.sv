@@ -67,16 +67,18 @@ module luma_align
     // ------------------------------------------------------------------
     // Bank capture
     // ------------------------------------------------------------------
-    // The bank outputs are taken on every edge with nothing in front of the
+    // The bank outputs are taken at the read edges only. Synthesis turns the
+    // enable into a register-group gate, so nothing stands in front of the
     // flops, because the bank read path leaves about 1.6 ns of the cycle.
-    // The outputs hold between reads, so an idle capture keeps its value.
     logic [255:0]            bank_word;
     logic                    capture_valid;
     row_info_t               info_captured;
     logic [SAMPLES-1:0][4:0] index_captured;
 
     always_ff @(posedge clk) begin
-        bank_word <= bank_data;
+        if (info_valid) begin
+            bank_word <= bank_data;
+        end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
