@@ -155,23 +155,43 @@ proc new_clock_net {name} {
     return $net
 }
 
-# Loads over the fanout limit are split by position into groups of at most
-# eight, each behind one more buffer at its middle.
+# A net over the fanout limit keeps as many of its loads as it can. The
+# others move, in groups of at most eight by position, behind one more
+# buffer at the middle of each group.
 proc split_fanout {net prefix} {
     global fanout_limit dbu
     set loads {}
     foreach term [$net getITerms] {
         if {[$term isOutputSignal]} continue
         lassign [$term getAvgXY] found px py
-        lappend loads [list $px $py $term]
+        set name [[$term getInst] getName]
+        if {[string match clock_tap_* $name]} {
+            set rank 0
+        } elseif {[string match clock_sram_* $name]} {
+            set rank 1
+        } elseif {[regexp {^(clock_trunk_|clkbuf_)} $name]} {
+            set rank 3
+        } else {
+            set rank 2
+        }
+        lappend loads [list $px $py $term $rank]
     }
-    if {[llength $loads] <= $fanout_limit} { return 0 }
-    set loads [lsort -integer -index 0 $loads]
-    set groups [expr {int(ceil([llength $loads] / double($fanout_limit)))}]
-    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    set count [llength $loads]
+    if {$count <= $fanout_limit} { return 0 }
+
+    # Only as many loads move below split buffers as the limit needs, so
+    # that the rest keep their arrival. Register taps move first, whose
+    # branches are the shortest, then SRAM clock buffers, then gates and
+    # registers, and the buffers that carry the trunk or the tree on last.
+    set moved 1
+    while {$moved < $count && $count - $moved + int(ceil($moved / double($fanout_limit))) > $fanout_limit} { incr moved }
+    set loads [lsort -integer -index 3 $loads]
+    set group_loads [lsort -integer -index 0 [lrange $loads 0 [expr {$moved - 1}]]]
+    set groups [expr {int(ceil($moved / double($fanout_limit)))}]
+    set size [expr {int(ceil($moved / double($groups)))}]
     set added 0
-    for {set first 0} {$first < [llength $loads]} {incr first $size} {
-        set group [lrange $loads $first [expr {$first + $size - 1}]]
+    for {set first 0} {$first < $moved} {incr first $size} {
+        set group [lrange $group_loads $first [expr {$first + $size - 1}]]
         set gx [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]) / $dbu}]
         set gy [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]) / $dbu}]
         set name ${prefix}_split_[incr ::split_count]
@@ -186,6 +206,8 @@ proc split_fanout {net prefix} {
         }
         incr added
     }
+    # Over 64 loads leave more than 8 split buffers, which split again.
+    if {$count - $moved + $added > $fanout_limit} { incr added [split_fanout $net $prefix] }
     return $added
 }
 
@@ -519,6 +541,66 @@ foreach net [$block getNets] {
     incr split_buffers [split_fanout $net clock_fanout]
 }
 puts "cts: $split_buffers buffers on tree nets over the fanout limit"
+
+# ---------------------------------------------------------------------------
+# Leaf buffers sized to their load
+# ---------------------------------------------------------------------------
+# The builder puts a buf_16 at every level, the leaf clusters included,
+# although a leaf buffer drives at most 8 clock pins close together. On route
+# run 8b these buffers took 170,000 um2, 9.2% of the final cell area. Each
+# buffer that drives only register clock pins takes the smallest of buf_4
+# and buf_8 that keeps the slew at each of its pins within leaf_slew at the
+# slow corner on placement parasitics, or stays a buf_16. leaf_slew is half
+# of the 0.16 ns at which the resize stage buffers a clock pin, which leaves
+# room for the routed wires. On the tree of route run 9 the slow-corner
+# slew at the leaf pins stayed at 0.144 ns worst with buf_8 as with buf_16.
+set leaf_slew 0.080
+
+proc leaf_buffers {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^(clkbuf_|clock_leaf_|clock_fanout_split_)} [$inst getName]]} continue
+        set output [$inst findITerm X]
+        set net [$output getNet]
+        if {$net eq "NULL"} continue
+        set leaf 1
+        foreach term [$net getITerms] {
+            if {$term eq $output} continue
+            if {[regexp {^sg13g2_(buf|dlygate|slgcp)} [[[$term getInst] getMaster] getName]]} { set leaf 0; break }
+        }
+        if {$leaf} { lappend found $inst }
+    }
+    return $found
+}
+
+proc leaf_slew {inst} {
+    set worst 0.0
+    set output [$inst findITerm X]
+    foreach term [[$output getNet] getITerms] {
+        if {$term eq $output} continue
+        set pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+# Slews are read on the built tree, so the clocks propagate from here on.
+set_propagated_clock [all_clocks]
+set leaves [leaf_buffers]
+set pending $leaves
+foreach cell {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+    foreach inst $pending { replace_cell [get_cells [$inst getName]] $cell }
+    if {$cell eq "sg13g2_buf_16"} break
+    estimate_parasitics -placement
+    set kept 0
+    set over {}
+    foreach inst $pending {
+        if {[leaf_slew $inst] > $leaf_slew} { lappend over $inst } else { incr kept }
+    }
+    puts "cts: $kept leaf buffers $cell"
+    set pending $over
+}
+puts "cts: [llength $pending] leaf buffers sg13g2_buf_16, of [llength $leaves]"
 
 set gates_after [gate_count]
 if {$gates_after != $gates_before} {

@@ -71,6 +71,70 @@ repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 
 # ---------------------------------------------------------------------------
+# Shared tie cells
+# ---------------------------------------------------------------------------
+# repair_tie_fanout leaves a tie cell for every constant pin. On route run 8b
+# that was 8,526 cells and 62,000 um2, 3.3% of the final cell area, most of
+# them on the reset pins of flops without a reset. Ties of standard-cell pins
+# are merged by squares of TIE_SPAN on a side, up to TIE_LOADS loads each,
+# which is the Liberty fanout limit, and the kept cell moves to the middle of
+# its loads. Ties of macro pins and ports keep a cell of their own beside the
+# pin, since the floorplan keeps rows along the bank pins for them and the
+# scan stitch removes the ties of the scan outputs.
+set TIE_SPAN  30.0
+set TIE_LOADS 8
+
+proc share_ties {span limit} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set bins {}
+    set before 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master ni {sg13g2_tiehi sg13g2_tielo}} continue
+        incr before
+        set output [$inst findITerm [expr {$master eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]]
+        set net [$output getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+        set loads [lsearch -all -inline -not -exact [$net getITerms] $output]
+        if {[llength $loads] != 1} continue
+        set load [lindex $loads 0]
+        if {[[[$load getInst] getMaster] isBlock]} continue
+        lassign [$load getAvgXY] found x y
+        set x [expr {double($x) / $dbu}]
+        set y [expr {double($y) / $dbu}]
+        dict lappend bins [list $master [expr {int($x / $span)}] [expr {int($y / $span)}]] [list $x $y $inst $net $load]
+    }
+    set removed 0
+    dict for {key members} $bins {
+        set members [lsort -real -index 0 $members]
+        for {set first 0} {$first < [llength $members]} {incr first $limit} {
+            set group [lrange $members $first [expr {$first + $limit - 1}]]
+            lassign [lindex $group 0] - - kept kept_net
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach member $group {
+                lassign $member x y inst net load
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                if {$inst eq $kept} continue
+                $load disconnect
+                $load connect $kept_net
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $net
+                incr removed
+            }
+            set width  [[$kept getMaster] getWidth]
+            set height [[$kept getMaster] getHeight]
+            $kept setLocation [expr {round($sum_x / [llength $group] * $dbu - $width / 2)}] \
+                              [expr {round($sum_y / [llength $group] * $dbu - $height / 2)}]
+        }
+    }
+    puts "place: $before tie cells, $removed merged into a neighbour"
+}
+share_ties $TIE_SPAN $TIE_LOADS
+
+# ---------------------------------------------------------------------------
 # Electrical repair
 # ---------------------------------------------------------------------------
 # scan_en and scan_mode are constant in both modes, so the repair would leave
