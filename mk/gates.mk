@@ -43,18 +43,20 @@ MACRO_IDLE_SRAM   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 MACRO_IDLE_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 MACRO_IDLE_RUNS   := idle partial
 
-.PHONY: macro-idle macro-idle-fault
+.PHONY: macro-idle macro-idle-fault gate-idle-fault
 
-# The sign-off testbench with the bound checker added, built once as it
-# stands and once with one output buffer held selected
-$(MACRO_IDLE_DIR)/%/Vardara_tb: $(RTL) tb/ardara_tb.sv tb/macro_idle_check.sv tb/models/sg13g2_slgcp_1.sv
+# The sign-off testbench with the bound checkers of SRAM selects and clock
+# gate enables added, built once as it stands, once with one output buffer
+# held selected and once with the busy flag of pred_out held set
+$(MACRO_IDLE_DIR)/%/Vardara_tb: $(RTL) tb/ardara_tb.sv tb/macro_idle_check.sv tb/gate_idle_check.sv tb/models/sg13g2_slgcp_1.sv
 	mkdir -p $(@D)
 	verilator --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-	    $(if $(filter fault,$*),-DMACRO_IDLE_FAULT) --top-module ardara_tb -Mdir $(@D) -o $(@F) \
+	    $(if $(filter fault,$*),-DMACRO_IDLE_FAULT) $(if $(filter gate_fault,$*),-DGATE_IDLE_FAULT) \
+	    --top-module ardara_tb -Mdir $(@D) -o $(@F) \
 	    $(RTL) tb/models/sg13g2_slgcp_1.sv \
 	    $(MACRO_IDLE_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(MACRO_IDLE_SRAM)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
 	    $(MACRO_IDLE_SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v $(MACRO_IDLE_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-	    tb/ardara_tb.sv tb/macro_idle_check.sv > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+	    tb/ardara_tb.sv tb/macro_idle_check.sv tb/gate_idle_check.sv > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
 
 # Both runs must pass with every checker counting a checked cycle.
 macro-idle: $(MACRO_IDLE_DIR)/clean/Vardara_tb
@@ -65,6 +67,9 @@ macro-idle: $(MACRO_IDLE_DIR)/clean/Vardara_tb
 	    awk -v run=$$run '/^MACRO IDLE / { cycles = $$(NF - 1); if (macros == 0 || cycles < fewest) fewest = cycles; macros++ } \
 	        END { printf "macro-idle: %s checked %d macros, at least %d idle cycles each\n", run, macros, fewest; \
 	              exit !(macros > 0 && fewest > 0) }' $$log; \
+	    awk -v run=$$run '/^GATE IDLE / { cycles = $$(NF - 1); if (gates == 0 || cycles < fewest) fewest = cycles; gates++ } \
+	        END { printf "macro-idle: %s checked %d clock gates, at least %d idle cycles each\n", run, gates, fewest; \
+	              exit !(gates > 0 && fewest > 0) }' $$log; \
 	done
 
 # The run with one macro held selected must fail with the checker's message.
@@ -74,3 +79,12 @@ macro-idle-fault: $(MACRO_IDLE_DIR)/fault/Vardara_tb
 	    echo "macro-idle-fault: the check passed a selected macro"; exit 1; fi; \
 	grep 'BENCH FAIL.*A_MEN 1 in an idle window' $$log
 	@echo "macro-idle-fault: the selected macro failed the run as it must"
+
+# The run with pred_out's busy flag held set must fail with the gate
+# checker's message.
+gate-idle-fault: $(MACRO_IDLE_DIR)/gate_fault/Vardara_tb
+	log=$(MACRO_IDLE_DIR)/gate_fault/idle.log; \
+	if $< +test=idle +period_ns=$(MACRO_IDLE_PERIOD) > $$log 2>&1 && grep -q '^BENCH PASS' $$log; then \
+	    echo "gate-idle-fault: the check passed a unit gate held open"; exit 1; fi; \
+	grep 'BENCH FAIL.*u_cg_pred_out.*enable 1 in an idle window' $$log
+	@echo "gate-idle-fault: the gate held open failed the run as it must"

@@ -59,8 +59,9 @@ step "floorplan check on a fault"  $final  make check-floorplan-fault
 step "clock gate per register"     $final  make clock-gates
 step "clock gate check on a fault" $final  make clock-gates-fault
 step "unit gate enables"           $final  make gate-enables
-step "SRAM selects when idle"      ""      make macro-idle
+step "SRAM selects and gate enables when idle" "" make macro-idle
 step "SRAM select check on a fault" ""     make macro-idle-fault
+step "gate enable check on a fault" ""     make gate-idle-fault
 step "signoff run"                 $gds    wait_signoff
 
 summary
