@@ -64,12 +64,11 @@ macro-idle: $(MACRO_IDLE_DIR)/clean/Vardara_tb
 	    log=$(MACRO_IDLE_DIR)/clean/$$run.log; \
 	    $< +test=$$run +period_ns=$(MACRO_IDLE_PERIOD) > $$log 2>&1 || true; \
 	    grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log || { tail -5 $$log; echo "macro-idle: $$run fails"; exit 1; }; \
-	    awk -v run=$$run '/^MACRO IDLE / { cycles = $$(NF - 1); if (macros == 0 || cycles < fewest) fewest = cycles; macros++ } \
-	        END { printf "macro-idle: %s checked %d macros, at least %d idle cycles each\n", run, macros, fewest; \
-	              exit !(macros > 0 && fewest > 0) }' $$log; \
-	    awk -v run=$$run '/^GATE IDLE / { cycles = $$(NF - 1); if (gates == 0 || cycles < fewest) fewest = cycles; gates++ } \
-	        END { printf "macro-idle: %s checked %d clock gates, at least %d idle cycles each\n", run, gates, fewest; \
-	              exit !(gates > 0 && fewest > 0) }' $$log; \
+	    awk -v run=$$run '/^(MACRO|GATE) IDLE / { kind = $$1; cycles = $$(NF - 1); \
+	            if (!(kind in count) || cycles < fewest[kind]) fewest[kind] = cycles; count[kind]++ } \
+	        END { printf "macro-idle: %s checked %d macros and %d clock gates, at least %d and %d idle cycles each\n", \
+	                     run, count["MACRO"], count["GATE"], fewest["MACRO"], fewest["GATE"]; \
+	              exit !(count["MACRO"] > 0 && count["GATE"] > 0 && fewest["MACRO"] > 0 && fewest["GATE"] > 0) }' $$log || exit 1; \
 	done
 
 # The run with one macro held selected must fail with the checker's message.
