@@ -95,8 +95,6 @@ proc slow_clock_pins {target} {
     return $pins
 }
 proc buffer_slow_clock_pins {cell pins} {
-    # check_placement reads the rows for insert_buffer's legalizer
-    check_placement
     foreach pin $pins {
         set term [sta::sta_to_db_pin [get_pins $pin]]
         lassign [[$term getInst] getLocation] x y
@@ -105,12 +103,89 @@ proc buffer_slow_clock_pins {cell pins} {
         puts "resize: clock pin $pin buffered beside its register"
     }
 }
+
+# Weak drivers on long routed wires of late paths. In route run 9 the luma
+# error_flag writes ended 0.289 ns late after the ECO stage, through an
+# o21ai_1 on 0.063 pF and a nor3_2 on 0.140 pF of routed wire (0.83 and
+# 1.24 ns, with 0.97 and 1.38 ns of slew). No larger cell of either kind
+# drives faster, so sizing alone cannot mend them. A logic cell whose output
+# slew at the slow corner is over long_wire_slew, on a path within the setup
+# margin, and whose net spans more than long_wire_span (half perimeter of
+# its pins), gets a buf_8 beside it that drives its wire, ahead of the
+# sizing repair, which sees the new nets on the global-route estimate. The
+# span keeps out short nets: a first try also buffered a nand3_1 with one
+# load 106 um away, the legalizer put the buffer 138 um from the cell, and
+# that path went from inside the margin to -0.249 ns.
+set long_wire_slew 0.50
+set long_wire_span 200.0
+proc net_span {net} {
+    set box [$net getTermBBox]
+    return [ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]]
+}
+proc late_long_wire_drivers {margin slew_limit span_limit} {
+    set found {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $margin] {
+        foreach pin [[$path_end path] pins] {
+            if {[get_property $pin direction] ne "output"} continue
+            set cell [get_property [get_cells -of_objects $pin] ref_name]
+            if {[regexp {^sg13g2_(buf|dlygate|slgcp|sdf|dl)} $cell] || [string match RM_* $cell]} continue
+            if {[get_property $pin slew_max] <= $slew_limit} continue
+            if {[net_span [[sta::sta_to_db_pin $pin] getNet]] > $span_limit} { dict set found [get_full_name $pin] $cell }
+        }
+    }
+    return [dict keys $found]
+}
+proc buffer_long_wires {cell pins} {
+    foreach pin $pins {
+        set term [sta::sta_to_db_pin [get_pins $pin]]
+        lassign [[$term getInst] getLocation] x y
+        insert_buffer -buffer_cell $cell -net [[$term getNet] getName] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name long_wire_buffer -net_name long_wire_net
+        puts "resize: $pin drives its wire through a buffer"
+    }
+}
+
+
+# Late registers with room after them. In route run 9 the plan register
+# ahead_plan[1] of the chroma reader ended 0.078 ns late after the sizing,
+# with 7.4 ns of setup slack on the paths that it starts, and no cell of its
+# path could be made faster. After the sizing repair, a register whose data
+# input is still inside the setup margin, and whose output paths keep more
+# than skew_room of setup slack, gets a delay cell of its own ahead of its
+# clock pin, as the ECO stage pads early registers, so that it captures
+# about 0.2 ns later. The hold repair that follows times the later clock.
+set skew_cell sg13g2_dlygate4sd1_1
+set skew_room 1.0
+proc late_capture_pins {margin room} {
+    set pins {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max $margin] {
+        set inst [get_cells -of_objects [$path_end pin]]
+        if {![string match sg13g2_sdf* [get_property $inst ref_name]]} continue
+        set output [get_pins -of_objects $inst -filter "direction == output"]
+        if {[get_property $output slack_max] < $room} continue
+        lappend pins "[get_full_name $inst]/CLK"
+    }
+    return $pins
+}
+proc pad_late_captures {cell pins} {
+    foreach pin $pins {
+        set term [sta::sta_to_db_pin [get_pins $pin]]
+        lassign [[$term getInst] getLocation] x y
+        insert_buffer -buffer_cell $cell -net [[$term getNet] getName] -load_pins [list $pin] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clock_skew_pad -net_name clock_skew_net
+        puts "resize: clock pin $pin padded for setup"
+    }
+}
+
 set slow_pins [slow_clock_pins $clock_pin_slew]
 puts "resize: [llength $slow_pins] clock pins over [expr {$clock_pin_slew * 1e9}] ns at the slow corner"
 
+set long_drivers [late_long_wire_drivers $setup_margin $long_wire_slew $long_wire_span]
+puts "resize: [llength $long_drivers] logic cells on late paths over $long_wire_slew ns of output slew and $long_wire_span um of net span"
+
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || [llength $slow_pins]} {
+if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || [llength $slow_pins] || [llength $long_drivers]} {
     set places [cell_places]
     remove_fillers
     global_route -start_incremental
@@ -118,11 +193,17 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || [llength $slow
     # extraction
     estimate_parasitics -global_routing
     read_corner_parasitics $build/eco/eco.spef
+    # check_placement reads the rows for insert_buffer's legalizer, once
+    # before any buffer goes in
+    check_placement
     if {[llength $slow_pins]} { buffer_slow_clock_pins sg13g2_buf_8 $slow_pins }
+    if {[llength $long_drivers]} { buffer_long_wires sg13g2_buf_8 $long_drivers }
 
     if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
         repair_timing -setup -setup_margin $setup_margin -max_passes 4 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
     }
+    set late_pins [late_capture_pins $setup_margin $skew_room]
+    if {[llength $late_pins]} { pad_late_captures $skew_cell $late_pins }
     # Functional hold first, then the shift paths, as in the ECO stage
     if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
         repair_timing -hold -hold_margin $hold_margin -max_passes 4
