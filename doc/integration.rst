@@ -19,7 +19,9 @@ Measured figures are given with the run that produced them. The layout
 figures are from route run 8b and from the release run of release 1.1 on it, and the
 testbench figures from sign-off run 5 on the same RTL (commit 5e32c19). A
 figure that these runs did not measure is given from an earlier run, and the
-text says so.
+text says so. Release 1.1 is the release that these notes describe. Route
+run 9, on the RTL of commit 721ad93, has not been released; its figures are
+in *Route run 9* and in the README.
 
 2 Pins
 ======
