@@ -85,7 +85,7 @@ DR-7    The insertion budget summed to  high      Budget of 2.85 ns before the  
 DR-8    0.70 mm2 of synthesized cells   medium    Core sized from the             floorplan check in CI,  open
         grow about 12% with scan and              synthesized area times 1.3      utilization in
         15 to 20% with the tree and               (first estimate 2310 x 1730     sign-off on route run
-        repair, so the planned core               um), recomputed after           7 (59.5% against 53%)
+        repair, so the planned core               um), recomputed after           9 (57.2% against 53%)
         ends near 59% against 53%.                synthesis and fixed at RTL
                                                   freeze.
 DR-9    Five interpolator columns need  medium    ``INTERP_COLUMNS`` is 4 or 6,   trial synthesis at 4    closed
@@ -178,7 +178,7 @@ ID      Failing case                    Severity  Fix                           
 ======  ==============================  ========  ==============================  ======================  ======
 R3-1    The core is fixed for final     high      The outline stays. The growth   utilization in          open
         cells of 1.3 times synthesis,             is brought down at its causes   sign-off on route run
-        but the channels are sized for            (clock-tree padding, repair     7 (59.5%, cells 1.56
+        but the channels are sized for            (clock-tree padding, repair     9 (57.2%, cells 1.47
         the 1.45 that route run 2                 chains), and the channels keep  times synthesis)
         showed. At 1.45 the final                 1.45 as the bound that was
         layout holds 1.688 mm2 of                 measured.
@@ -242,8 +242,11 @@ cycles after release. R2-3 rests on the integration requirement and on the
 testbench's AXI model, which drops every outstanding read when ``axi_rst_n``
 is asserted.
 
-DR-7 and R3-3 are closed. ``make clock-report`` gave 2.950 ns of insertion at
-the slow corner with the late derate on route run 8b, against 3.0 ns, with
+DR-7 and R3-3 are closed. ``make clock-report`` gave 2.983 ns of insertion at
+the slow corner with the late derate on route run 9, against 3.0 ns, with a
+leaf stage of 1.089 ns over its 0.70 ns budget where the ECO stage buffered
+a clock pin, and a register spread of 1.782 ns against 1.8 ns. It gave
+2.950 ns on route run 8b, with
 1.483 ns in the distribution stage against its budget of 1.50 ns. The group
 gate stage of the latest register (0.329 ns against 0.25 ns) is over its
 budget, and its leaf stage (0.689 ns against 0.70 ns) is within it. The same
@@ -255,9 +258,12 @@ because its case, the trunk ahead of the root, is gone. The port and trunk
 stages took 0.086 and 0.156 ns against budgets of 0.10 and 0.20 ns on route
 run 8b.
 
-DR-8 and R3-1 stay open. The final layout of route run 8b stands at 59.5% of
-the core against 53%, with 1.851 mm2 of cells and 85,261 placed cells, in the
-release run on route run 8b. Route run 7 stood at 59.5%, route run 5 stood at
+DR-8 and R3-1 stay open. The final layout of route run 9 stands at 57.2% of
+the core against 53%, with 1.738 mm2 of cells and 81,427 placed cells, in
+sign-off run 9, after its placement shared tie cells and its tree sized the
+leaf clock buffers to their load (*Route run 9*, section 6). Route run 8b
+stood at 59.5% with 1.851 mm2 of cells and 85,261 placed cells in the release
+run of release 1.1. Route run 7 stood at 59.5%, route run 5 stood at
 58.2% (*Sign-off run 5: route run 5*, section 2), route run 4 at 58.2% and
 route run 3 at 58.7%. R3-5 is covered by sign-off ``ir`` on route run 8b, with
 0.31% on VDD and 0.31% on VSS at full load, and by ``make ir-report`` on route

@@ -17,7 +17,10 @@ the whole flow from a clean clone with the wire-length limit and the resize
 stage. Run 17 is run 16's detailed route with the ECO stage of commit
 81fe348, whose figures are those of its final stage, and run 18 the whole
 flow from an empty build folder with the clock-pin buffers of the resize
-stage, with sign-off's figures from its release run. n/r is not recorded.
+stage, with sign-off's figures from its release run. Run 19 is the whole
+flow on the RTL of commit 721ad93 in a working build folder, with
+sign-off's figures from sign-off run 9 (*Route run 9*). n/r is not
+recorded.
 
 =====  ===========  ==============  ==========  =========  =====  ========  =====  ==========================  ============
 Run    Stage        RTL commit      WNS (ns)    TNS (ns)   Hold   Overflow  DRC    Area (placed cells, um2)    Record
@@ -51,6 +54,8 @@ Run    Stage        RTL commit      WNS (ns)    TNS (ns)   Hold   Overflow  DRC 
                                                                                                                record
 18     routed, GDS  5e32c19         +0.036      0.0        +0.04  0         0      85,261 cells, util. 59.5%   route run 8
                                                                                                                record
+19     routed, GDS  721ad93         +0.122      0.0        +0.03  0         0      81,427 cells, util. 57.2%   route run 9
+                                                                                                               record
 =====  ===========  ==============  ==========  =========  =====  ========  =====  ==========================  ============
 
 Runs 1 and 2 used the working tree while the cache RTL was still being
@@ -66,6 +71,10 @@ synthesis at 4 and 6 columns*.
 3 Other records
 ===============
 
+- *Route run 9*: the run of this table's row 19 and its ``make signoff``
+  (sign-off run 9); ``route_r9.png`` is its layout.
+- ``ir_r9.png``: the static IR drop of both rails on route run 9 at 1.25
+  times full load, drawn by ``make ir-map`` as ``ir_r5.png`` below.
 - *Route run 8* and *Release 1.1: route run 8*: the runs of this table's
   rows 17 (route run 8a) and 18 (route run 8b), the ``make signoff`` and
   the release run of route run 8b; ``route_r8.png`` is the layout of route
