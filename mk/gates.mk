@@ -43,7 +43,7 @@ MACRO_IDLE_SRAM   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 MACRO_IDLE_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 MACRO_IDLE_RUNS   := idle partial
 
-.PHONY: macro-idle macro-idle-fault gate-idle-fault
+.PHONY: macro-idle macro-idle-fault gate-idle-fault gate-phase-fault
 
 # The sign-off testbench with the bound checkers of SRAM selects and clock
 # gate enables added, built once as it stands, once with one output buffer
@@ -51,7 +51,7 @@ MACRO_IDLE_RUNS   := idle partial
 $(MACRO_IDLE_DIR)/%/Vardara_tb: $(RTL) tb/ardara_tb.sv tb/macro_idle_check.sv tb/gate_idle_check.sv tb/models/sg13g2_slgcp_1.sv
 	mkdir -p $(@D)
 	verilator --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-	    $(if $(filter fault,$*),-DMACRO_IDLE_FAULT) $(if $(filter gate_fault,$*),-DGATE_IDLE_FAULT) \
+	    $(if $(filter fault,$*),-DMACRO_IDLE_FAULT) $(if $(filter gate_fault,$*),-DGATE_IDLE_FAULT) $(if $(filter phase_fault,$*),-DGATE_PHASE_FAULT) \
 	    --top-module ardara_tb -Mdir $(@D) -o $(@F) \
 	    $(RTL) tb/models/sg13g2_slgcp_1.sv \
 	    $(MACRO_IDLE_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(MACRO_IDLE_SRAM)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
@@ -64,11 +64,14 @@ macro-idle: $(MACRO_IDLE_DIR)/clean/Vardara_tb
 	    log=$(MACRO_IDLE_DIR)/clean/$$run.log; \
 	    $< +test=$$run +period_ns=$(MACRO_IDLE_PERIOD) > $$log 2>&1 || true; \
 	    grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log || { tail -5 $$log; echo "macro-idle: $$run fails"; exit 1; }; \
-	    awk -v run=$$run '/^(MACRO|GATE) IDLE / { kind = $$1; cycles = $$(NF - 1); \
-	            if (!(kind in count) || cycles < fewest[kind]) fewest[kind] = cycles; count[kind]++ } \
+	    awk -v run=$$run '/^(MACRO IDLE|GATE IDLE|GATE PHASE) / { kind = $$1 $$2; count_ = $$(NF - 1); \
+	            if (!(kind in count) || count_ < fewest[kind]) fewest[kind] = count_; count[kind]++ } \
 	        END { printf "macro-idle: %s checked %d macros and %d clock gates, at least %d and %d idle cycles each\n", \
-	                     run, count["MACRO"], count["GATE"], fewest["MACRO"], fewest["GATE"]; \
-	              exit !(count["MACRO"] > 0 && count["GATE"] > 0 && fewest["MACRO"] > 0 && fewest["GATE"] > 0) }' $$log || exit 1; \
+	                     run, count["MACROIDLE"], count["GATEIDLE"], fewest["MACROIDLE"], fewest["GATEIDLE"]; \
+	              printf "macro-idle: %s checked the phase of %d clock gates, at least %d rising edges each\n", \
+	                     run, count["GATEPHASE"], fewest["GATEPHASE"]; \
+	              exit !(count["MACROIDLE"] > 0 && count["GATEIDLE"] > 0 && fewest["MACROIDLE"] > 0 && fewest["GATEIDLE"] > 0 && \
+	                     count["GATEPHASE"] == count["GATEIDLE"] && fewest["GATEPHASE"] > 0) }' $$log || exit 1; \
 	done
 
 # The run with one macro held selected must fail with the checker's message.
@@ -87,3 +90,12 @@ gate-idle-fault: $(MACRO_IDLE_DIR)/gate_fault/Vardara_tb
 	    echo "gate-idle-fault: the check passed a unit gate held open"; exit 1; fi; \
 	grep 'BENCH FAIL.*u_cg_pred_out.*enable 1 in an idle window' $$log
 	@echo "gate-idle-fault: the gate held open failed the run as it must"
+
+# The run with the luma aligner's unit gate clocked inverted must fail with
+# the phase checker's message.
+gate-phase-fault: $(MACRO_IDLE_DIR)/phase_fault/Vardara_tb
+	log=$(MACRO_IDLE_DIR)/phase_fault/partial.log; \
+	if $< +test=partial +period_ns=$(MACRO_IDLE_PERIOD) > $$log 2>&1 && grep -q '^BENCH PASS' $$log; then \
+	    echo "gate-phase-fault: the check passed an inverted gate clock"; exit 1; fi; \
+	grep -m1 'BENCH FAIL.*u_cg_luma_align.*output rose with its clock input at 0' $$log
+	@echo "gate-phase-fault: the inverted gate clock failed the run as it must"

@@ -62,6 +62,7 @@ step "unit gate enables"           $final  make gate-enables
 step "SRAM selects and gate enables when idle" "" make macro-idle
 step "SRAM select check on a fault" ""     make macro-idle-fault
 step "gate enable check on a fault" ""     make gate-idle-fault
+step "gate phase check on a fault" ""     make gate-phase-fault
 step "signoff run"                 $gds    wait_signoff
 
 summary
