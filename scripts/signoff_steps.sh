@@ -52,6 +52,8 @@ step "IR report on a fault"        $final  make ir-report-fault
 step "IR drop picture"             $final  make ir-map
 step "four-state reset"            ""      make reset-x
 step "four-state reset on a fault" ""      make reset-x-fault
+step "asynchronous reset"          ""      make reset-async
+step "asynchronous reset on a fault" ""    make reset-async-fault
 step "hit latency"                 ""      make hit-latency
 step "hit latency on a fault"      ""      make hit-latency-fault
 step "floorplan and scan targets"  $final  make check-floorplan
