@@ -165,6 +165,20 @@ of its reads, and locked until the last read of the job that uses it.
   cycle after the partition word A was accepted by ``cmd_in``, also when that
   row spans two lines.
 
+A lookup never finds the LRU way of its set locked while the other way is
+free. Every resolved lookup locks its way and makes the other way the LRU way
+of its set, and a slot drops all its locks together when its job ends. If the
+LRU way is locked when a lookup reaches the compare stage, the last lookup of
+that set came after the lock was taken and locked the other way. The two slots
+take jobs in turn and the lookups of a job are generated together, so the job
+of a later lookup that finds a lock still held is the holder's job or the next
+one. The last lookup lies between them and belongs to one of these two jobs,
+which both still hold their slots, so the other way is locked too. A miss
+therefore takes the LRU way when it is unlocked and otherwise waits with both
+ways locked, and the second choice of the victim rule never applies. This is
+an argument, not a proof. ``make victim-choice`` checks the state in every
+testbench run.
+
 ``luma_job_load`` with ``luma_job_next`` (chroma alike, both driven from
 ``job_load`` of ``addr_map``) announces that the job stream loads that job at
 the next edge. A 1 is allowed only in such a cycle, and a load may go

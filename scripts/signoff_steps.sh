@@ -65,6 +65,8 @@ step "SRAM selects and gate enables when idle" "" make macro-idle
 step "SRAM select check on a fault" ""     make macro-idle-fault
 step "gate enable check on a fault" ""     make gate-idle-fault
 step "gate phase check on a fault" ""     make gate-phase-fault
+step "victim choice state"         ""      make victim-choice
+step "victim choice on a fault"    ""      make victim-choice-fault
 step "signoff run"                 $gds    wait_signoff
 
 summary

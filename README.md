@@ -152,6 +152,7 @@ floorplan check with its fault case.
 | `make hit-latency` | measures the hit latency (`hit-latency-fault` must fail) |
 | `make reset-x` | four-state reset simulation in Icarus (`reset-x-fault` must fail) |
 | `make reset-async` | asserts each reset with both clocks stopped and checks in Icarus that its domain's synchronizers, valid flags and crossing state clear at once (`reset-async-fault`, with two resets removed from copies of the RTL, must fail) |
+| `make victim-choice` | all twelve testbench runs with a checker bound into both lookup pipelines: no compare finds the LRU way of its set locked and the other way free (`victim-choice-fault`, with the chroma LRU writes held off, must fail) |
 | `make check-floorplan` | holds the placement to the floorplan and scan targets (`check-floorplan-fault` must fail) |
 
 `build/` is a link to a folder under `/var/cache` in a working checkout and a
