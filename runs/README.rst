@@ -71,6 +71,8 @@ synthesis at 4 and 6 columns*.
 3 Other records
 ===============
 
+- *Surviving mutants of sign-off run 9*: the checks written for mutants
+  10, 13 and 108, and their runs with each mutation applied.
 - *Route run 9*: the run of this table's row 19 and its ``make signoff``
   (sign-off run 9); ``route_r9.png`` is its layout.
 - ``ir_r9.png``: the static IR drop of both rails on route run 9 at 1.25
