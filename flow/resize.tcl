@@ -177,6 +177,106 @@ proc pad_late_captures {cell pins} {
     }
 }
 
+# Early port registers. Sign-off holds each register on a port path within
+# 0.5 ns of its clock's mean register arrival at every corner, the register
+# counted at the midway of its early and late arrivals and the mean being
+# the one that the SDC's mean_clock_arrival gives. The tree stage pads
+# early port registers on placement parasitics and the ECO stage moves
+# late ones, but nothing moved an early one on the routed layout: sign-off
+# run 9 read u_cmd_in.ready_q at 1.405 ns against a core_clk mean of 1.983
+# at the slow corner (0.578 ns early), and this flow's own timing of that
+# final database gives the same two figures. A port register more than
+# early_port_window before the mean at any corner gets a delay cell ahead
+# of its clock pin, ahead of the timing repair; where one delay cell leaves
+# it outside the window, the next longer one takes its place. The window
+# keeps 0.15 ns of the 0.5 for the reroute of the padded nets.
+set early_port_window 0.35e-9
+set early_port_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+proc port_register_clock_pins {} {
+    set insts {}
+    foreach port [all_inputs] {
+        if {[get_name $port] in {clk axi_clk rst_n axi_rst_n}} continue
+        foreach inst [get_fanout -from $port -endpoints_only -only_cells] { dict set insts [get_full_name $inst] $inst }
+    }
+    foreach port [all_outputs] {
+        foreach inst [get_fanin -to $port -startpoints_only -only_cells] { dict set insts [get_full_name $inst] $inst }
+    }
+    set pins {}
+    foreach inst [dict values $insts] {
+        if {![string match sg13g2_sdf* [get_property $inst ref_name]]} continue
+        lappend pins [get_pins -of_objects $inst -filter "lib_pin_name == CLK"]
+    }
+    return $pins
+}
+# {clock corner} -> midway arrival of the rising edge, in seconds
+proc midway_arrivals {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set late [::clock_arrival::edges $vertex rise max]
+    set early [::clock_arrival::edges $vertex rise min]
+    set midway {}
+    dict for {key time} $late {
+        lassign $key clock corner edge
+        if {$edge ne "rise" || ![dict exists $early $key]} continue
+        dict set midway [list $clock $corner] [expr {($time + [dict get $early $key]) / 2.0}]
+    }
+    return $midway
+}
+# Largest distance before the mean over the corners, in seconds
+proc early_by {pin means} {
+    set worst -1.0
+    dict for {key time} [midway_arrivals $pin] {
+        if {![dict exists $means $key]} continue
+        set worst [expr {max($worst, [dict get $means $key] - $time)}]
+    }
+    return $worst
+}
+proc clock_means {} {
+    set means {}
+    foreach clock {core_clk axi_clk} {
+        foreach corner $::corners { dict set means [list $clock $corner] [expr {[mean_clock_arrival $clock $corner] * 1e-9}] }
+    }
+    return $means
+}
+proc early_port_pins {window} {
+    sta::worst_slack_cmd max
+    set means [clock_means]
+    set pins {}
+    foreach pin [port_register_clock_pins] {
+        set early [early_by $pin $means]
+        if {$early > $window} {
+            lappend pins $pin
+            puts [format "resize: port register %s %.3f ns before its clock's mean" [get_full_name $pin] [expr {$early * 1e9}]]
+        }
+    }
+    return $pins
+}
+proc pad_early_ports {cells pins window} {
+    set means [clock_means]
+    foreach pin $pins {
+        set name [get_full_name $pin]
+        set term [sta::sta_to_db_pin $pin]
+        lassign [[$term getInst] getLocation] x y
+        insert_buffer -buffer_cell [lindex $cells 0] -net [[$term getNet] getName] -load_pins [list $name] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name early_port_pad -net_name early_port_net
+        set driver [[$term getNet] getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne [lindex $cells 0]} {
+            error "resize: no delay cell drives $name after insert_buffer"
+        }
+        set pad [[$driver getInst] getName]
+        foreach cell $cells {
+            if {$cell ne [lindex $cells 0]} { replace_cell [get_cells $pad] $cell }
+            sta::worst_slack_cmd max
+            set early [early_by $pin $means]
+            if {$early <= $window} break
+        }
+        puts [format "resize: port register %s padded by %s %s, now %.3f ns before the mean" $name $cell $pad [expr {$early * 1e9}]]
+        if {$early > $window} { puts "resize: port register $name stays outside the window" }
+    }
+}
+
+set early_ports [early_port_pins $early_port_window]
+puts "resize: [llength $early_ports] port registers more than [expr {$early_port_window * 1e9}] ns before their clock's mean"
+
 set slow_pins [slow_clock_pins $clock_pin_slew]
 puts "resize: [llength $slow_pins] clock pins over [expr {$clock_pin_slew * 1e9}] ns at the slow corner"
 
@@ -185,7 +285,8 @@ puts "resize: [llength $long_drivers] logic cells on late paths over $long_wire_
 
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || [llength $slow_pins] || [llength $long_drivers]} {
+if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || [llength $slow_pins] || [llength $long_drivers]
+        || [llength $early_ports]} {
     set places [cell_places]
     remove_fillers
     global_route -start_incremental
@@ -198,6 +299,7 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || [llength $slow
     check_placement
     if {[llength $slow_pins]} { buffer_slow_clock_pins sg13g2_buf_8 $slow_pins }
     if {[llength $long_drivers]} { buffer_long_wires sg13g2_buf_8 $long_drivers }
+    if {[llength $early_ports]} { pad_early_ports $early_port_cells $early_ports $early_port_window }
 
     if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
         repair_timing -setup -setup_margin $setup_margin -max_passes 4 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
@@ -262,4 +364,5 @@ write_db $build/resize/resize.odb
 extract_corners $build/resize/resize.odb $build/resize/resize.spef
 read_corner_parasitics $build/resize/resize.spef
 resize_figures after
+puts "resize: [llength [early_port_pins 0.5e-9]] port registers more than 0.5 ns before their clock's mean after the route"
 puts "resize: [llength [slow_clock_pins $clock_pin_slew]] clock pins over [expr {$clock_pin_slew * 1e9}] ns at the slow corner after the route"
