@@ -5,8 +5,13 @@ Surviving mutants of sign-off run 9
 1 Survivors
 ===========
 
-Sign-off run 9 left three mutants that no project test caught. The table
-below lists them with the check written for each.
+Sign-off run 9 left six surviving mutants. Three of them act on clock
+gates and are caught by the checkers that ``make macro-idle`` binds into
+every clock gate: 22 and 93 (a busy flag held at 1) by the idle check, whose
+fault case ``gate-idle-fault`` holds the ``pred_out`` busy flag, and 28 (the
+luma aligner gate's clock pin inverted) by the phase check, whose fault case
+``gate-phase-fault`` applies that very change. The table below lists the
+other three with the check written for each.
 
 =======  ============================================  =========================  ==================
 Mutant   Change                                        Check                      With the change
