@@ -141,7 +141,7 @@ floorplan check with its fault case.
 | `make handoff-check` | reads the views back and compares the Liberty models' port timing with the flat analysis within 10 ps (`handoff-fault` must fail) |
 | `make clock-gates` | walks every register's clock path on the final database; fails on a register behind no gate or its unit gate alone (`clock-gates-fault` must fail) |
 | `make gate-enables` | clock-gating slack of every unit gate's enable at the slow corner |
-| `make macro-idle` | the idle and partial runs with checkers bound into the SRAM models and the clock gates: no macro selected and no gate enable set in an idle window (`macro-idle-fault` and `gate-idle-fault` must fail) |
+| `make macro-idle` | the idle and partial runs with checkers bound into the SRAM models and the clock gates: no macro selected and no gate enable set in an idle window, and no gate output rising without its clock input (`macro-idle-fault`, `gate-idle-fault` and `gate-phase-fault` must fail) |
 | `make scan-shift` | flushes a pattern through all twelve chains of the final netlist (`scan-shift-fault` must fail) |
 | `make clock-report` | insertion delay and skew at every corner on the routed layout (`clock-report-fault` must fail) |
 | `make power-report` | idle and partial-load power from testbench activity on the final netlist (`power-report-fault` must fail) |
