@@ -277,6 +277,75 @@ proc pad_early_ports {cells pins window} {
 set early_ports [early_port_pins $early_port_window]
 puts "resize: [llength $early_ports] port registers more than [expr {$early_port_window * 1e9}] ns before their clock's mean"
 
+# Registers over the insertion limit. The specification holds every core
+# register's clock arrival to 3.0 ns at the slow corner with derate. In
+# route run 10a one register, u_ref_cache.u_luma.stage_data[19], came in at
+# 3.081 ns, all others under 2.90 ns: its leaf buffer, a buf_4 at the end
+# of 0.29 pF of leaf wire, drives 0.147 pF through 0.392 ns with 0.248 ns
+# of slew, and the ECO stage's buf_8 beside the clock pin adds 0.181 ns.
+# Each buffer between such a register and its group gate goes one size up,
+# from the register upwards, until the register is inside late_clock_limit.
+# A size that makes the register later is taken back: on that register a
+# buf_16 beside the clock pin loaded the weak leaf buffer and added 11 ps.
+# The limit keeps 0.05 ns of the 3.0 for the reroute of the resized nets.
+set late_clock_limit 2.95e-9
+proc slow_clock_arrival {pin} {
+    dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] {
+        lassign $key clock corner edge
+        if {$corner eq "slow" && $edge eq "rise"} { return $time }
+    }
+    return 0.0
+}
+proc late_clock_pins {limit} {
+    sta::worst_slack_cmd max
+    set pins {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set cell [[[$pin instance] cell] name]
+        if {$cell eq "sg13g2_slgcp_1" || [string match RM_* $cell]} continue
+        set time [slow_clock_arrival $pin]
+        if {$time > $limit} {
+            lappend pins $pin
+            puts [format "resize: register clock pin %s at %.3f ns at the slow corner" [get_full_name $pin] [expr {$time * 1e9}]]
+        }
+    }
+    return $pins
+}
+proc speed_up_clock_paths {pins limit} {
+    set larger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+    foreach pin $pins {
+        set name [get_full_name $pin]
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        set time [slow_clock_arrival $pin]
+        while {$time > $limit} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {![string match sg13g2_buf_* $master]} break
+            while {$time > $limit && [dict exists $larger $master]} {
+                set size [dict get $larger $master]
+                replace_cell [get_cells [$inst getName]] $size
+                sta::worst_slack_cmd max
+                set sized [slow_clock_arrival $pin]
+                if {$sized >= $time} {
+                    replace_cell [get_cells [$inst getName]] $master
+                    sta::worst_slack_cmd max
+                    puts [format "resize: %s kept at %s, %s later at %s" [$inst getName] $master $name $size]
+                    break
+                }
+                set master $size
+                set time $sized
+                puts [format "resize: %s to %s, %s at %.3f ns" [$inst getName] $master $name [expr {$time * 1e9}]]
+            }
+            set net [[$inst findITerm A] getNet]
+        }
+        if {$time > $limit} { puts "resize: $name stays over the limit" }
+    }
+}
+
+set late_clocks [late_clock_pins $late_clock_limit]
+puts "resize: [llength $late_clocks] register clock pins over [expr {$late_clock_limit * 1e9}] ns at the slow corner"
+
 set slow_pins [slow_clock_pins $clock_pin_slew]
 puts "resize: [llength $slow_pins] clock pins over [expr {$clock_pin_slew * 1e9}] ns at the slow corner"
 
@@ -286,7 +355,7 @@ puts "resize: [llength $long_drivers] logic cells on late paths over $long_wire_
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || [llength $slow_pins] || [llength $long_drivers]
-        || [llength $early_ports]} {
+        || [llength $early_ports] || [llength $late_clocks]} {
     set places [cell_places]
     remove_fillers
     global_route -start_incremental
@@ -300,6 +369,7 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || [llength $slow
     if {[llength $slow_pins]} { buffer_slow_clock_pins sg13g2_buf_8 $slow_pins }
     if {[llength $long_drivers]} { buffer_long_wires sg13g2_buf_8 $long_drivers }
     if {[llength $early_ports]} { pad_early_ports $early_port_cells $early_ports $early_port_window }
+    if {[llength $late_clocks]} { speed_up_clock_paths $late_clocks $late_clock_limit }
 
     if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
         repair_timing -setup -setup_margin $setup_margin -max_passes 4 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
@@ -364,5 +434,6 @@ write_db $build/resize/resize.odb
 extract_corners $build/resize/resize.odb $build/resize/resize.spef
 read_corner_parasitics $build/resize/resize.spef
 resize_figures after
+puts "resize: [llength [late_clock_pins 3.0e-9]] register clock pins over 3.0 ns at the slow corner after the route"
 puts "resize: [llength [early_port_pins 0.5e-9]] port registers more than 0.5 ns before their clock's mean after the route"
 puts "resize: [llength [slow_clock_pins $clock_pin_slew]] clock pins over [expr {$clock_pin_slew * 1e9}] ns at the slow corner after the route"
