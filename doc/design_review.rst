@@ -242,8 +242,11 @@ cycles after release. R2-3 rests on the integration requirement and on the
 testbench's AXI model, which drops every outstanding read when ``axi_rst_n``
 is asserted.
 
-DR-7 and R3-3 are closed. ``make clock-report`` gave 2.983 ns of insertion at
-the slow corner with the late derate on route run 9, against 3.0 ns, with a
+DR-7 and R3-3 are closed. ``make clock-report`` gave 2.890 ns of insertion at
+the slow corner with the late derate on route run 10b, against 3.0 ns, and a
+register spread of 1.536 ns against 1.8 ns, after the resize stage sized up
+the leaf buffer of the one register that route run 10a had put at 3.081 ns
+(*Route run 10*, section 3). It gave 2.983 ns on route run 9, with a
 leaf stage of 1.089 ns over its 0.70 ns budget where the ECO stage buffered
 a clock pin, and a register spread of 1.782 ns against 1.8 ns. It gave
 2.950 ns on route run 8b, with
@@ -258,9 +261,10 @@ because its case, the trunk ahead of the root, is gone. The port and trunk
 stages took 0.086 and 0.156 ns against budgets of 0.10 and 0.20 ns on route
 run 8b.
 
-DR-8 and R3-1 stay open. The final layout of route run 9 stands at 57.2% of
-the core against 53%, with 1.738 mm2 of cells and 81,427 placed cells, in
-sign-off run 9, after its placement shared tie cells and its tree sized the
+DR-8 and R3-1 stay open. The final layout of route run 10b stands at 57.2%
+of the core against 53%, with 1.737 mm2 of cells and 81,445 placed cells, in
+sign-off run 10. Route run 9 stood at 57.2% with 1.738 mm2 of cells and
+81,427 placed cells in sign-off run 9, after its placement shared tie cells and its tree sized the
 leaf clock buffers to their load (*Route run 9*, section 6). Route run 8b
 stood at 59.5% with 1.851 mm2 of cells and 85,261 placed cells in the release
 run of release 1.1. Route run 7 stood at 59.5%, route run 5 stood at

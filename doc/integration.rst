@@ -20,8 +20,12 @@ figures are from route run 8b and from the release run of release 1.1 on it, and
 testbench figures from sign-off run 5 on the same RTL (commit 5e32c19). A
 figure that these runs did not measure is given from an earlier run, and the
 text says so. Release 1.1 is the release that these notes describe. Route
-run 9, on the RTL of commit 721ad93, has not been released; its figures are
-in *Route run 9* and in the README.
+run 10b, on the RTL of commit 721ad93, passes sign-off and the release run
+but has not been released, because these notes have not been brought to it.
+In its abstract the ``cmd_*`` pins lie 3.78 um higher (y 835.80 to
+917.70 um) and the supply pins have other Metal5 shapes, while every other
+signal pin and the twelve TopMetal2 taps are where route run 8b put them.
+Its figures are in *Route run 10* and in the README.
 
 2 Pins
 ======

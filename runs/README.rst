@@ -19,8 +19,10 @@ stage. Run 17 is run 16's detailed route with the ECO stage of commit
 flow from an empty build folder with the clock-pin buffers of the resize
 stage, with sign-off's figures from its release run. Run 19 is the whole
 flow on the RTL of commit 721ad93 in a working build folder, with
-sign-off's figures from sign-off run 9 (*Route run 9*). n/r is not
-recorded.
+sign-off's figures from sign-off run 9 (*Route run 9*). Run 20 is the
+whole flow from an empty build folder in a fresh clone with the resize
+stage of commit 080d1aa (route run 10b), with sign-off's figures from
+sign-off run 10 (hold +0.0019 ns). n/r is not recorded.
 
 =====  ===========  ==============  ==========  =========  =====  ========  =====  ==========================  ============
 Run    Stage        RTL commit      WNS (ns)    TNS (ns)   Hold   Overflow  DRC    Area (placed cells, um2)    Record
@@ -56,6 +58,8 @@ Run    Stage        RTL commit      WNS (ns)    TNS (ns)   Hold   Overflow  DRC 
                                                                                                                record
 19     routed, GDS  721ad93         +0.122      0.0        +0.03  0         0      81,427 cells, util. 57.2%   route run 9
                                                                                                                record
+20     routed, GDS  721ad93         +0.126      0.0        +0.00  0         0      81,445 cells, util. 57.2%   route run 10
+                                                                                                               record
 =====  ===========  ==============  ==========  =========  =====  ========  =====  ==========================  ============
 
 Runs 1 and 2 used the working tree while the cache RTL was still being
@@ -71,6 +75,9 @@ synthesis at 4 and 6 columns*.
 3 Other records
 ===============
 
+- *Route run 10*: the run of this table's row 20 (route run 10b) and its
+  ``make signoff`` (sign-off run 10, SIGNOFF PASS); ``route_r10.png`` is
+  its layout and ``ir_r10.png`` its static IR drop at 1.25 times full load.
 - *Surviving mutants of sign-off run 9*: the checks written for mutants
   10, 13 and 108, and their runs with each mutation applied.
 - *Route run 9*: the run of this table's row 19 and its ``make signoff``

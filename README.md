@@ -16,38 +16,36 @@ brings it to 53,918 (route run 3), and the register-group gates of commit
 721ad93 to 54,152 (route run 9), where sign-off counts 54,138 cells less
 buffers and ties.
 
-![Routed layout of route run 9](runs/route_r9.png)
+![Routed layout of route run 10b](runs/route_r10.png)
 
-The picture shows route run 9: the six data banks in the north, with the
+The picture shows route run 10b: the six data banks in the north, with the
 chroma channel below the chroma row and the wider luma channel between luma
 rows A and B, each filled by its aligner and interpolator. The tag RAMs lie
 below the banks on the west, the list RAMs in the south-west and the output
 RAMs in the south-east, with the cells shaded by density.
 
-**Status: release 1.1 (commit f919b15, route run 8b) is the signed-off release.
-Route run 9, the latest layout, fails one sign-off item (sign-off run 9).**
-Route run 9 is the whole flow on the RTL of commit 721ad93, which puts the
-per-bit cache tables behind register-group gates of their own and lets the
-bank captures load only at a read. Its placement shares tie cells, its clock
-tree sizes each leaf buffer to its load, and its resize stage buffers two
-weak drivers on long wires and delays the clock of one late register
-(*Route run 9*). The `signoff run` inside `make signoff` printed
-`SIGNOFF FAIL ardara_mc (not signed off): 29 passed; failed: clocks; not applicable: frozen, rebuilt, levels, faults`: `clocks` fails on one port register,
-`u_cmd_in.ready_q`, which is clocked 0.578 ns before the mean of `core_clk`
-at the slow corner against 0.5 ns (row of `signoff/pending`). Every other
-check passed, `drc` with all 862 rules. The final database closes setup and
-hold in both modes at every corner (+0.122 ns setup at the slow
-corner, +0.033 ns hold at the fast corner). Utilization is 57.2%
-against 53% (59.5% on route run 8b), and full-load power in `make power-report` 52.6 mW against
-70.0 mW. Of the project's own checks, the clock-gate walk fails with
-672 registers behind their unit gate alone (2,128 on route run 8b;
-row `clock_gates` of `signoff/pending`). Route run 9 was built in this
-checkout's build folder over several commits, not from an empty one; every
-stage's inputs are committed. Release 1.1 printed SIGNOFF PASS in its release
-run (*Release 1.1: route run 8*); release 1.0 (commit 16d112c, route run 7)
-printed SIGNOFF FAIL on `clocks`. The design is one flat level, so the flat
-timing of `signoff run` is the main timing run; no partition or separate
-flat-timing step exists.
+**Status: route run 10b passes sign-off (sign-off run 10, SIGNOFF PASS).
+Release 1.1 (commit f919b15, route run 8b) is the last release.** The release run on route run 10b (`signoff run --release -j 8`, commit 01fb6c5) also printed SIGNOFF PASS; the release is not cut until the integration note, which describes route run 8b, is brought to it.
+Route run 10 is the whole flow from an empty build folder in a fresh clone,
+on the RTL of commit 721ad93, which puts the per-bit cache tables behind
+register-group gates of their own and lets the bank captures load only at a
+read. Its placement shares tie cells, its clock tree sizes each leaf buffer
+to its load, and its resize stage pads an early port register's clock,
+sizes up the leaf buffer of a register over the insertion limit, buffers
+weak drivers on long wires and delays the clock of a late register with
+room after it (*Route run 10*). The `signoff run` inside `make signoff` at
+commit 080d1aa printed
+`SIGNOFF PASS ardara_mc: 30 passed; not applicable: frozen, rebuilt, levels, faults`,
+`drc` with all 862 rules. The final database closes setup and hold in
+both modes at every corner (+0.126 ns setup at the slow corner, +0.0019 ns
+hold at the fast corner, the least margin of any release so far).
+Utilization is 57.2% against 53%, and full-load power in
+`make power-report` 52.7 mW against 70.0 mW on route run 8b. Of the
+project's own checks, the clock-gate walk fails with 672 registers behind
+their unit gate alone (row `clock_gates` of `signoff/pending`); every other
+own check and every fault case passed in the same `make signoff`. The design
+is one flat level, so the flat timing of `signoff run` is the main timing
+run; no partition or separate flat-timing step exists.
 
 **RTL freeze:** the RTL is frozen at commit aa89ef0 (early first tag lookup),
 with two changes since: the fill write stage of commit 5e32c19, for the long
@@ -62,38 +60,38 @@ failing test.
 
 ## Targets and results
 
-Each figure names the run that gave it. Runs are recorded in `runs/`.
+Each figure names the run that gave it. Runs are recorded in `runs/`. Route run 10b, sign-off run 10 and the own checks of its `make signoff` ran at commit 080d1aa (RTL of commit 721ad93), in a fresh clone whose build folder started empty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bi-predicted 16x16 macroblock, all lines hit | at most 256 cycles | 178 cycles | bench `hit16`, sign-off run 9 (RTL of commit 721ad93) |
-| Full load, bi-predicted 8x8, one line in three missing | at most 470 cycles | 434.3 cycles | bench `workload`, sign-off run 9 |
-| Command acceptance to first bank word on a hit | at most 7 cycles | 7, with the first row in one line and over two lines | `make hit-latency` in `make signoff`, route run 9 checkout |
-| Core clock 115 MHz, slow corner, 5% OCV | slack at least 0 at sign-off | +0.122 ns setup | sign-off run 9, route run 9 |
-| Scan shift 25 MHz | slack at least 0 at sign-off | +17.583 ns setup | sign-off run 9, route run 9 |
-| Hold, fast corner | slack at least 0 at sign-off | +0.033 ns | sign-off run 9, route run 9 |
-| Core insertion delay | at most 3.0 ns, slow corner with derate | 2.983 ns | `make clock-report`, route run 9 |
-| Clock-pin slew | at most 150 ps, typical corner | 95.5 ps worst in sign-off; 86 ps (`axi_clk`) and 95 ps (`core_clk`) in `make clock-report` | sign-off run 9 and `make clock-report`, route run 9 |
-| Static IR drop | at most 2% at 1.25 times full load (1.6% at full load) | 0.50% on VDD and 0.51% on VSS at 1.25 times full load (`make ir-report`); 0.22% worst rail at full load in sign-off `ir` | `make ir-report` and sign-off run 9, route run 9 |
-| Idle standard-cell power | at most 14% of full load | 2.4% (1.06 against 44.94 mW of cells, typical corner) | `make power-report`, route run 9 |
-| Partial load (480i) power | at most 35% of full load, macros included | 14.5% (7.61 against 52.60 mW; macro share from the SRAM Liberty models, an estimate) | `make power-report`, route run 9 |
-| Utilization | 53% | 57.2% on the final layout (1.738 mm2 of cells and 1.200 mm2 of macros over 5.132 mm2 of core) (miss; 59.5% on route run 8b) | sign-off run 9, route run 9 |
-| Cells | corrected to 53,382 synthesized less buffers (specification, section 7.2) | 54,138 less buffers and ties, 81,427 placed | sign-off run 9, route run 9 |
-| Scan | 12 chains within 10% | 1,145 to 1,146 flops, 0.1% apart, one lockup latch | `make check-floorplan`, route run 9 |
-| Scan shift through every chain | every chain flushes | all 12 chains flush | `make scan-shift`, route run 9 final netlist |
-| Control outputs known after reset | none unknown | none unknown in 400 cycles | `make reset-x` (Icarus) in `make signoff`, route run 9 checkout |
-| Coverage | 90% of lines and branches | 99.86% and 98.46% | sign-off run 9 |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7% and 90% | sign-off run 9 |
-| Every register behind a register-group gate below its unit gate | none behind the unit gate alone, synchronizers aside | 672 behind the unit gate alone (miss; 2,128 on route run 8b) | `make clock-gates`, route run 9 |
-| Macros deselected whenever idle | no SRAM selected in an idle window | none selected in 4,974 (idle) and 8,802 (partial) window cycles, 12 macros; no enable set at the 18 clock gates in the same windows | `make macro-idle` in `make signoff`, route run 9 checkout |
-| Port-register skew | within 0.5 ns of the mean, every corner | 0.578 ns (`u_cmd_in.ready_q`, early) at the slow corner (miss); `axi_clk` 0.306 ns | sign-off run 9, route run 9 |
-| SRAM output capacitance | at most 64 fF (Liberty) | none over, slow corner (sign-off `electrical`) | sign-off run 9, route run 9 |
+| Bi-predicted 16x16 macroblock, all lines hit | at most 256 cycles | 178 cycles | bench `hit16`, sign-off run 10 (RTL of commit 721ad93) |
+| Full load, bi-predicted 8x8, one line in three missing | at most 470 cycles | 434.3 cycles | bench `workload`, sign-off run 10 |
+| Command acceptance to first bank word on a hit | at most 7 cycles | 7, with the first row in one line and over two lines | `make hit-latency` in `make signoff`, route run 10 checkout |
+| Core clock 115 MHz, slow corner, 5% OCV | slack at least 0 at sign-off | +0.126 ns setup | sign-off run 10, route run 10b |
+| Scan shift 25 MHz | slack at least 0 at sign-off | +17.531 ns setup | sign-off run 10, route run 10b |
+| Hold, fast corner | slack at least 0 at sign-off | +0.0019 ns (scan link into `u_ref_cache.u_luma.read_job[51]`) | sign-off run 10, route run 10b |
+| Core insertion delay | at most 3.0 ns, slow corner with derate | 2.890 ns (spread 1.536 ns against 1.8 ns) | `make clock-report`, route run 10b |
+| Clock-pin slew | at most 150 ps, typical corner | 99.9 ps worst in sign-off; 79 ps (`axi_clk`) and 100 ps (`core_clk`) in `make clock-report` | sign-off run 10 and `make clock-report`, route run 10b |
+| Static IR drop | at most 2% at 1.25 times full load (1.6% at full load) | 0.51% on VDD and on VSS at 1.25 times full load (`make ir-report`); 0.23% worst rail at full load in sign-off `ir` | `make ir-report` and sign-off run 10, route run 10b |
+| Idle standard-cell power | at most 14% of full load | 2.3% (1.06 against 45.02 mW of cells, typical corner) | `make power-report`, route run 10b |
+| Partial load (480i) power | at most 35% of full load, macros included | 14.4% (7.61 against 52.68 mW; macro share from the SRAM Liberty models, an estimate) | `make power-report`, route run 10b |
+| Utilization | 53% | 57.2% on the final layout (1.737 mm2 of cells and 1.200 mm2 of macros over 5.132 mm2 of core) (miss; 59.5% on route run 8b) | sign-off run 10, route run 10b |
+| Cells | corrected to 53,382 synthesized less buffers (specification, section 7.2) | 54,138 less buffers and ties, 81,445 placed | sign-off run 10, route run 10b |
+| Scan | 12 chains within 10% | 1,145 to 1,146 flops, 0.1% apart, one lockup latch | `make check-floorplan`, route run 10b |
+| Scan shift through every chain | every chain flushes | all 12 chains flush | `make scan-shift`, route run 10b final netlist |
+| Control outputs known after reset | none unknown | none unknown in 400 cycles | `make reset-x` (Icarus) in `make signoff`, route run 10 checkout |
+| Coverage | 90% of lines and branches | 99.86% and 98.46% | sign-off run 10 |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7% and 90% (survivors 10, 13, 22, 28, 93 and 108; own checks catch all but 108) | sign-off run 10 |
+| Every register behind a register-group gate below its unit gate | none behind the unit gate alone, synchronizers aside | 672 behind the unit gate alone (miss; 2,128 on route run 8b) | `make clock-gates`, route run 10b |
+| Macros deselected whenever idle | no SRAM selected in an idle window | none selected in 4,974 (idle) and 8,802 (partial) window cycles, 12 macros; no enable set at the 18 clock gates in the same windows | `make macro-idle` in `make signoff`, route run 10 checkout |
+| Port-register skew | within 0.5 ns of the mean, every corner | 0.490 ns (`store_luma_base64[322]`, late) at the slow corner; `axi_clk` 0.264 ns | sign-off run 10, route run 10b |
+| SRAM output capacitance | at most 64 fF (Liberty) | none over, slow corner (sign-off `electrical`) | sign-off run 10, route run 10b |
 
 The power and IR figures come from the idle, partial and workload runs of the
 testbench on the final netlist with extracted parasitics, the power at the
 typical corner and the IR drop at the slow corner. The macro share rests on
 the SRAM Liberty models and is an estimate. The drop of both rails on route
-run 8b is drawn in [runs/ir_r8.png](runs/ir_r8.png) (`make ir-map`).
+run 10b is drawn in [runs/ir_r10.png](runs/ir_r10.png) (`make ir-map`).
 
 ## Repository
 
