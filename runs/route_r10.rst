@@ -6,8 +6,8 @@ Route run 10
 =====
 
 Route run 10 is the whole flow, synthesis to GDS, built from an empty
-build folder in a fresh clone, with 4 threads a session and 8 in the
-detailed routing of the ECO and resize stages. It takes on the one item
+build folder in a fresh clone, with 4 threads a session, 12 in detailed
+routing and 8 in the detailed routing of the ECO and resize stages. It takes on the one item
 that sign-off run 9 failed, the port register ``u_cmd_in.ready_q`` clocked
 0.578 ns before the ``core_clk`` mean against 0.5 ns.
 
