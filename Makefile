@@ -184,7 +184,27 @@ check-floorplan-fault: $(PLACE)
 	if $(CHECK) --odb $(BUILD_DIR)/fault/damaged.odb > $(BUILD_DIR)/fault/check.log 2>&1; then \
 	    echo "check-floorplan-fault: the check passed a damaged floorplan"; exit 1; fi
 	grep -E '^FAIL  (macro orientation|bank cluster)' $(BUILD_DIR)/fault/check.log
-	@echo "check-floorplan-fault: the damaged floorplan failed as it must"
+	$(call run,$(CHECK) --odb $(PLACE) --damage-outline $(BUILD_DIR)/fault/old_outline.odb,$(BUILD_DIR)/fault/damage_outline.log)
+	if $(CHECK) --odb $(BUILD_DIR)/fault/old_outline.odb > $(BUILD_DIR)/fault/check_outline.log 2>&1; then \
+	    echo "check-floorplan-fault: the check passed the RTL-freeze outline"; exit 1; fi
+	grep -E '^FAIL  outline ' $(BUILD_DIR)/fault/check_outline.log
+	@echo "check-floorplan-fault: the damaged floorplan and the old outline failed as they must"
+
+# Standard cells and macros over the core of the final database
+.PHONY: check-utilization check-utilization-fault
+check-utilization: $(FINAL)
+	@mkdir -p $(BUILD_DIR)/check
+	$(call run,$(CHECK) --odb $(PLACE) --final $(FINAL),$(BUILD_DIR)/check/utilization.log)
+	@grep -E '^(FAIL|PASS  utilization|floorplan check)' $(BUILD_DIR)/check/utilization.log
+
+# The band must fail on the final database at the RTL-freeze outline.
+check-utilization-fault: $(FINAL)
+	@mkdir -p $(BUILD_DIR)/fault
+	$(call run,$(CHECK) --odb $(FINAL) --damage-outline $(BUILD_DIR)/fault/old_final.odb,$(BUILD_DIR)/fault/damage_final.log)
+	if $(CHECK) --odb $(PLACE) --final $(BUILD_DIR)/fault/old_final.odb > $(BUILD_DIR)/fault/utilization.log 2>&1; then \
+	    echo "check-utilization-fault: the check passed the final layout at the old outline"; exit 1; fi
+	grep -E '^FAIL  utilization final ' $(BUILD_DIR)/fault/utilization.log
+	@echo "check-utilization-fault: the final layout at the old outline failed as it must"
 
 include $(wildcard mk/*.mk)
 

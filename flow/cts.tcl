@@ -1033,10 +1033,6 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# ---------------------------------------------------------------------------
-# Checkpoint
-# ---------------------------------------------------------------------------
-write_db $build/cts/cts.odb
 
 # ---------------------------------------------------------------------------
 # Reports
@@ -1104,3 +1100,15 @@ set skew [expr {[dict exists $latest core_clk slow] ? ([dict get $latest core_cl
 set electrical [format "slew %d cap %d fanout %d" [sta::max_slew_violation_count] \
     [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 puts [format "cts: insertion %.3f ns, register spread %.3f ns, %s, %s, %d gates" $insertion $skew [join $figures ", "] $electrical $gates_after]
+
+# ---------------------------------------------------------------------------
+# Checkpoint
+# ---------------------------------------------------------------------------
+# The final insertion has come out 0.11 to 0.22 ns above this stage's figure,
+# so a tree over 2.77 ns is not taken on to routing.
+set insertion_ceiling 2.77
+if {$insertion > $insertion_ceiling} {
+    write_db $build/cts/cts_rejected.odb
+    error [format "cts: insertion %.3f ns over the ceiling of %.2f ns for this stage" $insertion $insertion_ceiling]
+}
+write_db $build/cts/cts.odb

@@ -15,17 +15,20 @@ set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 # ---------------------------------------------------------------------------
 # Outline
 # ---------------------------------------------------------------------------
-# The outline was fixed at RTL freeze from the trial synthesis: 1.3 times its
-# cell area with the macros, at 53% of the core, in a 4:3 die. It no longer
-# follows synthesis, so the power taps and pins stay where they are.
-set die_width   2686.56
-set die_height  2014.74
+# The die is 4:3 with the core one margin inside it. It is sized for 52.7%
+# of the core at the cell growth measured from synthesis to the final layout
+# (1.47 times), and then held in whole rows and sites, so that synthesis no
+# longer moves the power taps and pins.
+set rows        539
+set sites       5701
 set margin      30.24
-set growth      1.30
+set growth      1.47
 set site_width  0.48
 set row_height  3.78
-set core_width  [expr {$die_width - 2.0 * $margin}]
-set core_height [expr {$die_height - 2.0 * $margin}]
+set core_width  [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+set die_width   [expr {$core_width + 2.0 * $margin}]
+set die_height  [expr {$core_height + 2.0 * $margin}]
 set m $margin
 
 set cell_area  0.0
@@ -48,9 +51,8 @@ puts [format "floorplan: standard cells %.0f um2, macros %.0f um2" $cell_area $m
 puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um (%.4f), planned utilization %.1f%%" \
     $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}] \
     [expr {100.0 * ($growth * $cell_area + $macro_area) / ($core_width * $core_height)}]]
-if {abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6 \
-        || abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6} {
-    error "core $core_width x $core_height um is off the row and site grid"
+if {abs($die_width / $die_height - 4.0 / 3.0) > 0.001} {
+    error [format "die %.2f x %.2f um is not 4:3" $die_width $die_height]
 }
 
 initialize_floorplan -site CoreSite \

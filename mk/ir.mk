@@ -33,4 +33,4 @@ ir-report-fault: $(IR_ACTIVITY)
 .PHONY: ir-map
 ir-map:
 	test -s $(IR_DIR)/VDD.voltage.csv -a -s $(IR_DIR)/VSS.voltage.csv || { echo "ir-map: run make ir-report first"; exit 1; }
-	python3 scripts/ir_map.py --vdd $(IR_DIR)/VDD.voltage.csv --vss $(IR_DIR)/VSS.voltage.csv --out $(IR_DIR)/ir_map.png
+	python3 scripts/ir_map.py --def $(BUILD_DIR)/final/final.def --vdd $(IR_DIR)/VDD.voltage.csv --vss $(IR_DIR)/VSS.voltage.csv --out $(IR_DIR)/ir_map.png

@@ -17,10 +17,11 @@ import odb
 # ---------------------------------------------------------------------------
 UTILIZATION     = 53.0    # % of the core, final layout
 UTILIZATION_TOL = 0.5     # points, from row and site rounding of the outline
-GROWTH          = 1.30    # scan, tree and repair over the synthesized cells
+GROWTH          = 1.47    # scan, tree and repair over the synthesized cells
 PLACED_CEILING  = 53.5    # % before the tree, which only adds cells
 ASPECT          = 4 / 3
-DIE             = (2686.56, 2014.74)  # um, fixed at RTL freeze
+DIE             = (2796.96, 2097.90)  # um, 539 rows of 5701 sites
+OLD_DIE         = (2686.56, 2014.74)  # um, the outline fixed at RTL freeze
 ASPECT_TOL      = 0.002
 HALO            = 20.0    # um around every macro
 EDGE_CLEARANCE  = 40.0    # um from a core edge unless flush
@@ -104,15 +105,7 @@ def check_outline(block, report, stat_path):
                 and abs(die_w - DIE[0]) <= 1e-3 and abs(die_h - DIE[1]) <= 1e-3,
                 f"die {die_w:.2f} x {die_h:.2f} um against {DIE[0]} x {DIE[1]}, ratio {ratio:.4f} against 4:3")
 
-    macro_area = 0.0
-    cell_area = 0.0
-    for inst in block.getInsts():
-        master = inst.getMaster()
-        area = microns(block, master.getWidth()) * microns(block, master.getHeight())
-        if master.isBlock():
-            macro_area += area
-        elif master.getType() not in ("CORE_SPACER", "CORE_ANTENNACELL"):
-            cell_area += area
+    cell_area, macro_area = cell_areas(block)
 
     with open(stat_path) as handle:
         stat = json.load(handle)
@@ -125,6 +118,30 @@ def check_outline(block, report, stat_path):
     report.item("utilization placed", placed <= PLACED_CEILING,
                 f"{placed:.2f}% with {cell_area:.0f} um2 of cells, at most {PLACED_CEILING}% before the tree")
     return die, core
+
+
+def cell_areas(block):
+    """Standard-cell and macro area in um2, fillers and antenna diodes left out."""
+    macro_area = cell_area = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        area = microns(block, master.getWidth()) * microns(block, master.getHeight())
+        if master.isBlock():
+            macro_area += area
+        elif master.getType() not in ("CORE_SPACER", "CORE_ANTENNACELL"):
+            cell_area += area
+    return cell_area, macro_area
+
+
+def check_final_utilization(final, report):
+    core = box_um(final, final.getCoreArea())
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    cell_area, macro_area = cell_areas(final)
+    final_utilization = 100.0 * (cell_area + macro_area) / core_area
+    low, high = UTILIZATION - UTILIZATION_TOL, UTILIZATION + UTILIZATION_TOL
+    report.item("utilization final", low <= final_utilization <= high,
+                f"{final_utilization:.2f}% with {cell_area:.0f} um2 of cells and {macro_area:.0f} um2 of macros "
+                f"over {core_area:.0f} um2 of core, against {low} to {high}%")
 
 
 # ---------------------------------------------------------------------------
@@ -624,6 +641,18 @@ def damage(block, path):
     odb.write_db(block.getDataBase(), path)
 
 
+def damage_outline(block, path):
+    """A copy whose die and core are those of the RTL-freeze outline."""
+    dbu = block.getDbUnitsPerMicron()
+    margin = microns(block, block.getCoreArea().xMin() - block.getDieArea().xMin())
+    width, height = (round(v * dbu) for v in OLD_DIE)
+    inset = round(margin * dbu)
+    block.setDieArea(odb.Rect(0, 0, width, height))
+    block.setCoreArea(odb.Rect(inset, inset, width - inset, height - inset))
+    print(f"damaged: die set to {OLD_DIE[0]} x {OLD_DIE[1]} um, core {margin} um inside it")
+    odb.write_db(block.getDataBase(), path)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--odb", default="build/ardara_mc/place/place.odb")
@@ -635,7 +664,10 @@ def main():
     parser.add_argument("--sources", default="build/ardara_mc/pdn/power_sources.toml")
     parser.add_argument("--chains", metavar="ODB",
                         help="stitched database to trace the chains in (default: the stitch stage's, if built)")
+    parser.add_argument("--final", metavar="ODB", help="final database whose utilization is held to the band")
     parser.add_argument("--damage", metavar="ODB", help="write a damaged copy of the database and stop")
+    parser.add_argument("--damage-outline", metavar="ODB",
+                        help="write a copy at the RTL-freeze outline and stop")
     args = parser.parse_args(sys.argv[1:])
 
     db = odb.dbDatabase.create()
@@ -644,9 +676,17 @@ def main():
     if args.damage:
         damage(block, args.damage)
         return 0
+    if args.damage_outline:
+        damage_outline(block, args.damage_outline)
+        return 0
 
     report = Report()
     die, core = check_outline(block, report, args.stat)
+    if args.final:
+        if not os.path.exists(args.final):
+            sys.exit(f"floorplan check: {args.final} does not exist")
+        final = odb.read_db(odb.dbDatabase.create(), args.final).getChip().getBlock()
+        check_final_utilization(final, report)
     west_column = check_macros(block, report, die, core)
     check_channels(block, report, args.channels)
     check_pins(block, report, die, west_column)

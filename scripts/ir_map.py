@@ -9,6 +9,7 @@ colour runs from blue at no drop to red at the worst drop of the two rails.
 """
 import argparse
 import csv
+import re
 import struct
 import sys
 import zlib
@@ -52,19 +53,35 @@ def write_png(path, width, height, pixels):
         handle.write(chunk(b"IEND", b""))
 
 
+def die_size(path):
+    """Die width and height in um from a DEF's UNITS and DIEAREA lines."""
+    units = area = None
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif line.startswith("DIEAREA"):
+                area = [int(value) for value in re.findall(r"-?\d+", line)]
+            if units and area:
+                break
+    if not units or not area or len(area) != 4:
+        sys.exit(f"ir_map: no UNITS or rectangular DIEAREA in {path}")
+    return (area[2] - area[0]) / units, (area[3] - area[1]) / units
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--vdd", required=True)
     parser.add_argument("--vss", required=True)
-    parser.add_argument("--width", type=float, default=2686.56, help="die width, um")
-    parser.add_argument("--height", type=float, default=2014.74, help="die height, um")
+    parser.add_argument("--def", dest="def_path", required=True, help="DEF whose DIEAREA gives the die")
     parser.add_argument("--bin", type=float, default=10.0, help="bin size, um")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
+    width, height = die_size(args.def_path)
     rails = {"VDD": read_drops(args.vdd, "VDD"), "VSS": read_drops(args.vss, "VSS")}
-    columns = int(args.width // args.bin) + 1
-    lines = int(args.height // args.bin) + 1
+    columns = int(width // args.bin) + 1
+    lines = int(height // args.bin) + 1
     grids = {}
     for rail, drops in rails.items():
         grid = [[None] * columns for _ in range(lines)]

@@ -58,6 +58,8 @@ step "hit latency"                 ""      make hit-latency
 step "hit latency on a fault"      ""      make hit-latency-fault
 step "floorplan and scan targets"  $final  make check-floorplan
 step "floorplan check on a fault"  $final  make check-floorplan-fault
+step "final utilization"           $final  make check-utilization
+step "utilization check on a fault" $final make check-utilization-fault
 step "clock gate per register"     $final  make clock-gates
 step "clock gate check on a fault" $final  make clock-gates-fault
 step "unit gate enables"           $final  make gate-enables

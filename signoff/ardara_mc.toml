@@ -99,5 +99,5 @@ reason = "the block issues only IDs 0 and 1, so the upper ID bits of a read beat
 workload = "test=workload"
 from_ns  = "steady_from_ns"
 to_ns    = "steady_to_ns"
-sources.VDD = [["TopMetal2", 447.76, 2007.50], ["TopMetal2", 1343.28, 2007.50], ["TopMetal2", 2238.80, 2007.50], ["TopMetal2", 447.76, 7.24], ["TopMetal2", 1343.28, 7.24], ["TopMetal2", 2238.80, 7.24]]
-sources.VSS = [["TopMetal2", 447.76, 1993.50], ["TopMetal2", 1343.28, 1993.50], ["TopMetal2", 2238.80, 1993.50], ["TopMetal2", 447.76, 21.24], ["TopMetal2", 1343.28, 21.24], ["TopMetal2", 2238.80, 21.24]]
+sources.VDD = [["TopMetal2", 466.16, 2090.66], ["TopMetal2", 1398.48, 2090.66], ["TopMetal2", 2330.80, 2090.66], ["TopMetal2", 466.16, 7.24], ["TopMetal2", 1398.48, 7.24], ["TopMetal2", 2330.80, 7.24]]
+sources.VSS = [["TopMetal2", 466.16, 2076.66], ["TopMetal2", 1398.48, 2076.66], ["TopMetal2", 2330.80, 2076.66], ["TopMetal2", 466.16, 21.24], ["TopMetal2", 1398.48, 21.24], ["TopMetal2", 2330.80, 21.24]]
