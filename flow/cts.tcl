@@ -769,6 +769,57 @@ proc clock_figures {arrivals latest round} {
     return $figures
 }
 
+# Leaves of the latest registers
+# The registers in the far corners set the insertion delay, and the units
+# are then padded up to it. Before padding, the leaf buffer of each
+# core_clk register within late_window of the latest one goes up a size. A
+# round that leaves the latest register no earlier is undone.
+set late_window 0.10e-9
+proc latest_core_arrival {arrivals} {
+    set latest 0.0
+    dict for {pin value} $arrivals {
+        lassign $value clock time
+        if {$clock eq "core_clk"} { set latest [expr {max($latest, $time)}] }
+    }
+    return $latest
+}
+set arrivals [register_arrivals]
+set before [latest_core_arrival $arrivals]
+set latest_now $before
+set sized_up 0
+foreach round {1 2 3} {
+    set changed {}
+    dict for {pin value} $arrivals {
+        lassign $value clock time
+        if {$clock ne "core_clk" || $time < $latest_now - $late_window} continue
+        set register [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        set driver [[[$register findITerm CLK] getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set leaf [$driver getInst]
+        set master [[$leaf getMaster] getName]
+        if {[dict exists $changed [$leaf getName]]} continue
+        if {$master ni {sg13g2_buf_4 sg13g2_buf_8}} continue
+        dict set changed [$leaf getName] $master
+    }
+    if {![dict size $changed]} break
+    dict for {name master} $changed {
+        replace_cell [get_cells $name] [dict get {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16} $master]
+    }
+    estimate_parasitics -placement
+    set arrivals [register_arrivals]
+    set latest [latest_core_arrival $arrivals]
+    if {$latest >= $latest_now} {
+        dict for {name master} $changed { replace_cell [get_cells $name] $master }
+        estimate_parasitics -placement
+        set arrivals [register_arrivals]
+        break
+    }
+    incr sized_up [dict size $changed]
+    set latest_now $latest
+}
+puts [format "cts: %d leaf buffers of the latest registers sized up, latest core_clk register %.3f to %.3f ns" \
+    $sized_up [expr {$before * 1e9}] [expr {$latest_now * 1e9}]]
+
 # The first cell gives the delay of a pad on each branch, and two more
 # rounds correct the count, since the delay of a pad changes with its load
 # and place. A unit that ends past the target loses pads again. A unit

@@ -47,6 +47,17 @@ own check and every fault case passed in the same `make signoff`. The design
 is one flat level, so the flat timing of `signoff run` is the main timing
 run; no partition or separate flat-timing step exists.
 
+**Rebuilds:** a clean rebuild of commit d7498ae gives another layout than
+route run 10b, and only the build of route run 10b was signed off. Another
+build of the same stage inputs read global route at -6.022 ns before repair
+(route run 10: -3.207 ns) and ended 0.506 ns late on one port register, so
+its sign-off failed clocks. The tree stage's mirroring step was found to
+depend on the order of memory addresses after its multithreaded repairs
+(*Determinism of the flow stages*); it now runs in a session of its own.
+`make repeat-check STAGE=name` builds one stage twice and compares the
+databases. Two full builds that agree at every stage have not been shown
+yet.
+
 **RTL freeze:** the RTL is frozen at commit aa89ef0 (early first tag lookup),
 with two changes since: the fill write stage of commit 5e32c19, for the long
 fill paths of route run 2, and the register-group gates of commit 721ad93,
