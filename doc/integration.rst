@@ -362,10 +362,12 @@ GDS        ``ardara_mc.gds``                               layout with the cell 
 LEF        ``ardara_mc.lef``                               outline, pins, obstructions on Metal1 to
                                                            TopMetal2, supply pins
 Liberty    ``ardara_mc_<corner>.lib`` (slow, typ, fast)    timing model of ``func`` at each corner
+Liberty    ``ardara_mc_shift_<corner>.lib`` (slow, fast)   timing model of ``shift`` at each corner
 SPEF       ``ardara_mc_<corner>.spef`` (slow, typ, fast)   parasitics, capacitance 1.12 times the
                                                            nominal rules at slow and 0.88 at fast
 Netlist    ``ardara_mc.v``                                 final netlist with scan and the clock tree
-SDC        ``ardara_mc_<mode>.sdc`` (func, shift)           constraints of both modes
+SDC        ``ardara_mc_<mode>.sdc`` (func, shift)          constraints of both modes in plain SDC,
+                                                           generated from the sign-off SDC (section 11)
 =========  ==============================================  ============================================
 
 The fast Liberty takes the standard cells at 1.32 V and -40 C and the SRAMs at
@@ -373,7 +375,8 @@ The fast Liberty takes the standard cells at 1.32 V and -40 C and the SRAMs at
 written in an OpenROAD session that loads that corner alone. A model written
 with several corners loaded carries the slow clock-to-output delays into the
 fast view (up to 4.75 ns against 1.97 ns flat), which would hide hold at the
-receiving registers.
+receiving registers. ``flow/views.tcl`` stops when the session has loaded
+more than one corner.
 
 The models are read as follows:
 
@@ -387,9 +390,8 @@ The models are read as follows:
 - ``rst_n`` and ``axi_rst_n`` carry only a setup arc to their clock. These
   arcs are not checked against the flat analysis, and the chip treats both
   resets as asynchronous inputs.
-- The SDC copies source the SDC procedures of the sign-off command and name pins
-  inside the block. They serve timing of the block's netlist with its SPEF,
-  not of the model.
+- The hand-off SDCs name pins inside the block (section 11). They serve timing
+  of the block's netlist with its SPEF, not of the model.
 
 ``make handoff-check`` reads every view back. OpenROAD reads the LEF and each
 Liberty, times the model in a wrapper with the SDC's clocks, uncertainty,
@@ -417,4 +419,124 @@ The check passed with no problem. The fault test failed on both damaged views
 as it must, with 2 problems on the scaled fast view (``pred_valid`` off by
 +337.4 ps) and 7 on the abstract without ``cmd_valid``. The largest offset is
 1.7 ps, on ``core_clk`` at the slow and typical corners.
-The GDS is checked only for presence, and no model of ``shift`` is written.
+The GDS is checked only for presence.
+
+The chip shifts its scan chains through the block's ``scan_in`` and
+``scan_out`` ports, and in ``func`` the case analysis on ``scan_en`` leaves
+the chain inputs without an arc, so the ``func`` models cannot time a chain
+that crosses the block boundary. Hold of the chip's scan wiring into
+``scan_in`` is the risk at the fast corner, whatever the shift clock. The
+views therefore include ``shift`` models at the slow and fast corners, written
+by the same script with the shift SDC, again one corner in each OpenROAD
+session. The shift session of a corner reads the SPEF that the functional
+session of that corner wrote. The check compares them with the flat analysis
+in ``shift`` as above. Their worst figures over the ports of each clock on
+route run 10b are listed below (``make handoff-check``).
+
+======  ========  ========  ========  ===============  ===============  =================
+Corner  Clock     Setup     Hold      Clock to output  Clock to output  Largest offset
+                                      max              min              against flat
+======  ========  ========  ========  ===============  ===============  =================
+slow    core_clk  3.476 ns  1.487 ns  4.160 ns         2.314 ns         -1.2 ps
+slow    axi_clk   2.645 ns  1.355 ns  3.865 ns         2.334 ns         -1.5 ps
+fast    core_clk  2.034 ns  0.700 ns  1.753 ns         0.981 ns         -1.3 ps
+fast    axi_clk   1.685 ns  0.654 ns  1.655 ns         0.994 ns         -1.3 ps
+======  ========  ========  ========  ===============  ===============  =================
+
+The clock-to-output and hold figures are those of ``func``, because the same
+tree reaches the same port registers in both modes. The same check on route
+run 10b held the ``func`` models within 1.5 ps of the flat analysis at every
+corner.
+
+11 Hand-off constraints
+=======================
+
+The sign-off constraints in ``constraints/`` count every port budget from the
+mean clock arrival at the block's registers, and they take that arrival from
+procedures of the sign-off command, which a chip without that command cannot
+run. ``make handoff`` therefore writes a plain copy of the SDC of each mode
+with ``flow/handoff_sdc.tcl``. The script reads the sign-off SDC on the final
+database with the slow and fast corners loaded, keeps the answer of each
+procedure call, and writes the file again with every call replaced by its
+answer and the procedures' ``source`` line removed. The clocks are set
+propagated without the flow's switch, and every other line is copied
+unchanged, so the copy cannot drift from its source. ``constraints/`` stays
+the only place to edit. The header names the source file, the run (make
+variable ``HANDOFF_RUN``, otherwise the commit of the checkout), the final
+database and its SHA-256.
+
+Each answer is a reference pin, for example
+``-clock core_clk -reference_pin [get_pins {...}]``. The timer counts the
+budgets of that clock from the clock arrival at that register, at whatever
+corner it times. A plain number could serve only one corner, since the mean
+arrival of ``core_clk`` is 1.986 ns at the slow corner and 0.869 ns at the
+fast corner. The pin is the register nearest the mean at both corners
+together. The header also lists the mean and the pin's arrival at each corner
+as numbers. The reference pins of route run 10b are listed below (final
+database SHA-256 ``18e92c4f...163c142c``).
+
+=========  ======  ============  ===========  ==============================================================
+Clock      Corner  Mean arrival  Pin arrival  Reference pin
+=========  ======  ============  ===========  ==============================================================
+core_clk   slow    1.986 ns      1.984 ns     ``u_ref_cache.u_chroma.u_reader.planned_target[2]_reg/CLK``
+core_clk   fast    0.869 ns      0.869 ns     same
+axi_clk    slow    1.750 ns      1.749 ns     ``u_axi_reader.beat_data[22]_reg/CLK``
+axi_clk    fast    0.774 ns      0.772 ns     same
+=========  ======  ============  ===========  ==============================================================
+
+The copies are read with the block's netlist, the Liberty files of the
+standard cells and SRAMs at one corner (those that ``flow/kit.tcl`` names)
+and the SPEF view of that corner, as in the plain OpenSTA session below. The file sets its own clocks, case
+analysis, loads, derates and exceptions.
+
+.. code-block:: tcl
+
+   read_liberty sg13g2_stdcell_slow_1p08V_125C.lib
+   read_liberty RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+   # and the 256x32 and 64x64 SRAMs
+   read_verilog ardara_mc.v
+   link_design ardara_mc
+   read_spef ardara_mc_slow.spef
+   read_sdc ardara_mc_func.sdc
+
+The reference pins exist only in the netlist of the run that the header
+names. A new layout needs new copies, which ``make handoff`` writes from its
+final database.
+
+``make handoff-check`` times the final database in each mode at the slow,
+typical and fast corners twice, on the same SPEF view. OpenROAD reads the
+sign-off SDC on the final database, as sign-off does, and a fresh OpenSTA
+session (``sta``) reads the hand-off copy as shown above, with no sign-off
+variable in its environment. That session reports that neither
+``at_mean_arrival`` nor ``mean_clock_arrival`` nor their namespace exists
+before or after the SDC is read, and the check also fails on a copy that
+names a procedure, the sign-off path or a ``source`` command. Worst setup and
+hold and the setup and hold slack at every port must agree within 10 ps, the
+tolerance of the Liberty models, which is a fifth of the 50 ps hold
+uncertainty. The two SDCs can differ within it, because sign-off chooses the
+register nearest the mean at each corner in a session of its own, while the
+copy keeps one pin for both corners. ``make handoff-fault`` must see the check
+fail on a copy with the prediction output budget at 4.4 ns instead of 4.3 ns
+and on a copy that sources the sign-off procedures and calls
+``at_mean_arrival`` again. The results on route run 10b are listed below.
+
+======  ======  ===================  ===================  ===============  ===============
+Mode    Corner  Worst setup (ns),    Worst hold (ns),     Largest port     Largest port
+                sign-off / hand-off  sign-off / hand-off  offset, setup    offset, hold
+======  ======  ===================  ===================  ===============  ===============
+func    slow    0.126 / 0.126        0.137 / 0.137        +1.5 ps          +1.3 ps
+func    typ     1.892 / 1.894        0.085 / 0.085        +4.2 ps          +3.8 ps
+func    fast    2.612 / 2.613        0.002 / 0.002        +1.1 ps          +1.0 ps
+shift   slow    17.531 / 17.531      0.137 / 0.137        -1.4 ps          +1.3 ps
+shift   typ     18.021 / 18.021      0.085 / 0.085        -4.2 ps          +3.8 ps
+shift   fast    18.305 / 18.305      0.002 / 0.002        +1.1 ps          +1.0 ps
+======  ======  ===================  ===================  ===============  ===============
+
+The check passed with no problem. The largest port offset is 4.2 ps, at the
+typical corner, for which the reference pins were not chosen. Port slack is
+compared at the ports that reach a check, 229 for setup and 227 for hold in
+``func`` and 227 for both in ``shift``. The other ports reach none with
+either SDC. The fault test failed as it must, with 105 problems on the copy
+with the changed budget (every prediction output off by about -101 ps at the
+slow corner) and 4 on the copy that calls the procedure, whose timing still
+agreed within 1.6 ps.

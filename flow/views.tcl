@@ -3,37 +3,39 @@
 # ---------------------------------------------------------------------------
 source flow/kit.tcl
 
+# One corner a session, because a model written with several corners loaded
+# takes the slow clock-to-output delays into the fast view.
 set corner $::env(KIT_CORNERS)
-if {[llength $corner] != 1} {
+if {[llength $corner] != 1 || [llength $corners] != 1} {
     error "views.tcl: KIT_CORNERS must name one corner, not '$corner'"
 }
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
 set views $build/handoff
+set spef  $views/ardara_mc_$corner.spef
 file mkdir $views
 
 read_db $build/final/final.odb
 
 # ---------------------------------------------------------------------------
-# Abstract, netlist and constraints
+# Abstract, netlist and parasitics
 # ---------------------------------------------------------------------------
-# Written before extraction, which drops the router's patches from the
-# database.
-if {$corner eq "slow"} {
-    write_abstract_lef $views/ardara_mc.lef
-    exec cp $build/final/final.v $views/ardara_mc.v
-    exec cp constraints/ardara_mc_func.sdc constraints/ardara_mc_shift.sdc $views
-}
+# The functional session of each corner writes these, and the shift
+# session reads its parasitics back. The abstract is written before
+# extraction, which drops the router's patches from the database.
+if {$mode eq "func"} {
+    if {$corner eq "slow"} {
+        write_abstract_lef $views/ardara_mc.lef
+        exec cp $build/final/final.v $views/ardara_mc.v
+    }
 
-# ---------------------------------------------------------------------------
-# Parasitics
-# ---------------------------------------------------------------------------
-# The kit gives one nominal rule set. The slow view takes its capacitance
-# 12% up and the fast view 12% down, as sign-off does.
-set scale [dict get $capacitance_scale $corner]
-define_process_corner -ext_model_index 0 $corner
-extract_parasitics -ext_model_file $rcx_rules
-adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
-set spef $views/ardara_mc_$corner.spef
-write_spef $spef
+    # The kit gives one nominal rule set. The slow view takes its
+    # capacitance 12% up and the fast view 12% down, as sign-off does.
+    set scale [dict get $capacitance_scale $corner]
+    define_process_corner -ext_model_index 0 $corner
+    extract_parasitics -ext_model_file $rcx_rules
+    adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
+    write_spef $spef
+}
 
 # ---------------------------------------------------------------------------
 # Timing model
@@ -50,12 +52,14 @@ set ::clock_tree_built 1
 # place.
 rename ::set_driving_cell ::sdc_set_driving_cell
 proc ::set_driving_cell {args} {}
-read_constraints constraints/ardara_mc_func.sdc
+read_constraints constraints/ardara_mc_$mode.sdc
 rename ::set_driving_cell {}
 rename ::sdc_set_driving_cell ::set_driving_cell
 read_spef -corner $corner $spef
 
-write_timing_model -scene $corner -library_name ardara_mc_$corner $views/ardara_mc_$corner.lib
+# ardara_mc_CORNER.lib in func, ardara_mc_shift_CORNER.lib in shift
+set name [expr {$mode eq "func" ? "ardara_mc_$corner" : "ardara_mc_${mode}_$corner"}]
+write_timing_model -scene $corner -library_name $name $views/$name.lib
 
 # ---------------------------------------------------------------------------
 # Derated port timing
@@ -184,5 +188,5 @@ foreach side {early late} {
     set_timing_derate -$side 1.0 -net_delay
 }
 set arrivals [port_timing]
-amend_model $views/ardara_mc_$corner.lib $constraints $arrivals
-puts "handoff: $corner corner written to $views"
+amend_model $views/$name.lib $constraints $arrivals
+puts "handoff: $mode mode, $corner corner written to $views/$name.lib"

@@ -75,6 +75,8 @@ synthesis at 4 and 6 columns*.
 3 Other records
 ===============
 
+- *Hand-off views of route run 10b*: plain hand-off SDCs and ``shift``
+  models written from route run 10b and read back, with the fault test.
 - *Route run 10*: the run of this table's row 20 (route run 10b) and its
   ``make signoff`` (sign-off run 10, SIGNOFF PASS); ``route_r10.png`` is
   its layout and ``ir_r10.png`` its static IR drop at 1.25 times full load.

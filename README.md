@@ -135,8 +135,8 @@ floorplan check with its fault case.
 | `make eco` | timing and electrical repair on the routed database, with incremental routing (part of `make gds` since route run 4) |
 | `make resize` | gate sizing on the ECO stage's extracted route, with the changed nets routed again (part of `make gds` since route run 7) |
 | `make signoff` | `make gds`, the hand-off views, the whole `signoff run` and every own check below with its fault case (hours, outside CI) |
-| `make handoff` | LEF, Liberty and SPEF at the slow, typical and fast corners, netlist, SDC and GDS in `build/ardara_mc/handoff/` |
-| `make handoff-check` | reads the views back and compares the Liberty models' port timing with the flat analysis within 10 ps (`handoff-fault` must fail) |
+| `make handoff` | LEF, Liberty of `func` at the slow, typical and fast corners and of `shift` at the slow and fast corners, SPEF, netlist, plain SDC of both modes and GDS in `build/ardara_mc/handoff/` |
+| `make handoff-check` | reads the views back, compares the Liberty models' port timing with the flat analysis and the hand-off SDCs' slack in plain OpenSTA with the sign-off SDCs, each within 10 ps (`handoff-fault` must fail) |
 | `make clock-gates` | walks every register's clock path on the final database; fails on a register behind no gate or its unit gate alone (`clock-gates-fault` must fail) |
 | `make gate-enables` | clock-gating slack of every unit gate's enable at the slow corner |
 | `make macro-idle` | the idle and partial runs with checkers bound into the SRAM models and the clock gates: no macro selected and no gate enable set in an idle window, and no gate output rising without its clock input (`macro-idle-fault`, `gate-idle-fault` and `gate-phase-fault` must fail) |
