@@ -15,8 +15,9 @@ stage before the views::
     make handoff-check HANDOFF_RUN="route run 10b"
     make handoff-fault
 
-Every session was held to two processor cores. The views and SDCs took 20
-minutes and the check 20 minutes.
+The scripts were those of commit c822cc3. Every session was held to two
+processor cores. The views and SDCs took 16 minutes, the check 16 minutes
+and the fault test 6 minutes.
 
 2 Reference pins
 ================
