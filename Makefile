@@ -65,8 +65,8 @@ $(eval $(call content_hash,groute,$(DESIGN_JSON) flow/kit.tcl flow/groute.tcl $(
 $(eval $(call content_hash,detour,$(DESIGN_JSON) flow/kit.tcl flow/detour.tcl $(FUNC_SDC),))
 $(eval $(call content_hash,droute,$(DESIGN_JSON) flow/kit.tcl flow/droute.tcl,))
 $(eval $(call content_hash,eco,$(DESIGN_JSON) flow/kit.tcl flow/eco.tcl $(FUNC_SDC),))
-$(eval $(call content_hash,resize,$(DESIGN_JSON) flow/kit.tcl flow/resize.tcl $(FUNC_SDC),))
-$(eval $(call content_hash,final,$(DESIGN_JSON) flow/kit.tcl flow/final.tcl $(FUNC_SDC) $(SHIFT_SDC),))
+$(eval $(call content_hash,resize,$(DESIGN_JSON) flow/kit.tcl flow/ports.tcl flow/resize.tcl $(FUNC_SDC),))
+$(eval $(call content_hash,final,$(DESIGN_JSON) flow/kit.tcl flow/ports.tcl flow/final.tcl scripts/margins.py $(FUNC_SDC) $(SHIFT_SDC),))
 $(eval $(call content_hash,gds,$(DESIGN_JSON) scripts/stream_gds.py,))
 
 # ---------------------------------------------------------------------------
@@ -124,18 +124,23 @@ $(ECO): $(DROUTE) $(BUILD_DIR)/eco/inputs.sha
 	@grep '^eco:' $(@D)/eco.log
 
 # Sizing on the extraction of the ECO stage's route, with 8 threads for its
-# detailed routing
+# detailed routing unless RESIZE_THREADS names fewer
 $(RESIZE): $(ECO) $(BUILD_DIR)/resize/inputs.sha
 	$(call run,$(OPENROAD) flow/resize.tcl,$(@D)/resize.log)
 	@grep '^resize:' $(@D)/resize.log
 
-# Each mode is timed in a session of its own. The database is removed when
-# the shift pass fails, so that the stage runs again.
+# Each mode is timed in a session of its own, and the typical corner in a
+# third. The database is removed when a later pass fails, so that the stage
+# runs again. A missed flow target is printed with the margins table and
+# left to sign-off.
 $(FINAL): $(RESIZE) $(BUILD_DIR)/final/inputs.sha
 	$(call run,$(OPENROAD) flow/final.tcl,$(@D)/final.log)
 	TIMING_MODE=shift $(OPENROAD) flow/final.tcl > $(@D)/final_shift.log 2>&1 || \
 	    { tail -30 $(@D)/final_shift.log; rm -f $@; exit 1; }
-	@grep -h '^final:' $(@D)/final.log $(@D)/final_shift.log
+	KIT_CORNERS=typ $(OPENROAD) flow/final.tcl > $(@D)/final_typ.log 2>&1 || \
+	    { tail -30 $(@D)/final_typ.log; rm -f $@; exit 1; }
+	@grep -h '^final:' $(@D)/final.log $(@D)/final_shift.log $(@D)/final_typ.log
+	python3 scripts/margins.py $(@D) || { rm -f $@; exit 1; }
 
 $(GDS): $(FINAL) $(BUILD_DIR)/gds/inputs.sha
 	$(call run,$(PYTHON_EXE) scripts/stream_gds.py $(<D)/final.def $@,$(BUILD_DIR)/gds/stream.log)

@@ -2,6 +2,7 @@
 # resize.tcl : gate sizing on the ECO stage's extracted layout
 # ---------------------------------------------------------------------------
 source flow/kit.tcl
+source flow/ports.tcl
 
 read_db $build/eco/eco.odb
 set_wire_models
@@ -20,12 +21,15 @@ file mkdir $build/resize
 # net gets a new route shape, and routes the nets of the cells that
 # changed.
 #
-# The setup margin covers the reroute of those nets. In the second rounds
-# of the ECO stage in route runs 5 and 6, which changed two nets each on
-# the extracted layout, the worst slack did not move. The hold margin is
-# that of the ECO stage.
-set setup_margin 0.10
-set hold_margin  0.04
+# The margins cover the reroute of the changed nets and leave the flow's
+# own targets after it: setup +0.087 ns at the slow corner (1% of the core
+# period) and hold +0.020 ns at the fast corner, in both modes. In route
+# run 10b the repair ended at +0.132 ns of setup and +0.040 ns of hold on
+# its estimate, and the route of the changed nets left +0.126 and
+# +0.002 ns, so hold lost 38 ps there. The hold margin takes that loss and
+# 0.02 ns more on top of the target.
+set setup_margin 0.12
+set hold_margin  0.08
 
 # ---------------------------------------------------------------------------
 # Figures and routing, as in the ECO stage
@@ -39,6 +43,9 @@ proc resize_figures {label} {
         [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 }
 
+# Detailed routing takes 8 threads unless RESIZE_THREADS names fewer
+set route_threads [expr {[info exists ::env(RESIZE_THREADS)] ? $::env(RESIZE_THREADS) : 8}]
+
 # The router can stop with DRT-1231 on a pin whose access a resized
 # neighbour changed; the nets that its message names lose their wires too,
 # and the route runs again.
@@ -46,7 +53,7 @@ proc route_touched {} {
     global build route_log
     set block [ord::get_db_block]
     for {set attempt 1} {1} {incr attempt} {
-        set_thread_count 8
+        set_thread_count $::route_threads
         set route [list detailed_route -output_drc $build/resize/drc.rpt -drc_report_iter_step 10 -verbose 1]
         set failed [catch {tee -variable route_log $route} message]
         set_thread_count 4
@@ -177,81 +184,51 @@ proc pad_late_captures {cell pins} {
     }
 }
 
-# Early port registers. Sign-off holds each register on a port path within
+# Port registers. Sign-off holds each register on a port path within
 # 0.5 ns of its clock's mean register arrival at every corner, the register
 # counted at the midway of its early and late arrivals and the mean being
-# the one that the SDC's mean_clock_arrival gives. The tree stage pads
-# early port registers on placement parasitics and the ECO stage moves
-# late ones, but nothing moved an early one on the routed layout: sign-off
-# run 9 read u_cmd_in.ready_q at 1.405 ns against a core_clk mean of 1.983
-# at the slow corner (0.578 ns early), and this flow's own timing of that
-# final database gives the same two figures. A port register more than
-# early_port_window before the mean at any corner gets a delay cell ahead
-# of its clock pin, ahead of the timing repair; where one delay cell leaves
-# it outside the window, the next longer one takes its place. The window
-# keeps 0.15 ns of the 0.5 for the reroute of the padded nets.
-set early_port_window 0.35e-9
+# the one that the SDC's mean_clock_arrival gives. Sign-off run 9 read
+# u_cmd_in.ready_q 0.578 ns before the core_clk mean at the slow corner,
+# and this flow's own timing of that final database gives the same figure.
+# Route run 10b passed with u_list_builder.u_stores.store_luma_base64[322]
+# 0.490 ns after the mean, and a clean rebuild of the same inputs left
+# store_luma_base64[231] 0.506 ns after it, so the flow holds every port
+# register within port_target on either side after the route.
+#
+# A port register more than port_window before the mean at any corner gets
+# a delay cell ahead of its clock pin, the next longer one where the first
+# leaves it outside. One more than port_window after the mean gets the
+# buffers between it and its group gate sized up, as for the insertion
+# limit below, and where that is not enough it moves up its branch to a
+# buffered net with room under the fanout limit, as in the ECO stage. In
+# route run 10b the padded ready_q read 0.301 ns early on this estimate
+# and 0.278 ns on the final database, and store_luma_base64[322], whose
+# clock nets were not routed again, kept its 0.490 ns within 1 ps. The
+# window keeps 0.05 ns of the 0.45, twice the change seen, for the route
+# of the changed clock nets.
+set port_target 0.45e-9
+set port_window 0.40e-9
 set early_port_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-proc port_register_clock_pins {} {
-    set insts {}
-    foreach port [all_inputs] {
-        if {[get_name $port] in {clk axi_clk rst_n axi_rst_n}} continue
-        foreach inst [get_fanout -from $port -endpoints_only -only_cells] { dict set insts [get_full_name $inst] $inst }
-    }
-    foreach port [all_outputs] {
-        foreach inst [get_fanin -to $port -startpoints_only -only_cells] { dict set insts [get_full_name $inst] $inst }
-    }
-    set pins {}
-    foreach inst [dict values $insts] {
-        if {![string match sg13g2_sdf* [get_property $inst ref_name]]} continue
-        lappend pins [get_pins -of_objects $inst -filter "lib_pin_name == CLK"]
-    }
-    return $pins
-}
-# {clock corner} -> midway arrival of the rising edge, in seconds
-proc midway_arrivals {pin} {
-    set vertex [lindex [$pin vertices] 0]
-    set late [::clock_arrival::edges $vertex rise max]
-    set early [::clock_arrival::edges $vertex rise min]
-    set midway {}
-    dict for {key time} $late {
-        lassign $key clock corner edge
-        if {$edge ne "rise" || ![dict exists $early $key]} continue
-        dict set midway [list $clock $corner] [expr {($time + [dict get $early $key]) / 2.0}]
-    }
-    return $midway
-}
-# Largest distance before the mean over the corners, in seconds
-proc early_by {pin means} {
-    set worst -1.0
-    dict for {key time} [midway_arrivals $pin] {
-        if {![dict exists $means $key]} continue
-        set worst [expr {max($worst, [dict get $means $key] - $time)}]
-    }
-    return $worst
-}
-proc clock_means {} {
-    set means {}
-    foreach clock {core_clk axi_clk} {
-        foreach corner $::corners { dict set means [list $clock $corner] [expr {[mean_clock_arrival $clock $corner] * 1e-9}] }
-    }
-    return $means
-}
-proc early_port_pins {window} {
+set fanout_limit 8
+# Early and late port registers outside the window, as two lists
+proc ports_outside {window means} {
     sta::worst_slack_cmd max
-    set means [clock_means]
-    set pins {}
+    set early {}
+    set late {}
     foreach pin [port_register_clock_pins] {
-        set early [early_by $pin $means]
-        if {$early > $window} {
-            lappend pins $pin
-            puts [format "resize: port register %s %.3f ns before its clock's mean" [get_full_name $pin] [expr {$early * 1e9}]]
+        set before [early_by $means $pin]
+        set after [late_by $means $pin]
+        if {$before > $window} {
+            lappend early $pin
+            puts [format "resize: port register %s %.3f ns before its clock's mean" [get_full_name $pin] [expr {$before * 1e9}]]
+        } elseif {$after > $window} {
+            lappend late $pin
+            puts [format "resize: port register %s %.3f ns after its clock's mean" [get_full_name $pin] [expr {$after * 1e9}]]
         }
     }
-    return $pins
+    return [list $early $late]
 }
-proc pad_early_ports {cells pins window} {
-    set means [clock_means]
+proc pad_early_ports {cells pins window means} {
     foreach pin $pins {
         set name [get_full_name $pin]
         set term [sta::sta_to_db_pin $pin]
@@ -266,7 +243,7 @@ proc pad_early_ports {cells pins window} {
         foreach cell $cells {
             if {$cell ne [lindex $cells 0]} { replace_cell [get_cells $pad] $cell }
             sta::worst_slack_cmd max
-            set early [early_by $pin $means]
+            set early [early_by $means $pin]
             if {$early <= $window} break
         }
         puts [format "resize: port register %s padded by %s %s, now %.3f ns before the mean" $name $cell $pad [expr {$early * 1e9}]]
@@ -274,8 +251,57 @@ proc pad_early_ports {cells pins window} {
     }
 }
 
-set early_ports [early_port_pins $early_port_window]
-puts "resize: [llength $early_ports] port registers more than [expr {$early_port_window * 1e9}] ns before their clock's mean"
+# A late port register that sizing leaves outside the window moves up its
+# branch, one buffer at a time, to the first buffered net above it with
+# room under the fanout limit whose driver's output leaves the wire to the
+# register inside the window. The wire allowance, 0.02 ns and 0.1 ns a
+# millimetre, is that of the ECO stage. It never passes or hangs on a
+# clock gate, so its enable stays the same. Both nets are routed again.
+set rewired {}
+proc raise_port_register {pin window means} {
+    global fanout_limit rewired
+    set name [get_full_name $pin]
+    set term [sta::sta_to_db_pin $pin]
+    set own [$term getNet]
+    lassign [[$term getInst] getLocation] rx ry
+    set net $own
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+        set above [[[$driver getInst] findITerm A] getNet]
+        set above_driver [$above getFirstOutput]
+        if {$above_driver eq "NULL" || ![string match sg13g2_buf_* [[[$above_driver getInst] getMaster] getName]]} break
+        set net $above
+        if {[llength [$above getITerms]] - 1 >= $fanout_limit} continue
+        set source [$above_driver getInst]
+        lassign [$source getLocation] bx by
+        set distance [ord::dbu_to_microns [expr {abs($bx - $rx) + abs($by - $ry)}]]
+        set offset [late_by $means [get_pins [$source getName]/X]]
+        if {$offset + 0.02e-9 + $distance * 0.1e-12 > $window} continue
+        $term disconnect
+        $term connect $above
+        dict set rewired [$own getName] $own
+        dict set rewired [$above getName] $above
+        puts [format "resize: port register %s moved up to %s, whose driver is %.3f ns after the mean, %.0f um away" \
+            $name [$above getName] [expr {$offset * 1e9}] $distance]
+        return 1
+    }
+    puts "resize: port register $name has no net above it within the window"
+    return 0
+}
+proc quicken_late_ports {pins window means} {
+    foreach pin $pins {
+        speed_up_clock_paths [list $pin] $window [list late_by $means] "after the mean by"
+        sta::worst_slack_cmd max
+        if {[late_by $means $pin] > $window} { raise_port_register $pin $window $means }
+    }
+}
+
+set means [clock_means]
+lassign [ports_outside $port_window $means] early_ports late_ports
+set changed_ports [lmap pin [concat $early_ports $late_ports] {get_full_name $pin}]
+puts "resize: [llength $early_ports] port registers more than [expr {$port_window * 1e9}] ns before their clock's mean,\
+    [llength $late_ports] more than that after it"
 
 # Registers over the insertion limit. The specification holds every core
 # register's clock arrival to 3.0 ns at the slow corner with derate. In
@@ -310,12 +336,13 @@ proc late_clock_pins {limit} {
     }
     return $pins
 }
-proc speed_up_clock_paths {pins limit} {
+# The measure is a command that takes the pin and gives its time
+proc speed_up_clock_paths {pins limit measure label} {
     set larger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
     foreach pin $pins {
         set name [get_full_name $pin]
         set net [[sta::sta_to_db_pin $pin] getNet]
-        set time [slow_clock_arrival $pin]
+        set time [{*}$measure $pin]
         while {$time > $limit} {
             set driver [$net getFirstOutput]
             if {$driver eq "NULL"} break
@@ -326,7 +353,7 @@ proc speed_up_clock_paths {pins limit} {
                 set size [dict get $larger $master]
                 replace_cell [get_cells [$inst getName]] $size
                 sta::worst_slack_cmd max
-                set sized [slow_clock_arrival $pin]
+                set sized [{*}$measure $pin]
                 if {$sized >= $time} {
                     replace_cell [get_cells [$inst getName]] $master
                     sta::worst_slack_cmd max
@@ -335,11 +362,11 @@ proc speed_up_clock_paths {pins limit} {
                 }
                 set master $size
                 set time $sized
-                puts [format "resize: %s to %s, %s at %.3f ns" [$inst getName] $master $name [expr {$time * 1e9}]]
+                puts [format "resize: %s to %s, %s %s %.3f ns" [$inst getName] $master $name $label [expr {$time * 1e9}]]
             }
             set net [[$inst findITerm A] getNet]
         }
-        if {$time > $limit} { puts "resize: $name stays over the limit" }
+        if {$time > $limit} { puts "resize: $name stays over [expr {$limit * 1e9}] ns" }
     }
 }
 
@@ -355,7 +382,7 @@ puts "resize: [llength $long_drivers] logic cells on late paths over $long_wire_
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || [llength $slow_pins] || [llength $long_drivers]
-        || [llength $early_ports] || [llength $late_clocks]} {
+        || [llength $early_ports] || [llength $late_ports] || [llength $late_clocks]} {
     set places [cell_places]
     remove_fillers
     global_route -start_incremental
@@ -368,8 +395,9 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || [llength $slow
     check_placement
     if {[llength $slow_pins]} { buffer_slow_clock_pins sg13g2_buf_8 $slow_pins }
     if {[llength $long_drivers]} { buffer_long_wires sg13g2_buf_8 $long_drivers }
-    if {[llength $early_ports]} { pad_early_ports $early_port_cells $early_ports $early_port_window }
-    if {[llength $late_clocks]} { speed_up_clock_paths $late_clocks $late_clock_limit }
+    if {[llength $early_ports]} { pad_early_ports $early_port_cells $early_ports $port_window $means }
+    if {[llength $late_clocks]} { speed_up_clock_paths $late_clocks $late_clock_limit slow_clock_arrival "at" }
+    if {[llength $late_ports]} { quicken_late_ports $late_ports $port_window $means }
 
     if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
         repair_timing -setup -setup_margin $setup_margin -max_passes 4 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
@@ -386,8 +414,9 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || [llength $slow
     resize_figures repaired
     legalize_repairs $places
 
-    # The nets of every cell that is new, resized or moved lose their wires
-    set touched {}
+    # The nets of every cell that is new, resized or moved lose their wires,
+    # and so do the clock nets that a port register left or joined
+    set touched $rewired
     set changed 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -434,6 +463,18 @@ write_db $build/resize/resize.odb
 extract_corners $build/resize/resize.odb $build/resize/resize.spef
 read_corner_parasitics $build/resize/resize.spef
 resize_figures after
-puts "resize: [llength [late_clock_pins 3.0e-9]] register clock pins over 3.0 ns at the slow corner after the route"
-puts "resize: [llength [early_port_pins 0.5e-9]] port registers more than 0.5 ns before their clock's mean after the route"
+puts "resize: [llength [late_clock_pins $late_clock_limit]] register clock pins over [expr {$late_clock_limit * 1e9}] ns at the slow corner after the route"
+set means [clock_means]
+foreach name $changed_ports {
+    set before [early_by $means [get_pins $name]]
+    set side [expr {$before > 0 ? "before" : "after"}]
+    set offset [expr {$before > 0 ? $before : [late_by $means [get_pins $name]]}]
+    puts [format "resize: port register %s %.3f ns %s its clock's mean after the route" $name [expr {$offset * 1e9}] $side]
+}
+lassign [ports_outside $port_target $means] early_ports late_ports
+puts "resize: [llength $early_ports] port registers more than [expr {$port_target * 1e9}] ns before their clock's mean\
+    and [llength $late_ports] after it after the route"
+lassign [worst_port_offset $means] pin offset clock corner
+puts [format "resize: worst port register %s %.3f ns %s the %s mean at the %s corner after the route" $pin [expr {abs($offset) * 1e9}] \
+    [expr {$offset < 0 ? "before" : "after"}] $clock $corner]
 puts "resize: [llength [slow_clock_pins $clock_pin_slew]] clock pins over [expr {$clock_pin_slew * 1e9}] ns at the slow corner after the route"
