@@ -134,6 +134,7 @@ floorplan check with its fault case.
 | `make gds` | the flow on to scan stitching, clock tree, global route, the detour stage, detailed routing, the ECO stage, the resize stage, the final database and the GDS |
 | `make eco` | timing and electrical repair on the routed database, with incremental routing (part of `make gds` since route run 4) |
 | `make resize` | gate sizing on the ECO stage's extracted route, with the changed nets routed again (part of `make gds` since route run 7) |
+| `make final` | the final database and views, timed in each mode and at the typical corner, with the five figures of the flow's targets in `build/ardara_mc/final/margins.rpt` |
 | `make signoff` | `make gds`, the hand-off views, the whole `signoff run` and every own check below with its fault case (hours, outside CI) |
 | `make handoff` | LEF, Liberty and SPEF at the slow, typical and fast corners, netlist, SDC and GDS in `build/ardara_mc/handoff/` |
 | `make handoff-check` | reads the views back and compares the Liberty models' port timing with the flat analysis within 10 ps (`handoff-fault` must fail) |
