@@ -21,7 +21,7 @@ it has passed. The status below rests on sign-off run 5 on the database of
 route run 5 (RTL of commit 5e32c19) for the testbench, on sign-off and the
 project's own checks on route run 8b for the layout, on ``make model``
 (*Ardara-MC protocol models*, section 4) and on a build of the same testbench
-with Verilator's ``--assert``. Section 6 gives the figures behind each status.
+with Verilator's ``--assert``. Section 7 gives the figures behind each status.
 
 2 Findings of the first review
 ==============================
@@ -215,7 +215,79 @@ R3-6    Figures of the first estimate   low       The figures are given on the  
         specification.
 ======  ==============================  ========  ==============================  ======================  ======
 
-6 Notes on the status
+6 Review of the redrawn outline
+===============================
+
+The outline was redrawn once from the final cell area (specification,
+section 7.2). The plan's own review of the redraw gave R4-1 to R4-4, whose
+fixes are in the floorplan stage and its check. The new floorplan and the
+figures of route run 11, its confirmation run, were then given to one
+reviewer who had not worked on it, with the requirements and the
+specification, which gave R5-1 to R5-7.
+
+======  ==============================  ========  ==============================  ======================  ======
+ID      Failing case                    Severity  Fix                             Covered by              Status
+======  ==============================  ========  ==============================  ======================  ======
+R4-1    A core drawn at 4:3 gives a     high      The die is drawn at 4:3 (539    floorplan check on      fixed
+        die of 1.324, which the                   rows of 5701 sites, 1.3332),    route run 11
+        floorplan check fails, and                and the floorplan stage and     (outline and planned
+        the planned utilization at                its check take the measured     utilization 52.76%)
+        1.3 times synthesis reads                 growth of 1.47.
+        49.4%.
+R4-2    The added height lies between   high      The tree stage refuses a tree   tree stage of route     open
+        the south clock pin and the               over 2.77 ns. Leaf buffers of   run 11 (2.814 ns)
+        cluster, so a tree at 2.80 ns             the latest registers go up a
+        ends near 3.03 ns after                   size before padding.
+        routing.
+R4-3    A die-area band of 5.60 to      medium    The band is 5.75 to 5.92 mm2,   die 5.868 mm2 on route  fixed
+        6.01 mm2 allows 51.4 to 55.3%             and ``make check-utilization``  run 11
+        at today's cells.                         holds the final layout to
+                                                  52.5 to 53.5%.
+R4-4    Sized for exactly 53.0%, the    medium    The outline is sized for        ``make                  open
+        outline leaves less room                  52.7%.                          check-utilization`` on
+        before 53.5% than two routes                                              route run 11
+        of one placement differed by.
+R5-1    The latest register's group     high      As R4-2. Gates joined to the    tree stage of route     open
+        gate sits 2 um past the edge              trunk on their way to the tap   run 11 and its trials
+        of its tap square, so its                 were tried (all gates, and the
+        clock runs 117 um past it to              gate of the latest register
+        a tap buffer and back, one                alone) and not taken.
+        ``buf_16`` stage more.
+R5-2    The insertion budget of         medium    The budget is given again for   specification, section  open
+        section 9.4 allows for 2.6 mm             the redrawn outline from route  9.4
+        of channel path, and 421                  run 11.
+        registers lie beyond it on
+        route run 11 (farthest 2.94
+        mm). Rows R3-1, R3-3 and R3-5
+        rest on the old outline.
+R5-3    At route run 10b's cells the    medium    The final utilization is        ``make                  open
+        new core gives 52.65%, only               measured on route run 11. A     check-utilization`` on
+        8,300 um2 above 52.5%.                    smaller outline (538 rows of    route run 11
+                                                  5691 sites, 52.84%) is the
+                                                  alternative if it falls short.
+R5-4    337 of the 1,036 fill FIFO      medium    Not changed in this run. A      clock report of route   open
+        flops lie east of the                     placement region in the         run 11 (``axi_clk``)
+        cluster, not in the                       north-west, with a check item,
+        north-west, and the latest                or a corrected section 7.5.
+        ``axi_clk`` register arrives
+        at 2.83 ns at the tree stage.
+R5-5    The checks tell a wrong         low       Not changed. A floor on the     none                    open
+        outline only by its size:                 placed utilization (about
+        planned utilization repeats               47.6%) would show a thin
+        the floorplan's arithmetic                margin in CI.
+        and placed utilization has
+        no floor.
+R5-6    The integration note gives      low       The note is brought to the new  integration note        open
+        the RTL-freeze die and taps.              outline with the release that
+                                                  carries it.
+R5-7    The refused tree of route run   medium    The run record says that the    *Route run 11*          fixed
+        11 was copied to the tree                 refused tree was taken on by
+        stage's database name and                 hand for the confirmation run,
+        routed, so make treats it as              and no release is cut from it.
+        passed in that build folder.
+======  ==============================  ========  ==============================  ======================  ======
+
+7 Notes on the status
 =====================
 
 The testbench rows rest on sign-off run 5, in which all twelve testbench runs
