@@ -1026,11 +1026,47 @@ unset_case_analysis $test_controls
 repair_timing -hold -hold_margin 0.05 -max_passes 6
 set_case_analysis 0 $test_controls
 
+# ---------------------------------------------------------------------------
+# Legal placement and mirroring
+# ---------------------------------------------------------------------------
+# optimize_mirroring takes its candidates in the order of the nets'
+# addresses in memory. After the multithreaded repairs that order differs
+# from run to run, even with address randomization off, so one legal
+# placement came out with 30,324, 30,325 and 30,326 cells mirrored. A
+# session that has only read the database mirrors the same cells every
+# time, so the mirroring runs in one and its orientations are copied back.
+proc mirror_in_own_session {base} {
+    write_db $base.odb
+    set handle [open $base.tcl w]
+    puts $handle "read_db $base.odb"
+    puts $handle "optimize_mirroring"
+    puts $handle "set handle \[open $base.txt w\]"
+    puts $handle {foreach inst [[ord::get_db_block] getInsts] { puts $handle [list [$inst getName] [$inst getOrient] {*}[$inst getLocation]] }}
+    puts $handle {close $handle}
+    close $handle
+    exec openroad -no_init -no_splash -threads 1 -exit $base.tcl >& $base.log
+
+    set block [ord::get_db_block]
+    set changed 0
+    set handle [open $base.txt]
+    while {[gets $handle line] >= 0} {
+        lassign $line name orient x y
+        set inst [$block findInst $name]
+        if {[$inst getOrient] eq $orient && [$inst getLocation] eq [list $x $y]} continue
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        incr changed
+    }
+    close $handle
+    puts [exec grep {DPL-00[0-9]*\]} $base.log]
+    return $changed
+}
+
 global_connect
 pull_off_macros
 adopt_fenced_cells
 detailed_placement
-optimize_mirroring
+puts "cts: [mirror_in_own_session $build/cts/mirror] cells mirrored in a session of their own"
 check_placement -verbose
 
 # ---------------------------------------------------------------------------
