@@ -75,6 +75,9 @@ synthesis at 4 and 6 columns*.
 3 Other records
 ===============
 
+- *Repeatable stage builds*: why route runs 9 and 10 differ from the tree
+  stage on (the mirroring step), its fix, and each stage built again from
+  one input database and compared by dump (``make repeat-check``).
 - *Route run 10*: the run of this table's row 20 (route run 10b) and its
   ``make signoff`` (sign-off run 10, SIGNOFF PASS); ``route_r10.png`` is
   its layout and ``ir_r10.png`` its static IR drop at 1.25 times full load.

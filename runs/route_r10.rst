@@ -27,8 +27,8 @@ run 9, and the tree stage printed the same line. Global routing did not
 give the same result: before its repair it read -3.207 ns here and
 -5.378 ns in route run 9, and after the ECO stage setup stood at
 +0.008 ns against -0.289 ns. The two tree databases differ in their bytes
-although their figures agree. The cause of the difference was not traced;
-route run 9 was built over several commits in a working folder.
+although their figures agree. The cause was later traced to the mirroring
+step at the end of the tree stage (*Repeatable stage builds*).
 
 2 Early port register
 =====================
