@@ -53,7 +53,7 @@ build of the same stage inputs read global route at -6.022 ns before repair
 (route run 10: -3.207 ns) and ended 0.506 ns late on one port register, so
 its sign-off failed clocks. The tree stage's mirroring step was found to
 depend on the order of memory addresses after its multithreaded repairs
-(*Determinism of the flow stages*); it now runs in a session of its own.
+(*Repeatable stage builds*); it now runs in a session of its own.
 `make repeat-check STAGE=name` builds one stage twice and compares the
 databases. Two full builds that agree at every stage have not been shown
 yet.
