@@ -163,7 +163,8 @@ floorplan check with its fault case.
 | `make reset-x` | four-state reset simulation in Icarus (`reset-x-fault` must fail) |
 | `make reset-async` | asserts each reset with both clocks stopped and checks in Icarus that its domain's synchronizers, valid flags and crossing state clear at once (`reset-async-fault`, with two resets removed from copies of the RTL, must fail) |
 | `make victim-choice` | all twelve testbench runs with a checker bound into both lookup pipelines: no compare finds the LRU way of its set locked and the other way free (`victim-choice-fault`, with the chroma LRU writes held off, must fail) |
-| `make check-floorplan` | holds the placement to the floorplan and scan targets (`check-floorplan-fault` must fail) |
+| `make check-floorplan` | holds the placement to the floorplan and scan targets, the die to 2796.96 x 2097.90 um at 4:3 (`check-floorplan-fault`, with a bank moved and with the RTL-freeze outline, must fail) |
+| `make check-utilization` | holds the standard cells and macros of the final database to 52.5 to 53.5% of the core (`check-utilization-fault`, the final database at the RTL-freeze outline, must fail) |
 | `make repeat-check STAGE=name` | builds one stage twice from the build's input database under `repeat/` and compares the two databases by dump (`repeat-check-fault`, with one cell moved, must fail) |
 
 `build/` is a link to a folder under `/var/cache` in a working checkout and a
