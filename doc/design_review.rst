@@ -354,3 +354,13 @@ the final netlist of route run 8b. I-1 is covered by ``make hit-latency`` on
 the RTL of commit 5e32c19, which gave 7 cycles with the first row in one line
 and over two lines. No test covers R3-6, which changed only the text of the
 specification.
+
+R4-1 and R4-3 are covered by ``make check-floorplan`` on route run 11
+(outline 1.3332, planned utilization 52.76%, die 5.868 mm2). R4-4 and R5-3
+stay open: ``make check-utilization`` read 52.51% on route run 11's final
+database, 0.01 points above the floor, so the outline was fixed at 538 rows
+of 5691 sites (5.847 mm2), where the same cells give 52.70%; no layout on
+the fixed outline has been routed yet. R4-2 and R5-1 stay open with the tree
+stage at 2.814 ns against 2.77 ns on route run 11, whose final insertion
+delay was 2.881 ns (``make clock-report``), within the flow's target of
+2.95 ns (*Route run 11*, sections 3 and 4).

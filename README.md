@@ -24,6 +24,21 @@ rows A and B, each filled by its aligner and interpolator. The tag RAMs lie
 below the banks on the west, the list RAMs in the south-west and the output
 RAMs in the south-east, with the cells shaded by density.
 
+**Outline:** the outline is redrawn from the final cell area (specification,
+section 7.2) and fixed at 538 rows of 5691 sites, a die of 2792.16 x 2094.12
+um at 4:3. Route run 11, the confirmation run on the first redraw (539 rows
+of 5701 sites), reached the final database with 52.51% utilization and every
+flow target met (setup +0.112 ns, hold +0.048 ns, port register 0.436 ns,
+insertion 2.881 ns, clock-pin slew 98.6 ps), but its `signoff run` printed
+SIGNOFF FAIL on `electrical`: one SRAM data input at 0.628 ns of slew
+against 0.595 ns (*Route run 11*). The resize stage now buffers the driver
+of such a net. The fixed outline was sized from route run 11's cells (52.70%).
+Route run 11's tree stage read 2.814 ns against the stage's ceiling of
+2.77 ns, and its refused tree was taken on by hand, so the flow at this
+commit stops at the tree stage until the tree is brought under 2.77 ns
+(design review, R4-2 and R5-1). The results below are those of route run
+10b on the RTL-freeze outline unless a row names route run 11.
+
 **Status: route run 10b passes sign-off (sign-off run 10, SIGNOFF PASS).
 Release 1.1 (commit f919b15, route run 8b) is the last release.** The release run on route run 10b (`signoff run --release -j 8`, commit 01fb6c5) also printed SIGNOFF PASS; the release is not cut until the integration note, which describes route run 8b, is brought to it.
 Route run 10 is the whole flow from an empty build folder in a fresh clone,
@@ -86,7 +101,7 @@ Each figure names the run that gave it. Runs are recorded in `runs/`. Route run 
 | Static IR drop | at most 2% at 1.25 times full load (1.6% at full load) | 0.51% on VDD and on VSS at 1.25 times full load (`make ir-report`); 0.23% worst rail at full load in sign-off `ir` | `make ir-report` and sign-off run 10, route run 10b |
 | Idle standard-cell power | at most 14% of full load | 2.3% (1.06 against 45.02 mW of cells, typical corner) | `make power-report`, route run 10b |
 | Partial load (480i) power | at most 35% of full load, macros included | 14.4% (7.61 against 52.68 mW; macro share from the SRAM Liberty models, an estimate) | `make power-report`, route run 10b |
-| Utilization | 53% | 57.2% on the final layout (1.737 mm2 of cells and 1.200 mm2 of macros over 5.132 mm2 of core) (miss; 59.5% on route run 8b) | sign-off run 10, route run 10b |
+| Utilization | 53% | 57.2% on the final layout of route run 10b (1.737 mm2 of cells and 1.200 mm2 of macros over 5.132 mm2 of core) (miss; 59.5% on route run 8b); 52.51% on route run 11 (1.728 mm2 of cells over 5.575 mm2), 52.70% for its cells on the fixed outline | sign-off run 10, route run 10b; `make check-utilization`, route run 11 |
 | Cells | corrected to 53,382 synthesized less buffers (specification, section 7.2) | 54,138 less buffers and ties, 81,445 placed | sign-off run 10, route run 10b |
 | Scan | 12 chains within 10% | 1,145 to 1,146 flops, 0.1% apart, one lockup latch | `make check-floorplan`, route run 10b |
 | Scan shift through every chain | every chain flushes | all 12 chains flush | `make scan-shift`, route run 10b final netlist |
