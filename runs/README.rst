@@ -22,7 +22,13 @@ flow on the RTL of commit 721ad93 in a working build folder, with
 sign-off's figures from sign-off run 9 (*Route run 9*). Run 20 is the
 whole flow from an empty build folder in a fresh clone with the resize
 stage of commit 080d1aa (route run 10b), with sign-off's figures from
-sign-off run 10 (hold +0.0019 ns). n/r is not recorded.
+sign-off run 10 (hold +0.0019 ns). Run 21 is route run 11, the
+confirmation run of the redrawn outline, whose figures are those of its
+final stage; its tree stage was refused at 2.814 ns and taken on by hand,
+and its sign-off failed ``electrical`` on one SRAM input pin. Route run
+10c, the resize and final stages of commit ed611f6 on route run 10's ECO
+database, is described in the specification, section 9.8. n/r is not
+recorded.
 
 =====  ===========  ==============  ==========  =========  =====  ========  =====  ==========================  ============
 Run    Stage        RTL commit      WNS (ns)    TNS (ns)   Hold   Overflow  DRC    Area (placed cells, um2)    Record
@@ -60,6 +66,8 @@ Run    Stage        RTL commit      WNS (ns)    TNS (ns)   Hold   Overflow  DRC 
                                                                                                                record
 20     routed, GDS  721ad93         +0.126      0.0        +0.00  0         0      81,445 cells, util. 57.2%   route run 10
                                                                                                                record
+21     routed, GDS  721ad93         +0.112      0.0        +0.05  0         0      81,278 cells, util. 52.5%   route run 11
+                                                                                                               record
 =====  ===========  ==============  ==========  =========  =====  ========  =====  ==========================  ============
 
 Runs 1 and 2 used the working tree while the cache RTL was still being
@@ -75,6 +83,10 @@ synthesis at 4 and 6 columns*.
 3 Other records
 ===============
 
+- *Route run 11*: the run of this table's row 21, the confirmation run of
+  the redrawn outline, with its tree-stage trials and its ``signoff run``;
+  ``route_r11.png`` is its layout and ``ir_r11.png`` its static IR drop at
+  1.25 times full load.
 - *Hand-off views of route run 10b*: plain hand-off SDCs and ``shift``
   models written from route run 10b and read back, with the fault test.
 - *Repeatable stage builds*: why route runs 9 and 10 differ from the tree
