@@ -15,12 +15,13 @@ set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 # ---------------------------------------------------------------------------
 # Outline
 # ---------------------------------------------------------------------------
-# The die is 4:3 with the core one margin inside it. It is sized for 52.7%
-# of the core at the cell growth measured from synthesis to the final layout
-# (1.47 times), and then held in whole rows and sites, so that synthesis no
-# longer moves the power taps and pins.
-set rows        539
-set sites       5701
+# The die is 4:3 with the core one margin inside it, held in whole rows and
+# sites so that synthesis does not move the power taps and pins. A core of
+# 539 rows, drawn for 52.7% at 1.47 times the synthesized cells, left the
+# final cells of its confirmation run at 52.51%. One row and ten sites less
+# bring those cells to 52.7% at exactly 4:3.
+set rows        538
+set sites       5691
 set margin      30.24
 set growth      1.47
 set site_width  0.48

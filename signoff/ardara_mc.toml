@@ -99,5 +99,5 @@ reason = "the block issues only IDs 0 and 1, so the upper ID bits of a read beat
 workload = "test=workload"
 from_ns  = "steady_from_ns"
 to_ns    = "steady_to_ns"
-sources.VDD = [["TopMetal2", 466.16, 2090.66], ["TopMetal2", 1398.48, 2090.66], ["TopMetal2", 2330.80, 2090.66], ["TopMetal2", 466.16, 7.24], ["TopMetal2", 1398.48, 7.24], ["TopMetal2", 2330.80, 7.24]]
-sources.VSS = [["TopMetal2", 466.16, 2076.66], ["TopMetal2", 1398.48, 2076.66], ["TopMetal2", 2330.80, 2076.66], ["TopMetal2", 466.16, 21.24], ["TopMetal2", 1398.48, 21.24], ["TopMetal2", 2330.80, 21.24]]
+sources.VDD = [["TopMetal2", 465.36, 2086.88], ["TopMetal2", 1396.08, 2086.88], ["TopMetal2", 2326.80, 2086.88], ["TopMetal2", 465.36, 7.24], ["TopMetal2", 1396.08, 7.24], ["TopMetal2", 2326.80, 7.24]]
+sources.VSS = [["TopMetal2", 465.36, 2072.88], ["TopMetal2", 1396.08, 2072.88], ["TopMetal2", 2326.80, 2072.88], ["TopMetal2", 465.36, 21.24], ["TopMetal2", 1396.08, 21.24], ["TopMetal2", 2326.80, 21.24]]
