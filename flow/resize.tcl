@@ -371,7 +371,7 @@ proc speed_up_clock_paths {pins limit measure label} {
 }
 
 set late_clocks [late_clock_pins $late_clock_limit]
-puts "resize: [llength $late_clocks] register clock pins over [expr {$late_clock_limit * 1e9}] ns at the slow corner"
+puts [format "resize: %d register clock pins over %.3f ns at the slow corner" [llength $late_clocks] [expr {$late_clock_limit * 1e9}]]
 
 set slow_pins [slow_clock_pins $clock_pin_slew]
 puts "resize: [llength $slow_pins] clock pins over [expr {$clock_pin_slew * 1e9}] ns at the slow corner"
@@ -379,9 +379,18 @@ puts "resize: [llength $slow_pins] clock pins over [expr {$clock_pin_slew * 1e9}
 set long_drivers [late_long_wire_drivers $setup_margin $long_wire_slew $long_wire_span]
 puts "resize: [llength $long_drivers] logic cells on late paths over $long_wire_slew ns of output slew and $long_wire_span um of net span"
 
+# Slew and capacitance violations on the extraction. In route run 11 a scan
+# flop (sdfrbpq_1) drove 0.628 ns of slew through a long wire into A_DIN[42]
+# of a chroma bank, whose pin allows 0.595 ns, and no stage before this one
+# mended it. The driver of each such net gets a buf_8 on its output.
+tee -variable electrical_report -quiet {report_check_types -max_slew -max_capacitance -violators}
+set electrical_violations [regexp -all -line {\(VIOLATED\)} $electrical_report]
+puts "resize: $electrical_violations slew and capacitance violations on the extraction"
+
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || [llength $slow_pins] || [llength $long_drivers]
+        || $electrical_violations
         || [llength $early_ports] || [llength $late_ports] || [llength $late_clocks]} {
     set places [cell_places]
     remove_fillers
@@ -393,6 +402,12 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || [llength $slow
     # check_placement reads the rows for insert_buffer's legalizer, once
     # before any buffer goes in
     check_placement
+    # The drivers of violations go first, because their buffering runs
+    # check_placement, which fails on the unlegalized buffers of the
+    # steps below.
+    if {$electrical_violations} {
+        puts "resize: [buffer_violating_drivers sg13g2_buf_8] drivers of slew and capacitance violations buffered"
+    }
     if {[llength $slow_pins]} { buffer_slow_clock_pins sg13g2_buf_8 $slow_pins }
     if {[llength $long_drivers]} { buffer_long_wires sg13g2_buf_8 $long_drivers }
     if {[llength $early_ports]} { pad_early_ports $early_port_cells $early_ports $port_window $means }
