@@ -27,13 +27,14 @@ In its abstract the ``cmd_*`` pins lie 3.78 um higher (y 835.80 to
 signal pin and the twelve TopMetal2 taps are where route run 8b put them.
 Its figures are in *Route run 10* and in the README.
 
-The next release moves to a redrawn outline. Its die is 2796.96 x 2097.90
-um (5.868 mm2), 4:3 at 52.7% of the core, with the same edges for every
-interface. Every pin position, the ``clk`` and ``rst_n`` pins (x = 1398.72
-and 1408.32 um), the command and AXI pin ranges and the twelve TopMetal2
-taps (x = 466.16, 1398.48 and 2330.80 um) change with it, as given in the
-*Ardara-MC block specification*, sections 7.6 and 7.7. Route run 11 is the
-first layout on it and has not been released.
+The next release moves to a redrawn outline. Its die is 2792.16 x 2094.12
+um (5.847 mm2), 4:3, sized for 52.7% of the core, with the same edges for
+every interface. Every pin position, the ``clk`` and ``rst_n`` pins (x =
+1396.32 and 1405.92 um), the command and AXI pin ranges and the twelve
+TopMetal2 taps (x = 465.36, 1396.08 and 2326.80 um) change with it, as given
+in the *Ardara-MC block specification*, sections 7.6 and 7.7. Route run 11
+was routed on a first redraw one row and ten sites larger and has not been
+released.
 
 2 Pins
 ======

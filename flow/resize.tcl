@@ -478,7 +478,7 @@ write_db $build/resize/resize.odb
 extract_corners $build/resize/resize.odb $build/resize/resize.spef
 read_corner_parasitics $build/resize/resize.spef
 resize_figures after
-puts "resize: [llength [late_clock_pins $late_clock_limit]] register clock pins over [expr {$late_clock_limit * 1e9}] ns at the slow corner after the route"
+puts [format "resize: %d register clock pins over %.3f ns at the slow corner after the route" [llength [late_clock_pins $late_clock_limit]] [expr {$late_clock_limit * 1e9}]]
 set means [clock_means]
 foreach name $changed_ports {
     set before [early_by $means [get_pins $name]]

@@ -146,3 +146,55 @@ the RTL-freeze outline as it must (57.05%). ``make clock-report`` passed
 99 ps on ``core_clk`` and 82 ps on ``axi_clk`` at the typical corner), and
 its fault case failed as it must. ``make scan-shift`` flushed all twelve
 chains.
+
+``signoff run signoff/ardara_mc.toml -j 8`` on the final database (at
+commit 16e946c's flow with the resize and final stages of commit ed611f6,
+run from the working folder at commit 4a3af1b and later documentation
+commits) printed::
+
+    FAIL  electrical   17 of 19 items passed, 361 s
+            fail slew/func/slow_1p08V_125C: 1 pins over; worst u_ref_cache.u_bank_chroma1.u_macro/A_DIN[42] 0.6281 ns (at most 0.5952)
+            fail slew/shift/slow_1p08V_125C: 1 pins over; worst u_ref_cache.u_bank_chroma1.u_macro/A_DIN[42] 0.6281 ns (at most 0.5952)
+    PASS  slack        36 of 36 items passed, 364 s
+    PASS  clocks       16 of 16 items passed, 629 s
+    PASS  drc          3 of 3 items passed, 3715 s
+    FAIL  record       22 of 26 items passed, 0 s
+            fail core_area_um2: 5.5754e+06, recorded as 5.132e+06 (within 1.03e+05)
+            fail die_area_um2: 5.8677e+06, recorded as 5.4127e+06 (within 1.08e+05)
+            fail excepted_endpoints: 1526, recorded as 1532 (within 0.02)
+            fail wire_length_um: 6.4855e+06, recorded as 6.3508e+06 (within 1.27e+05)
+    SIGNOFF FAIL ardara_mc (not signed off): 28 passed; failed: electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+Sign-off read setup +0.11229 ns, hold +0.047822 ns, 1.7293 mm2 of cells and
+53.361 mW, and passed ``lvs``, ``ir``, ``mutants``, ``clocks`` and ``drc``
+(all rules). The ``record`` figures are those of route run 10b on the
+RTL-freeze outline; ``runs/signoff.csv`` is renewed on the release run of
+the fixed outline, not on this run.
+
+The own checks of ``make signoff`` that were run on this database passed
+except the clock-gate walk, which found the same 672 registers as on route
+run 10b (pending row ``clock_gates``): ``make power-report`` (idle 2.1%,
+partial 14.3%, full load 52.7 mW), ``make ir-report`` (0.68% on VDD and
+0.59% on VSS at 1.25 times full load, against 0.51% on route run 10b, for
+the longer straps of the larger die), ``make ir-map``, ``make
+check-floorplan`` and those above. The hand-off views, ``make hit-latency``
+and the four-state and testbench checks of ``make signoff`` were not run on
+this run.
+
+6 Fixes after the run
+=====================
+
+Two changes follow from this run.
+
+- The outline is fixed at 538 rows of 5691 sites (die 2792.16 x 2094.12
+  um, exactly 4:3), where this run's 1.728 mm2 of cells give 52.70%
+  instead of 52.51% (commit a3f9f2b). ``make check-floorplan`` passed on
+  its placement, with the power taps at 465.36, 1396.08 and 2326.80 um.
+- The resize stage buffers the driver of every slew or capacitance
+  violation on the ECO stage's extraction (commit a1947aa). On this run's
+  ECO database, with 4 routing threads, it read the one violation, buffered
+  its driver, and its repair ended at slew 0 on its estimate.
+
+Neither has a routed layout on the fixed outline yet, and the tree stage
+will refuse the fixed outline's tree if it lies over 2.77 ns, as this
+run's did.
