@@ -192,8 +192,12 @@ Two changes follow from this run.
   its placement, with the power taps at 465.36, 1396.08 and 2326.80 um.
 - The resize stage buffers the driver of every slew or capacitance
   violation on the ECO stage's extraction (commit a1947aa). On this run's
-  ECO database, with 4 routing threads, it read the one violation, buffered
-  its driver, and its repair ended at slew 0 on its estimate.
+  ECO database, with 4 routing threads, it read the one violation and
+  buffered its driver, and the final stage's ``func`` session then read::
+
+      final: func, insertion 2.881 ns, slow setup 0.106/0.000 hold 0.195/0.000, fast setup 2.547/0.000 hold 0.048/0.000, slew 0 cap 0 fanout 0
+
+  Sign-off was not run on that database.
 
 Neither has a routed layout on the fixed outline yet, and the tree stage
 will refuse the fixed outline's tree if it lies over 2.77 ns, as this
