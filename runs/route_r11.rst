@@ -199,6 +199,14 @@ Two changes follow from this run.
 
   Sign-off was not run on that database.
 
-Neither has a routed layout on the fixed outline yet, and the tree stage
-will refuse the fixed outline's tree if it lies over 2.77 ns, as this
-run's did.
+Neither has a routed layout on the fixed outline yet. The fixed outline's
+placement (worst setup -0.023 ns, stitch -0.019 ns) was taken through the
+tree stage of commit a1947aa, which refused its tree::
+
+    cts: 197 leaf buffers of the latest registers sized up, latest core_clk register 3.032 to 2.947 ns
+    cts: insertion 2.912 ns, register spread 1.559 ns, slow setup -0.014/-0.043 hold -0.042/-0.265, fast setup 2.279/0.000 hold -0.020/-0.109, slew 7 cap 13 fanout 0, 555 gates
+    Error: cts.tcl, 1200 cts: insertion 2.912 ns over the ceiling of 2.77 ns for this stage
+
+The tree of the same flow thus moves by 0.1 ns between two placements of
+near-equal outlines, and neither meets the ceiling. The tree is the open
+item of the next run.
