@@ -85,3 +85,28 @@ repeat-check-fault:
 	moved=$$(sed -n 's/^dump_db: moved \([^ ]*\) .*/\1/p' $(REPEAT_FAULT_DIR)/damaged.log); \
 	test -n "$$moved" && grep -qF "> inst $$moved " $(REPEAT_FAULT_DIR)/compare.log
 	@echo "repeat-check-fault: the dump with a moved cell failed the comparison as it must"
+
+# ---------------------------------------------------------------------------
+# Two whole builds compared stage by stage
+# ---------------------------------------------------------------------------
+# make compare-builds OTHER=path/to/ardara_mc compares the output of every
+# stage in BUILD_DIR with the same output in OTHER by canonical dump, and
+# fails if any differs or is missing. It uses the dump and the comparison of
+# repeat-check, whose fault case is repeat-check-fault.
+COMPARE_DIR := $(BUILD_DIR)/compare
+
+.PHONY: compare-builds
+compare-builds:
+	@test -n "$(OTHER)" || { echo "compare-builds: name the other build folder as OTHER="; exit 1; }
+	rm -rf $(COMPARE_DIR); mkdir -p $(COMPARE_DIR)
+	@status=0; for stage in $(REPEAT_STAGES); do \
+	    $(MAKE) --no-print-directory -f Makefile compare-stage STAGE=$$stage OTHER=$(OTHER) || status=1; \
+	done; \
+	if [ $$status = 0 ]; then echo "compare-builds: every stage identical"; else echo "compare-builds: FAIL"; fi; exit $$status
+
+.PHONY: compare-stage
+compare-stage:
+	@for folder in $(BUILD_DIR) $(OTHER); do test -f $$folder/$(REPEAT_OUTPUT) || { echo "compare-builds: $$folder/$(REPEAT_OUTPUT) is missing"; exit 1; }; done
+	@$(call repeat_dump,$(BUILD_DIR)/$(REPEAT_OUTPUT),$(COMPARE_DIR)/$(STAGE).a.dump)
+	@$(call repeat_dump,$(OTHER)/$(REPEAT_OUTPUT),$(COMPARE_DIR)/$(STAGE).b.dump)
+	@$(call repeat_compare,$(COMPARE_DIR)/$(STAGE).a.dump,$(COMPARE_DIR)/$(STAGE).b.dump,$(STAGE) of both builds)
