@@ -234,11 +234,13 @@ R4-1    A core drawn at 4:3 gives a     high      The die is drawn at 4:3 (539  
         the planned utilization at                its check take the measured     utilization 52.76%)
         1.3 times synthesis reads                 growth of 1.47.
         49.4%.
-R4-2    The added height lies between   high      The tree stage refuses a tree   tree stage of route     open
-        the south clock pin and the               over 2.77 ns. Leaf buffers of   run 11 (2.814 ns)
-        cluster, so a tree at 2.80 ns             the latest registers go up a
-        ends near 3.03 ns after                   size before padding.
-        routing.
+R4-2    The added height lies between   high      The tree stage refuses a tree   tree stage of route     fixed
+        the south clock pin and the               over 2.77 ns. Leaf buffers of   run 12 (2.754 ns);
+        cluster, so a tree at 2.80 ns             the latest registers go up a    route run 11 read
+        ends near 3.03 ns after                   size before padding, and a      2.814 ns
+        routing.                                  trunk buffer drives at most
+                                                  one spacing of wire over all
+                                                  its branches.
 R4-3    A die-area band of 5.60 to      medium    The band is 5.75 to 5.92 mm2,   die 5.868 mm2 on route  fixed
         6.01 mm2 allows 51.4 to 55.3%             and ``make check-utilization``  run 11
         at today's cells.                         holds the final layout to
@@ -247,12 +249,13 @@ R4-4    Sized for exactly 53.0%, the    medium    The outline is sized for      
         outline leaves less room                  52.7%.                          check-utilization`` on
         before 53.5% than two routes                                              route run 11
         of one placement differed by.
-R5-1    The latest register's group     high      As R4-2. Gates joined to the    tree stage of route     open
-        gate sits 2 um past the edge              trunk on their way to the tap   run 11 and its trials
-        of its tap square, so its                 were tried (all gates, and the
-        clock runs 117 um past it to              gate of the latest register
-        a tap buffer and back, one                alone) and not taken.
-        ``buf_16`` stage more.
+R5-1    The latest register's group     high      As R4-2. Gates joined to the    tree stage of route     fixed
+        gate sits 2 um past the edge              trunk on their way to the tap   run 12 and its trials
+        of its tap square, so its                 were tried (all gates, and the  (the far west gate
+        clock runs 117 um past it to              gate of the latest register     2.802 ns before the
+        a tap buffer and back, one                alone) and not taken. The       leaf step, level with
+        ``buf_16`` stage more.                    trunk rule of R4-2 takes that   the next branch)
+                                                  branch 0.10 ns earlier.
 R5-2    The insertion budget of         medium    The budget is given again for   specification, section  open
         section 9.4 allows for 2.6 mm             the redrawn outline from route  9.4
         of channel path, and 421                  run 11.

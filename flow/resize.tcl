@@ -310,11 +310,14 @@ puts "resize: [llength $early_ports] port registers more than [expr {$port_windo
 # of 0.29 pF of leaf wire, drives 0.147 pF through 0.392 ns with 0.248 ns
 # of slew, and the ECO stage's buf_8 beside the clock pin adds 0.181 ns.
 # Each buffer between such a register and its group gate goes one size up,
-# from the register upwards, until the register is inside late_clock_limit.
+# from the register upwards, until the register is inside late_clock_target.
 # A size that makes the register later is taken back: on that register a
 # buf_16 beside the clock pin loaded the weak leaf buffer and added 11 ps.
-# The limit keeps 0.05 ns of the 3.0 for the reroute of the resized nets.
-set late_clock_limit 2.95e-9
+# The flow's target is 2.95 ns after the route, and the registers are
+# sized to 2.89 ns on the estimate: in route run 12 a register sized to
+# 2.921 ns came out at 2.976 ns after the reroute of its resized nets.
+set late_clock_limit  2.95e-9
+set late_clock_target 2.89e-9
 proc slow_clock_arrival {pin} {
     dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] {
         lassign $key clock corner edge
@@ -342,7 +345,10 @@ proc speed_up_clock_paths {pins limit measure label} {
     foreach pin $pins {
         set name [get_full_name $pin]
         set net [[sta::sta_to_db_pin $pin] getNet]
+        # The arrivals are stale after the parasitics are read again
+        sta::worst_slack_cmd max
         set time [{*}$measure $pin]
+        puts [format "resize: %s %s %.3f ns before sizing" $name $label [expr {$time * 1e9}]]
         while {$time > $limit} {
             set driver [$net getFirstOutput]
             if {$driver eq "NULL"} break
@@ -370,8 +376,8 @@ proc speed_up_clock_paths {pins limit measure label} {
     }
 }
 
-set late_clocks [late_clock_pins $late_clock_limit]
-puts [format "resize: %d register clock pins over %.3f ns at the slow corner" [llength $late_clocks] [expr {$late_clock_limit * 1e9}]]
+set late_clocks [late_clock_pins $late_clock_target]
+puts [format "resize: %d register clock pins over %.3f ns at the slow corner" [llength $late_clocks] [expr {$late_clock_target * 1e9}]]
 
 set slow_pins [slow_clock_pins $clock_pin_slew]
 puts "resize: [llength $slow_pins] clock pins over [expr {$clock_pin_slew * 1e9}] ns at the slow corner"
@@ -411,7 +417,7 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || [llength $slow
     if {[llength $slow_pins]} { buffer_slow_clock_pins sg13g2_buf_8 $slow_pins }
     if {[llength $long_drivers]} { buffer_long_wires sg13g2_buf_8 $long_drivers }
     if {[llength $early_ports]} { pad_early_ports $early_port_cells $early_ports $port_window $means }
-    if {[llength $late_clocks]} { speed_up_clock_paths $late_clocks $late_clock_limit slow_clock_arrival "at" }
+    if {[llength $late_clocks]} { speed_up_clock_paths $late_clocks $late_clock_target slow_clock_arrival "at" }
     if {[llength $late_ports]} { quicken_late_ports $late_ports $port_window $means }
 
     if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {

@@ -164,24 +164,50 @@ The rebuilt global route read as route run 10 at each step::
 so the 2.2 ns between route runs 9 and 10 before repair came from the two
 mirrored flops alone.
 
-6 Not checked
+6 Two builds from empty folders
+===============================
+
+Route run 12 (``make signoff``) and a second build of the same commit
+(``make gds``) ran in two fresh clones of commit 06a75d3, each with an
+empty build folder and the Makefile's thread counts, started 17 minutes
+apart on the same machine. ``make compare-builds`` (commit b9796ea) dumps
+the output of every stage of both folders as above and compares them::
+
+    repeat-check: synth of both builds identical, 380247 lines
+    repeat-check: floorplan of both builds identical, 318076 lines
+    repeat-check: scan of both builds identical, 318076 lines
+    repeat-check: pdn of both builds identical, 531931 lines
+    repeat-check: place of both builds identical, 597030 lines
+    repeat-check: stitch of both builds identical, 643303 lines
+    repeat-check: cts of both builds identical, 686091 lines
+    repeat-check: groute of both builds identical, 1508156 lines
+    repeat-check: detour of both builds identical, 1508156 lines
+    repeat-check: droute of both builds identical, 3482853 lines
+    repeat-check: eco of both builds identical, 3506193 lines
+    repeat-check: resize of both builds identical, 3542105 lines
+    repeat-check: final of both builds identical, 3542105 lines
+    repeat-check: gds of both builds identical, 1017288 lines
+    compare-builds: every stage identical
+
+The target uses the dump and comparison of ``repeat-check``, whose fault
+case (``repeat-check-fault``) fails on a moved cell as shown in section 5.
+The placement, stitch and tree databases of both builds are also equal by
+dump to those of the 538-row build of commit a1947aa and of the tree
+trial that became commit b9796ea (*Route run 12*, section 3), so the
+placement stage gave one result in three builds.
+
+7 Not checked
 =============
 
-- The stages after the tree were not built on the fixed tree, so no
-  routed figures exist yet for the tree with 30,325 mirrored cells, and
-  sign-off was not run on it. Each later stage was checked on route run
-  10's input database for that stage instead.
-- Except for the tree stage, each stage was built once more and compared
-  with route run 10, not twice with ``make repeat-check``, to stay within
-  8 threads. The serial path of the target (detailed routing, ECO and
-  resize stages, one copy at a time) has not been run.
+- Builds at other thread counts than the Makefile's were not compared.
 - The placement stage still runs ``optimize_mirroring`` in the session of
-  its multithreaded steps. Its four builds agree, but nothing holds it to
-  that.
+  its multithreaded steps. Its builds agree (four on the RTL-freeze
+  outline, three on the fixed outline), but nothing holds it to that.
 - Builds on another machine or with another OpenROAD or Yosys build were
   not compared.
 - The dump covers instances, ports, nets, wires, vias, patches, routing
   guides and special wires. It leaves out rows, tracks, blockages,
   properties and the database's own object ids, so two databases can
-  differ in those with equal dumps. Every database above except the two
-  tree databases before the fix was also equal byte for byte.
+  differ in those with equal dumps. Every database of section 5 except
+  the two tree databases before the fix was also equal byte for byte; the
+  databases of section 6 were compared by dump alone.
