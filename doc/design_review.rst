@@ -245,9 +245,9 @@ R4-3    A die-area band of 5.60 to      medium    The band is 5.75 to 5.92 mm2, 
         6.01 mm2 allows 51.4 to 55.3%             and ``make check-utilization``  run 11
         at today's cells.                         holds the final layout to
                                                   52.5 to 53.5%.
-R4-4    Sized for exactly 53.0%, the    medium    The outline is sized for        ``make                  open
+R4-4    Sized for exactly 53.0%, the    medium    The outline is sized for        ``make                  fixed
         outline leaves less room                  52.7%.                          check-utilization`` on
-        before 53.5% than two routes                                              route run 11
+        before 53.5% than two routes                                              route run 12 (52.82%)
         of one placement differed by.
 R5-1    The latest register's group     high      As R4-2. Gates joined to the    tree stage of route     fixed
         gate sits 2 um past the edge              trunk on their way to the tap   run 12 and its trials
@@ -263,11 +263,11 @@ R5-2    The insertion budget of         medium    The budget is given again for 
         route run 11 (farthest 2.94
         mm). Rows R3-1, R3-3 and R3-5
         rest on the old outline.
-R5-3    At route run 10b's cells the    medium    The final utilization is        ``make                  open
-        new core gives 52.65%, only               measured on route run 11. A     check-utilization`` on
-        8,300 um2 above 52.5%.                    smaller outline (538 rows of    route run 11
-                                                  5691 sites, 52.84%) is the
-                                                  alternative if it falls short.
+R5-3    At route run 10b's cells the    medium    The final utilization is        ``make                  fixed
+        new core gives 52.65%, only               measured on route run 11, and   check-utilization`` on
+        8,300 um2 above 52.5%.                    the outline was fixed at the    route run 12 (52.82%,
+                                                  smaller one (538 rows of 5691   0.32 points above the
+                                                  sites).                         floor)
 R5-4    337 of the 1,036 fill FIFO      medium    Not changed in this run. A      clock report of route   open
         flops lie east of the                     placement region in the         run 11 (``axi_clk``)
         cluster, not in the                       north-west, with a check item,
@@ -359,11 +359,14 @@ and over two lines. No test covers R3-6, which changed only the text of the
 specification.
 
 R4-1 and R4-3 are covered by ``make check-floorplan`` on route run 11
-(outline 1.3332, planned utilization 52.76%, die 5.868 mm2). R4-4 and R5-3
-stay open: ``make check-utilization`` read 52.51% on route run 11's final
-database, 0.01 points above the floor, so the outline was fixed at 538 rows
-of 5691 sites (5.847 mm2), where the same cells give 52.70%; no layout on
-the fixed outline has been routed yet. R4-2 and R5-1 stay open with the tree
-stage at 2.814 ns against 2.77 ns on route run 11, whose final insertion
-delay was 2.881 ns (``make clock-report``), within the flow's target of
-2.95 ns (*Route run 11*, sections 3 and 4).
+(outline 1.3332, planned utilization 52.76%, die 5.868 mm2). ``make
+check-utilization`` read 52.51% on route run 11's final database, 0.01
+points above the floor, so the outline was fixed at 538 rows of 5691 sites
+(5.847 mm2). On route run 12, the first layout on it, the check read 52.82%
+(1.735 mm2 of cells), which covers R4-4 and R5-3. R4-2 and R5-1 are covered
+by route run 12's tree stage, 2.754 ns against its ceiling of 2.77 ns, after
+the trunk rule of commit b9796ea (*Route run 12*, section 2). Its final
+database read 3.069 ns of insertion, over the limit, from a fault of the
+resize stage that the same record gives; with the fix the resize and final
+stages on its ECO database read 2.961 ns (route run 12b), inside the limit
+and 11 ps over the flow's target.

@@ -27,8 +27,13 @@ confirmation run of the redrawn outline, whose figures are those of its
 final stage; its tree stage was refused at 2.814 ns and taken on by hand,
 and its sign-off failed ``electrical`` on one SRAM input pin. Route run
 10c, the resize and final stages of commit ed611f6 on route run 10's ECO
-database, is described in the specification, section 9.8. n/r is not
-recorded.
+database, is described in the specification, section 9.8. Run 22 is
+route run 12, ``make signoff`` in a fresh clone of commit 06a75d3 with an
+empty build folder, the first layout on the fixed outline, whose figures
+are those of its final stage; a second build of the same commit agreed
+with it at every stage. Run 23 is route run 12b, the resize and final
+stages of commit b685dd7 on route run 12's ECO database in a scratch
+folder. n/r is not recorded.
 
 =====  ===========  ==============  ==========  =========  =====  ========  =====  ==========================  ============
 Run    Stage        RTL commit      WNS (ns)    TNS (ns)   Hold   Overflow  DRC    Area (placed cells, um2)    Record
@@ -68,6 +73,11 @@ Run    Stage        RTL commit      WNS (ns)    TNS (ns)   Hold   Overflow  DRC 
                                                                                                                record
 21     routed, GDS  721ad93         +0.112      0.0        +0.05  0         0      81,278 cells, util. 52.5%   route run 11
                                                                                                                record
+22     routed, GDS  721ad93         +0.130      0.0        +0.03  0         0      see route run 12 record     route run 12
+                                                                                                               record
+23     final        721ad93         +0.130      0.0        +0.03  n/a       0      see route run 12 record     route run 12
+                                                                                                               record,
+                                                                                                               section 5
 =====  ===========  ==============  ==========  =========  =====  ========  =====  ==========================  ============
 
 Runs 1 and 2 used the working tree while the cache RTL was still being
@@ -83,6 +93,11 @@ synthesis at 4 and 6 columns*.
 3 Other records
 ===============
 
+- *Route run 12*: the runs of this table's rows 22 and 23, the first
+  layout on the fixed outline, with the tree-stage trials of the new trunk
+  rule, its ``make signoff`` and the resize stage's fix;
+  ``route_r12.png`` is its layout and ``ir_r12.png`` its static IR drop at
+  1.25 times full load.
 - *Route run 11*: the run of this table's row 21, the confirmation run of
   the redrawn outline, with its tree-stage trials and its ``signoff run``;
   ``route_r11.png`` is its layout and ``ir_r11.png`` its static IR drop at
@@ -90,8 +105,9 @@ synthesis at 4 and 6 columns*.
 - *Hand-off views of route run 10b*: plain hand-off SDCs and ``shift``
   models written from route run 10b and read back, with the fault test.
 - *Repeatable stage builds*: why route runs 9 and 10 differ from the tree
-  stage on (the mirroring step), its fix, and each stage built again from
-  one input database and compared by dump (``make repeat-check``).
+  stage on (the mirroring step), its fix, each stage built again from
+  one input database and compared by dump (``make repeat-check``), and two
+  whole builds from empty folders compared (``make compare-builds``).
 - *Route run 10*: the run of this table's row 20 (route run 10b) and its
   ``make signoff`` (sign-off run 10, SIGNOFF PASS); ``route_r10.png`` is
   its layout and ``ir_r10.png`` its static IR drop at 1.25 times full load.

@@ -165,3 +165,82 @@ The insertion is inside the specification's 3.0 ns and 11 ps over the
 flow's target. Route run 12b is a trial on a scratch folder and is not a
 release candidate; the flow at the commit with the fix has not been built
 from an empty folder.
+
+On route run 12b's final database ``signoff run --only
+clocks,slack,electrical -j 4`` passed all three checks::
+
+    PASS  electrical   19 of 19 items passed, 577 s
+    PASS  slack        36 of 36 items passed, 578 s
+    PASS  clocks       16 of 16 items passed, 812 s
+    figures: period_ns=8.695 setup_slack_ns=0.12946 hold_slack_ns=0.033836
+    SIGNOFF PARTIAL ardara_mc (not signed off): 3 passed; not run: ...
+
+with the worst port register 0.3324 ns from its clock's mean and the
+worst clock-pin slew 100.9 ps at the typical corner (its report).
+``make clock-report`` on the same database passed: ``core_clk`` 2.961 ns
+at the slow corner, register spread 1.703 ns against 1.8 ns, ``axi_clk``
+2.781 ns.
+
+6 Builds compared
+=================
+
+A second build of commit 06a75d3 (``make gds``) in another fresh clone
+with an empty build folder, started 17 minutes after route run 12, agreed
+with route run 12 at every stage from synthesis to the GDS (``make
+compare-builds``; *Repeatable stage builds*, section 6).
+
+7 Own checks and sign-off of route run 12
+=========================================
+
+``make signoff`` ran every step in the clone of commit 06a75d3. The flow to
+the GDS took 10,355 s. Each own check and its fault case, in the step
+summary:
+
+==========================================  ======  ==========================================
+Step                                        Result  Figure
+==========================================  ======  ==========================================
+hand-off views, read back, fault            passed  LEF 2792.16 x 2094.12 um, 256 signal pins
+scan shift, and on a fault                  passed  12 chains flushed; chain 3 broken fails
+clock insertion and skew                    FAILED  ``core_clk`` 3.069 ns against 3.0 ns, spread
+                                                    1.811 ns against 1.8 ns (section 4)
+clock report on a fault                     passed
+idle and partial power, and on a fault      passed  idle 2.2%, partial 14.5%, full load
+                                                    55.35 mW (clock 20.87 mW), typical corner
+IR drop per rail, fault, picture            passed  VDD 0.64%, VSS 0.56% at 1.25 times full
+                                                    load (``ir_r12.png``)
+four-state and asynchronous reset, faults   passed
+hit latency, and on a fault                 passed
+floorplan and scan targets, and on a fault  passed  chains of 1,145 to 1,146 flops
+final utilization, and on a fault           passed  52.82% (1,734,537 um2 of cells); the old
+                                                    outline gives 57.17% and fails
+clock gate per register                     FAILED  672 registers behind their unit gate alone
+                                                    (``signoff/pending``, as before)
+clock gate check on a fault                 passed
+unit gate enables, SRAM selects when idle,  passed
+victim choice, and their fault cases
+==========================================  ======  ==========================================
+
+Full-load power is 55.35 mW in ``make power-report``, against 52.7 mW on
+route run 10b, and the clock takes 20.87 mW of it. The rise was not
+analysed; the tree's trunks have 374 buffers against 258 before commit
+b9796ea.
+
+The sign-off run inside ``make signoff`` (``-j 8``, 1,990 s after the
+last own check; ``drc`` took 5,089 s) printed::
+
+    PASS  drc          3 of 3 items passed, 5089 s
+    FAIL  record       24 of 26 items passed, 0 s
+            fail excepted_endpoints: 1535, recorded as 1526 (within 0.02)
+            fail power_mw: 56.031, recorded as 53.338 (within 1.07)
+    SIGNOFF FAIL ardara_mc (not signed off): 28 passed; failed: record; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every other check passed, ``slack``, ``clocks``, ``electrical``, ``drc``,
+``lvs`` and ``mutants`` among them. ``lock`` was not applicable because the
+clone lay outside the folder that holds the locked limits, so the release
+build must be cloned beside it. ``record`` failed on two figures that the
+new tree moved: power (56.031 mW against 53.338 mW recorded from route run
+10b) and the endpoints under exceptions (1,535 against 1,526 from route run
+11). They were renewed from route run 12 with ``signoff run --only
+power,exceptions --record`` after the run. The sign-off command does not
+judge the insertion delay, so its verdict alone would not have shown the
+3.069 ns of section 4.

@@ -27,20 +27,30 @@ RAMs in the south-east, with the cells shaded by density.
 **Outline:** the outline is redrawn from the final cell area (specification,
 section 7.2) and fixed at 538 rows of 5691 sites, a die of 2792.16 x 2094.12
 um at 4:3. Route run 11, the confirmation run on the first redraw (539 rows
-of 5701 sites), reached the final database with 52.51% utilization and every
-flow target met (setup +0.112 ns, hold +0.048 ns, port register 0.436 ns,
-insertion 2.881 ns, clock-pin slew 98.6 ps), but its `signoff run` printed
-SIGNOFF FAIL on `electrical`: one SRAM data input at 0.628 ns of slew
-against 0.595 ns (*Route run 11*). The resize stage now buffers the driver
-of such a net. The fixed outline was sized from route run 11's cells (52.70%).
-Route run 11's tree stage read 2.814 ns against the stage's ceiling of
-2.77 ns, and its refused tree was taken on by hand, so the flow at this
-commit stops at the tree stage until the tree is brought under 2.77 ns
-(design review, R4-2 and R5-1). The results below are those of route run
-10b on the RTL-freeze outline unless a row names route run 11.
+of 5701 sites), reached 52.51% utilization with its cells, and the fixed
+outline was sized from them (52.70%) (*Route run 11*). Route run 12 is the
+first layout on the fixed outline, `make signoff` in a fresh clone of commit
+06a75d3 with an empty build folder (*Route run 12*). Its tree stage read
+2.754 ns against the stage's ceiling of 2.77 ns, after the trunk rule of
+commit b9796ea (a trunk buffer drives at most one buffer spacing of wire over
+all its branches). Its final stage met setup (+0.130 ns), hold (+0.034 ns),
+port-register skew (0.332 ns) and clock-pin slew (100.9 ps), but five
+registers came out at 3.069 ns of insertion, over the 3.0 ns limit, because
+the resize stage read stale arrivals and sized none of them. With that fixed
+(commit b685dd7), the resize and final stages on route run 12's ECO database
+(route run 12b, a scratch trial) read 2.961 ns, inside the limit and 11 ps
+over the flow's target of 2.95 ns. No layout on the fixed outline has yet
+been built from an empty folder at the commit with the fix.
 
 **Status: route run 10b passes sign-off (sign-off run 10, SIGNOFF PASS).
-Release 1.1 (commit f919b15, route run 8b) is the last release.** The release run on route run 10b (`signoff run --release -j 8`, commit 01fb6c5) also printed SIGNOFF PASS; the release is not cut until the integration note, which describes route run 8b, is brought to it.
+Release 1.1 (commit f919b15, route run 8b) is the last release. Release 2.0
+is not cut.** Route run 12's `make signoff` on the fixed outline ended with
+30 steps passed and 3 failed: `make clock-report` (3.069 ns of insertion
+against 3.0 ns), the clock-gate walk (672 registers, as listed) and the
+sign-off run, whose only failed check was `record` (power 56.031 mW and
+1,535 excepted endpoints against route runs 10b and 11; renewed since from
+route run 12); `drc`, `lvs`, `slack` and `clocks` passed (*Route run 12*,
+section 7). The release run on route run 10b (`signoff run --release -j 8`, commit 01fb6c5) also printed SIGNOFF PASS; the release is not cut until the integration note, which describes route run 8b, is brought to it.
 Route run 10 is the whole flow from an empty build folder in a fresh clone,
 on the RTL of commit 721ad93, which puts the per-bit cache tables behind
 register-group gates of their own and lets the bank captures load only at a
@@ -62,16 +72,15 @@ own check and every fault case passed in the same `make signoff`. The design
 is one flat level, so the flat timing of `signoff run` is the main timing
 run; no partition or separate flat-timing step exists.
 
-**Rebuilds:** a clean rebuild of commit d7498ae gives another layout than
-route run 10b, and only the build of route run 10b was signed off. Another
-build of the same stage inputs read global route at -6.022 ns before repair
-(route run 10: -3.207 ns) and ended 0.506 ns late on one port register, so
-its sign-off failed clocks. The tree stage's mirroring step was found to
-depend on the order of memory addresses after its multithreaded repairs
-(*Repeatable stage builds*); it now runs in a session of its own.
-`make repeat-check STAGE=name` builds one stage twice and compares the
-databases. Two full builds that agree at every stage have not been shown
-yet.
+**Rebuilds:** two builds of commit 06a75d3 from empty build folders in
+fresh clones (route run 12 and a second one) agree at every stage from
+synthesis to the GDS by canonical dump (`make compare-builds`,
+*Repeatable stage builds*, section 6). The tree stage's mirroring step had
+depended on the order of memory addresses after its multithreaded repairs
+and now runs in a session of its own. `make repeat-check STAGE=name` builds
+one stage twice and compares the databases. Builds of earlier commits, up to
+d7498ae, were not repeatable: a clean rebuild of route run 10b's inputs gave
+another layout, and only the build of route run 10b was signed off.
 
 **RTL freeze:** the RTL is frozen at commit aa89ef0 (early first tag lookup),
 with two changes since: the fill write stage of commit 5e32c19, for the long
@@ -96,12 +105,12 @@ Each figure names the run that gave it. Runs are recorded in `runs/`. Route run 
 | Core clock 115 MHz, slow corner, 5% OCV | slack at least 0 at sign-off | +0.126 ns setup | sign-off run 10, route run 10b |
 | Scan shift 25 MHz | slack at least 0 at sign-off | +17.531 ns setup | sign-off run 10, route run 10b |
 | Hold, fast corner | slack at least 0 at sign-off | +0.0019 ns (scan link into `u_ref_cache.u_luma.read_job[51]`) | sign-off run 10, route run 10b |
-| Core insertion delay | at most 3.0 ns, slow corner with derate | 2.890 ns (spread 1.536 ns against 1.8 ns) | `make clock-report`, route run 10b |
+| Core insertion delay | at most 3.0 ns, slow corner with derate | 2.890 ns on route run 10b (spread 1.536 ns against 1.8 ns); 3.069 ns on route run 12 (miss, spread 1.811 ns), 2.961 ns on route run 12b (spread 1.703 ns) | `make clock-report`, route runs 10b, 12 and 12b |
 | Clock-pin slew | at most 150 ps, typical corner | 99.9 ps worst in sign-off; 79 ps (`axi_clk`) and 100 ps (`core_clk`) in `make clock-report` | sign-off run 10 and `make clock-report`, route run 10b |
-| Static IR drop | at most 2% at 1.25 times full load (1.6% at full load) | 0.51% on VDD and on VSS at 1.25 times full load (`make ir-report`); 0.23% worst rail at full load in sign-off `ir` | `make ir-report` and sign-off run 10, route run 10b |
-| Idle standard-cell power | at most 14% of full load | 2.3% (1.06 against 45.02 mW of cells, typical corner) | `make power-report`, route run 10b |
-| Partial load (480i) power | at most 35% of full load, macros included | 14.4% (7.61 against 52.68 mW; macro share from the SRAM Liberty models, an estimate) | `make power-report`, route run 10b |
-| Utilization | 53% | 57.2% on the final layout of route run 10b (1.737 mm2 of cells and 1.200 mm2 of macros over 5.132 mm2 of core) (miss; 59.5% on route run 8b); 52.51% on route run 11 (1.728 mm2 of cells over 5.575 mm2), 52.70% for its cells on the fixed outline | sign-off run 10, route run 10b; `make check-utilization`, route run 11 |
+| Static IR drop | at most 2% at 1.25 times full load (1.6% at full load) | 0.51% on VDD and on VSS at 1.25 times full load (`make ir-report`); 0.23% worst rail at full load in sign-off `ir`; route run 12: 0.64% on VDD and 0.56% on VSS at 1.25 times full load | `make ir-report` and sign-off run 10, route run 10b and route run 12 |
+| Idle standard-cell power | at most 14% of full load | 2.3% (1.06 against 45.02 mW of cells, typical corner); 2.2% on route run 12 (1.046 mW of cells idle) | `make power-report`, route run 10b and route run 12 |
+| Partial load (480i) power | at most 35% of full load, macros included | 14.4% (7.61 against 52.68 mW; macro share from the SRAM Liberty models, an estimate); 14.5% on route run 12 (8.05 against 55.35 mW) | `make power-report`, route run 10b and route run 12 |
+| Utilization | 53% | 52.82% on the final layout of route run 12 on the fixed outline (1.735 mm2 of cells and 1.200 mm2 of macros over 5.555 mm2 of core); 57.2% on route run 10b (1.737 mm2 of cells over 5.132 mm2, miss); 52.51% on route run 11 | `make check-utilization`, route run 12; sign-off run 10, route run 10b |
 | Cells | corrected to 53,382 synthesized less buffers (specification, section 7.2) | 54,138 less buffers and ties, 81,445 placed | sign-off run 10, route run 10b |
 | Scan | 12 chains within 10% | 1,145 to 1,146 flops, 0.1% apart, one lockup latch | `make check-floorplan`, route run 10b |
 | Scan shift through every chain | every chain flushes | all 12 chains flush | `make scan-shift`, route run 10b final netlist |
