@@ -13,12 +13,12 @@ ardara_mc,bench_workload_luma_bursts_per_mb,42.33
 ardara_mc,cell_area_um2,1.72929e+06
 ardara_mc,core_area_um2,5.57536e+06
 ardara_mc,die_area_um2,5.86774e+06
-ardara_mc,excepted_endpoints,1526
+ardara_mc,excepted_endpoints,1535
 ardara_mc,exceptions,15
 ardara_mc,hold_slack_ns,0.001917
 ardara_mc,max_delays_ns,7
 ardara_mc,period_ns,8.695
-ardara_mc,power_mw,53.3376
+ardara_mc,power_mw,56.0308
 ardara_mc,setup_slack_ns,0.125822
 ardara_mc,synth_cells,56361
 ardara_mc,timed_endpoints,65159
