@@ -9,54 +9,51 @@ Ardara-MC is handed to the chip as one hard block, ``ardara_mc``, in IHP
 SG13G2. It takes commands from the syntax decoder on the west edge, reads
 reference pictures as an AXI4 read-only master on the north edge and sends
 predicted macroblocks to reconstruction on the east edge. Test and the core
-clock enter on the south edge. The die is 2686.56 x 2014.74 um, fixed at RTL
-freeze, and the core starts 30.24 um inside every edge. Coordinates in these
+clock enter on the south edge. The die is 2792.16 x 2094.12 um (5.847 mm2,
+4:3), and the core starts 30.24 um inside every edge. Coordinates in these
 notes are on the die, with the origin at its south-west corner. The behaviour
 at the ports is specified in the *Ardara-MC interface datasheet*, and the
 structure and floorplan in the *Ardara-MC block specification*.
 
-Measured figures are given with the run that produced them. The layout
-figures are from route run 8b and from the release run of release 1.1 on it, and the
-testbench figures from sign-off run 5 on the same RTL (commit 5e32c19). A
-figure that these runs did not measure is given from an earlier run, and the
-text says so. Release 1.1 is the release that these notes describe. Route
-run 10b, on the RTL of commit 721ad93, passes sign-off and the release run
-but has not been released, because these notes have not been brought to it.
-In its abstract the ``cmd_*`` pins lie 3.78 um higher (y 835.80 to
-917.70 um) and the supply pins have other Metal5 shapes, while every other
-signal pin and the twelve TopMetal2 taps are where route run 8b put them.
-Its figures are in *Route run 10* and in the README.
+Measured figures are given with the run that produced them. The layout,
+hand-off, power and IR figures are from route run 12, the whole flow of
+commit 06a75d3 from an empty build folder in a fresh clone (``make
+signoff``), and the testbench figures are from the sign-off run inside it, on
+the RTL of commit 721ad93. The clock figures of sections 3 and 4 are from
+route run 12b, in which the resize and final stages of commit b685dd7 ran
+again on route run 12's ECO database. Its final netlist differs from route
+run 12's only in two clock leaf buffers, which it sized up, and one antenna
+diode, and it has the same pins, taps and scan chains, but no hand-off views
+were made for it. Route run 12 itself missed the insertion limit (section 4),
+so its hand-off views describe a layout that is not a release candidate. Both
+runs are described in *Route run 12*.
 
-The next release moves to a redrawn outline. Its die is 2792.16 x 2094.12
-um (5.847 mm2), 4:3, sized for 52.7% of the core, with the same edges for
-every interface. Every pin position, the ``clk`` and ``rst_n`` pins (x =
-1396.32 and 1405.92 um), the command and AXI pin ranges and the twelve
-TopMetal2 taps (x = 465.36, 1396.08 and 2326.80 um) change with it, as given
-in the *Ardara-MC block specification*, sections 7.6 and 7.7. Route run 11
-was routed on a first redraw one row and ten sites larger and has not been
-released.
+Release 2.0 will be cut on this outline from a release build of a clean
+checkout, and its figures will then be those of that build. Release 1.1, the
+last release, lies on the RTL-freeze outline (die 2686.56 x 2014.74 um), and
+none of its pin positions or taps is valid for this outline.
 
 2 Pins
 ======
 
-The signal pins of the abstract of route run 8b are listed below by edge. Route
-run 8b was built again from an empty build folder, and every signal pin of its
-abstract lies in the ranges below, where route run 3 placed it (*Hand-off views of route run 3*,
-section 3). A position is the range of pin centres along the edge.
+The signal pins of the abstract of route run 12 are listed below by edge. They
+lie where the floorplan of the fixed outline places them (*Ardara-MC block
+specification*, section 7.6), and the final layout of route run 12b has the
+same pins. A position is the range of pin centres along the edge.
 
-======  ====================================================  =====  ======  =================
+======  ====================================================  =====  ======  ===================
 Edge    Pins                                                  Count  Layer   Position (um)
-======  ====================================================  =====  ======  =================
-West    ``cmd_valid``, ``cmd_ready``, ``cmd_data[63:0]``      66     Metal3  y 832.02 to 913.92
-North   AXI read port, ``axi_clk``, ``axi_rst_n``             126    Metal2  x 308.64 to 488.64
+======  ====================================================  =====  ======  ===================
+West    ``cmd_valid``, ``cmd_ready``, ``cmd_data[63:0]``      66     Metal3  y 915.18 to 997.08
+North   AXI read port, ``axi_clk``, ``axi_rst_n``             126    Metal2  x 360.48 to 540.48
 East    ``pred_valid``, ``pred_ready``, ``pred_data[31:0]``,  36     Metal3  y 184.38 to 228.48
         ``pred_last``, ``pred_error``
 South   ``scan_in[11:0]``, ``scan_out[11:0]``                 24     Metal2  x 855.84 to 888.96
-South   ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``        4      Metal2  x 1342.56 to 1353.12
-======  ====================================================  =====  ======  =================
+South   ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``        4      Metal2  x 1395.84 to 1405.92
+======  ====================================================  =====  ======  ===================
 
-``clk`` is placed at x = 1343.52 um, at the middle of the south edge beside
-the unit clock gates, and ``axi_clk`` at x = 400.80 um. The supply pins are
+``clk`` is placed at x = 1396.32 um, at the middle of the south edge beside
+the unit clock gates, and ``axi_clk`` at x = 452.64 um. The supply pins are
 described in section 9.
 
 3 Ports and timing budgets
@@ -83,17 +80,18 @@ at 7.0 ns with ``set_max_delay``, and hold is not checked on them.
 ``pred_last``.
 
 The budgets hold only where the port registers are clocked near the mean
-arrival. Sign-off allows them 0.5 ns from it. Route run 8b meets that bound
+arrival. Sign-off allows them 0.5 ns from it. Route run 12b meets that bound
 on both clocks at every corner. The worst ``core_clk`` port register,
-``u_ref_cache.u_luma.stage_data[143]``, lies 0.482 ns after the mean at the
-slow corner, 18 ps inside the bound, as listed below.
+``u_list_builder.u_stores.store_luma_base64[316]``, lies 0.332 ns after the
+mean at the slow corner, 168 ps inside the bound, as listed below. Route run
+12 gives the same figures to the picosecond.
 
-==============================  ==========  ==========  =========================
+==============================  ==========  ==========  ================================
 Port-register skew, slow        core_clk    axi_clk     Run
-==============================  ==========  ==========  =========================
-Worst distance from the mean    0.482 ns    0.234 ns    release run, route run 8b
-Port registers over 0.5 ns      0 of 299    0 of 107    release run, route run 8b
-==============================  ==========  ==========  =========================
+==============================  ==========  ==========  ================================
+Worst distance from the mean    0.332 ns    0.235 ns    route run 12b, sign-off ``clocks``
+Port registers over 0.5 ns      0 of 299    0 of 107    route run 12b, sign-off ``clocks``
+==============================  ==========  ==========  ================================
 
 4 Clocks
 ========
@@ -120,25 +118,28 @@ early and late arrivals, is from the ``clocks`` check of sign-off on the same
 database. Because the port budgets are counted from the mean arrival, the
 chip tree must balance that mean against the registers of the blocks at the
 other end of each interface. The core insertion delay must be at most 3.0 ns
-at the slow corner, the same limit as the decoder's other blocks, and route
-run 8b meets it with 2.950 ns.
+at the slow corner, the same limit as the decoder's other blocks. Route run
+12b meets it with 2.961 ns. Route run 12 read 3.069 ns and missed it, because
+its resize stage sized none of its late registers (*Route run 12*, section
+4). The tree of route run 12b is listed below.
 
-=========  ======  ========  ========  ========  ============
+=========  ======  ========  ========  ========  =============
 Clock      Corner  Latest    Mean      Earliest  Run
-=========  ======  ========  ========  ========  ============
-core_clk   slow    2.950 ns  1.977 ns  1.233 ns  route run 8b
-core_clk   typ     1.923 ns  1.279 ns  0.794 ns  route run 8b
-core_clk   fast    1.321 ns  0.871 ns  0.535 ns  route run 8b
-axi_clk    slow    2.725 ns  1.832 ns  1.205 ns  route run 8b
-axi_clk    typ     1.786 ns  1.190 ns  0.800 ns  route run 8b
-axi_clk    fast    1.238 ns  0.816 ns  0.562 ns  route run 8b
-=========  ======  ========  ========  ========  ============
+=========  ======  ========  ========  ========  =============
+core_clk   slow    2.961 ns  2.007 ns  1.232 ns  route run 12b
+core_clk   typ     1.935 ns  1.286 ns  0.791 ns  route run 12b
+core_clk   fast    1.339 ns  0.872 ns  0.538 ns  route run 12b
+axi_clk    slow    2.781 ns  1.877 ns  1.188 ns  route run 12b
+axi_clk    typ     1.789 ns  1.203 ns  0.758 ns  route run 12b
+axi_clk    fast    1.221 ns  0.816 ns  0.510 ns  route run 12b
+=========  ======  ========  ========  ========  =============
 
-The latest ``core_clk`` register is a luma ``stage_data`` register of
-``ref_cache``, and the latest ``axi_clk`` register is in the fill FIFO. The
-clock-pin slew at the typical corner is at most 88 ps on ``axi_clk`` and 111
-ps on ``core_clk`` in the same run, against 150 ps, and the release run on
-route run 8b found 110.8 ps at worst.
+The latest ``core_clk`` register is the luma ``stage_data[42]`` register of
+``ref_cache``, and the latest ``axi_clk`` register is in the beat gather of
+``axi_reader``, ahead of the fill FIFO. The clock-pin slew at the typical
+corner is at most 100 ps on ``axi_clk`` and 101 ps on ``core_clk`` in the same
+run, against 150 ps, and the ``clocks`` check of sign-off on route run 12b
+found 100.9 ps at worst.
 
 5 Resets
 ========
@@ -211,13 +212,13 @@ flight the mean read latency must stay below about 560 ns (75 ``axi_clk``
 cycles). These figures are derived. The measured rate is listed below. No run
 has measured the rate at a longer read latency.
 
-==============================  ==============================  ================
+==============================  ==============================  ====================================
 Figure, ``workload`` run        Value                           Run
-==============================  ==============================  ================
-Core cycles a macroblock        434.3 (limit 470)               sign-off run 5
-Bursts a macroblock             42.33 luma, 22.82 chroma        sign-off run 5
+==============================  ==============================  ====================================
+Core cycles a macroblock        434.3 (limit 470)               route run 12, sign-off ``bench``
+Bursts a macroblock             42.33 luma, 22.82 chroma        route run 12, sign-off ``bench``
 Read latency of the testbench   40 ``axi_clk`` cycles           testbench setting
-==============================  ==============================  ================
+==============================  ==============================  ====================================
 
 The block keeps no coherence with other masters. A picture must be in memory
 before the first command that refers to it. A frame store's memory may be
@@ -275,9 +276,9 @@ Signal                Function                                            In fun
 ====================  ==================================================  ========================
 
 The block has full scan in 12 chains, from ``scan_in[i]`` to ``scan_out[i]``.
-The chains of route run 8b, stitched again from a clean checkout with the same
-lengths as in route run 3, hold 13,746 flops, as listed below (*Ardara-MC block
-specification*, section 6.3).
+The chains of route run 12, stitched from a clean checkout on the fixed
+outline, hold 13,746 flops, as listed below (*Ardara-MC block specification*,
+section 6.3).
 
 ========  ==================  ==================  ==============
 Chains    Input domain        Output domain       Length (flops)
@@ -290,28 +291,30 @@ Chains    Input domain        Output domain       Length (flops)
 
 Chain 10 passes from ``core_clk`` to ``axi_clk`` through the lockup latch
 ``scan_lockup_10`` inside the block. The chip must not join a chain to a chain
-of another domain or block without a lockup latch. On route run 8b every chain
-flushed in ``make scan-shift`` on the final netlist, and the release run on
-route run 8b timed ``shift`` with +18.033 ns of setup slack.
+of another domain or block without a lockup latch. On route run 12 every chain
+flushed in ``make scan-shift`` on the final netlist, and the sign-off run of
+route run 12 timed ``shift`` with +17.864 ns of setup slack at the slow corner.
 
 9 Power
 =======
 
 The block has one supply, VDD and VSS. Its grid uses Metal5 horizontal,
 TopMetal1 vertical and TopMetal2 horizontal straps, and its signals use Metal1
-to Metal5. In the abstract each supply pin has shapes on Metal1, Metal5,
-TopMetal1 and TopMetal2, of which 28 are on TopMetal2 (26 straps across the
-die and a 10 um ring segment on the north and on the south edge). The chip
-grid must connect to each rail at the six TopMetal2 taps listed below, three
-on each ring segment, because the IR analysis feeds the block there.
+to Metal5. In the abstract of route run 12 each supply pin has shapes on
+Metal1, Metal5, TopMetal1 and TopMetal2, of which 29 are on TopMetal2 (27
+straps across the die and a 10 um ring segment on the north and on the south
+edge). The chip grid must connect to each rail at the six TopMetal2 taps
+listed below, three on each ring segment, because the IR analysis feeds the
+block there. The taps lie at one sixth, one half and five sixths of the die
+width, and their positions are those of the IR analysis of route run 12.
 
 ======  ======  ==========  ================================
 Rail    Edge    y (um)      x (um)
 ======  ======  ==========  ================================
-VDD     north   2007.50     447.76, 1343.28, 2238.80
-VDD     south   7.24        447.76, 1343.28, 2238.80
-VSS     north   1993.50     447.76, 1343.28, 2238.80
-VSS     south   21.24       447.76, 1343.28, 2238.80
+VDD     north   2086.88     465.36, 1396.08, 2326.80
+VDD     south   7.24        465.36, 1396.08, 2326.80
+VSS     north   2072.88     465.36, 1396.08, 2326.80
+VSS     south   21.24       465.36, 1396.08, 2326.80
 ======  ======  ==========  ================================
 
 The block's share of the static IR-drop budget is the drop from its taps to
@@ -323,35 +326,33 @@ on the PDK's Liberty models of the SRAMs, so these drops are estimates.
 ===================================================  =====================  ============================
 Condition                                            Worst drop             Run
 ===================================================  =====================  ============================
-1.25 times full load (71.91 mW), slow corner         VDD 0.70%, VSS 0.69%   route run 8b (``make
+1.25 times full load (57.46 mW), slow corner         VDD 0.64%, VSS 0.56%   route run 12 (``make
                                                                             ir-report``)
-Full load (70.65 mW)                                 VDD 0.31%, VSS 0.31%   release run, route run 8b
-                                                                            (``ir``)
+Full load (56.03 mW), typical corner                 VDD 0.28%, VSS 0.25%   route run 12, sign-off
+                                                                            ``ir``
 ===================================================  =====================  ============================
 
-On route run 8b the worst VDD pin lies at the west end of the luma channel
-between the bank rows, at (577.7, 1266.3) um, and the worst VSS pin in the
-central gap between luma banks 2 and 3, at (1372.3, 997.9) um
-(``make ir-report``). The run records hold a picture of the drop of both rails
-over the die on that run, drawn by ``make ir-map``.
+On route run 12 the worst VDD pin and the worst VSS pin both lie in the
+central gap between the bank columns, just north of luma row B, at (1410.2,
+1205.8) um and (1366.6, 1202.0) um (``make ir-report``). The run records hold
+a picture of the drop of both rails over the die on route run 12, drawn by
+``make ir-map``.
 
 The power of the block from testbench activity is listed below, at the typical
-corner (1.20 V, 25 C) on route run 8b (``make power-report``). The macro column
+corner (1.20 V, 25 C) on route run 12 (``make power-report``). The macro column
 and the totals that include it are estimates on the SRAM Liberty models.
 
 ===========================  ========  ===============  ========  =====================================
 Condition, testbench run     Block     Standard cells   Macros    Ratio against full load (limit)
 ===========================  ========  ===============  ========  =====================================
-Full load, ``workload``      69.99 mW  62.33 mW         7.66 mW
-Partial load 480i,           11.08 mW  10.93 mW         0.15 mW   block 15.8% (35%)
+Full load, ``workload``      55.35 mW  47.69 mW         7.66 mW
+Partial load 480i,           8.05 mW   7.90 mW          0.15 mW   block 14.5% (35%)
 ``partial``
-Idle, ``idle``               1.18 mW   1.18 mW          0.003 mW  standard cells 1.9% (14%)
+Idle, ``idle``               1.05 mW   1.05 mW          0.003 mW  standard cells 2.2% (14%)
 ===========================  ========  ===============  ========  =====================================
 
-The clock tree takes 31.1 mW of the full-load figure, up from 27.5 mW in
-sign-off run 3, because of the cloned group gates and their trees. The
-``power`` check of the release run on route run 8b gives 70.65 mW for the
-same run and corner.
+The clock tree takes 20.87 mW of the full-load figure. The ``power`` check of
+the sign-off run of route run 12 gives 56.03 mW for the same run and corner.
 
 The block has no power gating. Its idle power rests on the clock gates and on
 deselecting every macro when it is not accessed.
@@ -383,8 +384,10 @@ The fast Liberty takes the standard cells at 1.32 V and -40 C and the SRAMs at
 1.32 V and -55 C, the fast corner of the PDK's SRAM models. Each corner is
 written in an OpenROAD session that loads that corner alone. A model written
 with several corners loaded carries the slow clock-to-output delays into the
-fast view (up to 4.75 ns against 1.97 ns flat), which would hide hold at the
-receiving registers. ``flow/views.tcl`` stops when the session has loaded
+fast view, which would hide hold at the receiving registers. On route run 3
+a fast view written with both corners loaded carried up to 4.75 ns against
+1.97 ns flat (*Hand-off views of route run 3*, section 2). No such view was
+written on route run 12. ``flow/views.tcl`` stops when the session has loaded
 more than one corner.
 
 The models are read as follows:
@@ -409,25 +412,25 @@ at the same corner. The target fails on a difference over 10 ps, a fifth of
 the 50 ps hold uncertainty, and on a missing view, pin, supply pin or
 obstruction layer. ``make handoff-fault`` must then see the check fail on a
 fast view with one clock-to-output arc scaled and on an abstract with one pin
-removed. The model's worst figures over the ports of each clock on route run 8b
+removed. The model's worst figures over the ports of each clock on route run 12
 are listed below (``make handoff-check``).
 
 ======  ========  ========  ========  ===============  ===============  =================
 Corner  Clock     Setup     Hold      Clock to output  Clock to output  Largest offset
                                       max              min              against flat
 ======  ========  ========  ========  ===============  ===============  =================
-slow    core_clk  2.811 ns  1.593 ns  4.183 ns         2.259 ns         -1.7 ps
-slow    axi_clk   1.473 ns  1.346 ns  4.096 ns         2.457 ns         -1.2 ps
-typ     core_clk  1.764 ns  1.040 ns  2.641 ns         1.448 ns         -1.7 ps
-typ     axi_clk   0.949 ns  0.931 ns  2.592 ns         1.555 ns         -1.1 ps
-fast    core_clk  1.154 ns  0.730 ns  1.769 ns         0.981 ns         -1.6 ps
-fast    axi_clk   0.642 ns  0.676 ns  1.737 ns         1.044 ns         -1.5 ps
+slow    core_clk  2.755 ns  1.438 ns  3.755 ns         2.299 ns         -1.8 ps
+slow    axi_clk   1.560 ns  1.374 ns  4.085 ns         2.334 ns         -1.3 ps
+typ     core_clk  1.701 ns  0.964 ns  2.355 ns         1.446 ns         -1.8 ps
+typ     axi_clk   1.007 ns  0.934 ns  2.596 ns         1.456 ns         -1.2 ps
+fast    core_clk  1.095 ns  0.686 ns  1.563 ns         0.974 ns         -1.7 ps
+fast    axi_clk   0.681 ns  0.677 ns  1.745 ns         0.960 ns         -1.5 ps
 ======  ========  ========  ========  ===============  ===============  =================
 
 The check passed with no problem. The fault test failed on both damaged views
 as it must, with 2 problems on the scaled fast view (``pred_valid`` off by
-+337.4 ps) and 7 on the abstract without ``cmd_valid``. The largest offset is
-1.7 ps, on ``core_clk`` at the slow and typical corners.
++334.9 ps) and 1 on the abstract without ``cmd_valid``. The largest offset is
+1.8 ps, on ``core_clk`` at the slow and typical corners.
 The GDS is checked only for presence.
 
 The chip shifts its scan chains through the block's ``scan_in`` and
@@ -440,22 +443,20 @@ by the same script with the shift SDC, again one corner in each OpenROAD
 session. The shift session of a corner reads the SPEF that the functional
 session of that corner wrote. The check compares them with the flat analysis
 in ``shift`` as above. Their worst figures over the ports of each clock on
-route run 10b are listed below (``make handoff-check``).
+route run 12 are listed below (``make handoff-check``).
 
 ======  ========  ========  ========  ===============  ===============  =================
 Corner  Clock     Setup     Hold      Clock to output  Clock to output  Largest offset
                                       max              min              against flat
 ======  ========  ========  ========  ===============  ===============  =================
-slow    core_clk  3.476 ns  1.487 ns  4.160 ns         2.314 ns         -1.2 ps
-slow    axi_clk   2.645 ns  1.355 ns  3.865 ns         2.334 ns         -1.5 ps
-fast    core_clk  2.034 ns  0.700 ns  1.753 ns         0.981 ns         -1.3 ps
-fast    axi_clk   1.685 ns  0.654 ns  1.655 ns         0.994 ns         -1.3 ps
+slow    core_clk  3.694 ns  1.438 ns  3.755 ns         2.299 ns         -1.8 ps
+slow    axi_clk   2.534 ns  1.374 ns  4.085 ns         2.334 ns         -1.3 ps
+fast    core_clk  2.034 ns  0.686 ns  1.563 ns         0.974 ns         -1.7 ps
+fast    axi_clk   1.655 ns  0.677 ns  1.745 ns         0.960 ns         -1.5 ps
 ======  ========  ========  ========  ===============  ===============  =================
 
 The clock-to-output and hold figures are those of ``func``, because the same
-tree reaches the same port registers in both modes. The same check on route
-run 10b held the ``func`` models within 1.5 ps of the flat analysis at every
-corner.
+tree reaches the same port registers in both modes.
 
 11 Hand-off constraints
 =======================
@@ -478,19 +479,19 @@ Each answer is a reference pin, for example
 ``-clock core_clk -reference_pin [get_pins {...}]``. The timer counts the
 budgets of that clock from the clock arrival at that register, at whatever
 corner it times. A plain number could serve only one corner, since the mean
-arrival of ``core_clk`` is 1.986 ns at the slow corner and 0.869 ns at the
+arrival of ``core_clk`` is 2.007 ns at the slow corner and 0.872 ns at the
 fast corner. The pin is the register nearest the mean at both corners
 together. The header also lists the mean and the pin's arrival at each corner
-as numbers. The reference pins of route run 10b are listed below (final
-database SHA-256 ``18e92c4f...163c142c``).
+as numbers. The reference pins of route run 12 are listed below (final
+database SHA-256 ``e5b459d0...a67b4eeb``).
 
 =========  ======  ============  ===========  ==============================================================
 Clock      Corner  Mean arrival  Pin arrival  Reference pin
 =========  ======  ============  ===========  ==============================================================
-core_clk   slow    1.986 ns      1.984 ns     ``u_ref_cache.u_chroma.u_reader.planned_target[2]_reg/CLK``
-core_clk   fast    0.869 ns      0.869 ns     same
-axi_clk    slow    1.750 ns      1.749 ns     ``u_axi_reader.beat_data[22]_reg/CLK``
-axi_clk    fast    0.774 ns      0.772 ns     same
+core_clk   slow    2.007 ns      2.006 ns     ``u_luma_align.aligned_samples[57]_reg/CLK``
+core_clk   fast    0.872 ns      0.873 ns     same
+axi_clk    slow    1.877 ns      1.876 ns     ``u_axi_reader.u_gather.held[0][185]_reg/CLK``
+axi_clk    fast    0.816 ns      0.818 ns     same
 =========  ======  ============  ===========  ==============================================================
 
 The copies are read with the block's netlist, the Liberty files of the
@@ -527,25 +528,26 @@ register nearest the mean at each corner in a session of its own, while the
 copy keeps one pin for both corners. ``make handoff-fault`` must see the check
 fail on a copy with the prediction output budget at 4.4 ns instead of 4.3 ns
 and on a copy that sources the sign-off procedures and calls
-``at_mean_arrival`` again. The results on route run 10b are listed below.
+``at_mean_arrival`` again. The results on route run 12 are listed below.
 
 ======  ======  ===================  ===================  ===============  ===============
 Mode    Corner  Worst setup (ns),    Worst hold (ns),     Largest port     Largest port
                 sign-off / hand-off  sign-off / hand-off  offset, setup    offset, hold
 ======  ======  ===================  ===================  ===============  ===============
-func    slow    0.126 / 0.126        0.137 / 0.137        +1.5 ps          +1.3 ps
-func    typ     1.892 / 1.894        0.085 / 0.085        +4.2 ps          +3.8 ps
-func    fast    2.612 / 2.613        0.002 / 0.002        +1.1 ps          +1.0 ps
-shift   slow    17.531 / 17.531      0.137 / 0.137        -1.4 ps          +1.3 ps
-shift   typ     18.021 / 18.021      0.085 / 0.085        -4.2 ps          +3.8 ps
-shift   fast    18.305 / 18.305      0.002 / 0.002        +1.1 ps          +1.0 ps
+func    slow    0.129 / 0.129        0.204 / 0.204        -1.2 ps          +1.1 ps
+func    typ     1.867 / 1.866        0.138 / 0.138        +0.9 ps          -0.8 ps
+func    fast    2.593 / 2.590        0.034 / 0.034        -3.1 ps          -2.8 ps
+shift   slow    17.864 / 17.864      0.204 / 0.204        -1.2 ps          +1.1 ps
+shift   typ     18.238 / 18.238      0.138 / 0.138        -0.9 ps          -0.8 ps
+shift   fast    18.447 / 18.447      0.034 / 0.034        +3.1 ps          -2.8 ps
 ======  ======  ===================  ===================  ===============  ===============
 
-The check passed with no problem. The largest port offset is 4.2 ps, at the
-typical corner, for which the reference pins were not chosen. Port slack is
+The check passed with no problem. The largest port offset is 3.1 ps, at the
+fast corner, where the worst ``func`` setup path also starts at a port
+(``axi_arready``) and moves with it. Port slack is
 compared at the ports that reach a check, 229 for setup and 227 for hold in
 ``func`` and 227 for both in ``shift``. The other ports reach none with
 either SDC. The fault test failed as it must, with 105 problems on the copy
 with the changed budget (every prediction output off by about -101 ps at the
 slow corner) and 4 on the copy that calls the procedure, whose timing still
-agreed within 1.6 ps.
+agreed within 3.1 ps.
