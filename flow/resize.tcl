@@ -376,6 +376,81 @@ proc speed_up_clock_paths {pins limit measure label} {
     }
 }
 
+# Two leaf stages. In route run 12b stage_data[42] of the luma cache read
+# 2.988 ns before sizing, 2.921 ns with its leaf buffer at buf_16, and
+# 2.961 ns after the route, 0.09 ns after the registers beside it under
+# the same group gate. Its clock passes a buffer of the tree stage's split
+# of long leaf nets (clock_leaf_47, 0.128 ns) and then, 333 um south, the
+# ECO stage's buf_8 beside its clock pin (0.159 ns), where theirs pass only
+# the second. Both stages serve one long wire, and the trunk above the
+# group gate is buf_16 throughout, so sizing can gain nothing more.
+#
+# A register still over the target whose clock-pin buffer hangs on such a
+# split buffer has that buffer's input moved to the net above the split
+# buffer, where the net has room under the fanout limit and no port
+# register below it, and where the driver's arrival, the wire allowance of
+# the port registers and the buffer's present delay make the register
+# earlier. The timing sees the new connection only after the route, so
+# the move is judged by that sum, as for the port registers. On route run
+# 12's ECO database (route run 12c) stage_data[42] read about 2.808 ns on
+# that sum, and the latest register after the route was stage_data[26] at
+# 2.927 ns.
+proc below_port_register {net port_insts} {
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} continue
+            set inst [$term getInst]
+            if {[dict exists $port_insts [$inst getName]]} { return 1 }
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} { lappend queue [[$inst findITerm X] getNet] }
+        }
+    }
+    return 0
+}
+proc bypass_leaf_split {pin limit port_insts} {
+    global fanout_limit rewired
+    set name [get_full_name $pin]
+    sta::worst_slack_cmd max
+    set time [slow_clock_arrival $pin]
+    if {$time <= $limit} return
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} return
+    set buffer [$driver getInst]
+    set input [$buffer findITerm A]
+    set leaf [$input getNet]
+    set split [$leaf getFirstOutput]
+    if {$split eq "NULL" || ![string match clock_leaf_* [[$split getInst] getName]]} return
+    set above [[[$split getInst] findITerm A] getNet]
+    set source [$above getFirstOutput]
+    if {$source eq "NULL" || ![string match sg13g2_buf_* [[[$source getInst] getMaster] getName]]} return
+    if {[llength [$above getITerms]] - 1 >= $fanout_limit || [below_port_register $above $port_insts]} {
+        puts "resize: $name keeps its leaf split, no room above [[$split getInst] getName]"
+        return
+    }
+    set delay [expr {$time - [slow_clock_arrival [get_pins [$buffer getName]/A]]}]
+    lassign [$buffer getLocation] rx ry
+    lassign [[$source getInst] getLocation] bx by
+    set distance [ord::dbu_to_microns [expr {abs($bx - $rx) + abs($by - $ry)}]]
+    set estimate [expr {[slow_clock_arrival [get_pins [[$source getInst] getName]/X]] + 0.02e-9 + $distance * 0.1e-12 + $delay}]
+    if {$estimate >= $time} {
+        puts [format "resize: %s keeps its leaf split, %.3f ns above it" $name [expr {$estimate * 1e9}]]
+        return
+    }
+    $input disconnect
+    $input connect $above
+    dict set rewired [$leaf getName] $leaf
+    dict set rewired [$above getName] $above
+    puts [format "resize: %s of %s moved above %s to %s, %.0f um from its driver, about %.3f ns" [$buffer getName] $name \
+        [[$split getInst] getName] [$above getName] $distance [expr {$estimate * 1e9}]]
+}
+proc bypass_leaf_splits {pins limit} {
+    set port_insts {}
+    foreach pin [port_register_clock_pins] { dict set port_insts [[[sta::sta_to_db_pin $pin] getInst] getName] 1 }
+    foreach pin $pins { bypass_leaf_split $pin $limit $port_insts }
+}
+
 set late_clocks [late_clock_pins $late_clock_target]
 puts [format "resize: %d register clock pins over %.3f ns at the slow corner" [llength $late_clocks] [expr {$late_clock_target * 1e9}]]
 
@@ -417,7 +492,10 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || [llength $slow
     if {[llength $slow_pins]} { buffer_slow_clock_pins sg13g2_buf_8 $slow_pins }
     if {[llength $long_drivers]} { buffer_long_wires sg13g2_buf_8 $long_drivers }
     if {[llength $early_ports]} { pad_early_ports $early_port_cells $early_ports $port_window $means }
-    if {[llength $late_clocks]} { speed_up_clock_paths $late_clocks $late_clock_target slow_clock_arrival "at" }
+    if {[llength $late_clocks]} {
+        speed_up_clock_paths $late_clocks $late_clock_target slow_clock_arrival "at"
+        bypass_leaf_splits $late_clocks $late_clock_target
+    }
     if {[llength $late_ports]} { quicken_late_ports $late_ports $port_window $means }
 
     if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
