@@ -281,11 +281,11 @@ R5-5    The checks tell a wrong         low       Not changed. A floor on the   
         and placed utilization has
         no floor.
 R5-6    The integration note gives      low       The note gives the fixed        integration note on     fixed
-        the RTL-freeze die and taps.              outline's die, pins, taps,      route run 12 (pins,
-                                                  scan, IR, power and hand-off    taps, scan, IR, power,
-                                                  figures, and its clock tables,  hand-off views) and
-                                                  each with the run that made     route run 12b (clock
-                                                  it.                             tables)
+        the RTL-freeze die and taps.              outline's die, pins, taps,      route run 13, the
+                                                  scan, IR, power and hand-off    release build of
+                                                  figures, and its clock tables,  release 2.0
+                                                  each with the run that made
+                                                  it.
 R5-7    The refused tree of route run   medium    The run record says that the    *Route run 11*          fixed
         11 was copied to the tree                 refused tree was taken on by
         stage's database name and                 hand for the confirmation run,
@@ -373,5 +373,5 @@ database read 3.069 ns of insertion, over the limit, from a fault of the
 resize stage that the same record gives; with the fix the resize and final
 stages on its ECO database read 2.961 ns (route run 12b), inside the limit
 and 11 ps over the flow's target. R5-6 is covered by the integration notes,
-whose pins, taps, scan, IR, power and hand-off figures are now those of route
-run 12 and whose clock tables are those of route run 12b.
+whose figures are now those of route run 13, the release build of release
+2.0.

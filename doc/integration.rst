@@ -15,31 +15,23 @@ notes are on the die, with the origin at its south-west corner. The behaviour
 at the ports is specified in the *Ardara-MC interface datasheet*, and the
 structure and floorplan in the *Ardara-MC block specification*.
 
-Measured figures are given with the run that produced them. The layout,
-hand-off, power and IR figures are from route run 12, the whole flow of
-commit 06a75d3 from an empty build folder in a fresh clone (``make
-signoff``), and the testbench figures are from the sign-off run inside it, on
-the RTL of commit 721ad93. The clock figures of sections 3 and 4 are from
-route run 12b, in which the resize and final stages of commit b685dd7 ran
-again on route run 12's ECO database. Its final netlist differs from route
-run 12's only in two clock leaf buffers, which it sized up, and one antenna
-diode, and it has the same pins, taps and scan chains, but no hand-off views
-were made for it. Route run 12 itself missed the insertion limit (section 4),
-so its hand-off views describe a layout that is not a release candidate. Both
-runs are described in *Route run 12*.
-
-Release 2.0 will be cut on this outline from a release build of a clean
-checkout, and its figures will then be those of that build. Release 1.1, the
-last release, lies on the RTL-freeze outline (die 2686.56 x 2014.74 um), and
-none of its pin positions or taps is valid for this outline.
+Measured figures are given with the run that produced them. They are from
+route run 13, the release build of release 2.0: ``make signoff`` in a fresh
+clone of commit 3d9d769 with an empty build folder, with the release run
+(``signoff run --release``) on the same build (*Release 2.0: route run 13*).
+The testbench figures are from that release run, on the RTL of commit
+721ad93. Route run 13 is identical by canonical dump to route run 12b, the
+resize and final stages of the same script on route run 12's ECO database.
+Release 1.1, the release before it, lies on the RTL-freeze outline (die
+2686.56 x 2014.74 um), and none of its pin positions or taps is valid for
+this outline.
 
 2 Pins
 ======
 
-The signal pins of the abstract of route run 12 are listed below by edge. They
+The signal pins of the abstract of route run 13 are listed below by edge. They
 lie where the floorplan of the fixed outline places them (*Ardara-MC block
-specification*, section 7.6), and the final layout of route run 12b has the
-same pins. A position is the range of pin centres along the edge.
+specification*, section 7.6). A position is the range of pin centres along the edge.
 
 ======  ====================================================  =====  ======  ===================
 Edge    Pins                                                  Count  Layer   Position (um)
@@ -80,7 +72,7 @@ at 7.0 ns with ``set_max_delay``, and hold is not checked on them.
 ``pred_last``.
 
 The budgets hold only where the port registers are clocked near the mean
-arrival. Sign-off allows them 0.5 ns from it. Route run 12b meets that bound
+arrival. Sign-off allows them 0.5 ns from it. Route run 13 meets that bound
 on both clocks at every corner. The worst ``core_clk`` port register,
 ``u_list_builder.u_stores.store_luma_base64[316]``, lies 0.332 ns after the
 mean at the slow corner, 168 ps inside the bound, as listed below. Route run
@@ -89,8 +81,8 @@ mean at the slow corner, 168 ps inside the bound, as listed below. Route run
 ==============================  ==========  ==========  ================================
 Port-register skew, slow        core_clk    axi_clk     Run
 ==============================  ==========  ==========  ================================
-Worst distance from the mean    0.332 ns    0.235 ns    route run 12b, sign-off ``clocks``
-Port registers over 0.5 ns      0 of 299    0 of 107    route run 12b, sign-off ``clocks``
+Worst distance from the mean    0.332 ns    0.235 ns    route run 13, sign-off ``clocks``
+Port registers over 0.5 ns      0 of 299    0 of 107    route run 13, sign-off ``clocks``
 ==============================  ==========  ==========  ================================
 
 4 Clocks
@@ -119,26 +111,26 @@ database. Because the port budgets are counted from the mean arrival, the
 chip tree must balance that mean against the registers of the blocks at the
 other end of each interface. The core insertion delay must be at most 3.0 ns
 at the slow corner, the same limit as the decoder's other blocks. Route run
-12b meets it with 2.961 ns. Route run 12 read 3.069 ns and missed it, because
-its resize stage sized none of its late registers (*Route run 12*, section
-4). The tree of route run 12b is listed below.
+12b meets it with 2.961 ns. Route run 13 read 3.069 ns and missed it, because
+its resize stage sized none of its late registers (*Route run 13*, section
+4). The tree of route run 13 is listed below.
 
 =========  ======  ========  ========  ========  =============
 Clock      Corner  Latest    Mean      Earliest  Run
 =========  ======  ========  ========  ========  =============
-core_clk   slow    2.961 ns  2.007 ns  1.232 ns  route run 12b
-core_clk   typ     1.935 ns  1.286 ns  0.791 ns  route run 12b
-core_clk   fast    1.339 ns  0.872 ns  0.538 ns  route run 12b
-axi_clk    slow    2.781 ns  1.877 ns  1.188 ns  route run 12b
-axi_clk    typ     1.789 ns  1.203 ns  0.758 ns  route run 12b
-axi_clk    fast    1.221 ns  0.816 ns  0.510 ns  route run 12b
+core_clk   slow    2.961 ns  2.007 ns  1.232 ns  route run 13
+core_clk   typ     1.935 ns  1.286 ns  0.791 ns  route run 13
+core_clk   fast    1.339 ns  0.872 ns  0.538 ns  route run 13
+axi_clk    slow    2.781 ns  1.877 ns  1.188 ns  route run 13
+axi_clk    typ     1.789 ns  1.203 ns  0.758 ns  route run 13
+axi_clk    fast    1.221 ns  0.816 ns  0.510 ns  route run 13
 =========  ======  ========  ========  ========  =============
 
 The latest ``core_clk`` register is the luma ``stage_data[42]`` register of
 ``ref_cache``, and the latest ``axi_clk`` register is in the beat gather of
 ``axi_reader``, ahead of the fill FIFO. The clock-pin slew at the typical
 corner is at most 100 ps on ``axi_clk`` and 101 ps on ``core_clk`` in the same
-run, against 150 ps, and the ``clocks`` check of sign-off on route run 12b
+run, against 150 ps, and the ``clocks`` check of sign-off on route run 13
 found 100.9 ps at worst.
 
 5 Resets
@@ -215,8 +207,8 @@ has measured the rate at a longer read latency.
 ==============================  ==============================  ====================================
 Figure, ``workload`` run        Value                           Run
 ==============================  ==============================  ====================================
-Core cycles a macroblock        434.3 (limit 470)               route run 12, sign-off ``bench``
-Bursts a macroblock             42.33 luma, 22.82 chroma        route run 12, sign-off ``bench``
+Core cycles a macroblock        434.3 (limit 470)               route run 13, sign-off ``bench``
+Bursts a macroblock             42.33 luma, 22.82 chroma        route run 13, sign-off ``bench``
 Read latency of the testbench   40 ``axi_clk`` cycles           testbench setting
 ==============================  ==============================  ====================================
 
@@ -276,7 +268,7 @@ Signal                Function                                            In fun
 ====================  ==================================================  ========================
 
 The block has full scan in 12 chains, from ``scan_in[i]`` to ``scan_out[i]``.
-The chains of route run 12, stitched from a clean checkout on the fixed
+The chains of route run 13, stitched from a clean checkout on the fixed
 outline, hold 13,746 flops, as listed below (*Ardara-MC block specification*,
 section 6.3).
 
@@ -291,22 +283,22 @@ Chains    Input domain        Output domain       Length (flops)
 
 Chain 10 passes from ``core_clk`` to ``axi_clk`` through the lockup latch
 ``scan_lockup_10`` inside the block. The chip must not join a chain to a chain
-of another domain or block without a lockup latch. On route run 12 every chain
+of another domain or block without a lockup latch. On route run 13 every chain
 flushed in ``make scan-shift`` on the final netlist, and the sign-off run of
-route run 12 timed ``shift`` with +17.864 ns of setup slack at the slow corner.
+route run 13 timed ``shift`` with +17.864 ns of setup slack at the slow corner.
 
 9 Power
 =======
 
 The block has one supply, VDD and VSS. Its grid uses Metal5 horizontal,
 TopMetal1 vertical and TopMetal2 horizontal straps, and its signals use Metal1
-to Metal5. In the abstract of route run 12 each supply pin has shapes on
+to Metal5. In the abstract of route run 13 each supply pin has shapes on
 Metal1, Metal5, TopMetal1 and TopMetal2, of which 29 are on TopMetal2 (27
 straps across the die and a 10 um ring segment on the north and on the south
 edge). The chip grid must connect to each rail at the six TopMetal2 taps
 listed below, three on each ring segment, because the IR analysis feeds the
 block there. The taps lie at one sixth, one half and five sixths of the die
-width, and their positions are those of the IR analysis of route run 12.
+width, and their positions are those of the IR analysis of route run 13.
 
 ======  ======  ==========  ================================
 Rail    Edge    y (um)      x (um)
@@ -326,33 +318,33 @@ on the PDK's Liberty models of the SRAMs, so these drops are estimates.
 ===================================================  =====================  ============================
 Condition                                            Worst drop             Run
 ===================================================  =====================  ============================
-1.25 times full load (57.46 mW), slow corner         VDD 0.64%, VSS 0.56%   route run 12 (``make
+1.25 times full load (57.46 mW), slow corner         VDD 0.64%, VSS 0.56%   route run 13 (``make
                                                                             ir-report``)
-Full load (56.03 mW), typical corner                 VDD 0.28%, VSS 0.25%   route run 12, sign-off
+Full load (56.04 mW), typical corner                 VDD 0.28%, VSS 0.25%   route run 13, sign-off
                                                                             ``ir``
 ===================================================  =====================  ============================
 
-On route run 12 the worst VDD pin and the worst VSS pin both lie in the
+On route run 13 the worst VDD pin and the worst VSS pin both lie in the
 central gap between the bank columns, just north of luma row B, at (1410.2,
 1205.8) um and (1366.6, 1202.0) um (``make ir-report``). The run records hold
-a picture of the drop of both rails over the die on route run 12, drawn by
+a picture of the drop of both rails over the die on route run 13, drawn by
 ``make ir-map``.
 
 The power of the block from testbench activity is listed below, at the typical
-corner (1.20 V, 25 C) on route run 12 (``make power-report``). The macro column
+corner (1.20 V, 25 C) on route run 13 (``make power-report``). The macro column
 and the totals that include it are estimates on the SRAM Liberty models.
 
 ===========================  ========  ===============  ========  =====================================
 Condition, testbench run     Block     Standard cells   Macros    Ratio against full load (limit)
 ===========================  ========  ===============  ========  =====================================
-Full load, ``workload``      55.35 mW  47.69 mW         7.66 mW
+Full load, ``workload``      55.36 mW  47.69 mW         7.66 mW
 Partial load 480i,           8.05 mW   7.90 mW          0.15 mW   block 14.5% (35%)
 ``partial``
 Idle, ``idle``               1.05 mW   1.05 mW          0.003 mW  standard cells 2.2% (14%)
 ===========================  ========  ===============  ========  =====================================
 
 The clock tree takes 20.87 mW of the full-load figure. The ``power`` check of
-the sign-off run of route run 12 gives 56.03 mW for the same run and corner.
+the release run of route run 13 gives 56.04 mW for the same run and corner.
 
 The block has no power gating. Its idle power rests on the clock gates and on
 deselecting every macro when it is not accessed.
@@ -387,7 +379,7 @@ with several corners loaded carries the slow clock-to-output delays into the
 fast view, which would hide hold at the receiving registers. On route run 3
 a fast view written with both corners loaded carried up to 4.75 ns against
 1.97 ns flat (*Hand-off views of route run 3*, section 2). No such view was
-written on route run 12. ``flow/views.tcl`` stops when the session has loaded
+written on route run 13. ``flow/views.tcl`` stops when the session has loaded
 more than one corner.
 
 The models are read as follows:
@@ -412,18 +404,18 @@ at the same corner. The target fails on a difference over 10 ps, a fifth of
 the 50 ps hold uncertainty, and on a missing view, pin, supply pin or
 obstruction layer. ``make handoff-fault`` must then see the check fail on a
 fast view with one clock-to-output arc scaled and on an abstract with one pin
-removed. The model's worst figures over the ports of each clock on route run 12
+removed. The model's worst figures over the ports of each clock on route run 13
 are listed below (``make handoff-check``).
 
 ======  ========  ========  ========  ===============  ===============  =================
 Corner  Clock     Setup     Hold      Clock to output  Clock to output  Largest offset
                                       max              min              against flat
 ======  ========  ========  ========  ===============  ===============  =================
-slow    core_clk  2.755 ns  1.438 ns  3.755 ns         2.299 ns         -1.8 ps
-slow    axi_clk   1.560 ns  1.374 ns  4.085 ns         2.334 ns         -1.3 ps
-typ     core_clk  1.701 ns  0.964 ns  2.355 ns         1.446 ns         -1.8 ps
-typ     axi_clk   1.007 ns  0.934 ns  2.596 ns         1.456 ns         -1.2 ps
-fast    core_clk  1.095 ns  0.686 ns  1.563 ns         0.974 ns         -1.7 ps
+slow    core_clk  2.755 ns  1.438 ns  3.755 ns         2.300 ns         -1.8 ps
+slow    axi_clk   1.560 ns  1.374 ns  4.083 ns         2.334 ns         -1.3 ps
+typ     core_clk  1.701 ns  0.964 ns  2.355 ns         1.447 ns         -1.8 ps
+typ     axi_clk   1.007 ns  0.934 ns  2.595 ns         1.456 ns         -1.2 ps
+fast    core_clk  1.095 ns  0.686 ns  1.563 ns         0.975 ns         -1.7 ps
 fast    axi_clk   0.681 ns  0.677 ns  1.745 ns         0.960 ns         -1.5 ps
 ======  ========  ========  ========  ===============  ===============  =================
 
@@ -443,15 +435,15 @@ by the same script with the shift SDC, again one corner in each OpenROAD
 session. The shift session of a corner reads the SPEF that the functional
 session of that corner wrote. The check compares them with the flat analysis
 in ``shift`` as above. Their worst figures over the ports of each clock on
-route run 12 are listed below (``make handoff-check``).
+route run 13 are listed below (``make handoff-check``).
 
 ======  ========  ========  ========  ===============  ===============  =================
 Corner  Clock     Setup     Hold      Clock to output  Clock to output  Largest offset
                                       max              min              against flat
 ======  ========  ========  ========  ===============  ===============  =================
-slow    core_clk  3.694 ns  1.438 ns  3.755 ns         2.299 ns         -1.8 ps
-slow    axi_clk   2.534 ns  1.374 ns  4.085 ns         2.334 ns         -1.3 ps
-fast    core_clk  2.034 ns  0.686 ns  1.563 ns         0.974 ns         -1.7 ps
+slow    core_clk  3.694 ns  1.438 ns  3.755 ns         2.300 ns         -1.8 ps
+slow    axi_clk   2.534 ns  1.374 ns  4.083 ns         2.334 ns         -1.3 ps
+fast    core_clk  2.034 ns  0.686 ns  1.563 ns         0.975 ns         -1.7 ps
 fast    axi_clk   1.655 ns  0.677 ns  1.745 ns         0.960 ns         -1.5 ps
 ======  ========  ========  ========  ===============  ===============  =================
 
@@ -482,8 +474,8 @@ corner it times. A plain number could serve only one corner, since the mean
 arrival of ``core_clk`` is 2.007 ns at the slow corner and 0.872 ns at the
 fast corner. The pin is the register nearest the mean at both corners
 together. The header also lists the mean and the pin's arrival at each corner
-as numbers. The reference pins of route run 12 are listed below (final
-database SHA-256 ``e5b459d0...a67b4eeb``).
+as numbers. The reference pins of route run 13 are listed below (final
+database SHA-256 ``f654c39f...44d29a02``).
 
 =========  ======  ============  ===========  ==============================================================
 Clock      Corner  Mean arrival  Pin arrival  Reference pin
@@ -528,18 +520,18 @@ register nearest the mean at each corner in a session of its own, while the
 copy keeps one pin for both corners. ``make handoff-fault`` must see the check
 fail on a copy with the prediction output budget at 4.4 ns instead of 4.3 ns
 and on a copy that sources the sign-off procedures and calls
-``at_mean_arrival`` again. The results on route run 12 are listed below.
+``at_mean_arrival`` again. The results on route run 13 are listed below.
 
 ======  ======  ===================  ===================  ===============  ===============
 Mode    Corner  Worst setup (ns),    Worst hold (ns),     Largest port     Largest port
                 sign-off / hand-off  sign-off / hand-off  offset, setup    offset, hold
 ======  ======  ===================  ===================  ===============  ===============
-func    slow    0.129 / 0.129        0.204 / 0.204        -1.2 ps          +1.1 ps
+func    slow    0.129 / 0.129        0.204 / 0.204        +1.2 ps          +1.1 ps
 func    typ     1.867 / 1.866        0.138 / 0.138        +0.9 ps          -0.8 ps
 func    fast    2.593 / 2.590        0.034 / 0.034        -3.1 ps          -2.8 ps
 shift   slow    17.864 / 17.864      0.204 / 0.204        -1.2 ps          +1.1 ps
-shift   typ     18.238 / 18.238      0.138 / 0.138        -0.9 ps          -0.8 ps
-shift   fast    18.447 / 18.447      0.034 / 0.034        +3.1 ps          -2.8 ps
+shift   typ     18.238 / 18.238      0.138 / 0.138        +0.9 ps          -0.8 ps
+shift   fast    18.447 / 18.447      0.034 / 0.034        -3.1 ps          -2.8 ps
 ======  ======  ===================  ===================  ===============  ===============
 
 The check passed with no problem. The largest port offset is 3.1 ps, at the

@@ -33,7 +33,12 @@ empty build folder, the first layout on the fixed outline, whose figures
 are those of its final stage; a second build of the same commit agreed
 with it at every stage. Run 23 is route run 12b, the resize and final
 stages of commit b685dd7 on route run 12's ECO database in a scratch
-folder. n/r is not recorded.
+folder. Run 24 is route run 13, the release build of release 2.0, ``make
+signoff`` in a fresh clone of commit 3d9d769 with an empty build folder,
+identical to route run 12b by canonical dump; its figures are those of its
+final stage. Run 25 is route run 12c, the resize and final stages of commit
+2e5fc85 on route run 12's ECO database in a scratch folder. n/r is not
+recorded.
 
 =====  ===========  ==============  ==========  =========  =====  ========  =====  ==========================  ============
 Run    Stage        RTL commit      WNS (ns)    TNS (ns)   Hold   Overflow  DRC    Area (placed cells, um2)    Record
@@ -78,6 +83,11 @@ Run    Stage        RTL commit      WNS (ns)    TNS (ns)   Hold   Overflow  DRC 
 23     final        721ad93         +0.130      0.0        +0.03  n/a       0      see route run 12 record     route run 12
                                                                                                                record,
                                                                                                                section 5
+24     routed, GDS  721ad93         +0.130      0.0        +0.03  0         0      see release 2.0 record      release 2.0
+                                                                                                               record
+25     final        721ad93         +0.130      0.0        +0.03  n/a       0      see release 2.0 record      release 2.0
+                                                                                                               record,
+                                                                                                               section 5
 =====  ===========  ==============  ==========  =========  =====  ========  =====  ==========================  ============
 
 Runs 1 and 2 used the working tree while the cache RTL was still being
@@ -93,6 +103,10 @@ synthesis at 4 and 6 columns*.
 3 Other records
 ===============
 
+- *Release 2.0: route run 13*: the run of this table's row 24, its ``make
+  signoff`` and its release run, with the comparison of its stages with
+  route runs 12 and 12b and the trial of row 25; ``release_r13.png`` is
+  its layout and ``ir_r13.png`` its static IR drop at 1.25 times full load.
 - *Route run 12*: the runs of this table's rows 22 and 23, the first
   layout on the fixed outline, with the tree-stage trials of the new trunk
   rule, its ``make signoff`` and the resize stage's fix;

@@ -16,61 +16,53 @@ brings it to 53,918 (route run 3), and the register-group gates of commit
 721ad93 to 54,152 (route run 9), where sign-off counts 54,138 cells less
 buffers and ties.
 
-![Routed layout of route run 10b](runs/route_r10.png)
+![Routed layout of route run 13, release 2.0](runs/release_r13.png)
 
-The picture shows route run 10b: the six data banks in the north, with the
-chroma channel below the chroma row and the wider luma channel between luma
-rows A and B, each filled by its aligner and interpolator. The tag RAMs lie
-below the banks on the west, the list RAMs in the south-west and the output
-RAMs in the south-east, with the cells shaded by density.
+The picture shows route run 13, the layout of release 2.0: the six data
+banks in the north, with the chroma channel below the chroma row and the
+wider luma channel between luma rows A and B, each filled by its aligner and
+interpolator. The tag RAMs lie below the banks on the west, the list RAMs in
+the south-west and the output RAMs in the south-east, with the cells shaded
+by density.
+
+**Status: release 2.0 is commit 3d9d769, route run 13, signed off
+(SIGNOFF PASS in its release run and in sign-off run 13).** Route run 13 is
+`make signoff` in a fresh clone of commit 3d9d769 with an empty build folder,
+and the release run is `signoff run --release -j 4` on the same build
+(*Release 2.0: route run 13*). The release run printed
+`SIGNOFF PASS ardara_mc: 30 passed; not applicable: frozen, rebuilt, levels, faults`,
+with `lock` and `record` among the passed checks, and sign-off run 13 inside
+`make signoff` printed the same verdict with all 862 rules of the DRC deck.
+`make signoff` ended with 32 steps passed and 1 failed, the clock-gate walk
+(672 registers behind their unit gate alone, row `clock_gates` of
+`signoff/pending`); every other own check and every fault case passed. The
+design is one flat level, so the flat timing of `signoff run` is the main
+timing run; no partition or separate flat-timing step exists.
+The layout meets four of the flow's five closure targets (specification,
+section 9.8): setup +0.130 ns, hold +0.034 ns, port registers within 0.332
+ns of their clock's mean and clock-pin slew 100.9 ps. Core insertion is
+2.961 ns, inside the limit of 3.0 ns and 11 ps over the flow's target of
+2.95 ns (miss, listed in the release record, section 5). Release 1.1
+(commit f919b15, route run 8b) was the release before it, on the
+RTL-freeze outline.
 
 **Outline:** the outline is redrawn from the final cell area (specification,
 section 7.2) and fixed at 538 rows of 5691 sites, a die of 2792.16 x 2094.12
 um at 4:3. Route run 11, the confirmation run on the first redraw (539 rows
 of 5701 sites), reached 52.51% utilization with its cells, and the fixed
-outline was sized from them (52.70%) (*Route run 11*). Route run 12 is the
-first layout on the fixed outline, `make signoff` in a fresh clone of commit
-06a75d3 with an empty build folder (*Route run 12*). Its tree stage read
-2.754 ns against the stage's ceiling of 2.77 ns, after the trunk rule of
-commit b9796ea (a trunk buffer drives at most one buffer spacing of wire over
-all its branches). Its final stage met setup (+0.130 ns), hold (+0.034 ns),
-port-register skew (0.332 ns) and clock-pin slew (100.9 ps), but five
-registers came out at 3.069 ns of insertion, over the 3.0 ns limit, because
-the resize stage read stale arrivals and sized none of them. With that fixed
-(commit b685dd7), the resize and final stages on route run 12's ECO database
-(route run 12b, a scratch trial) read 2.961 ns, inside the limit and 11 ps
-over the flow's target of 2.95 ns. No layout on the fixed outline has yet
-been built from an empty folder at the commit with the fix.
+outline was sized from them (52.70%) (*Route run 11*). Route run 12, the
+first layout on the fixed outline, missed the insertion limit (3.069 ns)
+because the resize stage read stale arrivals; commit b685dd7 fixed that
+(*Route run 12*). Route run 13 gives 52.82% (`make check-utilization`; 52.83% in sign-off
+`placement`).
 
-**Status: route run 10b passes sign-off (sign-off run 10, SIGNOFF PASS).
-Release 1.1 (commit f919b15, route run 8b) is the last release. Release 2.0
-is not cut.** Route run 12's `make signoff` on the fixed outline ended with
-30 steps passed and 3 failed: `make clock-report` (3.069 ns of insertion
-against 3.0 ns), the clock-gate walk (672 registers, as listed) and the
-sign-off run, whose only failed check was `record` (power 56.031 mW and
-1,535 excepted endpoints against route runs 10b and 11; renewed since from
-route run 12); `drc`, `lvs`, `slack` and `clocks` passed (*Route run 12*,
-section 7). The release run on route run 10b (`signoff run --release -j 8`, commit 01fb6c5) also printed SIGNOFF PASS; the release is not cut until the integration note, which describes route run 8b, is brought to it.
-Route run 10 is the whole flow from an empty build folder in a fresh clone,
-on the RTL of commit 721ad93, which puts the per-bit cache tables behind
-register-group gates of their own and lets the bank captures load only at a
-read. Its placement shares tie cells, its clock tree sizes each leaf buffer
-to its load, and its resize stage pads an early port register's clock,
-sizes up the leaf buffer of a register over the insertion limit, buffers
-weak drivers on long wires and delays the clock of a late register with
-room after it (*Route run 10*). The `signoff run` inside `make signoff` at
-commit 080d1aa printed
-`SIGNOFF PASS ardara_mc: 30 passed; not applicable: frozen, rebuilt, levels, faults`,
-`drc` with all 862 rules. The final database closes setup and hold in
-both modes at every corner (+0.126 ns setup at the slow corner, +0.0019 ns
-hold at the fast corner, the least margin of any release so far).
-Utilization is 57.2% against 53%, and full-load power in
-`make power-report` 52.7 mW against 70.0 mW on route run 8b. Of the
-project's own checks, the clock-gate walk fails with 672 registers behind
-their unit gate alone (row `clock_gates` of `signoff/pending`); every other
-own check and every fault case passed in the same `make signoff`. The design
-is one flat level, so the flat timing of `signoff run` is the main timing
-run; no partition or separate flat-timing step exists.
+**After release 2.0:** commit 2e5fc85 gives the resize stage a step that
+moves a late register's clock-pin buffer above the tree stage's split buffer
+of its leaf net. On route run 12's ECO database (route run 12c, a scratch
+trial of the resize and final stages) it met all five closure targets, with
+2.927 ns of insertion (specification, sections 9.4 and 9.8). It has not been
+built from an empty folder or signed off, so a clean build of this checkout
+gives a layout that differs from release 2.0 in the resize stage and after.
 
 **Rebuilds:** two builds of commit 06a75d3 from empty build folders in
 fresh clones (route run 12 and a second one) agree at every stage from
@@ -80,7 +72,12 @@ depended on the order of memory addresses after its multithreaded repairs
 and now runs in a session of its own. `make repeat-check STAGE=name` builds
 one stage twice and compares the databases. Builds of earlier commits, up to
 d7498ae, were not repeatable: a clean rebuild of route run 10b's inputs gave
-another layout, and only the build of route run 10b was signed off.
+another layout, and only the build of route run 10b was signed off. Route
+run 13, built from an empty folder at the release commit, is identical by
+canonical dump to route run 12 from synthesis to the ECO stage and to route
+run 12b (the same resize script on route run 12's ECO database) in the
+resize stage, the final database and the GDS (*Release 2.0: route run 13*,
+section 2).
 
 **RTL freeze:** the RTL is frozen at commit aa89ef0 (early first tag lookup),
 with two changes since: the fill write stage of commit 5e32c19, for the long
@@ -95,38 +92,38 @@ failing test.
 
 ## Targets and results
 
-Each figure names the run that gave it. Runs are recorded in `runs/`. Route run 10b, sign-off run 10 and the own checks of its `make signoff` ran at commit 080d1aa (RTL of commit 721ad93), in a fresh clone whose build folder started empty.
+Each figure names the run that gave it. Runs are recorded in `runs/`. Route run 13 is the release build of release 2.0: `make signoff` (its own checks and sign-off run 13) in a fresh clone of commit 3d9d769 whose build folder started empty, and the release run on the same build (*Release 2.0: route run 13*).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bi-predicted 16x16 macroblock, all lines hit | at most 256 cycles | 178 cycles | bench `hit16`, sign-off run 10 (RTL of commit 721ad93) |
-| Full load, bi-predicted 8x8, one line in three missing | at most 470 cycles | 434.3 cycles | bench `workload`, sign-off run 10 |
-| Command acceptance to first bank word on a hit | at most 7 cycles | 7, with the first row in one line and over two lines | `make hit-latency` in `make signoff`, route run 10 checkout |
-| Core clock 115 MHz, slow corner, 5% OCV | slack at least 0 at sign-off | +0.126 ns setup | sign-off run 10, route run 10b |
-| Scan shift 25 MHz | slack at least 0 at sign-off | +17.531 ns setup | sign-off run 10, route run 10b |
-| Hold, fast corner | slack at least 0 at sign-off | +0.0019 ns (scan link into `u_ref_cache.u_luma.read_job[51]`) | sign-off run 10, route run 10b |
-| Core insertion delay | at most 3.0 ns, slow corner with derate | 2.890 ns on route run 10b (spread 1.536 ns against 1.8 ns); 3.069 ns on route run 12 (miss, spread 1.811 ns), 2.961 ns on route run 12b (spread 1.703 ns) | `make clock-report`, route runs 10b, 12 and 12b |
-| Clock-pin slew | at most 150 ps, typical corner | 99.9 ps worst in sign-off; 79 ps (`axi_clk`) and 100 ps (`core_clk`) in `make clock-report` | sign-off run 10 and `make clock-report`, route run 10b |
-| Static IR drop | at most 2% at 1.25 times full load (1.6% at full load) | 0.51% on VDD and on VSS at 1.25 times full load (`make ir-report`); 0.23% worst rail at full load in sign-off `ir`; route run 12: 0.64% on VDD and 0.56% on VSS at 1.25 times full load | `make ir-report` and sign-off run 10, route run 10b and route run 12 |
-| Idle standard-cell power | at most 14% of full load | 2.3% (1.06 against 45.02 mW of cells, typical corner); 2.2% on route run 12 (1.046 mW of cells idle) | `make power-report`, route run 10b and route run 12 |
-| Partial load (480i) power | at most 35% of full load, macros included | 14.4% (7.61 against 52.68 mW; macro share from the SRAM Liberty models, an estimate); 14.5% on route run 12 (8.05 against 55.35 mW) | `make power-report`, route run 10b and route run 12 |
-| Utilization | 53% | 52.82% on the final layout of route run 12 on the fixed outline (1.735 mm2 of cells and 1.200 mm2 of macros over 5.555 mm2 of core); 57.2% on route run 10b (1.737 mm2 of cells over 5.132 mm2, miss); 52.51% on route run 11 | `make check-utilization`, route run 12; sign-off run 10, route run 10b |
-| Cells | corrected to 53,382 synthesized less buffers (specification, section 7.2) | 54,138 less buffers and ties, 81,445 placed | sign-off run 10, route run 10b |
-| Scan | 12 chains within 10% | 1,145 to 1,146 flops, 0.1% apart, one lockup latch | `make check-floorplan`, route run 10b |
-| Scan shift through every chain | every chain flushes | all 12 chains flush | `make scan-shift`, route run 10b final netlist |
-| Control outputs known after reset | none unknown | none unknown in 400 cycles | `make reset-x` (Icarus) in `make signoff`, route run 10 checkout |
-| Coverage | 90% of lines and branches | 99.86% and 98.46% | sign-off run 10 |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7% and 90% (survivors 10, 13, 22, 28, 93 and 108; own checks catch all but 108) | sign-off run 10 |
-| Every register behind a register-group gate below its unit gate | none behind the unit gate alone, synchronizers aside | 672 behind the unit gate alone (miss; 2,128 on route run 8b) | `make clock-gates`, route run 10b |
-| Macros deselected whenever idle | no SRAM selected in an idle window | none selected in 4,974 (idle) and 8,802 (partial) window cycles, 12 macros; no enable set at the 18 clock gates in the same windows | `make macro-idle` in `make signoff`, route run 10 checkout |
-| Port-register skew | within 0.5 ns of the mean, every corner | 0.490 ns (`store_luma_base64[322]`, late) at the slow corner; `axi_clk` 0.264 ns | sign-off run 10, route run 10b |
-| SRAM output capacitance | at most 64 fF (Liberty) | none over, slow corner (sign-off `electrical`) | sign-off run 10, route run 10b |
+| Bi-predicted 16x16 macroblock, all lines hit | at most 256 cycles | 178 cycles | bench `hit16`, release run, route run 13 |
+| Full load, bi-predicted 8x8, one line in three missing | at most 470 cycles | 434.3 cycles | bench `workload`, release run, route run 13 |
+| Command acceptance to first bank word on a hit | at most 7 cycles | 7, with the first row in one line and over two lines | `make hit-latency`, route run 13 |
+| Core clock 115 MHz, slow corner, 5% OCV | slack at least 0 at sign-off | +0.129 ns setup (flow target +0.087 ns) | release run, route run 13 |
+| Scan shift 25 MHz | slack at least 0 at sign-off | +17.864 ns setup | release run, route run 13 |
+| Hold, fast corner | slack at least 0 at sign-off | +0.034 ns, both modes (scan link into `u_chroma_interp.blend_previous[38]`; flow target +0.020 ns) | release run, route run 13 |
+| Core insertion delay | at most 3.0 ns, slow corner with derate | 2.961 ns (`u_ref_cache.u_luma.stage_data[42]`; flow target 2.95 ns, missed by 11 ps), register spread 1.703 ns against 1.8 ns | `make clock-report`, route run 13 |
+| Clock-pin slew | at most 150 ps, typical corner | 100.9 ps worst in sign-off; 100 ps (`axi_clk`) and 101 ps (`core_clk`) in `make clock-report` | release run and `make clock-report`, route run 13 |
+| Port-register skew | within 0.5 ns of the mean, every corner | 0.332 ns (`store_luma_base64[316]`, late) at the slow corner; `axi_clk` 0.235 ns (flow target 0.45 ns) | release run, route run 13 |
+| Static IR drop | at most 2% at 1.25 times full load (1.6% at full load) | 0.64% on VDD and 0.56% on VSS at 1.25 times full load (`make ir-report`); 0.28% (VDD) and 0.25% (VSS) at full load in sign-off `ir` | `make ir-report` and release run, route run 13 |
+| Idle standard-cell power | at most 14% of full load | 2.2% (1.046 against 47.69 mW of cells, typical corner) | `make power-report`, route run 13 |
+| Partial load (480i) power | at most 35% of full load, macros included | 14.5% (8.05 against 55.36 mW; macro share from the SRAM Liberty models, an estimate) | `make power-report`, route run 13 |
+| Utilization | 53% | 52.82% (1.735 mm2 of cells and 1.200 mm2 of macros over 5.555 mm2 of core); 52.83% in sign-off `placement` | `make check-utilization` and release run, route run 13 |
+| Cells | corrected to 53,382 synthesized less buffers (specification, section 7.2) | 54,138 less buffers and ties, 81,344 placed | release run, route run 13 |
+| Scan | 12 chains within 10% | 1,145 to 1,146 flops, 0.1% apart, one lockup latch | `make check-floorplan`, route run 13 |
+| Scan shift through every chain | every chain flushes | all 12 chains flush | `make scan-shift`, route run 13 final netlist |
+| Control outputs known after reset | none unknown | none unknown in 400 cycles | `make reset-x` (Icarus), route run 13 |
+| Coverage | 90% of lines and branches | 99.86% and 98.46% | release run, route run 13 |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7% and 90% (survivors 10, 13, 22, 28, 93 and 108; own checks catch all but 108) | release run, route run 13 |
+| Every register behind a register-group gate below its unit gate | none behind the unit gate alone, synchronizers aside | 672 behind the unit gate alone (miss; 2,128 on route run 8b) | `make clock-gates`, route run 13 |
+| Macros deselected whenever idle | no SRAM selected in an idle window | none selected in 4,974 (idle) and 8,802 (partial) window cycles, 12 macros; no enable set at the 18 clock gates in the same windows | `make macro-idle`, route run 13 |
+| SRAM output capacitance | at most 64 fF (Liberty) | 61.51 fF worst, slow corner (sign-off `electrical`) | release run, route run 13 |
 
 The power and IR figures come from the idle, partial and workload runs of the
 testbench on the final netlist with extracted parasitics, the power at the
 typical corner and the IR drop at the slow corner. The macro share rests on
 the SRAM Liberty models and is an estimate. The drop of both rails on route
-run 10b is drawn in [runs/ir_r10.png](runs/ir_r10.png) (`make ir-map`).
+run 13 is drawn in [runs/ir_r13.png](runs/ir_r13.png) (`make ir-map`).
 
 ## Repository
 
