@@ -111,9 +111,9 @@ database. Because the port budgets are counted from the mean arrival, the
 chip tree must balance that mean against the registers of the blocks at the
 other end of each interface. The core insertion delay must be at most 3.0 ns
 at the slow corner, the same limit as the decoder's other blocks. Route run
-12b meets it with 2.961 ns. Route run 13 read 3.069 ns and missed it, because
-its resize stage sized none of its late registers (*Route run 13*, section
-4). The tree of route run 13 is listed below.
+13 meets it with 2.961 ns. Route run 12, on the same outline, read 3.069 ns
+and missed it, because its resize stage sized none of its late registers
+(*Route run 12*, section 4). The tree of route run 13 is listed below.
 
 =========  ======  ========  ========  ========  =============
 Clock      Corner  Latest    Mean      Earliest  Run
