@@ -14,7 +14,7 @@ from ardara_model import (  # noqa: E402
     Partition, STRUCTURE_BOTTOM, STRUCTURE_FRAME, STRUCTURE_TOP, SliceParams, Weights,
     WEIGHTING_DEFAULT, WEIGHTING_EXPLICIT, WEIGHTING_IMPLICIT, encode_macroblock,
     encode_reorder, encode_slice, encode_store, encode_weights, header_word,
-    macroblock_line_counts, memory_error)
+    macroblock_line_counts, memory_byte, memory_error)
 
 OP_WORD     = 0x0
 OP_IDLE     = 0x1
@@ -1370,6 +1370,133 @@ def gen_reset_sweep():
 
 
 # ------------------------------------------------------------------
+# narrow
+# ------------------------------------------------------------------
+PICTURE_NARROW = dict(width_mbs=1, height_mbs=4, stride=128)
+
+# Window starts from strips partly past the right edge of a picture one
+# macroblock wide to the far end of the window range
+NARROW_RIGHT_STARTS = (8, 11, 13, 15, 16, 17, 19, 20, 23, 24, 28, 31, 32, 33, 39, 40, 47, 63, 64, 65,
+                       100, 127, 128, 513, 2047, 4000)
+
+NARROW_TILINGS = (
+    [(0, 0, 16, 16)],
+    [(0, 0, 16, 8), (0, 2, 16, 8)],
+    [(0, 0, 8, 16), (2, 0, 8, 16)],
+    [(0, 0, 8, 8), (2, 0, 8, 8), (0, 2, 8, 8), (2, 2, 8, 8)],
+    [(0, 0, 4, 8), (1, 0, 4, 8), (2, 0, 8, 4), (2, 1, 8, 4),
+     (0, 2, 4, 4), (1, 2, 4, 4), (0, 3, 4, 4), (1, 3, 4, 4), (2, 2, 8, 8)])
+
+
+def fraction_of(number):
+    return number & 3, (number >> 2) & 3
+
+
+def narrow_targets(starts, height):
+    """Window starts (x0, y0, fraction), None for a random start inside the picture."""
+    targets = []
+
+    # Every fraction at each start past the right edge
+    for x0 in starts:
+        for number in range(16):
+            targets.append((x0, None, fraction_of(number)))
+
+    # Left, top and bottom edges, then the corners
+    lefts = (-4000, -300, -40, -21, -16, -13, -10, -7, -4, -1)
+    tops = (-2000, -40, -21, -12, -6, -3, -1)
+    bottoms = (height - 14, height - 9, height - 6, height - 1, height, height + 5, height + 300)
+    edges = [(x0, None) for x0 in lefts] + [(None, y0) for y0 in tops + bottoms]
+    for x0 in (starts[0], starts[len(starts) // 2], starts[-1]):
+        edges += [(x0, tops[1]), (x0, bottoms[2]), (x0, tops[-1]), (x0, bottoms[-1])]
+    edges += [(lefts[2], tops[2]), (lefts[-1], bottoms[3]), (lefts[0], tops[0]), (lefts[5], bottoms[5])]
+    for number, (x0, y0) in enumerate(edges):
+        targets.append((x0, y0, fraction_of(5 * number + 3)))
+    return targets
+
+
+def narrow_macroblocks(case, rng, targets):
+    """Macroblocks whose windows start at the targets, in order."""
+    params = case.model.params
+    width = 16 * params.width_mbs
+    height = 16 * params.height_mbs // (2 if params.field else 1)
+    choices0 = valid_indices(case.model, 0)
+    choices1 = valid_indices(case.model, 1) if params.b_slice else []
+    assert choices0 and (choices1 or not params.b_slice)
+    kinds = ('bi', 'bi', 'l1', 'l0') if choices1 else ('l0',)
+    pending = list(targets)
+    number = 0
+    count = 0
+    while pending:
+        mb_x = number % params.width_mbs
+        mb_y = (number // params.width_mbs) % (height // 16)
+        partitions = []
+        for x4, y4, tile_width, tile_height in NARROW_TILINGS[number % len(NARROW_TILINGS)]:
+            kind = kinds[count % len(kinds)]
+            count += 1
+            vectors = []
+            for _ in range(2 if kind == 'bi' else 1):
+                if pending:
+                    x0, y0, fraction = pending.pop(0)
+                else:
+                    x0, y0, fraction = None, None, (rng.randint(0, 3), rng.randint(0, 3))
+                if x0 is None:
+                    x0 = rng.randint(-2, max(-2, width - tile_width - 3))
+                if y0 is None:
+                    y0 = rng.randint(-2, height - tile_height - 3)
+                vectors.append(window_vector(mb_x, mb_y, x4, y4, x0, y0, fraction))
+            if kind == 'l1':
+                vectors.insert(0, (0, 0))
+            elif kind == 'l0':
+                vectors.append((0, 0))
+            partitions.append(Partition(x4, y4, tile_width, tile_height, kind != 'l1', kind != 'l0',
+                                        rng.choice(choices0), rng.choice(choices1) if choices1 else 0,
+                                        vectors[0], vectors[1]))
+        assert not case.macroblock(mb_x, mb_y, partitions)['result'].error
+        number += 1
+
+
+def gen_narrow():
+    case = Case('narrow')
+    rng = random.Random(1012)
+    stores = {0: store(0, MARKING_SHORT_TERM, 3, 10, luma=0x00100000, chroma=0x00800000),
+              1: store(1, MARKING_SHORT_TERM, 4, 30, luma=0x00200000, chroma=0x00900000)}
+
+    # Case right_edge_one_macroblock
+    # Every tap of columns 12 to 15 lies past x = 15, so each of their words
+    # is sample 15 of its row four times
+    case.stores({0: stores[0]})
+    case.slice(slice_params(PICTURE_NARROW, STRUCTURE_FRAME, False, 5, 20, 0, log2_max=0))
+    words = case.macroblock(0, 1, [Partition(0, 0, 16, 16, mv_l0=(26, 0))])['result'].words()
+    for row in range(16):
+        assert words[4 * row + 3] == 0x01010101 * memory_byte(0x00100000 + 128 * (16 + row) + 15)
+
+    # Case narrow_picture_edges
+    # Windows past every edge of a picture one macroblock wide, frame and
+    # field, P and B, at every fraction
+    case.stores({1: stores[1]})
+    plan = ((STRUCTURE_FRAME, False), (STRUCTURE_FRAME, True), (STRUCTURE_TOP, False),
+            (STRUCTURE_BOTTOM, True), (STRUCTURE_TOP, True), (STRUCTURE_BOTTOM, False))
+    for number, (structure, b_slice) in enumerate(plan):
+        field = structure != STRUCTURE_FRAME
+        active = 3 if field else 1
+        case.slice(slice_params(PICTURE_NARROW, structure, b_slice, 5, 20, active,
+                                active if b_slice else 0, log2_max=0))
+        height = 16 * PICTURE_NARROW['height_mbs'] // (2 if field else 1)
+        narrow_macroblocks(case, rng, narrow_targets(NARROW_RIGHT_STARTS[number % 2::2], height))
+
+    # Case right_edge_two_and_three_macroblocks
+    # Rows of exactly four and of six luma beats, past the right edge
+    for width_mbs, structure, b_slice in ((2, STRUCTURE_FRAME, False), (3, STRUCTURE_BOTTOM, True)):
+        picture = dict(PICTURE_NARROW, width_mbs=width_mbs)
+        case.slice(slice_params(picture, structure, b_slice, 5, 20, 1, 1 if b_slice else 0, log2_max=0))
+        width = 16 * width_mbs
+        height = 16 * picture['height_mbs'] // (1 if structure == STRUCTURE_FRAME else 2)
+        starts = [width + offset for offset in (-12, -9, -1, 0, 1, 7, 8, 16, 33, 100)]
+        narrow_macroblocks(case, rng, narrow_targets(starts, height))
+    return case
+
+
+# ------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------
 RUNS = {
@@ -1385,6 +1512,7 @@ RUNS = {
     'reset_axi': gen_reset_axi,
     'reset_both': gen_reset_both,
     'reset_sweep': gen_reset_sweep,
+    'narrow': gen_narrow,
 }
 
 
