@@ -28,20 +28,24 @@ $(EXTRA_DIR)/c%/Vardara_tb: $(EXTRA_DIR)/c%/ardara_mc.sv $(EXTRA_RTL) tb/ardara_
 	    $(SRAM_MODELS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
 	    $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v tb/ardara_tb.sv > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
 
-# A run passes when its last line before Verilator's report is BENCH PASS.
+# A run passes when it exits with 0 and its last line before Verilator's
+# report is BENCH PASS. The recipe runs under -e and pipefail, so the run and
+# the FIGURE filter must not end the loop when a run fails or prints no
+# figure.
 bench-extra: $(foreach columns,$(EXTRA_COLUMNS),$(EXTRA_DIR)/c$(columns)/Vardara_tb)
 	@failed=0; \
 	for columns in $(EXTRA_COLUMNS); do \
 	    while read -r name plusargs; do \
 	        case "$$name" in ''|'#'*) continue;; esac; \
 	        log=$(EXTRA_DIR)/c$$columns/$$name.log; \
-	        $(EXTRA_DIR)/c$$columns/Vardara_tb $$plusargs > $$log 2>&1; \
-	        if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
+	        status=0; \
+	        $(EXTRA_DIR)/c$$columns/Vardara_tb $$plusargs > $$log 2>&1 || status=$$?; \
+	        if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
 	            echo "PASS $$columns columns $$name"; \
 	        else \
 	            echo "FAIL $$columns columns $$name ($$log)"; failed=1; \
 	        fi; \
-	        grep '^FIGURE' $$log | sed "s/^/    /"; \
+	        grep '^FIGURE' $$log | sed "s/^/    /" || true; \
 	    done < $(EXTRA_RUNS); \
 	done; \
 	exit $$failed
