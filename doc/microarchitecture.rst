@@ -202,9 +202,11 @@ alternate: list 0 strip 0, list 1 strip 0, list 0 strip 1, and so on.
 
 Within a strip with first sample ``xs`` (window coordinate, ``x0 + strip *
 columns``), the read covers four consecutive beats (two for chroma) starting
-at beat ``read_beat = min(clamp(xs) >> 3, pic_width / 8 - 4)`` for luma and
-``min(clamp(xs) >> 2, pic_width / 4 - 2)`` for chroma, where ``clamp``
-limits to ``[0, pic_width - 1]``. The row read is the window row clamped to
+at beat ``read_beat = min(clamp(xs) >> 3, max(pic_width / 8 - 4, 0))`` for
+luma and ``min(clamp(xs) >> 2, pic_width / 4 - 2)`` for chroma, where
+``clamp`` limits to ``[0, pic_width - 1]``. A luma row one macroblock wide
+has only two beats, so it is read from beat 0, and beats 2 and 3 of the read
+lie outside the row. The row read is the window row clamped to
 ``[0, pic_height - 1]``.
 
 ``luma_read_valid`` and ``luma_read_info`` are set in the cycle in which the

@@ -81,6 +81,8 @@ module cache_reader
         logic signed [13:0]   strip_first;
         logic signed [BEAT_TOP:0] first_unclamped;
         logic signed [BEAT_TOP:0] last_unclamped;
+        logic [9:0]           row_beats;
+        logic                 narrow_row;
         logic [9:0]           beat_limit;
         logic signed [BEAT_TOP:0] over_limit;
         logic [4:0]           span_sum;
@@ -117,6 +119,13 @@ module cache_reader
         plan.last_strip    = (strip_start + 6'(STRIP)) >= {1'b0, job.columns};
         plan.strip_columns = (remaining > 6'(STRIP)) ? 5'(STRIP) : remaining[4:0];
 
+        // A row with fewer beats than banks (luma one macroblock wide) is
+        // read from beat 0, and every bank is read at the limit, because the
+        // last beat of the row then lies below distance BANKS - 1.
+        row_beats  = 10'(job.pic_width >> BEAT_SHIFT);
+        narrow_row = row_beats < 10'(BANKS);
+        beat_limit = narrow_row ? 10'd0 : row_beats - 10'(BANKS);
+
         // First beat of the read, kept inside the picture row. The clamp of
         // the strip to the row only matters below 0 and at the limit beat,
         // so one sum against the limit finds both.
@@ -125,7 +134,6 @@ module cache_reader
         plan.xs         = strip_first[12:0];
         first_unclamped = strip_first[13:BEAT_SHIFT];
         last_unclamped  = strip_last[13:BEAT_SHIFT];
-        beat_limit      = 10'(job.pic_width >> BEAT_SHIFT) - 10'(BANKS);
         limit_sample    = 13'(beat_limit) << BEAT_SHIFT;
         over_sample     = x0 + $signed({8'd0, strip_start}) - $signed({1'b0, limit_sample});
         over_limit      = over_sample[13:BEAT_SHIFT];
@@ -142,8 +150,9 @@ module cache_reader
             near_first = '0;
             near_last  = last_unclamped[BEAT_TOP] ? '0 : BANK_BITS'(last_unclamped);
         end else if (at_limit) begin
-            near_first = far_out ? BANK_BITS'(BANKS - 1) : BANK_BITS'(over_limit);
-            near_last  = (far_out || near_sum >= 3'(BANKS)) ? BANK_BITS'(BANKS - 1) : BANK_BITS'(near_sum);
+            near_first = narrow_row ? '0 : far_out ? BANK_BITS'(BANKS - 1) : BANK_BITS'(over_limit);
+            near_last  = (far_out || narrow_row || near_sum >= 3'(BANKS)) ? BANK_BITS'(BANKS - 1)
+                       : BANK_BITS'(near_sum);
         end else begin
             near_first = '0;
             near_last  = BANK_BITS'(span);
