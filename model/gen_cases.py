@@ -10,9 +10,9 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from ardara_model import (  # noqa: E402
-    ERROR_REGION_BASE, ArdaraModel, CacheModel, FrameStore, MARKING_LONG_TERM, MARKING_SHORT_TERM,
-    Partition, STRUCTURE_BOTTOM, STRUCTURE_FRAME, STRUCTURE_TOP, SliceParams, Weights,
-    WEIGHTING_DEFAULT, WEIGHTING_EXPLICIT, WEIGHTING_IMPLICIT, encode_macroblock,
+    ERROR_REGION_BASE, LUMA_LINE_BYTES, ArdaraModel, CacheModel, FrameStore, MARKING_LONG_TERM,
+    MARKING_SHORT_TERM, Partition, STRUCTURE_BOTTOM, STRUCTURE_FRAME, STRUCTURE_TOP, SliceParams,
+    Weights, WEIGHTING_DEFAULT, WEIGHTING_EXPLICIT, WEIGHTING_IMPLICIT, encode_macroblock,
     encode_reorder, encode_slice, encode_store, encode_weights, header_word,
     macroblock_line_counts, memory_byte, memory_error)
 
@@ -466,6 +466,121 @@ def gen_workload():
     ratio = sum(m['luma_misses'] for m in steady) / sum(m['luma_lookups'] for m in steady)
     assert 0.31 < ratio < 0.35, ratio
     return case
+
+
+# ------------------------------------------------------------------
+# window_load
+# ------------------------------------------------------------------
+PICTURE_WINDOW_LOAD = dict(width_mbs=120, height_mbs=68, stride=2048)
+WINDOW_LOAD_MBS     = 640
+WINDOW_LOAD_FIRST   = 20
+WINDOW_LOAD_LAST    = 620
+WINDOW_LOAD_RECENT  = 3
+
+# The stream starts at macroblock row 8, so that only the left and right
+# picture edges clamp a window.
+WINDOW_LOAD_ROW     = 8
+
+# A new window lies up to 64 samples left or right of its partition and inside
+# a band of 32 field rows centred on it. A reach of 32 rows either way spreads
+# the windows of one list entry over more than the 64 line sets, so repeats
+# miss on their own and the chroma bursts fall below 14 a macroblock.
+WINDOW_LOAD_REACH   = (64, 16)
+
+
+def window_load_stores():
+    """Four short-term frames, both fields, planes 16 MB apart."""
+    table = {}
+    for index in range(4):
+        luma = 0x10000000 + index * 0x02000000
+        table[index] = store(index, MARKING_SHORT_TERM, 10 + index, 90 + 40 * index,
+                             luma=luma, chroma=luma + 0x01000000)
+    return table
+
+
+def section_lines(window):
+    """Luma lines of a window as the full-load budget counts them, without clamping."""
+    first = window.x0 // LUMA_LINE_BYTES
+    last = (window.x0 + window.columns + window.extra() - 1) // LUMA_LINE_BYTES
+    return (window.rows + window.extra()) * (last - first + 1)
+
+
+def gen_window_load(name, structure, seed):
+    case = Case(name)
+    rng = random.Random(seed)
+    case.stores(window_load_stores())
+    case.slice(slice_params(PICTURE_WINDOW_LOAD, structure, True, 14,
+                            150 if structure == STRUCTURE_TOP else 151, 1, 1))
+    width_mbs = PICTURE_WINDOW_LOAD['width_mbs']
+    reach_x, reach_y = WINDOW_LOAD_REACH
+    recent = {(list_index, ref_idx): [] for list_index in (0, 1) for ref_idx in (0, 1)}
+    shadow = case.cache.copy()
+    accesses = 0
+    misses = 0
+
+    # Each window is new only while the misses sent lag one third of the
+    # accesses. Both windows of a partition go out in the same command words,
+    # so both are chosen against the partitions sent before it.
+    for number in range(WINDOW_LOAD_MBS):
+        mb_x = number % width_mbs
+        mb_y = WINDOW_LOAD_ROW + number // width_mbs
+        partitions = []
+        planned = 0
+        for x4, y4 in ((0, 0), (2, 0), (0, 2), (2, 2)):
+            x = 16 * mb_x + 4 * x4
+            y = 16 * mb_y + 4 * y4
+            ref_idx = (rng.randint(0, 1), rng.randint(0, 1))
+            lagging = 3 * misses < accesses
+            vectors = []
+            for list_index in (0, 1):
+                history = recent[list_index, ref_idx[list_index]]
+                if history and not lagging:
+                    place = rng.choice(history)
+                else:
+                    place = (x + rng.randint(-reach_x, reach_x), y + rng.randint(-reach_y, reach_y),
+                             rng.randint(0, 3), rng.randint(0, 3))
+                    history.append(place)
+                    del history[:-WINDOW_LOAD_RECENT]
+                vector = (4 * (place[0] - x) + place[2], 4 * (place[1] - y) + place[3])
+                vectors.append(vector)
+                trial = Partition(x4, y4, 8, 8, True, True, ref_idx[0], ref_idx[1], vector, vector)
+                luma, chroma = case.model.windows(mb_x, mb_y, trial, list_index)
+                accesses += section_lines(luma)
+                sent = sum(not shadow.lookup(luma, row, xl) for row, xl in luma.lines())
+                misses += sent
+                planned += sent
+                for row, xl in chroma.lines():
+                    shadow.lookup(chroma, row, xl)
+            partitions.append(Partition(x4, y4, 8, 8, True, True, ref_idx[0], ref_idx[1],
+                                        vectors[0], vectors[1]))
+        stats = case.macroblock(mb_x, mb_y, partitions)
+        assert stats['luma_misses'] == planned
+
+    # The load as defined, over the macroblocks between the two measured pred_last words
+    for label, macroblocks in (('measured', case.macroblocks[WINDOW_LOAD_FIRST + 1:WINDOW_LOAD_LAST + 1]),
+                               ('stream', case.macroblocks)):
+        ratio, luma_bursts, chroma_bursts = load_figures(macroblocks)
+        print('%-18s %-8s luma misses %.4f of lookups, %.2f luma and %.2f chroma bursts a macroblock'
+              % (name, label, ratio, luma_bursts, chroma_bursts))
+        if label == 'measured':
+            assert 0.334 <= ratio <= 0.338, ratio
+            assert 41 <= luma_bursts <= 43 and 15 <= chroma_bursts <= 17, (luma_bursts, chroma_bursts)
+    return case
+
+
+def load_figures(macroblocks):
+    luma = sum(m['luma_misses'] for m in macroblocks)
+    chroma = sum(m['chroma_misses'] for m in macroblocks)
+    lookups = sum(m['luma_lookups'] for m in macroblocks)
+    return luma / lookups, luma / len(macroblocks), chroma / len(macroblocks)
+
+
+def gen_window_load_top():
+    return gen_window_load('window_load_top', STRUCTURE_TOP, 1013)
+
+
+def gen_window_load_bottom():
+    return gen_window_load('window_load_bottom', STRUCTURE_BOTTOM, 1014)
 
 
 # ------------------------------------------------------------------
@@ -1513,6 +1628,8 @@ RUNS = {
     'reset_both': gen_reset_both,
     'reset_sweep': gen_reset_sweep,
     'narrow': gen_narrow,
+    'window_load_top': gen_window_load_top,
+    'window_load_bottom': gen_window_load_bottom,
 }
 
 
