@@ -19,14 +19,8 @@ module addr_map
     output logic [4:0]       list_index1,
     input list_entry_t       list_entry0,
     input list_entry_t       list_entry1,
-    input logic [15:0][25:0] store_luma_base64,
-    input logic [15:0][25:0] store_chroma_base64,
-    output logic             luma_job_valid,
     input logic              luma_job_ready,
-    output cache_job_t       luma_job,
-    output logic             chroma_job_valid,
     input logic              chroma_job_ready,
-    output cache_job_t       chroma_job,
     output logic             job_wake,
     output logic             job_load,
     output cache_job_t       luma_job_next,
@@ -231,13 +225,11 @@ module addr_map
     function automatic ref_window_t luma_window(
         input coordinates_t coordinates,
         input list_entry_t  entry,
-        input logic         frame,
-        input logic [25:0]  base64
+        input logic         frame
     );
         ref_window_t window;
         window.store     = entry.store;
         window.structure = frame ? STRUCTURE_FRAME : (entry.bottom ? STRUCTURE_BOTTOM : STRUCTURE_TOP);
-        window.base64    = base64;
         window.x0        = coordinates.luma_x0;
         window.y0        = coordinates.luma_y0;
         window.frac_x    = {1'b0, coordinates.luma_frac_x};
@@ -249,15 +241,13 @@ module addr_map
         input coordinates_t coordinates,
         input list_entry_t  entry,
         input logic         frame,
-        input logic         bottom_field,
-        input logic [25:0]  base64
+        input logic         bottom_field
     );
         ref_window_t window;
         logic        opposite;
         opposite         = !frame && (entry.bottom != bottom_field);
         window.store     = entry.store;
         window.structure = frame ? STRUCTURE_FRAME : (entry.bottom ? STRUCTURE_BOTTOM : STRUCTURE_TOP);
-        window.base64    = base64;
         window.x0        = coordinates.chroma_x0;
         window.y0        = opposite ? coordinates.chroma_y0_opposite : coordinates.chroma_y0;
         window.frac_x    = coordinates.chroma_frac_x;
@@ -293,13 +283,10 @@ module addr_map
 
     assign entry_a = list_a ? list_entry1 : list_entry0;
 
-    assign luma_window_a   = luma_window(coordinates_a, entry_a, frame_picture, store_luma_base64[entry_a.store]);
-    assign luma_window_b   = bipred ? luma_window(coordinates_b, list_entry1, frame_picture,
-                                                  store_luma_base64[list_entry1.store]) : '0;
-    assign chroma_window_a = chroma_window(coordinates_a, entry_a, frame_picture, current_bottom,
-                                           store_chroma_base64[entry_a.store]);
-    assign chroma_window_b = bipred ? chroma_window(coordinates_b, list_entry1, frame_picture, current_bottom,
-                                                    store_chroma_base64[list_entry1.store]) : '0;
+    assign luma_window_a   = luma_window(coordinates_a, entry_a, frame_picture);
+    assign luma_window_b   = bipred ? luma_window(coordinates_b, list_entry1, frame_picture) : '0;
+    assign chroma_window_a = chroma_window(coordinates_a, entry_a, frame_picture, current_bottom);
+    assign chroma_window_b = bipred ? chroma_window(coordinates_b, list_entry1, frame_picture, current_bottom) : '0;
 
     // ------------------------------------------------------------------
     // Jobs
@@ -461,45 +448,26 @@ module addr_map
     logic jobs_free;
     logic parts_free;
 
-    assign jobs_free  = (~luma_job_valid | luma_job_ready) & (~chroma_job_valid | chroma_job_ready);
+    assign jobs_free  = luma_job_ready & chroma_job_ready;
     assign parts_free = (~luma_part_valid | luma_part_ready) & (~chroma_part_valid | chroma_part_ready) & ~part_waiting;
     assign fire       = full & jobs_free & parts_free;
 
-    // The cache starts the first tag lookup of a job from luma_job_next and
-    // chroma_job_next in the cycle of job_load, a cycle before the job
-    // registers show it. has_b is the same as full, and opens the cache gate
-    // for that cycle.
+    // The cache takes luma_job_next and chroma_job_next into its job slots
+    // at job_load and starts the first tag lookup in that cycle. has_b is
+    // the same as full, and opens the cache gate for that cycle.
     assign job_load = fire & ~error;
     assign job_wake = has_b;
 
-    // The jobs leave at once. The parts of an implicit bi-predicted partition
-    // wait in their registers until the weights are ready.
+    // The parts of an implicit bi-predicted partition wait in their
+    // registers until the weights are ready.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            luma_job_valid    <= 1'b0;
-            chroma_job_valid  <= 1'b0;
-            luma_job          <= '0;
-            chroma_job        <= '0;
             luma_part_valid   <= 1'b0;
             chroma_part_valid <= 1'b0;
             luma_part         <= '0;
             chroma_part       <= '0;
             part_waiting      <= 1'b0;
         end else begin
-            if (job_load) begin
-                luma_job_valid   <= 1'b1;
-                chroma_job_valid <= 1'b1;
-                luma_job         <= luma_job_next;
-                chroma_job       <= chroma_job_next;
-            end else begin
-                if (luma_job_ready) begin
-                    luma_job_valid <= 1'b0;
-                end
-                if (chroma_job_ready) begin
-                    chroma_job_valid <= 1'b0;
-                end
-            end
-
             if (fire) begin
                 luma_part         <= luma_part_next;
                 chroma_part       <= chroma_part_next;
@@ -533,7 +501,7 @@ module addr_map
     // ------------------------------------------------------------------
     // Status
     // ------------------------------------------------------------------
-    assign busy = has_a | luma_job_valid | chroma_job_valid | luma_part_valid | chroma_part_valid |
+    assign busy = has_a | luma_part_valid | chroma_part_valid |
                   part_waiting | implicit_active;
     assign idle = ~busy & ~in_packet;
 

@@ -112,12 +112,8 @@ module ardara_mc
 
     logic          addr_map_busy;
     logic          addr_map_idle;
-    logic          luma_job_valid;
     logic          luma_job_ready;
-    cache_job_t    luma_job;
-    logic          chroma_job_valid;
     logic          chroma_job_ready;
-    cache_job_t    chroma_job;
     logic          job_wake;
     logic          job_load;
     cache_job_t    luma_job_next;
@@ -231,7 +227,7 @@ module ardara_mc
 
     clock_gate u_cg_ref_cache (
         .clk         (clk),
-        .enable      (job_wake | luma_job_valid | chroma_job_valid | inval_valid | axi_core_wake | ref_cache_busy),
+        .enable      (job_wake | inval_valid | axi_core_wake | ref_cache_busy),
         .test_enable (scan_en),
         .gclk        (clk_ref_cache)
     );
@@ -358,14 +354,8 @@ module ardara_mc
         .list_index1         (list_index1),
         .list_entry0         (list_entry0),
         .list_entry1         (list_entry1),
-        .store_luma_base64   (store_luma_base64),
-        .store_chroma_base64 (store_chroma_base64),
-        .luma_job_valid      (luma_job_valid),
         .luma_job_ready      (luma_job_ready),
-        .luma_job            (luma_job),
-        .chroma_job_valid    (chroma_job_valid),
         .chroma_job_ready    (chroma_job_ready),
-        .chroma_job          (chroma_job),
         .job_wake            (job_wake),
         .job_load            (job_load),
         .luma_job_next       (luma_job_next),
@@ -385,12 +375,8 @@ module ardara_mc
     ) u_ref_cache (
         .clk                (clk_ref_cache),
         .rst_n              (core_rst_n),
-        .luma_job_valid     (luma_job_valid),
         .luma_job_ready     (luma_job_ready),
-        .luma_job           (luma_job),
-        .chroma_job_valid   (chroma_job_valid),
         .chroma_job_ready   (chroma_job_ready),
-        .chroma_job         (chroma_job),
         .luma_job_load      (job_load),
         .luma_job_next      (luma_job_next),
         .chroma_job_load    (job_load),
@@ -414,6 +400,8 @@ module ardara_mc
         .fill_error         (fill_error),
         .fill_data          (fill_data),
         .link_down          (link_down),
+        .store_luma_base64  (store_luma_base64),
+        .store_chroma_base64 (store_chroma_base64),
         .inval_valid        (inval_valid),
         .inval_store        (inval_store),
         .inval_done         (inval_done),

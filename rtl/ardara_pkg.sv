@@ -59,7 +59,6 @@ package ardara_pkg;
     typedef struct packed {
         logic [3:0]         store;
         logic [1:0]         structure;
-        logic [25:0]        base64;
         logic signed [12:0] x0;
         logic signed [12:0] y0;
         logic [2:0]         frac_x;

@@ -11,15 +11,14 @@ module cache_engine
     parameter int BEAT_SHIFT   = 3,
     parameter int LINE_SHIFT   = 3,
     parameter int YH_BITS      = 5,
-    parameter int MISS_ENTRIES = 8
+    parameter int MISS_ENTRIES = 8,
+    parameter int SLOTS        = 3
 ) (
     input  logic                   clk,
     input  logic                   rst_n,
 
     // Jobs
-    input  logic                   job_valid,
     output logic                   job_ready,
-    input  cache_job_t             job,
     input  logic                   job_load,
     input  cache_job_t             job_next,
 
@@ -51,6 +50,7 @@ module cache_engine
     input  logic                   fill_error,
     input  logic [255:0]           fill_data,
     input  logic                   link_down,
+    input  logic [15:0][25:0]      store_base64,
 
     // Invalidation and status
     input  logic                   inval_request,
@@ -70,114 +70,77 @@ module cache_engine
     // ------------------------------------------------------------------
     // Job slots
     // ------------------------------------------------------------------
-    // The job being read is held here. The next job is looked up while the
-    // mapper still presents it, and is taken in the cycle after the read
-    // job ends, so the input register of the mapper serves as the second
-    // slot and job_ready comes from flops.
-    logic                     read_valid_q;
-    logic                     take_next;
-    logic                     input_held;
-    cache_job_t               read_job;
-    window_lines_t [1:0]      read_lines;
-    logic                     read_slot;
-    logic                     job_done;
-    logic                     read_held;
-    window_lines_t [1:0]      input_lines;
-    logic [1:0]               slot_valid;
-    cache_job_t [1:0]         slot_job;
-    window_lines_t [1:0][1:0] slot_lines;
-    logic [1:0]               slot_bipred;
+    // Jobs are held in a ring of slots, read from read_slot and loaded by
+    // the mapper into tail_slot whenever it is free, so the lookups run up
+    // to SLOTS jobs ahead of the reads. A slot keeps its job until the last
+    // read, because the misses of the job form their addresses from it.
+    localparam int SLOT_BITS = (SLOTS > 2) ? $clog2(SLOTS) : 1;
 
-    // While no job is presented, the input lines are those of the job that
-    // the mapper loads at this edge, so they are registered by the time it
-    // appears. Only the fields of the lines and the tag are taken from the
-    // mapper's next job, to keep the wires between the units few.
-    cache_job_t input_job;
+    logic [SLOTS-1:0]                 slot_used;
+    cache_job_t [SLOTS-1:0]           stored_job;
+    window_lines_t [SLOTS-1:0][1:0]   stored_lines;
+    logic [SLOT_BITS-1:0]             read_slot;
+    logic [SLOT_BITS-1:0]             next_slot;
+    logic [SLOT_BITS-1:0]             tail_slot;
+    logic                             job_done;
+    window_lines_t [1:0]              input_lines;
+    logic [SLOTS-1:0]                 slot_valid;
+    cache_job_t [SLOTS-1:0]           slot_job;
+    window_lines_t [SLOTS-1:0][1:0]   slot_lines;
+    logic [SLOTS-1:0]                 slot_bipred;
+    logic [SLOTS-1:0]                 slot_fresh;
 
-    always_comb begin
-        input_job = job;
-        if (!job_valid) begin
-            input_job.bipred             = job_next.bipred;
-            input_job.window_a.store     = job_next.window_a.store;
-            input_job.window_a.structure = job_next.window_a.structure;
-            input_job.window_a.x0        = job_next.window_a.x0;
-            input_job.window_a.y0        = job_next.window_a.y0;
-            input_job.window_b.store     = job_next.window_b.store;
-            input_job.window_b.structure = job_next.window_b.structure;
-            input_job.window_b.x0        = job_next.window_b.x0;
-            input_job.window_b.y0        = job_next.window_b.y0;
-            input_job.columns            = job_next.columns;
-            input_job.rows               = job_next.rows;
-            input_job.pic_width          = job_next.pic_width;
-            input_job.pic_height         = job_next.pic_height;
-        end
-    end
+    function automatic logic [SLOT_BITS-1:0] slot_after(logic [SLOT_BITS-1:0] slot);
+        return (slot == SLOT_BITS'(SLOTS - 1)) ? '0 : slot + 1'b1;
+    endfunction
 
-    assign input_lines[0] = window_lines(input_job.window_a, input_job.columns, input_job.rows, input_job.pic_width,
-                                         input_job.pic_height, EXTRA, SAMPLE_LINE);
-    assign input_lines[1] = window_lines(input_job.window_b, input_job.columns, input_job.rows, input_job.pic_width,
-                                         input_job.pic_height, EXTRA, SAMPLE_LINE);
-    assign job_ready      = ~read_valid_q | take_next;
-    assign read_held      = read_valid_q & ~take_next;
+    assign input_lines[0] = window_lines(job_next.window_a, job_next.columns, job_next.rows, job_next.pic_width,
+                                         job_next.pic_height, EXTRA, SAMPLE_LINE);
+    assign input_lines[1] = window_lines(job_next.window_b, job_next.columns, job_next.rows, job_next.pic_width,
+                                         job_next.pic_height, EXTRA, SAMPLE_LINE);
+    assign next_slot      = slot_after(read_slot);
+    assign job_ready      = ~slot_used[tail_slot];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_valid_q <= 1'b0;
-            take_next    <= 1'b0;
-            read_job     <= '0;
-            read_lines   <= '0;
-            read_slot    <= 1'b0;
-            input_held   <= 1'b0;
+            slot_used    <= '0;
+            stored_job   <= '0;
+            stored_lines <= '0;
+            read_slot    <= '0;
+            tail_slot    <= '0;
         end else begin
-            if (job_valid && job_ready) begin
-                read_valid_q <= 1'b1;
-                read_job     <= job;
-                read_lines   <= input_lines;
-            end else if (job_done && !job_valid) begin
-                read_valid_q <= 1'b0;
+            if (job_load) begin
+                slot_used[tail_slot]    <= 1'b1;
+                stored_job[tail_slot]   <= job_next;
+                stored_lines[tail_slot] <= input_lines;
+                tail_slot               <= slot_after(tail_slot);
             end
-            take_next  <= job_done & job_valid;
-            input_held <= job_valid & ~job_ready;
             if (job_done) begin
-                read_slot <= ~read_slot;
+                slot_used[read_slot] <= 1'b0;
+                read_slot            <= next_slot;
             end
         end
     end
 
-    // Slot read_slot holds the read job, or the presented job while no job
-    // is held. The other slot holds the presented job behind the read job.
-    // Lines of the presented job are registered a cycle after it appears,
-    // and only its first lookup uses them unregistered. A job that the
-    // mapper loads into an empty engine is shown in read_slot already in
-    // the cycle of job_load, so that its first lookup starts then, and its
-    // lines are registered when it appears.
-    window_lines_t [1:0] input_lines_q;
-    logic [1:0]          slot_fresh;
-    logic                load_ahead;
-    logic                lines_ahead;
-
-    assign load_ahead = job_load & ~job_valid & ~read_valid_q;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            input_lines_q <= '0;
-            lines_ahead   <= 1'b0;
-        end else begin
-            input_lines_q <= input_lines;
-            lines_ahead   <= job_load & ~job_valid;
+    // A job is shown in its slot already in the cycle in which the mapper
+    // loads it, so that its first lookup can start then, from the lines
+    // computed in that cycle. That lookup reads only the fields of the tag
+    // and the pred flags, so only those are taken from the mapper.
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+        always_comb begin
+            slot_job[slot] = stored_job[slot];
+            if (!slot_used[slot]) begin
+                slot_job[slot].bipred             = job_next.bipred;
+                slot_job[slot].window_a.store     = job_next.window_a.store;
+                slot_job[slot].window_a.structure = job_next.window_a.structure;
+                slot_job[slot].window_b.store     = job_next.window_b.store;
+                slot_job[slot].window_b.structure = job_next.window_b.structure;
+            end
         end
-    end
 
-    for (genvar slot = 0; slot < 2; slot++) begin : g_slot
-        logic is_read;
-        logic holds_read;
-
-        assign is_read           = read_slot == 1'(slot);
-        assign holds_read        = is_read & read_held;
-        assign slot_valid[slot]  = is_read ? (read_held | job_valid | load_ahead) : (read_held & job_valid);
-        assign slot_job[slot]    = holds_read ? read_job : input_job;
-        assign slot_lines[slot]  = holds_read ? read_lines : input_lines_q;
-        assign slot_fresh[slot]  = ~input_held & ~holds_read & ~lines_ahead;
+        assign slot_valid[slot]  = slot_used[slot] | ((tail_slot == SLOT_BITS'(slot)) & job_load);
+        assign slot_lines[slot]  = stored_lines[slot];
+        assign slot_fresh[slot]  = ~slot_used[slot];
         assign slot_bipred[slot] = slot_job[slot].bipred;
     end
 
@@ -219,11 +182,11 @@ module cache_engine
     logic [7:0]  lookup_tag_address;
     logic [31:0] lookup_tag_wdata;
     logic [6:0]  lock_set;
-    logic [1:0][1:0] slot_locked;
-    logic [1:0]  slot_recorded;
+    logic [SLOTS-1:0][1:0] slot_locked;
+    logic [SLOTS-1:0] slot_recorded;
     logic        record_pending;
     logic        record_valid;
-    logic        record_slot;
+    logic [SLOT_BITS-1:0] record_slot;
     logic        record_window;
     logic [4:0]  record_row;
     logic        record_side;
@@ -231,14 +194,14 @@ module cache_engine
     logic        enqueue;
     logic [6:0]  enqueue_set;
     logic        enqueue_way;
-    logic [7:0]  enqueue_line;
+    logic [SLOT_BITS+6:0] enqueue_line;
     logic        queue_full;
     logic        queue_almost_full;
     logic [6:0]  compare_set;
     logic [1:0]  compare_pending;
     logic        compare_valid;
     logic        hit_valid;
-    logic        hit_slot;
+    logic [SLOT_BITS-1:0] hit_slot;
     logic        hit_window;
     logic [4:0]  hit_row;
     logic        hit_side;
@@ -246,7 +209,9 @@ module cache_engine
     logic        hit_pending;
 
     cache_lookup #(
-        .YH_BITS (YH_BITS)
+        .YH_BITS   (YH_BITS),
+        .SLOTS     (SLOTS),
+        .SLOT_BITS (SLOT_BITS)
     ) u_lookup (
         .clk               (clk),
         .rst_n             (rst_n),
@@ -307,7 +272,9 @@ module cache_engine
     logic [1:0]  table_way;
 
     cache_lock_table #(
-        .MAX_ROWS (MAX_ROWS)
+        .MAX_ROWS  (MAX_ROWS),
+        .SLOTS     (SLOTS),
+        .SLOT_BITS (SLOT_BITS)
     ) u_lock_table (
         .clk            (clk),
         .rst_n          (rst_n),
@@ -348,11 +315,12 @@ module cache_engine
     logic [1:0]      line_error;
     logic            queue_busy;
     logic            queue_request_valid;
-    logic [7:0]      queue_request_line;
+    logic [SLOT_BITS+6:0] queue_request_line;
     logic            queue_request_taken;
 
     cache_miss_queue #(
-        .ENTRIES (MISS_ENTRIES)
+        .ENTRIES   (MISS_ENTRIES),
+        .LINE_BITS (SLOT_BITS + 7)
     ) u_miss_queue (
         .clk               (clk),
         .rst_n             (rst_n),
@@ -389,7 +357,9 @@ module cache_engine
     // Request address
     // ------------------------------------------------------------------
     cache_request #(
-        .ADDRESS_LINE_SHIFT (ADDRESS_LINE_SHIFT)
+        .ADDRESS_LINE_SHIFT (ADDRESS_LINE_SHIFT),
+        .SLOTS              (SLOTS),
+        .SLOT_BITS          (SLOT_BITS)
     ) u_request (
         .clk               (clk),
         .rst_n             (rst_n),
@@ -399,6 +369,7 @@ module cache_engine
         .link_down         (link_down),
         .slot_job          (slot_job),
         .slot_lines        (slot_lines),
+        .store_base64      (store_base64),
         .request_valid     (request_valid),
         .request_address32 (request_address32),
         .request_taken     (request_taken)
@@ -491,15 +462,15 @@ module cache_engine
     ) u_reader (
         .clk           (clk),
         .rst_n         (rst_n),
-        .first_valid   (read_held),
-        .first_job     (read_job),
-        .first_lines   (read_lines),
-        .current_job   (read_held ? read_job : job),
-        .current_lines (read_held ? read_lines : input_lines_q),
-        .next_valid    (job_valid),
-        .next_stable   (input_held),
-        .next_job      (job),
-        .next_lines    (input_lines_q),
+        .first_valid   (slot_used[read_slot]),
+        .first_job     (stored_job[read_slot]),
+        .first_lines   (stored_lines[read_slot]),
+        .current_job   (stored_job[read_slot]),
+        .current_lines (stored_lines[read_slot]),
+        .next_valid    (slot_used[next_slot]),
+        .next_stable   (slot_used[next_slot]),
+        .next_job      (stored_job[next_slot]),
+        .next_lines    (stored_lines[next_slot]),
         .job_done      (job_done),
         .query_window  (query_window),
         .query_row     (query_row),
@@ -593,8 +564,8 @@ module cache_engine
     // ------------------------------------------------------------------
     // A chroma entry half written keeps its queue entry, so queue_busy
     // covers fill_phase, whose net is slow with the bank data selects.
-    assign idle = ~read_valid_q & ~job_valid;
-    assign busy = read_valid_q | queue_busy | walk_active | reader_busy | stage_valid;
+    assign idle = ~|slot_used;
+    assign busy = |slot_used | queue_busy | walk_active | reader_busy | stage_valid;
 
     // ------------------------------------------------------------------
     // Checks
@@ -610,6 +581,8 @@ module cache_engine
             end else if (fill_ready && (ENTRIES_PER_LINE == 2)) begin
                 expected_half <= ~fill_half;
             end
+            assert (!(job_load && !job_ready))
+                else $error("cache_engine: job loaded into a full slot ring");
             assert (!(fill_phase && !queue_busy))
                 else $error("cache_engine: half-written fill entry with an empty queue");
             assert (!(stage_valid && |read_select))

@@ -5,67 +5,54 @@ module cache_lock_table
     import ardara_pkg::*;
     import cache_pkg::*;
 #(
-    parameter int MAX_ROWS = 21
+    parameter int MAX_ROWS  = 21,
+    parameter int SLOTS     = 3,
+    parameter int SLOT_BITS = 2
 ) (
-    input  logic                     clk,
-    input  logic                     rst_n,
+    input  logic                         clk,
+    input  logic                         rst_n,
 
     // Job slots
-    input  logic [1:0]               slot_valid,
-    input  logic [1:0]               slot_bipred,
-    input  window_lines_t [1:0][1:0] slot_lines,
-    input  logic                     slot_free,
-    input  logic                     free_slot,
+    input  logic [SLOTS-1:0]             slot_valid,
+    input  logic [SLOTS-1:0]             slot_bipred,
+    input  window_lines_t [SLOTS-1:0][1:0] slot_lines,
+    input  logic                         slot_free,
+    input  logic [SLOT_BITS-1:0]         free_slot,
 
     // Resolved lookup, in lookup order within its slot. A lookup is pending
     // in every cycle in which one may resolve.
-    input  logic                     record_pending,
-    input  logic                     record_valid,
-    input  logic                     record_slot,
-    input  logic                     record_window,
-    input  logic [4:0]               record_row,
-    input  logic                     record_side,
-    input  logic                     record_way,
+    input  logic                         record_pending,
+    input  logic                         record_valid,
+    input  logic [SLOT_BITS-1:0]         record_slot,
+    input  logic                         record_window,
+    input  logic [4:0]                   record_row,
+    input  logic                         record_side,
+    input  logic                         record_way,
 
     // Locks on one set by slot and way, and the slots holding any line
-    input  logic [6:0]               lock_set,
-    output logic [1:0][1:0]          slot_locked,
-    output logic [1:0]               slot_recorded,
+    input  logic [6:0]                   lock_set,
+    output logic [SLOTS-1:0][1:0]        slot_locked,
+    output logic [SLOTS-1:0]             slot_recorded,
 
     // Ways of the two lines of one row
-    input  logic                     read_slot,
-    input  logic                     read_window,
-    input  logic [4:0]               read_row,
-    output logic [1:0]               read_resolved,
-    output logic [1:0]               read_way
+    input  logic [SLOT_BITS-1:0]         read_slot,
+    input  logic                         read_window,
+    input  logic [4:0]                   read_row,
+    output logic [1:0]                   read_resolved,
+    output logic [1:0]                   read_way
 );
 
     // ------------------------------------------------------------------
     // Way of every line, by slot, window, side and row offset
     // ------------------------------------------------------------------
-    logic [8*MAX_ROWS-1:0]              way_table;
-    logic [1:0]                         progress_valid;
-    logic [1:0][6:0]                    progress_key;
+    localparam int GROUPS = 4 * SLOTS;
 
-    function automatic int table_index(logic slot, logic window, logic side, logic [4:0] row);
-        return int'({slot, window, side}) * MAX_ROWS + int'(row);
-    endfunction
+    logic [GROUPS*MAX_ROWS-1:0]         way_table;
+    logic [SLOTS-1:0]                   progress_valid;
+    logic [SLOTS-1:0][6:0]              progress_key;
 
-    // Rows of one slot, window and side
-    function automatic logic [MAX_ROWS-1:0] table_rows(logic [8*MAX_ROWS-1:0] ways, logic slot, logic window,
-                                                       logic side);
-        logic [MAX_ROWS-1:0] rows;
-        case ({slot, window, side})
-            3'd0:    rows = ways[0 * MAX_ROWS +: MAX_ROWS];
-            3'd1:    rows = ways[1 * MAX_ROWS +: MAX_ROWS];
-            3'd2:    rows = ways[2 * MAX_ROWS +: MAX_ROWS];
-            3'd3:    rows = ways[3 * MAX_ROWS +: MAX_ROWS];
-            3'd4:    rows = ways[4 * MAX_ROWS +: MAX_ROWS];
-            3'd5:    rows = ways[5 * MAX_ROWS +: MAX_ROWS];
-            3'd6:    rows = ways[6 * MAX_ROWS +: MAX_ROWS];
-            default: rows = ways[7 * MAX_ROWS +: MAX_ROWS];
-        endcase
-        return rows;
+    function automatic int table_index(logic [SLOT_BITS-1:0] slot, logic window, logic side, logic [4:0] row);
+        return (4 * int'(slot) + 2 * int'(window) + int'(side)) * MAX_ROWS + int'(row);
     endfunction
 
     // The way table takes a register-group gate. Its writes are decoded from
@@ -91,7 +78,7 @@ module cache_lock_table
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            progress_valid <= 2'b00;
+            progress_valid <= '0;
             progress_key   <= '0;
         end else begin
             if (record_valid) begin
@@ -116,12 +103,12 @@ module cache_lock_table
     // reader's window flag is heavily loaded and its read feeds the bank
     // read enable.
     for (genvar side = 0; side < 2; side++) begin : g_read
-        logic [3:0] group_way;
+        logic [2*SLOTS-1:0] group_way;
 
-        for (genvar group = 0; group < 4; group++) begin : g_group
+        for (genvar group = 0; group < 2 * SLOTS; group++) begin : g_group
             logic [MAX_ROWS-1:0] rows;
 
-            assign rows             = table_rows(way_table, 1'(group / 2), 1'(group % 2), 1'(side));
+            assign rows             = way_table[(2 * group + side) * MAX_ROWS +: MAX_ROWS];
             assign group_way[group] = rows[read_row];
         end
 
@@ -136,10 +123,10 @@ module cache_lock_table
     // Every resolved line of a job in a slot is locked until the slot is
     // freed. A window holds at most one line of a set, found from the row
     // offset of the set's row and the side of the set's line bit.
-    logic [3:0] holder_match;
-    logic [3:0] holder_way;
+    logic [2*SLOTS-1:0] holder_match;
+    logic [2*SLOTS-1:0] holder_way;
 
-    for (genvar holder = 0; holder < 4; holder++) begin : g_holder
+    for (genvar holder = 0; holder < 2 * SLOTS; holder++) begin : g_holder
         localparam int SLOT   = holder / 2;
         localparam int WINDOW = holder % 2;
 
@@ -157,11 +144,11 @@ module cache_lock_table
 
         assign holder_match[holder] = present & resolved(progress_valid[SLOT], progress_key[SLOT],
                                                          1'(WINDOW), offset[4:0], side);
-        assign holder_way[holder]   = side ? way_table[table_index(1'(SLOT), 1'(WINDOW), 1'b1, offset[4:0])]
-                                           : way_table[table_index(1'(SLOT), 1'(WINDOW), 1'b0, offset[4:0])];
+        assign holder_way[holder]   = side ? way_table[table_index(SLOT_BITS'(SLOT), 1'(WINDOW), 1'b1, offset[4:0])]
+                                           : way_table[table_index(SLOT_BITS'(SLOT), 1'(WINDOW), 1'b0, offset[4:0])];
     end
 
-    for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
         assign slot_locked[slot][0] = |(holder_match[2*slot +: 2] & ~holder_way[2*slot +: 2]);
         assign slot_locked[slot][1] = |(holder_match[2*slot +: 2] & holder_way[2*slot +: 2]);
     end

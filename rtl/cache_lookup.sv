@@ -5,20 +5,22 @@ module cache_lookup
     import ardara_pkg::*;
     import cache_pkg::*;
 #(
-    parameter int YH_BITS = 5
+    parameter int YH_BITS   = 5,
+    parameter int SLOTS     = 3,
+    parameter int SLOT_BITS = 2
 ) (
     input  logic                     clk,
     input  logic                     rst_n,
 
     // Jobs by slot, and the slot freed this cycle. A slot that shows a job
     // in its first cycle at the input has its lines in fresh_lines only.
-    input  logic [1:0]               slot_valid,
-    input  cache_job_t [1:0]         slot_job,
-    input  window_lines_t [1:0][1:0] slot_lines,
-    input  logic [1:0]               slot_fresh,
+    input  logic [SLOTS-1:0]         slot_valid,
+    input  cache_job_t [SLOTS-1:0]   slot_job,
+    input  window_lines_t [SLOTS-1:0][1:0] slot_lines,
+    input  logic [SLOTS-1:0]         slot_fresh,
     input  window_lines_t [1:0]      fresh_lines,
     input  logic                     slot_free,
-    input  logic                     free_slot,
+    input  logic [SLOT_BITS-1:0]     free_slot,
 
     // Tag RAM port
     input  logic                     port_hold,
@@ -31,11 +33,11 @@ module cache_lookup
 
     // Lock table
     output logic [6:0]               lock_set,
-    input  logic [1:0][1:0]          slot_locked,
-    input  logic [1:0]               slot_recorded,
+    input  logic [SLOTS-1:0][1:0]    slot_locked,
+    input  logic [SLOTS-1:0]         slot_recorded,
     output logic                     record_pending,
     output logic                     record_valid,
-    output logic                     record_slot,
+    output logic [SLOT_BITS-1:0]     record_slot,
     output logic                     record_window,
     output logic [4:0]               record_row,
     output logic                     record_side,
@@ -45,7 +47,7 @@ module cache_lookup
     output logic                     enqueue,
     output logic [6:0]               enqueue_set,
     output logic                     enqueue_way,
-    output logic [7:0]               enqueue_line,
+    output logic [SLOT_BITS+6:0]     enqueue_line,
     input  logic                     queue_full,
     input  logic                     queue_almost_full,
     output logic [6:0]               compare_set,
@@ -54,7 +56,7 @@ module cache_lookup
     // Hit in the compare stage, for a read in the same cycle
     output logic                     compare_valid,
     output logic                     hit_valid,
-    output logic                     hit_slot,
+    output logic [SLOT_BITS-1:0]     hit_slot,
     output logic                     hit_window,
     output logic [4:0]               hit_row,
     output logic                     hit_side,
@@ -73,11 +75,11 @@ module cache_lookup
     // computed, and the generator steps to the right line whatever the
     // window, skipping it a cycle later if the window has none, so the step
     // logic only ever sees registered lines.
-    logic                gen_slot;
+    logic [SLOT_BITS-1:0] gen_slot;
     logic                gen_window;
     logic [4:0]          gen_row;
     logic                gen_side;
-    logic [1:0]          all_started;
+    logic [SLOTS-1:0]    all_started;
     logic                gen_pending;
     logic                fresh;
     cache_job_t          source_job;
@@ -88,8 +90,8 @@ module cache_lookup
 
     assign gen_pending   = slot_valid[gen_slot] & ~all_started[gen_slot];
     assign fresh         = slot_fresh[gen_slot];
-    assign source_job    = gen_slot ? slot_job[1] : slot_job[0];
-    assign gen_lines     = gen_slot ? slot_lines[1] : slot_lines[0];
+    assign source_job    = slot_job[gen_slot];
+    assign gen_lines     = slot_lines[gen_slot];
     assign source_lines  = gen_window ? gen_lines[1] : gen_lines[0];
     assign fresh_window_lines = gen_window ? fresh_lines[1] : fresh_lines[0];
     assign source_window = gen_window ? source_job.window_b : source_job.window_a;
@@ -154,11 +156,11 @@ module cache_lookup
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            gen_slot    <= 1'b0;
+            gen_slot    <= '0;
             gen_window  <= 1'b0;
             gen_row     <= 5'd0;
             gen_side    <= 1'b0;
-            all_started <= 2'b00;
+            all_started <= '0;
         end else begin
             if (slot_free) begin
                 all_started[free_slot] <= 1'b0;
@@ -178,7 +180,7 @@ module cache_lookup
                             gen_window <= 1'b1;
                         end else begin
                             gen_window       <= 1'b0;
-                            gen_slot         <= ~gen_slot;
+                            gen_slot         <= (gen_slot == SLOT_BITS'(SLOTS - 1)) ? '0 : gen_slot + 1'b1;
                             all_started[gen_slot] <= 1'b1;
                         end
                     end
@@ -190,7 +192,7 @@ module cache_lookup
     // ------------------------------------------------------------------
     // Read stage
     // ------------------------------------------------------------------
-    logic        s1_slot;
+    logic [SLOT_BITS-1:0] s1_slot;
     logic        s1_window;
     logic [4:0]  s1_row;
     logic        s1_side;
@@ -199,7 +201,7 @@ module cache_lookup
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             s1_valid     <= 1'b0;
-            s1_slot      <= 1'b0;
+            s1_slot      <= '0;
             s1_window    <= 1'b0;
             s1_row       <= 5'd0;
             s1_side      <= 1'b0;
@@ -241,14 +243,14 @@ module cache_lookup
     // ------------------------------------------------------------------
     // Compare stage
     // ------------------------------------------------------------------
-    logic        s2_slot;
+    logic [SLOT_BITS-1:0] s2_slot;
     logic        s2_window;
     logic [4:0]  s2_row;
     logic        s2_side;
     logic [15:0] s2_tag;
     logic [31:0] s2_word;
     logic        s2_lru;
-    logic [1:0][1:0] s2_slot_locked;
+    logic [SLOTS-1:0][1:0] s2_slot_locked;
     logic [1:0]  s2_locked;
     logic [127:0] lru;
 
@@ -263,7 +265,7 @@ module cache_lookup
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             s2_valid        <= 1'b0;
-            s2_slot         <= 1'b0;
+            s2_slot         <= '0;
             s2_window       <= 1'b0;
             s2_row          <= 5'd0;
             s2_side         <= 1'b0;
@@ -285,13 +287,19 @@ module cache_lookup
                 s2_lru          <= lru[s1_set];
                 s2_slot_locked  <= slot_locked;
             end else begin
-                s2_slot_locked[0] <= s2_slot_locked[0] & {2{slot_recorded[0]}};
-                s2_slot_locked[1] <= s2_slot_locked[1] & {2{slot_recorded[1]}};
+                for (int slot = 0; slot < SLOTS; slot++) begin
+                    s2_slot_locked[slot] <= s2_slot_locked[slot] & {2{slot_recorded[slot]}};
+                end
             end
         end
     end
 
-    assign s2_locked = s2_slot_locked[0] | s2_slot_locked[1];
+    always_comb begin
+        s2_locked = '0;
+        for (int slot = 0; slot < SLOTS; slot++) begin
+            s2_locked = s2_locked | s2_slot_locked[slot];
+        end
+    end
 
     logic [1:0] match;
     logic       hit;
@@ -384,7 +392,7 @@ module cache_lookup
     logic [6:0]  write_set;
     logic        write_way;
     logic [31:0] write_word;
-    logic [7:0]  write_line;
+    logic [SLOT_BITS+6:0] write_line;
 
     assign miss = s2_resolve & ~hit;
 
@@ -394,7 +402,7 @@ module cache_lookup
             write_set   <= 7'd0;
             write_way   <= 1'b0;
             write_word  <= 32'd0;
-            write_line  <= 8'd0;
+            write_line  <= '0;
         end else begin
             write_valid <= miss;
             if (miss) begin

@@ -2,7 +2,8 @@
 // cache_miss_queue.sv : misses in request order and line error flags
 // ---------------------------------------------------------------------------
 module cache_miss_queue #(
-    parameter int ENTRIES = 8
+    parameter int ENTRIES    = 8,
+    parameter int LINE_BITS  = 8
 ) (
     input  logic             clk,
     input  logic             rst_n,
@@ -11,13 +12,13 @@ module cache_miss_queue #(
     input  logic             enqueue,
     input  logic [6:0]       enqueue_set,
     input  logic             enqueue_way,
-    input  logic [7:0]       enqueue_line,
+    input  logic [LINE_BITS-1:0] enqueue_line,
     output logic             full,
     output logic             almost_full,
 
     // Requests, by slot, window, row and side of the line
     output logic             request_valid,
-    output logic [7:0]       request_line,
+    output logic [LINE_BITS-1:0] request_line,
     input  logic             request_taken,
     input  logic             link_down,
 
@@ -54,7 +55,7 @@ module cache_miss_queue #(
     logic [ENTRIES-1:0]       entry_valid;
     logic [ENTRIES-1:0][6:0]  entry_set;
     logic [ENTRIES-1:0]       entry_way;
-    logic [ENTRIES-1:0][7:0]  entry_line;
+    logic [ENTRIES-1:0][LINE_BITS-1:0] entry_line;
     logic [POINTER_BITS-1:0]  head;
     logic [POINTER_BITS-1:0]  send;
     logic [POINTER_BITS-1:0]  tail;

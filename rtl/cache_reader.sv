@@ -274,8 +274,8 @@ module cache_reader
     assign target_lines = target_q.next_job ? next_lines : current_lines;
     assign target_plan  = plan_strip(target_job, target_lines, target_q.strip, target_q.window);
 
-    // The lines of the next job lag its fields by a cycle, so the next job
-    // must have been presented for two cycles before its plan counts.
+    // The plan is registered a cycle after its target, so the plan of the
+    // next job counts only once the job has been in its slot for two cycles.
     logic next_stable_q;
 
     assign plan_ready = (target_q == target) & (planned_target == target_q)

@@ -5,21 +5,27 @@ module cache_request
     import ardara_pkg::*;
     import cache_pkg::*;
 #(
-    parameter int ADDRESS_LINE_SHIFT = 1
+    parameter int ADDRESS_LINE_SHIFT = 1,
+    parameter int SLOTS              = 3,
+    parameter int SLOT_BITS          = 2
 ) (
     input  logic                     clk,
     input  logic                     rst_n,
 
     // Next unsent miss of the queue
     input  logic                     queue_valid,
-    input  logic [7:0]               queue_line,
+    input  logic [SLOT_BITS+6:0]     queue_line,
     output logic                     queue_taken,
     input  logic                     link_down,
 
     // Jobs by slot. A miss keeps the job that missed it in its slot until
     // its fill lands.
-    input  cache_job_t [1:0]         slot_job,
-    input  window_lines_t [1:0][1:0] slot_lines,
+    input  cache_job_t [SLOTS-1:0]   slot_job,
+    input  window_lines_t [SLOTS-1:0][1:0] slot_lines,
+
+    // Plane bases by frame store. A store's bases change only while the
+    // cache holds no job, so they are read when a miss is sent.
+    input  logic [15:0][25:0]        store_base64,
 
     // Request toward the request register
     output logic                     request_valid,
@@ -30,7 +36,7 @@ module cache_request
     // ------------------------------------------------------------------
     // Line to row and column
     // ------------------------------------------------------------------
-    logic          line_slot;
+    logic [SLOT_BITS-1:0] line_slot;
     logic          line_window;
     logic [4:0]    line_row;
     logic          line_side;
@@ -45,8 +51,8 @@ module cache_request
 
     window_lines_t [1:0] job_lines;
 
-    assign job         = line_slot ? slot_job[1] : slot_job[0];
-    assign job_lines   = line_slot ? slot_lines[1] : slot_lines[0];
+    assign job         = slot_job[line_slot];
+    assign job_lines   = slot_lines[line_slot];
     assign lines       = line_window ? job_lines[1] : job_lines[0];
     assign window      = line_window ? job.window_b : job.window_a;
     assign picture_row = lines.first_row + {7'd0, line_row};
@@ -95,7 +101,7 @@ module cache_request
                 stage_ready     <= 1'b0;
                 stage_frame_row <= frame_row;
                 stage_stride64  <= job.stride64;
-                stage_base64    <= window.base64;
+                stage_base64    <= store_base64[window.store];
                 stage_line      <= column_line;
             end
         end

@@ -8,7 +8,8 @@ module dp_part_sequencer
     parameter int PLANES    = 1,
     parameter int CHROMA    = 0,
     parameter int IN_FLIGHT = 7,
-    parameter int DEPTH     = 10
+    parameter int DEPTH     = 10,
+    parameter int WAITING   = 1
 ) (
     input  logic                        clk,
     input  logic                        rst_n,
@@ -101,7 +102,32 @@ module dp_part_sequencer
     logic [3:0] row;
     logic [1:0] step;
 
-    assign part_ready = ~have_part & ~finished;
+    // ------------------------------------------------------------------
+    // Waiting partitions
+    // ------------------------------------------------------------------
+    // Partitions wait here behind the one being sequenced, so that the
+    // mapper can hand the cache the jobs of later partitions to look up.
+    logic                                waiting_valid;
+    logic                                waiting_ready;
+    part_info_t                          waiting_part;
+    logic [$clog2(WAITING+1)-1:0]        waiting_count;
+
+    assign part_ready    = waiting_count != ($clog2(WAITING+1))'(WAITING);
+    assign waiting_ready = ~have_part & ~finished;
+
+    dp_fifo #(
+        .WIDTH ($bits(part_info_t)),
+        .DEPTH (WAITING)
+    ) u_waiting (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .push      (part_valid & part_ready),
+        .push_data (part),
+        .pop       (waiting_valid & waiting_ready),
+        .head      (waiting_part),
+        .not_empty (waiting_valid),
+        .count     (waiting_count)
+    );
 
     // Geometry
     logic [4:0] width;
@@ -231,9 +257,9 @@ module dp_part_sequencer
             step       <= 2'd0;
         end else begin
             finished <= (finished | (part_done & part_held.mb_last)) & ~mb_end_issued;
-            if (part_valid && part_ready) begin
+            if (waiting_valid && waiting_ready) begin
                 have_part  <= 1'b1;
-                collecting <= part.bipred & ~part.constant;
+                collecting <= waiting_part.bipred & ~waiting_part.constant;
                 strip      <= 3'd0;
                 row        <= 4'd0;
                 step       <= 2'd0;
@@ -266,11 +292,11 @@ module dp_part_sequencer
     end
 
     always_ff @(posedge clk) begin
-        if (part_valid && part_ready) begin
-            part_held <= part;
+        if (waiting_valid && waiting_ready) begin
+            part_held <= waiting_part;
         end
     end
 
-    assign busy = have_part | finished | queue_not_empty;
+    assign busy = have_part | finished | queue_not_empty | waiting_valid;
 
 endmodule

@@ -8,12 +8,8 @@ module ref_cache
 ) (
     input logic          clk,
     input logic          rst_n,
-    input logic          luma_job_valid,
     output logic         luma_job_ready,
-    input cache_job_t    luma_job,
-    input logic          chroma_job_valid,
     output logic         chroma_job_ready,
-    input cache_job_t    chroma_job,
     input logic          luma_job_load,
     input cache_job_t    luma_job_next,
     input logic          chroma_job_load,
@@ -37,6 +33,8 @@ module ref_cache
     input logic          fill_error,
     input logic [255:0]  fill_data,
     input logic          link_down,
+    input logic [15:0][25:0] store_luma_base64,
+    input logic [15:0][25:0] store_chroma_base64,
     input logic          inval_valid,
     input logic [3:0]    inval_store,
     output logic         inval_done,
@@ -46,6 +44,11 @@ module ref_cache
 );
 
     localparam int CHROMA_COLUMNS = (INTERP_COLUMNS < 4) ? INTERP_COLUMNS : 4;
+
+    // Three jobs of lookahead keep the read port busy when a partition's
+    // misses come in whole new windows. Both engines take every job, so they
+    // hold the same number.
+    localparam int JOB_SLOTS = 3;
 
     // ------------------------------------------------------------------
     // Engine signals
@@ -104,13 +107,12 @@ module ref_cache
         .BEAT_SHIFT    (3),
         .LINE_SHIFT    (3),
         .YH_BITS       (5),
-        .MISS_ENTRIES  (8)
+        .MISS_ENTRIES  (8),
+        .SLOTS         (JOB_SLOTS)
     ) u_luma (
         .clk               (clk),
         .rst_n             (rst_n),
-        .job_valid         (luma_job_valid),
         .job_ready         (luma_job_ready),
-        .job               (luma_job),
         .job_load          (luma_job_load),
         .job_next          (luma_job_next),
         .read_valid        (luma_read_valid),
@@ -134,6 +136,7 @@ module ref_cache
         .fill_error        (fill_error),
         .fill_data         (fill_data),
         .link_down         (link_down),
+        .store_base64      (store_luma_base64),
         .inval_request     (luma_inval_request),
         .inval_store       (inval_store),
         .inval_finished    (luma_inval_finished),
@@ -149,13 +152,12 @@ module ref_cache
         .BEAT_SHIFT    (2),
         .LINE_SHIFT    (2),
         .YH_BITS       (4),
-        .MISS_ENTRIES  (4)
+        .MISS_ENTRIES  (4),
+        .SLOTS         (JOB_SLOTS)
     ) u_chroma (
         .clk               (clk),
         .rst_n             (rst_n),
-        .job_valid         (chroma_job_valid),
         .job_ready         (chroma_job_ready),
-        .job               (chroma_job),
         .job_load          (chroma_job_load),
         .job_next          (chroma_job_next),
         .read_valid        (chroma_read_valid),
@@ -179,6 +181,7 @@ module ref_cache
         .fill_error        (fill_error),
         .fill_data         (fill_data),
         .link_down         (link_down),
+        .store_base64      (store_chroma_base64),
         .inval_request     (chroma_inval_request),
         .inval_store       (inval_store),
         .inval_finished    (chroma_inval_finished),
