@@ -179,7 +179,9 @@ Chroma line             4 beats, 32-byte aligned, ID 1
                         bytes
 Outstanding bursts      at most 8
 Read data order         in request order within an ID, the two IDs may interleave
-Repeated lines          a line being filled is never requested again
+Repeated lines          a cache line being filled is never requested again. The
+                        same bytes read as a frame and a field line, or through two
+                        stores with the same planes, can be in flight more than once
 ======================  ============================================================
 
 The signals that the block would only tie to constants are not ports and are

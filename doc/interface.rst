@@ -19,7 +19,8 @@ enough detail to verify the block from it.
 The ports are listed below by interface. Every port is synchronous to the clock
 given in its row, and every valid/ready pair follows the AXI4-Stream handshake
 rules (a transfer happens on a rising edge with valid and ready both high, and
-valid is never withdrawn before its transfer).
+valid is never withdrawn before its transfer). Every output is driven from
+flops or tied to a constant, with no combinational path from an input.
 
 ========================  =====  ==========  ======  ==========================================
 Port                      Dir    Clock       Edge    Function
@@ -59,9 +60,8 @@ In functional operation ``scan_en`` and ``scan_mode`` are held at 0. The
 ``clk`` and ``rst_n`` pins lie at the middle of the south edge, next to the
 root of the core clock tree.
 
-The block serves pictures of up to 120 macroblocks across (1920 samples) and 68
-down (1088 frame lines). The cache tags hold no more bits than these sizes
-need.
+The block serves pictures of up to 128 macroblocks across and 122 down, a limit
+set by the cache tags (*Ardara-MC block specification*, section 5.1).
 
 3 Command stream
 ================
@@ -123,6 +123,7 @@ Bits       Field         Meaning
 63:48      mv_l1_y       list 1 vertical, signed
 =========  ============  ================================================
 
+The reference index and vector of a list whose pred flag is 0 are ignored.
 The partitions of one command must cover the 16x16 macroblock exactly once.
 Samples that no partition covers are undefined in the output.
 
@@ -155,6 +156,9 @@ For a frame, ``poc`` is the smaller of its two field order counts. For a field
 it is that field's order count. Implicit weighting is used only in B slices,
 and a P slice with ``weighting`` 2 predicts as with default weighting.
 
+A slice may refer to a store only if the store was updated after the last
+change of stride. The first slice header after a core reset is not a change.
+
 The stream must give ``log2_max_frame_num_minus4`` in its range of 0 to 12,
 and every slice header with a length of 3. Other values, and other lengths,
 have no defined outcome. After a core reset no slice header is in force, so
@@ -172,7 +176,9 @@ weight table, and both must come before the first macroblock command of
 the slice. A reordering or weight-table packet after that command has no
 defined outcome, because the lists of the slice are then in use. The commands of several reordering packets of one slice continue
 from one another, so the predicted picture number and the insertion index
-carry over from one packet to the next.
+carry over from one packet to the next. A frame-store update between a slice
+header and the slice's last reordering or weight-table packet has no defined
+outcome.
 
 =========  ==========  ==================================================
 Bits       Field       Meaning
@@ -188,7 +194,8 @@ Bits       Field       Meaning
 
 Each payload word gives the explicit weights of one list entry. In explicit
 mode the table gives every active entry of each list in use, after any
-reordering. An entry given twice takes the later word. A weight table is sent
+reordering. An entry given twice takes the later word. A table may take
+several packets of one slice, whose entries add up. A weight table is sent
 only in explicit mode, and only after the reordering packets of its slice.
 Luma and chroma weights
 are signed 9-bit values (-128 to 128) and offsets signed 8-bit values.
@@ -292,16 +299,17 @@ both have the same order count, or where the derived weight is out of range.
 A partition predicts 128 in every luma and chroma sample, and sets
 ``pred_error`` on its macroblock, when any of the following holds.
 
-- A reference index is greater than ``active_lX_minus1`` of its list.
+- A reference index of a list that the partition predicts from is greater
+  than ``active_lX_minus1``.
 - A list entry in use holds no picture.
 - Neither ``pred_l0`` nor ``pred_l1`` is set, or ``pred_l1`` is set in a P slice.
 
 An AXI response other than OKAY still fills the line, and every macroblock
 for which the block reads that line is flagged with ``pred_error``. The lines
 read for a partition cover its whole window (W + 5 by H + 5 luma samples and
-W/2 + 1 by H/2 + 1 chroma pairs, whatever the fractional position). Whether a
-line beyond the window that shares a read with it is flagged is not specified,
-so test streams keep error lines away from window edges.
+W/2 + 1 by H/2 + 1 chroma pairs, whatever the fractional position). The block
+reads only the lines that hold samples of a window after clamping, and only
+those flag the macroblock.
 
 5.3 Output order
 ----------------
@@ -333,7 +341,10 @@ A luma line is 64 bytes, read as one INCR burst of eight 8-byte beats with ID
 0. A chroma line is 32 bytes, read as one burst of four beats with ID 1. At
 most 8 bursts are outstanding. Read data of the two IDs may interleave, and
 the data of one ID must return in request order. The block never requests a
-line that is already being filled.
+cache line that is already being filled. A cache line belongs to one frame
+store and one picture structure, so the same bytes read as a frame line and as
+a field line, or through two stores with the same planes, can be requested
+while an earlier burst for them is outstanding.
 
 7 Ordering where requests meet
 ==============================
@@ -345,7 +356,7 @@ given below.
 Case                                           Outcome
 =============================================  ==================================================
 Lookup of a line whose fill is in flight       waits for the fill and reads the filled data
-Two misses on one line                         one burst, the second lookup waits for its fill
+Two misses on one cache line                   one burst, the second lookup waits for its fill
 Frame-store update behind in-flight commands   waits until their reads end, then invalidates the store
 Slice header behind commands of the old slice  old commands keep the old lists and parameters
 Two list entries naming one picture            both read the same cached lines
@@ -380,6 +391,8 @@ Reset                Outcome
                      of outstanding bursts, completes a request already presented on AR,
                      accepts and discards the data of every outstanding burst, and issues no
                      new request until that drain has ended and the core side is released.
+                     A request can still start on AR up to the second ``axi_clk`` edge after
+                     ``rst_n`` falls, and is completed and drained with the others.
 ``axi_rst_n`` alone  ``axi_arvalid`` and ``axi_rready`` are low during the reset. The core
                      side keeps its state. Every line whose fill had not been written
                      completely is requested again once the AXI side is released, so the

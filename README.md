@@ -25,17 +25,19 @@ interpolator. The tag RAMs lie below the banks on the west, the list RAMs in
 the south-west and the output RAMs in the south-east, with the cells shaded
 by density.
 
-**Status: release 2.0 is commit 3d9d769, route run 13, signed off
-(SIGNOFF PASS in its release run and in sign-off run 13).** Route run 13 is
+**Status: release 2.0 is commit 3d9d769, route run 13. The `signoff`
+command gives SIGNOFF PASS on it, and the design is not signed off, because
+the project's own check `make clock-gates` fails (the clock-gate walk, 672
+registers behind their unit gate alone, row `clock_gates` of
+`signoff/pending`).** Route run 13 is
 `make signoff` in a fresh clone of commit 3d9d769 with an empty build folder,
 and the release run is `signoff run --release -j 4` on the same build
 (*Release 2.0: route run 13*). The release run printed
 `SIGNOFF PASS ardara_mc: 30 passed; not applicable: frozen, rebuilt, levels, faults`,
 with `lock` and `record` among the passed checks, and sign-off run 13 inside
 `make signoff` printed the same verdict with all 862 rules of the DRC deck.
-`make signoff` ended with 32 steps passed and 1 failed, the clock-gate walk
-(672 registers behind their unit gate alone, row `clock_gates` of
-`signoff/pending`); every other own check and every fault case passed. The
+`make signoff` ended with 32 steps passed and 1 failed, the clock-gate walk.
+Every other own check and every fault case passed. The
 design is one flat level, so the flat timing of `signoff run` is the main
 timing run; no partition or separate flat-timing step exists.
 The layout meets four of the flow's five closure targets (specification,
@@ -72,7 +74,7 @@ depended on the order of memory addresses after its multithreaded repairs
 and now runs in a session of its own. `make repeat-check STAGE=name` builds
 one stage twice and compares the databases. Builds of earlier commits, up to
 d7498ae, were not repeatable: a clean rebuild of route run 10b's inputs gave
-another layout, and only the build of route run 10b was signed off. Route
+another layout, and SIGNOFF PASS holds only for the build of route run 10b. Route
 run 13, built from an empty folder at the release commit, is identical by
 canonical dump to route run 12 from synthesis to the ECO stage and to route
 run 12b (the same resize script on route run 12's ECO database) in the
@@ -146,8 +148,9 @@ run 13 is drawn in [runs/ir_r13.png](runs/ir_r13.png) (`make ir-map`).
 
 ## Tools
 
-The project needs the installed `signoff` command (the project's sign-off; only
-SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD, Verilator,
+The project needs the installed `signoff` command (the project's sign-off; the
+design is signed off when it gives SIGNOFF PASS and the own checks of
+`make signoff` pass), Yosys with `read_slang`, OpenROAD, Verilator,
 Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`), the IHP SG13G2 PDK at
 `$PDK_ROOT` with its OpenRCX rules, the standard-cell Liberty of the installed OpenROAD flow's sg13g2 platform (`/opt/orfs/flow/platforms/ihp-sg13g2/lib`, the revision that sign-off times with; `CELL_LIB_DIR` names another folder),
 Python 3 with pytest, and Rumur for the protocol models.
@@ -184,7 +187,7 @@ floorplan check with its fault case.
 | `make reset-x` | four-state reset simulation in Icarus (`reset-x-fault` must fail) |
 | `make reset-async` | asserts each reset with both clocks stopped and checks in Icarus that its domain's synchronizers, valid flags and crossing state clear at once (`reset-async-fault`, with two resets removed from copies of the RTL, must fail) |
 | `make victim-choice` | all twelve testbench runs with a checker bound into both lookup pipelines: no compare finds the LRU way of its set locked and the other way free (`victim-choice-fault`, with the chroma LRU writes held off, must fail) |
-| `make check-floorplan` | holds the placement to the floorplan and scan targets, the die to 2796.96 x 2097.90 um at 4:3 (`check-floorplan-fault`, with a bank moved and with the RTL-freeze outline, must fail) |
+| `make check-floorplan` | holds the placement to the floorplan and scan targets, the die to 2792.16 x 2094.12 um at 4:3 (`check-floorplan-fault`, with a bank moved and with the RTL-freeze outline, must fail) |
 | `make check-utilization` | holds the standard cells and macros of the final database to 52.5 to 53.5% of the core (`check-utilization-fault`, the final database at the RTL-freeze outline, must fail) |
 | `make repeat-check STAGE=name` | builds one stage twice from the build's input database under `repeat/` and compares the two databases by dump (`repeat-check-fault`, with one cell moved, must fail) |
 
