@@ -163,7 +163,9 @@ of its reads, and locked until the last read of the job that uses it.
   up, or as soon as the line of each read is known to be present. The first
   read of a job whose first row hits leaves the bank no later than the seventh
   cycle after the partition word A was accepted by ``cmd_in``, also when that
-  row spans two lines.
+  row spans two lines. Counted from the macroblock header, which ``cmd_in``
+  accepts a cycle before the first word A, that is the eighth cycle, one over
+  the limit (*Ardara-MC block specification*, section 5.4).
 
 A lookup never finds the LRU way of its set locked while the other way is
 free. Every resolved lookup locks its way and makes the other way the LRU way

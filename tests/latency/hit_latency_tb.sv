@@ -144,18 +144,18 @@ module hit_latency_tb;
 
     // A read sampled at edge e after the acceptance edge 0 leaves its word
     // in cycle e + 1, so the figure is e + 1.
-    logic [63:0] word_a;
+    logic [63:0] header_word;
     logic        armed = 1'b0;
-    int          edges_since_a = -1;
+    int          edges_since_header = -1;
     int          measured = -1;
 
     always @(posedge clk) begin
-        if (armed && edges_since_a < 0 && cmd_valid && cmd_ready && cmd_data == word_a) begin
-            edges_since_a <= 0;
-        end else if (edges_since_a >= 0 && measured < 0) begin
-            edges_since_a <= edges_since_a + 1;
+        if (armed && edges_since_header < 0 && cmd_valid && cmd_ready && cmd_data == header_word) begin
+            edges_since_header <= 0;
+        end else if (edges_since_header >= 0 && measured < 0) begin
+            edges_since_header <= edges_since_header + 1;
             if (luma_bank_read) begin
-                measured <= edges_since_a + 2;
+                measured <= edges_since_header + 2;
             end
         end
     end
@@ -175,22 +175,15 @@ module hit_latency_tb;
         cmd_valid = 1'b0;
     endtask
 
-    task automatic send(input int first, input int last, output int accept_edge_of_word_a);
-        int count;
-        accept_edge_of_word_a = -1;
-        count = 0;
+    task automatic send(input int first, input int last);
         for (int index = first; index < last; index++) begin
             offer(stream[index][63:0]);
-            if (index == first + 1) begin
-                accept_edge_of_word_a = 0;
-            end
         end
         release_command();
     endtask
 
     initial begin
         string name;
-        int    dummy;
         if (!$value$plusargs("case=%s", name)) name = "tests/cases/hit16.cmd.hex";
         if (!$value$plusargs("limit=%d", limit)) limit = 7;
         $readmemh(name, stream);
@@ -225,14 +218,15 @@ module hit_latency_tb;
         release_command();
 
         // First pass fills the lines, the second hits
-        send(macroblock_start, macroblock_end, dummy);
+        send(macroblock_start, macroblock_end);
         wait (outputs == 96);
         repeat (200) @(posedge clk);
 
-        // Measure from the acceptance of partition word A (edge 0)
-        word_a = stream[macroblock_start + 1][63:0];
+        // A macroblock command is accepted with its header, so the count
+        // starts at the header (edge 0) and not at word A a cycle later.
+        header_word = stream[macroblock_start][63:0];
         armed = 1'b1;
-        send(macroblock_start, macroblock_end, dummy);
+        send(macroblock_start, macroblock_end);
         repeat (1000) @(posedge clk);
         $display("FIGURE hit_latency_cycles %0d", measured);
         if (measured < 0 || measured > limit) begin

@@ -27,9 +27,10 @@ by density.
 
 **Status: release 2.0 is commit 3d9d769, route run 13. The `signoff`
 command gives SIGNOFF PASS on it, and the design is not signed off, because
-the project's own check `make clock-gates` fails (the clock-gate walk, 672
-registers behind their unit gate alone, row `clock_gates` of
-`signoff/pending`).** Route run 13 is
+two of the project's own checks fail: `make clock-gates` (the clock-gate
+walk, 672 registers behind their unit gate alone, row `clock_gates` of
+`signoff/pending`) and `make hit-latency` (8 cycles against 7, row
+`hit_latency`).** Route run 13 is
 `make signoff` in a fresh clone of commit 3d9d769 with an empty build folder,
 and the release run is `signoff run --release -j 4` on the same build
 (*Release 2.0: route run 13*). The release run printed
@@ -37,7 +38,8 @@ and the release run is `signoff run --release -j 4` on the same build
 with `lock` and `record` among the passed checks, and sign-off run 13 inside
 `make signoff` printed the same verdict with all 862 rules of the DRC deck.
 `make signoff` ended with 32 steps passed and 1 failed, the clock-gate walk.
-Every other own check and every fault case passed. The
+Its hit-latency step passed because the harness then counted from word A (7
+cycles). Every other own check and every fault case passed. The
 design is one flat level, so the flat timing of `signoff run` is the main
 timing run; no partition or separate flat-timing step exists.
 The layout meets four of the flow's five closure targets (specification,
@@ -100,7 +102,7 @@ Each figure names the run that gave it. Runs are recorded in `runs/`. Route run 
 |---|---|---|---|
 | Bi-predicted 16x16 macroblock, all lines hit | at most 256 cycles | 178 cycles | bench `hit16`, release run, route run 13 |
 | Full load, bi-predicted 8x8, one line in three missing | at most 470 cycles | 434.3 cycles | bench `workload`, release run, route run 13 |
-| Command acceptance to first bank word on a hit | at most 7 cycles | 7, with the first row in one line and over two lines | `make hit-latency`, route run 13 |
+| From a command's acceptance to its first reference word out of a data bank on a hit | at most 7 cycles | 8, with the first row in one line and over two lines (miss; row `hit_latency` of `signoff/pending`) | `make hit-latency`, RTL of release 2.0 (commit 721ad93) |
 | Core clock 115 MHz, slow corner, 5% OCV | slack at least 0 at sign-off | +0.129 ns setup (flow target +0.087 ns) | release run, route run 13 |
 | Scan shift 25 MHz | slack at least 0 at sign-off | +17.864 ns setup | release run, route run 13 |
 | Hold, fast corner | slack at least 0 at sign-off | +0.034 ns, both modes (scan link into `u_chroma_interp.blend_previous[38]`; flow target +0.020 ns) | release run, route run 13 |
