@@ -16,12 +16,11 @@ set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 # Outline
 # ---------------------------------------------------------------------------
 # The die is 4:3 with the core one margin inside it, held in whole rows and
-# sites so that synthesis does not move the power taps and pins. A core of
-# 539 rows, drawn for 52.7% at 1.47 times the synthesized cells, left the
-# final cells of its confirmation run at 52.51%. One row and ten sites less
-# bring those cells to 52.7% at exactly 4:3.
-set rows        538
-set sites       5691
+# sites so that synthesis does not move the power taps and pins. It is sized
+# for 53% at 1.47 times the synthesized cells, in the whole rows and sites
+# nearest to 4:3.
+set rows        541
+set sites       5722
 set margin      30.24
 set growth      1.47
 set site_width  0.48

@@ -99,5 +99,5 @@ reason = "the block issues only IDs 0 and 1, so the upper ID bits of a read beat
 workload = "test=workload"
 from_ns  = "steady_from_ns"
 to_ns    = "steady_to_ns"
-sources.VDD = [["TopMetal2", 465.36, 2086.88], ["TopMetal2", 1396.08, 2086.88], ["TopMetal2", 2326.80, 2086.88], ["TopMetal2", 465.36, 7.24], ["TopMetal2", 1396.08, 7.24], ["TopMetal2", 2326.80, 7.24]]
-sources.VSS = [["TopMetal2", 465.36, 2072.88], ["TopMetal2", 1396.08, 2072.88], ["TopMetal2", 2326.80, 2072.88], ["TopMetal2", 465.36, 21.24], ["TopMetal2", 1396.08, 21.24], ["TopMetal2", 2326.80, 21.24]]
+sources.VDD = [["TopMetal2", 467.84, 2098.22], ["TopMetal2", 1403.52, 2098.22], ["TopMetal2", 2339.20, 2098.22], ["TopMetal2", 467.84, 7.24], ["TopMetal2", 1403.52, 7.24], ["TopMetal2", 2339.20, 7.24]]
+sources.VSS = [["TopMetal2", 467.84, 2084.22], ["TopMetal2", 1403.52, 2084.22], ["TopMetal2", 2339.20, 2084.22], ["TopMetal2", 467.84, 21.24], ["TopMetal2", 1403.52, 21.24], ["TopMetal2", 2339.20, 21.24]]
