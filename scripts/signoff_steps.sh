@@ -25,9 +25,11 @@ step "view check on a fault"       $final  make handoff-fault
 # ---------------------------------------------------------------------------
 # It runs beside the own checks below, which read the same files and write
 # none that it reads. Exit 0 means PASS or OPEN; the verdict line says which.
+# SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv, for a build
+# whose changes move them.
 signoff_log=build/signoff_run.log
 if [ -e "$gds" ]; then
-    signoff run signoff/ardara_mc.toml -j "$jobs" > "$signoff_log" 2>&1 &
+    signoff run signoff/ardara_mc.toml -j "$jobs" ${SIGNOFF_RECORD:+--record} > "$signoff_log" 2>&1 &
     signoff_pid=$!
 fi
 wait_signoff() {
