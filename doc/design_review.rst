@@ -150,13 +150,13 @@ The cases below were found while the design was built, from its own reports.
 ======  ==============================  ========  ==============================  ======================  ======
 ID      Failing case                    Severity  Fix                             Covered by              Status
 ======  ==============================  ========  ==============================  ======================  ======
-I-1     With the first row of the       high      The mapper announces each job   ``make hit-latency``    fixed
-        first strip over two cache                in the cycle before its         (both cases, 7 and 7
-        lines, the first hit needs two            register loads, and an idle     from word A, commit
-        tag words from the single-port            engine reads the first tag      5e32c19)
-        tag RAM, and the first bank               word then, so the second word
-        read comes in cycle 8 after               is read one edge later.
-        word A, against at most 7.
+I-1     With the first row of the       high      An idle engine reads the first  ``make hit-latency``    open
+        first strip over two cache                tag word in the cycle of        (7, and 8 over two
+        lines, the first hit needs two            ``job_load``, which loads the   lines, from the
+        tag words from the single-port            job into its slot, and the      header, commit
+        tag RAM, and the first bank               second at the next edge. From   8caf653)
+        read comes in cycle 8 after               the header the case still
+        word A, against at most 7.                takes 8 cycles.
 I-2     Chains stay within one domain,  medium    The domains fill the chains in  floorplan check and     fixed
         and the AXI domain holds 12%              turn, and chain 10 passes from  ``make scan-shift`` on
         of the flops (1,569 of                    ``core_clk`` to ``axi_clk``     route run 4
@@ -356,13 +356,12 @@ again on route runs 7 and 8b, placed anew from a clean checkout, with every
 register of the channel units in its channel, channel densities of 0.583 and
 0.574, and chains of 1,145 to 1,146 flops. The release run on route run 8b
 found its placement legal. ``make scan-shift`` flushed all twelve chains of
-the final netlist of route run 8b. I-1 is covered by ``make hit-latency`` on
-the RTL of commit 5e32c19, which gave 7 cycles from word A with the first row
-in one line and over two lines. Counted from the macroblock header, as the
-requirement asks, both cases give 8 against 7, so the two cases still agree
-and the hit latency stands as a miss in ``signoff/pending`` (row
-``hit_latency``; *Ardara-MC block specification*, section 5.4). No test covers
-R3-6, which changed only the text of the specification.
+the final netlist of route run 8b. I-1 stays open. ``make hit-latency``
+counts from the macroblock header, as the requirement asks, and on the RTL of
+commit 8caf653 gives 7 cycles with the first row in one line and 8 over two
+lines, against 7, so the hit latency stands as a miss in ``signoff/pending``
+(row ``hit_latency``; *Ardara-MC block specification*, section 5.4). No test
+covers R3-6, which changed only the text of the specification.
 
 R4-1 and R4-3 are covered by ``make check-floorplan`` on route run 11
 (outline 1.3332, planned utilization 52.76%, die 5.868 mm2). ``make

@@ -214,6 +214,16 @@ Bursts a macroblock             42.33 luma, 22.82 chroma        route run 13, si
 Read latency of the testbench   40 ``axi_clk`` cycles           testbench setting
 ==============================  ==============================  ====================================
 
+On the RTL of commit 8caf653 the rate holds at a read latency of 40
+``axi_clk`` cycles with ``axi_arready`` high, whether or not the read data of
+the two IDs interleave. In RTL simulation (Verilator) of ``tb/ardara_tb.sv``
+on that RTL, the ``window_load`` runs, full load with the misses in whole
+windows (*Ardara-MC block specification*, section 9.3), take at most 431.8
+core cycles a macroblock against 470, at 4 and at 6 columns, with the read
+data burst by burst or interleaved. That RTL has not been laid out. The RTL of route run 13,
+that of commit 721ad93, takes 493.3 to 499.2 cycles a macroblock in the same
+runs at 4 columns, over the limit.
+
 The block keeps no coherence with other masters. A picture must be in memory
 before the first command that refers to it. A frame store's memory may be
 written again once every macroblock command sent before the store's frame-store

@@ -62,11 +62,13 @@ Words 0 to 31 form half 0 and words 32 to 63 half 1. The active half is read by
   ``list_entry1`` are registered at edge t+2, valid in cycle t+2 until the
   next read. A read has priority over a builder write in the same cycle. The
   address path from ``list_index*`` to the RAM is combinational.
-- Frame-store update: waits until ``pipeline_idle`` is 1, writes the store,
-  raises ``inval_valid`` (a flop) with ``inval_store`` until ``inval_done`` is
-  seen, and only then takes its next configuration word.
+- Frame-store update: writes the marking and order counts as they arrive,
+  waits until ``pipeline_idle`` is 1, writes the plane bases, raises
+  ``inval_valid`` (a flop) with ``inval_store`` until ``inval_done`` is seen,
+  and only then takes its next configuration word.
 - ``store_luma_base64`` and ``store_chroma_base64`` give the plane bases of
-  every store in 64-byte units.
+  every store in 64-byte units to ``ref_cache``. They change only while
+  ``pipeline_idle`` is 1, when no job slot of ``ref_cache`` is in use.
 
 4 addr_map
 ==========
@@ -82,16 +84,17 @@ takes word B on the next cycle. For each partition it then produces:
 - a ``part_info_t`` on the luma and on the chroma part stream (same contents
   except for the weights: luma in ``weights_first``; Cb in ``weights_first``
   and Cr in ``weights_second`` on the chroma stream);
-- unless the partition is constant, a ``cache_job_t`` on the luma and on the
-  chroma job stream.
+- unless the partition is constant, a ``cache_job_t`` for each engine of
+  ``ref_cache`` (``luma_job_next`` and ``chroma_job_next``).
 
-All four outputs are registered. ``job_load`` is 1 in the cycle whose edge
-loads the job registers, for every load, and ``luma_job_next`` and
-``chroma_job_next`` show the jobs loaded at that edge, so that ``ref_cache``
-can start the first tag lookup a cycle before the job registers show the job.
-These three outputs are combinational. ``job_wake`` is a flop that is 1 while
-a complete partition is held, which covers every cycle of ``job_load``, and it
-opens the ``ref_cache`` gate for that cycle.
+The part streams are registered, and the jobs have no register in this unit.
+A partition leaves in a cycle in which both engines have a free job slot
+(``luma_job_ready`` and ``chroma_job_ready``) and both part registers can take
+it. ``job_load`` is 1 in that cycle unless the partition is constant, and the
+engines load ``luma_job_next`` and ``chroma_job_next`` at its edge. These three
+outputs are combinational. ``job_wake`` is a flop that is 1 while a complete
+partition is held, which covers every cycle of ``job_load``, and it opens the
+``ref_cache`` gate for that cycle.
 
 The partition's window is, for luma,
 ``x0 = 16 mb_x + 4 x4 + (mv_x >>> 2) - 2`` and
@@ -102,8 +105,8 @@ chroma, ``x0 = 8 mb_x + 2 x4 + (mv_x >>> 3)``,
 the vertical vector with the field parity offset of the interface datasheet,
 ``columns`` and ``rows`` half those of luma. ``pic_width`` and ``pic_height``
 are the reference picture's size (samples or pairs, and rows of the field or
-frame), ``structure`` is frame for a frame picture and the entry's parity for
-a field picture, ``base64`` is the plane base of the entry's store.
+frame), and ``structure`` is frame for a frame picture and the entry's parity
+for a field picture.
 ``window_a`` is list 0 for a bi-predicted partition and the only list
 otherwise (``list_a`` tells which), ``window_b`` is list 1 of a bi-predicted
 partition.
@@ -126,7 +129,8 @@ A single-list partition in implicit mode uses default weighting.
 Luma and chroma have separate, identical engines, each with its own tag RAM
 (``u_tag_luma``, ``u_tag_chroma``, 256x32 of which 128 words are used), data
 banks (``u_bank_luma0`` to ``u_bank_luma3``, ``u_bank_chroma0`` and
-``u_bank_chroma1``) and job stream. They share the request and fill streams.
+``u_bank_chroma1``) and three job slots (``JOB_SLOTS``). They share the
+request and fill streams.
 
 A line is one 64-byte luma line or one 32-byte chroma line of one row of a
 reference picture (a field row for a field reference). Line number ``y`` is
@@ -147,9 +151,16 @@ or ``k mod 2`` (chroma) at address ``{s, w, k / 4}`` (luma) or
 5.2 Lookups and locks
 ---------------------
 
+The job slots of an engine form a ring. A job is loaded into the tail slot,
+the jobs are looked up in slot order, and the reads take the job in
+``read_slot``, the oldest, whose slot is freed at its last read. Slots
+therefore take jobs in order and free them in order, and the lookups run up
+to two jobs ahead of the job being read.
+
 A window touches at most two lines in each of its ``rows + 5`` luma rows
-(``rows + 1`` chroma rows), and a bi-predicted job has two windows. Every line is looked up once, ahead
-of its reads, and locked until the last read of the job that uses it.
+(``rows + 1`` chroma rows), and a bi-predicted job has two windows. Every line
+is looked up once, ahead of its reads, and locked until the last read of the
+job that uses it.
 
 - A miss takes the LRU way of its set if that way is unlocked, or else the
   other way if that one is unlocked, writes the new tag at once and sends a
@@ -160,39 +171,39 @@ of its reads, and locked until the last read of the job that uses it.
 - Each lookup compares its set with the two older lookups still in the
   pipeline and waits until their tag writes are done.
 - The bank reads of a job start only after all of its lines have been looked
-  up, or as soon as the line of each read is known to be present. The first
-  read of a job whose first row hits leaves the bank no later than the seventh
-  cycle after the partition word A was accepted by ``cmd_in``, also when that
-  row spans two lines. Counted from the macroblock header, which ``cmd_in``
-  accepts a cycle before the first word A, that is the eighth cycle, one over
-  the limit (*Ardara-MC block specification*, section 5.4).
+  up, or as soon as the line of each read is known to be present. In an idle
+  block, the first read of a command whose first row hits leaves the bank in
+  the seventh cycle after ``cmd_in`` accepted the macroblock header when row 0
+  of the first strip lies in one line, and in the eighth, one over the limit,
+  when it spans two lines (*Ardara-MC block specification*, section 5.4).
 
-A lookup never finds the LRU way of its set locked while the other way is
-free. Every resolved lookup locks its way and makes the other way the LRU way
-of its set, and a slot drops all its locks together when its job ends. If the
-LRU way is locked when a lookup reaches the compare stage, the last lookup of
-that set came after the lock was taken and locked the other way. The two slots
-take jobs in turn and the lookups of a job are generated together, so the job
-of a later lookup that finds a lock still held is the holder's job or the next
-one. The last lookup lies between them and belongs to one of these two jobs,
-which both still hold their slots, so the other way is locked too. A miss
-therefore takes the LRU way when it is unlocked and otherwise waits with both
-ways locked, and the second choice of the victim rule never applies. This is
-an argument, not a proof. ``make victim-choice`` checks the state in every
+A lookup never finds the LRU way of its set locked while the other way is free.
+Every resolved lookup locks its way and makes the other way the LRU way of its
+set, and a slot drops all its locks together when its job ends. Let a lookup of
+job J reach the compare stage and find the LRU way locked by job H. The lookup
+that took that lock made the other way the LRU way, so the last resolved lookup
+of the set came after it and locked the other way. All lines of a job are
+looked up before those of the next, in the order in which the jobs were loaded,
+and lookups resolve in the order in which they start. The last lookup therefore
+belongs to H, to J or to a job loaded between them. Slots free their jobs in
+the order of loading, and H still holds its slot, so every job loaded after H
+up to J still holds its slot and its locks, and the other way is locked too. A
+miss therefore takes the LRU way when it is unlocked and otherwise waits with
+both ways locked, and the second choice of the victim rule never applies. This
+is an argument, not a proof. ``make victim-choice`` checks the state in every
 testbench run.
 
-``luma_job_load`` with ``luma_job_next`` (chroma alike, both driven from
-``job_load`` of ``addr_map``) announces that the job stream loads that job at
-the next edge. A 1 is allowed only in such a cycle, and a load may go
-unannounced. A job announced to an engine with no job held or presented is
-shown in the engine's slot already in the cycle of the announcement, and the
-unit's gate must be open at that edge (``job_wake`` in ``ardara_mc``). Its first
-lookup then reads the tag RAM in that cycle, at the set formed from
-``*_job_next``, and the next lookup follows in the cycle in which the job is
-presented, from the lines registered at that edge. The first lookup of a job
-that is not announced reads the tag RAM in the cycle in which the job is
-presented. Either way the first lookup of a job only enters an empty
-pipeline, and every later one is held to the set compare above.
+``luma_job_load`` loads ``luma_job_next`` into the tail slot of the luma engine
+at the edge that ends its cycle (chroma alike, both driven from ``job_load`` of
+``addr_map``). ``luma_job_ready`` is 1 while the tail slot is free, and a load
+is allowed only then. The job is shown in its slot already in the cycle of the
+load, and the unit's gate must be open at that edge (``job_wake`` in
+``ardara_mc``). When the lookups have reached that slot and the pipeline is
+empty, the first lookup of the job reads the tag RAM in the load cycle, at the
+set formed from ``*_job_next``, and the next lookup follows from the lines
+registered in the slot at the load edge. Otherwise the first lookup starts
+later from the registered lines. A lookup from ``*_job_next`` enters only an
+empty pipeline, and every other lookup is held to the set compare above.
 
 5.3 Reads
 ---------
@@ -222,11 +233,13 @@ error response.
 ------------------------------
 
 Requests carry the line's byte address divided by 32 (``request_address32``)
-and the component. Fills arrive in request order within each component, as
-half-lines of 256 bits: a luma line in two entries (``fill_half`` 0 then 1),
-a chroma line in one. A fill entry is written into all banks of its component
-in one cycle, beat j of the entry into bank ``j mod 4`` (luma) or two cycles
-(chroma, beats 0 and 1, then 2 and 3).
+and the component. The address is formed when the miss is sent, from the plane
+base of the window's store on ``store_luma_base64`` or ``store_chroma_base64``,
+the job's stride and the line's row and column. Fills arrive in request order
+within each component, as half-lines of 256 bits: a luma line in two entries
+(``fill_half`` 0 then 1), a chroma line in one. A fill entry is written into
+all banks of its component in one cycle, beat j of the entry into bank ``j mod
+4`` (luma) or two cycles (chroma, beats 0 and 1, then 2 and 3).
 
 While ``link_down`` is 1 the AXI side is in reset. Every request sent whose
 fill has not been written completely is then lost, and is sent again once
@@ -282,13 +295,17 @@ raises ``luma_accept`` or ``chroma_accept``.
 8 weight_pred and pred_out
 ==========================
 
-``weight_pred`` takes the part streams in order, keeps one strip of list 0
-samples for a bi-predicted partition and combines it with the list 1 strip
-that follows. For a constant partition it produces the words of value 128
-itself. It sends each output word to ``pred_out`` with its word address (0 to
-95, interface datasheet section 5.3), data and byte mask, and raises
-``word_mb_end`` with ``word_error`` on the last word of each macroblock (after
-both components of the partition marked ``mb_last``).
+``weight_pred`` takes the part streams in order. Each component holds the
+partition that it sequences and one more waiting behind it (``WAITING`` of
+``dp_part_sequencer``), and ``luma_part_ready`` (chroma alike) is 1 while the
+waiting place is free. With the part registers of ``addr_map`` three partitions
+are held, one for each job slot of ``ref_cache``. ``weight_pred`` keeps one
+strip of list 0 samples for a bi-predicted partition and combines it with the
+list 1 strip that follows. For a constant partition it produces the words of
+value 128 itself. It sends each output word to ``pred_out`` with its word
+address (0 to 95, interface datasheet section 5.3), data and byte mask, and
+raises ``word_mb_end`` with ``word_error`` on the last word of each macroblock
+(after both components of the partition marked ``mb_last``).
 
 ``pred_out`` writes the words into ``u_out0`` or ``u_out1`` (the macroblock
 parity), and once ``word_mb_end`` has been written streams the 96 words of that

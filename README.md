@@ -102,7 +102,7 @@ Each figure names the run that gave it. Runs are recorded in `runs/`. Route run 
 |---|---|---|---|
 | Bi-predicted 16x16 macroblock, all lines hit | at most 256 cycles | 178 cycles | bench `hit16`, release run, route run 13 |
 | Full load, bi-predicted 8x8, one line in three missing | at most 470 cycles | 434.3 cycles | bench `workload`, release run, route run 13 |
-| From a command's acceptance to its first reference word out of a data bank on a hit | at most 7 cycles | 8, with the first row in one line and over two lines (miss; row `hit_latency` of `signoff/pending`) | `make hit-latency`, RTL of release 2.0 (commit 721ad93) |
+| From a command's acceptance to its first reference word out of a data bank on a hit | at most 7 cycles | 7 with the first row in one line, 8 over two lines (miss, row `hit_latency` of `signoff/pending`) | `make hit-latency`, RTL of commit 8caf653 |
 | Core clock 115 MHz, slow corner, 5% OCV | slack at least 0 at sign-off | +0.129 ns setup (flow target +0.087 ns) | release run, route run 13 |
 | Scan shift 25 MHz | slack at least 0 at sign-off | +17.864 ns setup | release run, route run 13 |
 | Hold, fast corner | slack at least 0 at sign-off | +0.034 ns, both modes (scan link into `u_chroma_interp.blend_previous[38]`; flow target +0.020 ns) | release run, route run 13 |
