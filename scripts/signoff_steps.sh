@@ -56,6 +56,7 @@ step "four-state reset"            ""      make reset-x
 step "four-state reset on a fault" ""      make reset-x-fault
 step "asynchronous reset"          ""      make reset-async
 step "asynchronous reset on a fault" ""    make reset-async-fault
+step "testbench runs beyond sign-off" "" make bench-extra
 step "hit latency"                 ""      make hit-latency
 step "hit latency on a fault"      ""      make hit-latency-fault
 step "floorplan and scan targets"  $final  make check-floorplan

@@ -101,3 +101,10 @@ from_ns  = "steady_from_ns"
 to_ns    = "steady_to_ns"
 sources.VDD = [["TopMetal2", 467.84, 2098.22], ["TopMetal2", 1403.52, 2098.22], ["TopMetal2", 2339.20, 2098.22], ["TopMetal2", 467.84, 7.24], ["TopMetal2", 1403.52, 7.24], ["TopMetal2", 2339.20, 7.24]]
 sources.VSS = [["TopMetal2", 467.84, 2084.22], ["TopMetal2", 1403.52, 2084.22], ["TopMetal2", 2339.20, 2084.22], ["TopMetal2", 467.84, 21.24], ["TopMetal2", 1403.52, 21.24], ["TopMetal2", 2339.20, 21.24]]
+
+# The runs beyond the twelve of the sign-off bench, at the default column
+# count (make bench-extra runs them at both).
+[[extra_bench]]
+top      = "ardara_tb"
+files    = ["tb/ardara_tb.sv"]
+plusargs = ["+test=narrow", "+test=window_load_top +rdata=interleave", "+test=window_load_bottom +rdata=burst"]
