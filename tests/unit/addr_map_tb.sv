@@ -31,14 +31,8 @@ module addr_map_tb;
     logic [4:0]        list_index1;
     list_entry_t       list_entry0;
     list_entry_t       list_entry1;
-    logic [15:0][25:0] store_luma_base64;
-    logic [15:0][25:0] store_chroma_base64;
-    logic              luma_job_valid;
     logic              luma_job_ready;
-    cache_job_t        luma_job;
-    logic              chroma_job_valid;
     logic              chroma_job_ready;
-    cache_job_t        chroma_job;
     logic              job_wake;
     logic              job_load;
     cache_job_t        luma_job_next;
@@ -77,14 +71,12 @@ module addr_map_tb;
         .list_index1         (list_index1),
         .list_entry0         (list_entry0),
         .list_entry1         (list_entry1),
-        .store_luma_base64   (store_luma_base64),
-        .store_chroma_base64 (store_chroma_base64),
-        .luma_job_valid      (luma_job_valid),
         .luma_job_ready      (luma_job_ready),
-        .luma_job            (luma_job),
-        .chroma_job_valid    (chroma_job_valid),
+`ifdef UNIT_FAULT
+        .chroma_job_ready    (1'b1),
+`else
         .chroma_job_ready    (chroma_job_ready),
-        .chroma_job          (chroma_job),
+`endif
         .job_wake            (job_wake),
         .job_load            (job_load),
         .luma_job_next       (luma_job_next),
@@ -151,11 +143,6 @@ module addr_map_tb;
                 swaps <= swaps + 1;
             end
         end
-    end
-
-    for (genvar store = 0; store < 16; store++) begin : g_bases
-        assign store_luma_base64[store]   = 26'h10000 + 26'(store) * 26'h1000;
-        assign store_chroma_base64[store] = 26'h20000 + 26'(store) * 26'h800;
     end
 
     function automatic list_entry_t entry(input int store, input int bottom, input int long_term,
@@ -313,26 +300,18 @@ module addr_map_tb;
     logic [$bits(cache_job_t)-1:0] expected_chroma_job[$];
     logic [$bits(part_info_t)-1:0] expected_luma_part[$];
     logic [$bits(part_info_t)-1:0] expected_chroma_part[$];
+    int                            jobs_expected = 0;
 
-    function automatic ref_window_t window(input int store, input logic [1:0] structure, input logic [25:0] base64,
+    function automatic ref_window_t window(input int store, input logic [1:0] structure,
                                            input int x0, input int y0, input int frac_x, input int frac_y);
         ref_window_t value;
         value.store     = 4'(store);
         value.structure = structure;
-        value.base64    = base64;
         value.x0        = 13'(x0);
         value.y0        = 13'(y0);
         value.frac_x    = 3'(frac_x);
         value.frac_y    = 3'(frac_y);
         return value;
-    endfunction
-
-    function automatic logic [25:0] luma_base(input int store);
-        return 26'h10000 + 26'(store) * 26'h1000;
-    endfunction
-
-    function automatic logic [25:0] chroma_base(input int store);
-        return 26'h20000 + 26'(store) * 26'h800;
     endfunction
 
     task automatic expect_jobs(input logic bipred, input logic list_a,
@@ -351,6 +330,7 @@ module addr_map_tb;
         job.pic_height = 12'(pic_height);
         job.stride64   = 10'(stride64);
         expected_luma_job.push_back(job);
+        jobs_expected++;
         job.window_a   = chroma_a;
         job.window_b   = chroma_b;
         job.columns    = 5'(columns / 2);
@@ -392,10 +372,17 @@ module addr_map_tb;
     // ------------------------------------------------------------------
     // Output sinks
     // ------------------------------------------------------------------
+    // The job ready inputs stand for a free slot in each cache engine. Modes
+    // 1 and 2 drive them freely, and mode 3 keeps a ring of three slots per
+    // engine, filled by job_load and freed at random.
+    localparam int CACHE_SLOTS = 3;
+
     int sink_seed = 5;
     int sink_mode = 0;
     int jobs_seen = 0;
     int parts_seen = 0;
+    int slots_held [2] = '{0, 0};
+    int full_ring_loads = 0;
 
     initial begin
         luma_job_ready    = 1'b0;
@@ -418,13 +405,37 @@ module addr_map_tb;
                     luma_part_ready   = sink_seed[12] & sink_seed[5];
                     chroma_part_ready = sink_seed[15];
                 end
-                default: begin
+                2: begin
                     luma_job_ready    = (cycle % 40) > 30;
                     chroma_job_ready  = 1'b1;
                     luma_part_ready   = 1'b1;
                     chroma_part_ready = (cycle % 50) > 45;
                 end
+                default: begin
+                    luma_job_ready    = slots_held[0] < CACHE_SLOTS;
+                    chroma_job_ready  = slots_held[1] < CACHE_SLOTS;
+                    luma_part_ready   = sink_seed[12] | sink_seed[5];
+                    chroma_part_ready = sink_seed[15] | sink_seed[3];
+                end
             endcase
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            slots_held = '{0, 0};
+        end else begin
+            if (sink_mode == 3 && job_load && (slots_held[0] == CACHE_SLOTS - 1 || slots_held[1] == CACHE_SLOTS - 1)) begin
+                full_ring_loads++;
+            end
+            for (int engine = 0; engine < 2; engine++) begin
+                if (job_load) begin
+                    slots_held[engine]++;
+                end
+                if (slots_held[engine] > 0 && sink_seed[20 + 3 * engine +: 3] == 3'd0) begin
+                    slots_held[engine]--;
+                end
+            end
         end
     end
 
@@ -442,25 +453,32 @@ module addr_map_tb;
 
     assign word_is_a = !after_a;
 
+    // Jobs leave only as luma_job_next and chroma_job_next in a cycle of
+    // job_load, which the cache takes at that edge into its free slots.
     always @(posedge clk) begin
         if (rst_n) begin
-            if (luma_job_valid && luma_job_ready) begin
+            if (job_load) begin
                 jobs_seen <= jobs_seen + 1;
+                if (!luma_job_ready || !chroma_job_ready) begin
+                    fail($sformatf("job_load with job_ready %b (luma) and %b (chroma)", luma_job_ready,
+                                   chroma_job_ready));
+                end
+                if (!job_wake) begin
+                    fail("job_load without job_wake");
+                end
                 if (expected_luma_job.size() == 0) begin
                     fail("luma job not expected");
                 end else begin
-                    if (luma_job != expected_luma_job[0]) begin
-                        fail($sformatf("luma job %h, expected %h", luma_job, expected_luma_job[0]));
+                    if (luma_job_next != expected_luma_job[0]) begin
+                        fail($sformatf("luma job %h, expected %h", luma_job_next, expected_luma_job[0]));
                     end
                     void'(expected_luma_job.pop_front());
                 end
-            end
-            if (chroma_job_valid && chroma_job_ready) begin
                 if (expected_chroma_job.size() == 0) begin
                     fail("chroma job not expected");
                 end else begin
-                    if (chroma_job != expected_chroma_job[0]) begin
-                        fail($sformatf("chroma job %h, expected %h", chroma_job, expected_chroma_job[0]));
+                    if (chroma_job_next != expected_chroma_job[0]) begin
+                        fail($sformatf("chroma job %h, expected %h", chroma_job_next, expected_chroma_job[0]));
                     end
                     void'(expected_chroma_job.pop_front());
                 end
@@ -494,48 +512,12 @@ module addr_map_tb;
             if (slice_swap != (mb_valid && mb_ready && mb_sop && mb_new_slice)) begin
                 fail("slice_swap outside the cycle in which a new-slice header is taken");
             end
-            if (idle && (busy || luma_job_valid || luma_part_valid)) begin
+            if (idle && (busy || job_load || luma_part_valid || chroma_part_valid)) begin
                 fail("idle while work is held");
             end
             if (!busy && mb_valid && !mb_ready) begin
                 fail("mb_ready low while not busy");
             end
-        end
-    end
-
-    // job_load announces every load of the job registers, with the jobs
-    // that they load at that edge, and comes only with job_wake.
-    logic       load_seen = 1'b0;
-    logic       luma_free_seen = 1'b0;
-    logic       chroma_free_seen = 1'b0;
-    cache_job_t luma_next_seen;
-    cache_job_t chroma_next_seen;
-    int         loads_announced = 0;
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            load_seen <= 1'b0;
-        end else begin
-            if (load_seen) begin
-                if (!luma_job_valid || !chroma_job_valid) begin
-                    fail("job_load with no job registered");
-                end else if (luma_job != luma_next_seen || chroma_job != chroma_next_seen) begin
-                    fail("registered jobs differ from luma_job_next and chroma_job_next");
-                end
-            end else if ((luma_job_valid && luma_free_seen) || (chroma_job_valid && chroma_free_seen)) begin
-                fail("job registered without job_load");
-            end
-            if (job_load && !job_wake) begin
-                fail("job_load without job_wake");
-            end
-            if (job_load) begin
-                loads_announced <= loads_announced + 1;
-            end
-            load_seen        <= job_load;
-            luma_next_seen   <= luma_job_next;
-            chroma_next_seen <= chroma_job_next;
-            luma_free_seen   <= !luma_job_valid || luma_job_ready;
-            chroma_free_seen <= !chroma_job_valid || chroma_job_ready;
         end
     end
 
@@ -584,8 +566,8 @@ module addr_map_tb;
         //   y0 = 24 + (-7 >> 3) = 23, frac (5, 1)
         partition(0, 0, 2, 2, 1'b1, 1'b0, 0, 0, 5, -7, 0, 0);
         put_macroblock(2, 3, 1'b1);
-        expect_jobs(1'b0, 1'b0, window(3, STRUCTURE_FRAME, luma_base(3), 31, 44, 1, 1), '0,
-                    window(3, STRUCTURE_FRAME, chroma_base(3), 16, 23, 5, 1), '0, 16, 16, 1920, 1088, 30);
+        expect_jobs(1'b0, 1'b0, window(3, STRUCTURE_FRAME, 31, 44, 1, 1), '0,
+                    window(3, STRUCTURE_FRAME, 16, 23, 5, 1), '0, 16, 16, 1920, 1088, 30);
         expect_parts(1'b1, 1'b0, 0, 0, 2, 2, 1'b0, 1'b0, 1'b0, DEFAULT, DEFAULT, DEFAULT);
 
         // Macroblock (0, 0): an entry with no picture, list 1 in a P slice,
@@ -601,8 +583,8 @@ module addr_map_tb;
         //   y0 = 8 + 3 - 2 = 9; chroma x0 = 4 - 1 = 3, y0 = 4 + 1 = 5,
         //   frac (0, 4)
         partition(2, 2, 1, 1, 1'b1, 1'b0, 1, 0, -8, 12, 0, 0);
-        expect_jobs(1'b0, 1'b0, window(5, STRUCTURE_FRAME, luma_base(5), 4, 9, 0, 0), '0,
-                    window(5, STRUCTURE_FRAME, chroma_base(5), 3, 5, 0, 4), '0, 8, 8, 1920, 1088, 30);
+        expect_jobs(1'b0, 1'b0, window(5, STRUCTURE_FRAME, 4, 9, 0, 0), '0,
+                    window(5, STRUCTURE_FRAME, 3, 5, 0, 4), '0, 8, 8, 1920, 1088, 30);
         expect_parts(1'b0, 1'b0, 2, 2, 1, 1, 1'b0, 1'b0, 1'b0, DEFAULT, DEFAULT, DEFAULT);
         partition(3, 3, 0, 0, 1'b0, 1'b0, 0, 0, 0, 0, 0, 0);
         expect_parts(1'b1, 1'b1, 3, 3, 0, 0, 1'b0, 1'b1, 1'b0, DEFAULT, DEFAULT, DEFAULT);
@@ -613,24 +595,24 @@ module addr_map_tb;
         // x0 = 952 + 4095 saturates, y0 = 536 - 4096 = -3560 does not.
         partition(0, 0, 2, 2, 1'b1, 1'b0, 3, 0, 32767, -32768, 0, 0);
         put_macroblock(119, 67, 1'b0);
-        expect_jobs(1'b0, 1'b0, window(9, STRUCTURE_FRAME, luma_base(9), 4064, -4096, 3, 0), '0,
-                    window(9, STRUCTURE_FRAME, chroma_base(9), 4064, -3560, 7, 0), '0, 16, 16, 1920, 1088, 30);
+        expect_jobs(1'b0, 1'b0, window(9, STRUCTURE_FRAME, 4064, -4096, 3, 0), '0,
+                    window(9, STRUCTURE_FRAME, 4064, -3560, 7, 0), '0, 16, 16, 1920, 1088, 30);
         expect_parts(1'b1, 1'b0, 0, 0, 2, 2, 1'b0, 1'b0, 1'b0, DEFAULT, DEFAULT, DEFAULT);
 
         // Macroblock (0, 0), mv (0, -16192): luma y0 = -4048 - 2 = -4050 and
         // chroma y0 = -2024 lie inside the bound -4096.
         partition(0, 0, 2, 2, 1'b1, 1'b0, 0, 0, 0, -16192, 0, 0);
         put_macroblock(0, 0, 1'b0);
-        expect_jobs(1'b0, 1'b0, window(3, STRUCTURE_FRAME, luma_base(3), -2, -4050, 0, 0), '0,
-                    window(3, STRUCTURE_FRAME, chroma_base(3), 0, -2024, 0, 0), '0, 16, 16, 1920, 1088, 30);
+        expect_jobs(1'b0, 1'b0, window(3, STRUCTURE_FRAME, -2, -4050, 0, 0), '0,
+                    window(3, STRUCTURE_FRAME, 0, -2024, 0, 0), '0, 16, 16, 1920, 1088, 30);
         expect_parts(1'b1, 1'b0, 0, 0, 2, 2, 1'b0, 1'b0, 1'b0, DEFAULT, DEFAULT, DEFAULT);
 
         // Macroblock (255, 0) without motion: luma x0 = 4080 - 2 = 4078 is
         // just past the bound 4064; chroma x0 = 2040 is not.
         partition(0, 0, 2, 2, 1'b1, 1'b0, 0, 0, 0, 0, 0, 0);
         put_macroblock(255, 0, 1'b0);
-        expect_jobs(1'b0, 1'b0, window(3, STRUCTURE_FRAME, luma_base(3), 4064, -2, 0, 0), '0,
-                    window(3, STRUCTURE_FRAME, chroma_base(3), 2040, 0, 0, 0), '0, 16, 16, 1920, 1088, 30);
+        expect_jobs(1'b0, 1'b0, window(3, STRUCTURE_FRAME, 4064, -2, 0, 0), '0,
+                    window(3, STRUCTURE_FRAME, 2040, 0, 0, 0), '0, 16, 16, 1920, 1088, 30);
         expect_parts(1'b1, 1'b0, 0, 0, 2, 2, 1'b0, 1'b0, 1'b0, DEFAULT, DEFAULT, DEFAULT);
         pending_slots.push_back(slot);
     endtask
@@ -648,15 +630,15 @@ module addr_map_tb;
         //   frac (2, 1). A bottom reference of a top field subtracts 2, so
         //   mv_cy = 3: chroma x0 = 16, y0 = 8 + 4 + 0 = 12, frac (6, 3).
         partition(0, 2, 1, 1, 1'b1, 1'b0, 0, 0, 6, 5, 0, 0);
-        expect_jobs(1'b0, 1'b0, window(12, STRUCTURE_BOTTOM, luma_base(12), 31, 23, 2, 1), '0,
-                    window(12, STRUCTURE_BOTTOM, chroma_base(12), 16, 12, 6, 3), '0, 8, 8, 720, 288, 12);
+        expect_jobs(1'b0, 1'b0, window(12, STRUCTURE_BOTTOM, 31, 23, 2, 1), '0,
+                    window(12, STRUCTURE_BOTTOM, 16, 12, 6, 3), '0, 8, 8, 720, 288, 12);
         expect_parts(1'b0, 1'b0, 0, 2, 1, 1, 1'b0, 1'b0, 1'b1, weights(0, 3, 0, 4, 0), weights(0, 5, 0, 6, 0),
                      weights(0, 7, 0, 8, 0));
 
         // The same vector from entry 1 (top field): no offset, mv_cy = 5.
         partition(2, 2, 1, 1, 1'b1, 1'b0, 1, 0, 6, 5, 0, 0);
-        expect_jobs(1'b0, 1'b0, window(13, STRUCTURE_TOP, luma_base(13), 39, 23, 2, 1), '0,
-                    window(13, STRUCTURE_TOP, chroma_base(13), 20, 12, 6, 5), '0, 8, 8, 720, 288, 12);
+        expect_jobs(1'b0, 1'b0, window(13, STRUCTURE_TOP, 39, 23, 2, 1), '0,
+                    window(13, STRUCTURE_TOP, 20, 12, 6, 5), '0, 8, 8, 720, 288, 12);
         expect_parts(1'b0, 1'b0, 2, 2, 1, 1, 1'b0, 1'b0, 1'b1, weights(0, -1, 0, -2, 0), weights(0, -3, 0, -4, 0),
                      weights(0, -5, 0, -6, 0));
 
@@ -694,10 +676,10 @@ module addr_map_tb;
         //   tx = (16384 + 7) / 15 = 1092, DistScaleFactor = (5 * 1092 + 32)
         //   >> 6 = 85, w1 = 85 >> 2 = 21, w0 = 64 - 21 = 43.
         partition(2, 2, 1, 1, 1'b1, 1'b1, 0, 0, -9, 6, 3, -1);
-        expect_jobs(1'b1, 1'b0, window(4, STRUCTURE_TOP, luma_base(4), 19, 23, 3, 2),
-                    window(6, STRUCTURE_BOTTOM, luma_base(6), 22, 21, 3, 3),
-                    window(4, STRUCTURE_TOP, chroma_base(4), 10, 13, 7, 0),
-                    window(6, STRUCTURE_BOTTOM, chroma_base(6), 12, 11, 3, 7), 8, 8, 1920, 544, 30);
+        expect_jobs(1'b1, 1'b0, window(4, STRUCTURE_TOP, 19, 23, 3, 2),
+                    window(6, STRUCTURE_BOTTOM, 22, 21, 3, 3),
+                    window(4, STRUCTURE_TOP, 10, 13, 7, 0),
+                    window(6, STRUCTURE_BOTTOM, 12, 11, 3, 7), 8, 8, 1920, 544, 30);
         expect_parts(1'b1, 1'b0, 2, 2, 1, 1, 1'b1, 1'b0, 1'b0, weights(5, 43, 21, 0, 0), weights(5, 43, 21, 0, 0),
                      weights(5, 43, 21, 0, 0));
         put_macroblock(1, 1, 1'b1);
@@ -711,10 +693,10 @@ module addr_map_tb;
         //   list 0 mv (0, 0): luma (78, 38); chroma mv_cy = 2: (40, 20), frac (0, 2)
         //   list 1 mv (4, 8): luma (79, 40); chroma (40, 21), frac (4, 0)
         partition(0, 2, 2, 1, 1'b1, 1'b1, 2, 2, 0, 0, 4, 8);
-        expect_jobs(1'b1, 1'b0, window(9, STRUCTURE_TOP, luma_base(9), 78, 38, 0, 0),
-                    window(8, STRUCTURE_BOTTOM, luma_base(8), 79, 40, 0, 0),
-                    window(9, STRUCTURE_TOP, chroma_base(9), 40, 20, 0, 2),
-                    window(8, STRUCTURE_BOTTOM, chroma_base(8), 40, 21, 4, 0), 16, 8, 1920, 544, 30);
+        expect_jobs(1'b1, 1'b0, window(9, STRUCTURE_TOP, 78, 38, 0, 0),
+                    window(8, STRUCTURE_BOTTOM, 79, 40, 0, 0),
+                    window(9, STRUCTURE_TOP, 40, 20, 0, 2),
+                    window(8, STRUCTURE_BOTTOM, 40, 21, 4, 0), 16, 8, 1920, 544, 30);
         expect_parts(1'b1, 1'b0, 0, 2, 2, 1, 1'b1, 1'b0, 1'b0, weights(5, 16, 48, 0, 0), weights(5, 16, 48, 0, 0),
                      weights(5, 16, 48, 0, 0));
         put_macroblock(5, 2, 1'b0);
@@ -724,10 +706,10 @@ module addr_map_tb;
         //   frac (1, 1); list 1 mv (-1, -1): luma (1, 9), chroma (1, 5)
         //   frac (7, 7). Both references are bottom fields.
         partition(1, 3, 0, 0, 1'b1, 1'b1, 1, 0, 1, 1, -1, -1);
-        expect_jobs(1'b1, 1'b0, window(2, STRUCTURE_BOTTOM, luma_base(2), 2, 10, 1, 1),
-                    window(6, STRUCTURE_BOTTOM, luma_base(6), 1, 9, 3, 3),
-                    window(2, STRUCTURE_BOTTOM, chroma_base(2), 2, 6, 1, 1),
-                    window(6, STRUCTURE_BOTTOM, chroma_base(6), 1, 5, 7, 7), 4, 4, 1920, 544, 30);
+        expect_jobs(1'b1, 1'b0, window(2, STRUCTURE_BOTTOM, 2, 10, 1, 1),
+                    window(6, STRUCTURE_BOTTOM, 1, 9, 3, 3),
+                    window(2, STRUCTURE_BOTTOM, 2, 6, 1, 1),
+                    window(6, STRUCTURE_BOTTOM, 1, 5, 7, 7), 4, 4, 1920, 544, 30);
         expect_parts(1'b1, 1'b0, 1, 3, 0, 0, 1'b1, 1'b0, 1'b0, weights(5, 32, 32, 0, 0), weights(5, 32, 32, 0, 0),
                      weights(5, 32, 32, 0, 0));
         put_macroblock(0, 0, 1'b0);
@@ -738,8 +720,8 @@ module addr_map_tb;
         //   y0 = 64 - 4 - 2 = 58. Chroma mv_cy = -16 + 2 = -14:
         //   x0 = 24 - 1 = 23, y0 = 32 - 2 = 30, frac (4, 2).
         partition(0, 0, 2, 2, 1'b0, 1'b1, 0, 1, 0, 0, -4, -16);
-        expect_jobs(1'b0, 1'b1, window(7, STRUCTURE_TOP, luma_base(7), 45, 58, 0, 0), '0,
-                    window(7, STRUCTURE_TOP, chroma_base(7), 23, 30, 4, 2), '0, 16, 16, 1920, 544, 30);
+        expect_jobs(1'b0, 1'b1, window(7, STRUCTURE_TOP, 45, 58, 0, 0), '0,
+                    window(7, STRUCTURE_TOP, 23, 30, 4, 2), '0, 16, 16, 1920, 544, 30);
         expect_parts(1'b0, 1'b0, 0, 0, 2, 2, 1'b0, 1'b1, 1'b0, DEFAULT, DEFAULT, DEFAULT);
 
         // List 1 index 3 is beyond active_l1_minus1 2, even though its entry
@@ -761,10 +743,10 @@ module addr_map_tb;
         // Macroblock (44, 35), 8x16 at (8, 0), no motion: luma (710, 558),
         // chroma (356, 280)
         partition(2, 0, 1, 2, 1'b1, 1'b1, 0, 0, 0, 0, 0, 0);
-        expect_jobs(1'b1, 1'b0, window(1, STRUCTURE_FRAME, luma_base(1), 710, 558, 0, 0),
-                    window(2, STRUCTURE_FRAME, luma_base(2), 710, 558, 0, 0),
-                    window(1, STRUCTURE_FRAME, chroma_base(1), 356, 280, 0, 0),
-                    window(2, STRUCTURE_FRAME, chroma_base(2), 356, 280, 0, 0), 8, 16, 720, 576, 12);
+        expect_jobs(1'b1, 1'b0, window(1, STRUCTURE_FRAME, 710, 558, 0, 0),
+                    window(2, STRUCTURE_FRAME, 710, 558, 0, 0),
+                    window(1, STRUCTURE_FRAME, 356, 280, 0, 0),
+                    window(2, STRUCTURE_FRAME, 356, 280, 0, 0), 8, 16, 720, 576, 12);
         expect_parts(1'b1, 1'b0, 2, 0, 1, 2, 1'b1, 1'b0, 1'b0, weights(6, 70, -128, -3, 127), weights(2, -20, 1, 5, 0),
                      weights(2, 128, 64, -128, 10));
         put_macroblock(44, 35, 1'b1);
@@ -773,8 +755,8 @@ module addr_map_tb;
         // (-2, -2) frac (2, 2), chroma (0, 0) frac (2, 2); explicit_single
         // with the list 1 weights
         partition(0, 0, 0, 1, 1'b0, 1'b1, 0, 0, 0, 0, 2, 2);
-        expect_jobs(1'b0, 1'b1, window(2, STRUCTURE_FRAME, luma_base(2), -2, -2, 2, 2), '0,
-                    window(2, STRUCTURE_FRAME, chroma_base(2), 0, 0, 2, 2), '0, 4, 8, 720, 576, 12);
+        expect_jobs(1'b0, 1'b1, window(2, STRUCTURE_FRAME, -2, -2, 2, 2), '0,
+                    window(2, STRUCTURE_FRAME, 0, 0, 2, 2), '0, 4, 8, 720, 576, 12);
         expect_parts(1'b1, 1'b0, 0, 0, 0, 1, 1'b0, 1'b1, 1'b1, weights(6, -128, 0, 127, 0), weights(2, 1, 0, 0, 0),
                      weights(2, 64, 0, 10, 0));
         put_macroblock(0, 0, 1'b0);
@@ -801,10 +783,10 @@ module addr_map_tb;
         // tb = 100, td = 300 clipped to 127, tx = (16384 + 63) / 127 = 129,
         // DistScaleFactor = (100 * 129 + 32) >> 6 = 202: w1 = 50, w0 = 14
         partition(0, 0, 2, 2, 1'b1, 1'b1, 0, 0, 0, 0, 0, 0);
-        expect_jobs(1'b1, 1'b0, window(0, STRUCTURE_FRAME, luma_base(0), -2, -2, 0, 0),
-                    window(2, STRUCTURE_FRAME, luma_base(2), -2, -2, 0, 0),
-                    window(0, STRUCTURE_FRAME, chroma_base(0), 0, 0, 0, 0),
-                    window(2, STRUCTURE_FRAME, chroma_base(2), 0, 0, 0, 0), 16, 16, 1920, 1088, 30);
+        expect_jobs(1'b1, 1'b0, window(0, STRUCTURE_FRAME, -2, -2, 0, 0),
+                    window(2, STRUCTURE_FRAME, -2, -2, 0, 0),
+                    window(0, STRUCTURE_FRAME, 0, 0, 0, 0),
+                    window(2, STRUCTURE_FRAME, 0, 0, 0, 0), 16, 16, 1920, 1088, 30);
         expect_parts(1'b1, 1'b0, 0, 0, 2, 2, 1'b1, 1'b0, 1'b0, weights(5, 14, 50, 0, 0), weights(5, 14, 50, 0, 0),
                      weights(5, 14, 50, 0, 0));
         put_macroblock(0, 0, 1'b1);
@@ -812,10 +794,10 @@ module addr_map_tb;
         // tb = -10, td = 10, tx = 1638: (-16380 + 32) >> 6 = -256, and
         // -256 >> 2 = -64 is still in range: w0 = 128, w1 = -64
         partition(0, 0, 2, 2, 1'b1, 1'b1, 1, 1, 0, 0, 0, 0);
-        expect_jobs(1'b1, 1'b0, window(1, STRUCTURE_FRAME, luma_base(1), -2, -2, 0, 0),
-                    window(5, STRUCTURE_FRAME, luma_base(5), -2, -2, 0, 0),
-                    window(1, STRUCTURE_FRAME, chroma_base(1), 0, 0, 0, 0),
-                    window(5, STRUCTURE_FRAME, chroma_base(5), 0, 0, 0, 0), 16, 16, 1920, 1088, 30);
+        expect_jobs(1'b1, 1'b0, window(1, STRUCTURE_FRAME, -2, -2, 0, 0),
+                    window(5, STRUCTURE_FRAME, -2, -2, 0, 0),
+                    window(1, STRUCTURE_FRAME, 0, 0, 0, 0),
+                    window(5, STRUCTURE_FRAME, 0, 0, 0, 0), 16, 16, 1920, 1088, 30);
         expect_parts(1'b1, 1'b0, 0, 0, 2, 2, 1'b1, 1'b0, 1'b0, weights(5, 128, -64, 0, 0), weights(5, 128, -64, 0, 0),
                      weights(5, 128, -64, 0, 0));
         put_macroblock(0, 0, 1'b0);
@@ -823,10 +805,10 @@ module addr_map_tb;
         // tb = -12, td = 10: (-19656 + 32) >> 6 = -307, -307 >> 2 = -77 is
         // below -64, so 32 and 32
         partition(0, 0, 2, 2, 1'b1, 1'b1, 2, 2, 0, 0, 0, 0);
-        expect_jobs(1'b1, 1'b0, window(3, STRUCTURE_FRAME, luma_base(3), -2, -2, 0, 0),
-                    window(6, STRUCTURE_FRAME, luma_base(6), -2, -2, 0, 0),
-                    window(3, STRUCTURE_FRAME, chroma_base(3), 0, 0, 0, 0),
-                    window(6, STRUCTURE_FRAME, chroma_base(6), 0, 0, 0, 0), 16, 16, 1920, 1088, 30);
+        expect_jobs(1'b1, 1'b0, window(3, STRUCTURE_FRAME, -2, -2, 0, 0),
+                    window(6, STRUCTURE_FRAME, -2, -2, 0, 0),
+                    window(3, STRUCTURE_FRAME, 0, 0, 0, 0),
+                    window(6, STRUCTURE_FRAME, 0, 0, 0, 0), 16, 16, 1920, 1088, 30);
         expect_parts(1'b1, 1'b0, 0, 0, 2, 2, 1'b1, 1'b0, 1'b0, weights(5, 32, 32, 0, 0), weights(5, 32, 32, 0, 0),
                      weights(5, 32, 32, 0, 0));
         put_macroblock(0, 0, 1'b0);
@@ -834,20 +816,20 @@ module addr_map_tb;
         // tb = -5, td = 11, tx = (16384 + 5) / 11 = 1489:
         // (-7445 + 32) >> 6 = -116, w1 = -116 >> 2 = -29, w0 = 93
         partition(0, 0, 2, 2, 1'b1, 1'b1, 4, 4, 0, 0, 0, 0);
-        expect_jobs(1'b1, 1'b0, window(8, STRUCTURE_FRAME, luma_base(8), -2, -2, 0, 0),
-                    window(9, STRUCTURE_FRAME, luma_base(9), -2, -2, 0, 0),
-                    window(8, STRUCTURE_FRAME, chroma_base(8), 0, 0, 0, 0),
-                    window(9, STRUCTURE_FRAME, chroma_base(9), 0, 0, 0, 0), 16, 16, 1920, 1088, 30);
+        expect_jobs(1'b1, 1'b0, window(8, STRUCTURE_FRAME, -2, -2, 0, 0),
+                    window(9, STRUCTURE_FRAME, -2, -2, 0, 0),
+                    window(8, STRUCTURE_FRAME, 0, 0, 0, 0),
+                    window(9, STRUCTURE_FRAME, 0, 0, 0, 0), 16, 16, 1920, 1088, 30);
         expect_parts(1'b1, 1'b0, 0, 0, 2, 2, 1'b1, 1'b0, 1'b0, weights(5, 93, -29, 0, 0), weights(5, 93, -29, 0, 0),
                      weights(5, 93, -29, 0, 0));
         put_macroblock(0, 0, 1'b0);
 
         // Equal order counts (td = 0): 32 and 32
         partition(0, 0, 2, 2, 1'b1, 1'b1, 3, 3, 0, 0, 0, 0);
-        expect_jobs(1'b1, 1'b0, window(4, STRUCTURE_FRAME, luma_base(4), -2, -2, 0, 0),
-                    window(7, STRUCTURE_FRAME, luma_base(7), -2, -2, 0, 0),
-                    window(4, STRUCTURE_FRAME, chroma_base(4), 0, 0, 0, 0),
-                    window(7, STRUCTURE_FRAME, chroma_base(7), 0, 0, 0, 0), 16, 16, 1920, 1088, 30);
+        expect_jobs(1'b1, 1'b0, window(4, STRUCTURE_FRAME, -2, -2, 0, 0),
+                    window(7, STRUCTURE_FRAME, -2, -2, 0, 0),
+                    window(4, STRUCTURE_FRAME, 0, 0, 0, 0),
+                    window(7, STRUCTURE_FRAME, 0, 0, 0, 0), 16, 16, 1920, 1088, 30);
         expect_parts(1'b1, 1'b0, 0, 0, 2, 2, 1'b1, 1'b0, 1'b0, weights(5, 32, 32, 0, 0), weights(5, 32, 32, 0, 0),
                      weights(5, 32, 32, 0, 0));
         put_macroblock(0, 0, 1'b0);
@@ -860,6 +842,7 @@ module addr_map_tb;
     int   taken_a;
     int   job_edge;
     logic read_now;
+    logic load_now;
     int   words_in_row;
     int   first_edge;
     int   last_edge;
@@ -876,8 +859,8 @@ module addr_map_tb;
             fail("not idle after reset");
         end
 
-        // Hit path: with free outputs and back-to-back words, the jobs are
-        // registered two edges after the edge that takes word A.
+        // Hit path: with free outputs and back-to-back words, the cache
+        // takes the jobs at the second edge after the edge that takes word A.
         random_gaps = 1'b0;
         case_explicit();
         taken_a  = -1;
@@ -885,16 +868,17 @@ module addr_map_tb;
         while (job_edge < 0) begin
             @(posedge clk);
             read_now = list_read;
+            load_now = job_load;
             #1;
             if (read_now && taken_a < 0) begin
                 taken_a = cycle;
             end
-            if (luma_job_valid && chroma_job_valid && job_edge < 0) begin
+            if (load_now && job_edge < 0) begin
                 job_edge = cycle;
             end
         end
         if (job_edge - taken_a != 2) begin
-            fail($sformatf("job registered %0d edges after word A, expected 2", job_edge - taken_a));
+            fail($sformatf("job loaded %0d edges after word A, expected 2", job_edge - taken_a));
         end
         wait_drained();
 
@@ -902,8 +886,8 @@ module addr_map_tb;
         // follows word A at once, and each partition takes three cycles.
         for (int i = 0; i < 4; i++) begin
             partition(i, i, 0, 0, 1'b1, 1'b0, 0, 0, 0, 0, 0, 0);
-            expect_jobs(1'b0, 1'b0, window(1, STRUCTURE_FRAME, luma_base(1), 4 * i - 2, 4 * i - 2, 0, 0), '0,
-                        window(1, STRUCTURE_FRAME, chroma_base(1), 2 * i, 2 * i, 0, 0), '0, 4, 4, 720, 576, 12);
+            expect_jobs(1'b0, 1'b0, window(1, STRUCTURE_FRAME, 4 * i - 2, 4 * i - 2, 0, 0), '0,
+                        window(1, STRUCTURE_FRAME, 2 * i, 2 * i, 0, 0), '0, 4, 4, 720, 576, 12);
             expect_parts(i == 3, 1'b0, i, i, 0, 0, 1'b0, 1'b0, 1'b1, weights(6, 70, 0, -3, 0),
                          weights(2, -20, 0, 5, 0), weights(2, 128, 0, -128, 0));
         end
@@ -934,8 +918,9 @@ module addr_map_tb;
         wait_drained();
         random_gaps = 1'b1;
 
-        // Every case with free outputs, then with random and long stalls
-        for (int mode = 0; mode < 3; mode++) begin
+        // Every case with free outputs, with random and long stalls, and
+        // with a ring of cache slots
+        for (int mode = 0; mode < 4; mode++) begin
             sink_mode = mode;
             case_p_frame();
             case_p_top_field();
@@ -949,14 +934,18 @@ module addr_map_tb;
         if (!idle || busy) begin
             fail("not idle at the end");
         end
-        if (loads_announced != jobs_seen) begin
-            fail($sformatf("%0d loads announced for %0d jobs", loads_announced, jobs_seen));
+        if (jobs_seen != jobs_expected) begin
+            fail($sformatf("%0d jobs loaded, expected %0d", jobs_seen, jobs_expected));
         end
-        if (swaps != 16) begin
-            fail($sformatf("%0d slice swaps, expected 16", swaps));
+        if (full_ring_loads == 0) begin
+            fail("no job filled the last free slot of a ring");
+        end
+        if (swaps != 21) begin
+            fail($sformatf("%0d slice swaps, expected 21", swaps));
         end
         if (errors == 0) begin
-            $display("addr_map_tb PASS (%0d cycles, %0d jobs, %0d parts)", cycle, jobs_seen, parts_seen);
+            $display("addr_map_tb PASS (%0d cycles, %0d jobs, %0d parts, %0d loads into the last free slot)", cycle,
+                     jobs_seen, parts_seen, full_ring_loads);
         end else begin
             $display("addr_map_tb FAIL (%0d errors)", errors);
         end

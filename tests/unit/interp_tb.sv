@@ -688,9 +688,9 @@ module interp_tb;
         end
         $display("interp_tb: %0d luma rows, %0d chroma rows checked in %0d cycles", luma_checked, chroma_checked, cycle);
         if (errors == 0) begin
-            $display("BENCH PASS");
+            $display("interp_tb PASS");
         end else begin
-            $display("BENCH FAIL: %0d errors", errors);
+            $display("interp_tb FAIL (%0d errors)", errors);
         end
         $finish;
     end

@@ -390,6 +390,7 @@ module list_builder_tb;
     logic [31:0] luma_base;
     logic [31:0] chroma_base;
     logic [15:0][25:0] previous_luma_bases = '0;
+    logic [15:0][25:0] previous_chroma_bases = '0;
     logic        previous_inval_seen = 1'b0;
     int          invalidations = 0;
 
@@ -432,10 +433,12 @@ module list_builder_tb;
             if (!inval_valid) begin
                 inval_seen = 1'b0;
             end
-            if (store_luma_base64 != previous_luma_bases && !(inval_valid && !previous_inval_seen)) begin
+            if ((store_luma_base64 != previous_luma_bases || store_chroma_base64 != previous_chroma_bases)
+                && !(inval_valid && !previous_inval_seen)) begin
                 fail("plane bases changed before the pipeline was idle");
             end
-            previous_luma_bases = store_luma_base64;
+            previous_luma_bases   = store_luma_base64;
+            previous_chroma_bases = store_chroma_base64;
             previous_inval_seen = inval_valid;
             idle_phase    = (idle_phase + 1) % 17;
             pipeline_idle = (idle_phase >= 13);

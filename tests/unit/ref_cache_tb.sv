@@ -33,12 +33,8 @@ module ref_cache_tb #(
     // ------------------------------------------------------------------
     // Unit under test
     // ------------------------------------------------------------------
-    logic         luma_job_valid = 1'b0;
     logic         luma_job_ready;
-    cache_job_t   luma_job = '0;
-    logic         chroma_job_valid = 1'b0;
     logic         chroma_job_ready;
-    cache_job_t   chroma_job = '0;
     logic         luma_job_load;
     cache_job_t   luma_job_next = '0;
     logic         chroma_job_load;
@@ -62,6 +58,11 @@ module ref_cache_tb #(
     logic         fill_error = 1'b0;
     logic [255:0] fill_data = '0;
     logic         link_down = 1'b0;
+    logic [15:0][25:0] store_luma_base64;
+    logic [15:0][25:0] store_chroma_base64;
+`ifdef UNIT_FAULT
+    logic [15:0][25:0] fault_luma_base64;
+`endif
     logic         inval_valid = 1'b0;
     logic [3:0]   inval_store = 4'd0;
     logic         inval_done;
@@ -70,9 +71,8 @@ module ref_cache_tb #(
     logic         busy;
 
     // The fill FIFO wakes the unit as core_wake does in the block, and a
-    // job about to load wakes it as job_wake does.
-    assign gate_enable = luma_job_valid | chroma_job_valid | luma_load | chroma_load | inval_valid | fill_valid
-                       | busy;
+    // job load wakes it as job_wake does.
+    assign gate_enable = luma_load | chroma_load | inval_valid | fill_valid | busy;
 
     sg13g2_slgcp_1 u_gate (
         .CLK  (clk),
@@ -86,12 +86,8 @@ module ref_cache_tb #(
     ) dut (
         .clk               (gated_clk),
         .rst_n             (rst_n),
-        .luma_job_valid    (luma_job_valid),
         .luma_job_ready    (luma_job_ready),
-        .luma_job          (luma_job),
-        .chroma_job_valid  (chroma_job_valid),
         .chroma_job_ready  (chroma_job_ready),
-        .chroma_job        (chroma_job),
         .luma_job_load     (luma_job_load),
         .luma_job_next     (luma_job_next),
         .chroma_job_load   (chroma_job_load),
@@ -115,6 +111,12 @@ module ref_cache_tb #(
         .fill_error        (fill_error),
         .fill_data         (fill_data),
         .link_down         (link_down),
+`ifdef UNIT_FAULT
+        .store_luma_base64   (fault_luma_base64),
+`else
+        .store_luma_base64   (store_luma_base64),
+`endif
+        .store_chroma_base64 (store_chroma_base64),
         .inval_valid       (inval_valid),
         .inval_store       (inval_store),
         .inval_done        (inval_done),
@@ -123,6 +125,15 @@ module ref_cache_tb #(
         .busy              (busy)
     );
 
+`ifdef UNIT_FAULT
+    // Fault run: the cache is given the luma plane base of store 9 for
+    // store 8, so every luma miss of store 8 reads the wrong picture.
+    always_comb begin
+        fault_luma_base64    = store_luma_base64;
+        fault_luma_base64[8] = store_luma_base64[9];
+    end
+
+`endif
     // The tag RAM output is not taken to hold through a write, so the
     // testbench scrambles it in the cycle after every tag write.
     logic [1:0] tag_written = 2'b00;
@@ -168,9 +179,12 @@ module ref_cache_tb #(
 
     task automatic fail(input string message);
         errors++;
+        if (errors > 21) begin
+            return;
+        end
         $display("ERROR %0d: %s", cycle, message);
-        if (errors > 20) begin
-            $display("FAIL ref_cache_tb: too many errors");
+        if (errors == 21) begin
+            $display("ref_cache_tb FAIL (too many errors)");
             $finish;
         end
     endtask
@@ -217,6 +231,7 @@ module ref_cache_tb #(
             for (int w = 0; w < windows; w++) begin
                 for (int r = 0; r < rows; r++) begin
                     ref_window_t    source;
+                    logic [25:0]    base64;
                     expected_read_t entry;
                     int             xs;
                     int             columns;
@@ -238,7 +253,8 @@ module ref_cache_tb #(
                     end
                     row       = clamp_int(int'(source.y0) + r, int'(job.pic_height));
                     frame_row = (source.structure == STRUCTURE_FRAME) ? row : 2 * row + int'(source.structure == STRUCTURE_BOTTOM);
-                    row_address = {source.base64, 6'd0} + 32'(frame_row) * {16'd0, job.stride64, 6'd0};
+                    base64      = (component == LUMA) ? store_luma_base64[source.store] : store_chroma_base64[source.store];
+                    row_address = {base64, 6'd0} + 32'(frame_row) * {16'd0, job.stride64, 6'd0};
 
                     entry                    = '0;
                     entry.info.list          = job.bipred ? 1'(w) : job.list_a;
@@ -348,80 +364,119 @@ module ref_cache_tb #(
     // ------------------------------------------------------------------
     // Job drivers
     // ------------------------------------------------------------------
-    // Each driver chooses at the falling edge the job that it loads at the
-    // next rising edge, as the mapper does in the cycle before its job
-    // registers. Most loads are announced on *_job_load, so that the first
-    // lookup starts from *_job_next, and the rest exercise a first lookup
-    // from the job register. The mapper announces every load.
+    // Each driver decides at the falling edge whether it loads its next job
+    // at the rising edge, as the mapper does with job_load, and loads only
+    // while the engine shows a free slot. Between loads *_job_next carries
+    // random bits, because the mapper's next job means something only in a
+    // cycle of job_load.
+    localparam int SLOTS    = 3;
+    localparam int JOB_BITS = $bits(cache_job_t);
+
     cache_job_t luma_queue [$];
     cache_job_t chroma_queue [$];
     logic       luma_load = 1'b0;
     logic       chroma_load = 1'b0;
-    logic       luma_announce = 1'b0;
-    logic       chroma_announce = 1'b0;
-    int         announce_percent = 75;
+    int         load_percent = 100;
+    bit         scramble_next = 1'b1;
 
-    assign luma_job_load   = luma_load & luma_announce;
-    assign chroma_job_load = chroma_load & chroma_announce;
+    assign luma_job_load   = luma_load & rst_n;
+    assign chroma_job_load = chroma_load & rst_n;
+
+    function automatic cache_job_t random_job();
+        logic [JOB_BITS+31:0] bits;
+        for (int i = 0; i < JOB_BITS; i += 32) begin
+            bits[i +: 32] = $urandom();
+        end
+        return cache_job_t'(bits[JOB_BITS-1:0]);
+    endfunction
 
     always @(negedge clk) begin
-        int position;
-        position        = (luma_job_valid && luma_job_ready) ? 1 : 0;
-        luma_load       = (!luma_job_valid || luma_job_ready) && (luma_queue.size() > position);
-        luma_announce   = ($urandom_range(99) < announce_percent);
+        luma_load   = rst_n && luma_job_ready && (luma_queue.size() > 0) && ($urandom_range(99) < load_percent);
+        chroma_load = rst_n && chroma_job_ready && (chroma_queue.size() > 0) && ($urandom_range(99) < load_percent);
         if (luma_load) begin
-            luma_job_next = luma_queue[position];
+            luma_job_next = luma_queue[0];
+        end else if (scramble_next) begin
+            luma_job_next = random_job();
         end
-        position        = (chroma_job_valid && chroma_job_ready) ? 1 : 0;
-        chroma_load     = (!chroma_job_valid || chroma_job_ready) && (chroma_queue.size() > position);
-        chroma_announce = ($urandom_range(99) < announce_percent);
         if (chroma_load) begin
-            chroma_job_next = chroma_queue[position];
+            chroma_job_next = chroma_queue[0];
+        end else if (scramble_next) begin
+            chroma_job_next = random_job();
         end
     end
 
     always @(posedge clk) begin
-        logic taken;
-        taken = luma_job_valid && luma_job_ready && rst_n;
-        if (taken) begin
+        if (luma_job_load && luma_queue.size() > 0) begin
             void'(luma_queue.pop_front());
         end
-        if (!rst_n) begin
-            luma_job_valid <= 1'b0;
-        end else if (luma_load) begin
-            luma_job_valid <= 1'b1;
-            luma_job       <= luma_job_next;
-        end else if (taken) begin
-            luma_job_valid <= 1'b0;
-        end
-    end
-
-    always @(posedge clk) begin
-        logic taken;
-        taken = chroma_job_valid && chroma_job_ready && rst_n;
-        if (taken) begin
+        if (chroma_job_load && chroma_queue.size() > 0) begin
             void'(chroma_queue.pop_front());
         end
+    end
+
+    // Jobs held by each engine, from the load to the edge of the read marked
+    // job_last. An engine shows a free slot exactly while it holds fewer
+    // than SLOTS jobs.
+    int held [2];
+    int held_most [2];
+    int full_ring_waits = 0;
+
+    task automatic count_held(input int component, input logic load, input logic read_last, input logic ready,
+                              input int queued);
+        string name;
+        name = (component == LUMA) ? "luma" : "chroma";
+        if (ready !== (held[component] < SLOTS)) begin
+            fail($sformatf("%s engine shows job_ready %b with %0d jobs held", name, ready, held[component]));
+        end
+        if (!ready && queued > 0) begin
+            full_ring_waits++;
+        end
+        held[component] = held[component] + (load ? 1 : 0) - (read_last ? 1 : 0);
+        if (held[component] > held_most[component]) begin
+            held_most[component] = held[component];
+        end
+        if (held[component] > SLOTS || held[component] < 0) begin
+            fail($sformatf("%s engine holds %0d jobs", name, held[component]));
+        end
+    endtask
+
+    always @(posedge clk) begin
         if (!rst_n) begin
-            chroma_job_valid <= 1'b0;
-        end else if (chroma_load) begin
-            chroma_job_valid <= 1'b1;
-            chroma_job       <= chroma_job_next;
-        end else if (taken) begin
-            chroma_job_valid <= 1'b0;
+            held[LUMA]   = 0;
+            held[CHROMA] = 0;
+        end else begin
+            count_held(LUMA, luma_job_load, luma_read_valid && luma_read_info.job_last, luma_job_ready,
+                       luma_queue.size());
+            count_held(CHROMA, chroma_job_load, chroma_read_valid && chroma_read_info.job_last, chroma_job_ready,
+                       chroma_queue.size());
         end
     end
 
-    // Lookups started from an announced job before it is presented
-    int early_lookups = 0;
+    // First lookups started in the load cycle of their job
+    int load_cycle_lookups = 0;
 
     always @(posedge clk) begin
-        if (rst_n && dut.u_luma.load_ahead && dut.u_luma.u_lookup.start) begin
-            early_lookups++;
+        if (rst_n && dut.u_luma.u_lookup.start && dut.u_luma.u_lookup.fresh) begin
+            load_cycle_lookups++;
         end
-        if (rst_n && dut.u_chroma.load_ahead && dut.u_chroma.u_lookup.start) begin
-            early_lookups++;
+        if (rst_n && dut.u_chroma.u_lookup.start && dut.u_chroma.u_lookup.fresh) begin
+            load_cycle_lookups++;
         end
+    end
+
+    // The block writes a store's plane bases only while the cache holds no
+    // job, and the testbench keeps to the same rule.
+    logic [15:0][25:0] previous_luma_base64;
+    logic [15:0][25:0] previous_chroma_base64;
+
+    always @(posedge clk) begin
+        if (rst_n && init_done && (store_luma_base64 != previous_luma_base64
+                                   || store_chroma_base64 != previous_chroma_base64)
+            && (!idle || luma_job_load || chroma_job_load)) begin
+            fail("plane bases changed while the cache held a job");
+        end
+        previous_luma_base64   <= store_luma_base64;
+        previous_chroma_base64 <= store_chroma_base64;
     end
 
     task automatic queue_job(input int component, input cache_job_t job);
@@ -436,18 +491,15 @@ module ref_cache_tb #(
     // ------------------------------------------------------------------
     // Picture and partitions
     // ------------------------------------------------------------------
-    logic [25:0] store_luma_base64 [16];
-    logic [25:0] store_chroma_base64 [16];
     int          luma_width = 1920;
     int          luma_height = 544;
     int          stride64 = 30;
 
-    function automatic ref_window_t make_window(input int store, input logic [1:0] structure, input logic [25:0] base64,
+    function automatic ref_window_t make_window(input int store, input logic [1:0] structure,
                                                 input int x0, input int y0, input int frac_x, input int frac_y);
         ref_window_t window;
         window.store     = 4'(store);
         window.structure = structure;
-        window.base64    = base64;
         window.x0        = 13'(x0);
         window.y0        = 13'(y0);
         window.frac_x    = 3'(frac_x);
@@ -473,11 +525,11 @@ module ref_cache_tb #(
         luma.pic_width  = 12'(luma_width);
         luma.pic_height = 12'(luma_height * frame_factor);
         luma.stride64   = 10'(stride64);
-        luma.window_a   = make_window(store_a, structure_a, store_luma_base64[store_a],
+        luma.window_a   = make_window(store_a, structure_a,
                                       16 * mb_x + 4 * x4 + (mv_ax >>> 2) - 2, 16 * mb_y + 4 * y4 + (mv_ay >>> 2) - 2,
                                       mv_ax & 3, mv_ay & 3);
         if (bipred) begin
-            luma.window_b = make_window(store_b, structure_b, store_luma_base64[store_b],
+            luma.window_b = make_window(store_b, structure_b,
                                         16 * mb_x + 4 * x4 + (mv_bx >>> 2) - 2, 16 * mb_y + 4 * y4 + (mv_by >>> 2) - 2,
                                         mv_bx & 3, mv_by & 3);
         end
@@ -490,11 +542,11 @@ module ref_cache_tb #(
         chroma.pic_width  = 12'(luma_width / 2);
         chroma.pic_height = 12'(luma_height * frame_factor / 2);
         chroma.stride64   = 10'(stride64);
-        chroma.window_a   = make_window(store_a, structure_a, store_chroma_base64[store_a],
+        chroma.window_a   = make_window(store_a, structure_a,
                                         8 * mb_x + 2 * x4 + (mv_ax >>> 3), 8 * mb_y + 2 * y4 + (mv_ay >>> 3),
                                         mv_ax & 7, mv_ay & 7);
         if (bipred) begin
-            chroma.window_b = make_window(store_b, structure_b, store_chroma_base64[store_b],
+            chroma.window_b = make_window(store_b, structure_b,
                                           8 * mb_x + 2 * x4 + (mv_bx >>> 3), 8 * mb_y + 2 * y4 + (mv_by >>> 3),
                                           mv_bx & 7, mv_by & 7);
         end
@@ -633,6 +685,20 @@ module ref_cache_tb #(
     int fill_read_meets = 0;
     int compare_reads = 0;
     int compare_waits = 0;
+    int lru_locked_waits = 0;
+
+    // The lock and lookup order must never leave the LRU way of a compared
+    // set locked while the other way is free.
+    task automatic check_victim_state(input string name, input logic valid, input logic hit, input logic preferred,
+                                      input logic [1:0] locked, input logic [6:0] set);
+        if (valid && !hit && locked[preferred]) begin
+            lru_locked_waits++;
+        end
+        if (valid && locked[preferred] && !locked[!preferred]) begin
+            fail($sformatf("%s set %0d has its LRU way %0d locked and way %0d free in the compare stage (hit %b)",
+                           name, set, preferred, !preferred, hit));
+        end
+    endtask
 
     always @(posedge clk) begin
         if (dut.u_luma.u_lookup.lock_wait || dut.u_chroma.u_lookup.lock_wait) begin
@@ -658,6 +724,13 @@ module ref_cache_tb #(
         if (fill_valid && fill_ready && (fill_chroma ? dut.u_chroma.u_reader.active : dut.u_luma.u_reader.active)) begin
             fill_read_meets++;
         end
+        if (rst_n) begin
+            check_victim_state("luma", dut.u_luma.u_lookup.s2_valid, dut.u_luma.u_lookup.hit,
+                               dut.u_luma.u_lookup.preferred, dut.u_luma.u_lookup.s2_locked, dut.u_luma.u_lookup.s2_set);
+            check_victim_state("chroma", dut.u_chroma.u_lookup.s2_valid, dut.u_chroma.u_lookup.hit,
+                               dut.u_chroma.u_lookup.preferred, dut.u_chroma.u_lookup.s2_locked,
+                               dut.u_chroma.u_lookup.s2_set);
+        end
     end
 
     // ------------------------------------------------------------------
@@ -672,13 +745,13 @@ module ref_cache_tb #(
         longint start;
         start = cycle;
         last_progress = cycle;
-        while (luma_queue.size() > 0 || chroma_queue.size() > 0 || luma_job_valid || chroma_job_valid
+        while (luma_queue.size() > 0 || chroma_queue.size() > 0
                || expected_luma.size() > 0 || expected_chroma.size() > 0 || !idle) begin
             @(posedge clk);
             if (cycle - last_progress > 5000) begin
                 fail($sformatf("%s: no read for 5000 cycles, %0d luma and %0d chroma reads missing",
                                phase, expected_luma.size(), expected_chroma.size()));
-                $display("FAIL ref_cache_tb");
+                $display("ref_cache_tb FAIL (no progress)");
                 $finish;
             end
         end
@@ -748,18 +821,20 @@ module ref_cache_tb #(
         end
         $display("coverage: %0d lock waits, %0d set waits, %0d hits on lines in flight, %0d half lines lost, %0d fills beside reads",
                  lock_waits, set_waits, pending_hits, half_lines_lost, fill_read_meets);
-        $display("coverage: %0d reads straight from the compare, %0d compare hits that wait for their fill",
-                 compare_reads, compare_waits);
-        $display("coverage: %0d lookups started from an announced job", early_lookups);
+        $display("coverage: %0d reads straight from the compare, %0d compare hits that wait for their fill, %0d misses with the LRU way locked",
+                 compare_reads, compare_waits, lru_locked_waits);
+        $display("coverage: %0d first lookups in the load cycle, %0d loads held by a full slot ring, at most %0d luma and %0d chroma jobs held",
+                 load_cycle_lookups, full_ring_waits, held_most[LUMA], held_most[CHROMA]);
         if (lock_waits == 0 || set_waits == 0 || pending_hits == 0 || half_lines_lost == 0 || fill_read_meets == 0
-            || compare_reads == 0 || compare_waits == 0 || early_lookups == 0) begin
+            || compare_reads == 0 || compare_waits == 0 || load_cycle_lookups == 0 || full_ring_waits == 0
+            || held_most[LUMA] != SLOTS || held_most[CHROMA] != SLOTS) begin
             fail("a case where requests meet was never reached");
         end
         if (errors == 0) begin
-            $display("PASS ref_cache_tb: %0d luma and %0d chroma reads checked, %0d requests",
+            $display("ref_cache_tb PASS (%0d luma and %0d chroma reads checked, %0d requests)",
                      reads_checked[LUMA], reads_checked[CHROMA], requests_sent);
         end else begin
-            $display("FAIL ref_cache_tb: %0d errors", errors);
+            $display("ref_cache_tb FAIL (%0d errors)", errors);
         end
         $finish;
     end
@@ -767,12 +842,13 @@ module ref_cache_tb #(
     // ------------------------------------------------------------------
     // First read after a hit job
     // ------------------------------------------------------------------
+    // Counted from the edge that loads the job into its slot
     bit     latency_armed = 1'b0;
     longint latency_accept = 0;
     int     latency_cycles = -1;
 
     always @(posedge clk) begin
-        if (latency_armed && luma_job_valid && luma_job_ready) begin
+        if (latency_armed && luma_job_load) begin
             latency_accept = cycle;
         end
         if (latency_armed && luma_read_valid && (latency_cycles < 0)) begin
@@ -826,9 +902,8 @@ module ref_cache_tb #(
     endtask
 
     // The window starts 8 samples into its line, so row 0 of strip 0 needs
-    // one line. Every load is announced here, as the mapper does.
+    // one line.
     task automatic test_first_read();
-        announce_percent = 100;
         queue_partition(20, 4, 0, 0, 16, 16, 1'b1, 4, STRUCTURE_TOP, 40, 0, 5, STRUCTURE_TOP, 40, 0);
         drain("warm");
         latency_cycles = -1;
@@ -836,15 +911,15 @@ module ref_cache_tb #(
         queue_partition(20, 4, 0, 0, 16, 16, 1'b1, 4, STRUCTURE_TOP, 40, 0, 5, STRUCTURE_TOP, 40, 0);
         drain("first read");
         latency_armed = 1'b0;
-        $display("FIGURE first_read_cycles %0d (job accepted in cycle 3 gives the bank read at edge %0d)",
-                 latency_cycles, 4 + latency_cycles);
-        if (latency_cycles < 0 || latency_cycles > 2) begin
-            fail($sformatf("first read %0d cycles after the job, at most 2 allowed", latency_cycles));
+        $display("FIGURE first_read_cycles %0d (job loaded at edge 2 gives the bank read at edge %0d)",
+                 latency_cycles, 3 + latency_cycles);
+        if (latency_cycles < 0 || latency_cycles > 3) begin
+            fail($sformatf("first read %0d cycles after the job load, at most 3 allowed", latency_cycles));
         end
 
         // Row 0 of the first strip spans two lines here (x0 at 60 in its
-        // line). The first tag is read in the cycle of the announcement and
-        // the second in the next, so the first read is no later.
+        // line). The first tag is read in the load cycle and the second in
+        // the next.
         queue_partition(24, 4, 0, 0, 16, 16, 1'b0, 4, STRUCTURE_TOP, 248, 0, 0, STRUCTURE_TOP, 0, 0);
         drain("warm");
         latency_cycles = -1;
@@ -853,10 +928,10 @@ module ref_cache_tb #(
         drain("first read");
         latency_armed = 1'b0;
         $display("FIGURE first_read_cycles_two_lines %0d", latency_cycles);
-        if (latency_cycles < 0 || latency_cycles > 2) begin
-            fail($sformatf("first read over two lines %0d cycles after the job, at most 2 allowed", latency_cycles));
+        if (latency_cycles < 0 || latency_cycles > 3) begin
+            fail($sformatf("first read over two lines %0d cycles after the job load, at most 3 allowed",
+                           latency_cycles));
         end
-        announce_percent = 75;
     endtask
 
     task automatic test_hit_rate();
@@ -992,6 +1067,7 @@ module ref_cache_tb #(
             int width;
             int height;
             accept_percent = $urandom_range(100, 50);
+            load_percent   = $urandom_range(100, 40);
             size   = $urandom_range(5, 0);
             width  = (size < 2) ? 16 : (size < 4) ? 8 : 4;
             height = (size == 1) ? 8 : (size == 3) ? 4 : width;
@@ -1021,6 +1097,7 @@ module ref_cache_tb #(
         latency_max    = 40;
         ready_percent  = 80;
         accept_percent = 100;
+        load_percent   = 100;
     endtask
 
     // The last line that window a looks up is the first of window b, so two
@@ -1112,7 +1189,7 @@ module ref_cache_tb #(
 
     // Core reset of the minimum length with jobs, requests and fills in
     // flight. The AXI side drains the old bursts, so the responder drops
-    // them. A job is presented in the first cycle after the tags are clear.
+    // them. A job is loaded in the first cycle after the tags are clear.
     task automatic test_core_reset();
         longint release_cycle;
         latency_min = 40;
@@ -1134,15 +1211,15 @@ module ref_cache_tb #(
             link_reset = 1'b0;
             rst_n      = 1'b1;
             release_cycle = cycle;
-            if (luma_job_valid || chroma_job_valid) begin
-                fail("job still presented through the reset");
-            end
             while (!init_done) begin
                 @(posedge clk);
                 if (cycle - release_cycle > 160) begin
                     fail("tags not cleared 160 cycles after a core reset");
                     $finish;
                 end
+            end
+            if (luma_job_ready !== 1'b1 || chroma_job_ready !== 1'b1 || idle !== 1'b1) begin
+                fail("a job slot still held after a core reset");
             end
             queue_partition(20 + 30 * trial, 12, 0, 0, 16, 16, 1'b1, 3, STRUCTURE_TOP, 5, 5, 4, STRUCTURE_BOTTOM, 9, -3);
             drain("core reset");

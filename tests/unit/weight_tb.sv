@@ -624,6 +624,26 @@ module weight_tb;
     end
 
     // ------------------------------------------------------------------
+    // Waiting partitions
+    // ------------------------------------------------------------------
+    // Each sequencer takes one partition behind the one it sequences. The
+    // checks of the words cover its contents, and this count shows that
+    // the case is reached on both components.
+    int luma_waits   = 0;
+    int chroma_waits = 0;
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            if (u_weight_pred.u_luma.waiting_valid && u_weight_pred.u_luma.have_part) begin
+                luma_waits <= luma_waits + 1;
+            end
+            if (u_weight_pred.u_chroma.waiting_valid && u_weight_pred.u_chroma.have_part) begin
+                chroma_waits <= chroma_waits + 1;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
     // Stimulus
     // ------------------------------------------------------------------
     task automatic wait_for_mbs(int count);
@@ -635,6 +655,7 @@ module weight_tb;
     initial begin
         int seed;
         int steady_first;
+        int steady_cycles;
         if ($value$plusargs("seed=%d", seed)) begin
             void'($urandom(seed));
         end
@@ -706,15 +727,25 @@ module weight_tb;
 
         steady_first = mb_count - STEADY_MBS + 8;
         if (mb_end_cycle.size() == mb_count) begin
-            $display("weight_tb: steady bi-predicted 16x16, %0d cycles a macroblock",
-                     (mb_end_cycle[mb_count - 1] - mb_end_cycle[steady_first - 1]) / (mb_count - steady_first));
+            steady_cycles = (mb_end_cycle[mb_count - 1] - mb_end_cycle[steady_first - 1]) / (mb_count - steady_first);
+            $display("weight_tb: steady bi-predicted 16x16, %0d cycles a macroblock", steady_cycles);
+            if (steady_cycles > 256) begin
+                $display("ERROR: steady bi-predicted 16x16 over 256 cycles a macroblock");
+                errors++;
+            end
         end
         $display("weight_tb: %0d macroblocks, %0d partitions, %0d words checked in %0d cycles",
                  mbs_received, part_count, words_received, cycle);
+        $display("weight_tb: a partition waited behind the sequenced one in %0d luma and %0d chroma cycles",
+                 luma_waits, chroma_waits);
+        if (luma_waits == 0 || chroma_waits == 0) begin
+            $display("ERROR: no partition waited behind the sequenced one");
+            errors++;
+        end
         if (errors == 0) begin
-            $display("BENCH PASS");
+            $display("weight_tb PASS");
         end else begin
-            $display("BENCH FAIL: %0d errors", errors);
+            $display("weight_tb FAIL (%0d errors)", errors);
         end
         $finish;
     end

@@ -186,6 +186,7 @@ floorplan check with its fault case.
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model` | runs both Murphi models (outside CI) |
 | `make hit-latency` | measures the hit latency (`hit-latency-fault` must fail) |
+| `make unit` | builds and runs the unit testbenches of `tests/unit/`, those with a column parameter at 4 and 6 columns and the randomized ones at four seeds, and fails on any run that does not end in its own pass line (`unit-fault`, with a mapper that ignores `chroma_job_ready` and a cache given the wrong plane base, must fail) |
 | `make reset-x` | four-state reset simulation in Icarus (`reset-x-fault` must fail) |
 | `make reset-async` | asserts each reset with both clocks stopped and checks in Icarus that its domain's synchronizers, valid flags and crossing state clear at once (`reset-async-fault`, with two resets removed from copies of the RTL, must fail) |
 | `make victim-choice` | all twelve testbench runs with a checker bound into both lookup pipelines: no compare finds the LRU way of its set locked and the other way free (`victim-choice-fault`, with the chroma LRU writes held off, must fail) |
