@@ -9,7 +9,7 @@ Ardara-MC is handed to the chip as one hard block, ``ardara_mc``, in IHP
 SG13G2. It takes commands from the syntax decoder on the west edge, reads
 reference pictures as an AXI4 read-only master on the north edge and sends
 predicted macroblocks to reconstruction on the east edge. Test and the core
-clock enter on the south edge. The die is 2792.16 x 2094.12 um (5.847 mm2,
+clock enter on the south edge. The die is 2807.04 x 2105.46 um (5.910 mm2,
 4:3), and the core starts 30.24 um inside every edge. Coordinates in these
 notes are on the die, with the origin at its south-west corner. The behaviour
 at the ports is specified in the *Ardara-MC interface datasheet*, and the
@@ -22,30 +22,33 @@ clone of commit 3d9d769 with an empty build folder, with the release run
 The testbench figures are from that release run, on the RTL of commit
 721ad93. Route run 13 is identical by canonical dump to route run 12b, the
 resize and final stages of the same script on route run 12's ECO database.
-Release 1.1, the release before it, lies on the RTL-freeze outline (die
-2686.56 x 2014.74 um), and none of its pin positions or taps is valid for
-this outline.
+Route run 13 lies on the outline of 538 rows of 5691 sites (die 2792.16 x
+2094.12 um), and release 1.1, the release before it, on the RTL-freeze
+outline (die 2686.56 x 2014.74 um). None of their pin positions or taps is
+valid for this outline. The pins and taps in sections 2 and 9 are those
+that the floorplan and power-grid stages of route run 14 place on the
+current outline.
 
 2 Pins
 ======
 
-The signal pins of the abstract of route run 13 are listed below by edge. They
-lie where the floorplan of the fixed outline places them (*Ardara-MC block
-specification*, section 7.6). A position is the range of pin centres along the edge.
+The signal pins are listed below by edge, as the placement of route run 14
+holds them on the current outline (*Ardara-MC block specification*, section
+7.6). A position is the range of pin centres along the edge.
 
 ======  ====================================================  =====  ======  ===================
 Edge    Pins                                                  Count  Layer   Position (um)
 ======  ====================================================  =====  ======  ===================
-West    ``cmd_valid``, ``cmd_ready``, ``cmd_data[63:0]``      66     Metal3  y 915.18 to 997.08
-North   AXI read port, ``axi_clk``, ``axi_rst_n``             126    Metal2  x 360.48 to 540.48
+West    ``cmd_valid``, ``cmd_ready``, ``cmd_data[63:0]``      66     Metal3  y 926.52 to 1008.42
+North   AXI read port, ``axi_clk``, ``axi_rst_n``             126    Metal2  x 367.68 to 547.68
 East    ``pred_valid``, ``pred_ready``, ``pred_data[31:0]``,  36     Metal3  y 184.38 to 228.48
         ``pred_last``, ``pred_error``
 South   ``scan_in[11:0]``, ``scan_out[11:0]``                 24     Metal2  x 855.84 to 888.96
-South   ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``        4      Metal2  x 1395.84 to 1405.92
+South   ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``        4      Metal2  x 1403.04 to 1413.12
 ======  ====================================================  =====  ======  ===================
 
-``clk`` is placed at x = 1396.32 um, at the middle of the south edge beside
-the unit clock gates, and ``axi_clk`` at x = 452.64 um. The supply pins are
+``clk`` is placed at x = 1403.52 um, at the middle of the south edge beside
+the unit clock gates, and ``axi_clk`` at x = 459.84 um. The supply pins are
 described in section 9.
 
 3 Ports and timing budgets
@@ -310,15 +313,16 @@ straps across the die and a 10 um ring segment on the north and on the south
 edge). The chip grid must connect to each rail at the six TopMetal2 taps
 listed below, three on each ring segment, because the IR analysis feeds the
 block there. The taps lie at one sixth, one half and five sixths of the die
-width, and their positions are those of the IR analysis of route run 13.
+width. Their positions are those that the power-grid stage writes for the
+current outline (route run 14).
 
 ======  ======  ==========  ================================
 Rail    Edge    y (um)      x (um)
 ======  ======  ==========  ================================
-VDD     north   2086.88     465.36, 1396.08, 2326.80
-VDD     south   7.24        465.36, 1396.08, 2326.80
-VSS     north   2072.88     465.36, 1396.08, 2326.80
-VSS     south   21.24       465.36, 1396.08, 2326.80
+VDD     north   2098.22     467.84, 1403.52, 2339.20
+VDD     south   7.24        467.84, 1403.52, 2339.20
+VSS     north   2084.22     467.84, 1403.52, 2339.20
+VSS     south   21.24       467.84, 1403.52, 2339.20
 ======  ======  ==========  ================================
 
 The block's share of the static IR-drop budget is the drop from its taps to
@@ -338,9 +342,9 @@ Full load (56.04 mW), typical corner                 VDD 0.28%, VSS 0.25%   rout
 
 On route run 13 the worst VDD pin and the worst VSS pin both lie in the
 central gap between the bank columns, just north of luma row B, at (1410.2,
-1205.8) um and (1366.6, 1202.0) um (``make ir-report``). The run records hold
-a picture of the drop of both rails over the die on route run 13, drawn by
-``make ir-map``.
+1205.8) um and (1366.6, 1202.0) um on its own die (``make ir-report``). The
+run records hold a picture of the drop of both rails over the die on route
+run 13, drawn by ``make ir-map``.
 
 The power of the block from testbench activity is listed below, at the typical
 corner (1.20 V, 25 C) on route run 13 (``make power-report``). The macro column

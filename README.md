@@ -50,9 +50,11 @@ ns of their clock's mean and clock-pin slew 100.9 ps. Core insertion is
 (commit f919b15, route run 8b) was the release before it, on the
 RTL-freeze outline.
 
-**Outline:** the outline is redrawn from the final cell area (specification,
-section 7.2) and fixed at 538 rows of 5691 sites, a die of 2792.16 x 2094.12
-um at 4:3. Route run 11, the confirmation run on the first redraw (539 rows
+**Outline:** the outline is sized for 53% at 1.47 times the synthesized cells
+(specification, section 7.2) and fixed at 541 rows of 5722 sites, a die of
+2807.04 x 2105.46 um at 4:3 (1.3332). The layouts named below lie on earlier
+outlines, and the fixed outline among them was 538 rows of 5691 sites.
+Route run 11, the confirmation run on the first redraw (539 rows
 of 5701 sites), reached 52.51% utilization with its cells, and the fixed
 outline was sized from them (52.70%) (*Route run 11*). Route run 12, the
 first layout on the fixed outline, missed the insertion limit (3.069 ns)
@@ -190,7 +192,7 @@ floorplan check with its fault case.
 | `make reset-x` | four-state reset simulation in Icarus (`reset-x-fault` must fail) |
 | `make reset-async` | asserts each reset with both clocks stopped and checks in Icarus that its domain's synchronizers, valid flags and crossing state clear at once (`reset-async-fault`, with two resets removed from copies of the RTL, must fail) |
 | `make victim-choice` | all twelve testbench runs with a checker bound into both lookup pipelines: no compare finds the LRU way of its set locked and the other way free (`victim-choice-fault`, with the chroma LRU writes held off, must fail) |
-| `make check-floorplan` | holds the placement to the floorplan and scan targets, the die to 2792.16 x 2094.12 um at 4:3 (`check-floorplan-fault`, with a bank moved and with the RTL-freeze outline, must fail) |
+| `make check-floorplan` | holds the placement to the floorplan and scan targets, the die to 2807.04 x 2105.46 um at 4:3 (`check-floorplan-fault`, with a bank moved and with the RTL-freeze outline, must fail) |
 | `make check-utilization` | holds the standard cells and macros of the final database to 52.5 to 53.5% of the core (`check-utilization-fault`, the final database at the RTL-freeze outline, must fail) |
 | `make repeat-check STAGE=name` | builds one stage twice from the build's input database under `repeat/` and compares the two databases by dump (`repeat-check-fault`, with one cell moved, must fail) |
 
