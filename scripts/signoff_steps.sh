@@ -57,6 +57,8 @@ step "four-state reset on a fault" ""      make reset-x-fault
 step "asynchronous reset"          ""      make reset-async
 step "asynchronous reset on a fault" ""    make reset-async-fault
 step "testbench runs beyond sign-off" "" make bench-extra
+step "unit testbenches"            ""      make unit
+step "unit testbenches on a fault" ""      make unit-fault
 step "hit latency"                 ""      make hit-latency
 step "hit latency on a fault"      ""      make hit-latency-fault
 step "floorplan and scan targets"  $final  make check-floorplan
