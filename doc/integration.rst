@@ -204,10 +204,10 @@ AW, W and B    AWVALID and WVALID low, BREADY high           no write channel
 
 At full load the block reads about 396 beats a macroblock, which at 470 core
 cycles a macroblock is 97 M beats or 0.78 GB a second, 73% of the port. These
-bursts average 6.8 beats, so 14.2 M bursts a second are needed, and with 8 in
-flight the mean read latency must stay below about 560 ns (75 ``axi_clk``
-cycles). These figures are derived. The measured rate is listed below. No run
-has measured the rate at a longer read latency.
+bursts average 6.8 beats, so 14.2 M bursts a second are needed. The read
+latency that the rate allows is measured, not derived, because the misses
+of a window come together and the luma miss queue holds 8 lines: each
+``axi_clk`` cycle of latency adds about 5 core cycles a macroblock.
 
 ==============================  ==============================  ====================================
 Figure, ``workload`` run        Value                           Run
@@ -223,7 +223,10 @@ the two IDs interleave. In RTL simulation (Verilator) of ``tb/ardara_tb.sv``
 on that RTL, the ``window_load`` runs, full load with the misses in whole
 windows (*Ardara-MC block specification*, section 9.3), take at most 431.8
 core cycles a macroblock against 470, at 4 and at 6 columns, with the read
-data burst by burst or interleaved. That RTL has not been laid out. The RTL of route run 13,
+data burst by burst or interleaved. At a read latency of 48 ``axi_clk``
+cycles (361 ns) they take at most 468.2 cycles a macroblock (6 columns; 462.8
+at 4), and at 52 cycles 488.5, so the rate holds up to 48 cycles of read
+latency. That RTL has not been laid out. The RTL of route run 13,
 that of commit 721ad93, takes 493.3 to 499.2 cycles a macroblock in the same
 runs at 4 columns, over the limit.
 
