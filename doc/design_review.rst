@@ -21,7 +21,7 @@ it has passed. The status below rests on sign-off run 5 on the database of
 route run 5 (RTL of commit 5e32c19) for the testbench, on sign-off and the
 project's own checks on route run 8b for the layout, on ``make model``
 (*Ardara-MC protocol models*, section 4) and on a build of the same testbench
-with Verilator's ``--assert``. Section 7 gives the figures behind each status.
+with Verilator's ``--assert``. Section 8 gives the figures behind each status.
 
 2 Findings of the first review
 ==============================
@@ -293,7 +293,61 @@ R5-7    The refused tree of route run   medium    The run record says that the  
         passed in that build folder.
 ======  ==============================  ========  ==============================  ======================  ======
 
-7 Notes on the status
+7 Review of the three-slot cache
+================================
+
+The three job slots of the reference cache and the outline redrawn for
+them (*Ardara-MC block specification*, sections 5.2 and 7.2) change the
+plan, so they were given to one reviewer who had not worked on them, with
+the requirements, the plan, the specification and the RTL. The reviewer
+worked the cases through the RTL and showed each finding by a testbench run
+or by arithmetic on the figures. The cases are listed below.
+
+======  ==============================  ========  ==============================  ======================  ======
+ID      Failing case                    Severity  Fix                             Covered by              Status
+======  ==============================  ========  ==============================  ======================  ======
+R6-1    The integration notes derived   medium    The notes give the measured     ``make bench-extra``,   fixed
+        that the full-load rate holds             tolerance, 48 cycles (361       ``window_load`` runs
+        up to about 75 ``axi_clk``                ns), and ``make bench-extra``   at 48 cycles (at most
+        cycles of read latency. The               runs both window_load streams   468.2 cycles a
+        window_load runs take 478.1 to            at 48 cycles.                   macroblock)
+        488.5 cycles a macroblock at
+        52 cycles, over 470.
+R6-2    The new outline plans 53.30%,   medium    Not changed. The die goal of    ``make                  open
+        0.011 mm2 of cells below the              the locked limits allows no     check-utilization`` on
+        53.5% ceiling of ``make                   4:3 die below 53.21%. R4-4 is   the first layout of
+        check-utilization``, less than            reopened until a layout on the  the outline
+        the 0.029 mm2 that two routes             outline passes the check.
+        of one placement differed by.
+R6-3    The specification, the README   low       The documents give the          none, a change of the   fixed
+        and the integration notes gave            outline of 541 rows of 5722     text only
+        the pins, taps and bank                   sites (specification, section
+        positions of the outline of               7; integration notes, section
+        538 rows.                                 1).
+R6-4    The lookup-pipeline model       low       Not changed. The reviewer's     ``make victim-choice``  open
+        holds two jobs, so the                    runs of the model with three    in all twelve runs (no
+        three-slot lookahead is not               jobs passed at one set          compare with the LRU
+        model-checked. At full size               (228,862 and 1,290,769 states)  way locked and the
+        with three jobs the model had             and did not finish at two       other way free)
+        not finished after 85.7 M                 sets.
+        states.
+R6-5    The trial synthesis that        low       The run record of the layout    *Route run 14*          fixed
+        decided the redraw had no run             that followed gives the
+        record, and its commit gave               synthesis (1,220,554 um2 of
+        53.76% for the old outline                standard cells) and 53.89%.
+        where its own figures give
+        53.89%.
+======  ==============================  ========  ==============================  ======================  ======
+
+The reviewer found no hazard or deadlock in the three-slot RTL. Stress runs
+with about 60 frame-store updates of stores in use, each right behind
+macroblocks of whole-window misses, with error partitions, slice changes
+and AXI resets, all passed. The hit latency over two lines stays a miss
+(row ``hit_latency`` of ``signoff/pending``). The reviewer suggested reading
+the banks of the left line one cycle before those of the right line, which
+was not tried.
+
+8 Notes on the status
 =====================
 
 The testbench rows rest on sign-off run 5, in which all twelve testbench runs

@@ -37,8 +37,11 @@ folder. Run 24 is route run 13, the release build of release 2.0, ``make
 signoff`` in a fresh clone of commit 3d9d769 with an empty build folder,
 identical to route run 12b by canonical dump; its figures are those of its
 final stage. Run 25 is route run 12c, the resize and final stages of commit
-2e5fc85 on route run 12's ECO database in a scratch folder. n/r is not
-recorded.
+2e5fc85 on route run 12's ECO database in a scratch folder. Run 26 is
+route run 14, ``make signoff`` in a fresh clone of commit 9630335 (the
+three-slot cache on the outline of 541 rows), which stopped at the tree
+stage; its figures are those of the refused tree on placement parasitics.
+n/r is not recorded.
 
 =====  ===========  ==============  ==========  =========  =====  ========  =====  ==========================  ============
 Run    Stage        RTL commit      WNS (ns)    TNS (ns)   Hold   Overflow  DRC    Area (placed cells, um2)    Record
@@ -88,6 +91,8 @@ Run    Stage        RTL commit      WNS (ns)    TNS (ns)   Hold   Overflow  DRC 
 25     final        721ad93         +0.130      0.0        +0.03  n/a       0      see release 2.0 record      release 2.0
                                                                                                                record,
                                                                                                                section 5
+26     tree         9630335         -0.605      -12.287    -0.04  n/a       n/a    n/r                         route run 14
+                                                                                                               record
 =====  ===========  ==============  ==========  =========  =====  ========  =====  ==========================  ============
 
 Runs 1 and 2 used the working tree while the cache RTL was still being
@@ -102,6 +107,10 @@ synthesis at 4 and 6 columns*.
 
 3 Other records
 ===============
+
+- *Route run 14*: the run of this table's row 26, stopped at the tree
+  stage, its synthesis and the trials of the tree stage on its stitched
+  database; ``route_r14.png`` is its placement at the tree stage.
 
 - *Release 2.0: route run 13*: the run of this table's row 24, its ``make
   signoff`` and its release run, with the comparison of its stages with

@@ -25,86 +25,86 @@ interpolator. The tag RAMs lie below the banks on the west, the list RAMs in
 the south-west and the output RAMs in the south-east, with the cells shaded
 by density.
 
-**Status: release 2.0 is commit 3d9d769, route run 13. The `signoff`
-command gives SIGNOFF PASS on it, and the design is not signed off, because
-two of the project's own checks fail: `make clock-gates` (the clock-gate
-walk, 672 registers behind their unit gate alone, row `clock_gates` of
-`signoff/pending`) and `make hit-latency` (8 cycles against 7, row
-`hit_latency`).** Route run 13 is
-`make signoff` in a fresh clone of commit 3d9d769 with an empty build folder,
-and the release run is `signoff run --release -j 4` on the same build
-(*Release 2.0: route run 13*). The release run printed
-`SIGNOFF PASS ardara_mc: 30 passed; not applicable: frozen, rebuilt, levels, faults`,
-with `lock` and `record` among the passed checks, and sign-off run 13 inside
-`make signoff` printed the same verdict with all 862 rules of the DRC deck.
-`make signoff` ended with 32 steps passed and 1 failed, the clock-gate walk.
-Its hit-latency step passed because the harness then counted from word A (7
-cycles). Every other own check and every fault case passed. The
-design is one flat level, so the flat timing of `signoff run` is the main
-timing run; no partition or separate flat-timing step exists.
-The layout meets four of the flow's five closure targets (specification,
+**Status: the RTL of this checkout has no layout and is not signed off.
+Release 2.0 (commit 3d9d769, route run 13) is the latest layout: the
+`signoff` command gives SIGNOFF PASS on it, and it is not signed off
+either, because two of the project's own checks fail on it: `make
+clock-gates` (672 registers behind their unit gate alone, row `clock_gates`
+of `signoff/pending`) and `make hit-latency` (row `hit_latency`).**
+
+Since release 2.0 the RTL has three repairs, and the outline is redrawn for
+them. Commit b0c1e8e reads a luma row of a picture one macroblock wide from
+beat 0 with every bank at the limit, where the strip plan had underflowed
+(testbench run `narrow`). Commit 8caf653 gives the reference cache three job
+slots of lookahead, which keeps the read port busy when the misses of a
+partition come in whole new windows (testbench runs `window_load_*`), and
+takes the plane base of a miss from the frame-store table when it is sent.
+The hit-latency harness counts from the macroblock header, as the
+requirement does. The three-slot RTL adds 3.0% to the synthesized cells, so
+commit 973b6e3 redraws the outline (below). Route run 14, `make signoff` in
+a fresh clone of commit 9630335, stopped at the tree stage, which refused a
+tree of 3.063 ns against its ceiling of 2.77 ns (*Route run 14*): the
+registers on the `ref_cache` trunk in the west of the core arrive 0.1 to
+0.23 ns later than on route run 13, and the layout of this RTL is open. The layout figures in the
+table below are those of release 2.0, on the RTL of commit 721ad93; the
+testbench, coverage and mutant figures are those of this checkout.
+
+On release 2.0, route run 13 is `make signoff` in a fresh clone of commit
+3d9d769 with an empty build folder, and the release run is `signoff run
+--release -j 4` on the same build (*Release 2.0: route run 13*). The release
+run printed `SIGNOFF PASS ardara_mc: 30 passed; not applicable: frozen,
+rebuilt, levels, faults`, with `lock` and `record` among the passed checks,
+and sign-off run 13 inside `make signoff` printed the same verdict with all
+862 rules of the DRC deck. `make signoff` ended with 32 steps passed and 1
+failed, the clock-gate walk; its hit-latency step then counted from word A.
+The design is one flat level, so the flat timing of `signoff run` is the
+main timing run; no partition or separate flat-timing step exists. The
+layout meets four of the flow's five closure targets (specification,
 section 9.8): setup +0.130 ns, hold +0.034 ns, port registers within 0.332
 ns of their clock's mean and clock-pin slew 100.9 ps. Core insertion is
 2.961 ns, inside the limit of 3.0 ns and 11 ps over the flow's target of
-2.95 ns (miss, listed in the release record, section 5). Release 1.1
-(commit f919b15, route run 8b) was the release before it, on the
-RTL-freeze outline.
+2.95 ns (listed in the release record, section 5). Commit 2e5fc85, after
+the release, gives the resize stage a step that moves a late register's
+clock-pin buffer above the tree stage's split buffer of its leaf net; on
+route run 12's ECO database (route run 12c, a scratch trial) it met all
+five closure targets, with 2.927 ns of insertion (specification, sections
+9.4 and 9.8).
 
 **Outline:** the outline is sized for 53% at 1.47 times the synthesized cells
-(specification, section 7.2) and fixed at 541 rows of 5722 sites, a die of
-2807.04 x 2105.46 um at 4:3 (1.3332). The layouts named below lie on earlier
-outlines, and the fixed outline among them was 538 rows of 5691 sites.
-Route run 11, the confirmation run on the first redraw (539 rows
-of 5701 sites), reached 52.51% utilization with its cells, and the fixed
-outline was sized from them (52.70%) (*Route run 11*). Route run 12, the
-first layout on the fixed outline, missed the insertion limit (3.069 ns)
-because the resize stage read stale arrivals; commit b685dd7 fixed that
-(*Route run 12*). Route run 13 gives 52.82% (`make check-utilization`; 52.83% in sign-off
-`placement`).
-
-**After release 2.0:** commit 2e5fc85 gives the resize stage a step that
-moves a late register's clock-pin buffer above the tree stage's split buffer
-of its leaf net. On route run 12's ECO database (route run 12c, a scratch
-trial of the resize and final stages) it met all five closure targets, with
-2.927 ns of insertion (specification, sections 9.4 and 9.8). It has not been
-built from an empty folder or signed off, so a clean build of this checkout
-gives a layout that differs from release 2.0 in the resize stage and after.
+(specification, section 7.2) and drawn at 541 rows of 5722 sites, a die of
+2807.04 x 2105.46 um at 4:3 (1.3332), which plans 53.30% with the cells of
+this RTL. The placement of route run 14 passed `make check-floorplan` on it.
+Release 2.0 and the earlier layouts lie on earlier outlines: route run 13
+on 538 rows of 5691 sites (52.82% in `make check-utilization`), route run
+11, the confirmation run of the first redraw, on 539 rows of 5701 sites.
 
 **Rebuilds:** two builds of commit 06a75d3 from empty build folders in
 fresh clones (route run 12 and a second one) agree at every stage from
 synthesis to the GDS by canonical dump (`make compare-builds`,
-*Repeatable stage builds*, section 6). The tree stage's mirroring step had
-depended on the order of memory addresses after its multithreaded repairs
-and now runs in a session of its own. `make repeat-check STAGE=name` builds
-one stage twice and compares the databases. Builds of earlier commits, up to
-d7498ae, were not repeatable: a clean rebuild of route run 10b's inputs gave
-another layout, and SIGNOFF PASS holds only for the build of route run 10b. Route
-run 13, built from an empty folder at the release commit, is identical by
-canonical dump to route run 12 from synthesis to the ECO stage and to route
-run 12b (the same resize script on route run 12's ECO database) in the
+*Repeatable stage builds*, section 6), and route run 13 is identical to
+route run 12 from synthesis to the ECO stage and to route run 12b in the
 resize stage, the final database and the GDS (*Release 2.0: route run 13*,
-section 2).
+section 2). `make repeat-check STAGE=name` builds one stage twice and
+compares the databases. A build of commit bce8944 through the tree stage in
+this session gave route run 13's 2.754 ns again.
 
-**RTL freeze:** the RTL is frozen at commit aa89ef0 (early first tag lookup),
-with two changes since: the fill write stage of commit 5e32c19, for the long
-fill paths of route run 2, and the register-group gates of commit 721ad93,
-for the clock-gate walk of route run 8b.
-Its coverage over the twelve testbench runs is 99.86% of lines and 98.46% of
-branches (sign-off `coverage`, bar 90% each), and CI runs coverage from then
-on. Two branches that the table gates make unreachable (the `else` of the
-write enable inside the gated flag and LRU registers) are among the
-uncovered ones. From this commit an RTL change needs a reason from a report, a review or a
-failing test.
+**RTL:** the RTL was frozen at commit aa89ef0 (early first tag lookup). It
+has changed since for the fill write stage (5e32c19), the register-group
+gates (721ad93), the narrow-picture strip plan (b0c1e8e) and the three job
+slots (8caf653), each for a report or a failing test. Coverage over the
+twelve sign-off runs and the extra bench (below) is 99.9% of lines and
+98.3% of branches by the twelve runs alone (sign-off `coverage`, bar 90%
+each).
 
 ## Targets and results
 
-Each figure names the run that gave it. Runs are recorded in `runs/`. Route run 13 is the release build of release 2.0: `make signoff` (its own checks and sign-off run 13) in a fresh clone of commit 3d9d769 whose build folder started empty, and the release run on the same build (*Release 2.0: route run 13*).
+Each figure names the run that gave it. Runs are recorded in `runs/`. Route run 13 is the release build of release 2.0: `make signoff` (its own checks and sign-off run 13) in a fresh clone of commit 3d9d769 whose build folder started empty, and the release run on the same build (*Release 2.0: route run 13*). "This checkout" is the RTL of commit 8caf653 and later, in `signoff run --only lock,design,bench,coverage,mutants`, `make bench-extra` and the own checks that need no layout; it has no layout.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bi-predicted 16x16 macroblock, all lines hit | at most 256 cycles | 178 cycles | bench `hit16`, release run, route run 13 |
-| Full load, bi-predicted 8x8, one line in three missing | at most 470 cycles | 434.3 cycles | bench `workload`, release run, route run 13 |
-| From a command's acceptance to its first reference word out of a data bank on a hit | at most 7 cycles | 7 with the first row in one line, 8 over two lines (miss, row `hit_latency` of `signoff/pending`) | `make hit-latency`, RTL of commit 8caf653 |
+| Bi-predicted 16x16 macroblock, all lines hit | at most 256 cycles | 178 cycles | bench `hit16`, release run, route run 13, and this checkout |
+| Full load, bi-predicted 8x8, one line in three missing | at most 470 cycles | 389.1 cycles (`workload`; 434.3 on route run 13); at most 431.8 with the misses in whole windows, at 4 and 6 columns, burst or interleaved read data, and 468.2 at 48 `axi_clk` cycles of read latency (`window_load` runs) | bench `workload` and `make bench-extra`, this checkout |
+| From a command's acceptance to its first reference word out of a data bank on a hit | at most 7 cycles | 7 with the first row in one line, 8 over two lines (miss, row `hit_latency` of `signoff/pending`) | `make hit-latency`, this checkout |
 | Core clock 115 MHz, slow corner, 5% OCV | slack at least 0 at sign-off | +0.129 ns setup (flow target +0.087 ns) | release run, route run 13 |
 | Scan shift 25 MHz | slack at least 0 at sign-off | +17.864 ns setup | release run, route run 13 |
 | Hold, fast corner | slack at least 0 at sign-off | +0.034 ns, both modes (scan link into `u_chroma_interp.blend_previous[38]`; flow target +0.020 ns) | release run, route run 13 |
@@ -115,12 +115,12 @@ Each figure names the run that gave it. Runs are recorded in `runs/`. Route run 
 | Idle standard-cell power | at most 14% of full load | 2.2% (1.046 against 47.69 mW of cells, typical corner) | `make power-report`, route run 13 |
 | Partial load (480i) power | at most 35% of full load, macros included | 14.5% (8.05 against 55.36 mW; macro share from the SRAM Liberty models, an estimate) | `make power-report`, route run 13 |
 | Utilization | 53% | 52.82% (1.735 mm2 of cells and 1.200 mm2 of macros over 5.555 mm2 of core); 52.83% in sign-off `placement` | `make check-utilization` and release run, route run 13 |
-| Cells | corrected to 53,382 synthesized less buffers (specification, section 7.2) | 54,138 less buffers and ties, 81,344 placed | release run, route run 13 |
+| Cells | corrected to 53,382 synthesized less buffers (specification, section 7.2) | 54,138 less buffers and ties, 81,344 placed (route run 13); 56,755 synthesized less buffers (this checkout) | release run, route run 13; `make synth`, this checkout |
 | Scan | 12 chains within 10% | 1,145 to 1,146 flops, 0.1% apart, one lockup latch | `make check-floorplan`, route run 13 |
 | Scan shift through every chain | every chain flushes | all 12 chains flush | `make scan-shift`, route run 13 final netlist |
 | Control outputs known after reset | none unknown | none unknown in 400 cycles | `make reset-x` (Icarus), route run 13 |
-| Coverage | 90% of lines and branches | 99.86% and 98.46% | release run, route run 13 |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7% and 90% (survivors 10, 13, 22, 28, 93 and 108; own checks catch all but 108) | release run, route run 13 |
+| Coverage | 90% of lines and branches | 99.9% and 98.3% by the twelve runs alone (99.86% and 98.46% on route run 13) | sign-off `coverage`, this checkout |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7% and 85% by the twelve runs alone, 86.7% and 90% with the extra bench (survivors 11, 13, 21, 27, 93, 106 and 108 of the twelve runs; the extra bench catches 106) | sign-off `mutants`, this checkout |
 | Every register behind a register-group gate below its unit gate | none behind the unit gate alone, synchronizers aside | 672 behind the unit gate alone (miss; 2,128 on route run 8b) | `make clock-gates`, route run 13 |
 | Macros deselected whenever idle | no SRAM selected in an idle window | none selected in 4,974 (idle) and 8,802 (partial) window cycles, 12 macros; no enable set at the 18 clock gates in the same windows | `make macro-idle`, route run 13 |
 | SRAM output capacitance | at most 64 fF (Liberty) | 61.51 fF worst, slow corner (sign-off `electrical`) | release run, route run 13 |
@@ -136,9 +136,10 @@ run 13 is drawn in [runs/ir_r13.png](runs/ir_r13.png) (`make ir-map`).
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `ardara_mc.sv` is the top |
-| `tb/` | self-checking top-level testbench (`ardara_tb`), twelve runs |
+| `tb/` | self-checking top-level testbench (`ardara_tb`): the twelve sign-off runs and the runs of `tests/extra/runs.txt` |
 | `tests/cases/` | command and expected files written by the reference model |
 | `tests/unit/` | unit testbenches of the RTL units |
+| `tests/extra/` | the testbench runs beyond the twelve of sign-off (`runs.txt`) |
 | `tests/latency/` | hit-latency harness |
 | `tests/scan/` | scan-shift testbench of the final netlist |
 | `tests/power/` | testbench wrapper that records activity for power |
@@ -163,7 +164,8 @@ Python 3 with pytest, and Rumur for the protocol models.
 
 The landing test is `make ci`, which `.ci/run` calls after installing its
 packages. It runs the reference model's tests, `signoff run
-signoff/ardara_mc.toml --only lock,design,bench,mutants,coverage`, the flow
+signoff/ardara_mc.toml --only lock,design,bench,mutants,coverage`, `make
+bench-extra`, `make unit` with its fault case, the flow
 through placement, `signoff run --early` on the placed database and the
 floorplan check with its fault case.
 
@@ -188,6 +190,7 @@ floorplan check with its fault case.
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model` | runs both Murphi models (outside CI) |
 | `make hit-latency` | measures the hit latency (`hit-latency-fault` must fail) |
+| `make bench-extra` | builds the testbench at 4 and 6 columns and runs every line of `tests/extra/runs.txt` (`narrow`, the `window_load` runs burst by burst, interleaved and at 48 `axi_clk` cycles of read latency), each to `BENCH PASS` |
 | `make unit` | builds and runs the unit testbenches of `tests/unit/`, those with a column parameter at 4 and 6 columns and the randomized ones at four seeds, and fails on any run that does not end in its own pass line (`unit-fault`, with a mapper that ignores `chroma_job_ready` and a cache given the wrong plane base, must fail) |
 | `make reset-x` | four-state reset simulation in Icarus (`reset-x-fault` must fail) |
 | `make reset-async` | asserts each reset with both clocks stopped and checks in Icarus that its domain's synchronizers, valid flags and crossing state clear at once (`reset-async-fault`, with two resets removed from copies of the RTL, must fail) |
