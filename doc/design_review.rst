@@ -324,13 +324,13 @@ R6-3    The specification, the README   low       The documents give the        
         the pins, taps and bank                   sites (specification, section
         positions of the outline of               7; integration notes, section
         538 rows.                                 1).
-R6-4    The lookup-pipeline model       low       Not changed. The reviewer's     ``make victim-choice``  open
-        holds two jobs, so the                    runs of the model with three    in all twelve runs (no
-        three-slot lookahead is not               jobs passed at one set          compare with the LRU
-        model-checked. At full size               (228,862 and 1,290,769 states)  way locked and the
-        with three jobs the model had             and did not finish at two       other way free)
-        not finished after 85.7 M                 sets.
-        states.
+R6-4    The lookup-pipeline model       low       ``make model`` runs the model   ``make model``          fixed
+        holds two jobs, so the                    with three jobs at one set,     (228,862 and 1,290,769
+        three-slot lookahead is not               with three and four tags a      states, no error);
+        model-checked. At full size               set, and the model checks the   seeded fault 4 of
+        with three jobs the model had             victim-choice state as an       ``make model-faults``
+        not finished after 85.7 M                 invariant. Three jobs at two    fails that invariant
+        states.                                   sets are not run.
 R6-5    The trial synthesis that        low       The run record of the layout    *Route run 14*          fixed
         decided the redraw had no run             that followed gives the
         record, and its commit gave               synthesis (1,220,554 um2 of

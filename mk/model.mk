@@ -5,22 +5,25 @@
 BUILD_DIR     ?= build
 MODEL_BUILD   := $(BUILD_DIR)/model
 MODELS        := cache_messages lookup_pipeline
+# Three jobs in flight, as in the RTL's slots, at one set: with two sets the
+# state space does not end within the time-out.
+JOBS3_MODELS  := lookup_pipeline_jobs3 lookup_pipeline_jobs3_tags4
 RUMUR_FLAGS   := --threads 4 --deadlock-detection off
 MODEL_CFLAGS  := -std=c11 -O2 -mcx16
 MODEL_TIMEOUT := 300
 
 # Seeded faults of each model, listed at SEEDED_FAULT in the model
 FAULTS_cache_messages  := 1 2 3 4
-FAULTS_lookup_pipeline := 1 2 3
+FAULTS_lookup_pipeline := 1 2 3 4
 
 FAULT_RUNS := $(foreach m,$(MODELS),$(foreach f,$(FAULTS_$(m)),$(m)_fault$(f)))
 
 MODEL_RUNS := $(MODELS) $(FAULT_RUNS)
 
 .PHONY: model model-faults
-.SECONDARY: $(foreach r,$(MODEL_RUNS),$(MODEL_BUILD)/$(r).m $(MODEL_BUILD)/$(r).c $(MODEL_BUILD)/$(r).bin)
+.SECONDARY: $(foreach r,$(MODEL_RUNS) $(JOBS3_MODELS),$(MODEL_BUILD)/$(r).m $(MODEL_BUILD)/$(r).c $(MODEL_BUILD)/$(r).bin)
 
-model: $(MODELS:%=$(MODEL_BUILD)/%.pass)
+model: $(MODELS:%=$(MODEL_BUILD)/%.pass) $(JOBS3_MODELS:%=$(MODEL_BUILD)/%.pass)
 
 model-faults: $(FAULT_RUNS:%=$(MODEL_BUILD)/%.caught)
 
@@ -41,6 +44,14 @@ $(MODEL_BUILD)/$(1)_fault$(2).m: model/$(1).m | $(MODEL_BUILD)
 endef
 
 $(foreach m,$(MODELS),$(foreach f,$(FAULTS_$(m)),$(eval $(call seeded_model,$(m),$(f)))))
+
+$(MODEL_BUILD)/lookup_pipeline_jobs3.m: model/lookup_pipeline.m | $(MODEL_BUILD)
+	sed -e 's/^\( *SETS *\): 2;/\1: 1;/' -e 's/^\( *JOBS *\): 2;/\1: 3;/' $< > $@
+	grep -q 'SETS *: 1;' $@ && grep -q 'JOBS *: 3;' $@
+
+$(MODEL_BUILD)/lookup_pipeline_jobs3_tags4.m: $(MODEL_BUILD)/lookup_pipeline_jobs3.m
+	sed 's/^\( *TAGS *\): 3;/\1: 4;/' $< > $@
+	grep -q 'TAGS *: 4;' $@
 
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
 	rumur $(RUMUR_FLAGS) --output $@ $<

@@ -20,6 +20,7 @@ const
   -- 1 start skips the set compare with older lookups
   -- 2 start compares with the read stage only
   -- 3 victim chosen by LRU alone, ignoring locks
+  -- 4 a lookup leaves its own way as the LRU way
   SEEDED_FAULT  : 0;
 
 type
@@ -395,7 +396,11 @@ ruleset arrival : 0..1; first : line_t; second : line_or_none; fill : boolean do
         miss_count := miss_count + 1;
       end;
       lock_next[set][way] := lock_next[set][way] + 1;
-      lru[set] := other(way);
+      if SEEDED_FAULT = 4 then
+        lru[set] := way;
+      else
+        lru[set] := other(way);
+      end;
       jobs[compare_stage.job].way[compare_stage.index] := way;
       jobs[compare_stage.job].looked := jobs[compare_stage.job].looked + 1;
       compare_done := true;
@@ -484,6 +489,13 @@ invariant "a line sits in one way only"
 
 -- A stalled cycle changes nothing, and every other cycle moves a lookup,
 -- a read or a fill forward, so this is enough for every job to finish.
+-- The second choice of the victim rule, the other way when the LRU way is
+-- locked, would decide a miss only in this state.
+invariant "no compare finds the LRU way locked and the other way free"
+  compare_stage.valid ->
+    !(lock[set_of(stage_line(compare_stage))][lru[set_of(stage_line(compare_stage))]] > 0
+      & lock[set_of(stage_line(compare_stage))][other(lru[set_of(stage_line(compare_stage))])] = 0);
+
 invariant "every job finishes"
   quiet() | progress_possible();
 
