@@ -95,6 +95,12 @@ wire on each buffer at a tap               164 buffers)
 group gates cloned within one spacing      2.889 ns, 2.847 ns after the leaf
 (375 um) instead of two                    sizing; the stage printed 2.814 ns
                                            of insertion with 1,181 gates
+a trunk net over the fanout limit moves    3.015 ns
+its gates with the fewest registers
+behind split buffers first
+both of the two changes above              2.850 ns, 2.806 ns after the leaf
+                                           sizing; the stage printed 2.802 ns
+                                           of insertion
 =========================================  ===================================
 
 Neither of the first two changes brings the tree near the ceiling of
@@ -120,7 +126,11 @@ Registers                                 Latest before the delay cells
 The chroma way table has 108 flops under one group gate with three slots
 (72 with two), and its tree has one more level and a fanout split buffer
 at (122, 1190). The plane-base registers of ``list_builder`` now also feed
-the request stages of both engines. No change was taken into the flow.
+the request stages of both engines. With both changes the latest registers
+are those plane bases (2.850 ns, ``store_luma_base64[152]`` at (248, 491)):
+the clones within one spacing give ``list_builder`` so many gates that its
+trunk nets split twice over the fanout limit ahead of them. No change was
+taken into the flow.
 
 5 Open
 ======
