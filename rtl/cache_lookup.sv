@@ -71,10 +71,10 @@ module cache_lookup
     // ------------------------------------------------------------------
     // Lines are looked up window by window, row by row, left line first.
     // The first lookup of a job may start in the cycle in which the mapper
-    // presents it, or loads it. Its address then comes from the lines just
-    // computed, and the generator steps to the right line whatever the
-    // window, skipping it a cycle later if the window has none, so the step
-    // logic only ever sees registered lines.
+    // loads it. Its address then comes from the lines just computed, and
+    // the generator steps to the right line whatever the window, skipping
+    // it a cycle later if the window has none, so the step logic only ever
+    // sees registered lines.
     logic [SLOT_BITS-1:0] gen_slot;
     logic                gen_window;
     logic [4:0]          gen_row;
