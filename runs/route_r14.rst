@@ -101,6 +101,12 @@ behind split buffers first
 both of the two changes above              2.850 ns, 2.806 ns after the leaf
                                            sizing; the stage printed 2.802 ns
                                            of insertion
+a clone group with registers north and     2.911 ns, 2.864 ns after the leaf
+south of a macro row is split at the row   sizing; the stage printed 2.862 ns
+(653 gates)                                of insertion, latest
+                                           ``u_ref_cache.u_chroma.error_flag``
+as above, with the split order by gate     2.862 ns of insertion
+size
 =========================================  ===================================
 
 Neither of the first two changes brings the tree near the ceiling of
@@ -131,6 +137,24 @@ are those plane bases (2.850 ns, ``store_luma_base64[152]`` at (248, 491)):
 the clones within one spacing give ``list_builder`` so many gates that its
 trunk nets split twice over the fanout limit ahead of them. No change was
 taken into the flow.
+
+The split at a macro row keeps the gate count near the tree stage's (653
+against 601) and removes the ``stage_data`` leaf level, and the latest
+register is then a chroma error flag in the north-west at (324, 1724). Its
+trunk path runs up the central gap and west along the chroma channel, ten
+trunk buffers, where the build of commit bce8944 reached the same registers
+up the west channel with eight.
+
+The later stages were run on the tree of the third trial (2.814 ns), in a
+scratch folder, to see the timing of the three-slot RTL after routing. The
+global-route stage printed::
+
+    groute: overflow 0 after the first route, wire length 8382074 um
+    groute: before repair, slow setup -5.201/-1607.592 hold -0.224/-0.257, fast setup 2.553/0.000 hold -0.121/-0.388
+    groute: after repair, slow setup -0.530/-2.950 hold 0.130/0.000, fast setup 2.553/0.000 hold 0.036/0.000
+
+The build of commit bce8944 printed ``before repair, slow setup
+-8.382/-2140.533`` at the same stage.
 
 5 Open
 ======
