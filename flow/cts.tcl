@@ -171,6 +171,10 @@ proc split_fanout {net prefix} {
             set rank 1
         } elseif {[regexp {^(clock_trunk_|clkbuf_)} $name]} {
             set rank 3
+        } elseif {[[[$term getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+            # Gates rank by the loads they drive, the smallest first
+            set gated [[[$term getInst] findITerm GCLK] getNet]
+            set rank [expr {2.0 + ($gated eq "NULL" ? 0 : [llength [$gated getITerms]]) / 1e5}]
         } else {
             set rank 2
         }
@@ -183,9 +187,11 @@ proc split_fanout {net prefix} {
     # that the rest keep their arrival. Register taps move first, whose
     # branches are the shortest, then SRAM clock buffers, then gates and
     # registers, and the buffers that carry the trunk or the tree on last.
+    # Gates move in order of their loads, the fewest first, so that the
+    # gates of the largest register groups keep the earlier arrival.
     set moved 1
     while {$moved < $count && $count - $moved + int(ceil($moved / double($fanout_limit))) > $fanout_limit} { incr moved }
-    set loads [lsort -integer -index 3 $loads]
+    set loads [lsort -real -index 3 $loads]
     set group_loads [lsort -integer -index 0 [lrange $loads 0 [expr {$moved - 1}]]]
     set groups [expr {int(ceil($moved / double($fanout_limit)))}]
     set size [expr {int(ceil($moved / double($groups)))}]
@@ -381,27 +387,31 @@ proc build_trunk {net name x y} {
 # ---------------------------------------------------------------------------
 # Synthesis gives one gate to each enable, and some enables hold registers
 # across the die: each fill FIFO word gate clocks 259 registers over
-# 2.3 mm, and 57 gates span more than two trunk spacings. Below one gate
-# the builder then strings long leaf wires, which carried the clock-pin
-# slew of route run 3 (772 ps at the typical corner). Each such gate is
-# cloned, one gate for each group of its registers within two spacings
-# (half perimeter), on the same clock, enable and test enable, so that
-# every clone sits at its own registers.
+# 2.3 mm. Below one gate the builder then strings long leaf wires, which
+# carried the clock-pin slew of route run 3 (772 ps at the typical corner),
+# and a gate whose registers lie apart gets a leaf level more than its
+# count needs. Each gate whose registers span more than one trunk spacing
+# (half perimeter), or that clocks more than the fanout limit squared of
+# registers, is cloned, one gate for each group of its registers within one
+# spacing and that count, on the same clock, enable and test enable, so
+# that every clone sits at its own registers and its tree needs no more
+# than a root and leaves.
 # Loads as {x y term}, split in halves along the longer side until each
-# group spans at most span
-proc split_by_position {loads span} {
+# group spans at most span and holds at most limit loads
+proc split_by_position {loads span {limit 1000000}} {
     set xs [lmap load $loads {lindex $load 0}]
     set ys [lmap load $loads {lindex $load 1}]
     set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $loads] == 1 || $width + $height <= $span} { return [list $loads] }
+    if {[llength $loads] == 1 || ($width + $height <= $span && [llength $loads] <= $limit)} { return [list $loads] }
     set loads [lsort -real -index [expr {$width >= $height ? 0 : 1}] $loads]
     set half [expr {[llength $loads] / 2}]
-    return [concat [split_by_position [lrange $loads 0 [expr {$half - 1}]] $span] \
-                   [split_by_position [lrange $loads $half end] $span]]
+    return [concat [split_by_position [lrange $loads 0 [expr {$half - 1}]] $span $limit] \
+                   [split_by_position [lrange $loads $half end] $span $limit]]
 }
 
-set clone_span [expr {2.0 * $spacing}]
+set clone_span  $spacing
+set clone_limit [expr {$fanout_limit * $fanout_limit}]
 set clones 0
 set cloned 0
 foreach inst [$block getInsts] {
@@ -415,7 +425,7 @@ foreach inst [$block getInsts] {
         lappend loads [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}] $term]
     }
     if {[llength $loads] < 2} continue
-    set groups [split_by_position $loads $clone_span]
+    set groups [split_by_position $loads $clone_span $clone_limit]
     if {[llength $groups] < 2} continue
     incr cloned
     foreach group [lrange $groups 1 end] {
@@ -433,7 +443,7 @@ foreach inst [$block getInsts] {
         $clone setPlacementStatus PLACED
     }
 }
-puts [format "cts: %d group gates over %.0f um cloned into %d more" $cloned $clone_span $clones]
+puts [format "cts: %d group gates over %.0f um or %d registers cloned into %d more" $cloned $clone_span $clone_limit $clones]
 set gates_before [gate_count]
 
 # ---------------------------------------------------------------------------
@@ -584,6 +594,89 @@ foreach net [$block getNets] {
     }
 }
 puts [format "cts: %d buffers on leaf nets wider than %.0f um" $leaf_buffers $leaf_span]
+
+# Leaf buffers below a tree net
+# The loads of a net driven by a builder buffer, when every one is a
+# builder buffer that drives register clock pins alone: the list of those
+# buffers and of their pins as {x y term}, or an empty list otherwise.
+proc leaves_below {net} {
+    global dbu
+    set output [$net getFirstOutput]
+    set leaves {}
+    set sinks {}
+    foreach term [$net getITerms] {
+        if {$term eq $output} continue
+        set inst [$term getInst]
+        if {![string match clkbuf_* [$inst getName]]} { return {} }
+        foreach load [[[$inst findITerm X] getNet] getITerms] {
+            if {[$load isOutputSignal]} continue
+            if {[regexp {^sg13g2_(buf|dlygate|slgcp)} [[[$load getInst] getMaster] getName]]} { return {} }
+            lassign [$load getAvgXY] found px py
+            lappend sinks [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}] $load]
+        }
+        lappend leaves $inst
+    }
+    return [list $leaves $sinks]
+}
+
+proc remove_leaf {leaf} {
+    set net [[$leaf findITerm X] getNet]
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $net
+}
+
+# Small and wide trees
+# The builder gives a net of a few registers a root and leaves of two or
+# three registers each, and its leaf clusters can hold as few as four
+# registers, so that a root over a few dozen registers gets more leaves
+# than the fanout limit and a split level below it. A tree net whose loads
+# are all leaf buffers is redrawn by its register pins: at most the fanout
+# limit of them within one leaf span hang on the net itself, and the leaf
+# buffers go; more leaves than the limit over at most the limit squared of
+# pins are grouped again by position into groups of at most the limit, one
+# leaf buffer at the middle of each.
+# The nets are taken by name, since the steps remove leaf nets.
+set collapsed 0
+set regrouped 0
+set tree_nets {}
+foreach net [$block getNets] {
+    set output [$net getFirstOutput]
+    if {$output ne "NULL" && [string match clkbuf_* [[$output getInst] getName]]} { lappend tree_nets [$net getName] }
+}
+foreach name $tree_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    lassign [leaves_below $net] leaves sinks
+    if {[llength $leaves] < 2} continue
+    if {[llength $sinks] <= $fanout_limit} {
+        set xs [lmap sink $sinks {lindex $sink 0}]
+        set ys [lmap sink $sinks {lindex $sink 1}]
+        if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $leaf_span} continue
+        foreach sink $sinks {
+            set term [lindex $sink 2]
+            $term disconnect
+            $term connect $net
+        }
+        foreach leaf $leaves { remove_leaf $leaf }
+        incr collapsed
+        continue
+    }
+    if {[llength $leaves] <= $fanout_limit || [llength $sinks] > $fanout_limit * $fanout_limit} continue
+    set groups [split_by_position $sinks 1e12 $fanout_limit]
+    if {[llength $groups] > $fanout_limit} continue
+    foreach sink $sinks { [lindex $sink 2] disconnect }
+    foreach group $groups leaf [lrange $leaves 0 [expr {[llength $groups] - 1}]] {
+        set gx [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group]}]
+        set gy [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+        $leaf setLocation [expr {round($gx * $dbu - [[$leaf getMaster] getWidth] / 2)}] \
+            [expr {round($gy * $dbu - [[$leaf getMaster] getHeight] / 2)}]
+        set leaf_net [[$leaf findITerm X] getNet]
+        foreach sink $group { [lindex $sink 2] connect $leaf_net }
+    }
+    foreach leaf [lrange $leaves [llength $groups] end] { remove_leaf $leaf }
+    incr regrouped
+}
+puts "cts: $collapsed small trees drive their registers from the root, $regrouped wide roots regrouped under at most $fanout_limit leaves"
 
 # The builder leaves the root buffer of some trees with 16 or 32 loads,
 # over the Liberty fanout limit of 8.
