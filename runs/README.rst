@@ -41,7 +41,9 @@ final stage. Run 25 is route run 12c, the resize and final stages of commit
 route run 14, ``make signoff`` in a fresh clone of commit 9630335 (the
 three-slot cache on the outline of 541 rows), which stopped at the tree
 stage; its figures are those of the refused tree on placement parasitics.
-n/r is not recorded.
+Run 27 is route run 15, ``make signoff`` in a fresh clone of commit 8269902
+with an empty build folder, which stopped in the resize stage; its figures
+are those of the ECO stage on its extraction. n/r is not recorded.
 
 =====  ===========  ==============  ==========  =========  =====  ========  =====  ==========================  ============
 Run    Stage        RTL commit      WNS (ns)    TNS (ns)   Hold   Overflow  DRC    Area (placed cells, um2)    Record
@@ -93,6 +95,8 @@ Run    Stage        RTL commit      WNS (ns)    TNS (ns)   Hold   Overflow  DRC 
                                                                                                                section 5
 26     tree         9630335         -0.605      -12.287    -0.04  n/a       n/a    n/r                         route run 14
                                                                                                                record
+27     ECO          8269902         -0.822      -167.031   -0.00  0         0      n/r                         route run 15
+                                                                                                               record
 =====  ===========  ==============  ==========  =========  =====  ========  =====  ==========================  ============
 
 Runs 1 and 2 used the working tree while the cache RTL was still being
@@ -108,6 +112,9 @@ synthesis at 4 and 6 columns*.
 3 Other records
 ===============
 
+- *Route run 15*: the run of this table's row 27, stopped in the resize
+  stage, with the tree-stage trials on the stitched database that decided
+  commit 8269902; ``route_r15.png`` is its layout after the ECO stage.
 - *Route run 14*: the run of this table's row 26, stopped at the tree
   stage, its synthesis and the trials of the tree stage on its stitched
   database; ``route_r14.png`` is its placement at the tree stage.

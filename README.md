@@ -25,12 +25,14 @@ interpolator. The tag RAMs lie below the banks on the west, the list RAMs in
 the south-west and the output RAMs in the south-east, with the cells shaded
 by density.
 
-**Status: the RTL of this checkout has no layout and is not signed off.
-Release 2.0 (commit 3d9d769, route run 13) is the latest layout: the
-`signoff` command gives SIGNOFF PASS on it, and it is not signed off
-either, because two of the project's own checks fail on it: `make
-clock-gates` (672 registers behind their unit gate alone, row `clock_gates`
-of `signoff/pending`) and `make hit-latency` (row `hit_latency`).**
+**Status: the RTL of this checkout has no finished layout and is not
+signed off. Route run 15 stopped in its resize stage, with setup missed by
+0.822 ns, and no sign-off was run on it. Release 2.0 (commit 3d9d769,
+route run 13) is the latest finished layout: the `signoff` command gives
+SIGNOFF PASS on it, and it is not signed off either, because two of the
+project's own checks fail on it: `make clock-gates` (672 registers behind
+their unit gate alone, row `clock_gates` of `signoff/pending`) and `make
+hit-latency` (row `hit_latency`).**
 
 Since release 2.0 the RTL has three repairs, and the outline is redrawn for
 them. Commit b0c1e8e reads a luma row of a picture one macroblock wide from
@@ -43,11 +45,18 @@ The hit-latency harness counts from the macroblock header, as the
 requirement does. The three-slot RTL adds 3.0% to the synthesized cells, so
 commit 973b6e3 redraws the outline (below). Route run 14, `make signoff` in
 a fresh clone of commit 9630335, stopped at the tree stage, which refused a
-tree of 3.063 ns against its ceiling of 2.77 ns (*Route run 14*): the
-registers on the `ref_cache` trunk in the west of the core arrive 0.1 to
-0.23 ns later than on route run 13, and the layout of this RTL is open. The layout figures in the
-table below are those of release 2.0, on the RTL of commit 721ad93; the
-testbench, coverage and mutant figures are those of this checkout.
+tree of 3.063 ns against its ceiling of 2.77 ns (*Route run 14*). Commit
+8269902 changes how the tree stage clones group gates and draws the trees
+below them (specification, section 9.4). Route run 15, `make signoff` in a
+fresh clone of that commit with an empty build folder, built a tree of
+2.665 ns, routed with no overflow and no DRC violation, and left setup at
+-0.822 ns after its ECO stage, on paths into the luma error flags and the
+slot registers of both cache engines, one of them behind 29 rebuffer cells
+in series that the global-route stage's repair put in. Its resize stage
+then stopped on an assertion inside the timer (*Route run 15*). The layout
+figures in the table below are those of release 2.0, on the RTL of commit
+721ad93; the testbench, coverage and mutant figures are those of this
+checkout.
 
 On release 2.0, route run 13 is `make signoff` in a fresh clone of commit
 3d9d769 with an empty build folder, and the release run is `signoff run
