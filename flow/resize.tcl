@@ -163,10 +163,16 @@ proc buffer_long_wires {cell pins} {
 # about 0.2 ns later. The hold repair that follows times the later clock.
 set skew_cell sg13g2_dlygate4sd1_1
 set skew_room 1.0
+# The path ends are read to pin names first: a slack query updates the
+# timing and frees them, and the next path end then stopped the timer on
+# an assertion (route run 15).
 proc late_capture_pins {margin room} {
+    set ends [lmap path_end [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max $margin] {
+        get_full_name [$path_end pin]
+    }]
     set pins {}
-    foreach path_end [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max $margin] {
-        set inst [get_cells -of_objects [$path_end pin]]
+    foreach end $ends {
+        set inst [get_cells -of_objects [get_pins $end]]
         if {![string match sg13g2_sdf* [get_property $inst ref_name]]} continue
         set output [get_pins -of_objects $inst -filter "direction == output"]
         if {[get_property $output slack_max] < $room} continue
