@@ -43,7 +43,10 @@ three-slot cache on the outline of 541 rows), which stopped at the tree
 stage; its figures are those of the refused tree on placement parasitics.
 Run 27 is route run 15, ``make signoff`` in a fresh clone of commit 8269902
 with an empty build folder, which stopped in the resize stage; its figures
-are those of the ECO stage on its extraction. n/r is not recorded.
+are those of the ECO stage on its extraction. Run 28 is route run 15b,
+the resize and later stages of commit a5cb99b on route run 15's ECO
+database in its build folder; its figures are those of its final stage.
+n/r is not recorded.
 
 =====  ===========  ==============  ==========  =========  =====  ========  =====  ==========================  ============
 Run    Stage        RTL commit      WNS (ns)    TNS (ns)   Hold   Overflow  DRC    Area (placed cells, um2)    Record
@@ -97,6 +100,8 @@ Run    Stage        RTL commit      WNS (ns)    TNS (ns)   Hold   Overflow  DRC 
                                                                                                                record
 27     ECO          8269902         -0.822      -167.031   -0.00  0         0      n/r                         route run 15
                                                                                                                record
+28     final        a5cb99b         -0.568      -9.464     +0.05  n/a       0      1.814 mm2, util. 53.66%     route run 15
+                                                                                                               record
 =====  ===========  ==============  ==========  =========  =====  ========  =====  ==========================  ============
 
 Runs 1 and 2 used the working tree while the cache RTL was still being
@@ -114,7 +119,8 @@ synthesis at 4 and 6 columns*.
 
 - *Route run 15*: the run of this table's row 27, stopped in the resize
   stage, with the tree-stage trials on the stitched database that decided
-  commit 8269902; ``route_r15.png`` is its layout after the ECO stage.
+  commit 8269902, and of row 28 (route run 15b); ``route_r15.png`` is
+  route run 15b's final layout.
 - *Route run 14*: the run of this table's row 26, stopped at the tree
   stage, its synthesis and the trials of the tree stage on its stitched
   database; ``route_r14.png`` is its placement at the tree stage.

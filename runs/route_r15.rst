@@ -16,8 +16,10 @@ sign-off configuration of the extra bench, the lookup-pipeline model and
 documents.
 
 It stopped in the resize stage (section 5): the flow wrote no final
-database and no GDS, and no sign-off was run. The picture
-``route_r15.png`` shows the layout after the ECO stage.
+database and no GDS, and no sign-off was run. Route run
+15b, the resize and later stages of commit a5cb99b on its ECO database,
+reached the GDS with setup missed by 0.568 ns (section 5). The picture
+``route_r15.png`` shows route run 15b's final layout.
 
 2 Synthesis and placement
 =========================
@@ -163,7 +165,54 @@ The stage alone on route run 15's ECO database (scratch folders, 4
 threads) stopped at the same place again, also with a full timing update
 (``report_worst_slack``) or with the extraction read again ahead of the
 step; with ``sta::network_changed`` ahead of it the timer read no path at
-all (every slack 1e39), so that is no remedy.
+all (every slack 1e39), so that is no remedy. A run that printed each step
+of the procedure stopped at the third of its 20 path ends, right after the
+slack query on the second end's output pin: the query updates the timing
+and frees the path ends that ``find_timing_paths`` returned. Commit a5cb99b
+reads the ends to pin names before any query.
+
+Route run 15b is ``make gds`` of commit a5cb99b in route run 15's build
+folder (the clone pulled to that commit), which builds the resize stage
+and those after it again on route run 15's ECO database; the resize stage
+is the only stage input that changed. Its resize stage printed::
+
+    resize: repaired, slow setup -0.567/-8.739 hold 0.194/0.000, fast setup 2.607/0.000 hold 0.080/0.000, slew 0 cap 0 fanout 0
+    resize: 407 cells added, resized or moved, 795 nets to route again
+
+The routed repair ended with 0 DRC violations, 0 antenna nets and 0
+unrouted nets, and the stages after it printed::
+
+    resize: after, slow setup -0.567/-9.464 hold 0.194/0.000, fast setup 2.608/0.000 hold 0.047/0.000, slew 0 cap 0 fanout 0
+    resize: register clock pin u_ref_cache.u_chroma.stored_job[147]_reg/CLK at 2.975 ns at the slow corner
+    final: func, insertion 2.975 ns, slow setup -0.567/-9.464 hold 0.194/0.000, fast setup 2.608/0.000 hold 0.047/0.000, slew 0 cap 0 fanout 0
+    final: shift, insertion 2.975 ns, slow setup 17.879/0.000 hold 0.194/0.000, fast setup 18.412/0.000 hold 0.047/0.000, slew 0 cap 0 fanout 0
+    target                          figure  bound     result  where
+    setup, slow corner           -0.568 ns  >= 0.087  MISSED  func: u_ref_cache.u_luma.stored_lines[227]_reg/D
+    hold, fast corner            +0.047 ns  >= 0.02   met     func: u_ref_cache.u_bank_luma3.u_macro/A_DIN[31]
+    port register skew            0.386 ns  <= 0.45   met     early, u_cmd_in.ready_q_reg/CLK core_clk slow, 406 port registers
+    core insertion, slow          2.975 ns  <= 2.95   MISSED  u_ref_cache.u_chroma.stored_job[147]_reg/CLK
+    clock-pin slew, typical       100.1 ps  <= 140    met     u_list_builder.u_stores.store_luma_base64[109]_reg/CLK, 14283 pins
+    stream_gds: wrote build/ardara_mc/final/final.gds with 340 cells
+
+``make gds`` took 40 minutes. Setup misses by 0.568 ns at the slow corner
+in the functional mode, so route run 15b is no candidate for sign-off, and
+no ``signoff run``, hand-off or other step of ``make signoff`` was made on
+it beside the two below. The latest register, ``stored_job[147]`` of the
+chroma engine, is the one whose clock pin the resize stage buffered for
+its slew; the insertion meets the limit of 3.0 ns and misses the flow's
+target of 2.95 ns.
+
+``make check-utilization`` on route run 15b failed::
+
+    FAIL  utilization final        53.66% with 1814440 um2 of cells and 1199547 um2 of macros over 5616660 um2 of core, against 52.5 to 53.5%
+
+The final cells are 1,814,440 um2 against 1,734,590 um2 on route run 13
+(+4.6%), where synthesis grew 3.0% (section 2 of *Route run 14*): the
+outline of 541 rows, drawn for 53.30% at 1.47 times the synthesized cells,
+is 0.16 points short for this layout, as design review R6-2 warned.
+
+``make clock-report`` was started on route run 15b and had not ended when
+this record was written.
 
 No register clock pin was over 2.890 ns on the ECO stage's extraction,
 which puts the core insertion of this tree at or below 2.890 ns before the
@@ -172,17 +221,19 @@ resize stage, against route run 13's 2.961 ns on its final layout.
 6 Open
 ======
 
-- Setup: -0.822 ns after the ECO stage. The worst paths end at the luma
-  error flags and at the slot registers of both cache engines. The
-  global-route stage leaves 57 chained rebuffer cells (29 in series on one
-  slot-register path), and has no step that removes them; removing them
-  inside its incremental route crashed the router.
+- Setup: -0.568 ns on route run 15b's final layout (-0.822 ns after route
+  run 15's ECO stage). The worst paths end at the slot registers
+  (``stored_lines``) and the luma error flags. The global-route stage
+  leaves 57 chained rebuffer cells (29 in series on one slot-register
+  path) and has no step that removes them; removing them inside its
+  incremental route crashed the router.
+- Utilization: 53.66% on route run 15b, over the 53.5% of ``make
+  check-utilization`` (design review R6-2).
+- Core insertion 2.975 ns on route run 15b: inside the limit of 3.0 ns,
+  over the flow's target of 2.95 ns.
 - Clock nets and clone groups across a macro row: the spans are measured
   by half perimeter, so a leaf or a clone whose registers lie on both
   sides of a macro row routes round it (0.37 pF at 0.58 ns of slew on one
-  leaf).
-- The resize stage's ``late_capture_pins`` stops the timer after the
-  setup repair on this database.
-- No sign-off, hand-off views, own checks on the layout or final
-  utilization exist for the three-slot RTL; R6-2 of the design review
-  stays open.
+  leaf of route run 15).
+- No sign-off run, hand-off views or layout checks of ``make signoff``
+  exist for the three-slot RTL beyond the two checks of section 5.

@@ -25,14 +25,15 @@ interpolator. The tag RAMs lie below the banks on the west, the list RAMs in
 the south-west and the output RAMs in the south-east, with the cells shaded
 by density.
 
-**Status: the RTL of this checkout has no finished layout and is not
-signed off. Route run 15 stopped in its resize stage, with setup missed by
-0.822 ns, and no sign-off was run on it. Release 2.0 (commit 3d9d769,
-route run 13) is the latest finished layout: the `signoff` command gives
-SIGNOFF PASS on it, and it is not signed off either, because two of the
-project's own checks fail on it: `make clock-gates` (672 registers behind
-their unit gate alone, row `clock_gates` of `signoff/pending`) and `make
-hit-latency` (row `hit_latency`).**
+**Status: the RTL of this checkout is not signed off. Its only layout,
+route run 15b, misses setup by 0.568 ns at the slow corner and the
+utilization ceiling (53.66% against 53.5%), and no sign-off was run on
+it. Release 2.0 (commit 3d9d769, route run 13) is the latest signed-off
+candidate: the `signoff` command gives SIGNOFF PASS on it, and it is not
+signed off either, because two of the project's own checks fail on it:
+`make clock-gates` (672 registers behind their unit gate alone, row
+`clock_gates` of `signoff/pending`) and `make hit-latency` (row
+`hit_latency`).**
 
 Since release 2.0 the RTL has three repairs, and the outline is redrawn for
 them. Commit b0c1e8e reads a luma row of a picture one macroblock wide from
@@ -53,7 +54,11 @@ fresh clone of that commit with an empty build folder, built a tree of
 -0.822 ns after its ECO stage, on paths into the luma error flags and the
 slot registers of both cache engines, one of them behind 29 rebuffer cells
 in series that the global-route stage's repair put in. Its resize stage
-then stopped on an assertion inside the timer (*Route run 15*). The layout
+then stopped on an assertion inside the timer, which commit a5cb99b
+avoids. Route run 15b, the resize and later stages of that commit on route
+run 15's ECO database, reached the GDS with setup at -0.568 ns, hold
++0.047 ns, core insertion 2.975 ns and 53.66% utilization (*Route run
+15*). The layout
 figures in the table below are those of release 2.0, on the RTL of commit
 721ad93; the testbench, coverage and mutant figures are those of this
 checkout.
