@@ -27,8 +27,8 @@ by density.
 
 **Status: the RTL of this checkout is not signed off. Its only layout,
 route run 15b, misses setup by 0.568 ns at the slow corner and the
-utilization ceiling (53.66% against 53.5%), and no sign-off was run on
-it. Release 2.0 (commit 3d9d769, route run 13) is the latest signed-off
+utilization ceiling (53.66% against 53.5%, row `utilization` of
+`signoff/pending`), and no sign-off was run on it. Release 2.0 (commit 3d9d769, route run 13) is the latest signed-off
 candidate: the `signoff` command gives SIGNOFF PASS on it, and it is not
 signed off either, because two of the project's own checks fail on it:
 `make clock-gates` (672 registers behind their unit gate alone, row
