@@ -197,7 +197,7 @@ unrouted nets, and the stages after it printed::
 ``make gds`` took 40 minutes. Setup misses by 0.568 ns at the slow corner
 in the functional mode, so route run 15b is no candidate for sign-off, and
 no ``signoff run``, hand-off or other step of ``make signoff`` was made on
-it beside the two below. The latest register, ``stored_job[147]`` of the
+it beside the two checks below. The latest register, ``stored_job[147]`` of the
 chroma engine, is the one whose clock pin the resize stage buffered for
 its slew; the insertion meets the limit of 3.0 ns and misses the flow's
 target of 2.95 ns.
@@ -211,8 +211,17 @@ The final cells are 1,814,440 um2 against 1,734,590 um2 on route run 13
 outline of 541 rows, drawn for 53.30% at 1.47 times the synthesized cells,
 is 0.16 points short for this layout, as design review R6-2 warned.
 
-``make clock-report`` was started on route run 15b and had not ended when
-this record was written.
+``make clock-report`` on route run 15b failed on the register spread::
+
+    clock_report: core_clk slow insertion max 2.975 mean 2.058 min 1.110 ns, skew 1.865 ns, report_clock_skew 2.270 ns, registers median 2.093 spread 1.865 ns, slew 160 ps
+    clock_report: axi_clk slow insertion max 2.575 mean 1.890 min 1.066 ns, skew 1.509 ns, report_clock_skew 1.980 ns, registers median 1.791 spread 1.509 ns, slew 144 ps
+    clock_report: core_clk typ insertion max 1.914 mean 1.322 min 0.695 ns, skew 1.219 ns, report_clock_skew 1.525 ns, registers median 1.343 spread 1.219 ns, slew 100 ps
+    clock_report: FAIL core_clk register spread 1.865 ns at the slow corner is over the budget of 1.800 ns
+
+Core insertion is 2.975 ns, inside the limit of 3.0 ns, and the clock-pin
+slew at the typical corner is 100 ps (``core_clk``) and 92 ps
+(``axi_clk``). The earliest ``core_clk`` register arrives at 1.110 ns, so
+the spread is 65 ps over its budget; route run 13 read 1.703 ns.
 
 No register clock pin was over 2.890 ns on the ECO stage's extraction,
 which puts the core insertion of this tree at or below 2.890 ns before the
@@ -230,10 +239,11 @@ resize stage, against route run 13's 2.961 ns on its final layout.
 - Utilization: 53.66% on route run 15b, over the 53.5% of ``make
   check-utilization`` (design review R6-2).
 - Core insertion 2.975 ns on route run 15b: inside the limit of 3.0 ns,
-  over the flow's target of 2.95 ns.
+  over the flow's target of 2.95 ns. The ``core_clk`` register spread is
+  1.865 ns against its budget of 1.8 ns (``make clock-report`` fails).
 - Clock nets and clone groups across a macro row: the spans are measured
   by half perimeter, so a leaf or a clone whose registers lie on both
   sides of a macro row routes round it (0.37 pF at 0.58 ns of slew on one
   leaf of route run 15).
 - No sign-off run, hand-off views or layout checks of ``make signoff``
-  exist for the three-slot RTL beyond the two checks of section 5.
+  exist for the three-slot RTL beyond the checks of section 5.

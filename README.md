@@ -26,10 +26,12 @@ the south-west and the output RAMs in the south-east, with the cells shaded
 by density.
 
 **Status: the RTL of this checkout is not signed off. Its only layout,
-route run 15b, misses setup by 0.568 ns at the slow corner and the
+route run 15b, misses setup by 0.568 ns at the slow corner, the
 utilization ceiling (53.66% against 53.5%, row `utilization` of
-`signoff/pending`), and no sign-off was run on it. Release 2.0 (commit 3d9d769, route run 13) is the latest signed-off
-candidate: the `signoff` command gives SIGNOFF PASS on it, and it is not
+`signoff/pending`) and the register spread (1.865 ns against 1.8 ns, row
+`clock_report`), and no sign-off was run on it. Release 2.0 (commit
+3d9d769, route run 13) is the latest layout on which sign-off was run:
+the `signoff` command gives SIGNOFF PASS on it, and it is not
 signed off either, because two of the project's own checks fail on it:
 `make clock-gates` (672 registers behind their unit gate alone, row
 `clock_gates` of `signoff/pending`) and `make hit-latency` (row
