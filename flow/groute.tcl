@@ -85,6 +85,16 @@ set electrical_margin 20
 # set here, where setup repair can still size and buffer after it.
 set max_wire_length 500
 
+# The electrical repair buffers with buf_4 at most, and the setup repair
+# after it sizes the buffers of late paths up. In route run 15 this repair
+# put in 3,395 buffers, 3,098 of them buf_8 (23.6 um2 against 14.5 um2 for
+# a buf_4), and the final layout held 5,250 wire buffers, 109,000 um2 or
+# 6.0% of the cells, over the utilization ceiling (signoff/pending row
+# utilization). A wire of 500 um (about 0.09 pF) is well within a buf_4's
+# drive, and the weak gates at the start of a long wire are isolated by a
+# buf_4 as by a buf_8.
+set wire_dont_use {sg13g2_buf_8 sg13g2_buf_16}
+
 set test_controls [get_ports {scan_en scan_mode}]
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -93,7 +103,9 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $violations > 
     set places [cell_places]
     global_route -start_incremental
     unset_case_analysis $test_controls
+    set_dont_use $wire_dont_use
     repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -max_wire_length $max_wire_length
+    unset_dont_use $wire_dont_use
     set_case_analysis 0 $test_controls
     if {$setup_slack < $setup_margin} {
         repair_timing -setup -setup_margin $setup_margin -max_passes 4 -skip_pin_swap
@@ -120,7 +132,9 @@ if {$violations > 0} {
     global_route -start_incremental
     set buffered [buffer_violating_drivers sg13g2_buf_8]
     unset_case_analysis $test_controls
+    set_dont_use $wire_dont_use
     repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -max_wire_length $max_wire_length
+    unset_dont_use $wire_dont_use
     set_case_analysis 0 $test_controls
     # Sizing only, so that no new long net appears after this route
     if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
