@@ -28,6 +28,39 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 # ---------------------------------------------------------------------------
+# Rebuffer chains of the global-route stage
+# ---------------------------------------------------------------------------
+# The setup repair of the global-route stage strings rebuffer cells in
+# series, each driving only the next. Route run 15 kept 57 such cells, 23
+# of them on one net of the path from word_a[8] of the address map to
+# stored_lines[151] of the luma cache (about 2.5 ns of buffer delay), which
+# ended 0.57 ns late. remove_buffers stops with signal 11 in
+# GlobalRouter::removeNet in a session that has routed, and works in a
+# fresh one, so the chains are removed here, before the database's routes
+# are read. Every rebuffer cell that drives only another rebuffer cell goes,
+# as in the placement and clock tree stages, and the design is routed again.
+set chained {}
+foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set loads [lsearch -all -inline -not [lmap term [$net getITerms] {expr {$term eq $output ? "" : [[$term getInst] getName]}}] ""]
+    if {[llength $loads] == 1 && [string match rebuffer* [lindex $loads 0]]} { lappend chained [$inst getName] }
+}
+puts "detour: removing [llength $chained] chained rebuffer cells"
+if {[llength $chained]} {
+    remove_buffers {*}$chained
+    tee -variable route_log {global_route -congestion_report_file $build/detour/congestion_chains.rpt -congestion_iterations 100 -allow_congestion -verbose}
+    set overflow -1
+    foreach line [split $route_log "\n"] {
+        regexp {^Total\s.*\s(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $line -> - - overflow
+    }
+    puts "detour: overflow $overflow after the route without the chains"
+    if {$overflow != 0} { error "detour: overflow $overflow, see $build/detour/congestion_chains.rpt" }
+}
+
+# ---------------------------------------------------------------------------
 # Timing on the global routes of the database
 # ---------------------------------------------------------------------------
 if {![grt::have_routes]} { error "detour: the database holds no global routes" }
@@ -59,7 +92,9 @@ set test_controls [get_ports {scan_en scan_mode}]
 set rounds 0
 while {1} {
     set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-    if {$violations == 0 || $rounds == 3} break
+    # A database whose chains were removed gets one round in any case, so
+    # that its long wires are buffered and its gates sized again.
+    if {($violations == 0 && ($rounds > 0 || ![llength $chained])) || $rounds == 3} break
     incr rounds
     set places [cell_places]
     global_route -start_incremental
