@@ -442,12 +442,15 @@ set_case_analysis 0 $test_controls
 
 # Setup in the functional state only, because with the test controls free
 # the reset paths through the synchronizer bypass read about -5.8 ns. The
-# repair sizes and buffers, but removes no buffer: its own removal of
-# routed buffers (GRT-0228) and remove_buffers on its rebuffer chains
-# (GRT-0013) stopped the incremental global route. A trial with buffering
-# on route run 3's routed database ended clean (0 DRC, 0 antenna, 0
-# unrouted nets, 235 cells added).
-repair_timing -setup -setup_margin $setup_margin -max_passes 4 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+# repair only sizes. Its own removal of routed buffers (GRT-0228) and
+# remove_buffers on its rebuffer chains (GRT-0013) stopped the incremental
+# global route, so a chain that its buffering strings stays: in route
+# run 15 this stage added 164 rebuffer cells, five of them in series on the
+# worst path of the final layout (word_a[8] of the address map to
+# stored_lines[227] of the luma cache, -0.567 ns), and took the worst
+# slack from -0.922 to -0.822 ns while the total went from -135.8 to
+# -167.0 ns.
+repair_timing -setup -setup_margin $setup_margin -max_passes 4 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
 
 # Functional hold first, then the shift paths. With the test controls free
 # the false reset paths turn off the repair's guard on setup, so the
