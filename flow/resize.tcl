@@ -495,7 +495,15 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || [llength $slow
     if {$electrical_violations} {
         puts "resize: [buffer_violating_drivers sg13g2_buf_8] drivers of slew and capacitance violations buffered"
     }
-    if {[llength $slow_pins]} { buffer_slow_clock_pins sg13g2_buf_8 $slow_pins }
+    # A buffer beside a clock pin makes its register later, so the late
+    # registers are read again after it: in route run 15b the buffer on
+    # stored_job[147] of the chroma cache took it from under the target to
+    # 2.975 ns, the latest register, with no sizing after it.
+    if {[llength $slow_pins]} {
+        buffer_slow_clock_pins sg13g2_buf_8 $slow_pins
+        set late_clocks [late_clock_pins $late_clock_target]
+        puts [format "resize: %d register clock pins over %.3f ns after the clock-pin buffers" [llength $late_clocks] [expr {$late_clock_target * 1e9}]]
+    }
     if {[llength $long_drivers]} { buffer_long_wires sg13g2_buf_8 $long_drivers }
     if {[llength $early_ports]} { pad_early_ports $early_port_cells $early_ports $port_window $means }
     if {[llength $late_clocks]} {
