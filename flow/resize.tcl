@@ -101,6 +101,43 @@ proc slow_clock_pins {target} {
     }
     return $pins
 }
+# The driver of a slow pin, when it is a buffer, goes up one size at a time
+# first, which adds no stage to the register's clock. A buffer beside the
+# pin adds one: in route run 15b the one on stored_job[147] of the chroma
+# cache took that register to 2.975 ns, the latest of the design, with a
+# register spread of 1.865 ns against 1.8 ns, and the timing of this stage
+# read it under 2.89 ns after the buffer went in, since the new nets have no
+# route yet. A size that leaves the pin's slew no lower is taken back. The
+# pins still over their slew are returned.
+proc size_slow_clock_drivers {pins target} {
+    set larger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+    set left {}
+    foreach pin $pins {
+        set vertex [lindex [[get_pins $pin] vertices] 0]
+        set slew [$vertex slew rise max]
+        set driver [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getFirstOutput]
+        if {$driver ne "NULL"} {
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            while {$slew > $target && [dict exists $larger $master]} {
+                set size [dict get $larger $master]
+                replace_cell [get_cells [$inst getName]] $size
+                sta::worst_slack_cmd max
+                set sized [[lindex [[get_pins $pin] vertices] 0] slew rise max]
+                if {$sized >= $slew} {
+                    replace_cell [get_cells [$inst getName]] $master
+                    sta::worst_slack_cmd max
+                    break
+                }
+                puts [format "resize: %s to %s, clock pin %s slew %.3f ns" [$inst getName] $size $pin [expr {$sized * 1e9}]]
+                set master $size
+                set slew $sized
+            }
+        }
+        if {$slew > $target} { lappend left $pin }
+    }
+    return $left
+}
 proc buffer_slow_clock_pins {cell pins} {
     foreach pin $pins {
         set term [sta::sta_to_db_pin [get_pins $pin]]
@@ -495,14 +532,10 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || [llength $slow
     if {$electrical_violations} {
         puts "resize: [buffer_violating_drivers sg13g2_buf_8] drivers of slew and capacitance violations buffered"
     }
-    # A buffer beside a clock pin makes its register later, so the late
-    # registers are read again after it: in route run 15b the buffer on
-    # stored_job[147] of the chroma cache took it from under the target to
-    # 2.975 ns, the latest register, with no sizing after it.
     if {[llength $slow_pins]} {
-        buffer_slow_clock_pins sg13g2_buf_8 $slow_pins
-        set late_clocks [late_clock_pins $late_clock_target]
-        puts [format "resize: %d register clock pins over %.3f ns after the clock-pin buffers" [llength $late_clocks] [expr {$late_clock_target * 1e9}]]
+        set slow_pins [size_slow_clock_drivers $slow_pins $clock_pin_slew]
+        puts "resize: [llength $slow_pins] clock pins over their slew after sizing their drivers"
+        if {[llength $slow_pins]} { buffer_slow_clock_pins sg13g2_buf_8 $slow_pins }
     }
     if {[llength $long_drivers]} { buffer_long_wires sg13g2_buf_8 $long_drivers }
     if {[llength $early_ports]} { pad_early_ports $early_port_cells $early_ports $port_window $means }
