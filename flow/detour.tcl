@@ -89,6 +89,36 @@ set test_controls [get_ports {scan_en scan_mode}]
 # ---------------------------------------------------------------------------
 # Rounds
 # ---------------------------------------------------------------------------
+# Cells that a round neither adds nor resizes go back to their places
+# before the round's legalization. The electrical repair legalizes its
+# buffers as it puts them in, with every cell free to move: route run 15's
+# global-route stage moved 2,382 cells that it neither added nor resized,
+# 89 of them more than 20 um, and a trial of this stage on that database
+# moved 825, 21 of them more than 100 um; one, a buf_2 on the path from
+# read_slot[1] to ahead_plan[3] of the chroma reader, went 176 um from the
+# gate that drives it, and that path read -0.889 ns after the round.
+# legalize_repairs locks every cell whose cell and place are unchanged, so
+# those are put back first, in their orientation, and the new and resized
+# cells are legalized round them.
+proc cell_orients {} {
+    set orients {}
+    foreach inst [[ord::get_db_block] getInsts] { dict set orients [$inst getName] [$inst getOrient] }
+    return $orients
+}
+proc restore_untouched {places orients} {
+    set restored 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $places $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+        lassign [dict get $places $name] master location
+        if {$master ne [[$inst getMaster] getName] || $location eq [$inst getLocation]} continue
+        $inst setLocation {*}$location
+        $inst setOrient [dict get $orients $name]
+        incr restored
+    }
+    return $restored
+}
+
 set rounds 0
 while {1} {
     set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
@@ -97,6 +127,7 @@ while {1} {
     if {($violations == 0 && ($rounds > 0 || ![llength $chained])) || $rounds == 3} break
     incr rounds
     set places [cell_places]
+    set orients [cell_orients]
     global_route -start_incremental
     set buffered [buffer_violating_drivers sg13g2_buf_8]
     unset_case_analysis $test_controls
@@ -112,10 +143,11 @@ while {1} {
         repair_timing -hold -hold_margin $hold_margin -max_passes 2
         set_case_analysis 0 $test_controls
     }
+    set restored [restore_untouched $places $orients]
     legalize_repairs $places
     global_route -end_incremental -congestion_report_file $build/detour/congestion_$rounds.rpt
     estimate_parasitics -global_routing
-    detour_figures "round $rounds, $violations misses, $buffered drivers buffered"
+    detour_figures "round $rounds, $violations misses, $buffered drivers buffered, $restored cells put back"
 }
 
 # Antennas are repaired after detailed routing, so the count here only
