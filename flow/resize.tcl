@@ -101,14 +101,24 @@ proc slow_clock_pins {target} {
     }
     return $pins
 }
-# The driver of a slow pin, when it is a buffer, goes up one size at a time
-# first, which adds no stage to the register's clock. A buffer beside the
-# pin adds one: in route run 15b the one on stored_job[147] of the chroma
-# cache took that register to 2.975 ns, the latest of the design, with a
-# register spread of 1.865 ns against 1.8 ns, and the timing of this stage
-# read it under 2.89 ns after the buffer went in, since the new nets have no
-# route yet. A size that leaves the pin's slew no lower is taken back. The
-# pins still over their slew are returned.
+# The driver of a slow pin, when it is a buffer smaller than buf_16, goes up
+# one size at a time instead, which adds no stage to the register's clock.
+# A buffer beside the pin adds one: in route run 15b the one on
+# stored_job[147] of the chroma cache took that register to 2.975 ns, the
+# latest of the design, with a register spread of 1.865 ns against 1.8 ns,
+# and the timing of this stage read it under 2.89 ns after the buffer went
+# in, since the new nets have no route yet. A size that leaves the pin's
+# slew no lower is taken back, and the pins still over their slew are
+# returned. The sizing runs after every buffer of this stage is in:
+# insert_buffer after a resized clock buffer stopped with EST-0104
+# (inconsistent parasitics state) on route run 15's ECO database, as it
+# did after a dbInst swapMaster, and ran when nothing had been resized
+# (scratch sessions).
+proc sizable_clock_driver {pin} {
+    set driver [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    return [expr {[[[$driver getInst] getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}}]
+}
 proc size_slow_clock_drivers {pins target} {
     set larger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
     set left {}
@@ -532,11 +542,9 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || [llength $slow
     if {$electrical_violations} {
         puts "resize: [buffer_violating_drivers sg13g2_buf_8] drivers of slew and capacitance violations buffered"
     }
-    if {[llength $slow_pins]} {
-        set slow_pins [size_slow_clock_drivers $slow_pins $clock_pin_slew]
-        puts "resize: [llength $slow_pins] clock pins over their slew after sizing their drivers"
-        if {[llength $slow_pins]} { buffer_slow_clock_pins sg13g2_buf_8 $slow_pins }
-    }
+    set sized_pins [lmap pin $slow_pins {if {[sizable_clock_driver $pin]} { set pin } else continue}]
+    set buffered_pins [lmap pin $slow_pins {if {[sizable_clock_driver $pin]} continue else { set pin }}]
+    if {[llength $buffered_pins]} { buffer_slow_clock_pins sg13g2_buf_8 $buffered_pins }
     if {[llength $long_drivers]} { buffer_long_wires sg13g2_buf_8 $long_drivers }
     if {[llength $early_ports]} { pad_early_ports $early_port_cells $early_ports $port_window $means }
     if {[llength $late_clocks]} {
@@ -556,6 +564,10 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || [llength $slow
         unset_case_analysis $test_controls
         repair_timing -hold -hold_margin $hold_margin -max_passes 4
         set_case_analysis 0 $test_controls
+    }
+    if {[llength $sized_pins]} {
+        set left [size_slow_clock_drivers $sized_pins $clock_pin_slew]
+        puts "resize: [llength $sized_pins] slow clock pins, [llength $left] over their slew after sizing their drivers"
     }
     resize_figures repaired
     legalize_repairs $places
