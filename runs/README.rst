@@ -46,6 +46,9 @@ with an empty build folder, which stopped in the resize stage; its figures
 are those of the ECO stage on its extraction. Run 28 is route run 15b,
 the resize and later stages of commit a5cb99b on route run 15's ECO
 database in its build folder; its figures are those of its final stage.
+Run 29 is route run 16, ``make signoff`` in a fresh clone of commit
+7d38e1b with synthesis to the tree stage taken from route run 15's build
+folder; its figures are those of its final stage.
 n/r is not recorded.
 
 =====  ===========  ==============  ==========  =========  =====  ========  =====  ==========================  ============
@@ -102,6 +105,8 @@ Run    Stage        RTL commit      WNS (ns)    TNS (ns)   Hold   Overflow  DRC 
                                                                                                                record
 28     final        a5cb99b         -0.568      -9.464     +0.05  n/a       0      1.814 mm2, util. 53.66%     route run 15
                                                                                                                record
+29     final        7d38e1b         -0.051      -0.094     +0.06  0         0      1.784 mm2, util. 53.11%     route run 16
+                                                                                                               record
 =====  ===========  ==============  ==========  =========  =====  ========  =====  ==========================  ============
 
 Runs 1 and 2 used the working tree while the cache RTL was still being
@@ -117,6 +122,10 @@ synthesis at 4 and 6 columns*.
 3 Other records
 ===============
 
+- *Route run 16*: the run of this table's row 29, ``make signoff`` with
+  the routing-stage changes of commits 420a8c0 to 7d38e1b, and the
+  trials of those stages before it; ``route_r16.png`` is its final
+  layout.
 - *Route run 15*: the run of this table's row 27, stopped in the resize
   stage, with the tree-stage trials on the stitched database that decided
   commit 8269902, and of row 28 (route run 15b); ``route_r15.png`` is
