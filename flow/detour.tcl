@@ -79,18 +79,11 @@ proc detour_figures {label} {
 }
 detour_figures "from global route"
 
-# Margins of the global-route stage. Its wire-length limit is not applied
-# here: in route run 16 this stage's round buffered 334 long wires, among
-# them the nets that the chain removal had lengthened, and the legalizer put
-# some of the new buffers hundreds of microns off their wire in the full
-# rows south of the chroma banks (five in series on the path from
-# read_slot[1] of the chroma engine to A_MEN of u_bank_chroma0, -1.178 ns,
-# against -0.828 ns before the round). The same round with slew and
-# capacitance repair alone ended at -0.850/-10.124 ns on that global-route
-# database (scratch trial, 4 threads), against -1.178/-17.729 ns.
+# Margins and wire-length limit of the global-route stage
 set setup_margin 0.40
 set hold_margin  0.04
 set electrical_margin 20
+set max_wire_length 500
 set test_controls [get_ports {scan_en scan_mode}]
 
 # ---------------------------------------------------------------------------
@@ -130,8 +123,7 @@ set rounds 0
 while {1} {
     set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     # A database whose chains were removed gets one round in any case, so
-    # that the nets that the removal lengthened are repaired and its gates
-    # sized again.
+    # that its long wires are buffered and its gates sized again.
     if {($violations == 0 && ($rounds > 0 || ![llength $chained])) || $rounds == 3} break
     incr rounds
     set places [cell_places]
@@ -139,7 +131,7 @@ while {1} {
     global_route -start_incremental
     set buffered [buffer_violating_drivers sg13g2_buf_8]
     unset_case_analysis $test_controls
-    repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+    repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -max_wire_length $max_wire_length
     set_case_analysis 0 $test_controls
     # Sizing only, so that no new long net appears
     if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
