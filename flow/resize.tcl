@@ -208,7 +208,20 @@ proc buffer_long_wires {cell pins} {
 # than skew_room of setup slack, gets a delay cell of its own ahead of its
 # clock pin, as the ECO stage pads early registers, so that it captures
 # about 0.2 ns later. The hold repair that follows times the later clock.
+#
+# Where the data input is still inside the margin behind one delay cell,
+# a second goes in ahead of the first, and a third after that, so long as
+# the paths that the register starts keep skew_room and its clock stays
+# inside late_clock_target with skew_step more. Each is inserted, never
+# resized: a cell resized ahead of a later insert_buffer stopped the stage
+# with EST-0104 (see the clock drivers above). In route run 16 the luma tag
+# registers s1_tag[7] and s1_tag[8] got one cell each here and ended at
+# -0.051 and -0.042 ns on the final database, with 7.58 ns on their output
+# paths and clock arrivals of 1.85 ns (scratch session on that database,
+# with its extraction).
 set skew_cell sg13g2_dlygate4sd1_1
+set skew_pads 3
+set skew_step 0.25e-9
 set skew_room 1.0
 # The path ends are read to pin names first: a slack query updates the
 # timing and frees them, and the next path end then stopped the timer on
@@ -227,13 +240,22 @@ proc late_capture_pins {margin room} {
     }
     return $pins
 }
-proc pad_late_captures {cell pins} {
+proc pad_late_captures {cell pins margin room count step clock_limit} {
     foreach pin $pins {
-        set term [sta::sta_to_db_pin [get_pins $pin]]
-        lassign [[$term getInst] getLocation] x y
-        insert_buffer -buffer_cell $cell -net [[$term getNet] getName] -load_pins [list $pin] \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clock_skew_pad -net_name clock_skew_net
-        puts "resize: clock pin $pin padded for setup"
+        set inst [get_full_name [get_cells -of_objects [get_pins $pin]]]
+        for {set pads 0} {$pads < $count} {incr pads} {
+            sta::worst_slack_cmd max
+            if {$pads > 0 && ([get_property [get_pins $inst/D] slack_max] >= $margin
+                    || [get_property [get_pins $inst/Q] slack_max] < $room
+                    || [slow_clock_arrival [get_pins $pin]] + $step > $clock_limit)} break
+            set term [sta::sta_to_db_pin [get_pins $pin]]
+            lassign [[$term getInst] getLocation] x y
+            insert_buffer -buffer_cell $cell -net [[$term getNet] getName] -load_pins [list $pin] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clock_skew_pad -net_name clock_skew_net
+        }
+        sta::worst_slack_cmd max
+        puts [format "resize: clock pin %s padded for setup by %d delay cells, data slack %.3f ns, clock %.3f ns" $pin $pads \
+            [get_property [get_pins $inst/D] slack_max] [expr {[slow_clock_arrival [get_pins $pin]] * 1e9}]]
     }
 }
 
@@ -557,7 +579,7 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || [llength $slow
         repair_timing -setup -setup_margin $setup_margin -max_passes 4 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
     }
     set late_pins [late_capture_pins $setup_margin $skew_room]
-    if {[llength $late_pins]} { pad_late_captures $skew_cell $late_pins }
+    if {[llength $late_pins]} { pad_late_captures $skew_cell $late_pins $setup_margin $skew_room $skew_pads $skew_step $late_clock_target }
     # Functional hold first, then the shift paths, as in the ECO stage
     if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
         repair_timing -hold -hold_margin $hold_margin -max_passes 4
