@@ -306,13 +306,14 @@ or by arithmetic on the figures. The cases are listed below.
 ======  ==============================  ========  ==============================  ======================  ======
 ID      Failing case                    Severity  Fix                             Covered by              Status
 ======  ==============================  ========  ==============================  ======================  ======
-R6-1    The integration notes derived   medium    The notes give the measured     ``make bench-extra``,   fixed
-        that the full-load rate holds             tolerance, 48 cycles (361       ``window_load`` runs
-        up to about 75 ``axi_clk``                ns), and ``make bench-extra``   at 48 cycles (at most
-        cycles of read latency. The               runs both window_load streams   468.2 cycles a
-        window_load runs take 478.1 to            at 48 cycles.                   macroblock)
-        488.5 cycles a macroblock at
-        52 cycles, over 470.
+R6-1    The integration notes derived   medium    The notes promise the rate at   ``make bench-extra``,   fixed
+        that the full-load rate holds             40 cycles, the testbench's      ``window_load`` runs
+        up to about 75 ``axi_clk``                read latency. The two           at 48 cycles (at most
+        cycles of read latency. The               window_load streams at 48       468.2 cycles a
+        window_load runs take 478.1 to            cycles (at most 468.2) are a    macroblock)
+        488.5 cycles a macroblock at              measurement, not a tolerance.
+        52 cycles, over 470.                      ``make bench-extra`` runs both
+                                                  at 48 cycles.
 R6-2    The new outline plans 53.30%,   medium    Not changed. The die goal of    ``make                  open
         0.011 mm2 of cells below the              the locked limits allows no     check-utilization`` on
         53.5% ceiling of ``make                   4:3 die below 53.21%. R4-4 is   the first layout of

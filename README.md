@@ -132,7 +132,7 @@ each).
 
 ## Targets and results
 
-Each figure names the run that gave it. Runs are recorded in `runs/`. Route run 13 is the release build of release 2.0: `make signoff` (its own checks and sign-off run 13) in a fresh clone of commit 3d9d769 whose build folder started empty, and the release run on the same build (*Release 2.0: route run 13*). "This checkout" is the RTL of commit 8caf653 and later, in `signoff run --only lock,design,bench,coverage,mutants`, `make bench-extra` and the own checks that need no layout; it has no layout.
+Each figure names the run that gave it. Runs are recorded in `runs/`. Route run 13 is the release build of release 2.0: `make signoff` (its own checks and sign-off run 13) in a fresh clone of commit 3d9d769 whose build folder started empty, and the release run on the same build (*Release 2.0: route run 13*). "This checkout" is the RTL of commit 8caf653 and later, in `signoff run --only lock,design,bench,coverage,mutants`, `make bench-extra` and the own checks that need no layout. Route runs 15, 15b and 16 lay it out, and none of them is signed off (status above).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
