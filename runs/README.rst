@@ -49,6 +49,10 @@ database in its build folder; its figures are those of its final stage.
 Run 29 is route run 16, ``make signoff`` in a fresh clone of commit
 7d38e1b with synthesis to the tree stage taken from route run 15's build
 folder; its figures are those of its final stage.
+Run 30 is route run 17, ``make signoff`` in a fresh clone of commit
+5f7d8f4 on a copy of route run 16's build folder, which reran the resize
+stage and every later step; its figures are those of its final stage, and
+its ``signoff run`` printed SIGNOFF PASS.
 n/r is not recorded.
 
 =====  ===========  ==============  ==========  =========  =====  ========  =====  ==========================  ============
@@ -107,6 +111,8 @@ Run    Stage        RTL commit      WNS (ns)    TNS (ns)   Hold   Overflow  DRC 
                                                                                                                record
 29     final        7d38e1b         -0.051      -0.094     +0.06  0         0      1.784 mm2, util. 53.11%     route run 16
                                                                                                                record
+30     final        5f7d8f4         +0.093      0.000      +0.06  0         0      1.784 mm2, util. 53.12%     route run 17
+                                                                                                               record
 =====  ===========  ==============  ==========  =========  =====  ========  =====  ==========================  ============
 
 Runs 1 and 2 used the working tree while the cache RTL was still being
@@ -122,6 +128,9 @@ synthesis at 4 and 6 columns*.
 3 Other records
 ===============
 
+- *Route run 17*: the run of this table's row 30, ``make signoff`` with
+  the resize stage of commit 5f7d8f4, and its sign-off run 17 (SIGNOFF
+  PASS); ``route_r17.png`` is its final layout.
 - *Route run 16*: the run of this table's row 29, ``make signoff`` with
   the routing-stage changes of commits 420a8c0 to 7d38e1b, and the
   trials of those stages before it; ``route_r16.png`` is its final

@@ -25,14 +25,18 @@ interpolator. The tag RAMs lie below the banks on the west, the list RAMs in
 the south-west and the output RAMs in the south-east, with the cells shaded
 by density.
 
-**Status: the RTL of this checkout is not signed off. Its latest layout,
-route run 16 (`make signoff` of commit 7d38e1b), misses setup by 0.051 ns
-at the slow corner on two endpoints of the luma lookup (row
-`ardara_mc:slack` of `signoff/pending`), and its `signoff run` had not
-ended when this was written: 26 of its checks had passed, `slack` had failed, `frozen` and `rebuilt` were not applicable, and `drc`, `goals`, `record`, `levels` and `faults` were still running. It meets the flow's other four targets (hold +0.061 ns, port
-registers within 0.356 ns of their clock's mean, core insertion 2.747 ns,
-clock-pin slew 87.2 ps), `make clock-report` passes with a register
-spread of 1.647 ns, and `make check-utilization` passes at 53.11%.
+**Status: route run 17 (`make signoff` of commit 5f7d8f4, the RTL of this
+checkout) gets SIGNOFF PASS from the `signoff` command: sign-off run 17,
+with the pending list of commit de4684b, printed `SIGNOFF PASS ardara_mc:
+29 passed; not applicable: frozen, rebuilt, levels, faults, record`
+(*Route run 17*). It meets the flow's five targets (setup +0.093 ns, hold
++0.061 ns, port registers within 0.356 ns of their clock's mean, core
+insertion 2.747 ns, clock-pin slew 87.2 ps), `make clock-report` passes
+with a register spread of 1.647 ns, and `make check-utilization` passes at
+53.12%. Two of the project's own checks fail on it, as listed misses:
+`make clock-gates` (544 registers behind their unit gate alone, row
+`clock_gates`) and `make hit-latency` (8 cycles, row `hit_latency`). No
+release run (`signoff run --release`) has been made of it.
 Release 2.0 (commit 3d9d769, route run 13) is the latest layout on which
 the `signoff` command gives SIGNOFF PASS, and it is not signed off either,
 because two of the project's own checks fail on it: `make clock-gates`
@@ -73,10 +77,11 @@ of commit 7d38e1b, with synthesis to the tree stage taken from route run
 15's build folder, whose stage inputs are the same (*Route run 16*). It
 routed with no overflow and no DRC violation and ended at -0.051 ns of
 setup, with 29,000 um2 less standard-cell area than route run 15 at the
-global-route stage. Commit 284a97b, after the run, takes the 500 um
-wire-length limit out of the detour stage's rounds (-0.850 against
--1.178 ns in a trial of that stage on route run 16's global route); no
-layout has been built with it. The layout
+global-route stage. Route run 17 is the resize stage and every later step
+of commit 5f7d8f4, in a fresh clone on a copy of route run 16's build
+folder, whose stage inputs up to the ECO stage are the same by content
+hash: a late capture register gets up to three delay cells ahead of its
+clock pin, and setup ends at +0.093 ns (*Route run 17*). The layout
 figures in the table below are those of release 2.0, on the RTL of commit
 721ad93; the testbench, coverage and mutant figures are those of this
 checkout.
@@ -106,7 +111,7 @@ five closure targets, with 2.927 ns of insertion (specification, sections
 (specification, section 7.2) and drawn at 541 rows of 5722 sites, a die of
 2807.04 x 2105.46 um at 4:3 (1.3332), which plans 53.30% with the cells of
 this RTL. The placement of route run 14 passed `make check-floorplan` on it,
-and route run 16's final layout fills 53.11% of its core (`make
+and route run 17's final layout fills 53.12% of its core (`make
 check-utilization`).
 Release 2.0 and the earlier layouts lie on earlier outlines: route run 13
 on 538 rows of 5691 sites (52.82% in `make check-utilization`), route run
@@ -132,30 +137,30 @@ each).
 
 ## Targets and results
 
-Each figure names the run that gave it. Runs are recorded in `runs/`. Route run 13 is the release build of release 2.0: `make signoff` (its own checks and sign-off run 13) in a fresh clone of commit 3d9d769 whose build folder started empty, and the release run on the same build (*Release 2.0: route run 13*). "This checkout" is the RTL of commit 8caf653 and later, in `signoff run --only lock,design,bench,coverage,mutants`, `make bench-extra` and the own checks that need no layout. Route runs 15, 15b and 16 lay it out, and none of them is signed off (status above).
+Each figure names the run that gave it. Runs are recorded in `runs/`. Route run 13 is the release build of release 2.0: `make signoff` (its own checks and sign-off run 13) in a fresh clone of commit 3d9d769 whose build folder started empty, and the release run on the same build (*Release 2.0: route run 13*). "This checkout" is the RTL of commit 8caf653 and later, in `signoff run --only lock,design,bench,coverage,mutants`, `make bench-extra` and the own checks that need no layout. Route run 17 lays it out and is signed off by the `signoff` command (status above).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Bi-predicted 16x16 macroblock, all lines hit | at most 256 cycles | 178 cycles | bench `hit16`, release run, route run 13, and this checkout |
 | Full load, bi-predicted 8x8, one line in three missing | at most 470 cycles | 389.1 cycles (`workload`; 434.3 on route run 13); at most 431.8 with the misses in whole windows, at 4 and 6 columns, burst or interleaved read data, and 468.2 at 48 `axi_clk` cycles of read latency (`window_load` runs) | bench `workload` and `make bench-extra`, this checkout |
 | From a command's acceptance to its first reference word out of a data bank on a hit | at most 7 cycles | 7 with the first row in one line, 8 over two lines (miss, row `hit_latency` of `signoff/pending`) | `make hit-latency`, this checkout |
-| Core clock 115 MHz, slow corner, 5% OCV | slack at least 0 at sign-off | +0.129 ns setup (flow target +0.087 ns); -0.051 ns on route run 16 (miss, two endpoints) | release run, route run 13; final stage, route run 16 |
+| Core clock 115 MHz, slow corner, 5% OCV | slack at least 0 at sign-off | +0.129 ns setup (flow target +0.087 ns); +0.093 ns on route run 17, +0.0927 ns in sign-off run 17 | release run, route run 13; final stage and sign-off run 17, route run 17 |
 | Scan shift 25 MHz | slack at least 0 at sign-off | +17.864 ns setup | release run, route run 13 |
 | Hold, fast corner | slack at least 0 at sign-off | +0.034 ns, both modes (scan link into `u_chroma_interp.blend_previous[38]`; flow target +0.020 ns) | release run, route run 13 |
-| Core insertion delay | at most 3.0 ns, slow corner with derate | 2.961 ns (`u_ref_cache.u_luma.stage_data[42]`; flow target 2.95 ns, missed by 11 ps), register spread 1.703 ns against 1.8 ns; 2.747 ns and 1.647 ns on route run 16 | `make clock-report`, route runs 13 and 16 |
+| Core insertion delay | at most 3.0 ns, slow corner with derate | 2.961 ns (`u_ref_cache.u_luma.stage_data[42]`; flow target 2.95 ns, missed by 11 ps), register spread 1.703 ns against 1.8 ns; 2.747 ns and 1.647 ns on route run 17 | `make clock-report`, route runs 13 and 17 |
 | Clock-pin slew | at most 150 ps, typical corner | 100.9 ps worst in sign-off; 100 ps (`axi_clk`) and 101 ps (`core_clk`) in `make clock-report` | release run and `make clock-report`, route run 13 |
 | Port-register skew | within 0.5 ns of the mean, every corner | 0.332 ns (`store_luma_base64[316]`, late) at the slow corner; `axi_clk` 0.235 ns (flow target 0.45 ns) | release run, route run 13 |
 | Static IR drop | at most 2% at 1.25 times full load (1.6% at full load) | 0.64% on VDD and 0.56% on VSS at 1.25 times full load (`make ir-report`); 0.28% (VDD) and 0.25% (VSS) at full load in sign-off `ir` | `make ir-report` and release run, route run 13 |
 | Idle standard-cell power | at most 14% of full load | 2.2% (1.046 against 47.69 mW of cells, typical corner) | `make power-report`, route run 13 |
 | Partial load (480i) power | at most 35% of full load, macros included | 14.5% (8.05 against 55.36 mW; macro share from the SRAM Liberty models, an estimate) | `make power-report`, route run 13 |
-| Utilization | 53% | 52.82% (1.735 mm2 of cells and 1.200 mm2 of macros over 5.555 mm2 of core); 52.83% in sign-off `placement`; 53.11% on route run 16 (1.784 mm2 of cells over 5.617 mm2 of core) | `make check-utilization` and release run, route run 13; `make check-utilization`, route run 16 |
+| Utilization | 53% | 52.82% (1.735 mm2 of cells and 1.200 mm2 of macros over 5.555 mm2 of core); 52.83% in sign-off `placement`; 53.12% on route run 17 (1.784 mm2 of cells over 5.617 mm2 of core) | `make check-utilization` and release run, route run 13; `make check-utilization`, route run 17 |
 | Cells | corrected to 53,382 synthesized less buffers (specification, section 7.2) | 54,138 less buffers and ties, 81,344 placed (route run 13); 56,755 synthesized less buffers (this checkout) | release run, route run 13; `make synth`, this checkout |
 | Scan | 12 chains within 10% | 1,145 to 1,146 flops, 0.1% apart, one lockup latch | `make check-floorplan`, route run 13 |
 | Scan shift through every chain | every chain flushes | all 12 chains flush | `make scan-shift`, route run 13 final netlist |
 | Control outputs known after reset | none unknown | none unknown in 400 cycles | `make reset-x` (Icarus), route run 13 |
 | Coverage | 90% of lines and branches | 99.9% and 98.3% by the twelve runs alone (99.86% and 98.46% on route run 13) | sign-off `coverage`, this checkout |
 | Mutants | 85% of 30, 70% of 20 in control | 86.7% and 85% by the twelve runs alone, 86.7% and 90% with the extra bench (survivors 11, 13, 21, 27, 93, 106 and 108 of the twelve runs; the extra bench catches 106) | sign-off `mutants`, this checkout |
-| Every register behind a register-group gate below its unit gate | none behind the unit gate alone, synchronizers aside | 672 behind the unit gate alone (miss; 2,128 on route run 8b); 544 on route run 16 (miss) | `make clock-gates`, route runs 13 and 16 |
+| Every register behind a register-group gate below its unit gate | none behind the unit gate alone, synchronizers aside | 672 behind the unit gate alone (miss; 2,128 on route run 8b); 544 on route run 17 (miss) | `make clock-gates`, route runs 13 and 17 |
 | Macros deselected whenever idle | no SRAM selected in an idle window | none selected in 4,974 (idle) and 8,802 (partial) window cycles, 12 macros; no enable set at the 18 clock gates in the same windows | `make macro-idle`, route run 13 |
 | SRAM output capacitance | at most 64 fF (Liberty) | 61.51 fF worst, slow corner (sign-off `electrical`) | release run, route run 13 |
 
