@@ -229,8 +229,10 @@ at 4), and at 52 cycles 488.5. The rate is promised at a read latency of 40
 ``axi_clk`` cycles. Each further cycle adds about 5 core cycles a
 macroblock, so at 48 cycles other streams of this load, with their misses
 closer together than in the two ``window_load`` streams, can take more than
-470. Route run 17 lays that RTL out and gets SIGNOFF PASS from the
-``signoff`` command. The RTL of route run 13,
+470. Route run 17, the latest layout, lays that RTL out and gets SIGNOFF
+PASS from the ``signoff`` command; the block is not signed off, because
+the project's checks ``make clock-gates`` and ``make hit-latency`` fail on
+it as listed misses. The RTL of route run 13,
 that of commit 721ad93, takes 493.3 to 499.2 cycles a macroblock in the same
 runs at 4 columns, over the limit.
 

@@ -36,12 +36,11 @@ with a register spread of 1.647 ns, and `make check-utilization` passes at
 53.12%. Two of the project's own checks fail on it, as listed misses:
 `make clock-gates` (544 registers behind their unit gate alone, row
 `clock_gates`) and `make hit-latency` (8 cycles, row `hit_latency`). No
-release run (`signoff run --release`) has been made of it.
-Release 2.0 (commit 3d9d769, route run 13) is the latest layout on which
-the `signoff` command gives SIGNOFF PASS, and it is not signed off either,
-because two of the project's own checks fail on it: `make clock-gates`
-(672 registers behind their unit gate alone, row `clock_gates` of
-`signoff/pending`) and `make hit-latency` (row `hit_latency`).**
+release run (`signoff run --release`) has been made of it. The design is
+not signed off, because those two own checks fail. Release 2.0 (commit
+3d9d769, route run 13), the latest release, also gets SIGNOFF PASS and is
+not signed off for the same two misses (672 registers behind their unit
+gate alone; 8 cycles).**
 
 Since release 2.0 the RTL has three repairs, and the outline is redrawn for
 them. Commit b0c1e8e reads a luma row of a picture one macroblock wide from
@@ -137,7 +136,7 @@ each).
 
 ## Targets and results
 
-Each figure names the run that gave it. Runs are recorded in `runs/`. Route run 13 is the release build of release 2.0: `make signoff` (its own checks and sign-off run 13) in a fresh clone of commit 3d9d769 whose build folder started empty, and the release run on the same build (*Release 2.0: route run 13*). "This checkout" is the RTL of commit 8caf653 and later, in `signoff run --only lock,design,bench,coverage,mutants`, `make bench-extra` and the own checks that need no layout. Route run 17 lays it out and is signed off by the `signoff` command (status above).
+Each figure names the run that gave it. Runs are recorded in `runs/`. Route run 13 is the release build of release 2.0: `make signoff` (its own checks and sign-off run 13) in a fresh clone of commit 3d9d769 whose build folder started empty, and the release run on the same build (*Release 2.0: route run 13*). "This checkout" is the RTL of commit 8caf653 and later, in `signoff run --only lock,design,bench,coverage,mutants`, `make bench-extra` and the own checks that need no layout. Route run 17 lays it out and gets SIGNOFF PASS from the `signoff` command, but is not signed off (status above).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
