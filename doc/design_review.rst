@@ -221,9 +221,9 @@ R3-6    Figures of the first estimate   low       The figures are given on the  
 The outline was redrawn once from the final cell area (specification,
 section 7.2). The plan's own review of the redraw gave R4-1 to R4-4, whose
 fixes are in the floorplan stage and its check. The new floorplan and the
-figures of route run 11, its confirmation run, were then given to one
-reviewer who had not worked on it, with the requirements and the
-specification, which gave R5-1 to R5-7.
+figures of route run 11, its confirmation run, were then reviewed apart
+from the work on them, with only the requirements and the specification
+as inputs. That review gave R5-1 to R5-7.
 
 ======  ==============================  ========  ==============================  ======================  ======
 ID      Failing case                    Severity  Fix                             Covered by              Status
@@ -298,8 +298,8 @@ R5-7    The refused tree of route run   medium    The run record says that the  
 
 The three job slots of the reference cache and the outline redrawn for
 them (*Ardara-MC block specification*, sections 5.2 and 7.2) change the
-plan, so they were given to one reviewer who had not worked on them, with
-the requirements, the plan, the specification and the RTL. The reviewer
+plan, so they were reviewed apart from the work on them, with the
+requirements, the plan, the specification and the RTL as inputs. The review
 worked the cases through the RTL and showed each finding by a testbench run
 or by arithmetic on the figures. The cases are listed below.
 
@@ -340,11 +340,11 @@ R6-5    The trial synthesis that        low       The run record of the layout  
         53.89%.
 ======  ==============================  ========  ==============================  ======================  ======
 
-The reviewer found no hazard or deadlock in the three-slot RTL. Stress runs
+The review found no hazard or deadlock in the three-slot RTL. Stress runs
 with about 60 frame-store updates of stores in use, each right behind
 macroblocks of whole-window misses, with error partitions, slice changes
 and AXI resets, all passed. The hit latency over two lines stays a miss
-(row ``hit_latency`` of ``signoff/pending``). The reviewer suggested reading
+(row ``hit_latency`` of ``signoff/pending``). The review suggested reading
 the banks of the left line one cycle before those of the right line, which
 was not tried.
 
