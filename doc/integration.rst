@@ -16,23 +16,32 @@ at the ports is specified in the *Ardara-MC interface datasheet*, and the
 structure and floorplan in the *Ardara-MC block specification*.
 
 Measured figures are given with the run that produced them. They are from
-route run 13, the release build of release 2.0: ``make signoff`` in a fresh
-clone of commit 3d9d769 with an empty build folder, with the release run
-(``signoff run --release``) on the same build (*Release 2.0: route run 13*).
-The testbench figures are from that release run, on the RTL of commit
-721ad93. Route run 13 is identical by canonical dump to route run 12b, the
-resize and final stages of the same script on route run 12's ECO database.
-Route run 13 lies on the outline of 538 rows of 5691 sites (die 2792.16 x
-2094.12 um), and release 1.1, the release before it, on the RTL-freeze
-outline (die 2686.56 x 2014.74 um). None of their pin positions or taps is
-valid for this outline. The pins and taps in sections 2 and 9 are those
-that the floorplan and power-grid stages of route run 14 place on the
-current outline.
+route run 17, ``make signoff`` in a fresh clone of commit 5f7d8f4 on the RTL
+of commit 8caf653, and from its sign-off run 17 on the same build (*Route run
+17*). The build folder of route run 17 took every stage up to the ECO stage
+by content hash from route runs 15 and 16, whose stage inputs are the same,
+and the run built the resize stage and every later step. The testbench
+figures are from sign-off run 17. A release run on the same build
+(``signoff run --release``) printed SIGNOFF PASS and gives the same figures
+in every check that these notes cite. Release 3.0 (commit 331ef6e) is
+route run 18, the same flow built from an empty folder, and every stage of
+it, the GDS included, is identical to route run 17 by canonical dump
+(*Release 3.0: route run 18*), so these figures are those of release 3.0.
+The block is not signed off, because the project's checks ``make
+clock-gates`` and ``make hit-latency`` fail on it and stand as listed
+misses. Route run 17 lies on the current
+outline of 541 rows of 5722 sites. Release 2.0 (route run 13) lies on an
+earlier outline of 538 rows of 5691 sites (die 2792.16 x 2094.12 um), and
+release 1.1, the release before it, on the RTL-freeze outline (die 2686.56 x
+2014.74 um). None of their pin positions or taps is valid for this outline.
+The pins and taps in sections 2 and 9 are read from the final layout of
+route run 17, and they are those that the floorplan and power-grid stages of
+route run 14 placed on the same outline.
 
 2 Pins
 ======
 
-The signal pins are listed below by edge, as the placement of route run 14
+The signal pins are listed below by edge, as the final layout of route run 17
 holds them on the current outline (*Ardara-MC block specification*, section
 7.6). A position is the range of pin centres along the edge.
 
@@ -75,17 +84,17 @@ at 7.0 ns with ``set_max_delay``, and hold is not checked on them.
 ``pred_last``.
 
 The budgets hold only where the port registers are clocked near the mean
-arrival. Sign-off allows them 0.5 ns from it. Route run 13 meets that bound
-on both clocks at every corner. The worst ``core_clk`` port register,
-``u_list_builder.u_stores.store_luma_base64[316]``, lies 0.332 ns after the
-mean at the slow corner, 168 ps inside the bound, as listed below. Route run
-12 gives the same figures to the picosecond.
+arrival. Sign-off allows them 0.5 ns from it. Route run 17 meets that bound
+on both clocks at every corner in sign-off run 17. The worst ``core_clk``
+port register, ``u_cmd_in.ready_q``, lies 0.356 ns before the mean at the
+slow corner, 144 ps inside the bound, as listed below. The release run on
+route run 17 gives the same figures.
 
 ==============================  ==========  ==========  ================================
 Port-register skew, slow        core_clk    axi_clk     Run
 ==============================  ==========  ==========  ================================
-Worst distance from the mean    0.332 ns    0.235 ns    route run 13, sign-off ``clocks``
-Port registers over 0.5 ns      0 of 299    0 of 107    route run 13, sign-off ``clocks``
+Worst distance from the mean    0.356 ns    0.287 ns    sign-off run 17, ``clocks``
+Port registers over 0.5 ns      0 of 299    0 of 107    sign-off run 17, ``clocks``
 ==============================  ==========  ==========  ================================
 
 4 Clocks
@@ -114,27 +123,28 @@ database. Because the port budgets are counted from the mean arrival, the
 chip tree must balance that mean against the registers of the blocks at the
 other end of each interface. The core insertion delay must be at most 3.0 ns
 at the slow corner, the same limit as the decoder's other blocks. Route run
-13 meets it with 2.961 ns. Route run 12, on the same outline, read 3.069 ns
-and missed it, because its resize stage sized none of its late registers
-(*Route run 12*, section 4). The tree of route run 13 is listed below.
+17 meets it with 2.747 ns. Route run 12, on the outline of release 2.0, read
+3.069 ns and missed it, because its resize stage sized none of its late
+registers (*Route run 12*, section 4). The tree of route run 17 is listed
+below.
 
 =========  ======  ========  ========  ========  =============
 Clock      Corner  Latest    Mean      Earliest  Run
 =========  ======  ========  ========  ========  =============
-core_clk   slow    2.961 ns  2.007 ns  1.232 ns  route run 13
-core_clk   typ     1.935 ns  1.286 ns  0.791 ns  route run 13
-core_clk   fast    1.339 ns  0.872 ns  0.538 ns  route run 13
-axi_clk    slow    2.781 ns  1.877 ns  1.188 ns  route run 13
-axi_clk    typ     1.789 ns  1.203 ns  0.758 ns  route run 13
-axi_clk    fast    1.221 ns  0.816 ns  0.510 ns  route run 13
+core_clk   slow    2.747 ns  1.971 ns  1.100 ns  route run 17
+core_clk   typ     1.762 ns  1.266 ns  0.689 ns  route run 17
+core_clk   fast    1.216 ns  0.861 ns  0.457 ns  route run 17
+axi_clk    slow    2.555 ns  1.801 ns  1.066 ns  route run 17
+axi_clk    typ     1.643 ns  1.155 ns  0.692 ns  route run 17
+axi_clk    fast    1.122 ns  0.785 ns  0.475 ns  route run 17
 =========  ======  ========  ========  ========  =============
 
-The latest ``core_clk`` register is the luma ``stage_data[42]`` register of
-``ref_cache``, and the latest ``axi_clk`` register is in the beat gather of
-``axi_reader``, ahead of the fill FIFO. The clock-pin slew at the typical
-corner is at most 100 ps on ``axi_clk`` and 101 ps on ``core_clk`` in the same
-run, against 150 ps, and the ``clocks`` check of sign-off on route run 13
-found 100.9 ps at worst.
+At the slow corner the latest ``core_clk`` register is ``write_weights[24]``
+of ``list_builder``, and the latest ``axi_clk`` register is in the beat
+gather of ``axi_reader``, ahead of the fill FIFO. The clock-pin slew at the
+typical corner is at most 85 ps on ``axi_clk`` and 87 ps on ``core_clk`` in
+the same run, against 150 ps, and the ``clocks`` check of sign-off run 17
+found 87.2 ps at worst.
 
 5 Resets
 ========
@@ -212,8 +222,8 @@ of a window come together and the luma miss queue holds 8 lines: each
 ==============================  ==============================  ====================================
 Figure, ``workload`` run        Value                           Run
 ==============================  ==============================  ====================================
-Core cycles a macroblock        434.3 (limit 470)               route run 13, sign-off ``bench``
-Bursts a macroblock             42.33 luma, 22.82 chroma        route run 13, sign-off ``bench``
+Core cycles a macroblock        389.1 (limit 470)               sign-off run 17, ``bench``
+Bursts a macroblock             42.33 luma, 22.82 chroma        sign-off run 17, ``bench``
 Read latency of the testbench   40 ``axi_clk`` cycles           testbench setting
 ==============================  ==============================  ====================================
 
@@ -232,9 +242,9 @@ closer together than in the two ``window_load`` streams, can take more than
 470. Route run 17, the latest layout, lays that RTL out and gets SIGNOFF
 PASS from the ``signoff`` command; the block is not signed off, because
 the project's checks ``make clock-gates`` and ``make hit-latency`` fail on
-it as listed misses. The RTL of route run 13,
-that of commit 721ad93, takes 493.3 to 499.2 cycles a macroblock in the same
-runs at 4 columns, over the limit.
+it as listed misses. The RTL of release 2.0 (route run 13), that of commit
+721ad93, takes 493.3 to 499.2 cycles a macroblock in the same runs at 4
+columns, over the limit.
 
 The block keeps no coherence with other masters. A picture must be in memory
 before the first command that refers to it. A frame store's memory may be
@@ -292,38 +302,39 @@ Signal                Function                                            In fun
 ====================  ==================================================  ========================
 
 The block has full scan in 12 chains, from ``scan_in[i]`` to ``scan_out[i]``.
-The chains of route run 13, stitched from a clean checkout on the fixed
-outline, hold 13,746 flops, as listed below (*Ardara-MC block specification*,
-section 6.3).
+The chains of route run 17, stitched in route run 15 from an empty build
+folder on the current outline, hold 14,282 flops, as listed below
+(*Ardara-MC block specification*, section 6.3).
 
 ========  ==================  ==================  ==============
 Chains    Input domain        Output domain       Length (flops)
 ========  ==================  ==================  ==============
-0 to 5    ``core_clk``        ``core_clk``        1,146
-6 to 9    ``core_clk``        ``core_clk``        1,145
-10        ``core_clk`` (721)  ``axi_clk`` (424)   1,145
-11        ``axi_clk``         ``axi_clk``         1,145
+0 and 1   ``core_clk``        ``core_clk``        1,191
+2 to 9    ``core_clk``        ``core_clk``        1,190
+10        ``core_clk`` (811)  ``axi_clk`` (379)   1,190
+11        ``axi_clk``         ``axi_clk``         1,190
 ========  ==================  ==================  ==============
 
 Chain 10 passes from ``core_clk`` to ``axi_clk`` through the lockup latch
 ``scan_lockup_10`` inside the block. The chip must not join a chain to a chain
-of another domain or block without a lockup latch. On route run 13 every chain
-flushed in ``make scan-shift`` on the final netlist, and the sign-off run of
-route run 13 timed ``shift`` with +17.864 ns of setup slack at the slow corner.
+of another domain or block without a lockup latch. On route run 17 every chain
+flushed in ``make scan-shift`` on the final netlist, and the ``slack`` check
+of sign-off run 17 timed ``shift`` with +17.865 ns of setup slack at the slow
+corner.
 
 9 Power
 =======
 
 The block has one supply, VDD and VSS. Its grid uses Metal5 horizontal,
 TopMetal1 vertical and TopMetal2 horizontal straps, and its signals use Metal1
-to Metal5. In the abstract of route run 13 each supply pin has shapes on
+to Metal5. In the abstract of route run 17 each supply pin has shapes on
 Metal1, Metal5, TopMetal1 and TopMetal2, of which 29 are on TopMetal2 (27
 straps across the die and a 10 um ring segment on the north and on the south
 edge). The chip grid must connect to each rail at the six TopMetal2 taps
 listed below, three on each ring segment, because the IR analysis feeds the
 block there. The taps lie at one sixth, one half and five sixths of the die
-width. Their positions are those that the power-grid stage writes for the
-current outline (route run 14).
+width. Their positions are those that the power-grid stage of route run 17
+wrote, the same as on route run 14.
 
 ======  ======  ==========  ================================
 Rail    Edge    y (um)      x (um)
@@ -343,33 +354,33 @@ on the PDK's Liberty models of the SRAMs, so these drops are estimates.
 ===================================================  =====================  ============================
 Condition                                            Worst drop             Run
 ===================================================  =====================  ============================
-1.25 times full load (57.46 mW), slow corner         VDD 0.64%, VSS 0.56%   route run 13 (``make
+1.25 times full load (66.96 mW), slow corner         VDD 0.64%, VSS 0.62%   route run 17 (``make
                                                                             ir-report``)
-Full load (56.04 mW), typical corner                 VDD 0.28%, VSS 0.25%   route run 13, sign-off
-                                                                            ``ir``
+Full load (65.29 mW), typical corner                 VDD 0.28%, VSS 0.27%   sign-off run 17, ``ir``
 ===================================================  =====================  ============================
 
-On route run 13 the worst VDD pin and the worst VSS pin both lie in the
-central gap between the bank columns, just north of luma row B, at (1410.2,
-1205.8) um and (1366.6, 1202.0) um on its own die (``make ir-report``). The
-run records hold a picture of the drop of both rails over the die on route
-run 13, drawn by ``make ir-map``.
+On route run 17 the worst VDD pin lies in the central gap between the bank
+columns, just north of luma row B, at (1419.1, 1205.8) um, and the worst VSS
+pin lies in the same gap beside luma row B, at (1379.8, 1163.8) um (``make
+ir-report``). The run records hold a picture of the drop of both rails over
+the die on route run 18, release 3.0, drawn by ``make ir-map``.
 
 The power of the block from testbench activity is listed below, at the typical
-corner (1.20 V, 25 C) on route run 13 (``make power-report``). The macro column
+corner (1.20 V, 25 C) on route run 17 (``make power-report``). The macro column
 and the totals that include it are estimates on the SRAM Liberty models.
 
 ===========================  ========  ===============  ========  =====================================
 Condition, testbench run     Block     Standard cells   Macros    Ratio against full load (limit)
 ===========================  ========  ===============  ========  =====================================
-Full load, ``workload``      55.36 mW  47.69 mW         7.66 mW
-Partial load 480i,           8.05 mW   7.90 mW          0.15 mW   block 14.5% (35%)
+Full load, ``workload``      64.60 mW  55.25 mW         9.35 mW
+Partial load 480i,           8.65 mW   8.50 mW          0.15 mW   block 13.4% (35%)
 ``partial``
-Idle, ``idle``               1.05 mW   1.05 mW          0.003 mW  standard cells 2.2% (14%)
+Idle, ``idle``               1.29 mW   1.28 mW          0.003 mW  standard cells 2.3% (14%)
 ===========================  ========  ===============  ========  =====================================
 
-The clock tree takes 20.87 mW of the full-load figure. The ``power`` check of
-the release run of route run 13 gives 56.04 mW for the same run and corner.
+The clock tree takes 24.66 mW of the full-load figure. The ``power`` check of
+sign-off run 17 gives 65.29 mW for the same run and corner, and so does that
+of the release run on route run 17.
 
 The block has no power gating. Its idle power rests on the clock gates and on
 deselecting every macro when it is not accessed.
@@ -404,7 +415,7 @@ with several corners loaded carries the slow clock-to-output delays into the
 fast view, which would hide hold at the receiving registers. On route run 3
 a fast view written with both corners loaded carried up to 4.75 ns against
 1.97 ns flat (*Hand-off views of route run 3*, section 2). No such view was
-written on route run 13. ``flow/views.tcl`` stops when the session has loaded
+written on route run 17. ``flow/views.tcl`` stops when the session has loaded
 more than one corner.
 
 The models are read as follows:
@@ -429,26 +440,26 @@ at the same corner. The target fails on a difference over 10 ps, a fifth of
 the 50 ps hold uncertainty, and on a missing view, pin, supply pin or
 obstruction layer. ``make handoff-fault`` must then see the check fail on a
 fast view with one clock-to-output arc scaled and on an abstract with one pin
-removed. The model's worst figures over the ports of each clock on route run 13
+removed. The model's worst figures over the ports of each clock on route run 17
 are listed below (``make handoff-check``).
 
 ======  ========  ========  ========  ===============  ===============  =================
 Corner  Clock     Setup     Hold      Clock to output  Clock to output  Largest offset
                                       max              min              against flat
 ======  ========  ========  ========  ===============  ===============  =================
-slow    core_clk  2.755 ns  1.438 ns  3.755 ns         2.300 ns         -1.8 ps
-slow    axi_clk   1.560 ns  1.374 ns  4.083 ns         2.334 ns         -1.3 ps
-typ     core_clk  1.701 ns  0.964 ns  2.355 ns         1.447 ns         -1.8 ps
-typ     axi_clk   1.007 ns  0.934 ns  2.595 ns         1.456 ns         -1.2 ps
-fast    core_clk  1.095 ns  0.686 ns  1.563 ns         0.975 ns         -1.7 ps
-fast    axi_clk   0.681 ns  0.677 ns  1.745 ns         0.960 ns         -1.5 ps
+slow    core_clk  2.553 ns  1.512 ns  4.300 ns         2.295 ns         -2.2 ps
+slow    axi_clk   1.694 ns  1.348 ns  4.939 ns         2.224 ns         -2.9 ps
+typ     core_clk  1.615 ns  0.981 ns  2.684 ns         1.468 ns         -1.8 ps
+typ     axi_clk   1.067 ns  0.911 ns  3.101 ns         1.399 ns         -0.9 ps
+fast    core_clk  1.116 ns  0.687 ns  1.774 ns         0.993 ns         -1.6 ps
+fast    axi_clk   0.718 ns  0.650 ns  2.058 ns         0.928 ns         -0.8 ps
 ======  ========  ========  ========  ===============  ===============  =================
 
 The check passed with no problem. The fault test failed on both damaged views
 as it must, with 2 problems on the scaled fast view (``pred_valid`` off by
-+334.9 ps) and 1 on the abstract without ``cmd_valid``. The largest offset is
-1.8 ps, on ``core_clk`` at the slow and typical corners.
-The GDS is checked only for presence.
++333.0 ps) and 1 on the abstract without ``cmd_valid``. The largest offset is
+2.9 ps, on the ``axi_clk`` clock-to-output at the slow corner. The GDS is
+checked only for presence.
 
 The chip shifts its scan chains through the block's ``scan_in`` and
 ``scan_out`` ports, and in ``func`` the case analysis on ``scan_en`` leaves
@@ -460,20 +471,20 @@ by the same script with the shift SDC, again one corner in each OpenROAD
 session. The shift session of a corner reads the SPEF that the functional
 session of that corner wrote. The check compares them with the flat analysis
 in ``shift`` as above. Their worst figures over the ports of each clock on
-route run 13 are listed below (``make handoff-check``).
+route run 17 are listed below (``make handoff-check``).
 
 ======  ========  ========  ========  ===============  ===============  =================
 Corner  Clock     Setup     Hold      Clock to output  Clock to output  Largest offset
                                       max              min              against flat
 ======  ========  ========  ========  ===============  ===============  =================
-slow    core_clk  3.694 ns  1.438 ns  3.755 ns         2.300 ns         -1.8 ps
-slow    axi_clk   2.534 ns  1.374 ns  4.083 ns         2.334 ns         -1.3 ps
-fast    core_clk  2.034 ns  0.686 ns  1.563 ns         0.975 ns         -1.7 ps
-fast    axi_clk   1.655 ns  0.677 ns  1.745 ns         0.960 ns         -1.5 ps
+slow    core_clk  3.492 ns  1.512 ns  4.300 ns         2.295 ns         -2.2 ps
+slow    axi_clk   2.668 ns  1.348 ns  4.938 ns         2.224 ns         -2.9 ps
+fast    core_clk  2.055 ns  0.687 ns  1.774 ns         0.993 ns         -1.6 ps
+fast    axi_clk   1.692 ns  0.650 ns  2.058 ns         0.928 ns         -0.8 ps
 ======  ========  ========  ========  ===============  ===============  =================
 
-The clock-to-output and hold figures are those of ``func``, because the same
-tree reaches the same port registers in both modes.
+The clock-to-output and hold figures are those of ``func`` within 1 ps,
+because the same tree reaches the same port registers in both modes.
 
 11 Hand-off constraints
 =======================
@@ -496,19 +507,19 @@ Each answer is a reference pin, for example
 ``-clock core_clk -reference_pin [get_pins {...}]``. The timer counts the
 budgets of that clock from the clock arrival at that register, at whatever
 corner it times. A plain number could serve only one corner, since the mean
-arrival of ``core_clk`` is 2.007 ns at the slow corner and 0.872 ns at the
-fast corner. The pin is the register nearest the mean at both corners
-together. The header also lists the mean and the pin's arrival at each corner
-as numbers. The reference pins of route run 13 are listed below (final
-database SHA-256 ``f654c39f...44d29a02``).
+arrival of ``core_clk`` on route run 17 is 1.971 ns at the slow corner and
+0.861 ns at the fast corner. The pin is the register nearest the mean at both
+corners together. The header also lists the mean and the pin's arrival at
+each corner as numbers. The reference pins of route run 17 are listed below
+(final database SHA-256 ``b5131ba4...662a689b``).
 
 =========  ======  ============  ===========  ==============================================================
 Clock      Corner  Mean arrival  Pin arrival  Reference pin
 =========  ======  ============  ===========  ==============================================================
-core_clk   slow    2.007 ns      2.006 ns     ``u_luma_align.aligned_samples[57]_reg/CLK``
-core_clk   fast    0.872 ns      0.873 ns     same
-axi_clk    slow    1.877 ns      1.876 ns     ``u_axi_reader.u_gather.held[0][185]_reg/CLK``
-axi_clk    fast    0.816 ns      0.818 ns     same
+core_clk   slow    1.971 ns      1.970 ns     ``u_weight_pred.u_luma.strip_buffer[32]_reg/CLK``
+core_clk   fast    0.861 ns      0.861 ns     same
+axi_clk    slow    1.801 ns      1.793 ns     ``u_axi_reader.fill_storage[453]_reg/CLK``
+axi_clk    fast    0.785 ns      0.791 ns     same
 =========  ======  ============  ===========  ==============================================================
 
 The copies are read with the block's netlist, the Liberty files of the
@@ -545,26 +556,26 @@ register nearest the mean at each corner in a session of its own, while the
 copy keeps one pin for both corners. ``make handoff-fault`` must see the check
 fail on a copy with the prediction output budget at 4.4 ns instead of 4.3 ns
 and on a copy that sources the sign-off procedures and calls
-``at_mean_arrival`` again. The results on route run 13 are listed below.
+``at_mean_arrival`` again. The results on route run 17 are listed below.
 
 ======  ======  ===================  ===================  ===============  ===============
 Mode    Corner  Worst setup (ns),    Worst hold (ns),     Largest port     Largest port
                 sign-off / hand-off  sign-off / hand-off  offset, setup    offset, hold
 ======  ======  ===================  ===================  ===============  ===============
-func    slow    0.129 / 0.129        0.204 / 0.204        +1.2 ps          +1.1 ps
-func    typ     1.867 / 1.866        0.138 / 0.138        +0.9 ps          -0.8 ps
-func    fast    2.593 / 2.590        0.034 / 0.034        -3.1 ps          -2.8 ps
-shift   slow    17.864 / 17.864      0.204 / 0.204        -1.2 ps          +1.1 ps
-shift   typ     18.238 / 18.238      0.138 / 0.138        +0.9 ps          -0.8 ps
-shift   fast    18.447 / 18.447      0.034 / 0.034        -3.1 ps          -2.8 ps
+func    slow    0.093 / 0.093        0.176 / 0.176        -8.6 ps          +7.8 ps
+func    typ     1.857 / 1.852        0.122 / 0.122        -4.5 ps          -4.1 ps
+func    fast    2.588 / 2.581        0.061 / 0.061        -6.7 ps          -6.1 ps
+shift   slow    17.865 / 17.865      0.176 / 0.176        -8.6 ps          +7.8 ps
+shift   typ     18.250 / 18.250      0.122 / 0.122        +4.5 ps          -4.1 ps
+shift   fast    18.456 / 18.456      0.061 / 0.061        -6.7 ps          -6.1 ps
 ======  ======  ===================  ===================  ===============  ===============
 
-The check passed with no problem. The largest port offset is 3.1 ps, at the
-fast corner, where the worst ``func`` setup path also starts at a port
-(``axi_arready``) and moves with it. Port slack is
-compared at the ports that reach a check, 229 for setup and 227 for hold in
-``func`` and 227 for both in ``shift``. The other ports reach none with
-either SDC. The fault test failed as it must, with 105 problems on the copy
-with the changed budget (every prediction output off by about -101 ps at the
-slow corner) and 4 on the copy that calls the procedure, whose timing still
-agreed within 3.1 ps.
+The check passed with no problem. The largest port offset is 8.6 ps, in port
+setup at the slow corner in both modes. At the typical and fast corners the
+worst ``func`` setup path starts at a port (``axi_arready``) and moves with
+it. Port slack is compared at the ports that reach a check, 229 for setup
+and 227 for hold in ``func`` and 227 for both in ``shift``. The other ports
+reach none with either SDC. The fault test failed as it must, with 105
+problems on the copy with the changed budget (every prediction output off by
+about -100 ps at the slow corner) and 4 on the copy that calls the
+procedure, whose timing still agreed within 8.6 ps.
