@@ -53,6 +53,10 @@ Run 30 is route run 17, ``make signoff`` in a fresh clone of commit
 5f7d8f4 on a copy of route run 16's build folder, which reran the resize
 stage and every later step; its figures are those of its final stage, and
 its ``signoff run`` printed SIGNOFF PASS.
+Run 31 is route run 18, the release build of release 3.0, ``make signoff``
+in a fresh clone of commit 331ef6e with an empty build folder, identical
+to route run 17 by canonical dump at every stage; its figures are those of
+its final stage.
 n/r is not recorded.
 
 =====  ===========  ==============  ==========  =========  =====  ========  =====  ==========================  ============
@@ -113,6 +117,8 @@ Run    Stage        RTL commit      WNS (ns)    TNS (ns)   Hold   Overflow  DRC 
                                                                                                                record
 30     final        5f7d8f4         +0.093      0.000      +0.06  0         0      1.784 mm2, util. 53.12%     route run 17
                                                                                                                record
+31     final        331ef6e         +0.093      0.000      +0.06  0         0      1.784 mm2, util. 53.12%     release 3.0
+                                                                                                               record
 =====  ===========  ==============  ==========  =========  =====  ========  =====  ==========================  ============
 
 Runs 1 and 2 used the working tree while the cache RTL was still being
@@ -128,6 +134,11 @@ synthesis at 4 and 6 columns*.
 3 Other records
 ===============
 
+- *Release 3.0: route run 18*: the run of this table's row 31, its ``make
+  signoff``, its release run and the release run on route run 17, with
+  the comparison of its stages with route run 17; ``release_r18.png`` is
+  its layout and ``ir_r18.png`` its static IR drop at 1.25 times full
+  load.
 - *Route run 17*: the run of this table's row 30, ``make signoff`` with
   the resize stage of commit 5f7d8f4, and its sign-off run 17 (SIGNOFF
   PASS); ``route_r17.png`` is its final layout.

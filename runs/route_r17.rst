@@ -128,7 +128,9 @@ run (``signoff run --release``) was made.
 ======
 
 - The listed misses ``hit_latency`` and ``clock_gates``.
-- No release run of this layout.
+- No release run of this layout in this run. A later release run on a
+  copy of its build printed SIGNOFF PASS (*Release 3.0: route run 18*,
+  section 3).
 - Synthesis to the ECO stage were not rebuilt in this run: they come by
   copy from route runs 15 and 16, whose stage inputs are the same by
   content hash; route run 15 was built from an empty folder.

@@ -16,115 +16,70 @@ brings it to 53,918 (route run 3), and the register-group gates of commit
 721ad93 to 54,152 (route run 9), where sign-off counts 54,138 cells less
 buffers and ties.
 
-![Routed layout of route run 13, release 2.0](runs/release_r13.png)
+![Routed layout of route run 18, release 3.0](runs/release_r18.png)
 
-The picture shows route run 13, the layout of release 2.0: the six data
+The picture shows route run 18, the layout of release 3.0: the six data
 banks in the north, with the chroma channel below the chroma row and the
 wider luma channel between luma rows A and B, each filled by its aligner and
 interpolator. The tag RAMs lie below the banks on the west, the list RAMs in
 the south-west and the output RAMs in the south-east, with the cells shaded
 by density.
 
-**Status: route run 17 (`make signoff` of commit 5f7d8f4, the RTL of this
-checkout) gets SIGNOFF PASS from the `signoff` command: sign-off run 17,
-with the pending list of commit de4684b, printed `SIGNOFF PASS ardara_mc:
-29 passed; not applicable: frozen, rebuilt, levels, faults, record`
-(*Route run 17*). It meets the flow's five targets (setup +0.093 ns, hold
-+0.061 ns, port registers within 0.356 ns of their clock's mean, core
-insertion 2.747 ns, clock-pin slew 87.2 ps), `make clock-report` passes
-with a register spread of 1.647 ns, and `make check-utilization` passes at
-53.12%. Two of the project's own checks fail on it, as listed misses:
-`make clock-gates` (544 registers behind their unit gate alone, row
-`clock_gates`) and `make hit-latency` (8 cycles, row `hit_latency`). No
-release run (`signoff run --release`) has been made of it. The design is
-not signed off, because those two own checks fail. Release 2.0 (commit
-3d9d769, route run 13), the latest release, also gets SIGNOFF PASS and is
-not signed off for the same two misses (672 registers behind their unit
-gate alone; 8 cycles).**
+**Status: release 3.0 (commit 331ef6e, route run 18) gets SIGNOFF PASS from
+the `signoff` command and is not signed off. Two of the project's own
+checks fail on it as listed misses: `make clock-gates` (544 registers
+behind their unit gate alone, row `clock_gates` of `signoff/pending`) and
+`make hit-latency` (8 cycles when row 0 of the first strip spans two cache
+lines, against at most 7, row `hit_latency`). Release 2.0 (commit 3d9d769,
+route run 13), on an earlier outline, also got SIGNOFF PASS and is not
+signed off for the same two misses.**
 
-Since release 2.0 the RTL has three repairs, and the outline is redrawn for
+Route run 18 is `make signoff` in a fresh clone of commit 331ef6e with an
+empty build folder, and the release run is `signoff run --release -j 4` on
+the same build (*Release 3.0: route run 18*). The release run printed `SIGNOFF PASS ardara_mc:
+30 passed; not applicable: frozen, rebuilt, levels, faults`, with `lock`
+and `record` among the passed checks and the 590 main rules of the DRC deck. Every stage
+of route run 18, from synthesis to the GDS, is identical by canonical dump
+to route run 17 (*Route run 17*), whose `signoff run` printed SIGNOFF
+PASS with all 862 rules of the DRC deck. The final layout meets the
+flow's five closure targets (specification, section 9.8): setup +0.093 ns,
+hold +0.061 ns, port registers within 0.356 ns of their clock's mean, core
+insertion 2.747 ns and clock-pin slew 87.2 ps. The design is one flat
+level, so the flat timing of `signoff run` is the main timing run; no
+partition or separate flat-timing step exists.
+
+Since release 2.0 the RTL has two repairs, and the outline is redrawn for
 them. Commit b0c1e8e reads a luma row of a picture one macroblock wide from
 beat 0 with every bank at the limit, where the strip plan had underflowed
 (testbench run `narrow`). Commit 8caf653 gives the reference cache three job
 slots of lookahead, which keeps the read port busy when the misses of a
 partition come in whole new windows (testbench runs `window_load_*`), and
 takes the plane base of a miss from the frame-store table when it is sent.
-The hit-latency harness counts from the macroblock header, as the
-requirement does. The three-slot RTL adds 3.0% to the synthesized cells, so
-commit 973b6e3 redraws the outline (below). Route run 14, `make signoff` in
-a fresh clone of commit 9630335, stopped at the tree stage, which refused a
-tree of 3.063 ns against its ceiling of 2.77 ns (*Route run 14*). Commit
-8269902 changes how the tree stage clones group gates and draws the trees
-below them (specification, section 9.4). Route run 15, `make signoff` in a
-fresh clone of that commit with an empty build folder, built a tree of
-2.665 ns, routed with no overflow and no DRC violation, and left setup at
--0.822 ns after its ECO stage, on paths into the luma error flags and the
-slot registers of both cache engines, one of them behind 29 rebuffer cells
-in series that the global-route stage's repair put in. Its resize stage
-then stopped on an assertion inside the timer, which commit a5cb99b
-avoids. Route run 15b, the resize and later stages of that commit on route
-run 15's ECO database, reached the GDS with setup at -0.568 ns, hold
-+0.047 ns, core insertion 2.975 ns and 53.66% utilization (*Route run
-15*). Commits 420a8c0 to 7d38e1b change four routing stages: the
-global-route stage buffers long wires with `buf_4` at most, the detour
-stage removes the chains of rebuffer cells that the global-route stage's
-setup repair strings, routes again and puts back the cells that its round
-did not change, the ECO stage's setup repair only sizes, and the resize
-stage sizes up the buffer that drives a slow clock pin instead of putting
-a buffer beside the pin. Route run 16 is `make signoff` in a fresh clone
-of commit 7d38e1b, with synthesis to the tree stage taken from route run
-15's build folder, whose stage inputs are the same (*Route run 16*). It
-routed with no overflow and no DRC violation and ended at -0.051 ns of
-setup, with 29,000 um2 less standard-cell area than route run 15 at the
-global-route stage. Route run 17 is the resize stage and every later step
-of commit 5f7d8f4, in a fresh clone on a copy of route run 16's build
-folder, whose stage inputs up to the ECO stage are the same by content
-hash: a late capture register gets up to three delay cells ahead of its
-clock pin, and setup ends at +0.093 ns (*Route run 17*). The layout
-figures in the table below are those of release 2.0, on the RTL of commit
-721ad93; the testbench, coverage and mutant figures are those of this
-checkout.
-
-On release 2.0, route run 13 is `make signoff` in a fresh clone of commit
-3d9d769 with an empty build folder, and the release run is `signoff run
---release -j 4` on the same build (*Release 2.0: route run 13*). The release
-run printed `SIGNOFF PASS ardara_mc: 30 passed; not applicable: frozen,
-rebuilt, levels, faults`, with `lock` and `record` among the passed checks,
-and sign-off run 13 inside `make signoff` printed the same verdict with all
-862 rules of the DRC deck. `make signoff` ended with 32 steps passed and 1
-failed, the clock-gate walk; its hit-latency step then counted from word A.
-The design is one flat level, so the flat timing of `signoff run` is the
-main timing run; no partition or separate flat-timing step exists. The
-layout meets four of the flow's five closure targets (specification,
-section 9.8): setup +0.130 ns, hold +0.034 ns, port registers within 0.332
-ns of their clock's mean and clock-pin slew 100.9 ps. Core insertion is
-2.961 ns, inside the limit of 3.0 ns and 11 ps over the flow's target of
-2.95 ns (listed in the release record, section 5). Commit 2e5fc85, after
-the release, gives the resize stage a step that moves a late register's
-clock-pin buffer above the tree stage's split buffer of its leaf net; on
-route run 12's ECO database (route run 12c, a scratch trial) it met all
-five closure targets, with 2.927 ns of insertion (specification, sections
-9.4 and 9.8).
+The three-slot RTL adds 3.0% to the synthesized cells, so commit 973b6e3
+redraws the outline. The flow changes in the tree stage, which clones group
+gates at their registers (commit 8269902), in the routing stages, which
+keep the global-route repair from stringing rebuffer chains (commits
+420a8c0 to 7d38e1b), and in the resize stage, which delays the clock of a
+late capture register by up to three delay cells (commit 5f7d8f4). Route
+runs 14 to 17 record the runs between the two releases.
 
 **Outline:** the outline is sized for 53% at 1.47 times the synthesized cells
 (specification, section 7.2) and drawn at 541 rows of 5722 sites, a die of
 2807.04 x 2105.46 um at 4:3 (1.3332), which plans 53.30% with the cells of
 this RTL. The placement of route run 14 passed `make check-floorplan` on it,
-and route run 17's final layout fills 53.12% of its core (`make
+and the final layout of route run 18 fills 53.12% of its core (`make
 check-utilization`).
 Release 2.0 and the earlier layouts lie on earlier outlines: route run 13
 on 538 rows of 5691 sites (52.82% in `make check-utilization`), route run
 11, the confirmation run of the first redraw, on 539 rows of 5701 sites.
 
-**Rebuilds:** two builds of commit 06a75d3 from empty build folders in
-fresh clones (route run 12 and a second one) agree at every stage from
-synthesis to the GDS by canonical dump (`make compare-builds`,
-*Repeatable stage builds*, section 6), and route run 13 is identical to
-route run 12 from synthesis to the ECO stage and to route run 12b in the
-resize stage, the final database and the GDS (*Release 2.0: route run 13*,
-section 2). `make repeat-check STAGE=name` builds one stage twice and
-compares the databases. A build of commit bce8944 through the tree stage in
-this session gave route run 13's 2.754 ns again.
+**Rebuilds:** route run 18, built from an empty folder, is identical to
+route run 17 at every stage from synthesis to the GDS by canonical dump
+(`make compare-stage`, *Release 3.0: route run 18*, section 2). Two builds
+of commit 06a75d3 from empty build folders in fresh clones (route run 12
+and a second one) agreed at every stage in the same way (`make
+compare-builds`, *Repeatable stage builds*, section 6). `make repeat-check
+STAGE=name` builds one stage twice and compares the databases.
 
 **RTL:** the RTL was frozen at commit aa89ef0 (early first tag lookup). It
 has changed since for the fill write stage (5e32c19), the register-group
@@ -136,38 +91,38 @@ each).
 
 ## Targets and results
 
-Each figure names the run that gave it. Runs are recorded in `runs/`. Route run 13 is the release build of release 2.0: `make signoff` (its own checks and sign-off run 13) in a fresh clone of commit 3d9d769 whose build folder started empty, and the release run on the same build (*Release 2.0: route run 13*). "This checkout" is the RTL of commit 8caf653 and later, in `signoff run --only lock,design,bench,coverage,mutants`, `make bench-extra` and the own checks that need no layout. Route run 17 lays it out and gets SIGNOFF PASS from the `signoff` command, but is not signed off (status above).
+Each figure names the run that gave it. Runs are recorded in `runs/`. Route run 18 is the release build of release 3.0: `make signoff` (its own checks and sign-off run 18) in a fresh clone of commit 331ef6e whose build folder started empty, and the release run on the same build (*Release 3.0: route run 18*). The RTL of this checkout is that of release 3.0.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bi-predicted 16x16 macroblock, all lines hit | at most 256 cycles | 178 cycles | bench `hit16`, release run, route run 13, and this checkout |
-| Full load, bi-predicted 8x8, one line in three missing | at most 470 cycles | 389.1 cycles (`workload`; 434.3 on route run 13); at most 431.8 with the misses in whole windows, at 4 and 6 columns, burst or interleaved read data, and 468.2 at 48 `axi_clk` cycles of read latency (`window_load` runs) | bench `workload` and `make bench-extra`, this checkout |
-| From a command's acceptance to its first reference word out of a data bank on a hit | at most 7 cycles | 7 with the first row in one line, 8 over two lines (miss, row `hit_latency` of `signoff/pending`) | `make hit-latency`, this checkout |
-| Core clock 115 MHz, slow corner, 5% OCV | slack at least 0 at sign-off | +0.129 ns setup (flow target +0.087 ns); +0.093 ns on route run 17, +0.0927 ns in sign-off run 17 | release run, route run 13; final stage and sign-off run 17, route run 17 |
-| Scan shift 25 MHz | slack at least 0 at sign-off | +17.864 ns setup | release run, route run 13 |
-| Hold, fast corner | slack at least 0 at sign-off | +0.034 ns, both modes (scan link into `u_chroma_interp.blend_previous[38]`; flow target +0.020 ns) | release run, route run 13 |
-| Core insertion delay | at most 3.0 ns, slow corner with derate | 2.961 ns (`u_ref_cache.u_luma.stage_data[42]`; flow target 2.95 ns, missed by 11 ps), register spread 1.703 ns against 1.8 ns; 2.747 ns and 1.647 ns on route run 17 | `make clock-report`, route runs 13 and 17 |
-| Clock-pin slew | at most 150 ps, typical corner | 100.9 ps worst in sign-off; 100 ps (`axi_clk`) and 101 ps (`core_clk`) in `make clock-report` | release run and `make clock-report`, route run 13 |
-| Port-register skew | within 0.5 ns of the mean, every corner | 0.332 ns (`store_luma_base64[316]`, late) at the slow corner; `axi_clk` 0.235 ns (flow target 0.45 ns) | release run, route run 13 |
-| Static IR drop | at most 2% at 1.25 times full load (1.6% at full load) | 0.64% on VDD and 0.56% on VSS at 1.25 times full load (`make ir-report`); 0.28% (VDD) and 0.25% (VSS) at full load in sign-off `ir` | `make ir-report` and release run, route run 13 |
-| Idle standard-cell power | at most 14% of full load | 2.2% (1.046 against 47.69 mW of cells, typical corner) | `make power-report`, route run 13 |
-| Partial load (480i) power | at most 35% of full load, macros included | 14.5% (8.05 against 55.36 mW; macro share from the SRAM Liberty models, an estimate) | `make power-report`, route run 13 |
-| Utilization | 53% | 52.82% (1.735 mm2 of cells and 1.200 mm2 of macros over 5.555 mm2 of core); 52.83% in sign-off `placement`; 53.12% on route run 17 (1.784 mm2 of cells over 5.617 mm2 of core) | `make check-utilization` and release run, route run 13; `make check-utilization`, route run 17 |
-| Cells | corrected to 53,382 synthesized less buffers (specification, section 7.2) | 54,138 less buffers and ties, 81,344 placed (route run 13); 56,755 synthesized less buffers (this checkout) | release run, route run 13; `make synth`, this checkout |
-| Scan | 12 chains within 10% | 1,145 to 1,146 flops, 0.1% apart, one lockup latch | `make check-floorplan`, route run 13 |
-| Scan shift through every chain | every chain flushes | all 12 chains flush | `make scan-shift`, route run 13 final netlist |
-| Control outputs known after reset | none unknown | none unknown in 400 cycles | `make reset-x` (Icarus), route run 13 |
-| Coverage | 90% of lines and branches | 99.9% and 98.3% by the twelve runs alone (99.86% and 98.46% on route run 13) | sign-off `coverage`, this checkout |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7% and 85% by the twelve runs alone, 86.7% and 90% with the extra bench (survivors 11, 13, 21, 27, 93, 106 and 108 of the twelve runs; the extra bench catches 106) | sign-off `mutants`, this checkout |
-| Every register behind a register-group gate below its unit gate | none behind the unit gate alone, synchronizers aside | 672 behind the unit gate alone (miss; 2,128 on route run 8b); 544 on route run 17 (miss) | `make clock-gates`, route runs 13 and 17 |
-| Macros deselected whenever idle | no SRAM selected in an idle window | none selected in 4,974 (idle) and 8,802 (partial) window cycles, 12 macros; no enable set at the 18 clock gates in the same windows | `make macro-idle`, route run 13 |
-| SRAM output capacitance | at most 64 fF (Liberty) | 61.51 fF worst, slow corner (sign-off `electrical`) | release run, route run 13 |
+| Bi-predicted 16x16 macroblock, all lines hit | at most 256 cycles | 178 cycles | bench `hit16`, release run, route run 18 |
+| Full load, bi-predicted 8x8, one line in three missing | at most 470 cycles | 389.1 cycles (`workload`); at most 431.8 with the misses in whole windows, at 4 and 6 columns, burst or interleaved read data, and 468.2 at 48 `axi_clk` cycles of read latency (`window_load` runs) | bench `workload`, release run, route run 18; `make bench-extra`, this checkout |
+| From a command's acceptance to its first reference word out of a data bank on a hit | at most 7 cycles | 7 with the first row in one line, 8 over two lines (miss, row `hit_latency` of `signoff/pending`) | `make hit-latency`, route run 18 |
+| Core clock 115 MHz, slow corner, 5% OCV | slack at least 0 at sign-off | +0.0927 ns setup (flow target +0.087 ns) | release run, route run 18 |
+| Scan shift 25 MHz | slack at least 0 at sign-off | +17.865 ns setup | release run, route run 18 |
+| Hold, fast corner | slack at least 0 at sign-off | +0.061 ns, both modes (flow target +0.020 ns) | release run, route run 18 |
+| Core insertion delay | at most 3.0 ns, slow corner with derate | 2.747 ns (`u_list_builder.write_weights[24]`; flow target 2.95 ns), register spread 1.647 ns against 1.8 ns | `make clock-report`, route run 18 |
+| Clock-pin slew | at most 150 ps, typical corner | 87.2 ps worst in sign-off; 85 ps (`axi_clk`) and 87 ps (`core_clk`) in `make clock-report` | release run and `make clock-report`, route run 18 |
+| Port-register skew | within 0.5 ns of the mean, every corner | 0.356 ns (`u_cmd_in.ready_q`, early) at the slow corner; `axi_clk` 0.287 ns (flow target 0.45 ns) | release run, route run 18 |
+| Static IR drop | at most 2% at 1.25 times full load (1.6% at full load) | 0.64% on VDD and 0.62% on VSS at 1.25 times full load (`make ir-report`); 0.28% (VDD) and 0.27% (VSS) at full load in sign-off `ir` | `make ir-report` and release run, route run 18 |
+| Idle standard-cell power | at most 14% of full load | 2.3% (1.28 against 55.25 mW of cells, typical corner) | `make power-report`, route run 18 |
+| Partial load (480i) power | at most 35% of full load, macros included | 13.4% (8.65 against 64.60 mW; macro share from the SRAM Liberty models, an estimate) | `make power-report`, route run 18 |
+| Utilization | 53% | 53.12% (1.784 mm2 of cells and 1.200 mm2 of macros over 5.617 mm2 of core); 53.17% in sign-off `placement` | `make check-utilization` and release run, route run 18 |
+| Cells | corrected to 53,382 synthesized less buffers (specification, section 7.2) | 56,755 synthesized less buffers; 56,741 less buffers and ties and 85,774 placed in sign-off | `make synth` and release run, route run 18 |
+| Scan | 12 chains within 10% | 1,190 to 1,191 flops, 0.1% apart, one lockup latch | `make check-floorplan`, route run 18 |
+| Scan shift through every chain | every chain flushes | all 12 chains flush | `make scan-shift`, route run 18 final netlist |
+| Control outputs known after reset | none unknown | none unknown in 400 cycles | `make reset-x` (Icarus), route run 18 |
+| Coverage | 90% of lines and branches | 99.86% and 98.30% by the twelve runs | release run, route run 18 |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7% and 85% by the twelve runs alone, 86.7% and 90% with the extra bench (survivors 11, 13, 21, 27, 93, 106 and 108 of the twelve runs; the extra bench catches 106) | release run, route run 18; sign-off `mutants` with the extra bench, this checkout |
+| Every register behind a register-group gate below its unit gate | none behind the unit gate alone, synchronizers aside | 544 behind the unit gate alone (miss) | `make clock-gates`, route run 18 |
+| Macros deselected whenever idle | no SRAM selected in an idle window | none selected in 4,974 (idle) and 8,918 (partial) window cycles, 12 macros; no enable set at the 18 clock gates in the same windows | `make macro-idle`, route run 18 |
+| SRAM output capacitance | at most 64 fF (Liberty) | 61.72 fF worst, slow corner (sign-off `electrical`) | release run, route run 18 |
 
 The power and IR figures come from the idle, partial and workload runs of the
 testbench on the final netlist with extracted parasitics, the power at the
 typical corner and the IR drop at the slow corner. The macro share rests on
 the SRAM Liberty models and is an estimate. The drop of both rails on route
-run 13 is drawn in [runs/ir_r13.png](runs/ir_r13.png) (`make ir-map`).
+run 18 is drawn in [runs/ir_r18.png](runs/ir_r18.png) (`make ir-map`).
 
 ## Repository
 
