@@ -14,6 +14,7 @@ step "sign-off lock, design, bench, mutants and coverage" "" signoff run signoff
 step "testbench runs beyond sign-off"  ""      make bench-extra
 step "unit testbenches"                ""      make unit
 step "unit testbenches on a fault"     ""      make unit-fault
+step "antenna check on a fault"        ""      make check-antenna-fault
 step "flow through placement"          ""      make ci-flow
 step "early sign-off on the placement" $placed signoff run signoff/ardara_mc.toml --early $placed
 step "floorplan and scan targets"      $placed make check-floorplan

@@ -52,6 +52,8 @@ step "power report on a fault"     $final  make power-report-fault
 step "IR drop per rail"            $final  make ir-report
 step "IR report on a fault"        $final  make ir-report-fault
 step "IR drop picture"             $final  make ir-map
+step "antenna ratios on the GDS"   $gds    make check-antenna
+step "antenna check on a fault"    ""      make check-antenna-fault
 step "four-state reset"            ""      make reset-x
 step "four-state reset on a fault" ""      make reset-x-fault
 step "asynchronous reset"          ""      make reset-async
