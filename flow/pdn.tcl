@@ -24,9 +24,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Standard-cell grid
 # ---------------------------------------------------------------------------
 # A TopMetal2 ring takes the six taps of each rail from the chip grid, three
-# on the north edge and three on the south.
+# on the north edge and three on the south. The kit wants 5 um of space
+# beside a TopMetal2 line wider than 5 um over a run of more than 50 um
+# (TM2.bR), so the two rings stand 5 um apart.
 set ring_width   10.0
-set ring_spacing 4.0
+set ring_spacing 5.0
 set ring_offset  4.0
 set strap_width  5.0
 set strap_pitch  75.6

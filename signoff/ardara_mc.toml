@@ -99,7 +99,7 @@ reason = "the block issues only IDs 0 and 1, so the upper ID bits of a read beat
 workload = "test=workload"
 from_ns  = "steady_from_ns"
 to_ns    = "steady_to_ns"
-sources.VDD = [["TopMetal2", 467.84, 2098.22], ["TopMetal2", 1403.52, 2098.22], ["TopMetal2", 2339.20, 2098.22], ["TopMetal2", 467.84, 7.24], ["TopMetal2", 1403.52, 7.24], ["TopMetal2", 2339.20, 7.24]]
+sources.VDD = [["TopMetal2", 467.84, 2099.22], ["TopMetal2", 1403.52, 2099.22], ["TopMetal2", 2339.20, 2099.22], ["TopMetal2", 467.84, 6.24], ["TopMetal2", 1403.52, 6.24], ["TopMetal2", 2339.20, 6.24]]
 sources.VSS = [["TopMetal2", 467.84, 2084.22], ["TopMetal2", 1403.52, 2084.22], ["TopMetal2", 2339.20, 2084.22], ["TopMetal2", 467.84, 21.24], ["TopMetal2", 1403.52, 21.24], ["TopMetal2", 2339.20, 21.24]]
 
 # The runs beyond the twelve of the sign-off bench, at the default column
