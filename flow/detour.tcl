@@ -2,6 +2,7 @@
 # detour.tcl : nets left over their limits by the last global routes
 # ---------------------------------------------------------------------------
 source flow/kit.tcl
+source flow/diodes.tcl
 
 read_db $build/groute/groute.odb
 set_wire_models
@@ -144,10 +145,11 @@ while {1} {
         set_case_analysis 0 $test_controls
     }
     set restored [restore_untouched $places $orients]
+    set diodes [macro_diodes macro_diode]
     legalize_repairs $places
     global_route -end_incremental -congestion_report_file $build/detour/congestion_$rounds.rpt
     estimate_parasitics -global_routing
-    detour_figures "round $rounds, $violations misses, $buffered drivers buffered, $restored cells put back"
+    detour_figures "round $rounds, $violations misses, $buffered drivers buffered, $restored cells put back, $diodes diodes"
 }
 
 # Antennas are repaired after detailed routing, so the count here only

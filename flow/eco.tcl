@@ -2,6 +2,7 @@
 # eco.tcl : repair on the routed database
 # ---------------------------------------------------------------------------
 source flow/kit.tcl
+source flow/diodes.tcl
 
 read_db $build/droute/droute.odb
 set_wire_models
@@ -120,21 +121,6 @@ set electrical_margin 20
 # route run 4: 221 um away, and A_DOUT[38] of u_bank_chroma0 stayed over).
 set macro_halo 20.0
 set fanout_limit 8
-proc beside_macro {term} {
-    global macro_halo
-    set box [[$term getInst] getBBox]
-    lassign [$term getAvgXY] found x y
-    set x [ord::dbu_to_microns $x]
-    set y [ord::dbu_to_microns $y]
-    set x0 [ord::dbu_to_microns [$box xMin]]
-    set y0 [ord::dbu_to_microns [$box yMin]]
-    set x1 [ord::dbu_to_microns [$box xMax]]
-    set y1 [ord::dbu_to_microns [$box yMax]]
-    set out [expr {$macro_halo + 2.0}]
-    set edges [list [list [expr {$y - $y0}] $x [expr {$y0 - $out}]] [list [expr {$y1 - $y}] $x [expr {$y1 + $out}]] \
-                    [list [expr {$x - $x0}] [expr {$x0 - $out}] $y] [list [expr {$x1 - $x}] [expr {$x1 + $out}] $y]]
-    return [lrange [lindex [lsort -real -index 0 $edges] 0] 1 2]
-}
 
 # The pins are found on the slow corner's extraction with 5% more
 # capacitance, because sign-off read 64.2 fF on an SRAM output that this
@@ -159,7 +145,7 @@ proc buffer_macro_outputs {cell spef} {
         dict set pins $term 1
     }
     foreach term [dict keys $pins] {
-        set place [beside_macro $term]
+        set place [point_beside_macro $term $::macro_halo]
         insert_buffer -buffer_cell $cell -net [[$term getNet] getName] -buffer_name macro_output_buffer -location $place
         puts [format "eco: %s/%s buffered at (%.1f, %.1f)" [[$term getInst] getName] [[$term getMTerm] getName] {*}$place]
     }
@@ -473,7 +459,11 @@ eco_figures repaired
 proc route_changes {cells connections} {
     global build
     set block [ord::get_db_block]
+    set diodes [macro_diodes macro_diode]
     legalize_repairs $cells
+    lassign [diode_figures] targets missing farthest
+    puts [format "eco: %d diodes added, %d of %d SRAM pins and gates without one within %.0f um, farthest %.1f um" \
+        $diodes $missing $targets $::diode_reach $farthest]
 
     set changed {}
     set added 0

@@ -33,6 +33,19 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 # ---------------------------------------------------------------------------
+# Antenna diodes at the SRAM pins
+# ---------------------------------------------------------------------------
+# Placed before the first route (flow/diodes.tcl), and again below for the
+# gates that the repairs put on the SRAM outputs
+source flow/diodes.tcl
+set places [cell_places]
+set diodes [macro_diodes macro_diode]
+legalize_repairs $places
+lassign [diode_figures] diode_targets diode_missing diode_farthest
+puts [format "groute: %d diodes for %d SRAM pins and gates, %d without one within %.0f um, farthest %.1f um" \
+    $diodes $diode_targets $diode_missing $diode_reach $diode_farthest]
+
+# ---------------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------------
 # The route is kept even with overflow, so that the congestion report and
@@ -149,7 +162,19 @@ if {$violations > 0} {
 # ---------------------------------------------------------------------------
 # Antennas
 # ---------------------------------------------------------------------------
-# Repaired last, so that no later buffer leaves a long net unprotected
+# Repaired last, so that no later buffer leaves a long net unprotected.
+# The gates that the repairs put on SRAM outputs get their diodes first.
+lassign [diode_figures] diode_targets diode_missing diode_farthest
+if {$diode_missing > 0} {
+    set places [cell_places]
+    global_route -start_incremental
+    set diodes [macro_diodes macro_diode]
+    legalize_repairs $places
+    global_route -end_incremental -congestion_report_file $build/groute/congestion_diodes.rpt
+    lassign [diode_figures] diode_targets diode_missing diode_farthest
+    puts [format "groute: %d more diodes after the repairs, %d of %d SRAM pins and gates without one within %.0f um, farthest %.1f um" \
+        $diodes $diode_missing $diode_targets $diode_reach $diode_farthest]
+}
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 check_placement -verbose
 set antenna_nets [check_antennas -report_file $build/groute/antenna.rpt]

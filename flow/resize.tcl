@@ -2,6 +2,7 @@
 # resize.tcl : gate sizing on the ECO stage's extracted layout
 # ---------------------------------------------------------------------------
 source flow/kit.tcl
+source flow/diodes.tcl
 source flow/ports.tcl
 
 read_db $build/eco/eco.odb
@@ -592,7 +593,11 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || [llength $slow
         puts "resize: [llength $sized_pins] slow clock pins, [llength $left] over their slew after sizing their drivers"
     }
     resize_figures repaired
+    set diodes [macro_diodes macro_diode]
     legalize_repairs $places
+    lassign [diode_figures] targets missing farthest
+    puts [format "resize: %d diodes added, %d of %d SRAM pins and gates without one within %.0f um, farthest %.1f um" \
+        $diodes $missing $targets $diode_reach $farthest]
 
     # The nets of every cell that is new, resized or moved lose their wires,
     # and so do the clock nets that a port register left or joined
