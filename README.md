@@ -149,8 +149,8 @@ run 18 is drawn in [runs/ir_r18.png](runs/ir_r18.png) (`make ir-map`).
 The project needs the installed `signoff` command (the project's sign-off; the
 design is signed off when it gives SIGNOFF PASS and the own checks of
 `make signoff` pass), Yosys with `read_slang`, OpenROAD, Verilator,
-Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`), the IHP SG13G2 PDK at
-`$PDK_ROOT` with its OpenRCX rules, the standard-cell Liberty of the installed OpenROAD flow's sg13g2 platform (`/opt/orfs/flow/platforms/ihp-sg13g2/lib`, the revision that sign-off times with; `CELL_LIB_DIR` names another folder),
+Icarus Verilog, KLayout (`klayout -b`) and its Python module (`$PYTHON_EXE`), the IHP SG13G2 PDK at
+`$PDK_ROOT` with its OpenRCX rules and its KLayout antenna deck, the standard-cell Liberty of the installed OpenROAD flow's sg13g2 platform (`/opt/orfs/flow/platforms/ihp-sg13g2/lib`, the revision that sign-off times with; `CELL_LIB_DIR` names another folder),
 Python 3 with pytest, and Rumur for the protocol models.
 
 ## Building and testing
@@ -158,8 +158,8 @@ Python 3 with pytest, and Rumur for the protocol models.
 The landing test is `make ci`, which `.ci/run` calls after installing its
 packages. It runs the reference model's tests, `signoff run
 signoff/ardara_mc.toml --only lock,design,bench,mutants,coverage`, `make
-bench-extra`, `make unit` with its fault case, the flow
-through placement, `signoff run --early` on the placed database and the
+bench-extra`, `make unit` with its fault case, the antenna check's fault
+case (`make check-antenna-fault`), the flow through placement, `signoff run --early` on the placed database and the
 floorplan check with its fault case.
 
 | Command | Result |
@@ -180,6 +180,7 @@ floorplan check with its fault case.
 | `make power-report` | idle and partial-load power from testbench activity on the final netlist (`power-report-fault` must fail) |
 | `make ir-report` | static IR drop per rail at 1.25 times full-load power (`ir-report-fault` must fail) |
 | `make ir-map` | picture of the drop of both rails from the last `make ir-report` |
+| `make check-antenna` | antenna ratios on the final GDS with the SRAMs' own metal and gates, by the kit's antenna deck edited at run time so that a driver or diode counts on a layer only when the metal up to that layer joins it; fails on a cumulative metal ratio over 220 (the deck's 200 plus 10%) or any other item (about half an hour; `check-antenna-fault`, an input on a bare Metal1 plate, must fail) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model` | runs both Murphi models (outside CI) |
 | `make hit-latency` | measures the hit latency (`hit-latency-fault` must fail) |
