@@ -121,11 +121,17 @@ proc restore_untouched {places orients} {
 }
 
 set rounds 0
+set last_violations -1
 while {1} {
     set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     # A database whose chains were removed gets one round in any case, so
-    # that its long wires are buffered and its gates sized again.
+    # that its long wires are buffered and its gates sized again. A round
+    # that leaves as many misses as it found ends the loop: the next round
+    # only buffers the same nets again, and its incremental route can take
+    # an hour. The ECO stage repairs what is left on the routed database.
     if {($violations == 0 && ($rounds > 0 || ![llength $chained])) || $rounds == 3} break
+    if {$rounds > 0 && $violations >= $last_violations} break
+    set last_violations $violations
     incr rounds
     set places [cell_places]
     set orients [cell_orients]
