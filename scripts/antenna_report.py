@@ -81,11 +81,8 @@ def namer(odb_path):
     """Returns a function from a point in um to the instance that holds it."""
     if odb_path is None:
         return lambda x, y: "-"
-    import openroad
-    from openroad import Design, Tech
-    design = Design(Tech())
-    design.readDb(odb_path)
-    block = design.getBlock()
+    import odb
+    block = odb.read_db(odb.dbDatabase.create(), odb_path).getChip().getBlock()
     dbu = block.getDbUnitsPerMicron()
     boxes = []
     for inst in block.getInsts():
