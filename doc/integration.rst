@@ -333,14 +333,17 @@ straps across the die and a 10 um ring segment on the north and on the south
 edge). The chip grid must connect to each rail at the six TopMetal2 taps
 listed below, three on each ring segment, because the IR analysis feeds the
 block there. The taps lie at one sixth, one half and five sixths of the die
-width. Their positions are those that the power-grid stage of route run 17
-wrote, the same as on route run 14.
+width. Their positions are those that the power-grid stage of route run 19
+wrote, with the VDD and VSS rings 5 um apart. In release 3.0 (route runs 17
+and 18) the rings are 4 um apart, which breaks the kit's TopMetal2 rule
+TM2.bR, and the VDD taps lie at y = 2098.22 um (north) and 7.24 um (south);
+the VSS taps are the same in both.
 
 ======  ======  ==========  ================================
 Rail    Edge    y (um)      x (um)
 ======  ======  ==========  ================================
-VDD     north   2098.22     467.84, 1403.52, 2339.20
-VDD     south   7.24        467.84, 1403.52, 2339.20
+VDD     north   2099.22     467.84, 1403.52, 2339.20
+VDD     south   6.24        467.84, 1403.52, 2339.20
 VSS     north   2084.22     467.84, 1403.52, 2339.20
 VSS     south   21.24       467.84, 1403.52, 2339.20
 ======  ======  ==========  ================================

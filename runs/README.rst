@@ -57,6 +57,10 @@ Run 31 is route run 18, the release build of release 3.0, ``make signoff``
 in a fresh clone of commit 331ef6e with an empty build folder, identical
 to route run 17 by canonical dump at every stage; its figures are those of
 its final stage.
+Run 32 is route run 19, ``make gds`` in a working checkout with the
+antenna diodes of commit abaea68, the TopMetal2 rings of commit 75865ff and
+the detour stage of commit 71b4ed8, from an empty build folder; its figures
+are those of its final stage, and it has had no sign-off run.
 n/r is not recorded.
 
 =====  ===========  ==============  ==========  =========  =====  ========  =====  ==========================  ============
@@ -119,6 +123,8 @@ Run    Stage        RTL commit      WNS (ns)    TNS (ns)   Hold   Overflow  DRC 
                                                                                                                record
 31     final        331ef6e         +0.093      0.000      +0.06  0         0      1.784 mm2, util. 53.12%     release 3.0
                                                                                                                record
+32     final        71b4ed8         +0.012      0.000      +0.06  0         0      n/r                         route run 19
+                                                                                                               record
 =====  ===========  ==============  ==========  =========  =====  ========  =====  ==========================  ============
 
 Runs 1 and 2 used the working tree while the cache RTL was still being
@@ -134,6 +140,10 @@ synthesis at 4 and 6 columns*.
 3 Other records
 ===============
 
+- *Route run 19*: the run of this table's row 32, ``make gds`` with the
+  antenna diodes and the TopMetal2 rings 5 um apart, its ``make
+  check-antenna`` and the kit's TopMetal tables on its GDS;
+  ``route_r19.png`` is its final layout.
 - *Release 3.0: route run 18*: the run of this table's row 31, its ``make
   signoff``, its release run and the release run on route run 17, with
   the comparison of its stages with route run 17; ``release_r18.png`` is

@@ -32,7 +32,19 @@ behind their unit gate alone, row `clock_gates` of `signoff/pending`) and
 `make hit-latency` (8 cycles when row 0 of the first strip spans two cache
 lines, against at most 7, row `hit_latency`). Release 2.0 (commit 3d9d769,
 route run 13), on an earlier outline, also got SIGNOFF PASS and is not
-signed off for the same two misses.**
+signed off for the same two misses.** The GDS of release 3.0 also breaks
+two of the kit's rules that the `signoff` command does not show, an
+antenna rule on three SRAM inputs and TopMetal2 spacing between the power
+rings (*Known issues*, below).
+
+The flow of this checkout adds antenna diodes beside the SRAMs and moves
+the TopMetal2 rings 5 um apart. Its layout, route run 19 (`make gds`,
+*Route run 19*), passes `make check-antenna` (highest ratio 201.0, within
+the 220 that may stand; none at or over 200 at an SRAM pin) and the kit's
+TopMetal1 and TopMetal2 DRC tables, but misses the flow's setup
+target (+0.012 ns against +0.087 ns) and has five fanout misses and one
+SRAM output over its capacitance limit, all from the diodes. `make
+signoff` has not run on it, and it is no release.
 
 Route run 18 is `make signoff` in a fresh clone of commit 331ef6e with an
 empty build folder, and the release run is `signoff run --release -j 4` on
@@ -123,6 +135,24 @@ testbench on the final netlist with extracted parasitics, the power at the
 typical corner and the IR drop at the slow corner. The macro share rests on
 the SRAM Liberty models and is an estimate. The drop of both rails on route
 run 18 is drawn in [runs/ir_r18.png](runs/ir_r18.png) (`make ir-map`).
+
+## Known issues
+
+The first two break the kit's rules in the GDS of release 3.0, and the
+`signoff` command does not show them. The others are misses of route run
+19, the layout of this checkout's flow, on which no `signoff run` has run.
+
+| Item | Layout | Figure | Where it stands |
+|---|---|---|---|
+| antenna: metal area, summed up the layers, over gate area, with a driver or diode counted only from the metal that joins it | release 3.0 (route run 18) | `u_ref_cache.u_tag_chroma.u_macro/A_ADDR[6]` 253, `u_ref_cache.u_bank_chroma1.u_macro/A_ADDR[0]` 244, `u_list_builder.u_list1.u_macro/A_ADDR[1]` 239, against 200 (up to 220 may stand) | found on the release 3.0 GDS by the edited antenna deck that `make check-antenna` runs; not measured again here, since that GDS was not rebuilt in this checkout. Route run 19 passes `make check-antenna`, highest ratio 201.0 at a clock-gate clone, none at or over 200 at an SRAM pin |
+| `ardara_mc:drc:rule/TM2.bR` | release 3.0 (route run 18) | 2 of 'Min. space beside a line wider than 5.0 um, over a run of more than 50.0 um, is 5.0 um' at (1403.52, 14.24) and (1403.52, 2091.22): the TopMetal2 VDD and VSS rings, 10 um wide, 4 um apart on the south and north edges | the power-grid stage now sets the rings 5 um apart; route run 19 passes the kit's TopMetal2 table (TM2.bR included) |
+| Diode beside every SRAM input and SRAM-driven gate | route run 19 | 47 of 3,582 without a diode within 30 um after the resize stage | the diode placer leaves them; the cause was not analysed |
+| Fanout limit of 8 | route run 19 | 5 buffers driving 9 or 10 loads, 1 to 3 of them diodes (`fanout27064/X` 10) | the diodes count as loads; the repairs after detailed routing leave them |
+| SRAM output capacitance, at most 0.06 pF (Liberty) | route run 19 | `u_ref_cache.u_bank_luma0.u_macro/A_DOUT[44]` 0.07 pF, with one buffer and 4 diodes on its net | the net has one gate and 4 diodes: diodes that later stages add stay beside the earlier ones |
+| Setup against the flow's target of +0.087 ns | route run 19 | +0.012 ns (`u_ref_cache.u_chroma.u_reader.ahead_plan[5]_reg/D`) | positive, below the flow's target |
+
+Release 3.0 stays the latest release, with these faults; route run 19 has
+had no `signoff run` and no own checks other than `make check-antenna`.
 
 ## Repository
 
